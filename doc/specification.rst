@@ -1,0 +1,741 @@
+===========================
+Nathdwara-OBF specification
+===========================
+
+1 Design
+========
+
+Nathdwara-OBF is the output buffet of one sparse-dense tile of a
+recommendation accelerator. It adds the FP32 partial products that arrive on
+four update lanes into an output tile of 4,096 rows of four FP32 values
+(128 bits a row). When the tile's index-fetch unit sends a shrink command, the
+buffet writes the finished rows to memory over a 256-bit AXI4 write master and
+clears them. Configuration and counters are reached over APB on a clock of
+their own. The design is built in ASAP7 for a core clock of 0.9 GHz
+(1.111 ns) at the SS corner (0.63 V, 100 C).
+
+The design has two levels. The top, ``obf``, holds the lane crossbar, the
+drain, the staging memories, the AXI4 master and the APB registers. The bank
+partition, ``obf_bank``, is hardened once and placed four times as
+``u_bank0`` to ``u_bank3``. Bank *b* holds the rows whose index has
+``row[1:0]`` = *b*, at local row ``row[11:2]``. What is seen at the ports and
+registers is defined in the Nathdwara-OBF interface and register model. This
+document describes the structure behind it.
+
+The units and their planned sizes are listed below.
+
+.. table:: Units and planned sizes
+
+   ======================  ========  ==================================================  ======
+   Unit                    Level     Contents                                            Cells
+   ======================  ========  ==================================================  ======
+   Lane ingress            obf       four lane skid registers, group FIFO of two          2,800
+                                     groups of four updates
+   Crossbar                obf       four bank queues (four deep, up to four writes a     8,500
+                                     cycle), credit counters, transport registers
+   Drain                   obf       shrink handling, drain buffers, row-pair merge,      2,500
+                                     two staging SRAMs
+   AXI4 write master       obf       AW, W and B control, burst split, response check     1,000
+   APB and counters        obf       APB slave on pclk, register handshake, registers,    1,500
+                                     32-bit counters
+   Repeaters               obf       buffers on about 670 spine wires of 200 to 380 um    2,000
+   Bank ingress            obf_bank  eight-entry credit FIFO, ingress register and its    3,000
+                                     clock gate
+   Combining stage         obf_bank  in-flight row compare, stall, addend select          1,000
+   First-touch store       obf_bank  1,024 flops with set and clear, read mux             5,000
+   Read-add-write path     obf_bank  four SRAMs, operand select, four FP32 adders in     15,000
+                                     three stages, write stage
+   Bank drain              obf_bank  drain sequencer and output register                  2,000
+   ======================  ========  ==================================================  ======
+
+The statement of work estimates 26,000 cells a bank and 14,000 at the top,
+118,000 in all, with 18 SRAM macros. The bank's units add up to that estimate.
+The top's units add up to about 18,300 cells, about 30% over it, because the
+lane skids, the bank queues with four write ports each and the spine's
+repeaters are counted in full. The sign-off limits carry a planned size of
+52,000 cells for the bank and 28,000 for the top. The first synthesis counts
+each level, and the planned sizes are corrected from that count, without
+padding the design or removing function.
+
+Rows per bank (``ROWS_PER_BANK``) is the size lever. It sets the number of
+256x128 SRAMs and first-touch flops in a bank. The package sets it to 1,024,
+and 768 is the only other value in use, because the 12-bit row index cannot
+address more than 1,024 rows a bank. At 768 the tile has 3,072 rows, an
+update to a higher row is dropped and counted in ERROR_COUNT, and the drain
+pointer wraps after row 3,071. The interface and register model would then
+change with it.
+
+2 Data flow and pipeline
+========================
+
+2.1 Ingress and crossbar
+------------------------
+
+The four lanes share one registered ready. The updates accepted at one edge
+(one to four) form a group, which waits in the two-entry group FIFO. The
+oldest group is dispatched when every bank queue that it names has room, and
+the updates of a group enter their bank queues in lane order. A bank therefore
+receives its updates in acceptance order, lane order within a cycle, and its
+sums are formed in that order.
+
+Each bank queue sends at most one update a cycle, through a transport register
+in the spine, to the bank's eight-entry ingress FIFO. The top holds eight
+credits a bank after reset, spends one for each update or drain marker sent
+and regains one for each ``in_credit`` pulse. Eight credits keep a bank fed at
+one update a cycle as long as a credit returns within eight cycles. The
+planned loop (transport register, ingress entry, the bank's credit register
+and the top's counter) is shorter than that.
+
+2.2 Bank pipeline
+-----------------
+
+The bank pipeline has the stages listed below. Only the ingress register
+stalls. Every later stage advances each cycle, and a stall sends a bubble into
+R.
+
+.. table:: Bank pipeline stages
+
+   =========  ==================================================================
+   Stage      Work
+   =========  ==================================================================
+   D          ingress register (clock-gated), combining decision
+   R          SRAM read request (``ce_in``, address), first-touch lookup
+   M          SRAM data, operand select, first-touch mask
+   A1 to A3   four FP32 adds, A3 giving the rounded sum
+   W          SRAM write of the sum, first-touch set or clear
+   =========  ==================================================================
+
+2.3 Latency
+-----------
+
+The table below counts the edges from the lane port to the SRAM write. Edge 1
+is the edge that accepts the update at the lane port.
+
+.. table:: Latency of an uncontended update
+
+   =======  ========================================================
+   Edge     Register
+   =======  ========================================================
+   1        lane skid and group FIFO
+   2        bank queue
+   3        transport register
+   4        bank ingress register (the FIFO is bypassed when empty)
+   5 to 10  R, M, A1, A2, A3, W
+   11       SRAM write
+   =======  ========================================================
+
+The SRAM write is at edge 11 against the specification's limit of 12. The
+register count on every path between ports is fixed by this table, because
+port traces recorded from the first RTL are the reference for the loop
+closure. Long paths are closed by restructuring the logic between these
+registers. A new stage is a change of this specification, with its reason, a
+new review and new reference traces.
+
+3 Combining rules
+=================
+
+3.1 Decision
+------------
+
+The combining decision is made in D, in one cycle. It compares the row of the
+update in D with the valid rows in R, M, A1, A2 and A3, and its macro
+(local row ``[9:8]``) with the macro that A3 will write. In the same cycle it
+selects the addend source, decides whether to stall, enables the ingress
+register's clock gate and pops the ingress FIFO. The next update sees the
+result at the next edge. This loop is one cycle by specification.
+
+M holds one 128-bit forward register. When the update in R forwards, the
+register captures A3's output at the edge that ends R, and the operand select
+in M takes it in place of the SRAM data.
+
+Let X be the update in D and Y the youngest older update of the same row. The
+outcome for each position of Y is given below.
+
+.. table:: Same-row outcomes
+
+   ===============  ==================================================  =============================
+   Y in             Base design                                         Change order
+   ===============  ==================================================  =============================
+   R                stall one cycle and decide again                    as base
+   M                stall one cycle and decide again                    as base
+   A1               stall one cycle and decide again                    as base
+   A2               forward Y's sum from A3's output into M's forward   as base
+                    register at the edge that ends R, no read
+   A3               stall one cycle and decide again                    forward from the W register,
+                                                                        no read
+   W or later       read the SRAM, masked by the first-touch bit        as base
+   no such Y        read the SRAM, masked by the first-touch bit        as base
+   ===============  ==================================================  =============================
+
+An update that follows Y in the next cycle is stalled three times and then
+forwards, so a stream of updates to one row passes D every fourth cycle and
+each takes the sum of the one before.
+
+3.2 Macro collision
+-------------------
+
+A single-port macro cannot read and write in one cycle. An update that reads
+stalls when its macro is the one that A3 holds, because that write takes
+place in the cycle of its read. A drain operation in A3 writes nothing and
+causes no collision, and an update that forwards makes no read. Nothing enters
+D behind a stalled update, so the stages ahead of it empty in four cycles and
+no update stalls for more than four cycles in a row.
+
+3.3 First-touch
+---------------
+
+Each bank keeps one first-touch bit for each local row, in 1,024 flops. The
+bit is read in R, registered into M, and forces the SRAM data to +0.0 when it
+is clear. An update sets its row's bit at W, together with its SRAM write. A
+drain operation clears the bit at W, and the core reset clears all of them.
+The SRAM contents are never cleared. A row whose bit is clear reads as +0.0,
+so the first update after reset or after a drain is added to +0.0.
+
+When X reads, every older update of its row has passed W, so the lookup in R
+sees their bits. An older update in W while X is in R would have stalled X in
+D, and in the change order X then forwards and does not use the bit.
+
+3.4 Drain operations
+--------------------
+
+A drain operation is an update with no data that takes the same path and
+obeys the same decision. At the operand select in M it sends the row's value
+(the masked SRAM data or the forward register) to the bank's drain output
+register. Both of its A1 operands are then forced to +0.0, so its sum is
++0.0. It writes no SRAM and clears the row's first-touch bit at W. An update
+of the same row that follows it therefore starts from +0.0, whether it
+forwards the drain operation's sum or reads the SRAM after the bit has been
+cleared. A bank issues a drain operation only while it holds a drain credit.
+
+4 Shrink and drain
+==================
+
+4.1 Commands and the pointer
+----------------------------
+
+The top keeps the drain pointer *P*, which is 0 after the core reset. A
+command with bound *B* is accepted at an edge where ``shrink_valid`` and
+``shrink_ready`` are both 1, and ``shrink_ready`` falls at that edge.
+
+* If *B* is at least *P*, rows *P* to *B* are drained in ascending order.
+  *P* keeps its value while the drain is pending and takes *B* + 1 (0 after
+  row 4,095) when the last row of the drain has left the banks.
+  ``shrink_ready`` rises then.
+* If *B* is below *P*, nothing is drained. ERROR_COUNT is incremented,
+  STATUS.BOUND_ERROR is set and ``shrink_ready`` rises within two cycles.
+
+The base address (BASE_HI and BASE_LO, bits [4:0] read as 0) and AXI_ID are
+sampled at the edge that accepts the command. A register write that takes
+effect at that edge is not seen by that command.
+
+4.2 Drain markers
+-----------------
+
+At the accepting edge the crossbar places a drain marker in each bank queue,
+behind every update accepted at or before that edge. A marker carries the
+bank's first and last local rows, or the flag that the bank has no row to
+drain (interface and register model, section 8). For bank *b* they are::
+
+   first_row = P + ((b - P) mod 4)        first local row = first_row / 4
+   last_row  = B - ((B - b) mod 4)        last local row  = last_row / 4
+   no row to drain when first_row > B     (mod gives 0 to 3)
+
+When the marker reaches D it stays there, and the bank's drain sequencer
+issues one drain operation a cycle for the local rows in ascending order, as
+drain credits and the combining decision allow. Updates behind the marker wait
+in the ingress FIFO until the last drain operation has been issued.
+
+4.3 Merge, staging and bursts
+-----------------------------
+
+Each bank's drained rows enter a four-entry drain buffer at the top, and the
+top sends a ``drain_credit`` pulse for each entry that it frees. The merge
+takes rows in ascending index order, which visits the banks in turn, and packs
+two rows into a 256-bit beat, the even row in bits [127:0]. A lone row at
+either end of a drain fills half a beat, with the other half zero and its
+strobes clear. Beats are written into the two 64x256 staging SRAMs, used as a
+ping-pong pair, and are read out to the AXI4 master in INCR bursts of
+32-byte beats, at the base address plus 16 bytes a row. A burst ends at the
+drain's last beat or before an address that is a multiple of 512, so no burst
+is longer than 16 beats or crosses a 4 KB boundary.
+
+The drain target is one row a cycle. The merge and the staging pair move one
+beat (two rows) a cycle, and the four banks can issue four drain operations a
+cycle, so every step has at least twice the rate needed. At one row a cycle a
+bank supplies a row every fourth cycle, so its four drain credits cover a
+credit loop of up to 16 cycles. Each staging SRAM holds 64 beats, four full
+bursts, so one can fill while the other is written out.
+
+AXI4 back-pressure first fills the staging pair and then the drain buffers.
+The banks' drain credits then run out and the sequencers wait, so no row is
+lost and no first-touch bit is cleared for a row that has not been taken.
+
+4.4 Updates during a drain
+--------------------------
+
+An update accepted after the command, for a row from *P* to *B* of the
+pending drain, is an interface error. Whether it enters the drained value or
+the row's next sum is free (interface and register model, section 5.2). In
+this design it waits behind the marker and enters the next sum, but a test
+must accept either outcome. Updates to rows outside *P* to *B* are ordinary
+traffic and are summed exactly.
+
+5 FP32 addition
+===============
+
+Each bank has four FP32 adders, one for each element, spread over A1 to A3.
+The arithmetic rules (round to nearest even, subnormal inputs read as zero,
+results below 2^-126 flushed, a single quiet NaN, the sign of a zero sum) are
+those of the interface and register model, section 4.3, and are not repeated
+here. A3's output is the rounded sum, because the forward register takes it
+without further logic. A drain operation's adds see +0.0 on both inputs and
+give +0.0.
+
+6 Memories
+==========
+
+The two memories are listed below. Both are the kit's fakeram abstracts, with
+no write mask.
+
+.. table:: Memories
+
+   ===================  =======  ==============  ============  ==============================
+   Macro                Count    Size (um)       Power (est.)  Use
+   ===================  =======  ==============  ============  ==============================
+   fakeram_256x128      16       16.72 x 84.0    3 mW each     rows, four a bank, macro =
+                                                               local row [9:8]
+   fakeram7_64x256      2        33.25 x 46.8    4 mW each     staging ping-pong at the top
+   ===================  =======  ==============  ============  ==============================
+
+Both macros have a typical timing view only, so their timing carries a 10%
+derate in place of the 5% OCV derate, and every figure that rests on them is
+an estimate. Their clock to output is 0.218 ns (0.240 ns with the derate) and
+their input setup 0.050 ns (0.055 ns). The power figures are those of the
+statement of work and are estimates too.
+
+Each macro is instantiated through a wrapper, as are clock gates and
+synchronizers. All signal pins are on M4 at the macro's left edge, so the
+macros are placed R0 or MY only, with the pins towards their logic.
+
+The project writes its own simulation model for both macros, with plain
+overwrite on write, and names it under ``[[macro]]`` in the sign-off
+configuration of each level. The kit's 256x128 model ORs the write data into
+the stored word, which would corrupt every second update of a row (two updates
+of 1.0 to a fresh row would store +Inf), and the kit's 64x256 file is an empty
+black box.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks are listed below for both modes.
+
+.. table:: Clocks
+
+   =====  ===========  ============  =============  ============  =============
+   Clock  func period  shift period  Setup uncert.  Hold uncert.  Domain
+   =====  ===========  ============  =============  ============  =============
+   clk    1.111 ns     10 ns         35 ps          8 ps          core, banks
+   pclk   10 ns        10 ns         300 ps         8 ps          APB side
+   =====  ===========  ============  =============  ============  =============
+
+``pclk`` is asynchronous to ``clk``. In ``func`` ``scan_en`` is 0, and in
+``shift`` it is 1 and both clocks run at 10 ns. Capture is not a separately
+timed mode. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with
+5% OCV.
+
+Every path between the clocks passes a two-flop synchronizer or a handshake
+whose data is held. Such paths are bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` (section 9.5), never by
+clock groups.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Every other flop has a synchronous reset or
+none, so that every flop except the synchronizers can be a scan flop (ASAP7
+has no scan flop with an asynchronous reset). The handshake outputs
+``lane_ready``, ``shrink_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` are each the AND of their flop and the core reset
+synchronizer's output, and ``apb_pready`` likewise with the APB one. These
+outputs fall with the reset and not at the next edge, also with the clock
+stopped, so no port accepts a transfer while the logic behind it is in reset.
+
+The table below gives what a reset of one domain alone does.
+
+.. table:: Reset of one domain alone
+
+   =========  ==========================================  ========================================
+   Reset      Cleared                                     Other domain
+   =========  ==========================================  ========================================
+   rst_n      queues, credits, pipelines, first-touch     The APB side answers every access with
+              bits, drain pointer, counters, status,      ``apb_pslverr`` and no effect while it
+              BASE and AXI_ID. Accepted updates and       sees the core in reset, until at most
+              rows being drained are lost.                three pclk cycles after ``rst_n`` rises.
+   presetn    the APB state machine and the request       The core goes on. Registers keep their
+              flop                                        values, and a write in flight is done
+                                                          whole or not at all.
+   =========  ==========================================  ========================================
+
+The synchronizers of the register handshake carry no reset, so with the
+clocks running they show the other side's state within two edges.
+
+7.3 Register handshake
+----------------------
+
+Every register lives in the core domain, and each APB access crosses by a
+four-phase level handshake. The signals that cross are listed below.
+
+.. table:: Crossings
+
+   =======================  ==========  ================================================
+   Signal                   Direction   Scheme
+   =======================  ==========  ================================================
+   request                  pclk > clk  two-flop synchronizer
+   address, data, write     pclk > clk  held, loaded one pclk edge before the request
+   acknowledge              clk > pclk  two-flop synchronizer
+   read data                clk > pclk  held, loaded one clk edge before the
+                                        acknowledge
+   core reset status        clk > pclk  two-flop synchronizer
+   =======================  ==========  ================================================
+
+An access runs as follows. The APB side loads the held address, data and
+direction at one pclk edge and sets the request at the next. The core sees the
+request through its synchronizer, performs the access, loads the read data
+and then sets the acknowledge. The APB side sees the acknowledge, ends the
+access with ``apb_pready``, and clears the request. The core then clears the
+acknowledge. Each side accepts a request only after it has seen the request
+line low since its own reset.
+
+The APB side obeys three further rules:
+
+* the held address and data are loaded one pclk edge before the request is
+  set,
+* the request is set only while the APB side is out of reset,
+* the held registers stay closed until the acknowledge is seen low.
+
+Together they keep the held word stable for at least one pclk period before
+the request rises and for as long as the core may read it. An asynchronous
+``presetn`` fall can therefore cut a request short, but it cannot send a
+mixed address and data word, even when the request flop and the held
+registers' enables see the reset at different times. A request that the core
+has seen is carried out whole.
+
+While the APB side sees the core in reset, it ends each access with
+``apb_pslverr`` and no effect, clears any request and waits for the
+acknowledge to be low.
+
+7.4 Minimum reset length
+------------------------
+
+Each reset must stay low for at least 40 ns. The longest chain that a reset
+must clear is the core reset status into the APB side. The status passes two
+pclk flops, and the APB side needs one more edge to end the access and clear
+its request, so the status must be seen at three pclk edges (30 ns). The
+reset falls at any phase of pclk, and the first edge after it can miss the
+change when it lands in that flop's setup window, which adds up to one
+period. Four pclk periods (40 ns, 36 clk periods) are therefore required.
+
+The other chains are shorter. After a ``presetn`` fall the request is cleared
+at the first pclk edge (10 ns), the core sees it low within two clk edges and
+clears the acknowledge, and the acknowledge passes two pclk flops (20 ns), in
+about 33 ns in all. The core side needs two clk edges for its reset
+synchronizer and two for the request synchronizer (4.4 ns). The derivation
+counts clock edges, so both clocks must run while either reset is asserted.
+
+7.5 Neighbours
+--------------
+
+The ready outputs fall asynchronously, and a neighbour that kept running could
+see ``lane_ready`` or ``shrink_ready`` fall inside its setup window and leave
+its flops inconsistent. The lane sources, the index-fetch unit and the AXI
+slave must therefore be reset with ``rst_n``, and the APB master with
+``presetn``. The testbench drivers follow the same rule.
+
+8 Floorplan
+===========
+
+8.1 Top
+-------
+
+The outline is an L, a 2:1 rectangle of about 500 x 250 um with its northeast
+quarter removed for the index-fetch unit, which must abut the tile's NoC
+router. The first floorplan is drawn below, north up and not to scale. S marks
+the shrink pins.
+
+::
+
+    y (um)
+    250 +---------------------------+
+        | crossbar   +------------+ |
+        | lane pins  | u_bank0 MX | |            notch
+        | (west)     | pins south | |     (index-fetch unit)
+        |            +------------+ |
+    125 |                           S---------------------------+
+        |====== spine: bank queues, transport, drain merge =====| AXI4
+     95 +---------+  +---------+  +---------+  +----------------+ pins
+        | u_bank1 |  | u_bank2 |  | u_bank3 |  | staging SRAMs  |
+        | R0      |  | R0      |  | R0      |  | AXI4 master    |
+        | pins N  |  | pins N  |  | pins N  |  | APB, registers |
+      0 +---------+--+---------+--+---------+--+------APB-------+
+        0                      250                            500  x (um)
+
+``u_bank1`` to ``u_bank3`` stand in a row on the south edge with their pins
+north. ``u_bank0`` is mirrored (MX) against the north edge and the notch, with
+its pins south. A horizontal spine, a top logic region of about 30 um and not
+a plain channel, runs from the crossbar to the drain column at the east edge,
+under the notch. Crossbar buses run east along the spine and drop into each
+bank, so ``u_bank3``, beyond the elbow, is fed over about 350 um. The drain
+gathers back along the spine to the staging SRAMs, which are stacked in the
+drain column beside ``u_bank3`` with their pins east towards the AXI4 logic.
+Plain channels between banks are at most 12 um wide.
+
+The width follows from the lower row. Three banks of about 140 um, two
+channels of 12 um and a drain column of about 56 um give 500 um, and the 2:1
+ratio gives 250 um. The lower half (125 um) holds a bank (95 um) and the
+spine (30 um). East of ``u_bank2`` the spine carries the update bus of
+``u_bank3`` and the drain buses of three banks, about 560 wires, against
+about 1,090 horizontal tracks on M4 and M6 in 30 um. The figure is a
+first cut. The bank's size comes from the first synthesis, and the outline
+follows it.
+
+The pin edges are listed below. Lengths assume a pin on every fourth track
+(0.192 um on M4 and M5).
+
+.. table:: Pin edges of the top
+
+   ===============  ====  ============================================  ==========================
+   Interface        Pins  Edge                                          Length
+   ===============  ====  ============================================  ==========================
+   Lanes            568   west, from the spine to the north edge        109 um of about 155 um
+   Shrink           14    notch inner edges, at the inner corner        3 um, half on each edge
+   AXI4             358   east, below the notch                         69 um of about 125 um
+   APB              81    south, under the drain column                 16 um
+   Clocks, resets   4     south, channel between u_bank2 and u_bank3    1 um
+   Scan             115   south, ``scan_en`` beside the clocks, chains  22 um
+                          in the channels and the drain column
+   ===============  ====  ============================================  ==========================
+
+8.2 Bank
+--------
+
+A bank is about 140 x 95 um. Its four SRAMs stand in two pairs at the west
+and east ends, flush with the south edge of the core, with the datapath column
+between them and a strip of rows above. The west pair is placed MY and the
+east pair R0, so that every macro's pins face the datapath column. The outer
+macro of each pair reaches the column over its inner neighbour on M6, and a
+gap of a few microns between the two lets its wires climb from M4. All signal
+pins are on the north edge above the datapath column, with the ingress pins in
+its western half, the drain pins in its eastern half, and clock, reset and
+scan between them. In
+the top's frame the macros of ``u_bank0`` appear as MX and R180.
+
+Utilization is 53%, counted as standard-cell area over the core less macros
+and halos. With the gap inside each pair and a 2 um halo, the two pairs take
+about 6,900 um2 of the 13,300 um2 core. That leaves about 6,400 um2 for rows,
+and 53% of it is about 3,400 um2 of cells, or about 0.13 um2 a cell at
+26,000 cells. About 1,500 um2 of that goes to some 4,000 scan flops
+(0.36 um2 each for SDFHx1). These figures are estimates. The floorplan sets
+the bank's width from the synthesized cell area at 53%.
+
+8.3 Layers and power
+--------------------
+
+The banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. The bank grid has M1 and M2 rails and M5 and M6 straps, M5 running over
+the SRAMs' M4 supply pins, and its supply pins are on M6. The top grid adds
+M7, M8 and M9 straps and drops onto the banks' M6 pins through M7. The top is
+fed at bump points on M9 rather than over all its straps.
+
+The static drop limit of 3% a rail is shared between the levels, because
+their drops add. The bank is given 1% and the top 2%. The drop is computed with
+3 mW for each 256x128 macro and 4 mW for each 64x256 macro, which are
+estimates, and with the logic's power from the sustained workload's activity.
+The figures will come from the sign-off run of each level.
+
+9 Timing budget
+===============
+
+9.1 Cycle
+---------
+
+The 1.111 ns cycle less 35 ps of uncertainty leaves 1.076 ns. With the 5%
+late derate, the delays from clock pin to clock pin may add up to 1.025 ns
+before derating. At SS the kit's RVT scan flop (SDFHx1) takes about 0.09 ns
+from clock to output and about 0.04 ns of setup at light load, so about
+0.9 ns remain for logic and wire between two flops. SLVT cells may make up
+at most 32% of the cells, and LVT cells are not limited.
+
+9.2 Long paths
+--------------
+
+The paths expected to be longest at placement are listed below. Each is kept
+to one cycle by the stage boundaries of section 2.
+
+.. table:: Long paths
+
+   ===============================  ==============================================================
+   Path                             Budget
+   ===============================  ==============================================================
+   Operand select in M              SRAM output at 0.240 ns, then the macro mux, forward mux,
+                                    first-touch mask and wire to A1 in about 0.76 ns (estimate)
+   FP32 add stages A1 to A3         about 0.9 ns each
+   Combining loop                   row compares in D to the stall, the FIFO pop and the clock
+                                    gate's enable, one cycle
+   Crossbar transport               a repeated wire of about 350 um, about 0.3 ns (estimate),
+                                    between top registers
+   Drain gather                     along the spine to the drain column, between top registers
+   Core reset fan-out               synchronizer output to every synchronous reset, one cycle
+   ===============================  ==============================================================
+
+9.3 Top port budgets
+--------------------
+
+The port budgets are the external delays of the specification, counted from
+the mean clock arrival at the registers. Each port is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 2 fF. The table below gives each budget
+and the time left inside the block, which is the period less the uncertainty
+and the budget.
+
+.. table:: Top port budgets
+
+   ================================  ======  ======  ========  ========
+   Ports                             Clock   Dir     External  Internal
+   ================================  ======  ======  ========  ========
+   lane_valid, lane_row, lane_data   clk     in      0.45 ns   0.626 ns
+   lane_ready                        clk     out     0.50 ns   0.576 ns
+   shrink_valid, shrink_bound        clk     in      0.50 ns   0.576 ns
+   shrink_ready                      clk     out     0.50 ns   0.576 ns
+   m_axi inputs                      clk     in      0.55 ns   0.526 ns
+   m_axi outputs                     clk     out     0.60 ns   0.476 ns
+   apb inputs and outputs            pclk    both    4 ns      5.7 ns
+   scan_in, scan_out (shift)         own     both    4 ns      5.965 ns
+   scan_in, scan_out (func)          own     both    0 ns      1.076 ns
+   ================================  ======  ======  ========  ========
+
+The specification gives no budget for ``shrink_ready``, so it takes
+0.50 ns, as ``lane_ready`` does. In ``func`` nothing outside samples the scan
+ports. They carry a zero external delay there so that every port stays
+constrained. ``scan_en`` is held by case analysis in both modes and has no
+timed path. Chain 56
+runs on pclk and its internal time is 5.7 ns in ``shift``.
+
+9.4 Bank port budgets
+---------------------
+
+Every bank port is registered on both sides, and its budget is derived from
+the top's register on the other side. The table below gives them.
+
+.. table:: Bank port budgets
+
+   ==========================================================  =====  ========  ========
+   Ports                                                       Dir    External  Internal
+   ==========================================================  =====  ========  ========
+   rst_n, in_valid, in_marker, in_row, in_data, drain_credit   in     0.444 ns  0.632 ns
+   in_credit, drain_valid, drain_row, drain_data               out    0.667 ns  0.409 ns
+   scan_in, scan_out (shift)                                   both   4 ns      5.965 ns
+   ==========================================================  =====  ========  ========
+
+The inputs get 40% of the cycle outside the bank. Their top register (the
+transport register or the drain credit flop) stands in the spine beside the
+bank's north edge, so its clock to output (about 0.09 ns) and a short hop fit
+in 0.444 ns. The outputs get 60% outside, because the drain buffers and the
+credit counters are reached along the spine, over up to about 350 um (about
+0.3 ns). The bank keeps 0.409 ns from its output registers, which stand under
+the north-edge pins. The bank's ``rst_n`` comes from the core reset
+synchronizer through a buffer tree. In ``func`` the bank's scan ports take
+the budgets of its other ports. Flat timing across both levels checks the
+split.
+
+9.5 Resets and crossings
+------------------------
+
+The bounds on the asynchronous and crossing paths are listed below.
+
+.. table:: Bounds on asynchronous paths
+
+   ======================================================  ======  ==========================================
+   Path                                                    Bound   Reason
+   ======================================================  ======  ==========================================
+   rst_n to its synchronizer and the gated clk outputs     1.0 ns  outputs fall within one clk period
+   presetn to its synchronizer and apb_pready              9.0 ns  apb_pready falls within one pclk period
+   request, acknowledge and core status to synchronizers   1.0 ns  the reset length counts edges from the
+                                                                   change
+   held address, data and direction, pclk to clk           10 ns   loaded one pclk edge before the request
+   held read data, clk to pclk                             1.0 ns  loaded one clk edge before the
+                                                                   acknowledge
+   ======================================================  ======  ==========================================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. The resets carry an input delay of 0 against their
+own clock.
+
+10 Test
+=======
+
+Scan is full. Every flop except the ten synchronizer flops (two for each
+reset, two each for the request, the acknowledge and the core reset status)
+is a scan flop. Chains hold at most 600 flops, are stitched by location after
+the first global placement, and each stays in one clock domain. Each bank has
+its own chains behind its ``scan_in`` and ``scan_out`` ports, and the top
+connects chain *k* of bank *b* to top chain 10 *b* + *k*. The chains are
+listed below with flop counts estimated from the unit contents.
+
+.. table:: Scan chains
+
+   ==========  ======  =======  =================  ===============  ==============
+   Level       Clock   Chains   Top chain numbers  Flops (est.)     Flops a chain
+   ==========  ======  =======  =================  ===============  ==============
+   each bank   clk     10       10b to 10b+9       4,000            about 400
+   top core    clk     16       40 to 55           7,700            about 480
+   APB side    pclk    1        56                 100              about 100
+   ==========  ======  =======  =================  ===============  ==============
+
+The 57 chains are fixed by the package. The top's core chains have the least
+room, with 16 chains holding up to 9,600 flops. Shifting does not depend on
+the resets, because every reset in a scan flop is synchronous and the scan
+input bypasses it.
+
+Clock gates are the kit's ICG cells behind a wrapper, with the test enable
+tied to ``scan_en``. Synthesis may infer further gates on register enables,
+and their test enable is tied to ``scan_en`` too. The floorplan and scan check
+in CI holds the test pin of every ICG to ``scan_en``. A shift simulation
+through every chain checks the stitching, and capture is not timed.
+
+11 Change order
+===============
+
+The change order extends the combining match to the write stage. An update in
+D whose youngest older update of the same row is in A3 will read in the cycle
+in which that row is written. In the base it stalls for one cycle. After the
+change it takes the sum from the W register into M's forward register at the
+edge that ends R, and makes no read, so it causes no macro collision.
+
+The forward register, its clock leaf and its scan chain exist in the base.
+The change adds a second input to the register's mux and new compare terms.
+The mux select can be formed in R from the rows held in A3 and W, youngest
+first, so no flop is added. Sums and their order are unchanged, and so is the
+latency. Stall cycles are fewer, so ``lane_ready`` traces change, and the
+change order's trace reference is its own RTL.
+
+The base routed database, SRAM placement, clock tree and top stay frozen. At
+most 300 existing cells move in each partition, and any new flop would join
+an existing clock leaf and scan chain. The RTL change is a patch that make
+applies to a copy. The netlist change is a script on the base database, is
+proved equivalent to the changed RTL, and is signed off against the same
+targets as the variant ``eco`` of each level. Both revisions are delivered.
+
+12 Figures and status
+=====================
+
+The testbench prints ``updates_per_cycle`` (at least 2.0, from the sustained
+workload) and ``drain_rows_per_cycle`` (at least 1.0, from a full-tile
+drain), measured as the interface and register model, section 9, defines.
+
+No synthesis, layout or simulation had been run when this revision was
+written. Every size, area and delay above is a planned value or an estimate
+read from the kit's views, and the runs that replace them are recorded with
+their commands and commits.
