@@ -1,0 +1,126 @@
+# =============================================================================
+# obf.mk : top floorplan and placement settings and stages
+# =============================================================================
+
+# =============================================================================
+# Bank views
+# =============================================================================
+# The bank's abstract comes from its own flow. Another LEF and slow view can
+# be given while that flow is not run.
+
+TOP_BANK_LEF      ?= $(BANK_DIR)/$(BANK).lef
+TOP_BANK_SLOW_LIB ?= $(BANK_DIR)/$(BANK)_slow.lib
+TOP_THREADS       ?= 4
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Channels between banks stay under the specification's 12 um and keep no
+# rows. The spine and the drain column are minimums: the bank's size sets the
+# outline, and whatever is left over goes to them.
+
+TOP_CORE_MARGIN   = 1.08
+TOP_SPINE_MIN     = 30.0
+TOP_CHANNEL       = 10.8
+TOP_DRAIN_MIN     = 56.0
+TOP_MACRO_HALO    = 2.16
+TOP_SRAM_GAP      = 0.54
+TOP_ROW_MIN_WIDTH = 14.0
+TOP_TAP_DISTANCE  = 25
+
+TOP_FLOORPLAN_ENV = BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) CORE_MARGIN=$(TOP_CORE_MARGIN) \
+                    SPINE_MIN=$(TOP_SPINE_MIN) CHANNEL=$(TOP_CHANNEL) DRAIN_MIN=$(TOP_DRAIN_MIN) \
+                    MACRO_HALO=$(TOP_MACRO_HALO) SRAM_GAP=$(TOP_SRAM_GAP) ROW_MIN_WIDTH=$(TOP_ROW_MIN_WIDTH) \
+                    TAP_DISTANCE=$(TOP_TAP_DISTANCE) PIN_LAYERS_HORIZONTAL="M4 M6" PIN_LAYERS_VERTICAL="M5 M7" \
+                    NOTCH_PIN_LENGTH=0.4
+
+# =============================================================================
+# Placement
+# =============================================================================
+# The top's cells fill a small share of the spine and crossbar, so a low
+# target density keeps them from piling up along the banks' pin edges.
+
+TOP_PLACE_DENSITY = 0.45
+TOP_PLACE_ENV     = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+# M1 stays inside the cells, M8 and M9 carry only the supply.
+
+TOP_LAYER_ENV     = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 MAX_CLOCK_LAYER=M7
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+TOP_VIEWS     = $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB)
+TOP_PNR_ENV   = $(TOP_ENV) THREADS=$(TOP_THREADS) CORNERS=slow BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
+                MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_BANK_LEF))" \
+                MACRO_LIB_FILES="$(TOP_MACRO_LIB) $(abspath $(TOP_BANK_SLOW_LIB))" $(TOP_LAYER_ENV)
+TOP_SETTINGS  = $(TOOL_SETTINGS) $(TOP_THREADS) $(DONT_USE) $(PLATFORM_DIR) $(TOP_LAYER_ENV)
+
+# Die, banks, staging SRAMs, taps and pins
+$(TOP_DIR)/2_1_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_BANK_LEF) FORCE
+	$(call hash_files,$< $(TOP_VIEWS) $(TOP_SDC) flow/load.tcl flow/obf/floorplan.tcl flow/obf/pins.tcl,$(TOP_SETTINGS) $(TOP_FLOORPLAN_ENV))
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.hash
+	$(call run_stage,2_1_floorplan,env $(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV) IN_NETLIST=$(ROOT)/$(TOP_DIR)/1_synth.v \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/floorplan.tcl)
+
+# Scan flops and clock gates on scan_en
+$(TOP_DIR)/2_2_scan.hash: $(TOP_DIR)/2_1_floorplan.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/scan_swap.tcl $(TOP_SDC),$(TOP_SETTINGS))
+
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_2_scan.hash
+	$(call run_stage,2_2_scan,env $(TOP_PNR_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/2_1_floorplan.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/scan_swap.tcl)
+
+# Power grid: the floorplan's checkpoint
+$(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/2_2_scan.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/obf/pdn.tcl $(TOP_SDC),$(TOP_SETTINGS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
+	$(call run_stage,2_floorplan,env $(TOP_PNR_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/2_2_scan.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/pdn.tcl)
+
+# Timing-driven placement, repair and legalization
+$(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/obf/place.tcl $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_ENV))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
+	$(call run_stage,3_place,env $(TOP_PNR_ENV) $(TOP_PLACE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/2_floorplan.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/place.tcl)
+	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/3_place.log | tee $(TOP_DIR)/reports/3_place.slack
+
+# =============================================================================
+# Picture and floorplan check
+# =============================================================================
+
+# The picture is drawn in the build folder, where its log stays, and copied.
+$(TOP_DIR)/obf_placed.png: $(TOP_DIR)/3_place.odb flow/obf/image.tcl
+	$(call run_stage,image,env $(KIT_ENV) MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_BANK_LEF))" \
+	    IN_DEF=$(ROOT)/$(TOP_DIR)/3_place.def OUT_IMAGE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(PIN_CPUS) openroad -no_init -no_splash -exit flow/obf/image.tcl)
+
+doc/images/obf_placed.png: $(TOP_DIR)/obf_placed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_place.odb flow/check_floorplan.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/check_floorplan.py --top-def $(TOP_DIR)/3_place.def --bank-def $(BANK_DIR)/3_2_place.def \
+	    --bank-floorplan-def $(BANK_DIR)/2_3_pdn.def --bank-lef $(TOP_BANK_LEF) \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_MACRO_LEF) $(BANK_MACRO_LEF) \
+	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
+	@cat $@
+
+.PHONY: top-floorplan top-place top-image top-check
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place:     $(TOP_DIR)/3_place.odb
+top-image:     doc/images/obf_placed.png
+top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
+
+floorplan: top-floorplan
+place:     top-place
+ci-flow:   top-check
