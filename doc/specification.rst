@@ -550,7 +550,7 @@ the SRAMs' M4 supply pins, and its supply pins are on M6. The top grid adds
 M7, M8 and M9 straps and drops onto the banks' M6 pins through M7. The top is
 fed at bump points on M9 rather than over all its straps.
 
-The static drop limit of 3% a rail is shared between the levels, because
+The static drop limit of 3% a rail is divided between the levels, because
 their drops add. The bank is given 1% and the top 2%. The drop is computed with
 3 mW for each 256x128 macro and 4 mW for each 64x256 macro, which are
 estimates, and with the logic's power from the sustained workload's activity.
