@@ -231,8 +231,9 @@ effect at that edge is not seen by that command.
 4.2 Drain markers
 -----------------
 
-At the accepting edge the crossbar places a drain marker in each bank queue,
-behind every update accepted at or before that edge. A marker carries the
+The crossbar places a drain marker in each bank queue behind every update
+accepted at or before the accepting edge, once those updates have left the
+group FIFO. A marker carries the
 bank's first and last local rows, or the flag that the bank has no row to
 drain (interface and register model, section 8). For bank *b* they are::
 
@@ -407,8 +408,9 @@ direction at one pclk edge and sets the request at the next. The core sees the
 request through its synchronizer, performs the access, loads the read data
 and then sets the acknowledge. The APB side sees the acknowledge, ends the
 access with ``apb_pready``, and clears the request. The core then clears the
-acknowledge. Each side accepts a request only after it has seen the request
-line low since its own reset.
+acknowledge. The core accepts a request only after it has seen the request
+line low since its own reset, and the APB side starts one only after it has
+seen the acknowledge low since its own reset.
 
 The APB side obeys three further rules:
 
