@@ -1,0 +1,50 @@
+# =============================================================================
+# tools.mk : tool commands and their options
+# =============================================================================
+
+# =============================================================================
+# Synthesis (gatesyn)
+# =============================================================================
+
+SYNTH_EXE        ?= gatesyn
+SYNTH_SCRIPT      = $(ROOT)/tools/synth.tcl
+SYNTH_CMD         = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_EFFORT     ?= medium
+SYNTH_LEAK_PRICE ?=
+SYNTH_REF_CMD     = $(SYNTH_EXE) ref
+
+# =============================================================================
+# Place and route (laypnr, OpenROAD commands)
+# =============================================================================
+
+PNR_EXE          ?= laypnr
+PNR_CMD           = $(PNR_EXE) -exit -no_splash
+PNR_HOOK_DIR      = $(ROOT)/tools/hooks
+PNR_EFFORT       ?= normal
+PNR_SEED         ?= 1
+
+# =============================================================================
+# Equivalence (eqcheck)
+# =============================================================================
+
+EQUIV_EXE        ?= eqcheck
+EQUIV_SCRIPT      = $(ROOT)/tools/eqcheck.sh
+EQUIV_JOB         = $(ROOT)/tools/eqcheck_job.yaml
+EQUIV_WALL_S     ?= 3600
+
+# =============================================================================
+# Simulation (Poppy)
+# =============================================================================
+
+SIM_EXE          ?= poppy
+
+# =============================================================================
+# Settings the tools read from the environment
+# =============================================================================
+
+TOOL_ENV = HOOK_DIR=$(PNR_HOOK_DIR) PNR_EFFORT=$(PNR_EFFORT) PNR_SEED=$(PNR_SEED) \
+           SYNTH_EXE=$(SYNTH_EXE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+           EQUIV_EXE=$(EQUIV_EXE) EQUIV_WALL_S=$(EQUIV_WALL_S)
+
+# Everything above, for the stages' content hashes
+TOOL_SETTINGS = $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(PNR_EXE) $(PNR_EFFORT) $(PNR_SEED) $(EQUIV_EXE)
