@@ -79,8 +79,11 @@ what the resets must clear:
 * The APB request seen by the core passes a two-flop synchronizer into
   ``clk``: two ``clk`` periods (2.2 ns).
 
-40 ns is four ``pclk`` periods, or 36 ``clk`` periods. Both resets may be
-asserted together or one at a time, in any phase of either clock.
+A reset may fall just after a ``pclk`` edge, so that the first edge which
+sees it comes nearly a period later. One more period covers that, which
+gives 40 ns, four ``pclk`` periods or 36 ``clk`` periods. Both clocks must
+run while either reset is low. Both resets may be asserted together or one at
+a time, in any phase of either clock.
 
 2.4 Access after a reset
 ------------------------
@@ -144,7 +147,9 @@ A command is accepted at a rising edge of ``clk`` where ``shrink_valid`` and
 3.3 AXI4 write master
 ---------------------
 
-The master writes only. It has no read channels.
+The master writes only. It has no read channels, and it has no AWLOCK,
+AWCACHE, AWPROT, AWQOS, AWREGION or user signals. The interconnect ties
+them to 0 (normal, non-bufferable, unprivileged, secure data access).
 
 .. table:: AXI4 ports
 
@@ -187,7 +192,8 @@ The master writes only. It has no read channels.
    apb_pslverr        out    1      error, valid while apb_pready is 1
    =================  =====  =====  ===========================================
 
-The APB protocol is AMBA APB with wait states (``apb_pready``). An access
+The protocol is AMBA APB3, with wait states (``apb_pready``) and error
+responses (``apb_pslverr``), and without ``pprot`` or ``pstrb``. An access
 takes at least four ``pclk`` cycles, because every register lives in the
 core clock domain.
 
@@ -207,8 +213,9 @@ core clock domain.
 Chains 0 to 39 run through the bank partitions (bank *b* holds chains
 10b to 10b+9), chains 40 to 55 through the core logic of the top, and chain
 56 through the APB logic on ``pclk``. ``scan_en`` must be 0 in functional
-operation. The chains are stitched after synthesis, so in the RTL the scan
-outputs are 0.
+operation. In shift mode both clocks run at 100 MHz. Shifting leaves the
+state undefined, so both resets must be applied before functional use. The
+chains are stitched after synthesis, so in the RTL the scan outputs are 0.
 
 4 Updates
 =========
@@ -216,7 +223,8 @@ outputs are 0.
 4.1 Rows and sums
 -----------------
 
-The tile holds rows 0 to 4,095. Row *r* lives in bank ``r[1:0]`` at local
+The tile holds rows 0 to 4,095 (``ROWS_PER_BANK`` = 1,024 rows in each of
+four banks, the built value). Row *r* lives in bank ``r[1:0]`` at local
 row ``r[11:2]``. Every row reads as +0.0 in all four elements after the
 core reset and after the row has been drained.
 
@@ -268,7 +276,8 @@ The buffet keeps a drain pointer *P*, which is 0 after the core reset. A
 command with bound *B* is accepted only while ``shrink_ready`` is 1.
 
 * If *B* is at least *P*, rows *P* to *B* are drained in ascending order and
-  *P* becomes *B* + 1 (0 after *B* = 4,095).
+  *P* becomes *B* + 1 (0 after *B* = 4,095). DRAIN_POINTER reads the new
+  value no later than the edge at which ``shrink_ready`` rises again.
 * If *B* is below *P*, nothing is drained. ERROR_COUNT is incremented,
   STATUS.BOUND_ERROR is set, and *P* is unchanged.
 
@@ -355,15 +364,16 @@ writes.
    0x00C   BASE_HI          RW      bits [7:0]: base address bits [39:32]
    0x010   AXI_ID           RW      bits [3:0]: ``m_axi_awid``
    0x014   DRAIN_POINTER    RO      bits [11:0]: the drain pointer *P*
-   0x020   UPDATE_COUNT     RC      updates accepted on all lanes
-   0x024   ROW_COUNT        RC      rows drained (taken from the bank partitions)
-   0x028   STALL_COUNT      RC      cycles with a lane valid and ``lane_ready`` 0
-   0x02C   SHRINK_COUNT     RC      shrink commands accepted, bound errors included
-   0x030   ERROR_COUNT      RC      bound errors plus AXI error responses
+   0x020   UPDATE_COUNT     RO/WC   updates accepted on all lanes
+   0x024   ROW_COUNT        RO/WC   rows drained (taken from the bank partitions)
+   0x028   STALL_COUNT      RO/WC   cycles with a lane valid and ``lane_ready`` 0
+   0x02C   SHRINK_COUNT     RO/WC   shrink commands accepted, bound errors included
+   0x030   ERROR_COUNT      RO/WC   bound errors plus AXI error responses
    ======  ===============  ======  =====================================================
 
 RW1C bits are cleared by writing 1 and keep their value when 0 is written. An
-RC counter is cleared to 0 by any write, whatever the data. Counters are 32
+RO/WC counter is read-only, and any write clears it to 0, whatever the data.
+Reads never change a register. Counters are 32
 bits and wrap. STALL_COUNT counts cycles out of reset only.
 
 A counter event in the same cycle as the clearing write is lost. A status
@@ -374,7 +384,10 @@ event in the same cycle as a clearing write leaves the bit set.
 
 BASE_LO, BASE_HI and AXI_ID may be written at any time. A drain uses the
 values sampled when its command was accepted, so a write during a drain
-takes effect from the next command.
+takes effect from the next command. A write that takes effect at the edge
+that accepts a command is not seen by that drain. A command accepted between
+the writes of BASE_LO and BASE_HI uses the new low and the old high half, so
+software changes the base only while no command can arrive.
 
 6.3 Access errors
 -----------------
@@ -410,7 +423,9 @@ memory or resource.
    Shrink while a drain is pending                  not possible: ``shrink_ready`` is 0
    Shrink and updates at the same edge              the updates are in the drain
    Two drains of one row (bounds wrap)              the second holds only updates after the first
-   APB write and core reset                         no effect, ``apb_pslverr`` = 1
+   APB access while the core is in reset            no effect, ``apb_pslverr`` = 1
+   APB write completing as ``rst_n`` falls          may end OKAY; the reset then sets the
+                                                    register to its reset value
    APB write interrupted by ``presetn``             done whole or not at all
    APB write to a counter and a counter event       counter reads 0 afterwards (event lost)
    APB write of STATUS and a status event           bit stays set
@@ -471,5 +486,6 @@ The testbench prints two figures, which the specification bounds.
                           holding rows 512 and 3,584
    =====================  =====================================================  =======
 
-An update that meets no contention reaches its SRAM write 11 ``clk`` edges
-after the edge that accepts it at the lane port. The limit is 12.
+An update that meets no contention reaches its SRAM write at the 11th
+``clk`` edge, counting the edge that accepts it at the lane port as the
+first. The limit is 12.
