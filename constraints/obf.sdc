@@ -1,0 +1,180 @@
+# =============================================================================
+# obf.sdc : top-level constraints, func and shift modes
+# =============================================================================
+# Times in ps, capacitance in fF. The mode comes from SIGNOFF_MODE (func by
+# default), which both the flow and sign-off set. The bank partitions are
+# timed by their own views, so only top ports and leaf cells are named here.
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
+
+# =============================================================================
+# Clock clk (core)
+# =============================================================================
+
+if {$mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1111
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# =============================================================================
+# Clock pclk (APB)
+# =============================================================================
+
+set pclk_period 10000
+
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold  8   [get_clocks pclk]
+
+# =============================================================================
+# Crossings between clk and pclk
+# =============================================================================
+# Register accesses cross by a four-phase handshake: request and acknowledge
+# pass two-flop synchronizers, and the address and data words are held until
+# the other side has seen the request. One core period bounds every crossing,
+# so a held word settles well inside the two destination edges that the
+# synchronizer takes. Hold does not apply between unrelated clocks.
+
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold between unrelated clocks: see the crossing bound above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The same handshake from the APB side into the core.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between unrelated clocks: see the crossing bound above.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The staging SRAMs have a typical view only, so they carry twice the OCV derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# scan_en selects the mode: 0 in func, 1 in shift. Capture is not timed apart.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+set_load 2 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival pclk]
+
+# =============================================================================
+# Lanes (clk)
+# =============================================================================
+
+set_input_delay  {*}$core_outside -max 450 [get_ports {lane_valid* lane_row* lane_data*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {lane_valid* lane_row* lane_data*}]
+set_output_delay {*}$core_outside -max 500 [get_ports lane_ready*]
+set_output_delay {*}$core_outside -min 0   [get_ports lane_ready*]
+
+# =============================================================================
+# Shrink command (clk)
+# =============================================================================
+
+set_input_delay  {*}$core_outside -max 500 [get_ports {shrink_valid shrink_bound*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {shrink_valid shrink_bound*}]
+set_output_delay {*}$core_outside -max 500 [get_ports shrink_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports shrink_ready]
+
+# =============================================================================
+# AXI4 write master (clk)
+# =============================================================================
+
+set axi_inputs  [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp*}]
+set axi_outputs [get_ports {m_axi_awvalid m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awsize*
+                            m_axi_awburst* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast
+                            m_axi_bready}]
+
+set_input_delay  {*}$core_outside -max 550 $axi_inputs
+set_input_delay  {*}$core_outside -min 0   $axi_inputs
+set_output_delay {*}$core_outside -max 600 $axi_outputs
+set_output_delay {*}$core_outside -min 0   $axi_outputs
+
+# =============================================================================
+# APB (pclk)
+# =============================================================================
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# =============================================================================
+# Resets
+# =============================================================================
+# Both resets are asserted asynchronously and released through synchronizers.
+# Assertion is bounded to one period of the reset's own clock, output budget
+# included, so the gated handshake outputs fall before the next edge that the
+# other side samples.
+
+set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside  -max 0 [get_ports presetn]
+set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
+
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous assertion: the bound above replaces the hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+# Asynchronous assertion: the bound above replaces the hold check.
+set_false_path -hold -from [get_ports presetn]
+
+# =============================================================================
+# Scan ports
+# =============================================================================
+# Chains 0 to 55 shift on clk and chain 56 on pclk. In func the core chains'
+# ports get the shares of the cycle that bank ports get, 40% in and 40% out.
+
+if {$mode eq "shift"} {
+    set scan_in_max  4000
+    set scan_out_max 4000
+} else {
+    set scan_in_max  [expr {round(0.40 * $clk_period)}]
+    set scan_out_max [expr {round(0.40 * $clk_period)}]
+}
+
+set apb_chain     56
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$core_outside -max $scan_in_max  [get_ports "scan_en $core_scan_in"]
+set_input_delay  {*}$core_outside -min 0             [get_ports "scan_en $core_scan_in"]
+set_output_delay {*}$core_outside -max $scan_out_max [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0             [get_ports $core_scan_out]
+
+set_input_delay  {*}$apb_outside  -max 4000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay  {*}$apb_outside  -min 0    [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside  -max 4000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside  -min 0    [get_ports "scan_out\[$apb_chain\]"]
