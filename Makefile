@@ -1,0 +1,275 @@
+# =============================================================================
+# Makefile : Nathdwara-OBF implementation flow
+# =============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eo pipefail -c
+.DEFAULT_GOAL  := help
+.DELETE_ON_ERROR:
+
+ROOT           := $(CURDIR)
+BUILD          := build
+PYTHON         ?= python3
+THREADS        ?= 8
+CPUS           ?=
+PIN_CPUS        = $(if $(CPUS),taskset -c $(CPUS))
+
+include tools/tools.mk
+include flow/obf_bank.mk
+
+# =============================================================================
+# Kit
+# =============================================================================
+# ASAP7 is read where it lies. RVT is named first because the constraints'
+# port driver (BUFx2_ASAP7_75t_R) comes from it.
+
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR         = $(PLATFORM_DIR)/lef
+VT_TAGS         = R L SL
+
+corner_libs     = $(foreach vt,$(VT_TAGS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SLOW_LIB_FILES  = $(strip $(call corner_libs,SS))
+FAST_LIB_FILES  = $(strip $(call corner_libs,FF))
+TYP_LIB_FILES   = $(strip $(call corner_libs,TT))
+TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of the netlist: the kit's small cells with poor pin access,
+# scan flops (swapped in after the floorplan) and the flops without a scan twin.
+DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# =============================================================================
+# Stage machinery
+# =============================================================================
+# A stage reruns when the content of its inputs or settings changes: its .hash
+# file is rewritten only when the hash differs, and the stage depends on it.
+
+FORCE:
+
+# $(call hash_files,FILES,SETTINGS)
+define hash_files
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; printf '%s\n' "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# $(call run_stage,LOG,COMMAND)
+define run_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "run: $(1)"
+	@start=$$(date +%s); \
+	if ! ( cd $(ROOT) && $(2) ) > $(@D)/logs/$(1).log 2>&1; then \
+	    tail -n 40 $(@D)/logs/$(1).log; echo "failed: $(1) (log $(@D)/logs/$(1).log)"; exit 1; \
+	fi; \
+	echo "done: $(1) in $$(( $$(date +%s) - start )) s"
+endef
+
+KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
+          SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+          TYP_LIB_FILES="$(TYP_LIB_FILES)" THREADS=$(THREADS) $(TOOL_ENV)
+
+# =============================================================================
+# Bank partition: obf_bank
+# =============================================================================
+
+BANK_RTL       ?= $(shell $(PYTHON) flow/rtl_files.py --top $(BANK) rtl/*.sv 2>/dev/null)
+BANK_MACRO_LIB  = $(LIB_DIR)/$(BANK_SRAM).lib
+BANK_MACRO_LEF  = $(LEF_DIR)/$(BANK_SRAM).lef
+
+BANK_ENV = $(KIT_ENV) DESIGN=$(BANK) SDC_FILE=$(ROOT)/$(BANK_SDC) SIGNOFF_MODE=func \
+           MACRO_LEFS="$(BANK_MACRO_LEF)" MACRO_LIB_FILES="$(BANK_MACRO_LIB)" \
+           RESULTS_DIR=$(ROOT)/$(BANK_DIR) REPORTS_DIR=$(ROOT)/$(BANK_DIR)/reports \
+           DONT_USE_CELLS="$(DONT_USE)" $(BANK_LAYER_ENV)
+
+BANK_SETTINGS = $(TOOL_SETTINGS) $(THREADS) $(DONT_USE) $(PLATFORM_DIR) $(BANK_LAYER_ENV)
+
+# Synthesis
+$(BANK_DIR)/1_synth.hash: $(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT) FORCE
+	@test -n "$(BANK_RTL)" || { echo "no RTL for $(BANK)"; exit 1; }
+	$(call hash_files,$(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT),$(BANK_SETTINGS) $(BANK_RESETS) $(BANK_RTL))
+
+$(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.hash
+	$(call run_stage,1_synth,env $(BANK_ENV) RTL_FILES="$(BANK_RTL)" SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="$(BANK_RESETS)" SYNTH_NETLIST=$(ROOT)/$@ \
+	    SYNTH_STAGES_DIR=$(ROOT)/$(BANK_DIR)/synth_stages $(PIN_CPUS) $(SYNTH_CMD))
+	@$(PYTHON) flow/cell_report.py $@ --macros $(BANK_SRAM) | tee $(BANK_DIR)/reports/1_synth.cells
+
+# Floorplan, scan swap and power grid
+$(BANK_DIR)/2_1_floorplan.hash: $(BANK_DIR)/1_synth.v FORCE
+	$(call hash_files,$< flow/load.tcl flow/floorplan_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_FLOORPLAN_ENV))
+
+$(BANK_DIR)/2_1_floorplan.odb: $(BANK_DIR)/2_1_floorplan.hash
+	$(call run_stage,2_1_floorplan,env $(BANK_ENV) $(BANK_FLOORPLAN_ENV) IN_NETLIST=$(ROOT)/$(BANK_DIR)/1_synth.v \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/floorplan_bank.tcl)
+
+$(BANK_DIR)/2_2_scan.hash: $(BANK_DIR)/2_1_floorplan.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/scan_swap.tcl $(BANK_SDC),$(BANK_SETTINGS))
+
+$(BANK_DIR)/2_2_scan.odb: $(BANK_DIR)/2_2_scan.hash
+	$(call run_stage,2_2_scan,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_1_floorplan.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/scan_swap.tcl)
+
+$(BANK_DIR)/2_3_pdn.hash: $(BANK_DIR)/2_2_scan.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/pdn_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PDN_ENV))
+
+$(BANK_DIR)/2_3_pdn.odb: $(BANK_DIR)/2_3_pdn.hash
+	$(call run_stage,2_3_pdn,env $(BANK_ENV) $(BANK_PDN_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_2_scan.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/pdn_bank.tcl)
+
+# Placement: timing-driven global placement, then repair and legalization
+$(BANK_DIR)/3_1_gplace.hash: $(BANK_DIR)/2_3_pdn.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/place.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
+
+$(BANK_DIR)/3_1_gplace.odb: $(BANK_DIR)/3_1_gplace.hash
+	$(call run_stage,3_1_gplace,env $(BANK_ENV) $(BANK_PLACE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_3_pdn.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/place.tcl)
+
+$(BANK_DIR)/3_2_place.hash: $(BANK_DIR)/3_1_gplace.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/repair.tcl $(BANK_SDC),$(BANK_SETTINGS))
+
+$(BANK_DIR)/3_2_place.odb: $(BANK_DIR)/3_2_place.hash
+	$(call run_stage,3_2_place,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_1_gplace.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) OUT_NETLIST=$(ROOT)/$(@:.odb=.v) \
+	    $(PIN_CPUS) $(PNR_CMD) flow/repair.tcl)
+	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(BANK_SRAM) | tee $(BANK_DIR)/reports/3_2_place.cells
+
+# Abstract for the top: LEF and one timing view a corner, each corner in a
+# session of its own, from constraints without the port driver.
+$(BANK_DIR)/abstract.sdc: $(BANK_SDC)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(BANK_DIR)/abstract.hash: $(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc FORCE
+	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl flow/abstract.tcl,$(BANK_SETTINGS))
+
+$(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
+	$(call run_stage,abstract_slow,env $(BANK_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb OUT_LEF=$(ROOT)/$@ \
+	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_slow.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,abstract_fast,env $(BANK_ENV) CORNERS=fast SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb \
+	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_fast.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+
+$(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef ;
+
+# Flow check: constraints, macros and supplies of the placed bank
+$(BANK_DIR)/reports/check_flow.rpt: $(BANK_DIR)/3_2_place.odb flow/check_flow.tcl FORCE
+	$(call run_stage,check_flow,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb SRAM_MASTER=$(BANK_SRAM) \
+	    CHECK_REPORT=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/check_flow.tcl)
+	@cat $@
+
+# Any script on a bank database, for study: make bank-run SCRIPT=x.tcl DB=3_2_place
+DB ?= 3_2_place
+.PHONY: bank-run
+bank-run:
+	@env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/$(DB).odb $(PIN_CPUS) $(PNR_CMD) $(SCRIPT)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check
+bank-synth:     $(BANK_DIR)/1_synth.v
+bank-floorplan: $(BANK_DIR)/2_3_pdn.odb
+bank-place:     $(BANK_DIR)/3_2_place.odb
+bank-abstract:  $(BANK_DIR)/$(BANK).lef
+bank-check:     $(BANK_DIR)/reports/check_flow.rpt
+
+# =============================================================================
+# Top: obf
+# =============================================================================
+# The top is synthesized with the bank as a black box, timed by the bank's
+# slow view when TOP_BANK_VIEW=abstract.
+
+TOP             = obf
+TOP_DIR         = $(BUILD)/obf
+TOP_SDC         = constraints/obf.sdc
+TOP_SRAM        = fakeram7_64x256
+TOP_RESETS      = rst_n presetn
+TOP_BANK_VIEW  ?= blackbox
+TOP_RTL        ?= $(shell $(PYTHON) flow/rtl_files.py --top $(TOP) --box $(BANK) rtl/*.sv 2>/dev/null)
+TOP_MACRO_LIB   = $(LIB_DIR)/$(TOP_SRAM).lib
+TOP_MACRO_LEF   = $(LEF_DIR)/$(TOP_SRAM).lef
+TOP_BANK_LIB    = $(if $(filter abstract,$(TOP_BANK_VIEW)),$(BANK_DIR)/$(BANK)_slow.lib)
+
+TOP_ENV = $(KIT_ENV) DESIGN=$(TOP) SDC_FILE=$(ROOT)/$(TOP_SDC) SIGNOFF_MODE=func \
+          RESULTS_DIR=$(ROOT)/$(TOP_DIR) REPORTS_DIR=$(ROOT)/$(TOP_DIR)/reports \
+          DONT_USE_CELLS="$(DONT_USE)"
+
+$(TOP_DIR)/1_synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LIB) FORCE
+	@test -n "$(TOP_RTL)" || { echo "no RTL for $(TOP)"; exit 1; }
+	$(call hash_files,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LIB),$(TOOL_SETTINGS) $(THREADS) $(DONT_USE) $(TOP_RESETS) $(TOP_RTL))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
+	$(call run_stage,1_synth,env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    MACRO_LIB_FILES="$(TOP_MACRO_LIB) $(addprefix $(ROOT)/,$(TOP_BANK_LIB))" SYNTH_BLACKBOXES=$(BANK) \
+	    SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="$(TOP_RESETS)" SYNTH_NETLIST=$(ROOT)/$@ \
+	    SYNTH_STAGES_DIR=$(ROOT)/$(TOP_DIR)/synth_stages $(PIN_CPUS) $(SYNTH_CMD))
+	@$(PYTHON) flow/cell_report.py $@ --macros $(TOP_SRAM) $(BANK) | tee $(TOP_DIR)/reports/1_synth.cells
+
+.PHONY: top-synth
+top-synth: $(TOP_DIR)/1_synth.v
+
+# =============================================================================
+# Equivalence of the bank's placed netlist with its RTL
+# =============================================================================
+# Compared in functional mode (scan_en at 0) without the scan outputs, which
+# the chains will drive.
+
+$(BANK_DIR)/eqcheck.done: $(BANK_DIR)/3_2_place.odb $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	$(call run_stage,eqcheck,env $(TOOL_ENV) THREADS=$(THREADS) PYTHON=$(PYTHON) $(PIN_CPUS) \
+	    $(EQUIV_SCRIPT) $(BANK_DIR)/eqcheck $(BANK) $(ROOT)/$(BANK_DIR)/3_2_place.v $(ROOT)/$(BANK_DIR)/synth_stages \
+	    "$(SLOW_LIB_FILES) $(BANK_MACRO_LIB)" clk "scan_en=0" scan_out $(addprefix $(ROOT)/,$(BANK_RTL)))
+	@touch $@
+
+.PHONY: eqcheck
+eqcheck: $(BANK_DIR)/eqcheck.done
+
+# =============================================================================
+# Groups and CI
+# =============================================================================
+# flow/obf.mk adds the top's floorplan and placement to these groups.
+
+.PHONY: synth floorplan place ci-flow
+synth:     bank-synth top-synth
+floorplan: bank-floorplan
+place:     bank-place
+
+ci-flow: bank-place bank-check
+
+-include flow/obf.mk
+-include model/model.mk
+
+# =============================================================================
+# Help and cleaning
+# =============================================================================
+
+.PHONY: help clean-bank clean-top
+help:
+	@echo "Nathdwara-OBF flow (build output in $(BUILD)/LEVEL/)"
+	@echo ""
+	@echo "  make bank-synth       synthesize obf_bank              -> $(BANK_DIR)/1_synth.v"
+	@echo "  make bank-floorplan   outline, SRAMs, pins, taps, scan flops, power grid"
+	@echo "                                                         -> $(BANK_DIR)/2_3_pdn.odb"
+	@echo "  make bank-place       global placement and repair      -> $(BANK_DIR)/3_2_place.odb"
+	@echo "  make bank-abstract    LEF and slow and fast timing views of the placed bank"
+	@echo "  make bank-check       constraints, macros and supplies of the placed bank"
+	@echo "  make top-synth        synthesize obf, bank as a black box (TOP_BANK_VIEW=abstract"
+	@echo "                        times it by the bank's slow view) -> $(TOP_DIR)/1_synth.v"
+	@echo "  make synth | floorplan | place    every level"
+	@echo "  make ci-flow          bank through placement, then the flow check"
+	@echo "  make eqcheck          prove the bank's placed netlist equal to its RTL"
+	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
+	@echo "  make clean-bank | clean-top"
+	@echo ""
+	@echo "  THREADS=$(THREADS) (threads a run)  CPUS= (cores to pin to, e.g. 0-7)"
+	@echo "  Stages rerun when the content of their inputs or settings changes."
+
+clean-bank:
+	rm -rf $(BANK_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)/1_synth.* $(TOP_DIR)/reports/1_synth.* $(TOP_DIR)/synth_stages

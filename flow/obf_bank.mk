@@ -1,0 +1,55 @@
+# =============================================================================
+# obf_bank.mk : bank partition settings by stage
+# =============================================================================
+
+BANK            = obf_bank
+BANK_DIR        = $(BUILD)/obf_bank
+BANK_SDC        = constraints/obf_bank.sdc
+BANK_SRAM       = fakeram_256x128
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+BANK_RESETS     = rst_n
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Rows above the SRAMs hold the ingress and drain logic under the pins. The
+# channel between the two macros of a pair is twice the halo, so it keeps no
+# rows and leaves the outer macro's pins free to climb from M4 to M5 and M6.
+
+BANK_UTILIZATION  = 0.53
+BANK_MACRO_HALO   = 2.16
+BANK_CHANNEL      = 4.32
+BANK_NORTH_STRIP  = 10.8
+BANK_CORE_MARGIN  = 2.16
+BANK_TAP_DISTANCE = 25
+
+BANK_FLOORPLAN_ENV = CORE_UTILIZATION=$(BANK_UTILIZATION) MACRO_HALO=$(BANK_MACRO_HALO) \
+                     MACRO_CHANNEL=$(BANK_CHANNEL) NORTH_STRIP=$(BANK_NORTH_STRIP) \
+                     CORE_MARGIN=$(BANK_CORE_MARGIN) TAP_DISTANCE=$(BANK_TAP_DISTANCE) \
+                     SRAM_MASTER=$(BANK_SRAM) PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5
+
+# =============================================================================
+# Power grid
+# =============================================================================
+# M1 and M2 rails, M5 and M6 straps, supply pins on M6. M5 crosses the SRAMs'
+# M4 supply pins.
+
+BANK_PDN_ENV    = PDN_PIN_LAYER=M6 PDN_STRAP_PITCH=5.4 SRAM_MASTER=$(BANK_SRAM)
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+BANK_PLACE_DENSITY = 0.60
+BANK_PLACE_ENV  = PLACE_DENSITY=$(BANK_PLACE_DENSITY)
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+# M1 stays inside the cells.
+
+BANK_LAYER_ENV  = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4 MAX_CLOCK_LAYER=M6
