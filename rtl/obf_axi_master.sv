@@ -1,0 +1,253 @@
+// ============================================================================
+// obf_axi_master.sv : AXI4 write master for drained rows
+// ============================================================================
+
+module obf_axi_master
+  import obf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+
+  // Drain
+  input  logic                              drain_start,
+  input  logic [AXI_ADDR_BITS-1:5]          drain_address,
+  input  logic [ROW_BITS-1:0]               drain_beats,
+  input  logic [AXI_ID_BITS-1:0]            drain_id,
+  output logic                              address_busy,
+
+  // Staging buffers
+  input  logic [1:0]                        buffer_closed,
+  input  logic [1:0][6:0]                   buffer_beats,
+  input  logic [1:0]                        buffer_first_upper,
+  input  logic [1:0]                        buffer_last_lower,
+  input  logic [1:0]                        buffer_ends_drain,
+  input  logic [1:0][3:0]                   buffer_start_beat,
+  output logic [1:0]                        buffer_release,
+  output logic                              read_enable,
+  output logic                              read_buffer,
+  output logic [5:0]                        read_index,
+  output logic                              read_data_buffer,
+  input  logic [AXI_DATA_BITS-1:0]          read_data,
+
+  // Write address channel
+  output logic                              m_axi_awvalid,
+  input  logic                              m_axi_awready,
+  output logic [AXI_ID_BITS-1:0]            m_axi_awid,
+  output logic [AXI_ADDR_BITS-1:0]          m_axi_awaddr,
+  output logic [7:0]                        m_axi_awlen,
+  output logic [2:0]                        m_axi_awsize,
+  output logic [1:0]                        m_axi_awburst,
+
+  // Write data channel
+  output logic                              m_axi_wvalid,
+  input  logic                              m_axi_wready,
+  output logic [AXI_DATA_BITS-1:0]          m_axi_wdata,
+  output logic [AXI_DATA_BITS/8-1:0]        m_axi_wstrb,
+  output logic                              m_axi_wlast,
+
+  // Write response channel
+  input  logic                              m_axi_bvalid,
+  output logic                              m_axi_bready,
+  input  logic [1:0]                        m_axi_bresp,
+
+  output logic                              axi_error
+);
+
+  localparam int BEAT_BITS        = $clog2(BURST_BEATS);
+  localparam int DRAIN_BURSTS     = TILE_ROWS / 2 / BURST_BEATS + 1;
+  localparam int BURST_COUNT_BITS = $clog2(2 * DRAIN_BURSTS);
+  localparam int HALF_STROBES     = AXI_DATA_BITS / 16;
+
+  // ==========================================================================
+  // Write address channel
+  // ==========================================================================
+
+  // Bursts end at the drain's last beat or at a 512-byte boundary, so every
+  // burst after the first starts on such a boundary.
+  logic [AXI_ADDR_BITS-1:5]   next_address_q;
+  logic [ROW_BITS-1:0]        beats_left_q;
+  logic                       awvalid_q;
+  logic [AXI_ADDR_BITS-1:5]   awaddr_q;
+  logic [BEAT_BITS-1:0]       awlen_q;
+  logic [AXI_ID_BITS-1:0]     awid_q;
+
+  logic [BEAT_BITS:0]         burst_room;
+  logic [BEAT_BITS:0]         burst_beats;
+  logic                       address_load;
+  logic                       address_done;
+
+  assign burst_room   = (BEAT_BITS+1)'(BURST_BEATS) - (BEAT_BITS+1)'(next_address_q[BEAT_BITS+4:5]);
+  assign burst_beats  = (beats_left_q < ROW_BITS'(burst_room)) ? (BEAT_BITS+1)'(beats_left_q) : burst_room;
+  assign address_load = (beats_left_q != '0) & (!awvalid_q | m_axi_awready);
+  assign address_done = awvalid_q & m_axi_awready;
+  assign address_busy = beats_left_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beats_left_q <= '0;
+      awvalid_q    <= 1'b0;
+    end else begin
+      if (drain_start) begin
+        beats_left_q <= drain_beats;
+      end else if (address_load) begin
+        beats_left_q <= beats_left_q - ROW_BITS'(burst_beats);
+      end
+      if (address_load) begin
+        awvalid_q <= 1'b1;
+      end else if (m_axi_awready) begin
+        awvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      next_address_q <= drain_address;
+    end else if (address_load) begin
+      next_address_q <= {next_address_q[AXI_ADDR_BITS-1:BEAT_BITS+5] + 1'b1, BEAT_BITS'(0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_load) begin
+      awaddr_q <= next_address_q;
+      awlen_q  <= BEAT_BITS'(burst_beats - 1'b1);
+      awid_q   <= drain_id;
+    end
+  end
+
+  assign m_axi_awvalid = awvalid_q & reset_n;
+  assign m_axi_awid    = awid_q;
+  assign m_axi_awaddr  = {awaddr_q, 5'b0};
+  assign m_axi_awlen   = 8'(awlen_q);
+  assign m_axi_awsize  = 3'b101;
+  assign m_axi_awburst = 2'b01;
+
+  // ==========================================================================
+  // Staging reads
+  // ==========================================================================
+
+  logic                       read_buffer_q;
+  logic [5:0]                 read_index_q;
+  logic                       burst_opens_q;
+
+  logic                       stage_full_q;
+  logic                       stage_buffer_q;
+  logic                       stage_low_q;
+  logic                       stage_high_q;
+  logic                       stage_last_q;
+  logic                       stage_first_q;
+  logic                       stage_release_q;
+
+  logic                       wvalid_q;
+  logic [AXI_DATA_BITS-1:0]   wdata_q;
+  logic                       wstrb_low_q;
+  logic                       wstrb_high_q;
+  logic                       wlast_q;
+
+  logic [BURST_COUNT_BITS-1:0] open_bursts_q;
+
+  logic                       stage_move;
+  logic                       issue;
+  logic                       final_beat;
+  logic [3:0]                 beat_position;
+  logic                       beat_low;
+  logic                       beat_high;
+  logic                       beat_last;
+
+  // A burst's first beat waits in the stage until its address is issued
+  assign stage_move = stage_full_q
+                    & (!wvalid_q | m_axi_wready)
+                    & (!stage_first_q | (open_bursts_q != '0));
+
+  // The memory output holds the staged beat, so a read is issued only when
+  // the stage is empty or moves on at this edge.
+  assign issue = buffer_closed[read_buffer_q] & (!stage_full_q | stage_move);
+
+  assign final_beat    = {1'b0, read_index_q} == buffer_beats[read_buffer_q] - 7'd1;
+  assign beat_position = buffer_start_beat[read_buffer_q] + read_index_q[3:0];
+  assign beat_low      = !((read_index_q == '0) & buffer_first_upper[read_buffer_q]);
+  assign beat_high     = !(final_beat & buffer_last_lower[read_buffer_q]);
+  assign beat_last     = (beat_position == 4'hF) | (final_beat & buffer_ends_drain[read_buffer_q]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_buffer_q  <= 1'b0;
+      read_index_q   <= '0;
+      burst_opens_q  <= 1'b1;
+      stage_full_q   <= 1'b0;
+      wvalid_q       <= 1'b0;
+      open_bursts_q  <= '0;
+    end else begin
+      if (issue) begin
+        read_buffer_q <= final_beat ? !read_buffer_q : read_buffer_q;
+        read_index_q  <= final_beat ? 6'd0 : read_index_q + 6'd1;
+        burst_opens_q <= beat_last;
+      end
+      stage_full_q  <= issue | (stage_full_q & !stage_move);
+      if (stage_move) begin
+        wvalid_q <= 1'b1;
+      end else if (m_axi_wready) begin
+        wvalid_q <= 1'b0;
+      end
+      open_bursts_q <= open_bursts_q
+                     + BURST_COUNT_BITS'(address_done)
+                     - BURST_COUNT_BITS'(stage_move & stage_first_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      stage_buffer_q  <= read_buffer_q;
+      stage_low_q     <= beat_low;
+      stage_high_q    <= beat_high;
+      stage_last_q    <= beat_last;
+      stage_first_q   <= burst_opens_q;
+      stage_release_q <= final_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_move) begin
+      wdata_q      <= read_data;
+      wstrb_low_q  <= stage_low_q;
+      wstrb_high_q <= stage_high_q;
+      wlast_q      <= stage_last_q;
+    end
+  end
+
+  always_comb begin
+    buffer_release                 = '0;
+    buffer_release[stage_buffer_q] = stage_move & stage_release_q;
+  end
+
+  assign read_enable      = issue;
+  assign read_buffer      = read_buffer_q;
+  assign read_index       = read_index_q;
+  assign read_data_buffer = stage_buffer_q;
+
+  assign m_axi_wvalid = wvalid_q & reset_n;
+  assign m_axi_wdata  = wdata_q;
+  assign m_axi_wstrb  = {{HALF_STROBES{wstrb_high_q}}, {HALF_STROBES{wstrb_low_q}}};
+  assign m_axi_wlast  = wlast_q;
+
+  // ==========================================================================
+  // Write response channel
+  // ==========================================================================
+
+  // The ready output is the reset synchronizer's flop itself, so that it is
+  // set in every cycle out of reset.
+  logic response_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      response_error_q <= 1'b0;
+    end else begin
+      response_error_q <= m_axi_bvalid & (m_axi_bresp != 2'b00);
+    end
+  end
+
+  assign m_axi_bready = reset_n;
+  assign axi_error    = response_error_q;
+
+endmodule
