@@ -18,6 +18,7 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 600
 NOTCH_PIN_REACH_UM = 20.0
+LOCAL_NET_PINS = 16
 BANK_MAX_LAYER = "M6"
 TOP_MAX_LAYER = "M7"
 TOP_SUPPLY_LAYERS = {"M8", "M9"}
@@ -30,6 +31,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
+SYNCHRONIZER = re.compile(r"(^|\.)u_\w*(sync|reset)\w*\.")
 
 # DEF orientations: how each maps a master's west edge
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
@@ -49,16 +51,20 @@ Master = collections.namedtuple("Master", "name cls width height pins")
 MasterPin = collections.namedtuple("MasterPin", "direction use layers rects")
 
 
-def read_lef(path, masters, layers):
+def read_lef(path, masters, layers, others=None):
+    """Masters by name; routing and cut layers in order, other layers in others."""
     text = read_text(path)
     lines = [line.split("#")[0].strip() for line in text.splitlines()]
     index = 0
     while index < len(lines):
         words = lines[index].split()
         if words[:1] == ["LAYER"] and len(words) == 2 and index + 1 < len(lines):
-            kind = next((l.split() for l in lines[index + 1:index + 4] if l.startswith("TYPE")), None)
-            if kind and kind[1].rstrip(";") in ("ROUTING", "CUT") and words[1] not in layers:
-                layers.append(words[1])
+            kind = next((l.replace(";", " ").split() for l in lines[index + 1:index + 4] if l.startswith("TYPE")), None)
+            if kind and kind[1] in ("ROUTING", "CUT"):
+                if words[1] not in layers:
+                    layers.append(words[1])
+            elif kind and others is not None:
+                others.add(words[1])
         if words[:1] == ["MACRO"] and len(words) == 2:
             index = read_macro(lines, index, words[1], masters)
             continue
@@ -181,9 +187,9 @@ class Design:
         for statement in self._statements(section):
             words = statement.split()
             place = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", statement)
-            if not place:
-                raise CheckError(f"component without placement status: {statement[:80]}")
-            status, x, y, orient = place.groups()
+            if len(words) < 3:
+                raise CheckError(f"component without master: {statement[:80]}")
+            status, x, y, orient = place.groups() if place else ("UNPLACED", None, None, None)
             x = self.um(int(x)) if x else None
             y = self.um(int(y)) if y else None
             found[words[1]] = Component(words[1], words[2], status, x, y, orient)
@@ -527,10 +533,13 @@ def pin_side(master):
 
 
 def logic_centre(design, instance, masters):
-    """Mean place of the cells that share a signal net with an instance."""
+    """Median place of the cells on an instance's data nets.
+
+    Nets of more than LOCAL_NET_PINS pins (clock, reset, scan enable) are left
+    out, since their cells lie all over the die."""
     xs, ys = [], []
     for connections, _ in design.nets.values():
-        if not any(inst == instance for inst, _ in connections):
+        if len(connections) > LOCAL_NET_PINS or not any(inst == instance for inst, _ in connections):
             continue
         for inst, _ in connections:
             other = design.components.get(inst)
@@ -542,7 +551,7 @@ def logic_centre(design, instance, masters):
                 ys.append((box[1] + box[3]) / 2)
     if not xs:
         return None
-    return sum(xs) / len(xs), sum(ys) / len(ys)
+    return sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]
 
 
 def check_sram_orientation(report, level, design, masters):
@@ -564,7 +573,7 @@ def check_sram_orientation(report, level, design, masters):
             continue
         toward = "east" if centre[0] > middle else "west"
         report.item(f"{level}/orientation/{name}", component.orient in ("N", "FN") and facing == toward,
-                    f"{orient}, pins face {facing}, its logic lies {toward} (mean x {centre[0]:.1f} um)")
+                    f"{orient}, pins face {facing}, its logic lies {toward} (median x {centre[0]:.1f} um)")
 
 
 def check_bank_orientation(report, design, masters, bank_lef):
@@ -609,11 +618,11 @@ def check_layers(report, level, design, layers, settings, variable, limit, suppl
         report.item(f"{level}/layers/supply", not high, f"supply wires up to {limit}" if not high else f"on {high}")
 
 
-def check_abstract_layers(report, bank_lef, layers):
+def check_abstract_layers(report, bank_lef, layers, others):
     top = layer_level(BANK_MAX_LAYER, layers)
     used = set()
     for pin in bank_lef.pins.values():
-        used |= pin.layers
+        used |= pin.layers - others
     high = sorted(layer for layer in used if layer_level(layer, layers) > top)
     report.item("bank/abstract/layers", not high,
                 f"pins and obstructions up to {BANK_MAX_LAYER}, M7 free for the top" if not high else f"above {BANK_MAX_LAYER}: {high}")
@@ -705,7 +714,7 @@ def check_scan(report, level, design, masters):
                 f"{len(flops)} scan flops with SE on scan_en" + (f", not: {some(loose)}" if loose else ""))
 
     plain = sorted(name for name, c in design.components.items() if PLAIN_FLOP.match(c.master))
-    unsynchronized = [name for name in plain if not re.search(r"sync|reset", name)]
+    unsynchronized = [name for name in plain if not SYNCHRONIZER.search(name)]
     report.item(f"{level}/scan/plain_flops", not unsynchronized,
                 f"{len(plain)} flops without scan, all in synchronizers"
                 if not unsynchronized else f"flops without scan outside synchronizers: {some(unsynchronized)}")
@@ -714,7 +723,7 @@ def check_scan(report, level, design, masters):
 
 
 def check_chains(report, level, design, netlist, flops):
-    own = [name for name in flops if netlist.net_of.get((name, "SI")) == netlist.net_of.get((name, "QN"))]
+    own = [name for name in flops if netlist.source(netlist.net_of.get((name, "SI"))) == (name, "QN")]
     if len(own) == len(flops):
         report.item(f"{level}/scan/chains", False, f"not stitched: all {len(flops)} scan flops read their own QN on SI")
         return
@@ -779,9 +788,9 @@ def main():
 
     report = Report()
     try:
-        masters, layers = {}, []
+        masters, layers, others = {}, [], set()
         for path in args.lef:
-            read_lef(path, masters, layers)
+            read_lef(path, masters, layers, others)
         bank_masters = {}
         read_lef(args.bank_lef, bank_masters, [])
         if "obf_bank" not in bank_masters:
@@ -812,7 +821,7 @@ def main():
         check_scan(report, "bank", bank, masters)
         check_layers(report, "top", top, layers, settings, "TOP_LAYER_ENV", TOP_MAX_LAYER, TOP_SUPPLY_LAYERS)
         check_layers(report, "bank", bank, layers, settings, "BANK_LAYER_ENV", BANK_MAX_LAYER)
-        check_abstract_layers(report, bank_masters["obf_bank"], layers)
+        check_abstract_layers(report, bank_masters["obf_bank"], layers, others)
     except (CheckError, OSError, ValueError, KeyError, AttributeError, IndexError, StopIteration) as error:
         print(f"FAIL check: cannot run: {type(error).__name__}: {error}")
         print(f"{report.passed} passed, {report.failed + 1} failed")

@@ -10,6 +10,7 @@
 
 TOP_BANK_LEF      ?= $(BANK_DIR)/$(BANK).lef
 TOP_BANK_SLOW_LIB ?= $(BANK_DIR)/$(BANK)_slow.lib
+TOP_BANK_FAST_LIB ?= $(BANK_DIR)/$(BANK)_fast.lib
 TOP_THREADS       ?= 4
 
 # =============================================================================
@@ -41,7 +42,8 @@ TOP_FLOORPLAN_ENV = BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) CORE_MARGIN=$(TO
 # target density keeps them from piling up along the banks' pin edges.
 
 TOP_PLACE_DENSITY = 0.45
-TOP_PLACE_ENV     = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+TOP_SCAN_CHAINS   = clk:40-55 pclk:56
+TOP_PLACE_ENV     = PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
 
 # =============================================================================
 # Routing layers
@@ -54,10 +56,11 @@ TOP_LAYER_ENV     = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4
 # Stages
 # =============================================================================
 
-TOP_VIEWS     = $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB)
-TOP_PNR_ENV   = $(TOP_ENV) THREADS=$(TOP_THREADS) CORNERS=slow BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
-                MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_BANK_LEF))" \
-                MACRO_LIB_FILES="$(TOP_MACRO_LIB) $(abspath $(TOP_BANK_SLOW_LIB))" $(TOP_LAYER_ENV)
+TOP_VIEWS     = $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
+TOP_PNR_ENV   = $(TOP_ENV) THREADS=$(TOP_THREADS) BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
+                MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_BANK_LEF))" MACRO_LIB_FILES="$(TOP_MACRO_LIB)" \
+                SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(abspath $(TOP_BANK_SLOW_LIB))" \
+                FAST_LIB_FILES="$(FAST_LIB_FILES) $(abspath $(TOP_BANK_FAST_LIB))" $(TOP_LAYER_ENV)
 TOP_SETTINGS  = $(TOOL_SETTINGS) $(TOP_THREADS) $(DONT_USE) $(PLATFORM_DIR) $(TOP_LAYER_ENV)
 
 # Die, banks, staging SRAMs, taps and pins
@@ -86,7 +89,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 
 # Timing-driven placement, repair and legalization
 $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/obf/place.tcl $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_ENV))
+	$(call hash_files,$< flow/load.tcl flow/obf/place.tcl flow/obf/scan_stitch.tcl $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(call run_stage,3_place,env $(TOP_PNR_ENV) $(TOP_PLACE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/2_floorplan.odb \

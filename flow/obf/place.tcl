@@ -9,19 +9,37 @@ set_routing_layers -signal [env_or MIN_ROUTING_LAYER M2]-[env_or MAX_ROUTING_LAY
     -clock [env_or MIN_CLOCK_LAYER M4]-[env_or MAX_CLOCK_LAYER M7]
 set_dont_use [env_or DONT_USE_CELLS ""]
 
+run_hook place_pre
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+# buffer_ports leaves out ports under case analysis, so scan_en gets its
+# buffer by hand and repair builds the tree behind it.
+
+buffer_ports
+insert_buffer -buffer_cell [env_or PORT_BUFFER BUFx2_ASAP7_75t_R] \
+    -net [get_nets -of_objects [get_ports scan_en]] \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # =============================================================================
 # Global placement
 # =============================================================================
 
-run_hook place_pre
 global_placement -timing_driven -routability_driven -density [env_or PLACE_DENSITY 0.45]
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # =============================================================================
 # Repair
 # =============================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup
 
 # =============================================================================
@@ -41,7 +59,9 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+    -format full_clock > $reports/3_place_setup.rpt
+report_checks -unconstrained -path_delay max -group_path_count 5 > $reports/3_place_unconstrained.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_limits.rpt
 
 # =============================================================================
