@@ -1,0 +1,1796 @@
+// ============================================================================
+// obf_tb.sv : self-checking testbench of the output buffet
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module obf_tb;
+  import obf_model_pkg::*;
+
+  // ==========================================================================
+  // Ports of the buffet
+  // ==========================================================================
+
+  logic           clk     = 0;
+  logic           pclk    = 0;
+  logic           rst_n   = 1;
+  logic           presetn = 1;
+
+  logic [3:0]     lane_valid = '0;
+  logic [47:0]    lane_row   = '0;
+  logic [511:0]   lane_data  = '0;
+  logic [3:0]     lane_ready;
+
+  logic           shrink_valid = 0;
+  logic [11:0]    shrink_bound = '0;
+  logic           shrink_ready;
+
+  logic           m_axi_awvalid;
+  logic           m_axi_awready = 0;
+  logic [3:0]     m_axi_awid;
+  logic [39:0]    m_axi_awaddr;
+  logic [7:0]     m_axi_awlen;
+  logic [2:0]     m_axi_awsize;
+  logic [1:0]     m_axi_awburst;
+  logic           m_axi_wvalid;
+  logic           m_axi_wready = 0;
+  logic [255:0]   m_axi_wdata;
+  logic [31:0]    m_axi_wstrb;
+  logic           m_axi_wlast;
+  logic           m_axi_bvalid = 0;
+  logic           m_axi_bready;
+  logic [3:0]     m_axi_bid    = '0;
+  logic [1:0]     m_axi_bresp  = '0;
+
+  logic           apb_psel    = 0;
+  logic           apb_penable = 0;
+  logic           apb_pwrite  = 0;
+  logic [11:0]    apb_paddr   = '0;
+  logic [31:0]    apb_pwdata  = '0;
+  logic [31:0]    apb_prdata;
+  logic           apb_pready;
+  logic           apb_pslverr;
+
+  logic           scan_en = 0;
+  logic [56:0]    scan_in = '0;
+  logic [56:0]    scan_out;
+
+  obf dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .lane_valid    (lane_valid),
+    .lane_row      (lane_row),
+    .lane_data     (lane_data),
+    .lane_ready    (lane_ready),
+    .shrink_valid  (shrink_valid),
+    .shrink_bound  (shrink_bound),
+    .shrink_ready  (shrink_ready),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    int     row;
+    row_t   data;
+    longint not_before;
+  } update_t;
+
+  typedef struct {
+    int     bound;
+    longint not_before;
+  } command_t;
+
+  typedef struct {
+    bit          completed;
+    bit          error;
+    logic [31:0] data;
+  } apb_result_t;
+
+  tile_model    model;
+  random_source random;
+  string        test_name;
+  int           seed;
+  int           failures;
+  bit           checks_on;
+  bit           finished;
+
+  // Core clock and reset
+  int           clk_high_ps;
+  int           clk_low_ps;
+  bit           clk_running;
+  longint       core_cycle;
+  int           edges_since_rise;
+  bit           core_in_reset;
+  bit           reset_since_edge;
+  realtime      core_fall_time;
+  realtime      core_rise_time;
+  int           core_epoch;
+
+  // APB clock and reset
+  realtime      pclk_offset_ns;
+  int           pclk_edges_since_rise;
+  realtime      apb_fall_time;
+  realtime      apb_rise_time;
+  bit           apb_aborted;
+  bit           apb_busy;
+  bit           apb_lock;
+  bit           config_write_busy;
+  longint       apb_transfers;
+
+  // Lanes
+  update_t      lane_queue[LANES][$];
+  int           lane_valid_percent;
+  longint       accepted_updates;
+  longint       stall_cycles;
+  longint       window_start;
+  longint       window_end;
+  longint       window_updates;
+
+  // Shrink
+  command_t     shrink_queue[$];
+  longint       shrink_accept_cycle;
+  bit           shrink_accept_error;
+  longint       shrink_ready_deadline;
+  longint       shrink_commands;
+
+  // AXI4 slave
+  int           awready_percent;
+  int           wready_percent;
+  int           bresp_error_percent;
+  int           bvalid_delay_max;
+  int           long_stall_percent;
+  longint       awready_hold_until;
+  longint       wready_hold_until;
+  int           aw_serial;
+  int           w_serial;
+  int           b_serial;
+  int           b_planned;
+  longint       b_due[$];
+  longint       axi_error_responses;
+  longint       beats_seen;
+  longint       first_beat_cycle[TILE_ROWS];
+  bit           previous_awvalid;
+  bit           previous_awready;
+  logic [59:0]  previous_aw;
+  bit           previous_wvalid;
+  bit           previous_wready;
+  logic [288:0] previous_w;
+  longint       last_progress_cycle;
+
+  // Background traffic
+  bit           traffic_on;
+  int           traffic_percent;
+  int           traffic_rows;
+  int           traffic_special_percent;
+  bit           shrink_traffic_on;
+  int           shrink_gap_max;
+  int           shrink_span_max;
+  bit           apb_traffic_on;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 25)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, core_cycle, message);
+    if (failures == 25)
+      $display("ERROR further messages suppressed");
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (model.mismatches > 0)
+      fail($sformatf("model reported %0d faults, last: %s", model.mismatches, model.last_message));
+    if (failures == 0) begin
+      $display("run %s seed %0d: %0d updates, %0d shrink commands, %0d beats, %0d APB transfers, %0d late updates",
+               test_name, seed, accepted_updates, shrink_commands, beats_seen, apb_transfers, model.late_updates);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s seed %0d: %0d errors", test_name, seed, failures);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    real period_ns;
+    int  period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    period_ps   = int'(period_ns * 1000.0);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps  = period_ps - clk_high_ps;
+    forever begin
+      #(real'(clk_low_ps) / 1000.0);
+      if (clk_running)
+        clk = 1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 0;
+    end
+  end
+
+  initial begin : apb_clock
+    #0.001;
+    #(pclk_offset_ns);
+    forever begin
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // The sources, the AXI slave and the model are reset with rst_n, because
+  // the ready outputs fall without a clock edge.
+  always @(negedge rst_n) begin
+    core_fall_time   = $realtime;
+    edges_since_rise = 0;
+    core_in_reset    = 1;
+    reset_since_edge = 1;
+    core_epoch++;
+    lane_valid    = '0;
+    shrink_valid  = 0;
+    m_axi_awready = 0;
+    m_axi_wready  = 0;
+    m_axi_bvalid  = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].delete();
+    shrink_queue.delete();
+    b_due.delete();
+    shrink_ready_deadline = 0;
+    shrink_accept_cycle   = -100;
+    model.core_reset(core_cycle);
+    aw_serial = model.bursts_planned;
+    w_serial  = model.bursts_planned;
+    b_serial  = model.bursts_planned;
+    b_planned = model.bursts_planned;
+    fork
+      check_core_outputs_low();
+    join_none
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_time   = $realtime;
+    edges_since_rise = 0;
+  end
+
+  task automatic check_core_outputs_low();
+    #0.001;
+    if (!checks_on || rst_n)
+      return;
+    if (lane_ready !== 4'b0 || shrink_ready !== 1'b0 || m_axi_awvalid !== 1'b0
+        || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
+      fail($sformatf("handshake outputs did not fall with rst_n: lane_ready %b shrink_ready %b awvalid %b wvalid %b bready %b",
+                     lane_ready, shrink_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+  endtask
+
+  always @(negedge presetn) begin
+    apb_fall_time         = $realtime;
+    pclk_edges_since_rise = 0;
+    apb_psel              = 0;
+    apb_penable           = 0;
+    if (apb_busy)
+      apb_aborted = 1;
+    fork
+      check_apb_output_low();
+    join_none
+  end
+
+  always @(posedge presetn) begin
+    apb_rise_time         = $realtime;
+    pclk_edges_since_rise = 0;
+  end
+
+  task automatic check_apb_output_low();
+    #0.001;
+    if (checks_on && !presetn && apb_pready !== 1'b0)
+      fail("apb_pready did not fall with presetn");
+  endtask
+
+  // Pulse one reset or both, each falling at the given offset before the
+  // next rising edge of its own clock.
+  task automatic pulse_resets(bit core, bit apb, real before_edge_ns, real length_ns);
+    real wait_ns;
+    if (core) begin
+      @(posedge clk);
+      wait_ns = real'(clk_low_ps + clk_high_ps) / 1000.0 - before_edge_ns;
+    end else begin
+      @(posedge pclk);
+      wait_ns = 10.0 - before_edge_ns;
+    end
+    if (wait_ns < 0.0)
+      wait_ns = 0.0;
+    #(wait_ns);
+    if (core)
+      rst_n = 0;
+    if (apb)
+      presetn = 0;
+    #(length_ns);
+    if (core)
+      rst_n = 1;
+    if (apb)
+      presetn = 1;
+  endtask
+
+  // ==========================================================================
+  // Core side: monitors, checks and drivers
+  // ==========================================================================
+
+  always @(posedge clk) begin : core_side
+    core_cycle++;
+    if (rst_n && edges_since_rise < 1000)
+      edges_since_rise++;
+    core_in_reset = !rst_n || edges_since_rise < 3;
+    model.tick();
+
+    if (checks_on && !finished) begin
+      check_outputs_in_reset();
+      monitor_lanes();
+      monitor_shrink();
+      monitor_axi();
+      check_progress();
+    end
+    reset_since_edge = 0;
+
+    drive_lanes();
+    drive_shrink();
+    drive_axi();
+    scan_in <= {random.word(), random.word()};
+  end
+
+  task automatic check_outputs_in_reset();
+    if (!rst_n) begin
+      if (lane_ready !== 4'b0 || shrink_ready !== 1'b0 || m_axi_awvalid !== 1'b0
+          || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
+        fail("a handshake output is high while rst_n is low");
+      return;
+    end
+    if (edges_since_rise == 5 && (lane_ready !== 4'hF || shrink_ready !== 1'b1))
+      fail($sformatf("lane_ready %b shrink_ready %b not up four edges after rst_n rose", lane_ready, shrink_ready));
+    if (edges_since_rise >= 3 && m_axi_bready !== 1'b1)
+      fail("m_axi_bready is 0 with the core out of reset");
+  endtask
+
+  task automatic check_progress();
+    bit waiting = shrink_queue.size() > 0 || model.beats.size() > 0 || model.bursts.size() > 0 || b_due.size() > 0;
+    for (int lane = 0; lane < LANES; lane++)
+      waiting |= lane_queue[lane].size() > 0;
+    if (!waiting || !rst_n)
+      last_progress_cycle = core_cycle;
+    else if (core_cycle - last_progress_cycle > 30000) begin
+      fail("no handshake for 30,000 cycles with work outstanding");
+      last_progress_cycle = core_cycle;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  task automatic monitor_lanes();
+    update_t item;
+    if (lane_ready !== {4{lane_ready[0]}})
+      fail($sformatf("lane_ready bits differ: %b", lane_ready));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_valid[lane] && lane_ready[lane] === 1'b1) begin
+        if (lane_queue[lane].size() == 0) begin
+          fail($sformatf("bench: lane %0d accepted with an empty queue", lane));
+          continue;
+        end
+        item = lane_queue[lane].pop_front();
+        if (core_in_reset)
+          fail($sformatf("lane %0d accepted an update while the core is in reset", lane));
+        model.update(item.row, item.data);
+        if (model.row_pairs_overflow(item.row))
+          fail($sformatf("bench limit: row %0d holds too many possible values", item.row));
+        accepted_updates++;
+        last_progress_cycle = core_cycle;
+        if (core_cycle >= window_start && core_cycle < window_end)
+          window_updates++;
+      end
+    end
+    if (rst_n && |lane_valid && lane_ready[0] !== 1'b1 && edges_since_rise >= 3) begin
+      stall_cycles++;
+      if (edges_since_rise > 6)
+        model.stalls.event_sure();
+      else
+        model.stalls.event_maybe();
+    end
+  endtask
+
+  task automatic drive_lanes();
+    logic [3:0]   valid;
+    logic [47:0]  rows;
+    logic [511:0] data;
+    valid = lane_valid;
+    rows  = lane_row;
+    data  = lane_data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        valid[lane] = 0;
+        continue;
+      end
+      if (lane_valid[lane] && lane_ready[lane] !== 1'b1)
+        continue;
+      valid[lane] = 0;
+      if (lane_queue[lane].size() > 0 && lane_queue[lane][0].not_before <= core_cycle + 1
+          && random.chance(lane_valid_percent)) begin
+        valid[lane]              = 1;
+        rows[12*lane +: 12]      = 12'(lane_queue[lane][0].row);
+        data[128*lane +: 128]    = lane_queue[lane][0].data;
+      end else begin
+        rows[12*lane +: 12]      = 12'(random.word());
+        data[128*lane +: 128]    = {random.word(), random.word(), random.word(), random.word()};
+      end
+    end
+    lane_valid <= valid;
+    lane_row   <= rows;
+    lane_data  <= data;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shrink command
+  // --------------------------------------------------------------------------
+
+  task automatic monitor_shrink();
+    command_t command;
+    bit       drained;
+    if (core_cycle == shrink_accept_cycle + 1 && shrink_ready !== 1'b0)
+      fail("shrink_ready did not fall at the edge that accepted a command");
+    if (shrink_accept_error && core_cycle == shrink_accept_cycle + 3 && shrink_ready !== 1'b1)
+      fail("shrink_ready did not rise within two cycles of a bound error");
+    if (shrink_ready_deadline != 0 && shrink_ready === 1'b1)
+      shrink_ready_deadline = 0;
+    if (shrink_ready_deadline != 0 && core_cycle >= shrink_ready_deadline) begin
+      fail("shrink_ready did not rise within eight cycles of a drain's last beat");
+      shrink_ready_deadline = 0;
+    end
+    if (model.busy && shrink_ready === 1'b1 && core_cycle > shrink_accept_cycle + 1) begin
+      model.busy       = 0;
+      model.busy_cycle = core_cycle;
+    end
+
+    if (shrink_valid && shrink_ready === 1'b1) begin
+      if (shrink_queue.size() == 0) begin
+        fail("bench: shrink accepted with an empty queue");
+        return;
+      end
+      command = shrink_queue.pop_front();
+      if (core_in_reset)
+        fail("a shrink command was accepted while the core is in reset");
+      if (!model.config_known())
+        fail("bench: a command was accepted while a configuration value is unresolved");
+      drained = model.shrink(command.bound, core_cycle);
+      shrink_accept_cycle = core_cycle;
+      shrink_accept_error = !drained;
+      shrink_commands++;
+      last_progress_cycle = core_cycle;
+    end
+  endtask
+
+  task automatic drive_shrink();
+    if (!rst_n) begin
+      shrink_valid <= 0;
+      return;
+    end
+    if (shrink_valid && shrink_ready !== 1'b1)
+      return;
+    if (shrink_queue.size() > 0 && shrink_queue[0].not_before <= core_cycle + 1 && !config_write_busy
+        && model.config_known()) begin
+      shrink_valid <= 1;
+      shrink_bound <= 12'(shrink_queue[0].bound);
+    end else begin
+      shrink_valid <= 0;
+      shrink_bound <= 12'(random.word());
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4 write slave
+  // --------------------------------------------------------------------------
+
+  task automatic monitor_axi();
+    burst_t burst;
+    beat_t  beat;
+    logic [31:0] strobe;
+    logic [255:0] mask;
+
+    // Address and data stay put while they wait
+    if (!reset_since_edge && rst_n) begin
+      if (previous_awvalid && !previous_awready
+          && (m_axi_awvalid !== 1'b1 || {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst} !== previous_aw))
+        fail("write address changed or dropped before it was accepted");
+      if (previous_wvalid && !previous_wready
+          && (m_axi_wvalid !== 1'b1 || {m_axi_wdata, m_axi_wstrb, m_axi_wlast} !== previous_w))
+        fail("write data changed or dropped before it was accepted");
+    end
+    previous_awvalid = m_axi_awvalid === 1'b1;
+    previous_awready = m_axi_awready;
+    previous_aw      = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst};
+    previous_wvalid  = m_axi_wvalid === 1'b1;
+    previous_wready  = m_axi_wready;
+    previous_w       = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
+
+    // Write address
+    if (m_axi_awvalid === 1'b1 && m_axi_awready) begin
+      last_progress_cycle = core_cycle;
+      if (core_in_reset)
+        fail("a write address was accepted while the core is in reset");
+      if (m_axi_awsize !== 3'b101 || m_axi_awburst !== 2'b01)
+        fail($sformatf("awsize %b awburst %b", m_axi_awsize, m_axi_awburst));
+      if (int'(m_axi_awaddr[8:0]) + 32 * (int'(m_axi_awlen) + 1) > 512 || m_axi_awaddr[4:0] != 0)
+        fail($sformatf("burst at %h of %0d beats crosses a 512-byte line", m_axi_awaddr, m_axi_awlen + 1));
+      if (model.bursts.size() == 0)
+        fail($sformatf("unexpected write address %h", m_axi_awaddr));
+      else begin
+        burst = model.bursts.pop_front();
+        if (m_axi_awaddr !== burst.address || m_axi_awlen !== burst.length || m_axi_awid !== burst.id)
+          fail($sformatf("write address %h len %0d id %h, expected %h len %0d id %h",
+                         m_axi_awaddr, m_axi_awlen, m_axi_awid, burst.address, burst.length, burst.id));
+        aw_serial = burst.serial + 1;
+      end
+    end
+
+    // Write data
+    if (m_axi_wvalid === 1'b1 && m_axi_wready) begin
+      last_progress_cycle = core_cycle;
+      beats_seen++;
+      if (core_in_reset)
+        fail("write data was accepted while the core is in reset");
+      if (model.beats.size() == 0)
+        fail("unexpected write data beat");
+      else begin
+        beat = model.beats.pop_front();
+        if (beat.burst >= aw_serial
+            && !(m_axi_awvalid === 1'b1 && model.bursts.size() > 0 && model.bursts[0].serial == beat.burst
+                 && m_axi_awaddr === model.bursts[0].address))
+          fail($sformatf("beat at %h came before its burst's write address", beat.address));
+        strobe = {beat.odd_valid ? 16'hFFFF : 16'h0, beat.even_valid ? 16'hFFFF : 16'h0};
+        mask   = {beat.odd_valid ? 128'h0 : {128{1'b1}}, beat.even_valid ? 128'h0 : {128{1'b1}}};
+        if (m_axi_wstrb !== strobe)
+          fail($sformatf("beat at %h strobe %h, expected %h", beat.address, m_axi_wstrb, strobe));
+        if (m_axi_wlast !== beat.last)
+          fail($sformatf("beat at %h wlast %b, expected %b", beat.address, m_axi_wlast, beat.last));
+        if ((m_axi_wdata & mask) !== '0)
+          fail($sformatf("beat at %h has data in bytes without strobe", beat.address));
+        if (beat.even_valid) begin
+          if (!model.drained_row(beat.even_row, m_axi_wdata[127:0]))
+            fail(model.last_message);
+          if (first_beat_cycle[beat.even_row] < 0)
+            first_beat_cycle[beat.even_row] = core_cycle;
+        end
+        if (beat.odd_valid)
+          if (!model.drained_row(beat.even_row + 1, m_axi_wdata[255:128]))
+            fail(model.last_message);
+        if (beat.last)
+          w_serial = beat.burst + 1;
+        if (beat.drain_end) begin
+          model.drains_done++;
+          shrink_ready_deadline = core_cycle + 9;
+        end
+      end
+    end
+
+    // Write response
+    if (m_axi_bvalid && m_axi_bready === 1'b1) begin
+      last_progress_cycle = core_cycle;
+      if (m_axi_bresp != 2'b00) begin
+        model.errors.event_sure();
+        model.axi_error.event_sure();
+        axi_error_responses++;
+      end
+      b_serial++;
+    end
+  endtask
+
+  task automatic drive_axi();
+    int complete;
+    if (!rst_n) begin
+      m_axi_awready <= 0;
+      m_axi_wready  <= 0;
+      m_axi_bvalid  <= 0;
+      return;
+    end
+
+    // Long stalls
+    if (long_stall_percent > 0 && random.below(10000) < long_stall_percent) begin
+      if (random.chance(50))
+        awready_hold_until = core_cycle + random.range(200, 1200);
+      else
+        wready_hold_until = core_cycle + random.range(200, 1500);
+    end
+    m_axi_awready <= core_cycle >= awready_hold_until && random.chance(awready_percent);
+    m_axi_wready  <= core_cycle >= wready_hold_until && random.chance(wready_percent);
+
+    // Responses follow both the address and the last beat of a burst
+    complete = aw_serial < w_serial ? aw_serial : w_serial;
+    while (b_planned < complete) begin
+      b_due.push_back(core_cycle + random.range(1, bvalid_delay_max));
+      b_planned++;
+    end
+    if (m_axi_bvalid && m_axi_bready === 1'b1) begin
+      m_axi_bvalid <= 0;
+    end else if (!m_axi_bvalid && b_due.size() > 0 && b_due[0] <= core_cycle) begin
+      void'(b_due.pop_front());
+      m_axi_bvalid <= 1;
+      m_axi_bid    <= 4'(random.word());
+      m_axi_bresp  <= random.chance(bresp_error_percent) ? 2'(random.range(2, 3)) : 2'b00;
+    end
+  endtask
+
+  // ==========================================================================
+  // APB side
+  // ==========================================================================
+
+  always @(posedge pclk) begin : apb_side
+    if (presetn && pclk_edges_since_rise < 1000)
+      pclk_edges_since_rise++;
+    if (checks_on && !finished && (!presetn || pclk_edges_since_rise < 3) && apb_pready !== 1'b0)
+      fail("apb_pready is high while the APB side is in reset");
+  end
+
+  function automatic bit register_valid(logic [11:0] address, bit write);
+    if (address[1:0] != 0)
+      return 0;
+    case (address)
+      REG_ID, REG_POINTER:
+        return !write;
+      REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_AXI_ID, REG_UPDATES, REG_ROWS, REG_STALLS, REG_SHRINKS, REG_ERRORS:
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  function automatic counter_model counter_at(logic [11:0] address);
+    case (address)
+      REG_UPDATES: return model.updates;
+      REG_ROWS:    return model.rows;
+      REG_STALLS:  return model.stalls;
+      REG_SHRINKS: return model.shrinks;
+      default:     return model.errors;
+    endcase
+  endfunction
+
+  function automatic void check_bound(string name, longint observed, longint low, longint high);
+    if (observed < low || observed > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, observed, low, high));
+  endfunction
+
+  // Bit of STATUS from a sticky event counter: it must be set when an event
+  // surely followed the last clear, and clear when none may have.
+  function automatic void check_sticky(string name, bit observed, counter_model events, longint start_sure);
+    longint low;
+    longint high;
+    events.bounds(start_sure, low, high);
+    if (low > 0 && !observed)
+      fail($sformatf("STATUS.%s reads 0 after an event", name));
+    if (high <= 0 && observed)
+      fail($sformatf("STATUS.%s reads 1 with no event", name));
+  endfunction
+
+  function automatic void check_rw(string name, logic [31:0] observed, logic [31:0] value, logic [31:0] other, bit known);
+    if (observed !== value && !(!known && observed === other))
+      fail($sformatf("%s reads %h, expected %h%s", name, observed, value, known ? "" : $sformatf(" or %h", other)));
+  endfunction
+
+  // One access with its checks against the model. The bus is shared by the
+  // tests and the background traffic, so an access first takes the lock.
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    apb_access_locked(write, address, data, result);
+    config_write_busy = 0;
+    apb_lock          = 0;
+  endtask
+
+  task automatic apb_access_locked(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
+    longint  start_sure[7];
+    longint  start_cycle;
+    realtime start_time;
+    int      start_epoch;
+    bit      start_in_reset;
+    bit      valid;
+    bit      met_reset;
+    bit      may_fail;
+
+    result.completed = 0;
+    result.error     = 0;
+    result.data      = '0;
+
+    // A shrink command is never accepted while the base or ID is written
+    if (write && (address == REG_BASE_LO || address == REG_BASE_HI || address == REG_AXI_ID))
+      forever begin
+        while (shrink_valid)
+          @(posedge clk);
+        config_write_busy = 1;
+        @(posedge clk);
+        if (!shrink_valid)
+          break;
+        config_write_busy = 0;
+      end
+
+    // Setup phase
+    @(posedge pclk);
+    while (!presetn)
+      @(posedge pclk);
+    apb_busy    = 1;
+    apb_aborted = 0;
+    apb_psel    <= 1;
+    apb_penable <= 0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    @(posedge pclk);
+    start_time     = $realtime;
+    start_cycle    = core_cycle;
+    start_epoch    = core_epoch;
+    start_in_reset = !rst_n;
+    start_sure[0]  = model.updates.sure_lagged;
+    start_sure[1]  = model.rows.sure_lagged;
+    start_sure[2]  = model.stalls.sure_lagged;
+    start_sure[3]  = model.shrinks.sure_lagged;
+    start_sure[4]  = model.errors.sure_lagged;
+    start_sure[5]  = model.bound_error.sure_lagged;
+    start_sure[6]  = model.axi_error.sure_lagged;
+
+    // Access phase
+    if (!apb_aborted) begin
+      apb_penable <= 1;
+      forever begin
+        @(posedge pclk);
+        if (apb_aborted)
+          break;
+        if (apb_pready === 1'b1) begin
+          result.completed = 1;
+          result.error     = apb_pslverr;
+          result.data      = apb_prdata;
+          break;
+        end
+      end
+    end
+    if (!apb_aborted) begin
+      apb_psel    <= 0;
+      apb_penable <= 0;
+      apb_paddr   <= 12'(random.word());
+      apb_pwdata  <= random.word();
+    end
+    apb_busy = 0;
+    apb_transfers++;
+
+    // Outcome against the core reset. A transfer that starts with the core
+    // in reset must fail. One that meets the fall of rst_n, or starts within
+    // three pclk cycles after its rise, may fail, and then has no effect.
+    valid     = register_valid(address, write);
+    met_reset = core_epoch != start_epoch;
+    may_fail  = met_reset || (!start_in_reset && start_time < core_rise_time + 30.1);
+
+    if (!result.completed) begin
+      // Interrupted by presetn: a write is done whole or not at all
+      if (write && valid && !met_reset && !start_in_reset)
+        apply_write(address, data, start_sure, 0);
+      return;
+    end
+    if (result.error && result.data !== '0)
+      fail($sformatf("APB access to %h ended in error with read data %h", address, result.data));
+    if (!valid || start_in_reset) begin
+      if (!result.error)
+        fail($sformatf("APB %s of %h completed without pslverr%s", write ? "write" : "read", address,
+                       valid ? " with the core in reset" : ""));
+      return;
+    end
+    if (result.error) begin
+      if (!may_fail)
+        fail($sformatf("APB %s of %h ended in pslverr", write ? "write" : "read", address));
+      return;
+    end
+    if (met_reset) begin
+      // Done before the fall of rst_n: the model already holds the reset state
+      if (!write && address == REG_ID && result.data !== ID_VALUE)
+        fail($sformatf("ID reads %h", result.data));
+      return;
+    end
+    if (write)
+      apply_write(address, data, start_sure, 1);
+    else
+      check_read(address, result.data, start_sure, start_cycle);
+  endtask
+
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint start_sure[7], bit certain);
+    case (address)
+      REG_STATUS: begin
+        if (data[0])
+          model.bound_error.clear(start_sure[5], certain);
+        if (data[1])
+          model.axi_error.clear(start_sure[6], certain);
+      end
+      REG_BASE_LO: begin
+        model.base_lo_other = model.base_lo;
+        model.base_lo       = data & 32'hFFFF_FFE0;
+        model.base_lo_known = certain || model.base_lo_other == model.base_lo;
+      end
+      REG_BASE_HI: begin
+        model.base_hi_other = model.base_hi;
+        model.base_hi       = data & 32'h0000_00FF;
+        model.base_hi_known = certain || model.base_hi_other == model.base_hi;
+      end
+      REG_AXI_ID: begin
+        model.axi_id_other = model.axi_id;
+        model.axi_id       = data & 32'h0000_000F;
+        model.axi_id_known = certain || model.axi_id_other == model.axi_id;
+      end
+      REG_UPDATES: model.updates.clear(start_sure[0], certain);
+      REG_ROWS:    model.rows.clear(start_sure[1], certain);
+      REG_STALLS:  model.stalls.clear(start_sure[2], certain);
+      REG_SHRINKS: model.shrinks.clear(start_sure[3], certain);
+      REG_ERRORS:  model.errors.clear(start_sure[4], certain);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_read(logic [11:0] address, logic [31:0] observed, longint start_sure[7], longint start_cycle);
+    longint low;
+    longint high;
+    int     index;
+    case (address)
+      REG_ID:
+        if (observed !== ID_VALUE)
+          fail($sformatf("ID reads %h", observed));
+      REG_STATUS: begin
+        check_sticky("BOUND_ERROR", observed[0], model.bound_error, start_sure[5]);
+        check_sticky("AXI_ERROR", observed[1], model.axi_error, start_sure[6]);
+        if (model.busy_cycle + EVENT_LAG < start_cycle && observed[8] !== model.busy)
+          fail($sformatf("STATUS.DRAIN_BUSY reads %b, expected %b", observed[8], model.busy));
+        if ((observed & ~32'h0000_0103) != 0)
+          fail($sformatf("STATUS reads %h with unlisted bits set", observed));
+      end
+      REG_BASE_LO: begin
+        check_rw("BASE_LO", observed, model.base_lo, model.base_lo_other, model.base_lo_known);
+        model.base_lo       = observed;
+        model.base_lo_known = 1;
+      end
+      REG_BASE_HI: begin
+        check_rw("BASE_HI", observed, model.base_hi, model.base_hi_other, model.base_hi_known);
+        model.base_hi       = observed;
+        model.base_hi_known = 1;
+      end
+      REG_AXI_ID: begin
+        check_rw("AXI_ID", observed, model.axi_id, model.axi_id_other, model.axi_id_known);
+        model.axi_id       = observed;
+        model.axi_id_known = 1;
+      end
+      REG_POINTER:
+        if (observed !== 32'(model.pointer)
+            && !(model.pointer_cycle + EVENT_LAG >= start_cycle && observed === 32'(model.previous_pointer)))
+          fail($sformatf("DRAIN_POINTER reads %0d, expected %0d", observed, model.pointer));
+      default: begin
+        index = address == REG_UPDATES ? 0 : address == REG_ROWS ? 1 : address == REG_STALLS ? 2
+              : address == REG_SHRINKS ? 3 : 4;
+        counter_at(address).bounds(start_sure[index], low, high);
+        check_bound($sformatf("counter at %h", address), longint'(observed), low, high);
+      end
+    endcase
+  endfunction
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    apb_result_t result;
+    apb_access(1, address, data, result);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_result_t result;
+    apb_access(0, address, '0, result);
+    data = result.data;
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    foreach (register_list[index])
+      apb_read(register_list[index], value);
+  endtask
+
+  logic [11:0] register_list[11] = '{REG_ID, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_AXI_ID, REG_POINTER,
+                                     REG_UPDATES, REG_ROWS, REG_STALLS, REG_SHRINKS, REG_ERRORS};
+
+  // ==========================================================================
+  // Sequences shared by the tests
+  // ==========================================================================
+
+  task automatic push_update(int lane, int row, row_t data, longint not_before = 0);
+    update_t item;
+    item.row        = row;
+    item.data       = data;
+    item.not_before = not_before;
+    lane_queue[lane].push_back(item);
+  endtask
+
+  task automatic push_shrink(int bound, longint not_before = 0);
+    command_t command;
+    command.bound      = bound;
+    command.not_before = not_before;
+    shrink_queue.push_back(command);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_queue[lane].size() > 0)
+        return 0;
+    return lane_valid == 0;
+  endfunction
+
+  function automatic bit drains_idle();
+    return shrink_queue.size() == 0 && !shrink_valid && model.beats.size() == 0 && model.bursts.size() == 0
+           && b_due.size() == 0 && !m_axi_bvalid && b_serial >= model.bursts_planned && !model.busy;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    while (!lanes_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drains_idle();
+    while (!drains_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic quiesce();
+    wait_lanes_idle();
+    wait_drains_idle();
+    repeat (EVENT_LAG + 40)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Drains every row from the pointer around to the row before it
+  task automatic drain_everything();
+    int start;
+    quiesce();
+    start = model.pointer;
+    push_shrink(TILE_ROWS - 1);
+    wait_drains_idle();
+    if (start > 0) begin
+      push_shrink(start - 1);
+      wait_drains_idle();
+    end
+    quiesce();
+  endtask
+
+  task automatic axi_settings(int awready, int wready, int errors, int long_stall);
+    awready_percent     = awready;
+    wready_percent      = wready;
+    bresp_error_percent = errors;
+    long_stall_percent  = long_stall;
+    if (long_stall == 0) begin
+      awready_hold_until = 0;
+      wready_hold_until  = 0;
+    end
+  endtask
+
+  task automatic start_reset(real length_ns);
+    #3.3;
+    checks_on = 1;
+    rst_n   = 0;
+    presetn = 0;
+    #(length_ns);
+    rst_n = 1;
+    #4.1;
+    presetn = 1;
+  endtask
+
+  // Background lane traffic
+  initial begin : lane_traffic
+    wait (checks_on);
+    forever begin
+      @(posedge clk);
+      if (!traffic_on || !rst_n)
+        continue;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() < 3 && random.chance(traffic_percent))
+          push_update(lane, random.below(traffic_rows), random.mixed_row(traffic_special_percent, 10));
+    end
+  end
+
+  // Background shrink commands
+  initial begin : shrink_traffic
+    int bound;
+    wait (checks_on);
+    forever begin
+      wait_cycles(random.range(1, shrink_gap_max));
+      if (!shrink_traffic_on || !rst_n || shrink_queue.size() > 0)
+        continue;
+      if (random.chance(8))
+        bound = model.pointer > 0 ? random.below(model.pointer) : TILE_ROWS - 1;
+      else if (random.chance(5))
+        bound = TILE_ROWS - 1;
+      else
+        bound = model.pointer + random.below(shrink_span_max);
+      if (bound > TILE_ROWS - 1)
+        bound = TILE_ROWS - 1;
+      push_shrink(bound);
+    end
+  end
+
+  // Background register traffic
+  initial begin : apb_traffic
+    logic [31:0] value;
+    logic [11:0] address;
+    wait (checks_on);
+    forever begin
+      @(posedge pclk);
+      if (!apb_traffic_on)
+        continue;
+      repeat (random.range(0, 6))
+        @(posedge pclk);
+      address = register_list[random.below(11)];
+      case (random.below(10))
+        0:       apb_write(REG_STATUS, random.word());
+        1:       apb_write(random.chance(50) ? REG_UPDATES : REG_STALLS, random.word());
+        2:       apb_read(12'(random.word()), value);
+        default: apb_read(address, value);
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained workload: every lane valid, rows uniformly random
+  task automatic test_workload();
+    longint  start;
+    real     rate;
+    realtime start_ns;
+    realtime end_ns;
+    axi_settings(100, 100, 0, 0);
+    lane_valid_percent      = 100;
+    traffic_rows            = TILE_ROWS;
+    traffic_special_percent = 0;
+    traffic_percent         = 100;
+    traffic_on              = 1;
+    @(posedge clk);
+    start        = core_cycle;
+    window_start = start + 2000;
+    window_end   = start + 22000;
+    wait (core_cycle >= window_start);
+    start_ns = $realtime;
+    wait (core_cycle >= window_end);
+    end_ns = $realtime;
+    traffic_on = 0;
+    rate = real'(window_updates) / 20000.0;
+    $display("FIGURE updates_per_cycle %0.4f", rate);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    if (rate < 2.0)
+      fail($sformatf("sustained rate %0.4f updates a cycle is below 2.0", rate));
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Full-tile drain with idle lanes and an AXI slave that is always ready
+  task automatic test_drain_rate();
+    real rate;
+    axi_settings(100, 100, 0, 0);
+    lane_valid_percent = 100;
+    for (int count = 0; count < 3000; count++)
+      push_update(random.below(LANES), random.below(TILE_ROWS), random.normal_row(12));
+    quiesce();
+    for (int row = 0; row < TILE_ROWS; row++)
+      first_beat_cycle[row] = -1;
+    push_shrink(TILE_ROWS - 1);
+    wait_drains_idle();
+    if (first_beat_cycle[512] < 0 || first_beat_cycle[3584] <= first_beat_cycle[512])
+      fail("rows 512 and 3584 were not both drained");
+    else begin
+      rate = 3072.0 / real'(first_beat_cycle[3584] - first_beat_cycle[512]);
+      $display("FIGURE drain_rows_per_cycle %0.4f", rate);
+      if (rate < 1.0)
+        fail($sformatf("drain rate %0.4f rows a cycle is below 1.0", rate));
+    end
+    quiesce();
+    read_all_registers();
+    drain_everything();
+  endtask
+
+  // Same-row updates at every distance and macro collisions
+  function automatic int row_in_macro(int bank, int macro_index, int offset);
+    return ((macro_index * 256 + offset) << 2) | bank;
+  endfunction
+
+  task automatic test_same_row();
+    longint at;
+    int     row;
+    int     other;
+    int     first_lane;
+    int     second_lane;
+    axi_settings(100, 100, 0, 0);
+    lane_valid_percent = 100;
+
+    // Two updates of one row at distances 0 to 12
+    for (int round = 0; round < 6; round++)
+      for (int distance = 0; distance <= 12; distance++) begin
+        row         = random.below(TILE_ROWS);
+        first_lane  = random.below(LANES);
+        second_lane = distance == 0 ? (first_lane + 1 + random.below(3)) % LANES : random.below(LANES);
+        at          = core_cycle + 4;
+        push_update(first_lane, row, random.normal_row(24), at);
+        push_update(second_lane, row, random.normal_row(24), at + distance);
+        if (random.chance(50))
+          push_update((second_lane + 1) % LANES, row, random.normal_row(24), at + distance + random.below(3));
+        wait_lanes_idle();
+        wait_cycles(random.range(0, 14));
+      end
+
+    // Several lanes on one row in one cycle
+    for (int round = 0; round < 20; round++) begin
+      row   = random.below(TILE_ROWS);
+      other = random.below(TILE_ROWS);
+      at    = core_cycle + 3;
+      for (int lane = 0; lane < LANES; lane++)
+        push_update(lane, (round % 3 == 2 && lane == 3) ? other : row, random.normal_row(24), at + (round % 4 == 3 ? lane / 2 : 0));
+      wait_lanes_idle();
+      wait_cycles(random.range(0, 12));
+    end
+
+    // One row in every cycle for a while
+    for (int round = 0; round < 6; round++) begin
+      row = random.below(TILE_ROWS);
+      at  = core_cycle + 3;
+      for (int step = 0; step < 24; step++)
+        push_update(random.below(LANES), row, random.normal_row(24), at + step / (1 + round % 3));
+      wait_lanes_idle();
+    end
+
+    // Rows that share a macro in one bank, at every distance
+    for (int round = 0; round < 4; round++)
+      for (int distance = 0; distance <= 12; distance++) begin
+        int bank  = random.below(4);
+        int macro_index = random.below(4);
+        row   = row_in_macro(bank, macro_index, random.below(256));
+        other = row_in_macro(bank, macro_index, random.below(256));
+        at    = core_cycle + 3;
+        push_update(0, row, random.normal_row(24), at);
+        push_update(1, other, random.normal_row(24), at + distance);
+        push_update(2, row, random.normal_row(24), at + distance + 1);
+        push_update(3, row_in_macro(bank, (macro_index + 1) % 4, random.below(256)), random.normal_row(24), at + distance / 2);
+        wait_lanes_idle();
+        wait_cycles(random.range(0, 14));
+      end
+
+    // Dense traffic on a few rows of one macro and its neighbours
+    traffic_rows            = 64;
+    traffic_special_percent = 0;
+    traffic_percent         = 100;
+    traffic_on              = 1;
+    wait_cycles(1500);
+    traffic_on = 0;
+    wait_lanes_idle();
+    for (int count = 0; count < 1500; count++) begin
+      row = row_in_macro(random.below(2), random.below(2), random.below(4));
+      push_update(random.below(LANES), row, random.normal_row(24));
+    end
+    wait_lanes_idle();
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Drains with updates around them, back-pressure and error responses
+  task automatic update_behind_drain();
+    longint at;
+    int     first;
+    int     bound;
+    quiesce();
+    first = model.pointer;
+    bound = first + random.range(0, 40);
+    if (bound > TILE_ROWS - 1)
+      bound = TILE_ROWS - 1;
+    while (shrink_ready !== 1'b1)
+      @(posedge clk);
+    at = core_cycle + 3;
+    push_shrink(bound, at);
+    push_update(0, first, random.normal_row(20), at);
+    push_update(1, bound, random.normal_row(20), at);
+    push_update(2, first, random.normal_row(20), at + 1);
+    push_update(3, bound, random.normal_row(20), at + 1);
+    push_update(0, first, random.normal_row(20), at + 2);
+    push_update(1, first + (bound - first) / 2, random.normal_row(20), at + 1);
+    if (first > 0)
+      push_update(2, first - 1, random.normal_row(20), at + 1);
+    if (bound < TILE_ROWS - 1)
+      push_update(3, bound + 1, random.normal_row(20), at + 2);
+    wait_lanes_idle();
+    wait_drains_idle();
+  endtask
+
+  task automatic test_drain_traffic();
+    axi_settings(75, 65, 10, 4);
+    bvalid_delay_max        = 30;
+    lane_valid_percent      = 80;
+    traffic_rows            = TILE_ROWS;
+    traffic_special_percent = 1;
+    traffic_percent         = 70;
+    shrink_gap_max          = 400;
+    shrink_span_max         = 700;
+    traffic_on              = 1;
+    shrink_traffic_on       = 1;
+    apb_traffic_on          = 1;
+    wait_cycles(9000);
+    shrink_traffic_on = 0;
+    traffic_on        = 0;
+    axi_settings(100, 100, 0, 0);
+    for (int round = 0; round < 12; round++)
+      update_behind_drain();
+    axi_settings(50, 40, 20, 0);
+    traffic_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      quiesce();
+      push_shrink(model.pointer + random.below(TILE_ROWS - model.pointer));
+      wready_hold_until  = core_cycle + random.range(600, 1200);
+      awready_hold_until = core_cycle + random.range(100, 900);
+      wait_cycles(2000);
+    end
+    traffic_on     = 0;
+    apb_traffic_on = 0;
+    axi_settings(100, 100, 0, 0);
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Shrink edge cases
+  task automatic fill_rows(int first, int last);
+    for (int row = first; row <= last; row++)
+      push_update(random.below(LANES), row % TILE_ROWS, random.normal_row(16));
+    wait_lanes_idle();
+  endtask
+
+  task automatic shrink_and_wait(int bound);
+    push_shrink(bound);
+    wait_drains_idle();
+  endtask
+
+  task automatic test_shrink_edges();
+    logic [31:0] value;
+    axi_settings(90, 90, 0, 0);
+    lane_valid_percent = 90;
+    fill_rows(0, 300);
+
+    // Bound below, equal to and one past the pointer
+    shrink_and_wait(99);
+    shrink_and_wait(50);
+    apb_read(REG_STATUS, value);
+    apb_read(REG_ERRORS, value);
+    apb_write(REG_STATUS, 32'h1);
+    apb_read(REG_STATUS, value);
+    shrink_and_wait(100);
+    shrink_and_wait(101);
+    shrink_and_wait(100);
+    apb_read(REG_POINTER, value);
+
+    // Odd and even ends
+    shrink_and_wait(104);
+    shrink_and_wait(107);
+    shrink_and_wait(110);
+    shrink_and_wait(113);
+    shrink_and_wait(113);
+    apb_read(REG_SHRINKS, value);
+
+    // Commands back to back
+    for (int index = 0; index < 6; index++)
+      push_shrink(120 + 7 * index + index % 2);
+    push_shrink(100);
+    push_shrink(200);
+    wait_drains_idle();
+    apb_read(REG_ROWS, value);
+
+    // Base writes with ones in the low bits, then a base change during a drain
+    apb_write(REG_BASE_LO, 32'hFFFF_FFFF);
+    apb_read(REG_BASE_LO, value);
+    apb_write(REG_BASE_HI, 32'hFFFF_FF12);
+    apb_read(REG_BASE_HI, value);
+    apb_write(REG_AXI_ID, 32'hFFFF_FFF9);
+    apb_read(REG_AXI_ID, value);
+    fill_rows(200, 900);
+    apb_write(REG_BASE_LO, 32'hFFFF_F7E0);
+    apb_write(REG_BASE_HI, 32'h0000_0012);
+    axi_settings(60, 30, 0, 0);
+    push_shrink(700);
+    wait_cycles(30);
+    apb_write(REG_BASE_LO, 32'h0001_2340);
+    apb_write(REG_BASE_HI, 32'h0000_00FF);
+    apb_write(REG_AXI_ID, 32'h0000_0003);
+    apb_read(REG_STATUS, value);
+    wait_drains_idle();
+    axi_settings(100, 100, 0, 0);
+    shrink_and_wait(901);
+
+    // Random bases and ends across 512-byte lines
+    for (int round = 0; round < 10; round++) begin
+      apb_write(REG_BASE_LO, random.word());
+      apb_write(REG_BASE_HI, random.word() & 32'h7F);
+      fill_rows(model.pointer, model.pointer + 80);
+      shrink_and_wait(model.pointer + random.range(0, 70));
+    end
+
+    // Wrap after the last row: a row drained twice holds only later updates
+    fill_rows(4000, 4095);
+    fill_rows(0, 40);
+    shrink_and_wait(4095);
+    apb_read(REG_POINTER, value);
+    fill_rows(0, 20);
+    fill_rows(4090, 4095);
+    shrink_and_wait(10);
+    shrink_and_wait(9);
+    shrink_and_wait(4095);
+    shrink_and_wait(4095);
+    shrink_and_wait(0);
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Registers
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [11:0] bad_addresses[10] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h100, 12'hFFC,
+                                       12'h001, 12'h006, 12'h00B, 12'h023};
+    axi_settings(100, 100, 0, 0);
+    lane_valid_percent = 100;
+
+    // Reset values
+    read_all_registers();
+
+    // Read and write of every register
+    foreach (register_list[index]) begin
+      apb_write(register_list[index], 32'hFFFF_FFFF);
+      apb_read(register_list[index], value);
+      apb_write(register_list[index], random.word());
+      apb_read(register_list[index], value);
+      apb_write(register_list[index], 32'h0);
+      apb_read(register_list[index], value);
+    end
+    foreach (bad_addresses[index]) begin
+      apb_write(bad_addresses[index], random.word());
+      apb_read(bad_addresses[index], value);
+    end
+
+    // Counts of a known sequence
+    for (int count = 0; count < 500; count++)
+      push_update(count % LANES, random.below(64) * 4, random.normal_row(10));
+    quiesce();
+    read_all_registers();
+    shrink_and_wait(300);
+    shrink_and_wait(100);
+    shrink_and_wait(301);
+    axi_settings(100, 100, 100, 0);
+    shrink_and_wait(700);
+    axi_settings(100, 100, 0, 0);
+    quiesce();
+    read_all_registers();
+
+    // Clearing: STATUS bits one at a time, counters with any data
+    apb_write(REG_STATUS, 32'h0000_0100);
+    apb_read(REG_STATUS, value);
+    apb_write(REG_STATUS, 32'h0000_0002);
+    apb_read(REG_STATUS, value);
+    apb_write(REG_STATUS, 32'h0000_0001);
+    apb_read(REG_STATUS, value);
+    apb_write(REG_UPDATES, 32'h0);
+    apb_write(REG_ROWS, 32'hFFFF_FFFF);
+    apb_write(REG_STALLS, random.word());
+    apb_write(REG_SHRINKS, 32'h1);
+    apb_write(REG_ERRORS, 32'h8000_0000);
+    read_all_registers();
+
+    // DRAIN_BUSY during a stopped drain
+    axi_settings(100, 100, 0, 0);
+    push_shrink(1500);
+    wait_cycles(20);
+    wready_hold_until = core_cycle + 600;
+    apb_read(REG_STATUS, value);
+    apb_read(REG_POINTER, value);
+    wait_drains_idle();
+    quiesce();
+    apb_read(REG_STATUS, value);
+
+    // Stalls: every lane on one bank while the drain is held
+    for (int count = 0; count < 400; count++)
+      push_update(count % LANES, random.below(1024) * 4 + 1, random.normal_row(10));
+    wait_lanes_idle();
+    quiesce();
+    read_all_registers();
+
+    // Clears and reads under traffic
+    traffic_rows            = TILE_ROWS;
+    traffic_percent         = 60;
+    traffic_on              = 1;
+    shrink_gap_max          = 300;
+    shrink_span_max         = 300;
+    shrink_traffic_on       = 1;
+    axi_settings(80, 80, 15, 0);
+    for (int round = 0; round < 30; round++) begin
+      apb_read(register_list[random.below(11)], value);
+      if (random.chance(30))
+        apb_write(register_list[6 + random.below(5)], random.word());
+      if (random.chance(20))
+        apb_write(REG_STATUS, random.word());
+    end
+    traffic_on        = 0;
+    shrink_traffic_on = 0;
+    axi_settings(100, 100, 0, 0);
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // FP32 special values through the tile
+  task automatic test_fp32();
+    row_t value;
+    int   row;
+    axi_settings(100, 100, 0, 0);
+    lane_valid_percent = 100;
+
+    // Directed element sums
+    push_update(0, 10, {32'h8000_0000, 32'h8000_0001, 32'h0000_0000, 32'h807F_FFFF});
+    push_update(0, 11, {32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_1234, 32'hFFFF_FFFF});
+    push_update(1, 11, {32'hFF80_0000, 32'h7F80_0000, 32'h3F80_0000, 32'h3F80_0000});
+    push_update(0, 12, {32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h3F80_0000, 32'h0180_0000});
+    push_update(1, 12, {32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h3380_0000, 32'h8100_0000});
+    push_update(2, 12, {32'h0000_0000, 32'h7F7F_FFFF, 32'h3380_0000, 32'h8000_0000});
+    push_update(0, 13, {32'h80C0_0000, 32'h00C0_0000, 32'h3F80_0001, 32'hBF80_0000});
+    push_update(1, 13, {32'h0080_0000, 32'h8080_0000, 32'h3380_0000, 32'h3F80_0000});
+    push_update(2, 13, {32'h8000_0000, 32'h0000_0000, 32'hB380_0000, 32'h8000_0000});
+    push_update(3, 13, {32'h8000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0000});
+    wait_lanes_idle();
+
+    // Random mixes of special and ordinary values
+    for (int count = 0; count < 6000; count++) begin
+      row   = random.below(300);
+      value = random.mixed_row(25, random.chance(20) ? 60 : 4);
+      push_update(random.below(LANES), row, value);
+    end
+    wait_lanes_idle();
+
+    // Cancelling pairs of nearly equal values
+    for (int count = 0; count < 800; count++) begin
+      row   = 400 + random.below(100);
+      value = random.normal_row(3);
+      push_update(random.below(LANES), row, value);
+      for (int element = 0; element < 4; element++)
+        value[32*element +: 32] = value[32*element +: 32] ^ 32'h8000_0000 ^ 32'(random.below(4));
+      push_update(random.below(LANES), row, value);
+    end
+    wait_lanes_idle();
+    quiesce();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Core reset alone in mid-traffic, at several phases of the clock
+  task automatic background_traffic(bit on);
+    axi_settings(on ? 80 : 100, on ? 70 : 100, on ? 5 : 0, on ? 2 : 0);
+    bvalid_delay_max        = 20;
+    lane_valid_percent      = 85;
+    traffic_rows            = TILE_ROWS;
+    traffic_special_percent = 0;
+    traffic_percent         = on ? 60 : 0;
+    shrink_gap_max          = 250;
+    shrink_span_max         = 500;
+    traffic_on              = on;
+    shrink_traffic_on       = on;
+  endtask
+
+  task automatic test_reset_core();
+    real phases[8] = '{0.05, 0.2, 0.45, 0.5, 0.62, 0.9, 1.05, 0.3};
+    logic [31:0] value;
+    background_traffic(1);
+    apb_traffic_on = 1;
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(random.range(300, 900));
+      if (round % 2 == 0) begin
+        apb_traffic_on = 0;
+        wait (!apb_lock);
+      end
+      if (round == 3) begin
+        // Clock stopped through most of the reset
+        @(posedge clk);
+        #0.2;
+        clk_running = 0;
+        #0.7;
+        rst_n = 0;
+        #20.0;
+        check_core_outputs_low();
+        #5.0;
+        clk_running = 1;
+        #15.0;
+        rst_n = 1;
+      end else begin
+        pulse_resets(1, 0, phases[round], 40.0 + (round % 2) * 0.37);
+      end
+      if (round % 2 == 0) begin
+        // Register access in the first pclk cycle after the reset
+        apb_read(REG_ID, value);
+        apb_write(REG_BASE_LO, 32'h0000_1000);
+        wait_cycles(40);
+        apb_read(REG_BASE_LO, value);
+        apb_traffic_on = 1;
+      end
+    end
+    background_traffic(0);
+    apb_traffic_on = 0;
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // APB reset alone, in mid-traffic and in every cycle of a write
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    logic [31:0] original;
+    apb_result_t result;
+    background_traffic(1);
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(random.range(20, 200));
+      apb_read(REG_BASE_LO, original);
+      fork
+        apb_access(1, round % 3 == 0 ? REG_BASE_LO : round % 3 == 1 ? REG_AXI_ID : REG_BASE_HI, ~original, result);
+        begin
+          repeat (1 + round % 6)
+            @(posedge pclk);
+          #(random.range(1, 9) * 1.0 + 0.45);
+          presetn = 0;
+          #40.0;
+          presetn = 1;
+        end
+      join
+      wait (presetn);
+      // First pclk cycle after the reset
+      apb_read(REG_BASE_LO, value);
+      apb_read(REG_AXI_ID, value);
+      apb_read(REG_BASE_HI, value);
+      apb_read(REG_UPDATES, value);
+    end
+    background_traffic(0);
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Core reset in every pclk cycle of a transfer, and both resets together
+  task automatic test_reset_transfer();
+    logic [31:0] value;
+    apb_result_t result;
+    background_traffic(1);
+    for (int round = 0; round < 14; round++) begin
+      wait_cycles(random.range(50, 300));
+      fork
+        if (round % 2 == 0)
+          apb_access(1, REG_BASE_LO, 32'hA5A5_5A40 + 32'(round << 8), result);
+        else
+          apb_access(0, round % 4 == 1 ? REG_ID : REG_UPDATES, '0, result);
+        begin
+          @(posedge pclk);
+          repeat (round / 2)
+            @(posedge pclk);
+          #(random.range(0, 9) * 1.0 + 0.4);
+          rst_n = 0;
+          #40.0;
+          rst_n = 1;
+        end
+      join
+      wait_cycles(40);
+      apb_read(REG_BASE_LO, value);
+    end
+
+    // Both resets, together and staggered
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(random.range(100, 400));
+      fork
+        apb_access(1, REG_AXI_ID, 32'h5, result);
+        begin
+          repeat (1 + round)
+            @(posedge pclk);
+          #(0.3 + round * 1.3);
+          rst_n = 0;
+          if (round % 2 == 1)
+            #(0.4);
+          presetn = 0;
+          #40.0;
+          presetn = 1;
+          if (round % 3 == 1)
+            #(0.45);
+          rst_n = 1;
+        end
+      join
+      wait (presetn && rst_n);
+      apb_read(REG_AXI_ID, value);
+      apb_read(REG_STATUS, value);
+    end
+    background_traffic(0);
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // Everything at once, without resets
+  task automatic test_mixed();
+    background_traffic(1);
+    traffic_special_percent = 2;
+    apb_traffic_on          = 1;
+    wait_cycles(12000);
+    background_traffic(0);
+    apb_traffic_on = 0;
+    quiesce();
+    read_all_registers();
+    drain_everything();
+    read_all_registers();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin : watchdog
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns))
+      limit_ns = 400000;
+    #(real'(limit_ns));
+    fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    // Bench state starts from known values, because a run may begin from a
+    // random start state of every variable.
+    failures              = 0;
+    checks_on             = 0;
+    finished              = 0;
+    clk_running           = 1;
+    core_cycle            = 0;
+    edges_since_rise      = 0;
+    core_in_reset         = 1;
+    reset_since_edge      = 0;
+    core_fall_time        = 0;
+    core_rise_time        = 0;
+    core_epoch            = 0;
+    pclk_edges_since_rise = 0;
+    apb_fall_time         = 0;
+    apb_rise_time         = 0;
+    apb_aborted           = 0;
+    apb_busy              = 0;
+    apb_lock              = 0;
+    config_write_busy     = 0;
+    apb_transfers         = 0;
+    lane_valid_percent    = 100;
+    accepted_updates      = 0;
+    stall_cycles          = 0;
+    window_start          = -1;
+    window_end            = -1;
+    window_updates        = 0;
+    shrink_accept_cycle   = -100;
+    shrink_accept_error   = 0;
+    shrink_ready_deadline = 0;
+    shrink_commands       = 0;
+    awready_percent       = 100;
+    wready_percent        = 100;
+    bresp_error_percent   = 0;
+    bvalid_delay_max      = 8;
+    long_stall_percent    = 0;
+    awready_hold_until    = 0;
+    wready_hold_until     = 0;
+    aw_serial             = 0;
+    w_serial              = 0;
+    b_serial              = 0;
+    b_planned             = 0;
+    axi_error_responses   = 0;
+    beats_seen            = 0;
+    previous_awvalid      = 0;
+    previous_awready      = 0;
+    previous_aw           = '0;
+    previous_wvalid       = 0;
+    previous_wready       = 0;
+    previous_w            = '0;
+    last_progress_cycle   = 0;
+    traffic_on            = 0;
+    traffic_percent       = 0;
+    traffic_rows          = TILE_ROWS;
+    traffic_special_percent = 0;
+    shrink_traffic_on     = 0;
+    shrink_gap_max        = 300;
+    shrink_span_max       = 300;
+    apb_traffic_on        = 0;
+    for (int row = 0; row < TILE_ROWS; row++)
+      first_beat_cycle[row] = -1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    model  = new();
+    pclk_offset_ns = real'(random.below(10000)) / 1000.0;
+
+    // Both resets at the start
+    start_reset(60.0);
+    wait (presetn);
+    repeat (6)
+      @(posedge clk);
+    repeat (3)
+      @(posedge pclk);
+
+    case (test_name)
+      "workload":       test_workload();
+      "drain_rate":     test_drain_rate();
+      "same_row":       test_same_row();
+      "drain_traffic":  test_drain_traffic();
+      "shrink_edges":   test_shrink_edges();
+      "apb":            test_apb();
+      "fp32":           test_fp32();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "reset_transfer": test_reset_transfer();
+      "mixed":          test_mixed();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (model.beats.size() != 0 || model.bursts.size() != 0)
+      fail($sformatf("%0d beats and %0d bursts never arrived", model.beats.size(), model.bursts.size()));
+    finish_run();
+  end
+
+endmodule
