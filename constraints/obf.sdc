@@ -40,15 +40,16 @@ set_clock_uncertainty -hold  8   [get_clocks pclk]
 # pass two-flop synchronizers, and the address and data words are held until
 # the other side has seen the request. One core period bounds every crossing,
 # so a held word settles well inside the two destination edges that the
-# synchronizer takes. Hold does not apply between unrelated clocks.
+# synchronizer takes.
 
+# Core to APB crossing: bounded to one core period, see above.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Hold between unrelated clocks: see the crossing bound above.
+# Core to APB crossing: no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# The same handshake from the APB side into the core.
+# APB to core crossing: bounded to one core period, see above.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between unrelated clocks: see the crossing bound above.
+# APB to core crossing: no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # =============================================================================
@@ -139,12 +140,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  -max 0 [get_ports presetn]
 set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
 
+# Core reset assertion: within one core period, output budget included.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Asynchronous assertion: the bound above replaces the hold check.
+# Core reset assertion: asynchronous, so the bound above replaces hold.
 set_false_path -hold -from [get_ports rst_n]
 
+# APB reset assertion: within one APB period, output budget included.
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
-# Asynchronous assertion: the bound above replaces the hold check.
+# APB reset assertion: asynchronous, so the bound above replaces hold.
 set_false_path -hold -from [get_ports presetn]
 
 # =============================================================================
