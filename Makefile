@@ -45,6 +45,9 @@ SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 # scan flops (swapped in after the floorplan) and the flops without a scan twin.
 DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
+# Largest share of SLVT cells, in percent of standard cells
+MAX_SLVT_PCT    = 32
+
 # =============================================================================
 # Stage machinery
 # =============================================================================
@@ -99,7 +102,7 @@ $(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.hash
 	$(call run_stage,1_synth,env $(BANK_ENV) RTL_FILES="$(BANK_RTL)" SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
 	    SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="$(BANK_RESETS)" SYNTH_NETLIST=$(ROOT)/$@ \
 	    SYNTH_STAGES_DIR=$(ROOT)/$(BANK_DIR)/synth_stages $(PIN_CPUS) $(SYNTH_CMD))
-	@$(PYTHON) flow/cell_report.py $@ --macros $(BANK_SRAM) | tee $(BANK_DIR)/reports/1_synth.cells
+	@$(PYTHON) flow/cell_report.py $@ --macros $(BANK_SRAM) --max-slvt $(MAX_SLVT_PCT) | tee $(BANK_DIR)/reports/1_synth.cells
 
 # Floorplan, scan swap and power grid
 $(BANK_DIR)/2_1_floorplan.hash: $(BANK_DIR)/1_synth.v FORCE
@@ -138,7 +141,7 @@ $(BANK_DIR)/3_2_place.odb: $(BANK_DIR)/3_2_place.hash
 	$(call run_stage,3_2_place,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_1_gplace.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) OUT_NETLIST=$(ROOT)/$(@:.odb=.v) \
 	    $(PIN_CPUS) $(PNR_CMD) flow/repair.tcl)
-	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(BANK_SRAM) | tee $(BANK_DIR)/reports/3_2_place.cells
+	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(BANK_SRAM) --max-slvt $(MAX_SLVT_PCT) | tee $(BANK_DIR)/reports/3_2_place.cells
 
 # Abstract for the top: LEF and one timing view a corner, each corner in a
 # session of its own, from constraints without the port driver.
@@ -153,11 +156,14 @@ $(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
 	$(call run_stage,abstract_slow,env $(BANK_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
 	    IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb OUT_LEF=$(ROOT)/$@ \
 	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_slow.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,abstract_typ,env $(BANK_ENV) CORNERS=typ SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb \
+	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_typ.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
 	$(call run_stage,abstract_fast,env $(BANK_ENV) CORNERS=fast SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
 	    IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb \
 	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_fast.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
 
-$(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef ;
+$(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_typ.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef ;
 
 # Flow check: constraints, macros and supplies of the placed bank
 $(BANK_DIR)/reports/check_flow.rpt: $(BANK_DIR)/3_2_place.odb flow/check_flow.tcl FORCE
@@ -165,11 +171,34 @@ $(BANK_DIR)/reports/check_flow.rpt: $(BANK_DIR)/3_2_place.odb flow/check_flow.tc
 	    CHECK_REPORT=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/check_flow.tcl)
 	@cat $@
 
+# The flow check on faulty input must fail: a moved and turned SRAM, a tap off
+# VDD, a constraint that matches nothing and an output without a delay.
+.PHONY: bank-check-faults
+bank-check-faults: $(BANK_DIR)/3_2_place.odb
+	@env $(BANK_ENV) IN_DB=$(ROOT)/$< FAULT_DB=$(ROOT)/$(BANK_DIR)/check_faults.odb \
+	    $(PNR_CMD) tests/cases/check_flow_faults.tcl > $(BANK_DIR)/logs/check_faults.log 2>&1
+	@if env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/check_faults.odb SDC_FILE=tests/cases/check_flow_unmatched.sdc \
+	    SRAM_MASTER=$(BANK_SRAM) CHECK_REPORT=$(ROOT)/$(BANK_DIR)/reports/check_faults.rpt \
+	    $(PNR_CMD) flow/check_flow.tcl >> $(BANK_DIR)/logs/check_faults.log 2>&1; then \
+	    echo "the flow check passed a faulty bank"; exit 1; fi
+	@grep FAIL $(BANK_DIR)/reports/check_faults.rpt
+	@for kind in sdc constrained macros supply; do \
+	    grep -q "^FAIL $$kind:" $(BANK_DIR)/reports/check_faults.rpt || { echo "no $$kind finding"; exit 1; }; done
+	@echo "the flow check failed on every planted fault"
+
 # Any script on a bank database, for study: make bank-run SCRIPT=x.tcl DB=3_2_place
 DB ?= 3_2_place
 .PHONY: bank-run
 bank-run:
 	@env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/$(DB).odb $(PIN_CPUS) $(PNR_CMD) $(SCRIPT)
+
+# Picture of a bank DEF: make bank-picture DB=3_2_place
+OPENROAD ?= openroad
+.PHONY: bank-picture
+bank-picture:
+	@env $(BANK_ENV) IN_DEF=$(ROOT)/$(BANK_DIR)/$(DB).def OUT_PNG=$(ROOT)/$(BANK_DIR)/reports/$(DB).png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BANK_DIR)/logs/picture.log 2>&1
+	@echo "picture: $(BANK_DIR)/reports/$(DB).png"
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check
 bank-synth:     $(BANK_DIR)/1_synth.v
@@ -208,7 +237,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	    MACRO_LIB_FILES="$(TOP_MACRO_LIB) $(addprefix $(ROOT)/,$(TOP_BANK_LIB))" SYNTH_BLACKBOXES=$(BANK) \
 	    SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="$(TOP_RESETS)" SYNTH_NETLIST=$(ROOT)/$@ \
 	    SYNTH_STAGES_DIR=$(ROOT)/$(TOP_DIR)/synth_stages $(PIN_CPUS) $(SYNTH_CMD))
-	@$(PYTHON) flow/cell_report.py $@ --macros $(TOP_SRAM) $(BANK) | tee $(TOP_DIR)/reports/1_synth.cells
+	@$(PYTHON) flow/cell_report.py $@ --macros $(TOP_SRAM) $(BANK) --max-slvt $(MAX_SLVT_PCT) | tee $(TOP_DIR)/reports/1_synth.cells
 
 .PHONY: top-synth
 top-synth: $(TOP_DIR)/1_synth.v
@@ -255,7 +284,7 @@ help:
 	@echo "  make bank-floorplan   outline, SRAMs, pins, taps, scan flops, power grid"
 	@echo "                                                         -> $(BANK_DIR)/2_3_pdn.odb"
 	@echo "  make bank-place       global placement and repair      -> $(BANK_DIR)/3_2_place.odb"
-	@echo "  make bank-abstract    LEF and slow and fast timing views of the placed bank"
+	@echo "  make bank-abstract    LEF and slow, typical and fast views of the placed bank"
 	@echo "  make bank-check       constraints, macros and supplies of the placed bank"
 	@echo "  make top-synth        synthesize obf, bank as a black box (TOP_BANK_VIEW=abstract"
 	@echo "                        times it by the bank's slow view) -> $(TOP_DIR)/1_synth.v"
@@ -263,6 +292,7 @@ help:
 	@echo "  make ci-flow          bank through placement, then the flow check"
 	@echo "  make eqcheck          prove the bank's placed netlist equal to its RTL"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
+	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make clean-bank | clean-top"
 	@echo ""
 	@echo "  THREADS=$(THREADS) (threads a run)  CPUS= (cores to pin to, e.g. 0-7)"

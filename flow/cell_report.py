@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of cells, percent")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -59,6 +60,10 @@ def main():
     print(f"{'cells':<12} {standard:>8}   (standard cells without taps and fill)")
     for tag, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
         print(f"{name:<12} {thresholds[tag]:>8}   {100.0 * thresholds[tag] / standard:5.1f}%")
+
+    share = 100.0 * thresholds["SL"] / standard
+    if args.max_slvt is not None and share > args.max_slvt:
+        sys.exit(f"cell_report: SLVT is {share:.1f}% of cells, over {args.max_slvt}%")
 
 
 if __name__ == "__main__":

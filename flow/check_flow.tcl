@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 if {![llength $macros]} { finding macros "no macro in the design" }
+set before $failed
 
 foreach inst $macros {
     set name   [$inst getName]
@@ -92,12 +93,13 @@ foreach inst $macros {
     }
 }
 
+if {$failed == $before} { passed macros "[llength $macros] macros inside the core, apart and facing it" }
+
 if {[catch {check_placement -verbose} message]} {
     finding placement "check_placement: $message"
 } else {
     passed placement "check_placement is clean"
 }
-passed macros "[llength $macros] macros looked at"
 
 # =============================================================================
 # Supplies

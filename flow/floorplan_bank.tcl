@@ -134,6 +134,7 @@ proc port_names {patterns} {
 
 set ingress_pins [port_names {in_valid in_marker in_row* in_data* in_credit}]
 set drain_pins   [port_names {drain_credit drain_valid drain_row* drain_data*}]
+set other_pins   [port_names {clk rst_n scan_en scan_in* scan_out*}]
 
 # A group that outgrows its half of the column spreads outwards, over the SRAMs.
 set pin_pitch    [expr {[env_or PIN_SLOT_PITCH 0.096] * 1.25}]
@@ -142,6 +143,7 @@ set drain_east   [expr {min($margin + $core_width, max($column_east, $column_mid
 
 set_io_pin_constraint -pin_names $ingress_pins -region [format "top:%.3f-%.3f" $ingress_west $column_mid] -group -order
 set_io_pin_constraint -pin_names $drain_pins   -region [format "top:%.3f-%.3f" $column_mid $drain_east] -group -order
+set_io_pin_constraint -pin_names $other_pins   -region [format "top:%.3f-%.3f" $ingress_west $drain_east]
 
 place_pins -hor_layers [env_or PIN_LAYER_HORIZONTAL M4] -ver_layers [env_or PIN_LAYER_VERTICAL M5] \
     -exclude left:* -exclude right:* -exclude bottom:*

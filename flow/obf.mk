@@ -46,6 +46,15 @@ TOP_SCAN_CHAINS   = clk:40-55 pclk:56
 TOP_PLACE_ENV     = PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
 
 # =============================================================================
+# Supply
+# =============================================================================
+# Bumps on a 43.2 um square grid, VDD and VSS alternating, each a 16 um pad
+# on the M9 straps. Banks and staging SRAMs draw their estimated power.
+
+TOP_IR_ENV        = BUMP_PITCH=43.2 BUMP_PAD=16.0 BANK_POWER_W=0.030 SRAM_POWER_W=0.004 \
+                    SUPPLY_VOLTAGE=0.63 INPUT_ACTIVITY=0.1
+
+# =============================================================================
 # Routing layers
 # =============================================================================
 # M1 stays inside the cells, M8 and M9 carry only the supply.
@@ -96,6 +105,12 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/place.tcl)
 	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/3_place.log | tee $(TOP_DIR)/reports/3_place.slack
 
+# Static drop from the bumps, with the placed cells and estimated macro power
+$(TOP_DIR)/reports/ir.done: $(TOP_DIR)/3_place.odb flow/obf/ir.tcl
+	$(call run_stage,ir,env $(TOP_PNR_ENV) $(TOP_IR_ENV) CORNERS=slow IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
+	    $(PIN_CPUS) $(PNR_CMD) flow/obf/ir.tcl)
+	@grep -h -A4 "^Net *: V" $(TOP_DIR)/logs/ir.log | tee $@
+
 # =============================================================================
 # Picture and floorplan check
 # =============================================================================
@@ -118,9 +133,10 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: top-floorplan top-place top-image top-check
+.PHONY: top-floorplan top-place top-ir top-image top-check
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
+top-ir:        $(TOP_DIR)/reports/ir.done
 top-image:     doc/images/obf_placed.png
 top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
 
