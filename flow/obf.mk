@@ -106,7 +106,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/3_place.log | tee $(TOP_DIR)/reports/3_place.slack
 
 # Static drop from the bumps, with the placed cells and estimated macro power
-$(TOP_DIR)/reports/ir.done: $(TOP_DIR)/3_place.odb flow/obf/ir.tcl
+$(TOP_DIR)/3_place_ir.txt: $(TOP_DIR)/3_place.odb flow/obf/ir.tcl
 	$(call run_stage,ir,env $(TOP_PNR_ENV) $(TOP_IR_ENV) CORNERS=slow IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
 	    $(PIN_CPUS) $(PNR_CMD) flow/obf/ir.tcl)
 	@grep -h -A4 "^Net *: V" $(TOP_DIR)/logs/ir.log | tee $@
@@ -136,7 +136,7 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 .PHONY: top-floorplan top-place top-ir top-image top-check
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
-top-ir:        $(TOP_DIR)/reports/ir.done
+top-ir:        $(TOP_DIR)/3_place_ir.txt
 top-image:     doc/images/obf_placed.png
 top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
 

@@ -22,11 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 6.48 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 6.48 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,7 +41,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # =============================================================================
 
 define_pdn_grid -macro -name bank -cells $bank_master -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 # =============================================================================
 # Staging SRAMs
