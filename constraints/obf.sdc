@@ -36,21 +36,28 @@ set_clock_uncertainty -hold  8   [get_clocks pclk]
 # =============================================================================
 # Crossings between clk and pclk
 # =============================================================================
-# Register accesses cross by a four-phase handshake: request and acknowledge
-# pass two-flop synchronizers, and the address and data words are held until
-# the other side has seen the request. One core period bounds every crossing,
-# so a held word settles well inside the two destination edges that the
-# synchronizer takes.
+# Register accesses cross by a four-phase handshake. Request, acknowledge and
+# the core's reset status pass two-flop synchronizers, and the address, data
+# and direction words are held while the other side reads them. Hold does not
+# apply between the two unrelated clocks.
 
-# Core to APB crossing: bounded to one core period, see above.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Core to APB crossing: no hold check between unrelated clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set sync_bound  1000
+set held_bound  10000
 
-# APB to core crossing: bounded to one core period, see above.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# APB to core crossing: no hold check between unrelated clocks.
+# Request into the core's synchronizer: one core period, so that the minimum
+# reset length can count edges from the change.
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pclk] \
+    -to [get_pins u_registers.u_request_sync.stage*/D]
+# Held address, data and direction: loaded one pclk edge before the request.
+set_max_delay $held_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# APB to core: no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Acknowledge, core reset status and read data (loaded one clk edge before
+# the acknowledge): one core period.
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Core to APB: no hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # =============================================================================
 # Derates
@@ -131,38 +138,33 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Resets
 # =============================================================================
 # Both resets are asserted asynchronously and released through synchronizers.
-# Assertion is bounded to one period of the reset's own clock, output budget
-# included, so the gated handshake outputs fall before the next edge that the
-# other side samples.
+# They carry a zero input delay against their own clock.
 
 set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  -max 0 [get_ports presetn]
 set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
 
-# Core reset assertion: within one core period, output budget included.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Core reset assertion: the gated clk outputs fall within one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Core reset assertion: asynchronous, so the bound above replaces hold.
 set_false_path -hold -from [get_ports rst_n]
 
-# APB reset assertion: within one APB period, output budget included.
-set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+# APB reset assertion: apb_pready falls within one APB period.
+set_max_delay 9000 -ignore_clock_latency -from [get_ports presetn]
 # APB reset assertion: asynchronous, so the bound above replaces hold.
 set_false_path -hold -from [get_ports presetn]
 
 # =============================================================================
 # Scan ports
 # =============================================================================
-# Chains 0 to 55 shift on clk and chain 56 on pclk. In func the core chains'
-# ports get the shares of the cycle that bank ports get, 40% in and 40% out.
+# Chains 0 to 55 shift on clk and chain 56 on pclk. Each scan port gets 40%
+# of its clock's period outside, which is 4 ns in shift. Sign-off takes no
+# zero budget, so func keeps the same share although nothing samples them.
 
-if {$mode eq "shift"} {
-    set scan_in_max  4000
-    set scan_out_max 4000
-} else {
-    set scan_in_max  [expr {round(0.40 * $clk_period)}]
-    set scan_out_max [expr {round(0.40 * $clk_period)}]
-}
+set scan_share    0.40
+set core_scan_max [expr {round($scan_share * $clk_period)}]
+set apb_scan_max  [expr {round($scan_share * $pclk_period)}]
 
 set apb_chain     56
 set core_scan_in  {}
@@ -172,12 +174,12 @@ for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core_outside -max $scan_in_max  [get_ports "scan_en $core_scan_in"]
-set_input_delay  {*}$core_outside -min 0             [get_ports "scan_en $core_scan_in"]
-set_output_delay {*}$core_outside -max $scan_out_max [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0             [get_ports $core_scan_out]
+set_input_delay  {*}$core_outside -max $core_scan_max [get_ports "scan_en $core_scan_in"]
+set_input_delay  {*}$core_outside -min 0              [get_ports "scan_en $core_scan_in"]
+set_output_delay {*}$core_outside -max $core_scan_max [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0              [get_ports $core_scan_out]
 
-set_input_delay  {*}$apb_outside  -max 4000 [get_ports "scan_in\[$apb_chain\]"]
-set_input_delay  {*}$apb_outside  -min 0    [get_ports "scan_in\[$apb_chain\]"]
-set_output_delay {*}$apb_outside  -max 4000 [get_ports "scan_out\[$apb_chain\]"]
-set_output_delay {*}$apb_outside  -min 0    [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay  {*}$apb_outside  -max $apb_scan_max [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay  {*}$apb_outside  -min 0             [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside  -max $apb_scan_max [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside  -min 0             [get_ports "scan_out\[$apb_chain\]"]
