@@ -186,6 +186,19 @@ bank-check-faults: $(BANK_DIR)/3_2_place.odb
 	    grep -q "^FAIL $$kind:" $(BANK_DIR)/reports/check_faults.rpt || { echo "no $$kind finding"; exit 1; }; done
 	@echo "the flow check failed on every planted fault"
 
+# A row of runs/runs.csv for the last synthesis and placement of each level:
+# make record RUN=name
+.PHONY: record
+record:
+	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
+	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage synth \
+	    --cells $(BANK_DIR)/reports/1_synth.cells --command "make bank-synth"
+	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage place \
+	    --summary $(BANK_DIR)/reports/3_2_place_summary.txt --cells $(BANK_DIR)/reports/3_2_place.cells \
+	    --placement-log $(BANK_DIR)/logs/3_1_gplace.log --command "make bank-place"
+	$(PYTHON) flow/record_run.py --run $(RUN) --level $(TOP) --stage synth \
+	    --cells $(TOP_DIR)/reports/1_synth.cells --command "make top-synth TOP_BANK_VIEW=$(TOP_BANK_VIEW)"
+
 # Any script on a bank database, for study: make bank-run SCRIPT=x.tcl DB=3_2_place
 DB ?= 3_2_place
 .PHONY: bank-run
@@ -293,6 +306,7 @@ help:
 	@echo "  make eqcheck          prove the bank's placed netlist equal to its RTL"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
+	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
 	@echo "  make clean-bank | clean-top"
 	@echo ""
 	@echo "  THREADS=$(THREADS) (threads a run)  CPUS= (cores to pin to, e.g. 0-7)"

@@ -36,12 +36,48 @@ report_checks -path_delay min -scenes fast -group_path_count 20 > $reports/3_2_p
 report_checks -unconstrained -path_delay max -group_path_count 5 > $reports/3_2_place_unconstrained.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_2_place_electrical.rpt
 
+# Worst late path of each kind, for the RTL owners
+set srams [get_cells -filter "ref_name == [env_or SRAM_MASTER fakeram_256x128]" *]
+set gates [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == input"]
+set kinds [list \
+    "register to register"  [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+    "SRAM read"             [list -from $srams] \
+    "SRAM address and data" [list -to $srams] \
+    "clock gate enable"     [list -to $gates] \
+    "input port"            [list -from [all_inputs]] \
+    "output port"           [list -to [all_outputs]]]
+set paths [open $reports/3_2_place_paths.rpt w]
+foreach {kind options} $kinds {
+    puts $paths "==== $kind"
+    if {[catch {with_output_to_variable text { report_checks -path_delay max -scenes slow {*}$options -format full_clock -fields {fanout} }} message]} {
+        set text "not timed: $message\n"
+    }
+    puts $paths $text
+}
+close $paths
+
+# Standard cells (taps aside) over the rows, as the floorplan sized them
+set block [ord::get_db_block]
+set um2   [expr {1.0 / [$block getDbUnitsPerMicron] ** 2}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] * $um2}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] * $um2}]
+}
+
 set summary [open $reports/3_2_place_summary.txt w]
-puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold_wns_ps  %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $summary [format "cell_area_um2 %.1f" [rsz::design_area]]
-puts $summary [format "utilization  %.3f" [rsz::utilization]]
+puts $summary [format "setup_wns_ps  %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps  %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_wns_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "row_area_um2  %.1f" $row_area]
+puts $summary [format "utilization   %.3f" [expr {$cell_area / $row_area}]]
 close $summary
 
 run_hook repair_post

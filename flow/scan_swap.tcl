@@ -2,7 +2,8 @@
 # scan_swap.tcl : flops to scan flops, clock gates to scan_en
 # =============================================================================
 # Every DFFHQN (or DFFLQN) becomes the SDFH (SDFL) of the same drive and
-# threshold, with SE on scan_en. Until the chains are stitched by location
+# threshold, with SE on scan_en. Reset and crossing synchronizers (instances
+# below a u_*sync* or u_*reset* wrapper) stay plain. Until the chains are stitched by location
 # after placement, each flop's SI reads its own QN, which adds one light load
 # and no new net to route.
 
@@ -18,9 +19,12 @@ if {$scan_en eq "NULL"} { error "scan_en drives nothing" }
 # Flops
 # =============================================================================
 
+set keep_plain [env_or SCAN_EXCLUDE {(^|\.)u_\w*(sync|reset)\w*\.}]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF[HL]QNx\d_} [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {![regexp {^DFF[HL]QNx\d_} [[$inst getMaster] getName]]} continue
+    if {[regexp $keep_plain [$inst getName]]} continue
+    lappend flops $inst
 }
 
 set swapped 0
