@@ -192,12 +192,15 @@ bank-check-faults: $(BANK_DIR)/3_2_place.odb
 record:
 	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
 	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage synth \
-	    --cells $(BANK_DIR)/reports/1_synth.cells --command "make bank-synth"
+	    --cells $(BANK_DIR)/reports/1_synth.cells --command "make bank-synth" \
+	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(BANK_RTL)
 	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage place \
 	    --summary $(BANK_DIR)/reports/3_2_place_summary.txt --cells $(BANK_DIR)/reports/3_2_place.cells \
-	    --placement-log $(BANK_DIR)/logs/3_1_gplace.log --command "make bank-place"
+	    --placement-log $(BANK_DIR)/logs/3_1_gplace.log --command "make bank-place" \
+	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(BANK_RTL)
 	$(PYTHON) flow/record_run.py --run $(RUN) --level $(TOP) --stage synth \
-	    --cells $(TOP_DIR)/reports/1_synth.cells --command "make top-synth TOP_BANK_VIEW=$(TOP_BANK_VIEW)"
+	    --cells $(TOP_DIR)/reports/1_synth.cells --command "make top-synth TOP_BANK_VIEW=$(TOP_BANK_VIEW)" \
+	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(TOP_RTL)
 
 # Any script on a bank database, for study: make bank-run SCRIPT=x.tcl DB=3_2_place
 DB ?= 3_2_place

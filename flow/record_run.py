@@ -32,11 +32,12 @@ def main():
     parser.add_argument("--cells", required=True, help="cell_report.py output")
     parser.add_argument("--placement-log", help="log with the placer's final overflow")
     parser.add_argument("--command", required=True)
+    parser.add_argument("--inputs", nargs="*", default=[], help="files whose changes mark the commit")
     parser.add_argument("--table", default="runs/runs.csv")
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True, check=True).stdout
+    dirty = subprocess.run(["git", "status", "--porcelain", "--"] + args.inputs, capture_output=True, text=True, check=True).stdout
     if dirty.strip():
         commit += "+changes"
 
