@@ -22,6 +22,9 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 5
+    gui::set_heatmap Placement GridY 5
+    gui::set_heatmap Placement ShowLegend 1
     gui::set_heatmap Placement rebuild
     gui::set_display_controls "Shape Types/*" visible true
     save_image -width 1400 $::env(OUT_IMAGE)
