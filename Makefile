@@ -188,19 +188,35 @@ bank-check-faults: $(BANK_DIR)/3_2_place.odb
 
 # A row of runs/runs.csv for the last synthesis and placement of each level:
 # make record RUN=name
+RECORD_TABLE  ?= runs/runs.csv
+RECORD_COMMIT ?=
+RECORD_ARGS    = --table $(RECORD_TABLE) $(if $(RECORD_COMMIT),--commit $(RECORD_COMMIT))
 .PHONY: record
 record:
 	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
-	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage synth \
+	$(PYTHON) flow/record_run.py $(RECORD_ARGS) --run $(RUN) --level $(BANK) --stage synth \
 	    --cells $(BANK_DIR)/reports/1_synth.cells --command "make bank-synth" \
 	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(BANK_RTL)
-	$(PYTHON) flow/record_run.py --run $(RUN) --level $(BANK) --stage place \
+	$(PYTHON) flow/record_run.py $(RECORD_ARGS) --run $(RUN) --level $(BANK) --stage place \
 	    --summary $(BANK_DIR)/reports/3_2_place_summary.txt --cells $(BANK_DIR)/reports/3_2_place.cells \
 	    --placement-log $(BANK_DIR)/logs/3_1_gplace.log --command "make bank-place" \
 	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(BANK_RTL)
-	$(PYTHON) flow/record_run.py --run $(RUN) --level $(TOP) --stage synth \
+	$(PYTHON) flow/record_run.py $(RECORD_ARGS) --run $(RUN) --level $(TOP) --stage synth \
 	    --cells $(TOP_DIR)/reports/1_synth.cells --command "make top-synth TOP_BANK_VIEW=$(TOP_BANK_VIEW)" \
 	    --inputs Makefile flow/*.tcl flow/*.py flow/obf_bank.mk tools constraints $(TOP_RTL)
+
+# A clean run of a commit, built apart in the bank's folder and recorded:
+# make snapshot RUN=name [COMMIT=HEAD]
+COMMIT   ?= HEAD
+SNAPSHOT  = $(BANK_DIR)/snapshots/$(RUN)
+.PHONY: snapshot
+snapshot:
+	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
+	rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
+	git archive $(COMMIT) | tar -x -C $(SNAPSHOT)
+	$(MAKE) -C $(SNAPSHOT) bank-place bank-check eqcheck top-synth THREADS=$(THREADS) CPUS=$(CPUS)
+	$(MAKE) -C $(SNAPSHOT) record RUN=$(RUN) RECORD_TABLE=$(ROOT)/runs/runs.csv \
+	    RECORD_COMMIT=$$(git rev-parse --short $(COMMIT))
 
 # Any script on a bank database, for study: make bank-run SCRIPT=x.tcl DB=3_2_place
 DB ?= 3_2_place
@@ -310,6 +326,7 @@ help:
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
+	@echo "  make snapshot RUN=name [COMMIT=HEAD]   build a commit apart and record it"
 	@echo "  make clean-bank | clean-top"
 	@echo ""
 	@echo "  THREADS=$(THREADS) (threads a run)  CPUS= (cores to pin to, e.g. 0-7)"

@@ -33,13 +33,17 @@ def main():
     parser.add_argument("--placement-log", help="log with the placer's final overflow")
     parser.add_argument("--command", required=True)
     parser.add_argument("--inputs", nargs="*", default=[], help="files whose changes mark the commit")
+    parser.add_argument("--commit", help="the commit that was built, for a run outside the checkout")
     parser.add_argument("--table", default="runs/runs.csv")
     args = parser.parse_args()
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--"] + args.inputs, capture_output=True, text=True, check=True).stdout
-    if dirty.strip():
-        commit += "+changes"
+    if args.commit:
+        commit = args.commit
+    else:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--"] + args.inputs, capture_output=True, text=True, check=True).stdout
+        if dirty.strip():
+            commit += "+changes"
 
     summary = read_pairs(args.summary) if args.summary else {}
     cells = read_pairs(args.cells)
