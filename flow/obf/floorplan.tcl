@@ -46,9 +46,7 @@ set halo        [env_or MACRO_HALO 2.16]
 set bank_cell   [$db findMaster $bank_master]
 set bank_width  [um [$bank_cell getWidth]]
 set bank_height [um [$bank_cell getHeight]]
-set sram_cell   [$db findMaster $sram_master]
-set sram_width  [um [$sram_cell getWidth]]
-set sram_height [um [$sram_cell getHeight]]
+set sram_height [um [[$db findMaster $sram_master] getHeight]]
 
 set width_by_height [expr {4 * ($bank_height + $spine_min + 2 * $margin)}]
 set width_by_row    [expr {3 * $bank_width + 2 * $channel + $drain_min + 2 * $margin}]
@@ -71,7 +69,7 @@ set spine_bottom [expr {$margin + $bank_height}]
 set spine_top    [expr {$notch_y - $margin}]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, spine %.3f um" \
     $die_width $die_height $notch_x $notch_y [expr {$spine_top - $spine_bottom}]]
-puts [format "floorplan: bounding box %.1f um2, die %.1f um2" \
+puts [format "floorplan: bounding box %.1f um2, L %.1f um2" \
     [expr {$die_width * $die_height}] [expr {0.75 * $die_width * $die_height}]]
 
 # =============================================================================
