@@ -1,0 +1,4 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization,cells,command
+first-placement,aeaef8f,obf_bank,synth,-,-,-,-,-,-,-,17320,make bank-synth
+first-placement,aeaef8f,obf_bank,place,62.6,0.0,9.9,0.0992,-,2691.6,0.549,18382,make bank-place
+first-placement,aeaef8f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
