@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [env_or SRAM_MASTER fakeram_256x128] \
     -orient {R0 MY} -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.300
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [env_or SRAM_STRAP_OFFSET 1.5]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
