@@ -25,6 +25,7 @@ module obf_bank
 
   localparam int ADDRESS_BITS = $clog2(MACRO_ROWS);
 
+  logic                                reset_n;
   logic                                d_valid;
   logic                                d_marker;
   logic [LOCAL_ROW_BITS-1:0]           d_row;
@@ -60,10 +61,15 @@ module obf_bank
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Reset register; the reset tree inside the bank then starts from a flop
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Ingress FIFO and register
   obf_bank_ingress u_ingress (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_marker (in_marker),
@@ -106,7 +112,7 @@ module obf_bank
   // Drain sequencer; a marker carries its last row and no-row flag in its data
   obf_drain_sequencer u_drain_sequencer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .d_valid       (d_valid),
     .d_marker      (d_marker),
     .d_row         (d_row),
@@ -122,7 +128,7 @@ module obf_bank
   // Read-add-write path
   obf_bank_datapath u_datapath (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .issue             (issue),
     .issue_forward     (issue_forward),
     .d_marker          (d_marker),
@@ -156,7 +162,7 @@ module obf_bank
   // First-touch store
   obf_first_touch u_first_touch (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .lookup_row     (r_row),
     .lookup_touched (lookup_touched),
     .write_valid    (touch_valid),
