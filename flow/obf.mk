@@ -109,7 +109,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 $(TOP_DIR)/3_place_ir.txt: $(TOP_DIR)/3_place.odb flow/obf/ir.tcl
 	$(call run_stage,ir,env $(TOP_PNR_ENV) $(TOP_IR_ENV) CORNERS=slow IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
 	    $(PIN_CPUS) $(PNR_CMD) flow/obf/ir.tcl)
-	@grep -h -A4 "^Net *: V" $(TOP_DIR)/logs/ir.log | tee $@
+	@grep -h -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(TOP_DIR)/logs/ir.log | tee $@
 
 # =============================================================================
 # Picture and floorplan check
