@@ -69,12 +69,12 @@ activity of 0.1.
 3 Placement
 ===========
 
-The worst setup slack is +62.8 ps and the total negative slack 0. The
-worst paths are logic-deep, not long: the 40-bit AXI address increment
-(about 30 cells deep), the same increment from ``m_axi_awready`` with its 550 ps input
+The worst setup slack is +62.8 ps and the total negative slack 0. The worst
+paths are logic-deep, not long: the 40-bit AXI address increment (about 30
+cells deep), the same increment from ``m_axi_awready`` with its 550 ps input
 budget, and the 32-bit counters in the registers. The crossbar's transport
-into ``u_bank3``, about 350 um along the spine, keeps 152 ps. A trial global route of an
-earlier placement used 11% of the tracks with 7 overflows on M6.
+into ``u_bank3``, about 350 um along the spine, keeps 152 ps. A trial global
+route of an earlier placement used 11% of the tracks with 7 overflows on M6.
 
 4 Not checked
 =============
