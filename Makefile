@@ -128,7 +128,7 @@ $(BANK_DIR)/2_3_pdn.odb: $(BANK_DIR)/2_3_pdn.hash
 
 # Placement: timing-driven global placement, then repair and legalization
 $(BANK_DIR)/3_1_gplace.hash: $(BANK_DIR)/2_3_pdn.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/place.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
+	$(call hash_files,$< flow/load.tcl flow/place.tcl flow/obf/scan_stitch.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
 
 $(BANK_DIR)/3_1_gplace.odb: $(BANK_DIR)/3_1_gplace.hash
 	$(call run_stage,3_1_gplace,env $(BANK_ENV) $(BANK_PLACE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_3_pdn.odb \

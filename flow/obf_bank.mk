@@ -45,7 +45,8 @@ BANK_PDN_ENV    = PDN_PIN_LAYER=M6 PDN_STRAP_PITCH=5.4 SRAM_MASTER=$(BANK_SRAM)
 # =============================================================================
 
 BANK_PLACE_DENSITY = 0.60
-BANK_PLACE_ENV  = PLACE_DENSITY=$(BANK_PLACE_DENSITY)
+BANK_SCAN_CHAINS   = clk:0-9
+BANK_PLACE_ENV  = PLACE_DENSITY=$(BANK_PLACE_DENSITY) SCAN_CHAINS="$(BANK_SCAN_CHAINS)"
 
 # =============================================================================
 # Routing layers

@@ -23,6 +23,25 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports sc
 global_placement -timing_driven -routability_driven \
     -density [env_or PLACE_DENSITY 0.60] -random_seed [env_or PNR_SEED 1]
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+# Stitched by location now that the flops have places, one clock a chain
+# (SCAN_CHAINS), with the script that the top's chains use. The scan ports
+# were constant or idle when the ports were buffered, so they get their
+# buffers here: outputs before stitching, where the chain's last flop then
+# drives the buffer alone, and inputs after it.
+
+proc buffer_port_net {port} {
+    regsub -all {[][]} [get_full_name $port] _ label
+    insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects $port] \
+        -buffer_name ${label}buffer -net_name ${label}buffered
+}
+
+foreach port [get_ports scan_out*] { buffer_port_net $port }
+source [file join [file dirname [info script]] obf scan_stitch.tcl]
+foreach port [get_ports scan_in*] { buffer_port_net $port }
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
