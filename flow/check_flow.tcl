@@ -1,10 +1,6 @@
 # =============================================================================
 # check_flow.tcl : constraints, macros and supplies of a placed block
 # =============================================================================
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply pin. Every finding goes to
-# CHECK_REPORT; the session exits 1 if there is one, and a check that cannot
-# run ends the session with an error.
 
 # Queries report what they miss while the constraints are read
 set ::unmatched {}
@@ -130,6 +126,7 @@ foreach net {VDD VSS} {
 # =============================================================================
 # Verdict
 # =============================================================================
+# A check that cannot run stops the session with an error, which fails too.
 
 puts $report "check_flow: $failed failed"
 close $report

@@ -1,8 +1,6 @@
 # =============================================================================
 # load.tcl : session set-up shared by the stage scripts
 # =============================================================================
-# Reads the views for each timing corner, the stage's starting point (a
-# database or the synthesized netlist) and the constraints.
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

@@ -2,11 +2,7 @@
 # =============================================================================
 # rtl_files.py : RTL files below one top module
 # =============================================================================
-"""Print, in compile order, the source files that a top module needs.
-
-Packages come first, then every file that declares a module reached from the
-top. A module named with --box (a hardened block) is declared, not followed.
-"""
+# Packages come first. A module named by --box is declared but not followed.
 
 import argparse
 import pathlib
