@@ -2,3 +2,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 first-placement,aeaef8f,obf_bank,synth,-,-,-,-,-,-,-,17320,make bank-synth
 first-placement,aeaef8f,obf_bank,place,62.6,0.0,9.9,0.0992,-,2691.6,0.549,18382,make bank-place
 first-placement,aeaef8f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
+adder-restructure,93b667f,obf_bank,synth,-,-,-,-,-,-,-,16952,make bank-synth
+adder-restructure,93b667f,obf_bank,place,54.6,0.0,3.4,0.0991,-,2721.7,0.550,18121,make bank-place
+adder-restructure,93b667f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
