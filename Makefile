@@ -135,10 +135,10 @@ $(BANK_DIR)/3_1_gplace.odb: $(BANK_DIR)/3_1_gplace.hash
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/place.tcl)
 
 $(BANK_DIR)/3_2_place.hash: $(BANK_DIR)/3_1_gplace.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/repair.tcl $(BANK_SDC),$(BANK_SETTINGS))
+	$(call hash_files,$< flow/load.tcl flow/repair.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_REPAIR_ENV))
 
 $(BANK_DIR)/3_2_place.odb: $(BANK_DIR)/3_2_place.hash
-	$(call run_stage,3_2_place,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_1_gplace.odb \
+	$(call run_stage,3_2_place,env $(BANK_ENV) $(BANK_REPAIR_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_1_gplace.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) OUT_NETLIST=$(ROOT)/$(@:.odb=.v) \
 	    $(PIN_CPUS) $(PNR_CMD) flow/repair.tcl)
 	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(BANK_SRAM) --max-slvt $(MAX_SLVT_PCT) | tee $(BANK_DIR)/reports/3_2_place.cells

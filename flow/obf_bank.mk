@@ -48,6 +48,10 @@ BANK_PLACE_DENSITY = 0.60
 BANK_SCAN_CHAINS   = clk:0-9
 BANK_PLACE_ENV  = PLACE_DENSITY=$(BANK_PLACE_DENSITY) SCAN_CHAINS="$(BANK_SCAN_CHAINS)"
 
+# Setup slack that repair after placement aims for beyond zero
+BANK_SETUP_MARGIN  = 0
+BANK_REPAIR_ENV = SETUP_MARGIN=$(BANK_SETUP_MARGIN)
+
 # =============================================================================
 # Routing layers
 # =============================================================================

@@ -47,7 +47,8 @@ rest back as area, and placement repair stops once the ends meet. The slack
 at placement is therefore set by that aim, not by the depth of the RTL, and
 shorter adder logic came back as smaller cells rather than slack. Placement
 draws move it by about 20 ps either way, as the trials below show (working
-tree at ``93b667f``, bank only).
+tree at ``93b667f``, bank only, the derates set for the trial in the
+synthesis script's layout estimate and not committed).
 
 .. table:: Setup WNS at placement over draws and synthesis derates
 
