@@ -2,8 +2,8 @@
 Top floorplan, grid and placement
 =====================================
 
-The top was floorplanned and placed with ``make top-place top-ir top-image``
-from a clean archive of commit ``aeaef8f`` (4 threads, pinned), on the bank
+The top was floorplanned and placed with ``make top-check top-ir top-image``
+from a clean archive of commit ``3ec15f0`` (4 threads, pinned), on the bank
 abstract that the same build wrote. Timing is at the slow corner on
 placement estimates with ideal clocks, and the drop rests on estimated
 macro power, so every figure below is an estimate.
@@ -16,7 +16,7 @@ planned. The die's lower half must hold the bank row and a 30 um spine, so
 the height sets the outline and the bank row leaves a drain column of about
 134 um. The figures are listed below.
 
-.. table:: Outline at aeaef8f
+.. table:: Outline at 3ec15f0
 
    =============================  =====================
    Figure                         Value
@@ -47,10 +47,10 @@ at 5.4 um over the banks.
    Net              : VDD
    Total power      : 1.54e-01 W
    Worstcase IR drop: 6.82e-03 V
-   Percentage drop  : 1.08 %
+   Percentage drop  : 1.16 %
 
 The runs before and after are compared below. The first two ran on the
-working tree between ``e88eef2`` and ``6172087``.
+working tree between ``e88eef2`` and ``6172087``, the last at ``3ec15f0``.
 
 .. table:: Static drop from the M9 bumps
 
@@ -59,7 +59,7 @@ working tree between ``e88eef2`` and ``6172087``.
    ==========================================  ========  ========
    M5 10.8 um, M8 and M9 1.6 um at 21.6 um     3.62%     3.44%
    M5 5.4 um, M7 5.4 um over the banks         3.10%     3.07%
-   and M8 and M9 1.6 um at 6.48 um             1.08%     1.18%
+   and M8 and M9 1.6 um at 6.48 um             1.16%     1.26%
    ==========================================  ========  ========
 
 The limit at the top is 2% a rail. The banks draw 30 mW each and the
@@ -69,12 +69,17 @@ activity of 0.1.
 3 Placement
 ===========
 
-The worst setup slack is +62.8 ps and the total negative slack 0. The worst
-paths are logic-deep, not long: the 40-bit AXI address increment (about 30
-cells deep), the same increment from ``m_axi_awready`` with its 550 ps input
-budget, and the 32-bit counters in the registers. The crossbar's transport
-into ``u_bank3``, about 350 um along the spine, keeps 152 ps. A trial global
-route of an earlier placement used 11% of the tracks with 7 overflows on M6.
+The worst setup slack is +68.6 ps and the total negative slack 0, with
+34,178 standard cells placed (5,224 um2, taps included) in 47,585 um2 of
+rows. The worst paths carry the bank's scan outputs to the top's ports in
+functional mode: 270 ps from the bank's clock to its ``scan_out`` pin, then
+about 250 um on two small buffers from the north edge of ``u_bank3`` to the
+pins under the drain column, against an output budget of 444 ps. The first
+functional paths follow at +105 ps, the 40-bit AXI address increment from
+``m_axi_awready`` with its 550 ps input budget, which is logic-deep rather
+than long. The crossbar's transport into ``u_bank3``, about 350 um along the
+spine, keeps 205 ps. A trial global route of an earlier placement used 11%
+of the tracks with 7 overflows on M6.
 
 4 Not checked
 =============
