@@ -11,10 +11,10 @@ macro power, so every figure below is an estimate.
 1 Outline
 =========
 
-The bank's abstract came out at 125.82 x 101.52 um, taller and narrower than
+The bank's abstract came out at 126.25 x 101.52 um, taller and narrower than
 planned. The die's lower half must hold the bank row and a 30 um spine, so
 the height sets the outline and the bank row leaves a drain column of about
-134 um. The figures are listed below.
+133 um. The figures are listed below.
 
 .. table:: Outline at 3ec15f0
 
@@ -27,7 +27,7 @@ the height sets the outline and the bank row leaves a drain column of about
    Notch                          267.84 x 133.92 um
    Spine                          30.24 um
    Channels between banks         10.79 um
-   Rows after macros and halos    47,585 um2
+   Rows after macros and halos    47,406 um2
    =============================  =====================
 
 2 Grid
@@ -70,7 +70,7 @@ activity of 0.1.
 ===========
 
 The worst setup slack is +68.6 ps and the total negative slack 0, with
-34,178 standard cells placed (5,224 um2, taps included) in 47,585 um2 of
+34,178 standard cells placed (5,224 um2, taps included) in 47,406 um2 of
 rows. The worst paths carry the bank's scan outputs to the top's ports in
 functional mode: 270 ps from the bank's clock to its ``scan_out`` pin, then
 about 250 um on two small buffers from the north edge of ``u_bank3`` to the
