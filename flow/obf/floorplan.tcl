@@ -31,9 +31,11 @@ set row_height [um [$site getHeight]]
 # Outline
 # =============================================================================
 # The die is a 2:1 rectangle less its northeast quarter, which is left to the
-# index-fetch unit. The lower half holds the row of three banks and the spine,
-# so the bank's height and the spine set the width, unless the bank row with
-# its channels and the drain column is wider.
+# index-fetch unit. It is drawn as a polygon rather than a rectangle with the
+# quarter blocked, so that the abstract handed to the tile is an L and the
+# unit can abut the NoC router inside the notch. The lower half holds the row
+# of three banks and the spine, so the bank's height and the spine set the
+# width, unless the bank row with its channels and the drain column is wider.
 
 set bank_master [env_or BANK_MASTER obf_bank]
 set sram_master [env_or SRAM_MASTER fakeram7_64x256]
