@@ -11,8 +11,13 @@ set reports $::env(REPORTS_DIR)
 # Repair
 # =============================================================================
 
+# Case analysis holds scan_en at a constant, and repair leaves a constant net
+# as it is. It is lifted for the electrical repair so that scan_en gets its
+# buffer tree, and set again before timing repair.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis [expr {[env_or SIGNOFF_MODE func] eq "shift"}] [get_ports scan_en]
 repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0]
 
 # =============================================================================
@@ -21,6 +26,12 @@ repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0]
 
 detailed_placement
 improve_placement
+
+# Legalization moves the cells of long repaired nets, so their slews are
+# repaired once more where they land.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 # =============================================================================
