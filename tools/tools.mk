@@ -46,5 +46,6 @@ TOOL_ENV = HOOK_DIR=$(PNR_HOOK_DIR) PNR_EFFORT=$(PNR_EFFORT) PNR_SEED=$(PNR_SEED
            SYNTH_EXE=$(SYNTH_EXE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
            EQUIV_EXE=$(EQUIV_EXE) EQUIV_WALL_S=$(EQUIV_WALL_S)
 
-# Everything above, for the stages' content hashes
-TOOL_SETTINGS = $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(PNR_EXE) $(PNR_EFFORT) $(PNR_SEED) $(EQUIV_EXE)
+# Everything above and the tools' versions, for the stages' content hashes
+TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1; $(PNR_EXE) -version 2>&1; $(EQUIV_EXE) --version 2>&1)
+TOOL_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(PNR_EXE) $(PNR_EFFORT) $(PNR_SEED) $(EQUIV_EXE)
