@@ -294,6 +294,14 @@ eqcheck: $(BANK_DIR)/eqcheck.done
 # =============================================================================
 # flow/obf.mk adds the top's floorplan and placement to these groups.
 
+# Sign-off's early checks of constraints and taps on the placed bank; the
+# top's stages add its own to the group.
+SIGNOFF ?= signoff
+.PHONY: early bank-early
+bank-early: $(BANK_DIR)/3_2_place.odb
+	$(SIGNOFF) run signoff/$(BANK).toml --early $(BANK_DIR)/3_2_place.def
+early: bank-early
+
 .PHONY: synth floorplan place ci-flow
 synth:     bank-synth top-synth
 floorplan: bank-floorplan
@@ -325,6 +333,7 @@ help:
 	@echo "  make ci-flow          both levels through placement, with their checks"
 	@echo "  make bank-check-faults   the flow check must fail on planted faults"
 	@echo "  make eqcheck          prove the bank's placed netlist equal to its RTL"
+	@echo "  make early            sign-off's early checks on the placed levels"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
