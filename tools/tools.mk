@@ -20,6 +20,7 @@ SYNTH_REF_CMD     = $(SYNTH_EXE) ref
 PNR_EXE          ?= laypnr
 PNR_CMD           = $(PNR_EXE) -exit -no_splash
 PNR_HOOK_DIR      = $(ROOT)/tools/hooks
+PNR_HOOK_FILES    = $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 PNR_EFFORT       ?= normal
 PNR_SEED         ?= 1
 
