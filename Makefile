@@ -106,21 +106,21 @@ $(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.hash
 
 # Floorplan, scan swap and power grid
 $(BANK_DIR)/2_1_floorplan.hash: $(BANK_DIR)/1_synth.v FORCE
-	$(call hash_files,$< flow/load.tcl flow/floorplan_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_FLOORPLAN_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/floorplan_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_FLOORPLAN_ENV))
 
 $(BANK_DIR)/2_1_floorplan.odb: $(BANK_DIR)/2_1_floorplan.hash
 	$(call run_stage,2_1_floorplan,env $(BANK_ENV) $(BANK_FLOORPLAN_ENV) IN_NETLIST=$(ROOT)/$(BANK_DIR)/1_synth.v \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/floorplan_bank.tcl)
 
 $(BANK_DIR)/2_2_scan.hash: $(BANK_DIR)/2_1_floorplan.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/scan_swap.tcl $(BANK_SDC),$(BANK_SETTINGS))
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/scan_swap.tcl $(BANK_SDC),$(BANK_SETTINGS))
 
 $(BANK_DIR)/2_2_scan.odb: $(BANK_DIR)/2_2_scan.hash
 	$(call run_stage,2_2_scan,env $(BANK_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_1_floorplan.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/scan_swap.tcl)
 
 $(BANK_DIR)/2_3_pdn.hash: $(BANK_DIR)/2_2_scan.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/pdn_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PDN_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/pdn_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PDN_ENV))
 
 $(BANK_DIR)/2_3_pdn.odb: $(BANK_DIR)/2_3_pdn.hash
 	$(call run_stage,2_3_pdn,env $(BANK_ENV) $(BANK_PDN_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_2_scan.odb \
@@ -128,14 +128,14 @@ $(BANK_DIR)/2_3_pdn.odb: $(BANK_DIR)/2_3_pdn.hash
 
 # Placement: timing-driven global placement, then repair and legalization
 $(BANK_DIR)/3_1_gplace.hash: $(BANK_DIR)/2_3_pdn.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/place.tcl flow/obf/scan_stitch.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/place.tcl flow/obf/scan_stitch.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
 
 $(BANK_DIR)/3_1_gplace.odb: $(BANK_DIR)/3_1_gplace.hash
 	$(call run_stage,3_1_gplace,env $(BANK_ENV) $(BANK_PLACE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_3_pdn.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/place.tcl)
 
 $(BANK_DIR)/3_2_place.hash: $(BANK_DIR)/3_1_gplace.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/repair.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_REPAIR_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/repair.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_REPAIR_ENV))
 
 $(BANK_DIR)/3_2_place.odb: $(BANK_DIR)/3_2_place.hash
 	$(call run_stage,3_2_place,env $(BANK_ENV) $(BANK_REPAIR_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_1_gplace.odb \
@@ -150,7 +150,7 @@ $(BANK_DIR)/abstract.sdc: $(BANK_SDC)
 	grep -v '^\s*set_driving_cell' $< > $@
 
 $(BANK_DIR)/abstract.hash: $(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc FORCE
-	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl flow/abstract.tcl,$(BANK_SETTINGS))
+	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl $(PNR_HOOK_FILES) flow/abstract.tcl,$(BANK_SETTINGS))
 
 $(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
 	$(call run_stage,abstract_slow,env $(BANK_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
