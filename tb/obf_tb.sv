@@ -117,6 +117,12 @@ module obf_tb;
     logic [31:0] data;
   } apb_result_t;
 
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
   tile_model    model;
   random_source random;
   string        test_name;
@@ -144,7 +150,10 @@ module obf_tb;
   realtime      apb_rise_time;
   bit           apb_aborted;
   bit           apb_busy;
-  bit           apb_lock;
+  apb_request_t apb_requests[$];
+  apb_result_t  apb_results[int];
+  int           apb_posted;
+  int           apb_served;
   bit           config_write_busy;
   longint       apb_transfers;
 
@@ -716,18 +725,41 @@ module obf_tb;
       fail($sformatf("%s reads %h, expected %h%s", name, observed, value, known ? "" : $sformatf(" or %h", other)));
   endfunction
 
-  // One access with its checks against the model. The bus is shared by the
-  // tests and the background traffic, so an access first takes the lock.
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
-    while (apb_lock)
+  // Accesses are served one at a time by a single process, which keeps the
+  // access code in one place.
+  function automatic int apb_post(bit write, logic [11:0] address, logic [31:0] data);
+    apb_request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    apb_requests.push_back(request);
+    apb_posted++;
+    return apb_posted - 1;
+  endfunction
+
+  task automatic apb_wait(int ticket, output apb_result_t result);
+    while (apb_served <= ticket)
       @(posedge pclk);
-    apb_lock = 1;
-    apb_access_locked(write, address, data, result);
-    config_write_busy = 0;
-    apb_lock          = 0;
+    result = apb_results[ticket];
+    apb_results.delete(ticket);
   endtask
 
-  task automatic apb_access_locked(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
+  initial begin : apb_server
+    apb_request_t request;
+    apb_result_t  result;
+    wait (checks_on);
+    forever begin
+      @(posedge pclk);
+      if (apb_requests.size() == 0)
+        continue;
+      request = apb_requests.pop_front();
+      apb_access(request.write, request.address, request.data, result);
+      apb_results[apb_served] = result;
+      apb_served++;
+    end
+  end
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
     longint  start_sure[7];
     longint  start_cycle;
     realtime start_time;
@@ -742,7 +774,7 @@ module obf_tb;
     result.data      = '0;
 
     // A shrink command is never accepted while the base or ID is written
-    if (write && (address == REG_BASE_LO || address == REG_BASE_HI || address == REG_AXI_ID))
+    if (write && (address == REG_BASE_LO || address == REG_BASE_HI || address == REG_AXI_ID)) begin
       forever begin
         while (shrink_valid)
           @(posedge clk);
@@ -752,9 +784,10 @@ module obf_tb;
           break;
         config_write_busy = 0;
       end
+      @(posedge pclk);
+    end
 
     // Setup phase
-    @(posedge pclk);
     while (!presetn)
       @(posedge pclk);
     apb_busy    = 1;
@@ -798,7 +831,8 @@ module obf_tb;
       apb_paddr   <= 12'(random.word());
       apb_pwdata  <= random.word();
     end
-    apb_busy = 0;
+    apb_busy          = 0;
+    config_write_busy = 0;
     apb_transfers++;
 
     // Outcome against the core reset. A transfer that starts with the core
@@ -917,12 +951,12 @@ module obf_tb;
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
     apb_result_t result;
-    apb_access(1, address, data, result);
+    apb_wait(apb_post(1, address, data), result);
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
     apb_result_t result;
-    apb_access(0, address, '0, result);
+    apb_wait(apb_post(0, address, '0), result);
     data = result.data;
   endtask
 
@@ -1273,7 +1307,7 @@ module obf_tb;
     axi_settings(50, 40, 20, 0);
     traffic_on = 1;
     for (int round = 0; round < 3; round++) begin
-      quiesce();
+      wait_drains_idle();
       push_shrink(model.pointer + random.below(TILE_ROWS - model.pointer));
       wready_hold_until  = core_cycle + random.range(600, 1200);
       awready_hold_until = core_cycle + random.range(100, 900);
@@ -1542,7 +1576,7 @@ module obf_tb;
       wait_cycles(random.range(300, 900));
       if (round % 2 == 0) begin
         apb_traffic_on = 0;
-        wait (!apb_lock);
+        wait (apb_requests.size() == 0 && !apb_busy);
       end
       if (round == 3) begin
         // Clock stopped through most of the reset
@@ -1582,21 +1616,20 @@ module obf_tb;
     logic [31:0] value;
     logic [31:0] original;
     apb_result_t result;
+    int          ticket;
     background_traffic(1);
     for (int round = 0; round < 12; round++) begin
       wait_cycles(random.range(20, 200));
       apb_read(REG_BASE_LO, original);
-      fork
-        apb_access(1, round % 3 == 0 ? REG_BASE_LO : round % 3 == 1 ? REG_AXI_ID : REG_BASE_HI, ~original, result);
-        begin
-          repeat (1 + round % 6)
-            @(posedge pclk);
-          #(random.range(1, 9) * 1.0 + 0.45);
-          presetn = 0;
-          #40.0;
-          presetn = 1;
-        end
-      join
+      ticket = apb_post(1, round % 3 == 0 ? REG_BASE_LO : round % 3 == 1 ? REG_AXI_ID : REG_BASE_HI, ~original);
+      wait (apb_busy);
+      repeat (round % 6)
+        @(posedge pclk);
+      #(random.range(1, 9) * 1.0 + 0.45);
+      presetn = 0;
+      #40.0;
+      presetn = 1;
+      apb_wait(ticket, result);
       wait (presetn);
       // First pclk cycle after the reset
       apb_read(REG_BASE_LO, value);
@@ -1615,24 +1648,22 @@ module obf_tb;
   task automatic test_reset_transfer();
     logic [31:0] value;
     apb_result_t result;
+    int          ticket;
     background_traffic(1);
     for (int round = 0; round < 14; round++) begin
       wait_cycles(random.range(50, 300));
-      fork
-        if (round % 2 == 0)
-          apb_access(1, REG_BASE_LO, 32'hA5A5_5A40 + 32'(round << 8), result);
-        else
-          apb_access(0, round % 4 == 1 ? REG_ID : REG_UPDATES, '0, result);
-        begin
-          @(posedge pclk);
-          repeat (round / 2)
-            @(posedge pclk);
-          #(random.range(0, 9) * 1.0 + 0.4);
-          rst_n = 0;
-          #40.0;
-          rst_n = 1;
-        end
-      join
+      if (round % 2 == 0)
+        ticket = apb_post(1, REG_BASE_LO, 32'hA5A5_5A40 + 32'(round << 8));
+      else
+        ticket = apb_post(0, round % 4 == 1 ? REG_ID : REG_UPDATES, '0);
+      wait (apb_busy);
+      repeat (round / 2)
+        @(posedge pclk);
+      #(random.range(0, 9) * 1.0 + 0.4);
+      rst_n = 0;
+      #40.0;
+      rst_n = 1;
+      apb_wait(ticket, result);
       wait_cycles(40);
       apb_read(REG_BASE_LO, value);
     end
@@ -1640,23 +1671,21 @@ module obf_tb;
     // Both resets, together and staggered
     for (int round = 0; round < 6; round++) begin
       wait_cycles(random.range(100, 400));
-      fork
-        apb_access(1, REG_AXI_ID, 32'h5, result);
-        begin
-          repeat (1 + round)
-            @(posedge pclk);
-          #(0.3 + round * 1.3);
-          rst_n = 0;
-          if (round % 2 == 1)
-            #(0.4);
-          presetn = 0;
-          #40.0;
-          presetn = 1;
-          if (round % 3 == 1)
-            #(0.45);
-          rst_n = 1;
-        end
-      join
+      ticket = apb_post(1, REG_AXI_ID, 32'h5);
+      wait (apb_busy);
+      repeat (round)
+        @(posedge pclk);
+      #(0.3 + round * 1.3);
+      rst_n = 0;
+      if (round % 2 == 1)
+        #(0.4);
+      presetn = 0;
+      #40.0;
+      presetn = 1;
+      if (round % 3 == 1)
+        #(0.45);
+      rst_n = 1;
+      apb_wait(ticket, result);
       wait (presetn && rst_n);
       apb_read(REG_AXI_ID, value);
       apb_read(REG_STATUS, value);
@@ -1714,7 +1743,8 @@ module obf_tb;
     apb_rise_time         = 0;
     apb_aborted           = 0;
     apb_busy              = 0;
-    apb_lock              = 0;
+    apb_posted            = 0;
+    apb_served            = 0;
     config_write_busy     = 0;
     apb_transfers         = 0;
     lane_valid_percent    = 100;
