@@ -72,9 +72,10 @@ module obf_bank_ingress
     end
   end
 
-  // Entries
+  // Entries; a bypassed entry is written too but not counted, which keeps
+  // the combining decision off the enables of the entry flops
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_valid) begin
       fifo_marker[write_pointer] <= in_marker;
       fifo_row[write_pointer]    <= in_row;
       fifo_data[write_pointer]   <= in_data;
