@@ -61,7 +61,8 @@ module obf_bank
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // Reset register; the reset tree inside the bank then starts from a flop
+  // The reset is registered at the boundary, so its tree inside the bank
+  // starts from a flop and has the whole cycle.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -109,7 +110,8 @@ module obf_bank
     .d_advance     (d_advance)
   );
 
-  // Drain sequencer; a marker carries its last row and no-row flag in its data
+  // Drain sequencer. A marker carries its last row and no-row flag in its
+  // data bits.
   obf_drain_sequencer u_drain_sequencer (
     .clk           (clk),
     .rst_n         (reset_n),

@@ -63,7 +63,8 @@ module obf_bank_combine
   assign forward       = match_a2 & ~younger_match;
   assign stall_row     = younger_match | (match_a3 & ~match_a2);
 
-  // The read would meet the write of the operation now in A3
+  // A read in R would meet the write of the operation now in A3, which
+  // reaches W in the same cycle.
   assign stall_macro = ~(younger_match | match_a2 | match_a3)
                      & a3_valid
                      & ~a3_drain
@@ -73,7 +74,7 @@ module obf_bank_combine
   assign issue         = candidate & ~stall_row & ~stall_macro;
   assign issue_forward = issue & forward;
 
-  // An update leaves D when issued, a marker after its last row
+  // An update leaves D when it issues, a marker after its last row.
   assign d_release = (issue & (~d_marker | drain_last)) | drain_empty;
   assign d_advance = issue & d_marker & ~drain_last;
 

@@ -105,7 +105,8 @@ module obf_bank_datapath
     r_data    <= d_data;
   end
 
-  // Macro ports, read from R and write from W
+  // Macro ports, read from R and write from W. The combining decision never
+  // lets a read meet a write in one macro.
   always_comb begin
     for (int macro = 0; macro < MACROS; macro++) begin
       memory_read[macro]    = r_valid & ~r_forward & (r_row[LOCAL_ROW_BITS-1 -: MACRO_BITS] == MACRO_BITS'(macro));
@@ -168,7 +169,8 @@ module obf_bank_datapath
   // A1 to A3: four FP32 adds
   // ==========================================================================
 
-  // A drain operation adds +0.0 to +0.0, so a row that forwards its sum starts from zero
+  // A drain operation adds +0.0 to +0.0, so an update that forwards its sum
+  // starts the row again from zero.
   always_ff @(posedge clk) begin
     a1_drain     <= m_drain;
     a1_row       <= m_row;
@@ -203,7 +205,7 @@ module obf_bank_datapath
     w_sum   <= add_result;
   end
 
-  // A drain operation clears the bit and writes no memory
+  // A drain operation clears the bit and writes no memory.
   assign touch_valid = w_valid;
   assign touch_row   = w_row;
   assign touch_value = ~w_drain;

@@ -72,8 +72,8 @@ module obf_bank_ingress
     end
   end
 
-  // Entries; a bypassed entry is written too but not counted, which keeps
-  // the combining decision off the enables of the entry flops
+  // Entries. A bypassed entry is written as well but not counted, which
+  // keeps the combining decision off the enables of the entry flops.
   always_ff @(posedge clk) begin
     if (in_valid) begin
       fifo_marker[write_pointer] <= in_marker;

@@ -79,7 +79,7 @@ module obf_fp32_add (
   assign align_shifted       = align_input >> align_amount;
   assign align_lost          = align_input & ~({27{1'b1}} << align_amount);
 
-  // Order by magnitude; equal exponents compare fractions beside the shift
+  // Order by magnitude, by fraction where the exponents are equal
   assign fraction_b_larger = fraction_b > fraction_a;
   assign swap              = exponents_equal ? fraction_b_larger : exponent_b_larger;
   assign significand_big   = swap ? significand_b : significand_a;
@@ -121,13 +121,14 @@ module obf_fp32_add (
   logic [27:0] raw_sum;
   logic [4:0]  near_shift;
 
-  // Magnitudes are ordered, so a difference is never negative
+  // Magnitudes are ordered, so a difference is never negative.
   assign addend_big   = {1'b0, a2_significand, 3'b000};
   assign addend_small = {1'b0, a2_aligned} ^ {28{a2_subtract}};
   assign raw_sum      = addend_big + addend_small + {27'd0, a2_subtract};
 
   // Leading zeros from bit 24 down to bit 2, 23 for none. Only a sum that
-  // cancels two places or more uses it, and such a sum has no bits below 2.
+  // cancels two places or more uses the count, and such a sum is zero below
+  // bit 2.
   always_comb begin
     near_shift = 5'd23;
     for (int i = 2; i < 25; i++) begin
@@ -147,13 +148,13 @@ module obf_fp32_add (
   logic        a3_infinite;
 
   always_ff @(posedge clk) begin
-    a3_sign          <= a2_sign;
-    a3_zero_sign     <= a2_sign & ~a2_subtract;
-    a3_exponent      <= a2_exponent;
-    a3_sum           <= raw_sum;
-    a3_near_shift    <= near_shift;
-    a3_nan           <= a2_nan;
-    a3_infinite      <= a2_infinite;
+    a3_sign       <= a2_sign;
+    a3_zero_sign  <= a2_sign & ~a2_subtract;
+    a3_exponent   <= a2_exponent;
+    a3_sum        <= raw_sum;
+    a3_near_shift <= near_shift;
+    a3_nan        <= a2_nan;
+    a3_infinite   <= a2_infinite;
   end
 
   // ==========================================================================
@@ -211,17 +212,19 @@ module obf_fp32_add (
   assign fraction_rounded = fraction_far + {22'd0, round_up};
 
   // Far exponent and its successor, formed beside the rounding
-  assign exponent_far         = {2'b00, a3_exponent} + (carry ? 10'd1 : shift_none ? 10'd0 : 10'h3FF);
+  assign exponent_far         = carry      ? {2'b00, a3_exponent} + 10'd1
+                              : shift_none ? {2'b00, a3_exponent}
+                              :              {2'b00, a3_exponent} - 10'd1;
   assign exponent_far_next    = a3_exponent + (carry ? 8'd2 : shift_none ? 8'd1 : 8'd0);
   assign exponent_far_rounded = round_carry ? exponent_far_next : exponent_far[7:0];
   assign overflow             = (exponent_far >= 10'd255) | (round_carry & (exponent_far == 10'd254));
 
-  // Near path: two or more places of cancellation, so the sum is exact
+  // Near path. Two or more places cancel, so the sum is exact.
   assign near_cancelled = a3_near_shift + 5'd2;
   assign fraction_near  = {a3_sum[23:2], 1'b0} << a3_near_shift;
   assign exponent_near  = a3_exponent - {3'd0, near_cancelled};
 
-  // Below the smallest normal; such a sum is exact and flushed to zero
+  // Sums below the smallest normal are exact and flush to zero.
   assign tiny = near ? (a3_exponent <= {3'd0, near_cancelled})
                      : (shift_left & (a3_exponent == 8'd1));
 
