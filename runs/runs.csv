@@ -5,3 +5,6 @@ first-placement,aeaef8f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VI
 adder-restructure,93b667f,obf_bank,synth,-,-,-,-,-,-,-,16952,make bank-synth
 adder-restructure,93b667f,obf_bank,place,54.6,0.0,3.4,0.0991,-,2721.7,0.550,18121,make bank-place
 adder-restructure,93b667f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
+ingress-write,9b36eaa,obf_bank,synth,-,-,-,-,-,-,-,16945,make bank-synth
+ingress-write,9b36eaa,obf_bank,place,62.0,0.0,2.9,0.0997,-,2719.1,0.549,18022,make bank-place
+ingress-write,9b36eaa,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
