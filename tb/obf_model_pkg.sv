@@ -506,9 +506,9 @@ package obf_model_pkg;
     // Returns 1 for a drain, 0 for a bound error
     function bit shrink(int bound, longint cycle);
       logic [39:0] base;
-      logic [39:0] first_address;
-      logic [39:0] last_address;
       logic [39:0] address;
+      int          first_offset;
+      int          last_offset;
       int          burst_beats;
       int          serial;
       shrinks.event_sure();
@@ -532,22 +532,24 @@ package obf_model_pkg;
       end
       rows.event_maybe(bound - pointer + 1);
 
-      // Beats and bursts
+      // Beats and bursts, by offset from the base because the address wraps
+      // at 40 bits
       base          = base_address();
-      first_address = (base + 40'(16 * pointer)) & ~40'd31;
-      last_address  = (base + 40'(16 * bound)) & ~40'd31;
+      first_offset  = (16 * pointer) & ~31;
+      last_offset   = (16 * bound) & ~31;
       serial        = drains_planned;
       burst_beats   = 0;
-      for (address = first_address; address <= last_address; address += 40'd32) begin
+      for (int offset = first_offset; offset <= last_offset; offset += 32) begin
         beat_t beat;
+        address         = base + 40'(offset);
         beat.address    = address;
-        beat.even_row   = int'((address - base) >> 4);
+        beat.even_row   = offset / 16;
         beat.even_valid = beat.even_row >= pointer;
         beat.odd_valid  = beat.even_row + 1 <= bound;
-        beat.last       = address == last_address || ((address + 40'd32) & 40'h1FF) == 0;
+        beat.last       = offset == last_offset || ((address + 40'd32) & 40'h1FF) == 0;
         beat.burst      = bursts_planned;
         beat.drain      = serial;
-        beat.drain_end  = address == last_address;
+        beat.drain_end  = offset == last_offset;
         beats.push_back(beat);
         burst_beats++;
         if (beat.last) begin

@@ -97,6 +97,60 @@ module obf_tb;
   );
 
   // ==========================================================================
+  // Input timing
+  // ==========================================================================
+
+  // Inputs change a fixed time after the edge of their clock, so an output
+  // that follows an input without a flip-flop shows up between edges.
+  localparam real CORE_INPUT_DELAY_NS = 0.3;
+  localparam real APB_INPUT_DELAY_NS  = 1.0;
+
+  logic [3:0]     next_lane_valid    = '0;
+  logic [47:0]    next_lane_row      = '0;
+  logic [511:0]   next_lane_data     = '0;
+  logic           next_shrink_valid  = 0;
+  logic [11:0]    next_shrink_bound  = '0;
+  logic           next_awready       = 0;
+  logic           next_wready        = 0;
+  logic           next_bvalid        = 0;
+  logic [3:0]     next_bid           = '0;
+  logic [1:0]     next_bresp         = '0;
+  logic [56:0]    next_scan_in       = '0;
+  logic           next_psel          = 0;
+  logic           next_penable       = 0;
+  logic           next_pwrite        = 0;
+  logic [11:0]    next_paddr         = '0;
+  logic [31:0]    next_pwdata        = '0;
+
+  always @(posedge clk) begin : core_inputs
+    #(CORE_INPUT_DELAY_NS);
+    if (rst_n) begin
+      lane_valid    = next_lane_valid;
+      lane_row      = next_lane_row;
+      lane_data     = next_lane_data;
+      shrink_valid  = next_shrink_valid;
+      shrink_bound  = next_shrink_bound;
+      m_axi_awready = next_awready;
+      m_axi_wready  = next_wready;
+      m_axi_bvalid  = next_bvalid;
+      m_axi_bid     = next_bid;
+      m_axi_bresp   = next_bresp;
+    end
+    scan_in = next_scan_in;
+  end
+
+  always @(posedge pclk) begin : apb_inputs
+    #(APB_INPUT_DELAY_NS);
+    if (presetn) begin
+      apb_psel    = next_psel;
+      apb_penable = next_penable;
+      apb_pwrite  = next_pwrite;
+      apb_paddr   = next_paddr;
+      apb_pwdata  = next_pwdata;
+    end
+  end
+
+  // ==========================================================================
   // Bench state
   // ==========================================================================
 
@@ -126,6 +180,7 @@ module obf_tb;
   tile_model    model;
   random_source random;
   string        test_name;
+  bit           verbose;
   int           seed;
   int           failures;
   bit           checks_on;
@@ -137,6 +192,8 @@ module obf_tb;
   bit           clk_running;
   longint       core_cycle;
   int           edges_since_rise;
+  bit           lane_ready_seen;
+  bit           shrink_ready_seen;
   bit           core_in_reset;
   bit           reset_since_edge;
   realtime      core_fall_time;
@@ -197,6 +254,18 @@ module obf_tb;
   logic [288:0] previous_w;
   longint       last_progress_cycle;
 
+  // Coverage
+  longint       row_last_cycle[TILE_ROWS];
+  longint       macro_last_cycle[16];
+  int           macro_last_row[16];
+  longint       same_row_hits[13];
+  longint       macro_hits[13];
+  int           core_resets;
+  int           apb_resets;
+  int           transfers_met_reset;
+  int           transfers_failed_after_reset;
+  int           transfers_interrupted;
+
   // Background traffic
   bit           traffic_on;
   int           traffic_percent;
@@ -225,9 +294,15 @@ module obf_tb;
     finished = 1;
     if (model.mismatches > 0)
       fail($sformatf("model reported %0d faults, last: %s", model.mismatches, model.last_message));
+    $display("run %s seed %0d: %0d updates, %0d stall cycles, %0d shrink commands, %0d beats, %0d error responses",
+             test_name, seed, accepted_updates, stall_cycles, shrink_commands, beats_seen, axi_error_responses);
+    $display("run %s seed %0d: %0d late updates, %0d APB transfers, %0d core resets, %0d APB resets",
+             test_name, seed, model.late_updates, apb_transfers, core_resets - 1, apb_resets - 1);
+    $display("run %s seed %0d: transfers met by a core reset %0d, failed just after one %0d, cut by presetn %0d",
+             test_name, seed, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
+    $display("run %s seed %0d: same-row distances 0 to 12: %p", test_name, seed, same_row_hits);
+    $display("run %s seed %0d: same-macro distances 0 to 12: %p", test_name, seed, macro_hits);
     if (failures == 0) begin
-      $display("run %s seed %0d: %0d updates, %0d shrink commands, %0d beats, %0d APB transfers, %0d late updates",
-               test_name, seed, accepted_updates, shrink_commands, beats_seen, apb_transfers, model.late_updates);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s seed %0d: %0d errors", test_name, seed, failures);
@@ -274,16 +349,25 @@ module obf_tb;
   // The sources, the AXI slave and the model are reset with rst_n, because
   // the ready outputs fall without a clock edge.
   always @(negedge rst_n) begin
+    if (verbose)
+      $display("%0.3f ns: rst_n falls", $realtime);
     core_fall_time   = $realtime;
     edges_since_rise = 0;
     core_in_reset    = 1;
     reset_since_edge = 1;
     core_epoch++;
-    lane_valid    = '0;
-    shrink_valid  = 0;
-    m_axi_awready = 0;
-    m_axi_wready  = 0;
-    m_axi_bvalid  = 0;
+    if (checks_on)
+      core_resets++;
+    lane_valid        = '0;
+    shrink_valid      = 0;
+    m_axi_awready     = 0;
+    m_axi_wready      = 0;
+    m_axi_bvalid      = 0;
+    next_lane_valid   = '0;
+    next_shrink_valid = 0;
+    next_awready      = 0;
+    next_wready       = 0;
+    next_bvalid       = 0;
     for (int lane = 0; lane < LANES; lane++)
       lane_queue[lane].delete();
     shrink_queue.delete();
@@ -316,12 +400,18 @@ module obf_tb;
   endtask
 
   always @(negedge presetn) begin
+    if (verbose)
+      $display("%0.3f ns: presetn falls", $realtime);
     apb_fall_time         = $realtime;
     pclk_edges_since_rise = 0;
     apb_psel              = 0;
     apb_penable           = 0;
+    next_psel             = 0;
+    next_penable          = 0;
     if (apb_busy)
       apb_aborted = 1;
+    if (checks_on)
+      apb_resets++;
     fork
       check_apb_output_low();
     join_none
@@ -337,6 +427,26 @@ module obf_tb;
     if (checks_on && !presetn && apb_pready !== 1'b0)
       fail("apb_pready did not fall with presetn");
   endtask
+
+  // Outputs move only at an edge of their own clock, or fall with the reset
+  realtime clk_edge_time  = 0;
+  realtime pclk_edge_time = 0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge pclk)
+    pclk_edge_time = $realtime;
+
+  always @(lane_ready or shrink_ready or m_axi_awvalid or m_axi_awid or m_axi_awaddr or m_axi_awlen
+           or m_axi_awsize or m_axi_awburst or m_axi_wvalid or m_axi_wdata or m_axi_wstrb or m_axi_wlast
+           or m_axi_bready)
+    if (checks_on && !finished && rst_n && $realtime != clk_edge_time)
+      fail("a core output changed between edges of clk");
+
+  always @(apb_prdata or apb_pready or apb_pslverr)
+    if (checks_on && !finished && presetn && $realtime != pclk_edge_time)
+      fail("an APB output changed between edges of pclk");
 
   // Pulse one reset or both, each falling at the given offset before the
   // next rising edge of its own clock.
@@ -386,7 +496,7 @@ module obf_tb;
     drive_lanes();
     drive_shrink();
     drive_axi();
-    scan_in <= {random.word(), random.word()};
+    next_scan_in = {random.word(), random.word()};
   end
 
   task automatic check_outputs_in_reset();
@@ -396,7 +506,15 @@ module obf_tb;
         fail("a handshake output is high while rst_n is low");
       return;
     end
-    if (edges_since_rise == 5 && (lane_ready !== 4'hF || shrink_ready !== 1'b1))
+    // A command or update may be taken as soon as ready rises, so each ready
+    // must have been seen high by the sample after the fourth edge.
+    if (edges_since_rise == 1) begin
+      lane_ready_seen   = 0;
+      shrink_ready_seen = 0;
+    end
+    lane_ready_seen   |= lane_ready === 4'hF;
+    shrink_ready_seen |= shrink_ready === 1'b1;
+    if (edges_since_rise == 5 && (!lane_ready_seen || !shrink_ready_seen))
       fail($sformatf("lane_ready %b shrink_ready %b not up four edges after rst_n rose", lane_ready, shrink_ready));
     if (edges_since_rise >= 3 && m_axi_bready !== 1'b1)
       fail("m_axi_bready is 0 with the core out of reset");
@@ -432,6 +550,7 @@ module obf_tb;
         if (core_in_reset)
           fail($sformatf("lane %0d accepted an update while the core is in reset", lane));
         model.update(item.row, item.data);
+        count_distances(item.row);
         if (model.row_pairs_overflow(item.row))
           fail($sformatf("bench limit: row %0d holds too many possible values", item.row));
         accepted_updates++;
@@ -448,6 +567,22 @@ module obf_tb;
         model.stalls.event_maybe();
     end
   endtask
+
+  // Distances between updates of one row, and between different rows of one macro
+  function automatic void count_distances(int row);
+    longint distance;
+    int     slot;
+    distance = core_cycle - row_last_cycle[row];
+    if (distance >= 0 && distance <= 12)
+      same_row_hits[distance]++;
+    row_last_cycle[row] = core_cycle;
+    slot     = (row & 3) * 4 + ((row >> 10) & 3);
+    distance = core_cycle - macro_last_cycle[slot];
+    if (macro_last_row[slot] != row && distance >= 0 && distance <= 12)
+      macro_hits[distance]++;
+    macro_last_cycle[slot] = core_cycle;
+    macro_last_row[slot]   = row;
+  endfunction
 
   task automatic drive_lanes();
     logic [3:0]   valid;
@@ -474,9 +609,9 @@ module obf_tb;
         data[128*lane +: 128]    = {random.word(), random.word(), random.word(), random.word()};
       end
     end
-    lane_valid <= valid;
-    lane_row   <= rows;
-    lane_data  <= data;
+    next_lane_valid = valid;
+    next_lane_row   = rows;
+    next_lane_data  = data;
   endtask
 
   // --------------------------------------------------------------------------
@@ -512,6 +647,9 @@ module obf_tb;
       if (!model.config_known())
         fail("bench: a command was accepted while a configuration value is unresolved");
       drained = model.shrink(command.bound, core_cycle);
+      if (verbose)
+        $display("%0.3f ns cycle %0d: shrink %0d accepted, pointer now %0d, base %h id %h", $realtime, core_cycle,
+                 command.bound, model.pointer, model.base_address(), model.axi_id);
       shrink_accept_cycle = core_cycle;
       shrink_accept_error = !drained;
       shrink_commands++;
@@ -521,18 +659,18 @@ module obf_tb;
 
   task automatic drive_shrink();
     if (!rst_n) begin
-      shrink_valid <= 0;
+      next_shrink_valid = 0;
       return;
     end
     if (shrink_valid && shrink_ready !== 1'b1)
       return;
     if (shrink_queue.size() > 0 && shrink_queue[0].not_before <= core_cycle + 1 && !config_write_busy
         && model.config_known()) begin
-      shrink_valid <= 1;
-      shrink_bound <= 12'(shrink_queue[0].bound);
+      next_shrink_valid = 1;
+      next_shrink_bound = 12'(shrink_queue[0].bound);
     end else begin
-      shrink_valid <= 0;
-      shrink_bound <= 12'(random.word());
+      next_shrink_valid = 0;
+      next_shrink_bound = 12'(random.word());
     end
   endtask
 
@@ -571,6 +709,8 @@ module obf_tb;
         fail($sformatf("awsize %b awburst %b", m_axi_awsize, m_axi_awburst));
       if (int'(m_axi_awaddr[8:0]) + 32 * (int'(m_axi_awlen) + 1) > 512 || m_axi_awaddr[4:0] != 0)
         fail($sformatf("burst at %h of %0d beats crosses a 512-byte line", m_axi_awaddr, m_axi_awlen + 1));
+      if (verbose)
+        $display("%0.3f ns cycle %0d: write address %h len %0d id %h", $realtime, core_cycle, m_axi_awaddr, m_axi_awlen, m_axi_awid);
       if (model.bursts.size() == 0)
         fail($sformatf("unexpected write address %h", m_axi_awaddr));
       else begin
@@ -637,9 +777,9 @@ module obf_tb;
   task automatic drive_axi();
     int complete;
     if (!rst_n) begin
-      m_axi_awready <= 0;
-      m_axi_wready  <= 0;
-      m_axi_bvalid  <= 0;
+      next_awready = 0;
+      next_wready  = 0;
+      next_bvalid  = 0;
       return;
     end
 
@@ -650,8 +790,8 @@ module obf_tb;
       else
         wready_hold_until = core_cycle + random.range(200, 1500);
     end
-    m_axi_awready <= core_cycle >= awready_hold_until && random.chance(awready_percent);
-    m_axi_wready  <= core_cycle >= wready_hold_until && random.chance(wready_percent);
+    next_awready = core_cycle >= awready_hold_until && random.chance(awready_percent);
+    next_wready  = core_cycle >= wready_hold_until && random.chance(wready_percent);
 
     // Responses follow both the address and the last beat of a burst
     complete = aw_serial < w_serial ? aw_serial : w_serial;
@@ -660,12 +800,12 @@ module obf_tb;
       b_planned++;
     end
     if (m_axi_bvalid && m_axi_bready === 1'b1) begin
-      m_axi_bvalid <= 0;
+      next_bvalid = 0;
     end else if (!m_axi_bvalid && b_due.size() > 0 && b_due[0] <= core_cycle) begin
       void'(b_due.pop_front());
-      m_axi_bvalid <= 1;
-      m_axi_bid    <= 4'(random.word());
-      m_axi_bresp  <= random.chance(bresp_error_percent) ? 2'(random.range(2, 3)) : 2'b00;
+      next_bvalid = 1;
+      next_bid    = 4'(random.word());
+      next_bresp  = random.chance(bresp_error_percent) ? 2'(random.range(2, 3)) : 2'b00;
     end
   endtask
 
@@ -792,11 +932,11 @@ module obf_tb;
       @(posedge pclk);
     apb_busy    = 1;
     apb_aborted = 0;
-    apb_psel    <= 1;
-    apb_penable <= 0;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= data;
+    next_psel    = 1;
+    next_penable = 0;
+    next_pwrite  = write;
+    next_paddr   = address;
+    next_pwdata  = data;
     @(posedge pclk);
     start_time     = $realtime;
     start_cycle    = core_cycle;
@@ -812,7 +952,7 @@ module obf_tb;
 
     // Access phase
     if (!apb_aborted) begin
-      apb_penable <= 1;
+      next_penable = 1;
       forever begin
         @(posedge pclk);
         if (apb_aborted)
@@ -826,10 +966,10 @@ module obf_tb;
       end
     end
     if (!apb_aborted) begin
-      apb_psel    <= 0;
-      apb_penable <= 0;
-      apb_paddr   <= 12'(random.word());
-      apb_pwdata  <= random.word();
+      next_psel    = 0;
+      next_penable = 0;
+      next_paddr   = 12'(random.word());
+      next_pwdata  = random.word();
     end
     apb_busy          = 0;
     config_write_busy = 0;
@@ -841,6 +981,14 @@ module obf_tb;
     valid     = register_valid(address, write);
     met_reset = core_epoch != start_epoch;
     may_fail  = met_reset || (!start_in_reset && start_time < core_rise_time + 30.1);
+
+    transfers_met_reset          += met_reset;
+    transfers_failed_after_reset += may_fail && !met_reset && result.completed && result.error && valid;
+    transfers_interrupted        += !result.completed;
+
+    if (verbose)
+      $display("%0.3f ns: APB %s %h data %h: %s%s, started %0.3f ns", $realtime, write ? "write" : "read", address,
+               write ? data : result.data, result.completed ? "done" : "cut", result.error ? " with pslverr" : "", start_time);
 
     if (!result.completed) begin
       // Interrupted by presetn: a write is done whole or not at all
@@ -1256,6 +1404,9 @@ module obf_tb;
     read_all_registers();
     drain_everything();
     read_all_registers();
+    for (int distance = 0; distance <= 12; distance++)
+      if (same_row_hits[distance] == 0 || macro_hits[distance] == 0)
+        fail($sformatf("no same-row or same-macro pair met at a distance of %0d cycles", distance));
   endtask
 
   // Drains with updates around them, back-pressure and error responses
@@ -1733,6 +1884,8 @@ module obf_tb;
     clk_running           = 1;
     core_cycle            = 0;
     edges_since_rise      = 0;
+    lane_ready_seen       = 0;
+    shrink_ready_seen     = 0;
     core_in_reset         = 1;
     reset_since_edge      = 0;
     core_fall_time        = 0;
@@ -1785,8 +1938,24 @@ module obf_tb;
     shrink_gap_max        = 300;
     shrink_span_max       = 300;
     apb_traffic_on        = 0;
-    for (int row = 0; row < TILE_ROWS; row++)
+    for (int row = 0; row < TILE_ROWS; row++) begin
       first_beat_cycle[row] = -1;
+      row_last_cycle[row]   = -1000;
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      macro_last_cycle[slot] = -1000;
+      macro_last_row[slot]   = -1;
+    end
+    for (int distance = 0; distance <= 12; distance++) begin
+      same_row_hits[distance] = 0;
+      macro_hits[distance]    = 0;
+    end
+    core_resets                  = 0;
+    apb_resets                   = 0;
+    transfers_met_reset          = 0;
+    transfers_failed_after_reset = 0;
+    transfers_interrupted        = 0;
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
