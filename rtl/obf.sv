@@ -238,8 +238,7 @@ module obf
   logic [AXI_ADDR_BITS-1:5]  drain_address;
   logic [ROW_BITS-1:0]       drain_beats;
   logic [AXI_ID_BITS-1:0]    drain_id;
-  logic                      merge_busy;
-  logic                      address_busy;
+  logic                      drain_sent;
   logic [ROW_BITS-1:0]       drain_pointer;
   logic                      drain_busy;
   logic                      shrink_accepted;
@@ -268,8 +267,7 @@ module obf
     .drain_address   (drain_address),
     .drain_beats     (drain_beats),
     .drain_id        (drain_id),
-    .merge_busy      (merge_busy),
-    .address_busy    (address_busy),
+    .drain_sent      (drain_sent),
     .drain_pointer   (drain_pointer),
     .drain_busy      (drain_busy),
     .shrink_accepted (shrink_accepted),
@@ -300,7 +298,6 @@ module obf
     .drain_first        (drain_first),
     .drain_last         (drain_last),
     .drain_base_beat    (drain_base_beat),
-    .merge_busy         (merge_busy),
     .rows_taken         (rows_taken),
     .buffer_closed      (buffer_closed),
     .buffer_beats       (buffer_beats),
@@ -323,7 +320,7 @@ module obf
     .drain_address      (drain_address),
     .drain_beats        (drain_beats),
     .drain_id           (drain_id),
-    .address_busy       (address_busy),
+    .drain_sent         (drain_sent),
     .buffer_closed      (buffer_closed),
     .buffer_beats       (buffer_beats),
     .buffer_first_upper (buffer_first_upper),

@@ -13,7 +13,7 @@ module obf_axi_master
   input  logic [AXI_ADDR_BITS-1:5]          drain_address,
   input  logic [ROW_BITS-1:0]               drain_beats,
   input  logic [AXI_ID_BITS-1:0]            drain_id,
-  output logic                              address_busy,
+  output logic                              drain_sent,
 
   // Staging buffers
   input  logic [1:0]                        buffer_closed,
@@ -80,7 +80,6 @@ module obf_axi_master
   assign burst_beats  = (beats_left_q < ROW_BITS'(burst_room)) ? (BEAT_BITS+1)'(beats_left_q) : burst_room;
   assign address_load = (beats_left_q != '0) & (!awvalid_q | m_axi_awready);
   assign address_done = awvalid_q & m_axi_awready;
-  assign address_busy = beats_left_q != '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -138,12 +137,14 @@ module obf_axi_master
   logic                       stage_last_q;
   logic                       stage_first_q;
   logic                       stage_release_q;
+  logic                       stage_end_q;
 
   logic                       wvalid_q;
   logic [AXI_DATA_BITS-1:0]   wdata_q;
   logic                       wstrb_low_q;
   logic                       wstrb_high_q;
   logic                       wlast_q;
+  logic                       wend_q;
 
   logic [BURST_COUNT_BITS-1:0] open_bursts_q;
 
@@ -204,6 +205,7 @@ module obf_axi_master
       stage_last_q    <= beat_last;
       stage_first_q   <= burst_opens_q;
       stage_release_q <= final_beat;
+      stage_end_q     <= final_beat & buffer_ends_drain[read_buffer_q];
     end
   end
 
@@ -213,6 +215,7 @@ module obf_axi_master
       wstrb_low_q  <= stage_low_q;
       wstrb_high_q <= stage_high_q;
       wlast_q      <= stage_last_q;
+      wend_q       <= stage_end_q;
     end
   end
 
@@ -225,6 +228,8 @@ module obf_axi_master
   assign read_buffer      = read_buffer_q;
   assign read_index       = read_index_q;
   assign read_data_buffer = stage_buffer_q;
+
+  assign drain_sent   = wvalid_q & m_axi_wready & wend_q;
 
   assign m_axi_wvalid = wvalid_q & reset_n;
   assign m_axi_wdata  = wdata_q;

@@ -18,7 +18,6 @@ module obf_drain_merge
   input  logic [ROW_BITS-1:0]               drain_first,
   input  logic [ROW_BITS-1:0]               drain_last,
   input  logic [3:0]                        drain_base_beat,
-  output logic                              merge_busy,
   output logic [1:0]                        rows_taken,
 
   // Staging buffers, read by the AXI master
@@ -129,7 +128,6 @@ module obf_drain_merge
   assign beat_data  = {{DATA_BITS{need_high}} & head_data[high_bank],
                        {DATA_BITS{need_low}} & head_data[low_bank]};
   assign rows_taken = {need_low & need_high & fire, (need_low ^ need_high) & fire};
-  assign merge_busy = active_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -34,8 +34,7 @@ module obf_shrink
   output logic [AXI_ADDR_BITS-1:5]          drain_address,
   output logic [ROW_BITS-1:0]               drain_beats,
   output logic [AXI_ID_BITS-1:0]            drain_id,
-  input  logic                              merge_busy,
-  input  logic                              address_busy,
+  input  logic                              drain_sent,
 
   // Status and counter events
   output logic [ROW_BITS-1:0]               drain_pointer,
@@ -69,7 +68,7 @@ module obf_shrink
   assign below_pointer = last_q < first_q;
   assign bound_error   = command_q & below_pointer;
   assign drain_start   = command_q & !below_pointer;
-  assign finished      = active_q & !merge_busy & !address_busy;
+  assign finished      = active_q & drain_sent;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
