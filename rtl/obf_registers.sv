@@ -55,8 +55,10 @@ module obf_registers
 
   // A request is served once, and only after the line was seen low since
   // this side's reset, so a request left high across a core reset is refused.
+  // The acknowledge rises one edge after the read data is loaded.
   logic request_sync;
   logic armed_q;
+  logic served_q;
   logic acknowledge_q;
   logic serve;
 
@@ -71,13 +73,16 @@ module obf_registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       armed_q       <= 1'b0;
+      served_q      <= 1'b0;
       acknowledge_q <= 1'b0;
     end else if (!request_sync) begin
       armed_q       <= 1'b1;
+      served_q      <= 1'b0;
       acknowledge_q <= 1'b0;
-    end else if (serve) begin
-      armed_q       <= 1'b0;
-      acknowledge_q <= 1'b1;
+    end else begin
+      armed_q       <= armed_q & !serve;
+      served_q      <= served_q | serve;
+      acknowledge_q <= served_q;
     end
   end
 

@@ -84,7 +84,7 @@ module obf_shrink
       active_q       <= drain_start | (active_q & !finished);
       busy_q         <= accept | (busy_q & !bound_error & !finished);
       marker_ready_q <= drain_start | (marker_ready_q & !marker_taken);
-      if (drain_start) begin
+      if (finished) begin
         pointer_q <= last_q + ROW_BITS'(1);
       end
     end
