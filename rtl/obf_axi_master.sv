@@ -63,7 +63,8 @@ module obf_axi_master
   // ==========================================================================
 
   // Bursts end at the drain's last beat or at a 512-byte boundary, so every
-  // burst after the first starts on such a boundary.
+  // burst after the first starts on such a boundary. A burst loads only into
+  // an empty address register, which keeps awready out of the counters.
   logic [AXI_ADDR_BITS-1:5]   next_address_q;
   logic [ROW_BITS-1:0]        beats_left_q;
   logic                       awvalid_q;
@@ -78,7 +79,7 @@ module obf_axi_master
 
   assign burst_room   = (BEAT_BITS+1)'(BURST_BEATS) - (BEAT_BITS+1)'(next_address_q[BEAT_BITS+4:5]);
   assign burst_beats  = (beats_left_q < ROW_BITS'(burst_room)) ? (BEAT_BITS+1)'(beats_left_q) : burst_room;
-  assign address_load = (beats_left_q != '0) & (!awvalid_q | m_axi_awready);
+  assign address_load = (beats_left_q != '0) & !awvalid_q;
   assign address_done = awvalid_q & m_axi_awready;
 
   always_ff @(posedge clk) begin
@@ -156,6 +157,17 @@ module obf_axi_master
   logic                       beat_high;
   logic                       beat_last;
 
+  // Both handshakes only select among counts prepared from registers
+  logic [BURST_COUNT_BITS-1:0] open_bursts_next;
+
+  always_comb begin
+    case ({address_done, stage_move & stage_first_q})
+      2'b10:   open_bursts_next = open_bursts_q + 1'b1;
+      2'b01:   open_bursts_next = open_bursts_q - 1'b1;
+      default: open_bursts_next = open_bursts_q;
+    endcase
+  end
+
   // A burst's first beat waits in the stage until its address is issued
   assign stage_move = stage_full_q
                     & (!wvalid_q | m_axi_wready)
@@ -191,9 +203,7 @@ module obf_axi_master
       end else if (m_axi_wready) begin
         wvalid_q <= 1'b0;
       end
-      open_bursts_q <= open_bursts_q
-                     + BURST_COUNT_BITS'(address_done)
-                     - BURST_COUNT_BITS'(stage_move & stage_first_q);
+      open_bursts_q <= open_bursts_next;
     end
   end
 
@@ -211,7 +221,7 @@ module obf_axi_master
 
   always_ff @(posedge clk) begin
     if (stage_move) begin
-      wdata_q      <= read_data;
+      wdata_q      <= read_data & {{AXI_DATA_BITS/2{stage_high_q}}, {AXI_DATA_BITS/2{stage_low_q}}};
       wstrb_low_q  <= stage_low_q;
       wstrb_high_q <= stage_high_q;
       wlast_q      <= stage_last_q;

@@ -125,8 +125,8 @@ module obf_drain_merge
     take[high_bank] = fire & need_high;
   end
 
-  assign beat_data  = {{DATA_BITS{need_high}} & head_data[high_bank],
-                       {DATA_BITS{need_low}} & head_data[low_bank]};
+  // A missing half is written as it stands and cleared at the AXI master
+  assign beat_data  = {head_data[high_bank], head_data[low_bank]};
   assign rows_taken = {need_low & need_high & fire, (need_low ^ need_high) & fire};
 
   always_ff @(posedge clk) begin

@@ -173,51 +173,51 @@ module obf_registers
   // ==========================================================================
 
   // A write clears a counter and loses an event of the same cycle
-  logic [31:0] update_count_q;
-  logic [31:0] row_count_q;
-  logic [31:0] stall_count_q;
-  logic [31:0] shrink_count_q;
-  logic [31:0] error_count_q;
+  logic [31:0] update_count;
+  logic [31:0] row_count;
+  logic [31:0] stall_count;
+  logic [31:0] shrink_count;
+  logic [31:0] error_count;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      update_count_q <= '0;
-      row_count_q    <= '0;
-      stall_count_q  <= '0;
-      shrink_count_q <= '0;
-      error_count_q  <= '0;
-    end else begin
-      if (write_enable & (word == WORD_UPDATE_COUNT)) begin
-        update_count_q <= '0;
-      end else begin
-        update_count_q <= update_count_q + 32'(updates_accepted);
-      end
+  obf_counter #(.STEP_BITS(3)) u_update_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (write_enable & (word == WORD_UPDATE_COUNT)),
+    .step    (updates_accepted),
+    .count   (update_count)
+  );
 
-      if (write_enable & (word == WORD_ROW_COUNT)) begin
-        row_count_q <= '0;
-      end else begin
-        row_count_q <= row_count_q + 32'(rows_taken);
-      end
+  obf_counter #(.STEP_BITS(2)) u_row_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (write_enable & (word == WORD_ROW_COUNT)),
+    .step    (rows_taken),
+    .count   (row_count)
+  );
 
-      if (write_enable & (word == WORD_STALL_COUNT)) begin
-        stall_count_q <= '0;
-      end else begin
-        stall_count_q <= stall_count_q + 32'(stall);
-      end
+  obf_counter #(.STEP_BITS(1)) u_stall_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (write_enable & (word == WORD_STALL_COUNT)),
+    .step    (stall),
+    .count   (stall_count)
+  );
 
-      if (write_enable & (word == WORD_SHRINK_COUNT)) begin
-        shrink_count_q <= '0;
-      end else begin
-        shrink_count_q <= shrink_count_q + 32'(shrink_accepted);
-      end
+  obf_counter #(.STEP_BITS(1)) u_shrink_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (write_enable & (word == WORD_SHRINK_COUNT)),
+    .step    (shrink_accepted),
+    .count   (shrink_count)
+  );
 
-      if (write_enable & (word == WORD_ERROR_COUNT)) begin
-        error_count_q <= '0;
-      end else begin
-        error_count_q <= error_count_q + 32'(bound_error) + 32'(axi_error);
-      end
-    end
-  end
+  obf_counter #(.STEP_BITS(2)) u_error_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (write_enable & (word == WORD_ERROR_COUNT)),
+    .step    (2'(bound_error) + 2'(axi_error)),
+    .count   (error_count)
+  );
 
   // ==========================================================================
   // Read data
@@ -233,11 +233,11 @@ module obf_registers
       WORD_BASE_HI:       read_value = {24'b0, base_high_q};
       WORD_AXI_ID:        read_value = {28'b0, axi_id_q};
       WORD_DRAIN_POINTER: read_value = {20'b0, drain_pointer};
-      WORD_UPDATE_COUNT:  read_value = update_count_q;
-      WORD_ROW_COUNT:     read_value = row_count_q;
-      WORD_STALL_COUNT:   read_value = stall_count_q;
-      WORD_SHRINK_COUNT:  read_value = shrink_count_q;
-      WORD_ERROR_COUNT:   read_value = error_count_q;
+      WORD_UPDATE_COUNT:  read_value = update_count;
+      WORD_ROW_COUNT:     read_value = row_count;
+      WORD_STALL_COUNT:   read_value = stall_count;
+      WORD_SHRINK_COUNT:  read_value = shrink_count;
+      WORD_ERROR_COUNT:   read_value = error_count;
       default:            read_value = '0;
     endcase
   end

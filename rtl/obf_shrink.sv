@@ -84,14 +84,16 @@ module obf_shrink
       active_q       <= drain_start | (active_q & !finished);
       busy_q         <= accept | (busy_q & !bound_error & !finished);
       marker_ready_q <= drain_start | (marker_ready_q & !marker_taken);
-      if (finished) begin
+      if (drain_start) begin
         pointer_q <= last_q + ROW_BITS'(1);
       end
     end
   end
 
+  // These follow their sources while ready is set, so that they hold the
+  // values of the accepting edge without shrink_valid in their enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       first_q <= pointer_q;
       last_q  <= shrink_bound;
       base_q  <= base_address;
@@ -113,7 +115,13 @@ module obf_shrink
 
   // Each bank drains its own rows from first_q to last_q. The bounds are
   // found on global rows one bit wider, so that a bank with no row in the
-  // range gets an end row equal to its first row.
+  // range gets an end row equal to its first row. The contents are
+  // registered at the drain's start, because they cross the spine to the
+  // crossbar.
+  logic [BANKS*LOCAL_ROW_BITS-1:0]  marker_first_q;
+  logic [BANKS*LOCAL_ROW_BITS-1:0]  marker_last_q;
+  logic [BANKS-1:0]                 marker_empty_q;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_marker
 
     logic [BANK_BITS-1:0]     first_offset;
@@ -126,11 +134,19 @@ module obf_shrink
     assign first_local  = (LOCAL_ROW_BITS+1)'(({1'b0, first_q} + (ROW_BITS+1)'(first_offset)) >> BANK_BITS);
     assign end_local    = (LOCAL_ROW_BITS+1)'(({1'b0, last_q} + (ROW_BITS+1)'(BANKS) - (ROW_BITS+1)'(last_offset)) >> BANK_BITS);
 
-    assign marker_first[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS] = first_local[LOCAL_ROW_BITS-1:0];
-    assign marker_last[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]  = end_local[LOCAL_ROW_BITS-1:0] - LOCAL_ROW_BITS'(1);
-    assign marker_empty[bank]                                  = end_local == first_local;
+    always_ff @(posedge clk) begin
+      if (drain_start) begin
+        marker_first_q[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS] <= first_local[LOCAL_ROW_BITS-1:0];
+        marker_last_q[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]  <= end_local[LOCAL_ROW_BITS-1:0] - LOCAL_ROW_BITS'(1);
+        marker_empty_q[bank]                                  <= end_local == first_local;
+      end
+    end
 
   end
+
+  assign marker_first = marker_first_q;
+  assign marker_last  = marker_last_q;
+  assign marker_empty = marker_empty_q;
 
   // ==========================================================================
   // Drain description
