@@ -10,6 +10,7 @@
     "rtl/obf_bank_datapath.sv",
     "rtl/obf_bank_ingress.sv",
     "rtl/obf_clock_gate.sv",
+    "rtl/obf_counter.sv",
     "rtl/obf_crossbar.sv",
     "rtl/obf_drain_merge.sv",
     "rtl/obf_drain_sequencer.sv",

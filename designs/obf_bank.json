@@ -31,6 +31,7 @@
       "rtl/obf.sv",
       "rtl/obf_apb_slave.sv",
       "rtl/obf_axi_master.sv",
+      "rtl/obf_counter.sv",
       "rtl/obf_crossbar.sv",
       "rtl/obf_drain_merge.sv",
       "rtl/obf_lane_ingress.sv",

@@ -265,6 +265,8 @@ module obf_tb;
   int           transfers_met_reset;
   int           transfers_failed_after_reset;
   int           transfers_interrupted;
+  int           counter_exact_checks;
+  int           counter_range_checks;
 
   // Background traffic
   bit           traffic_on;
@@ -300,6 +302,8 @@ module obf_tb;
              test_name, seed, model.late_updates, apb_transfers, core_resets - 1, apb_resets - 1);
     $display("run %s seed %0d: transfers met by a core reset %0d, failed just after one %0d, cut by presetn %0d",
              test_name, seed, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
+    $display("run %s seed %0d: counter reads checked exactly %0d, within a range %0d",
+             test_name, seed, counter_exact_checks, counter_range_checks);
     $display("run %s seed %0d: same-row distances 0 to 12: %p", test_name, seed, same_row_hits);
     $display("run %s seed %0d: same-macro distances 0 to 12: %p", test_name, seed, macro_hits);
     if (failures == 0) begin
@@ -805,7 +809,7 @@ module obf_tb;
       void'(b_due.pop_front());
       next_bvalid = 1;
       next_bid    = 4'(random.word());
-      next_bresp  = random.chance(bresp_error_percent) ? 2'(random.range(2, 3)) : 2'b00;
+      next_bresp  = random.chance(bresp_error_percent) ? 2'(random.range(1, 3)) : 2'b00;
     end
   endtask
 
@@ -1084,15 +1088,25 @@ module obf_tb;
         model.axi_id       = observed;
         model.axi_id_known = 1;
       end
+      // The interface does not say when in a drain the pointer moves, so
+      // while a drain is pending it may hold its first row or the row after
+      // its bound.
       REG_POINTER:
-        if (observed !== 32'(model.pointer)
-            && !(model.pointer_cycle + EVENT_LAG >= start_cycle && observed === 32'(model.previous_pointer)))
-          fail($sformatf("DRAIN_POINTER reads %0d, expected %0d", observed, model.pointer));
+        if (model.busy_cycle + EVENT_LAG < start_cycle && !model.busy) begin
+          if (observed !== 32'(model.pointer))
+            fail($sformatf("DRAIN_POINTER reads %0d, expected %0d", observed, model.pointer));
+        end else if (observed !== 32'(model.pointer) && observed !== 32'(model.previous_pointer)) begin
+          fail($sformatf("DRAIN_POINTER reads %0d, expected %0d or %0d", observed, model.previous_pointer, model.pointer));
+        end
       default: begin
         index = address == REG_UPDATES ? 0 : address == REG_ROWS ? 1 : address == REG_STALLS ? 2
               : address == REG_SHRINKS ? 3 : 4;
         counter_at(address).bounds(start_sure[index], low, high);
         check_bound($sformatf("counter at %h", address), longint'(observed), low, high);
+        if (low == high)
+          counter_exact_checks++;
+        else
+          counter_range_checks++;
       end
     endcase
   endfunction
@@ -1630,7 +1644,7 @@ module obf_tb;
     quiesce();
     apb_read(REG_STATUS, value);
 
-    // Stalls: every lane on one bank while the drain is held
+    // Stalls: every lane on one bank
     for (int count = 0; count < 400; count++)
       push_update(count % LANES, random.below(1024) * 4 + 1, random.normal_row(10));
     wait_lanes_idle();
@@ -1662,28 +1676,53 @@ module obf_tb;
   endtask
 
   // FP32 special values through the tile
+  logic [31:0] special_sequence[80] = '{
+    32'h8000_0001, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // negative subnormal alone
+    32'h0000_0003, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // positive subnormal alone
+    32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // negative zero alone
+    32'hBFC0_0000, 32'h3FC0_0000, 32'h8000_0000, 32'h8000_0000,   // exact cancellation
+    32'h80C0_0000, 32'h0080_0000, 32'h8000_0000, 32'h0000_0000,   // tiny negative result, then zeros
+    32'h80C0_0000, 32'h0080_0000, 32'h807F_FFFF, 32'h8000_0000,   // tiny negative result, subnormal
+    32'h7F80_0000, 32'hFF80_0000, 32'h3F80_0000, 32'h8000_0000,   // infinities of both signs
+    32'h7F80_0000, 32'h3F80_0000, 32'hFF7F_FFFF, 32'h8000_0000,   // infinity and finite values
+    32'hFF80_0000, 32'hFF80_0000, 32'h0000_0001, 32'h8000_0000,   // negative infinities
+    32'h7FC0_1234, 32'h3F80_0000, 32'h8000_0000, 32'h8000_0000,   // quiet NaN with payload
+    32'hFF80_0001, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // signalling NaN
+    32'h3F80_0000, 32'h7F80_0001, 32'h7F80_0000, 32'h8000_0000,   // NaN after a finite value
+    32'h7F7F_FFFF, 32'h7F7F_FFFF, 32'h8000_0000, 32'h8000_0000,   // positive overflow
+    32'hFF7F_FFFF, 32'hFF00_0000, 32'h7F7F_FFFF, 32'h8000_0000,   // negative overflow
+    32'h3F80_0000, 32'h3380_0000, 32'h8000_0000, 32'h8000_0000,   // tie, stays even
+    32'h3F80_0001, 32'h3380_0000, 32'h8000_0000, 32'h8000_0000,   // tie, rounds to even
+    32'h3F80_0000, 32'h3380_0001, 32'hB380_0000, 32'h8000_0000,   // above the tie, then back
+    32'h0080_0000, 32'h8000_0005, 32'h0000_0007, 32'h8080_0000,   // smallest normal and subnormals
+    32'h4B80_0000, 32'h3F00_0000, 32'hCB80_0000, 32'h3F00_0000,   // far exponents, then cancel
+    32'h0100_0000, 32'h8080_0001, 32'h8000_0000, 32'h8000_0000    // cancellation just above normal
+  };
+
   task automatic test_fp32();
     row_t value;
     int   row;
     axi_settings(100, 100, 0, 0);
     lane_valid_percent = 100;
 
-    // Directed element sums
-    push_update(0, 10, {32'h8000_0000, 32'h8000_0001, 32'h0000_0000, 32'h807F_FFFF});
-    push_update(0, 11, {32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_1234, 32'hFFFF_FFFF});
-    push_update(1, 11, {32'hFF80_0000, 32'h7F80_0000, 32'h3F80_0000, 32'h3F80_0000});
-    push_update(0, 12, {32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h3F80_0000, 32'h0180_0000});
-    push_update(1, 12, {32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h3380_0000, 32'h8100_0000});
-    push_update(2, 12, {32'h0000_0000, 32'h7F7F_FFFF, 32'h3380_0000, 32'h8000_0000});
-    push_update(0, 13, {32'h80C0_0000, 32'h00C0_0000, 32'h3F80_0001, 32'hBF80_0000});
-    push_update(1, 13, {32'h0080_0000, 32'h8080_0000, 32'h3380_0000, 32'h3F80_0000});
-    push_update(2, 13, {32'h8000_0000, 32'h0000_0000, 32'hB380_0000, 32'h8000_0000});
-    push_update(3, 13, {32'h8000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0000});
-    wait_lanes_idle();
+    // Directed element sums, each in every element of every bank. Every
+    // sequence starts from a first touch and is padded with -0.0, which
+    // leaves any element unchanged.
+    for (int group = 0; group < 5; group++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int rotation = 0; rotation < 4; rotation++) begin
+          row = ((5 + group * 200 + rotation * 4) << 2) | bank;
+          for (int step = 0; step < 4; step++) begin
+            for (int element = 0; element < 4; element++)
+              value[32*element +: 32] = special_sequence[(4 * group + (element + rotation) % 4) * 4 + step];
+            push_update(step, row, value, step == 0 ? 0 : core_cycle + 1);
+          end
+          wait_lanes_idle();
+        end
 
     // Random mixes of special and ordinary values
     for (int count = 0; count < 6000; count++) begin
-      row   = random.below(300);
+      row   = 3300 + random.below(300);
       value = random.mixed_row(25, random.chance(20) ? 60 : 4);
       push_update(random.below(LANES), row, value);
     end
@@ -1691,7 +1730,7 @@ module obf_tb;
 
     // Cancelling pairs of nearly equal values
     for (int count = 0; count < 800; count++) begin
-      row   = 400 + random.below(100);
+      row   = 3700 + random.below(100);
       value = random.normal_row(3);
       push_update(random.below(LANES), row, value);
       for (int element = 0; element < 4; element++)
@@ -1764,29 +1803,31 @@ module obf_tb;
 
   // APB reset alone, in mid-traffic and in every cycle of a write
   task automatic test_reset_apb();
+    real         phases[6] = '{9.55, 9.8, 9.95, 0.3, 4.4, 7.1};
+    logic [11:0] targets[5] = '{REG_BASE_LO, REG_AXI_ID, REG_BASE_HI, REG_STATUS, REG_UPDATES};
+    logic [11:0] target;
     logic [31:0] value;
     logic [31:0] original;
     apb_result_t result;
     int          ticket;
     background_traffic(1);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 15; round++) begin
       wait_cycles(random.range(20, 200));
-      apb_read(REG_BASE_LO, original);
-      ticket = apb_post(1, round % 3 == 0 ? REG_BASE_LO : round % 3 == 1 ? REG_AXI_ID : REG_BASE_HI, ~original);
+      target = targets[round % 5];
+      apb_read(target, original);
+      ticket = apb_post(1, target, ~original);
       wait (apb_busy);
       repeat (round % 6)
         @(posedge pclk);
-      #(random.range(1, 9) * 1.0 + 0.45);
+      #(phases[round % 6]);
       presetn = 0;
       #40.0;
       presetn = 1;
       apb_wait(ticket, result);
       wait (presetn);
       // First pclk cycle after the reset
-      apb_read(REG_BASE_LO, value);
-      apb_read(REG_AXI_ID, value);
-      apb_read(REG_BASE_HI, value);
-      apb_read(REG_UPDATES, value);
+      apb_read(target, value);
+      read_all_registers();
     end
     background_traffic(0);
     quiesce();
@@ -1955,6 +1996,8 @@ module obf_tb;
     transfers_met_reset          = 0;
     transfers_failed_after_reset = 0;
     transfers_interrupted        = 0;
+    counter_exact_checks         = 0;
+    counter_range_checks         = 0;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
