@@ -57,6 +57,8 @@ module obf_axi_master
   localparam int DRAIN_BURSTS     = TILE_ROWS / 2 / BURST_BEATS + 1;
   localparam int BURST_COUNT_BITS = $clog2(2 * DRAIN_BURSTS);
   localparam int HALF_STROBES     = AXI_DATA_BITS / 16;
+  localparam int BLOCK_BITS       = AXI_ADDR_BITS - BEAT_BITS - 5;
+  localparam int BLOCK_PARTS      = (BLOCK_BITS + 7) / 8;
 
   // ==========================================================================
   // Write address channel
@@ -67,30 +69,61 @@ module obf_axi_master
   // an empty address register, which keeps awready out of the counters.
   logic [AXI_ADDR_BITS-1:5]   next_address_q;
   logic [ROW_BITS-1:0]        beats_left_q;
+  logic                       bursts_left_q;
   logic                       awvalid_q;
   logic [AXI_ADDR_BITS-1:5]   awaddr_q;
   logic [BEAT_BITS-1:0]       awlen_q;
   logic [AXI_ID_BITS-1:0]     awid_q;
 
   logic [BEAT_BITS:0]         burst_room;
+  logic                       final_burst;
   logic [BEAT_BITS:0]         burst_beats;
+  logic [ROW_BITS-1:0]        beats_after;
+  logic [BLOCK_BITS-1:0]      next_block;
   logic                       address_load;
-  logic                       address_done;
 
+  // The burst length, the remaining count and the next block are formed
+  // side by side from registers and only selected at the end.
   assign burst_room   = (BEAT_BITS+1)'(BURST_BEATS) - (BEAT_BITS+1)'(next_address_q[BEAT_BITS+4:5]);
-  assign burst_beats  = (beats_left_q < ROW_BITS'(burst_room)) ? (BEAT_BITS+1)'(beats_left_q) : burst_room;
-  assign address_load = (beats_left_q != '0) & !awvalid_q;
-  assign address_done = awvalid_q & m_axi_awready;
+  assign final_burst  = beats_left_q <= ROW_BITS'(burst_room);
+  assign burst_beats  = final_burst ? (BEAT_BITS+1)'(beats_left_q) : burst_room;
+  assign beats_after  = final_burst ? '0 : beats_left_q - ROW_BITS'(burst_room);
+  assign address_load = bursts_left_q & !awvalid_q;
+
+  // The block number adds one a byte at a time, each byte's carry found
+  // from the all-ones bytes below it, so no carry ripples over 31 bits.
+  logic [BLOCK_BITS-1:0]      block;
+  logic [BLOCK_PARTS-1:0]     block_carry;
+
+  assign block = next_address_q[AXI_ADDR_BITS-1:BEAT_BITS+5];
+
+  for (genvar part = 0; part < BLOCK_PARTS; part++) begin : g_block
+
+    localparam int LOW   = 8 * part;
+    localparam int WIDTH = (BLOCK_BITS - LOW < 8) ? BLOCK_BITS - LOW : 8;
+
+    if (part == 0) begin : g_first
+      assign block_carry[part] = 1'b1;
+    end else begin : g_next
+      assign block_carry[part] = block_carry[part-1] & (&block[LOW-8 +: 8]);
+    end
+
+    assign next_block[LOW +: WIDTH] = block[LOW +: WIDTH] + WIDTH'(block_carry[part]);
+
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      beats_left_q <= '0;
-      awvalid_q    <= 1'b0;
+      beats_left_q  <= '0;
+      bursts_left_q <= 1'b0;
+      awvalid_q     <= 1'b0;
     end else begin
       if (drain_start) begin
-        beats_left_q <= drain_beats;
+        beats_left_q  <= drain_beats;
+        bursts_left_q <= 1'b1;
       end else if (address_load) begin
-        beats_left_q <= beats_left_q - ROW_BITS'(burst_beats);
+        beats_left_q  <= beats_after;
+        bursts_left_q <= !final_burst;
       end
       if (address_load) begin
         awvalid_q <= 1'b1;
@@ -104,7 +137,7 @@ module obf_axi_master
     if (drain_start) begin
       next_address_q <= drain_address;
     end else if (address_load) begin
-      next_address_q <= {next_address_q[AXI_ADDR_BITS-1:BEAT_BITS+5] + 1'b1, BEAT_BITS'(0)};
+      next_address_q <= {next_block, BEAT_BITS'(0)};
     end
   end
 
@@ -148,6 +181,8 @@ module obf_axi_master
   logic                       wend_q;
 
   logic [BURST_COUNT_BITS-1:0] open_bursts_q;
+  logic                        address_done_q;
+  logic                        burst_started_q;
 
   logic                       stage_move;
   logic                       issue;
@@ -157,21 +192,12 @@ module obf_axi_master
   logic                       beat_high;
   logic                       beat_last;
 
-  // Both handshakes only select among counts prepared from registers
-  logic [BURST_COUNT_BITS-1:0] open_bursts_next;
-
-  always_comb begin
-    case ({address_done, stage_move & stage_first_q})
-      2'b10:   open_bursts_next = open_bursts_q + 1'b1;
-      2'b01:   open_bursts_next = open_bursts_q - 1'b1;
-      default: open_bursts_next = open_bursts_q;
-    endcase
-  end
-
-  // A burst's first beat waits in the stage until its address is issued
+  // A burst's first beat waits in the stage until its address is issued.
+  // The open-burst count takes both handshakes one cycle late, from
+  // registers, and the burst started in the last cycle is taken off here.
   assign stage_move = stage_full_q
                     & (!wvalid_q | m_axi_wready)
-                    & (!stage_first_q | (open_bursts_q != '0));
+                    & (!stage_first_q | (open_bursts_q > BURST_COUNT_BITS'(burst_started_q)));
 
   // The memory output holds the staged beat, so a read is issued only when
   // the stage is empty or moves on at this edge.
@@ -190,7 +216,9 @@ module obf_axi_master
       burst_opens_q  <= 1'b1;
       stage_full_q   <= 1'b0;
       wvalid_q       <= 1'b0;
-      open_bursts_q  <= '0;
+      open_bursts_q   <= '0;
+      address_done_q  <= 1'b0;
+      burst_started_q <= 1'b0;
     end else begin
       if (issue) begin
         read_buffer_q <= final_beat ? !read_buffer_q : read_buffer_q;
@@ -203,7 +231,11 @@ module obf_axi_master
       end else if (m_axi_wready) begin
         wvalid_q <= 1'b0;
       end
-      open_bursts_q <= open_bursts_next;
+      open_bursts_q   <= open_bursts_q
+                       + BURST_COUNT_BITS'(address_done_q)
+                       - BURST_COUNT_BITS'(burst_started_q);
+      address_done_q  <= awvalid_q & m_axi_awready;
+      burst_started_q <= stage_move & stage_first_q;
     end
   end
 

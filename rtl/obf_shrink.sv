@@ -51,6 +51,8 @@ module obf_shrink
 
   logic                        ready_q;
   logic                        command_q;
+  logic                        check_q;
+  logic                        below_q;
   logic                        active_q;
   logic                        busy_q;
   logic                        marker_ready_q;
@@ -61,33 +63,39 @@ module obf_shrink
   logic [AXI_ID_BITS-1:0]      id_q;
 
   logic                        accept;
-  logic                        below_pointer;
   logic                        finished;
 
+  // The bound is compared in the cycle after acceptance and acted on in the
+  // next, so the decision that fans out across the spine leaves registers.
   assign accept        = shrink_valid & ready_q;
-  assign below_pointer = last_q < first_q;
-  assign bound_error   = command_q & below_pointer;
-  assign drain_start   = command_q & !below_pointer;
+  assign marker_cancel = check_q & below_q;
+  assign drain_start   = check_q & !below_q;
   assign finished      = active_q & drain_sent;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q        <= 1'b0;
       command_q      <= 1'b0;
+      check_q        <= 1'b0;
       active_q       <= 1'b0;
       busy_q         <= 1'b0;
       marker_ready_q <= 1'b0;
       pointer_q      <= '0;
     end else begin
-      ready_q        <= !accept & (command_q ? below_pointer : (!active_q | finished));
+      ready_q        <= !accept & !command_q & (check_q ? below_q : (!active_q | finished));
       command_q      <= accept;
+      check_q        <= command_q;
       active_q       <= drain_start | (active_q & !finished);
-      busy_q         <= accept | (busy_q & !bound_error & !finished);
+      busy_q         <= accept | (busy_q & !marker_cancel & !finished);
       marker_ready_q <= drain_start | (marker_ready_q & !marker_taken);
       if (drain_start) begin
         pointer_q <= last_q + ROW_BITS'(1);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    below_q <= last_q < first_q;
   end
 
   // These follow their sources while ready is set, so that they hold the
@@ -103,41 +111,43 @@ module obf_shrink
 
   assign shrink_ready    = ready_q & reset_n;
   assign marker_attach   = accept;
-  assign marker_cancel   = bound_error;
   assign marker_ready    = marker_ready_q;
   assign drain_pointer   = pointer_q;
   assign drain_busy      = busy_q;
   assign shrink_accepted = command_q;
+  assign bound_error     = marker_cancel;
 
   // ==========================================================================
   // Marker contents
   // ==========================================================================
 
-  // Each bank drains its own rows from first_q to last_q. The bounds are
-  // found on global rows one bit wider, so that a bank with no row in the
-  // range gets an end row equal to its first row. The contents are
-  // registered at the drain's start, because they cross the spine to the
-  // crossbar.
+  // Each bank drains its own rows from first_q to last_q. A bank whose
+  // index lies below that of the first row starts in the next group of
+  // four, and one above that of the last row ends in the group before.
+  // The bank has no row to drain when its end would come before its start.
   logic [BANKS*LOCAL_ROW_BITS-1:0]  marker_first_q;
   logic [BANKS*LOCAL_ROW_BITS-1:0]  marker_last_q;
   logic [BANKS-1:0]                 marker_empty_q;
+  logic [BANKS-1:0]                 from_first;
+  logic [BANKS-1:0]                 to_last;
+
+  assign from_first = {BANKS{1'b1}} << first_q[BANK_BITS-1:0];
+  assign to_last    = {BANKS{1'b1}} >> (BANK_BITS'(BANKS - 1) - last_q[BANK_BITS-1:0]);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_marker
 
-    logic [BANK_BITS-1:0]     first_offset;
-    logic [BANK_BITS-1:0]     last_offset;
-    logic [LOCAL_ROW_BITS:0]  first_local;
-    logic [LOCAL_ROW_BITS:0]  end_local;
+    logic [LOCAL_ROW_BITS:0]    first_local;
+    logic [LOCAL_ROW_BITS:0]    end_local;
+    logic [LOCAL_ROW_BITS-1:0]  last_local;
 
-    assign first_offset = BANK_BITS'(bank) - first_q[BANK_BITS-1:0];
-    assign last_offset  = last_q[BANK_BITS-1:0] - BANK_BITS'(bank);
-    assign first_local  = (LOCAL_ROW_BITS+1)'(({1'b0, first_q} + (ROW_BITS+1)'(first_offset)) >> BANK_BITS);
-    assign end_local    = (LOCAL_ROW_BITS+1)'(({1'b0, last_q} + (ROW_BITS+1)'(BANKS) - (ROW_BITS+1)'(last_offset)) >> BANK_BITS);
+    assign first_local = {1'b0, first_q[ROW_BITS-1:BANK_BITS]} + (LOCAL_ROW_BITS+1)'(!from_first[bank]);
+    assign end_local   = {1'b0, last_q[ROW_BITS-1:BANK_BITS]} + (LOCAL_ROW_BITS+1)'(to_last[bank]);
+    assign last_local  = last_q[ROW_BITS-1:BANK_BITS] - LOCAL_ROW_BITS'(!to_last[bank]);
 
     always_ff @(posedge clk) begin
       if (drain_start) begin
         marker_first_q[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS] <= first_local[LOCAL_ROW_BITS-1:0];
-        marker_last_q[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]  <= end_local[LOCAL_ROW_BITS-1:0] - LOCAL_ROW_BITS'(1);
+        marker_last_q[bank*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]  <= last_local;
         marker_empty_q[bank]                                  <= end_local == first_local;
       end
     end
