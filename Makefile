@@ -214,7 +214,7 @@ snapshot:
 	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
 	rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
 	git archive $(COMMIT) | tar -x -C $(SNAPSHOT)
-	$(MAKE) -C $(SNAPSHOT) bank-place bank-check eqcheck top-synth THREADS=$(THREADS) CPUS=$(CPUS)
+	$(MAKE) -C $(SNAPSHOT) bank-place bank-check equivalence top-synth THREADS=$(THREADS) CPUS=$(CPUS)
 	$(MAKE) -C $(SNAPSHOT) record RUN=$(RUN) RECORD_TABLE=$(ROOT)/runs/runs.csv \
 	    RECORD_COMMIT=$$(git rev-parse --short $(COMMIT))
 
@@ -280,14 +280,14 @@ top-synth: $(TOP_DIR)/1_synth.v
 # Compared in functional mode (scan_en at 0) without the scan outputs, which
 # the chains will drive.
 
-$(BANK_DIR)/eqcheck.done: $(BANK_DIR)/3_2_place.odb $(EQUIV_SCRIPT) $(EQUIV_JOB)
-	$(call run_stage,eqcheck,env $(TOOL_ENV) THREADS=$(THREADS) PYTHON=$(PYTHON) $(PIN_CPUS) \
-	    $(EQUIV_SCRIPT) $(BANK_DIR)/eqcheck $(BANK) $(ROOT)/$(BANK_DIR)/3_2_place.v $(ROOT)/$(BANK_DIR)/synth_stages \
+$(BANK_DIR)/equivalence.done: $(BANK_DIR)/3_2_place.odb $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	$(call run_stage,equivalence,env $(TOOL_ENV) THREADS=$(THREADS) PYTHON=$(PYTHON) $(PIN_CPUS) \
+	    $(EQUIV_SCRIPT) $(BANK_DIR)/equivalence $(BANK) $(ROOT)/$(BANK_DIR)/3_2_place.v $(ROOT)/$(BANK_DIR)/synth_stages \
 	    "$(SLOW_LIB_FILES) $(BANK_MACRO_LIB)" clk "scan_en=0" scan_out $(addprefix $(ROOT)/,$(BANK_RTL)))
 	@touch $@
 
-.PHONY: eqcheck
-eqcheck: $(BANK_DIR)/eqcheck.done
+.PHONY: equivalence
+equivalence: $(BANK_DIR)/equivalence.done
 
 # =============================================================================
 # Groups and CI
@@ -332,7 +332,7 @@ help:
 	@echo "  make synth | floorplan | place    every level"
 	@echo "  make ci-flow          both levels through placement, with their checks"
 	@echo "  make bank-check-faults   the flow check must fail on planted faults"
-	@echo "  make eqcheck          prove the bank's placed netlist equal to its RTL"
+	@echo "  make equivalence      prove the bank's placed netlist equal to its RTL"
 	@echo "  make early            sign-off's early checks on the placed levels"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"

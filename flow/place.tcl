@@ -21,7 +21,7 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports sc
 # =============================================================================
 
 global_placement -timing_driven -routability_driven \
-    -density [env_or PLACE_DENSITY 0.60] -random_seed [env_or PNR_SEED 1]
+    -density [env_or PLACE_DENSITY 0.60]
 
 # =============================================================================
 # Scan chains
