@@ -211,11 +211,11 @@ module obf_axi_master
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_buffer_q  <= 1'b0;
-      read_index_q   <= '0;
-      burst_opens_q  <= 1'b1;
-      stage_full_q   <= 1'b0;
-      wvalid_q       <= 1'b0;
+      read_buffer_q   <= 1'b0;
+      read_index_q    <= '0;
+      burst_opens_q   <= 1'b1;
+      stage_full_q    <= 1'b0;
+      wvalid_q        <= 1'b0;
       open_bursts_q   <= '0;
       address_done_q  <= 1'b0;
       burst_started_q <= 1'b0;
@@ -225,7 +225,7 @@ module obf_axi_master
         read_index_q  <= final_beat ? 6'd0 : read_index_q + 6'd1;
         burst_opens_q <= beat_last;
       end
-      stage_full_q  <= issue | (stage_full_q & !stage_move);
+      stage_full_q    <= issue | (stage_full_q & !stage_move);
       if (stage_move) begin
         wvalid_q <= 1'b1;
       end else if (m_axi_wready) begin
@@ -253,7 +253,19 @@ module obf_axi_master
 
   always_ff @(posedge clk) begin
     if (stage_move) begin
-      wdata_q      <= read_data & {{AXI_DATA_BITS/2{stage_high_q}}, {AXI_DATA_BITS/2{stage_low_q}}};
+      wdata_q <= read_data & {{AXI_DATA_BITS/2{stage_high_q}}, {AXI_DATA_BITS/2{stage_low_q}}};
+    end
+  end
+
+  // Strobes and last are cleared by reset so that no control output is
+  // unknown before the first beat.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wstrb_low_q  <= 1'b0;
+      wstrb_high_q <= 1'b0;
+      wlast_q      <= 1'b0;
+      wend_q       <= 1'b0;
+    end else if (stage_move) begin
       wstrb_low_q  <= stage_low_q;
       wstrb_high_q <= stage_high_q;
       wlast_q      <= stage_last_q;
