@@ -26,7 +26,7 @@ module obf_shrink
   output logic [BANKS-1:0]                  marker_empty,
   input  logic                              marker_taken,
 
-  // Drain, held from its start until the next acceptance
+  // Drain, held until shrink_ready rises
   output logic                              drain_start,
   output logic [ROW_BITS-1:0]               drain_first,
   output logic [ROW_BITS-1:0]               drain_last,
