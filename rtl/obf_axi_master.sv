@@ -185,23 +185,23 @@ module obf_axi_master
   logic                        burst_started_q;
 
   logic                       stage_move;
-  logic                       issue;
+  logic                       fetch;
   logic                       final_beat;
   logic [3:0]                 beat_position;
   logic                       beat_low;
   logic                       beat_high;
   logic                       beat_last;
 
-  // A burst's first beat waits in the stage until its address is issued.
+  // A burst's first beat waits in the stage until its address is sent.
   // The open-burst count takes both handshakes one cycle late, from
   // registers, and the burst started in the last cycle is taken off here.
   assign stage_move = stage_full_q
                     & (!wvalid_q | m_axi_wready)
                     & (!stage_first_q | (open_bursts_q > BURST_COUNT_BITS'(burst_started_q)));
 
-  // The memory output holds the staged beat, so a read is issued only when
+  // The memory output holds the staged beat, so a read starts only when
   // the stage is empty or moves on at this edge.
-  assign issue = buffer_closed[read_buffer_q] & (!stage_full_q | stage_move);
+  assign fetch = buffer_closed[read_buffer_q] & (!stage_full_q | stage_move);
 
   assign final_beat    = {1'b0, read_index_q} == buffer_beats[read_buffer_q] - 7'd1;
   assign beat_position = buffer_start_beat[read_buffer_q] + read_index_q[3:0];
@@ -220,12 +220,12 @@ module obf_axi_master
       address_done_q  <= 1'b0;
       burst_started_q <= 1'b0;
     end else begin
-      if (issue) begin
+      if (fetch) begin
         read_buffer_q <= final_beat ? !read_buffer_q : read_buffer_q;
         read_index_q  <= final_beat ? 6'd0 : read_index_q + 6'd1;
         burst_opens_q <= beat_last;
       end
-      stage_full_q    <= issue | (stage_full_q & !stage_move);
+      stage_full_q    <= fetch | (stage_full_q & !stage_move);
       if (stage_move) begin
         wvalid_q <= 1'b1;
       end else if (m_axi_wready) begin
@@ -240,7 +240,7 @@ module obf_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (fetch) begin
       stage_buffer_q  <= read_buffer_q;
       stage_low_q     <= beat_low;
       stage_high_q    <= beat_high;
@@ -278,7 +278,7 @@ module obf_axi_master
     buffer_release[stage_buffer_q] = stage_move & stage_release_q;
   end
 
-  assign read_enable      = issue;
+  assign read_enable      = fetch;
   assign read_buffer      = read_buffer_q;
   assign read_index       = read_index_q;
   assign read_data_buffer = stage_buffer_q;
