@@ -27,11 +27,15 @@ foreach lib [setting MACRO_LIB_FILES] { read_liberty $lib }
 
 set_dont_use [setting SYNTH_DONT_USE]
 
-# Threshold mix: a heavier leakage price keeps SLVT to its share of cells.
+# The estimate carries the constraints' 5% derate, which it does not read from
+# the SDC; without it long ripple chains were built 36 ps short. A heavier
+# leakage price keeps SLVT to its share of cells.
+set estimate_figures [list derate 0.05]
 set leak_price [setting SYNTH_LEAK_PRICE]
 if {$leak_price ne ""} {
-    set_layout_estimate -figures [list leak_price $leak_price]
+    lappend estimate_figures leak_price $leak_price
 }
+set_layout_estimate -figures $estimate_figures
 
 # =============================================================================
 # Registers
