@@ -263,6 +263,7 @@ module obf_tb;
   int           core_resets;
   int           apb_resets;
   int           transfers_met_reset;
+  int           transfers_in_reset;
   int           transfers_failed_after_reset;
   int           transfers_interrupted;
   int           counter_exact_checks;
@@ -300,8 +301,8 @@ module obf_tb;
              test_name, seed, accepted_updates, stall_cycles, shrink_commands, beats_seen, axi_error_responses);
     $display("run %s seed %0d: %0d late updates, %0d APB transfers, %0d core resets, %0d APB resets",
              test_name, seed, model.late_updates, apb_transfers, core_resets - 1, apb_resets - 1);
-    $display("run %s seed %0d: transfers met by a core reset %0d, failed just after one %0d, cut by presetn %0d",
-             test_name, seed, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
+    $display("run %s seed %0d: transfers started in a core reset %0d, met by one %0d, failed just after one %0d, cut by presetn %0d",
+             test_name, seed, transfers_in_reset, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
     $display("run %s seed %0d: counter reads checked exactly %0d, within a range %0d",
              test_name, seed, counter_exact_checks, counter_range_checks);
     $display("run %s seed %0d: same-row distances 0 to 12: %p", test_name, seed, same_row_hits);
@@ -987,6 +988,7 @@ module obf_tb;
     may_fail  = met_reset || (!start_in_reset && start_time < core_rise_time + 30.1);
 
     transfers_met_reset          += met_reset;
+    transfers_in_reset           += start_in_reset;
     transfers_failed_after_reset += may_fail && !met_reset && result.completed && result.error && valid;
     transfers_interrupted        += !result.completed;
 
@@ -1758,11 +1760,11 @@ module obf_tb;
   endtask
 
   task automatic test_reset_core();
-    real phases[8] = '{0.05, 0.2, 0.45, 0.5, 0.62, 0.9, 1.05, 0.3};
+    real phases[12] = '{0.05, 0.2, 0.45, 0.5, 0.62, 0.9, 1.05, 0.3, 0.01, 0.35, 0.75, 0.48};
     logic [31:0] value;
     background_traffic(1);
     apb_traffic_on = 1;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       wait_cycles(random.range(300, 900));
       if (round % 2 == 0) begin
         apb_traffic_on = 0;
@@ -1782,8 +1784,13 @@ module obf_tb;
         #15.0;
         rst_n = 1;
       end else begin
-        pulse_resets(1, 0, phases[round], 40.0 + (round % 2) * 0.37);
+        pulse_resets(1, 0, phases[round], 40.0 + (round % 3) * 0.37);
       end
+
+      // Updates and a command offered from the first cycle after the reset
+      for (int lane = 0; lane < LANES; lane++)
+        push_update(lane, random.below(TILE_ROWS), random.normal_row(20));
+      push_shrink(random.below(TILE_ROWS));
       if (round % 2 == 0) begin
         // Register access in the first pclk cycle after the reset
         apb_read(REG_ID, value);
@@ -1994,6 +2001,7 @@ module obf_tb;
     core_resets                  = 0;
     apb_resets                   = 0;
     transfers_met_reset          = 0;
+    transfers_in_reset           = 0;
     transfers_failed_after_reset = 0;
     transfers_interrupted        = 0;
     counter_exact_checks         = 0;
