@@ -343,7 +343,7 @@ ruleset bound : row_t do
   begin
     shrinks_left := shrinks_left - 1;
 
-    -- bound error: counted, nothing drained
+    -- a bound below the pointer is counted and drains nothing
     if bound >= pointer then
       undefine marker;
       marker.size := 1;

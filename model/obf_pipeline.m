@@ -6,6 +6,8 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 
+-- Rows 0 and 1 share macro 0, rows 2 and 3 macro 1. Nothing enters R while
+-- D waits, so D never waits longer than the five stages R to A3 take to empty.
 const
   ROWS         : 4;
   MACRO_ROWS   : 2;
@@ -124,7 +126,8 @@ begin
   return stage.valid & stage.row = d.row;
 end;
 
--- Y is the youngest older operation of D's row in R to A3.
+-- Y is the youngest older operation of D's row in R to A3. A drain in A3
+-- writes no macro, so it blocks no read of another row.
 function goes() : boolean;
 begin
   if same_row(r) | same_row(m) | same_row(a1) then
@@ -255,6 +258,8 @@ ruleset input : 0..2; row : row_t do
     endif;
 
     -- M to A1: operand select, drain output and the add
+    -- The first-touch mask applies to the SRAM leg only, because a forwarded
+    -- sum of a row's first update arrives while the row's bit is still clear.
     next_a1 := m;
     if m.valid then
       if m.source != READ then
