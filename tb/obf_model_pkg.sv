@@ -352,7 +352,11 @@ package obf_model_pkg;
     row_t        value[TILE_ROWS][$];
     row_t        drained[TILE_ROWS][$];
     bit          pending[TILE_ROWS];
+    bit          late_row[TILE_ROWS];
     int          late_updates;
+    int          late_in_drain;
+    int          late_in_next;
+    int          late_split;
     int          pointer;
     int          previous_pointer;
     longint      pointer_cycle;
@@ -400,6 +404,9 @@ package obf_model_pkg;
       drains_done    = 0;
       mismatches     = 0;
       late_updates   = 0;
+      late_in_drain  = 0;
+      late_in_next   = 0;
+      late_split     = 0;
       core_reset(0);
     endfunction
 
@@ -408,7 +415,8 @@ package obf_model_pkg;
         value[row].delete();
         value[row].push_back('0);
         drained[row].delete();
-        pending[row] = 0;
+        pending[row]  = 0;
+        late_row[row] = 0;
       end
       pointer          = 0;
       previous_pointer = 0;
@@ -471,6 +479,7 @@ package obf_model_pkg;
       // An update behind the command to a row of the pending drain goes to
       // the drained value or to the next sum.
       late_updates++;
+      late_row[row] = 1;
       foreach (drained[row][index]) begin
         row_t with_drain = row_add(drained[row][index], data);
         row_t with_next  = row_add(value[row][index], data);
@@ -604,9 +613,20 @@ package obf_model_pkg;
         last_message = $sformatf("row %0d drained %032h, expected%s", row, observed, show_set(drained[row]));
         value[row] = {'0};
         drained[row].delete();
-        pending[row] = 0;
+        pending[row]  = 0;
+        late_row[row] = 0;
         return 0;
       end
+      // Which way the late updates of the row went
+      if (late_row[row]) begin
+        if (observed === drained[row][0])
+          late_in_drain++;
+        else if (observed === drained[row][drained[row].size() - 1])
+          late_in_next++;
+        else
+          late_split++;
+      end
+      late_row[row] = 0;
       value[row] = next_value;
       drained[row].delete();
       pending[row] = 0;

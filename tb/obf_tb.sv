@@ -299,8 +299,10 @@ module obf_tb;
       fail($sformatf("model reported %0d faults, last: %s", model.mismatches, model.last_message));
     $display("run %s seed %0d: %0d updates, %0d stall cycles, %0d shrink commands, %0d beats, %0d error responses",
              test_name, seed, accepted_updates, stall_cycles, shrink_commands, beats_seen, axi_error_responses);
-    $display("run %s seed %0d: %0d late updates, %0d APB transfers, %0d core resets, %0d APB resets",
-             test_name, seed, model.late_updates, apb_transfers, core_resets - 1, apb_resets - 1);
+    $display("run %s seed %0d: %0d late updates, rows with them drained with all %0d, none %0d, some %0d",
+             test_name, seed, model.late_updates, model.late_in_drain, model.late_in_next, model.late_split);
+    $display("run %s seed %0d: %0d APB transfers, %0d core resets, %0d APB resets",
+             test_name, seed, apb_transfers, core_resets - 1, apb_resets - 1);
     $display("run %s seed %0d: transfers started in a core reset %0d, met by one %0d, failed just after one %0d, cut by presetn %0d",
              test_name, seed, transfers_in_reset, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
     $display("run %s seed %0d: counter reads checked exactly %0d, within a range %0d",
@@ -1426,13 +1428,16 @@ module obf_tb;
   endtask
 
   // Drains with updates around them, back-pressure and error responses
-  task automatic update_behind_drain();
+  // A short drain, with updates of its rows from the command's edge on and
+  // of the rows beside it. The delay of the late updates sweeps the drain
+  // operations' passage through the bank.
+  task automatic update_behind_drain(int delay);
     longint at;
     int     first;
     int     bound;
     quiesce();
     first = model.pointer;
-    bound = first + random.range(0, 40);
+    bound = first + (delay % 3 == 0 ? random.range(0, 40) : delay % 3 - 1);
     if (bound > TILE_ROWS - 1)
       bound = TILE_ROWS - 1;
     while (shrink_ready !== 1'b1)
@@ -1441,14 +1446,14 @@ module obf_tb;
     push_shrink(bound, at);
     push_update(0, first, random.normal_row(20), at);
     push_update(1, bound, random.normal_row(20), at);
-    push_update(2, first, random.normal_row(20), at + 1);
-    push_update(3, bound, random.normal_row(20), at + 1);
-    push_update(0, first, random.normal_row(20), at + 2);
-    push_update(1, first + (bound - first) / 2, random.normal_row(20), at + 1);
+    push_update(2, first, random.normal_row(20), at + delay);
+    push_update(3, bound, random.normal_row(20), at + delay);
+    push_update(0, first, random.normal_row(20), at + delay + 1);
+    push_update(1, first + (bound - first) / 2, random.normal_row(20), at + delay + 1);
     if (first > 0)
-      push_update(2, first - 1, random.normal_row(20), at + 1);
+      push_update(2, first - 1, random.normal_row(20), at + delay + 1);
     if (bound < TILE_ROWS - 1)
-      push_update(3, bound + 1, random.normal_row(20), at + 2);
+      push_update(3, bound + 1, random.normal_row(20), at + delay + 2);
     wait_lanes_idle();
     wait_drains_idle();
   endtask
@@ -1469,8 +1474,8 @@ module obf_tb;
     shrink_traffic_on = 0;
     traffic_on        = 0;
     axi_settings(100, 100, 0, 0);
-    for (int round = 0; round < 12; round++)
-      update_behind_drain();
+    for (int delay = 1; delay <= 30; delay++)
+      update_behind_drain(delay);
     axi_settings(50, 40, 20, 0);
     traffic_on = 1;
     for (int round = 0; round < 3; round++) begin
@@ -1678,7 +1683,7 @@ module obf_tb;
   endtask
 
   // FP32 special values through the tile
-  logic [31:0] special_sequence[80] = '{
+  logic [31:0] special_sequence[96] = '{
     32'h8000_0001, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // negative subnormal alone
     32'h0000_0003, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // positive subnormal alone
     32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,   // negative zero alone
@@ -1698,7 +1703,11 @@ module obf_tb;
     32'h3F80_0000, 32'h3380_0001, 32'hB380_0000, 32'h8000_0000,   // above the tie, then back
     32'h0080_0000, 32'h8000_0005, 32'h0000_0007, 32'h8080_0000,   // smallest normal and subnormals
     32'h4B80_0000, 32'h3F00_0000, 32'hCB80_0000, 32'h3F00_0000,   // far exponents, then cancel
-    32'h0100_0000, 32'h8080_0001, 32'h8000_0000, 32'h8000_0000    // cancellation just above normal
+    32'h0100_0000, 32'h8080_0001, 32'h8000_0000, 32'h8000_0000,   // cancellation just above normal
+    32'h3FFF_FFFF, 32'h33C0_0000, 32'h8000_0000, 32'h8000_0000,   // rounding carries into the exponent
+    32'h3FFF_FF7F, 32'h33C0_0000, 32'h8000_0000, 32'h8000_0000,   // rounding up without a carry
+    32'h4B7F_FFFF, 32'h3F00_0000, 32'h8000_0000, 32'h8000_0000,   // tie that carries into the exponent
+    32'hBF7F_FFFF, 32'hB300_0000, 32'h8000_0000, 32'h8000_0000    // negative tie at the exponent step
   };
 
   task automatic test_fp32();
@@ -1710,7 +1719,7 @@ module obf_tb;
     // Directed element sums, each in every element of every bank. Every
     // sequence starts from a first touch and is padded with -0.0, which
     // leaves any element unchanged.
-    for (int group = 0; group < 5; group++)
+    for (int group = 0; group < 6; group++)
       for (int bank = 0; bank < 4; bank++)
         for (int rotation = 0; rotation < 4; rotation++) begin
           row = ((5 + group * 200 + rotation * 4) << 2) | bank;
