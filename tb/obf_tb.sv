@@ -182,9 +182,9 @@ module obf_tb;
   string        test_name;
   bit           verbose;
   int           seed;
-  int           failures;
-  bit           checks_on;
-  bit           finished;
+  int           failures  = 0;
+  bit           checks_on = 0;
+  bit           finished  = 0;
 
   // Core clock and reset
   int           clk_high_ps;
