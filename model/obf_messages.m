@@ -15,7 +15,7 @@ const
   CREDITS       : 2;
   DRAIN_CREDITS : 1;
   STAGING_ROWS  : 1;
-  BASE_SLOTS    : 2;
+  BASE_SLOTS    : 1;
   UPDATES       : 3;
   SHRINKS       : 2;
 
@@ -238,6 +238,8 @@ begin
   descriptor.count := descriptor.count - 1;
 end;
 
+-- A drain's base and bound are held until its last row is written, so the
+-- next command waits for that slot as well as for the banks.
 function shrink_ready() : boolean;
 begin
   return bank_rows_left = 0 & descriptor.count < BASE_SLOTS;
