@@ -3,6 +3,7 @@
 # ============================================================================
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_GOAL    := $(.DEFAULT_GOAL)
 MODEL_OUT     := build/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
@@ -26,7 +27,7 @@ define model_check
 	   echo "model $(1): timed out after $(MODEL_TIMEOUT) s"; exit 1; \
 	 fi; \
 	 if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$(1).log; then \
-	   grep -A3 "error trace for\|deadlock\|violated" $(MODEL_OUT)/$(1).log | head -n 20; \
+	   grep -A3 "error trace for\|deadlock\|violated" $(MODEL_OUT)/$(1).log | head -n 20 || true; \
 	   echo "model $(1): failed, see $(MODEL_OUT)/$(1).log"; exit 1; \
 	 fi; \
 	 grep "states, .* rules fired" $(MODEL_OUT)/$(1).log | sed 's/^[[:space:]]*/  /'
@@ -53,3 +54,6 @@ model: model-tools
 	$(call model_check,obf_messages,$(MODEL_DIR)/obf_messages.m)
 	$(call model_check,obf_pipeline,$(MODEL_DIR)/obf_pipeline.m)
 	$(call model_check,obf_pipeline_eco,$(MODEL_OUT)/obf_pipeline_eco.m)
+
+# Included ahead of the first target, this file must not become the default.
+.DEFAULT_GOAL := $(MODEL_GOAL)
