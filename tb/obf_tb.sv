@@ -470,13 +470,17 @@ module obf_tb;
       wait_ns = 0.0;
     #(wait_ns);
     if (core)
+      clear_of_edges();
       rst_n = 0;
     if (apb)
+      clear_of_edges();
       presetn = 0;
     #(length_ns);
     if (core)
+      clear_of_edges();
       rst_n = 1;
     if (apb)
+      clear_of_edges();
       presetn = 1;
   endtask
 
@@ -1213,14 +1217,40 @@ module obf_tb;
     end
   endtask
 
+  function automatic bit near(real ahead_ns);
+    return ahead_ns >= 0.0 && ahead_ns < 0.002;
+  endfunction
+
+  // A reset edge never falls on a clock edge, where the order of the two
+  // in simulation would decide the outcome.
+  task automatic clear_of_edges();
+    real period_ns;
+    period_ns = real'(clk_low_ps + clk_high_ps) / 1000.0;
+    while ($realtime - clk_edge_time < 0.002 || near(clk_edge_time + period_ns - $realtime)
+           || $realtime - pclk_edge_time < 0.002 || near(pclk_edge_time + 10.0 - $realtime))
+      #0.003;
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    clear_of_edges();
+    rst_n = 0;
+    #(length_ns);
+    clear_of_edges();
+    rst_n = 1;
+  endtask
+
   task automatic start_reset(real length_ns);
     #3.3;
     checks_on = 1;
+    clear_of_edges();
     rst_n   = 0;
+    clear_of_edges();
     presetn = 0;
     #(length_ns);
+    clear_of_edges();
     rst_n = 1;
     #4.1;
+    clear_of_edges();
     presetn = 1;
   endtask
 
@@ -1785,12 +1815,14 @@ module obf_tb;
         #0.2;
         clk_running = 0;
         #0.7;
+        clear_of_edges();
         rst_n = 0;
         #20.0;
         check_core_outputs_low();
         #5.0;
         clk_running = 1;
         #15.0;
+        clear_of_edges();
         rst_n = 1;
       end else begin
         pulse_resets(1, 0, phases[round], 40.0 + (round % 3) * 0.37);
@@ -1836,8 +1868,10 @@ module obf_tb;
       repeat (round % 6)
         @(posedge pclk);
       #(phases[round % 6]);
+      clear_of_edges();
       presetn = 0;
       #40.0;
+      clear_of_edges();
       presetn = 1;
       apb_wait(ticket, result);
       wait (presetn);
@@ -1857,21 +1891,36 @@ module obf_tb;
     logic [31:0] value;
     apb_result_t result;
     int          ticket;
+    int          lead;
     background_traffic(1);
-    for (int round = 0; round < 14; round++) begin
+
+    // Core reset falling from three pclk cycles before a transfer starts to
+    // six cycles into it
+    for (int round = 0; round < 20; round++) begin
+      lead = round / 2 - 3;
       wait_cycles(random.range(50, 300));
+      if (lead < 0) begin
+        @(posedge pclk);
+        #(random.range(0, 9) * 1.0 + 0.4);
+        fork
+          pulse_core_reset(40.0);
+        join_none
+        repeat (-lead)
+          @(posedge pclk);
+      end
       if (round % 2 == 0)
         ticket = apb_post(1, REG_BASE_LO, 32'hA5A5_5A40 + 32'(round << 8));
       else
         ticket = apb_post(0, round % 4 == 1 ? REG_ID : REG_UPDATES, '0);
-      wait (apb_busy);
-      repeat (round / 2)
-        @(posedge pclk);
-      #(random.range(0, 9) * 1.0 + 0.4);
-      rst_n = 0;
-      #40.0;
-      rst_n = 1;
+      if (lead >= 0) begin
+        wait (apb_busy);
+        repeat (lead)
+          @(posedge pclk);
+        #(random.range(0, 9) * 1.0 + 0.4);
+        pulse_core_reset(40.0);
+      end
       apb_wait(ticket, result);
+      wait (rst_n);
       wait_cycles(40);
       apb_read(REG_BASE_LO, value);
     end
@@ -1884,14 +1933,18 @@ module obf_tb;
       repeat (round)
         @(posedge pclk);
       #(0.3 + round * 1.3);
+      clear_of_edges();
       rst_n = 0;
       if (round % 2 == 1)
         #(0.4);
+      clear_of_edges();
       presetn = 0;
       #40.0;
+      clear_of_edges();
       presetn = 1;
       if (round % 3 == 1)
         #(0.45);
+      clear_of_edges();
       rst_n = 1;
       apb_wait(ticket, result);
       wait (presetn && rst_n);
