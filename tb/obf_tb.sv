@@ -1892,6 +1892,7 @@ module obf_tb;
     apb_result_t result;
     int          ticket;
     int          lead;
+    real         phase;
     background_traffic(1);
 
     // Core reset falling from three pclk cycles before a transfer starts to
@@ -1900,13 +1901,15 @@ module obf_tb;
       lead = round / 2 - 3;
       wait_cycles(random.range(50, 300));
       if (lead < 0) begin
+        // The request is posted just before an edge, so the server takes it
+        // at that edge and its setup phase follows one cycle later.
         @(posedge pclk);
-        #(random.range(0, 9) * 1.0 + 0.4);
+        phase = random.range(0, 9) * 1.0 + 0.4;
+        #(phase);
         fork
           pulse_core_reset(40.0);
         join_none
-        repeat (-lead)
-          @(posedge pclk);
+        #(10.0 * (-lead) - phase - 0.1);
       end
       if (round % 2 == 0)
         ticket = apb_post(1, REG_BASE_LO, 32'hA5A5_5A40 + 32'(round << 8));
