@@ -50,3 +50,15 @@ TOOL_ENV = HOOK_DIR=$(PNR_HOOK_DIR) PNR_EFFORT=$(PNR_EFFORT) PNR_SEED=$(PNR_SEED
 # Everything above and the tools' versions, for the stages' content hashes
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1; $(PNR_EXE) -version 2>&1; $(EQUIV_EXE) --version 2>&1)
 TOOL_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(PNR_EXE) $(PNR_EFFORT) $(PNR_SEED) $(EQUIV_EXE)
+
+# =============================================================================
+# Presence
+# =============================================================================
+# CI calls this first, so that a missing tool fails at once by name.
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)"
