@@ -311,6 +311,27 @@ ci-flow: bank-place bank-check
 
 -include flow/obf.mk
 -include model/model.mk
+-include tests/traces/traces.mk
+
+# =============================================================================
+# Tests and CI
+# =============================================================================
+# The README's test command is 'make ci'. Sign-off's function checks run on
+# both levels, each into a folder of its own, since a run empties its folder.
+
+CI_DIR      = $(BUILD)/ci
+CI_CHECKS  ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function latency
+ci-function:
+	$(SIGNOFF) run signoff/$(BANK).toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(BANK)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)
+
+latency:
+	tests/latency/run_latency.sh
+
+ci: ci-function latency ci-flow equivalence early
+	@echo "ci: all checks passed"
 
 # =============================================================================
 # Help and cleaning
@@ -334,6 +355,8 @@ help:
 	@echo "  make bank-check-faults   the flow check must fail on planted faults"
 	@echo "  make equivalence      prove the bank's placed netlist equal to its RTL"
 	@echo "  make early            sign-off's early checks on the placed levels"
+	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
+	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
