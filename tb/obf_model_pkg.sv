@@ -471,7 +471,7 @@ package obf_model_pkg;
       bit   seen;
       updates.event_sure();
       if (!pending[row]) begin
-        foreach (value[row][index])
+        for (int index = 0; index < value[row].size(); index++)
           value[row][index] = row_add(value[row][index], data);
         return;
       end
@@ -480,7 +480,7 @@ package obf_model_pkg;
       // the drained value or to the next sum.
       late_updates++;
       late_row[row] = 1;
-      foreach (drained[row][index]) begin
+      for (int index = 0; index < drained[row].size(); index++) begin
         row_t with_drain = row_add(drained[row][index], data);
         row_t with_next  = row_add(value[row][index], data);
         for (int choice = 0; choice < 2; choice++) begin
@@ -535,7 +535,7 @@ package obf_model_pkg;
         end
         drained[row] = value[row];
         value[row].delete();
-        foreach (drained[row][index])
+        for (int index = 0; index < drained[row].size(); index++)
           value[row].push_back('0);
         pending[row] = 1;
       end
@@ -606,7 +606,7 @@ package obf_model_pkg;
         last_message = $sformatf("row %0d drained but not pending", row);
         return 0;
       end
-      foreach (drained[row][index])
+      for (int index = 0; index < drained[row].size(); index++)
         if (drained[row][index] === observed)
           tile_model::add_unique(next_value, value[row][index]);
       if (next_value.size() == 0) begin

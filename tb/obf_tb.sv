@@ -254,6 +254,10 @@ module obf_tb;
   logic [288:0] previous_w;
   longint       last_progress_cycle;
 
+  // Registers in address order
+  logic [11:0]  register_list[11] = '{REG_ID, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_AXI_ID, REG_POINTER,
+                                      REG_UPDATES, REG_ROWS, REG_STALLS, REG_SHRINKS, REG_ERRORS};
+
   // Coverage
   longint       row_last_cycle[TILE_ROWS];
   longint       macro_last_cycle[16];
@@ -1136,8 +1140,6 @@ module obf_tb;
       apb_read(register_list[index], value);
   endtask
 
-  logic [11:0] register_list[11] = '{REG_ID, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_AXI_ID, REG_POINTER,
-                                     REG_UPDATES, REG_ROWS, REG_STALLS, REG_SHRINKS, REG_ERRORS};
 
   // ==========================================================================
   // Sequences shared by the tests
@@ -1500,7 +1502,7 @@ module obf_tb;
     traffic_on              = 1;
     shrink_traffic_on       = 1;
     apb_traffic_on          = 1;
-    wait_cycles(9000);
+    wait_cycles(16000);
     shrink_traffic_on = 0;
     traffic_on        = 0;
     axi_settings(100, 100, 0, 0);
@@ -1966,7 +1968,7 @@ module obf_tb;
     background_traffic(1);
     traffic_special_percent = 2;
     apb_traffic_on          = 1;
-    wait_cycles(12000);
+    wait_cycles(24000);
     background_traffic(0);
     apb_traffic_on = 0;
     quiesce();
