@@ -28,7 +28,7 @@ than 300 s. The files are listed below.
    ========================  ==========================================================
 
 Output goes to ``build/model/``: the generated C, the verifiers and one log
-for each model. rumur is the Debian package ``rumur`` (version 2025.02.02),
+for each model. The checker is rumur 2025.02.02 from the Debian package ``rumur``,
 and its C is compiled with ``cc -O2 -mcx16``. Each verifier runs two threads.
 
 2 Message model
@@ -292,7 +292,7 @@ compilation included.
    ==================  ===========  ===========  ========  ==========
 
 No error, deadlock or stall beyond the bound was found. The change order
-holds every check. Its state count is higher because it issues more often.
+holds every check.
 
 6 Counterexamples
 =================
