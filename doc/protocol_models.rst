@@ -28,8 +28,9 @@ than 300 s. The files are listed below.
    ========================  ==========================================================
 
 Output goes to ``build/model/``: the generated C, the verifiers and one log
-for each model. The checker is rumur 2025.02.02 from the Debian package ``rumur``,
-and its C is compiled with ``cc -O2 -mcx16``. Each verifier runs two threads.
+for each model. The checker is rumur 2025.02.02 from the Debian package
+``rumur``, and its C is compiled with ``cc -O2 -mcx16``. Each verifier runs
+two threads.
 
 2 Message model
 ===============
