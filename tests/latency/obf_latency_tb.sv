@@ -124,32 +124,35 @@ module obf_latency_tb;
   int worst;
   int failures;
 
-  // One update alone on one lane; returns the edges from its acceptance to
-  // the edge at which its macro writes it.
+  // One update alone on one lane; returns the rising edge at which its macro
+  // writes it, counting the edge that accepts it at the lane port as the
+  // first. Inputs change and pins are read at falling edges, half a cycle
+  // away from every register, so the count does not depend on the order in
+  // which the simulator runs processes at a rising edge.
   task automatic measure(int lane, int row, logic [127:0] data, output int edges);
     longint accepted;
     int     slot;
     slot = (row & 3) * 4 + ((row >> 10) & 3);
-    @(posedge clk);
-    lane_valid[lane]           <= 1'b1;
-    lane_row[12*lane +: 12]    <= 12'(row);
-    lane_data[128*lane +: 128] <= data;
-    do
-      @(posedge clk);
-    while (lane_ready[lane] !== 1'b1);
-    accepted = edge_count;
-    lane_valid[lane] <= 1'b0;
+    @(negedge clk);
+    lane_valid[lane]           = 1'b1;
+    lane_row[12*lane +: 12]    = 12'(row);
+    lane_data[128*lane +: 128] = data;
+    while (lane_ready[lane] !== 1'b1)
+      @(negedge clk);
+    accepted = edge_count + 1;
+    @(negedge clk);
+    lane_valid[lane] = 1'b0;
     edges = -1;
     repeat (40) begin
-      @(posedge clk);
       if (write_seen[slot] === 1'b1 && write_address[slot] == 8'((row >> 2) & 8'hFF)) begin
-        edges = int'(edge_count - accepted);
+        edges = int'(edge_count + 1 - accepted) + 1;
         if (write_data[slot] !== data) begin
           $display("ERROR row %0d wrote %h, expected %h", row, write_data[slot], data);
           failures++;
         end
         break;
       end
+      @(negedge clk);
     end
     repeat (30)
       @(posedge clk);
