@@ -325,7 +325,20 @@ package obf_model_pkg;
     logic [7:0]  length;
     logic [3:0]  id;
     int          serial;
+    int          drain;
   } burst_t;
+
+  // A drain whose base or ID was being written at its acceptance is planned
+  // once its first write address shows which values it took. Choice c takes
+  // the previous BASE_LO, BASE_HI and AXI_ID where bits 0, 1 and 2 are set.
+  typedef struct {
+    int          first;
+    int          bound;
+    int          serial;
+    logic [39:0] base[8];
+    logic [3:0]  id[8];
+    logic [7:0]  choices;
+  } open_drain_t;
 
   typedef struct {
     logic [39:0] address;
@@ -379,6 +392,11 @@ package obf_model_pkg;
     int          bursts_planned;
     int          drains_planned;
     int          drains_done;
+    open_drain_t open_drain;
+    bit          open_drain_valid;
+    int          open_drains;
+    int          open_took_new;
+    int          open_took_old;
 
     counter_model updates;
     counter_model rows;
@@ -402,6 +420,9 @@ package obf_model_pkg;
       bursts_planned = 0;
       drains_planned = 0;
       drains_done    = 0;
+      open_drains    = 0;
+      open_took_new  = 0;
+      open_took_old  = 0;
       mismatches     = 0;
       late_updates   = 0;
       late_in_drain  = 0;
@@ -433,6 +454,7 @@ package obf_model_pkg;
       busy             = 0;
       busy_cycle       = cycle;
       drains_done      = drains_planned;
+      open_drain_valid = 0;
       bursts.delete();
       beats.delete();
       updates.reset();
@@ -512,14 +534,80 @@ package obf_model_pkg;
       return base_lo_known && base_hi_known && axi_id_known;
     endfunction
 
-    // Returns 1 for a drain, 0 for a bound error
-    function bit shrink(int bound, longint cycle);
-      logic [39:0] base;
+    function logic [39:0] base_address_of(int choice);
+      logic [31:0] low  = choice[0] ? base_lo_other : base_lo;
+      logic [31:0] high = choice[1] ? base_hi_other : base_hi;
+      return {high[7:0], low[31:5], 5'b0};
+    endfunction
+
+    function logic [3:0] axi_id_of(int choice);
+      return choice[2] ? axi_id_other[3:0] : axi_id[3:0];
+    endfunction
+
+    // Choices that the values which are not known allow
+    function logic [7:0] config_choices();
+      logic [7:0] choices = '0;
+      for (int choice = 0; choice < 8; choice++)
+        if (!(choice[0] && base_lo_known) && !(choice[1] && base_hi_known) && !(choice[2] && axi_id_known))
+          choices[choice] = 1;
+      return choices;
+    endfunction
+
+    // First burst of a drain of rows first to bound at the given base
+    static function void first_burst(int first, int bound, logic [39:0] base, output logic [39:0] address,
+                                     output logic [7:0] length);
+      int first_offset = (16 * first) & ~31;
+      int last_offset  = (16 * bound) & ~31;
+      int beats        = 1;
+      address = base + 40'(first_offset);
+      for (int offset = first_offset; offset < last_offset; offset += 32) begin
+        if (((base + 40'(offset) + 40'd32) & 40'h1FF) == 0)
+          break;
+        beats++;
+      end
+      length = 8'(beats - 1);
+    endfunction
+
+    // Beats and bursts, by offset from the base because the address wraps
+    // at 40 bits
+    function void plan_drain(int first, int bound, logic [39:0] base, logic [3:0] id, int serial);
       logic [39:0] address;
       int          first_offset;
       int          last_offset;
       int          burst_beats;
-      int          serial;
+      first_offset = (16 * first) & ~31;
+      last_offset  = (16 * bound) & ~31;
+      burst_beats  = 0;
+      for (int offset = first_offset; offset <= last_offset; offset += 32) begin
+        beat_t beat;
+        address         = base + 40'(offset);
+        beat.address    = address;
+        beat.even_row   = offset / 16;
+        beat.even_valid = beat.even_row >= first;
+        beat.odd_valid  = beat.even_row + 1 <= bound;
+        beat.last       = offset == last_offset || ((address + 40'd32) & 40'h1FF) == 0;
+        beat.burst      = bursts_planned;
+        beat.drain      = serial;
+        beat.drain_end  = offset == last_offset;
+        beats.push_back(beat);
+        burst_beats++;
+        if (beat.last) begin
+          burst_t burst;
+          burst.address = address - 40'(32 * (burst_beats - 1));
+          burst.length  = 8'(burst_beats - 1);
+          burst.id      = id;
+          burst.serial  = bursts_planned;
+          burst.drain   = serial;
+          bursts.push_back(burst);
+          bursts_planned++;
+          burst_beats = 0;
+        end
+      end
+    endfunction
+
+    // Returns 1 for a drain, 0 for a bound error
+    function bit shrink(int bound, longint cycle);
+      logic [7:0] choices;
       shrinks.event_sure();
       if (bound < pointer) begin
         errors.event_sure();
@@ -541,36 +629,24 @@ package obf_model_pkg;
       end
       rows.event_maybe(bound - pointer + 1);
 
-      // Beats and bursts, by offset from the base because the address wraps
-      // at 40 bits
-      base          = base_address();
-      first_offset  = (16 * pointer) & ~31;
-      last_offset   = (16 * bound) & ~31;
-      serial        = drains_planned;
-      burst_beats   = 0;
-      for (int offset = first_offset; offset <= last_offset; offset += 32) begin
-        beat_t beat;
-        address         = base + 40'(offset);
-        beat.address    = address;
-        beat.even_row   = offset / 16;
-        beat.even_valid = beat.even_row >= pointer;
-        beat.odd_valid  = beat.even_row + 1 <= bound;
-        beat.last       = offset == last_offset || ((address + 40'd32) & 40'h1FF) == 0;
-        beat.burst      = bursts_planned;
-        beat.drain      = serial;
-        beat.drain_end  = offset == last_offset;
-        beats.push_back(beat);
-        burst_beats++;
-        if (beat.last) begin
-          burst_t burst;
-          burst.address = address - 40'(32 * (burst_beats - 1));
-          burst.length  = 8'(burst_beats - 1);
-          burst.id      = axi_id[3:0];
-          burst.serial  = bursts_planned;
-          bursts.push_back(burst);
-          bursts_planned++;
-          burst_beats = 0;
+      choices = config_choices();
+      if (choices == 8'h01) begin
+        plan_drain(pointer, bound, base_address(), axi_id[3:0], drains_planned);
+      end else begin
+        if (open_drain_valid) begin
+          mismatches++;
+          last_message = "bench limit: two drains wait for their base and ID";
         end
+        open_drain.first   = pointer;
+        open_drain.bound   = bound;
+        open_drain.serial  = drains_planned;
+        open_drain.choices = choices;
+        for (int choice = 0; choice < 8; choice++) begin
+          open_drain.base[choice] = base_address_of(choice);
+          open_drain.id[choice]   = axi_id_of(choice);
+        end
+        open_drain_valid = 1;
+        open_drains++;
       end
       drains_planned++;
 
@@ -579,6 +655,42 @@ package obf_model_pkg;
       pointer_cycle    = cycle;
       busy             = 1;
       busy_cycle       = cycle;
+      return 1;
+    endfunction
+
+    // Plans the open drain from its first write address. Returns 0 when no
+    // choice gives that address, length and ID.
+    function bit settle_drain(logic [39:0] address, logic [7:0] length, logic [3:0] id);
+      logic [39:0] expected_address;
+      logic [7:0]  expected_length;
+      int          taken = -1;
+      for (int choice = 0; choice < 8; choice++) begin
+        if (!open_drain.choices[choice])
+          continue;
+        first_burst(open_drain.first, open_drain.bound, open_drain.base[choice], expected_address, expected_length);
+        if (expected_address === address && expected_length === length && open_drain.id[choice] === id) begin
+          taken = choice;
+          break;
+        end
+      end
+      open_drain_valid = 0;
+      if (taken < 0) begin
+        last_message = $sformatf("write address %h len %0d id %h fits neither the old nor the new base and ID of the drain:",
+                                 address, length, id);
+        for (int choice = 0; choice < 8; choice++)
+          if (open_drain.choices[choice]) begin
+            first_burst(open_drain.first, open_drain.bound, open_drain.base[choice], expected_address, expected_length);
+            last_message = {last_message, $sformatf(" %h len %0d id %h", expected_address, expected_length,
+                                                    open_drain.id[choice])};
+          end
+        plan_drain(open_drain.first, open_drain.bound, open_drain.base[0], open_drain.id[0], open_drain.serial);
+        return 0;
+      end
+      if (taken == 0)
+        open_took_new++;
+      else
+        open_took_old++;
+      plan_drain(open_drain.first, open_drain.bound, open_drain.base[taken], open_drain.id[taken], open_drain.serial);
       return 1;
     endfunction
 

@@ -137,6 +137,11 @@ module obf_tb;
       m_axi_bresp   = next_bresp;
     end
     scan_in = next_scan_in;
+
+    // Command only with a full group. lane_ready has settled for the next
+    // edge by now, because it leaves a flip-flop.
+    if (shrink_with_group && shrink_valid && !(lane_ready === 4'hF && lane_valid === 4'hF))
+      shrink_valid = 0;
   end
 
   always @(posedge pclk) begin : apb_inputs
@@ -154,15 +159,22 @@ module obf_tb;
   // Bench state
   // ==========================================================================
 
+  // A tag names an item whose acceptance cycle a directed sequence checks.
+  // The epoch is the core reset count at the push, so that an item offered
+  // across a core reset is caught.
   typedef struct {
     int     row;
     row_t   data;
     longint not_before;
+    int     tag;
+    int     epoch;
   } update_t;
 
   typedef struct {
     int     bound;
     longint not_before;
+    int     tag;
+    int     epoch;
   } command_t;
 
   typedef struct {
@@ -211,11 +223,26 @@ module obf_tb;
   apb_result_t  apb_results[int];
   int           apb_posted;
   int           apb_served;
-  bit           config_write_busy;
   longint       apb_transfers;
+  bit           previous_psel;
+  realtime      psel_rise_time;
+  realtime      ready_edge_time;
+
+  // Base or ID write between its setup edge and apb_pready
+  bit           config_write_open;
+  logic [11:0]  config_write_address;
+  int           config_write_epoch;
+
+  // Tagged items
+  longint       tag_cycle[int];
+  int           next_tag;
 
   // Lanes
   update_t      lane_queue[LANES][$];
+  logic [3:0]   lanes_taken;
+  int           retarget_first;
+  int           retarget_last;
+  int           retarget_offset;
   int           lane_valid_percent;
   longint       accepted_updates;
   longint       stall_cycles;
@@ -229,6 +256,8 @@ module obf_tb;
   bit           shrink_accept_error;
   longint       shrink_ready_deadline;
   longint       shrink_commands;
+  logic [3:0]   shrink_accept_lanes;
+  bit           shrink_with_group;
 
   // AXI4 slave
   int           awready_percent;
@@ -404,6 +433,7 @@ module obf_tb;
     #0.001;
     if (!checks_on || rst_n)
       return;
+    check_core_drivers_idle();
     if (lane_ready !== 4'b0 || shrink_ready !== 1'b0 || m_axi_awvalid !== 1'b0
         || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
       fail($sformatf("handshake outputs did not fall with rst_n: lane_ready %b shrink_ready %b awvalid %b wvalid %b bready %b",
@@ -419,6 +449,7 @@ module obf_tb;
     apb_penable           = 0;
     next_psel             = 0;
     next_penable          = 0;
+    previous_psel         = 0;
     if (apb_busy)
       apb_aborted = 1;
     if (checks_on)
@@ -437,7 +468,22 @@ module obf_tb;
     #0.001;
     if (checks_on && !presetn && apb_pready !== 1'b0)
       fail("apb_pready did not fall with presetn");
+    check_apb_driver_idle();
   endtask
+
+  // Sources and the AXI slave offer nothing while rst_n is low, and the APB
+  // master nothing while presetn is low.
+  function automatic void check_core_drivers_idle();
+    if (lane_valid !== 4'b0 || shrink_valid !== 1'b0 || m_axi_awready !== 1'b0 || m_axi_wready !== 1'b0
+        || m_axi_bvalid !== 1'b0)
+      fail($sformatf("a driver offers a transfer while rst_n is low: lane_valid %b shrink_valid %b awready %b wready %b bvalid %b",
+                     lane_valid, shrink_valid, m_axi_awready, m_axi_wready, m_axi_bvalid));
+  endfunction
+
+  function automatic void check_apb_driver_idle();
+    if (apb_psel !== 1'b0 || apb_penable !== 1'b0)
+      fail($sformatf("the APB master offers a transfer while presetn is low: psel %b penable %b", apb_psel, apb_penable));
+  endfunction
 
   // Outputs move only at an edge of their own clock, or fall with the reset
   realtime clk_edge_time  = 0;
@@ -473,19 +519,23 @@ module obf_tb;
     if (wait_ns < 0.0)
       wait_ns = 0.0;
     #(wait_ns);
-    if (core)
+    if (core) begin
       clear_of_edges();
       rst_n = 0;
-    if (apb)
+    end
+    if (apb) begin
       clear_of_edges();
       presetn = 0;
+    end
     #(length_ns);
-    if (core)
+    if (core) begin
       clear_of_edges();
       rst_n = 1;
-    if (apb)
+    end
+    if (apb) begin
       clear_of_edges();
       presetn = 1;
+    end
   endtask
 
   // ==========================================================================
@@ -516,6 +566,7 @@ module obf_tb;
 
   task automatic check_outputs_in_reset();
     if (!rst_n) begin
+      check_core_drivers_idle();
       if (lane_ready !== 4'b0 || shrink_ready !== 1'b0 || m_axi_awvalid !== 1'b0
           || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
         fail("a handshake output is high while rst_n is low");
@@ -536,7 +587,8 @@ module obf_tb;
   endtask
 
   task automatic check_progress();
-    bit waiting = shrink_queue.size() > 0 || model.beats.size() > 0 || model.bursts.size() > 0 || b_due.size() > 0;
+    bit waiting = shrink_queue.size() > 0 || model.beats.size() > 0 || model.bursts.size() > 0 || b_due.size() > 0
+                  || model.open_drain_valid;
     for (int lane = 0; lane < LANES; lane++)
       waiting |= lane_queue[lane].size() > 0;
     if (!waiting || !rst_n)
@@ -553,6 +605,7 @@ module obf_tb;
 
   task automatic monitor_lanes();
     update_t item;
+    lanes_taken = '0;
     if (lane_ready !== {4{lane_ready[0]}})
       fail($sformatf("lane_ready bits differ: %b", lane_ready));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -562,8 +615,13 @@ module obf_tb;
           continue;
         end
         item = lane_queue[lane].pop_front();
+        lanes_taken[lane] = 1;
         if (core_in_reset)
           fail($sformatf("lane %0d accepted an update while the core is in reset", lane));
+        if (item.epoch != core_epoch)
+          fail($sformatf("lane %0d: an update queued before a core reset was offered after it", lane));
+        if (item.tag != 0)
+          tag_cycle[item.tag] = core_cycle;
         model.update(item.row, item.data);
         count_distances(item.row);
         if (model.row_pairs_overflow(item.row))
@@ -646,6 +704,10 @@ module obf_tb;
       fail("shrink_ready did not rise within eight cycles of a drain's last beat");
       shrink_ready_deadline = 0;
     end
+    // One drain description is held, so shrink_ready stays 0 until the
+    // drain's last beat has been accepted.
+    if (shrink_ready === 1'b1 && model.drains_done < model.drains_planned)
+      fail($sformatf("shrink_ready is 1 while drain %0d awaits its last beat", model.drains_done));
     if (model.busy && shrink_ready === 1'b1 && core_cycle > shrink_accept_cycle + 1) begin
       model.busy       = 0;
       model.busy_cycle = core_cycle;
@@ -659,8 +721,12 @@ module obf_tb;
       command = shrink_queue.pop_front();
       if (core_in_reset)
         fail("a shrink command was accepted while the core is in reset");
-      if (!model.config_known())
-        fail("bench: a command was accepted while a configuration value is unresolved");
+      if (command.epoch != core_epoch)
+        fail("a shrink command queued before a core reset was offered after it");
+      if (command.tag != 0)
+        tag_cycle[command.tag] = core_cycle;
+      shrink_accept_lanes = lanes_taken;
+      retarget_lanes(command.bound);
       drained = model.shrink(command.bound, core_cycle);
       if (verbose)
         $display("%0.3f ns cycle %0d: shrink %0d accepted, pointer now %0d, base %h id %h", $realtime, core_cycle,
@@ -679,8 +745,7 @@ module obf_tb;
     end
     if (shrink_valid && shrink_ready !== 1'b1)
       return;
-    if (shrink_queue.size() > 0 && shrink_queue[0].not_before <= core_cycle + 1 && !config_write_busy
-        && model.config_known()) begin
+    if (shrink_queue.size() > 0 && shrink_queue[0].not_before <= core_cycle + 1) begin
       next_shrink_valid = 1;
       next_shrink_bound = 12'(shrink_queue[0].bound);
     end else begin
@@ -726,6 +791,9 @@ module obf_tb;
         fail($sformatf("burst at %h of %0d beats crosses a 512-byte line", m_axi_awaddr, m_axi_awlen + 1));
       if (verbose)
         $display("%0.3f ns cycle %0d: write address %h len %0d id %h", $realtime, core_cycle, m_axi_awaddr, m_axi_awlen, m_axi_awid);
+      if (model.bursts.size() == 0 && model.open_drain_valid)
+        if (!model.settle_drain(m_axi_awaddr, m_axi_awlen, m_axi_awid))
+          fail(model.last_message);
       if (model.bursts.size() == 0)
         fail($sformatf("unexpected write address %h", m_axi_awaddr));
       else begin
@@ -744,7 +812,7 @@ module obf_tb;
       if (core_in_reset)
         fail("write data was accepted while the core is in reset");
       if (model.beats.size() == 0)
-        fail("unexpected write data beat");
+        fail(model.open_drain_valid ? "write data came before the drain's first write address" : "unexpected write data beat");
       else begin
         beat = model.beats.pop_front();
         if (beat.burst >= aw_serial
@@ -780,6 +848,8 @@ module obf_tb;
     // Write response
     if (m_axi_bvalid && m_axi_bready === 1'b1) begin
       last_progress_cycle = core_cycle;
+      if (b_serial >= (aw_serial < w_serial ? aw_serial : w_serial))
+        fail("bench: a write response was offered for no completed burst");
       if (m_axi_bresp != 2'b00) begin
         model.errors.event_sure();
         model.axi_error.event_sure();
@@ -833,6 +903,73 @@ module obf_tb;
       pclk_edges_since_rise++;
     if (checks_on && !finished && (!presetn || pclk_edges_since_rise < 3) && apb_pready !== 1'b0)
       fail("apb_pready is high while the APB side is in reset");
+    if (checks_on && !presetn)
+      check_apb_driver_idle();
+
+    // Every access starts with its setup phase, also the first after presetn
+    if (checks_on && presetn && apb_psel && apb_penable && !previous_psel)
+      fail("the APB master entered an access phase without a setup phase");
+    if (apb_psel && apb_penable && apb_pready === 1'b1)
+      ready_edge_time = $realtime;
+    previous_psel = presetn && apb_psel;
+  end
+
+  always @(posedge apb_psel)
+    psel_rise_time = $realtime;
+
+  // A base or ID write in progress leaves the register's old and new values
+  // open to a drain. From apb_pready on, the new value holds, or the old one
+  // after an error response.
+  function automatic void open_config_write(logic [11:0] address, logic [31:0] data);
+    case (address)
+      REG_BASE_LO: begin
+        model.base_lo_other = model.base_lo;
+        model.base_lo       = data & 32'hFFFF_FFE0;
+        model.base_lo_known = model.base_lo_other == model.base_lo;
+      end
+      REG_BASE_HI: begin
+        model.base_hi_other = model.base_hi;
+        model.base_hi       = data & 32'h0000_00FF;
+        model.base_hi_known = model.base_hi_other == model.base_hi;
+      end
+      default: begin
+        model.axi_id_other = model.axi_id;
+        model.axi_id       = data & 32'h0000_000F;
+        model.axi_id_known = model.axi_id_other == model.axi_id;
+      end
+    endcase
+    config_write_open    = 1;
+    config_write_address = address;
+    config_write_epoch   = core_epoch;
+  endfunction
+
+  function automatic void close_config_write(bit error);
+    config_write_open = 0;
+    if (config_write_epoch != core_epoch)
+      return;
+    case (config_write_address)
+      REG_BASE_LO: begin
+        if (error)
+          model.base_lo = model.base_lo_other;
+        model.base_lo_known = 1;
+      end
+      REG_BASE_HI: begin
+        if (error)
+          model.base_hi = model.base_hi_other;
+        model.base_hi_known = 1;
+      end
+      default: begin
+        if (error)
+          model.axi_id = model.axi_id_other;
+        model.axi_id_known = 1;
+      end
+    endcase
+  endfunction
+
+  always @(posedge apb_pready) begin
+    #0.001;
+    if (config_write_open && presetn)
+      close_config_write(apb_pslverr);
   end
 
   function automatic bit register_valid(logic [11:0] address, bit write);
@@ -923,24 +1060,11 @@ module obf_tb;
     bit      valid;
     bit      met_reset;
     bit      may_fail;
+    bit      config_write;
 
     result.completed = 0;
     result.error     = 0;
     result.data      = '0;
-
-    // A shrink command is never accepted while the base or ID is written
-    if (write && (address == REG_BASE_LO || address == REG_BASE_HI || address == REG_AXI_ID)) begin
-      forever begin
-        while (shrink_valid)
-          @(posedge clk);
-        config_write_busy = 1;
-        @(posedge clk);
-        if (!shrink_valid)
-          break;
-        config_write_busy = 0;
-      end
-      @(posedge pclk);
-    end
 
     // Setup phase
     while (!presetn)
@@ -965,6 +1089,11 @@ module obf_tb;
     start_sure[5]  = model.bound_error.sure_lagged;
     start_sure[6]  = model.axi_error.sure_lagged;
 
+    // The slave sees the request from this edge on
+    config_write = write && !apb_aborted && (address == REG_BASE_LO || address == REG_BASE_HI || address == REG_AXI_ID);
+    if (config_write)
+      open_config_write(address, data);
+
     // Access phase
     if (!apb_aborted) begin
       next_penable = 1;
@@ -986,9 +1115,12 @@ module obf_tb;
       next_paddr   = 12'(random.word());
       next_pwdata  = random.word();
     end
-    apb_busy          = 0;
-    config_write_busy = 0;
+    apb_busy = 0;
     apb_transfers++;
+
+    // A write cut by presetn stays open until a read shows its outcome
+    if (config_write && config_write_open)
+      config_write_open = 0;
 
     // Outcome against the core reset. A transfer that starts with the core
     // in reset must fail. One that meets the fall of rst_n, or starts within
@@ -1008,7 +1140,7 @@ module obf_tb;
 
     if (!result.completed) begin
       // Interrupted by presetn: a write is done whole or not at all
-      if (write && valid && !met_reset && !start_in_reset)
+      if (write && valid && !met_reset && !start_in_reset && !config_write)
         apply_write(address, data, start_sure, 0);
       return;
     end
@@ -1031,9 +1163,9 @@ module obf_tb;
         fail($sformatf("ID reads %h", result.data));
       return;
     end
-    if (write)
+    if (write && !config_write)
       apply_write(address, data, start_sure, 1);
-    else
+    else if (!write)
       check_read(address, result.data, start_sure, start_cycle);
   endtask
 
@@ -1145,20 +1277,47 @@ module obf_tb;
   // Sequences shared by the tests
   // ==========================================================================
 
-  task automatic push_update(int lane, int row, row_t data, longint not_before = 0);
+  task automatic push_update(int lane, int row, row_t data, longint not_before = 0, int tag = 0);
     update_t item;
     item.row        = row;
     item.data       = data;
     item.not_before = not_before;
+    item.tag        = tag;
+    item.epoch      = core_epoch;
     lane_queue[lane].push_back(item);
   endtask
 
-  task automatic push_shrink(int bound, longint not_before = 0);
+  task automatic push_shrink(int bound, longint not_before = 0, int tag = 0);
     command_t command;
     command.bound      = bound;
     command.not_before = not_before;
+    command.tag        = tag;
+    command.epoch      = core_epoch;
     shrink_queue.push_back(command);
   endtask
+
+  function automatic int new_tag();
+    next_tag++;
+    return next_tag - 1;
+  endfunction
+
+  // Cycle at which a tagged item was accepted, or -1
+  function automatic longint accepted_at(int tag);
+    return tag_cycle.exists(tag) ? tag_cycle[tag] : -1;
+  endfunction
+
+  // Updates still queued for rows of a command just accepted move past its
+  // bound, so that none of them meets the pending drain.
+  function automatic void retarget_lanes(int bound);
+    if (retarget_offset == 0 || bound != retarget_last)
+      return;
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (lane_queue[lane][index])
+        if (lane_queue[lane][index].row >= retarget_first && lane_queue[lane][index].row <= retarget_last
+            && !(index == 0 && lane_valid[lane] && !lanes_taken[lane]))
+          lane_queue[lane][index].row += retarget_offset;
+    retarget_offset = 0;
+  endfunction
 
   function automatic bit lanes_idle();
     for (int lane = 0; lane < LANES; lane++)
@@ -1169,6 +1328,7 @@ module obf_tb;
 
   function automatic bit drains_idle();
     return shrink_queue.size() == 0 && !shrink_valid && model.beats.size() == 0 && model.bursts.size() == 0
+           && !model.open_drain_valid
            && b_due.size() == 0 && !m_axi_bvalid && b_serial >= model.bursts_planned && !model.busy;
   endfunction
 
@@ -2013,8 +2173,20 @@ module obf_tb;
     apb_busy              = 0;
     apb_posted            = 0;
     apb_served            = 0;
-    config_write_busy     = 0;
     apb_transfers         = 0;
+    previous_psel         = 0;
+    psel_rise_time        = 0;
+    ready_edge_time       = 0;
+    config_write_open     = 0;
+    config_write_address  = '0;
+    config_write_epoch    = 0;
+    next_tag              = 1;
+    lanes_taken           = '0;
+    retarget_first        = 0;
+    retarget_last         = -1;
+    retarget_offset       = 0;
+    shrink_accept_lanes   = '0;
+    shrink_with_group     = 0;
     lane_valid_percent    = 100;
     accepted_updates      = 0;
     stall_cycles          = 0;
@@ -2105,8 +2277,9 @@ module obf_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (model.beats.size() != 0 || model.bursts.size() != 0)
-      fail($sformatf("%0d beats and %0d bursts never arrived", model.beats.size(), model.bursts.size()));
+    if (model.beats.size() != 0 || model.bursts.size() != 0 || model.open_drain_valid)
+      fail($sformatf("%0d beats and %0d bursts never arrived%s", model.beats.size(), model.bursts.size(),
+                     model.open_drain_valid ? ", nor the write address of a drain" : ""));
     finish_run();
   end
 
