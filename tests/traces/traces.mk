@@ -89,8 +89,11 @@ $(TRACE_DIR)/compare/run%.txt: $(TRACE_DIR)/reference/run%.log $(TRACE_DIR)/curr
 	@mkdir -p $(@D)
 	@{ name=$$($(PYTHON) -c 'import json, sys; print(",".join(a.lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1].split()))' $*); \
 	verdict=PASS; \
-	$(call bench_passed,$(TRACE_DIR)/reference/run$*.log) || { verdict=FAIL; echo "$$name: reference run failed ($$(tail -n 1 $(TRACE_DIR)/reference/run$*.log))"; }; \
-	$(call bench_passed,$(TRACE_DIR)/current/run$*.log) || { verdict=FAIL; echo "$$name: current run failed ($$(tail -n 1 $(TRACE_DIR)/current/run$*.log))"; }; \
+	for build in reference current; do \
+	    log=$(TRACE_DIR)/$$build/run$*.log; \
+	    $(call bench_passed,$$log) || { verdict=FAIL; \
+	        echo "$$name: $$build run failed: $$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e '^exit [1-9]' $$log || tail -n 1 $$log)"; }; \
+	done; \
 	$(PYTHON) $(TRACE_SRC)/compare_traces.py --name "$$name" \
 	    $(TRACE_DIR)/reference/run$*.trace $(TRACE_DIR)/current/run$*.trace || verdict=FAIL; \
 	echo "$$verdict $$name"; } > $@.new 2>&1; \
