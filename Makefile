@@ -299,8 +299,14 @@ equivalence: $(BANK_DIR)/equivalence.done
 SIGNOFF ?= signoff
 .PHONY: early bank-early
 bank-early: $(BANK_DIR)/3_2_place.odb
-	$(SIGNOFF) run signoff/$(BANK).toml --early $(BANK_DIR)/3_2_place.def
-early: bank-early
+	$(SIGNOFF) run signoff/$(BANK).toml --early $(BANK_DIR)/3_2_place.def --out $(BUILD)/signoff/$(BANK).early
+
+# The top reads the bank by the abstract of the placed partition.
+.PHONY: top-early
+top-early: top-place bank-abstract
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/$(TOP).early
+
+early: bank-early top-early
 
 .PHONY: synth floorplan place ci-flow
 synth:     bank-synth top-synth
@@ -319,13 +325,16 @@ ci-flow: bank-place bank-check
 # The README's test command is 'make ci'. Sign-off's function checks run on
 # both levels, each into a folder of its own, since a run empties its folder.
 
-CI_DIR      = $(BUILD)/ci
-CI_CHECKS  ?= lock,design,bench,mutants
+# Coverage is judged once, at the top, whose bench exercises the banks too.
+
+CI_DIR          = $(BUILD)/ci
+CI_BANK_CHECKS ?= lock,design,bench,mutants
+CI_TOP_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function latency
 ci-function:
-	$(SIGNOFF) run signoff/$(BANK).toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(BANK)
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)
+	$(SIGNOFF) run signoff/$(BANK).toml --only $(CI_BANK_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(BANK)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_TOP_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)
 
 latency:
 	tests/latency/run_latency.sh

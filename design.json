@@ -79,8 +79,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/obf.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_updates_per_cycle",

@@ -67,8 +67,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/obf_bank.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_updates_per_cycle",
