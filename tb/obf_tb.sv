@@ -232,6 +232,7 @@ module obf_tb;
   bit           config_write_open;
   logic [11:0]  config_write_address;
   int           config_write_epoch;
+  realtime      config_open_time;
 
   // Tagged items
   longint       tag_cycle[int];
@@ -257,6 +258,8 @@ module obf_tb;
   longint       shrink_ready_deadline;
   longint       shrink_commands;
   logic [3:0]   shrink_accept_lanes;
+  bit           shrink_accept_open;
+  realtime      shrink_accept_time;
   bit           shrink_with_group;
 
   // AXI4 slave
@@ -726,6 +729,8 @@ module obf_tb;
       if (command.tag != 0)
         tag_cycle[command.tag] = core_cycle;
       shrink_accept_lanes = lanes_taken;
+      shrink_accept_open  = config_write_open;
+      shrink_accept_time  = $realtime;
       retarget_lanes(command.bound);
       drained = model.shrink(command.bound, core_cycle);
       if (verbose)
@@ -939,6 +944,7 @@ module obf_tb;
       end
     endcase
     config_write_open    = 1;
+    config_open_time     = $realtime;
     config_write_address = address;
     config_write_epoch   = core_epoch;
   endfunction
@@ -1527,6 +1533,10 @@ module obf_tb;
       if (rate < 1.0)
         fail($sformatf("drain rate %0.4f rows a cycle is below 1.0", rate));
     end
+
+    // A full group with the marker, and a drain stopped by the slave
+    queue_fill_marker();
+    drain_backpressure();
     quiesce();
     read_all_registers();
     drain_everything();
@@ -1545,6 +1555,11 @@ module obf_tb;
     int     second_lane;
     axi_settings(100, 100, 0, 0);
     lane_valid_percent = 100;
+
+    // Fresh rows, one macro and stall chains
+    fresh_row_forward();
+    same_macro_rows();
+    macro_stall_chain();
 
     // Two updates of one row at distances 0 to 12
     for (int round = 0; round < 6; round++)
@@ -1668,6 +1683,7 @@ module obf_tb;
     axi_settings(100, 100, 0, 0);
     for (int delay = 1; delay <= 30; delay++)
       update_behind_drain(delay);
+    update_behind_drain_sweep();
     axi_settings(50, 40, 20, 0);
     traffic_on = 1;
     for (int round = 0; round < 3; round++) begin
@@ -1773,6 +1789,10 @@ module obf_tb;
     shrink_and_wait(4095);
     shrink_and_wait(4095);
     shrink_and_wait(0);
+
+    // Base changes against a waiting drain and against accepted commands
+    drain_base_change();
+    config_write_sweep();
     quiesce();
     read_all_registers();
     drain_everything();
@@ -2138,6 +2158,351 @@ module obf_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases of the protocol models
+  // ==========================================================================
+
+  function automatic void expect_accepted(string name, int tag, longint cycle);
+    if (accepted_at(tag) != cycle)
+      fail($sformatf("bench: %s accepted at cycle %0d, planned for %0d", name, accepted_at(tag), cycle));
+  endfunction
+
+  // Moves the pointer back to row 0 when fewer than rows are left above it
+  task automatic room_above_pointer(int rows);
+    if (model.pointer > TILE_ROWS - rows)
+      shrink_and_wait(TILE_ROWS - 1);
+  endtask
+
+  // TB-1: the base is written while a one-row drain waits for the slave,
+  // and the next command is offered before the slave is released.
+  task automatic drain_base_change();
+    logic [31:0] new_base;
+    int          row;
+    int          first_drain;
+    for (int variant = 0; variant < 4; variant++) begin
+      quiesce();
+      room_above_pointer(8);
+      if (variant >= 2 && model.pointer % 2 == 0)
+        shrink_and_wait(model.pointer);
+      row = model.pointer;
+      push_update(random.below(LANES), row, random.normal_row(10));
+      push_update(random.below(LANES), row + 1, random.normal_row(10));
+      wait_lanes_idle();
+      axi_settings(0, 0, 0, 0);
+      first_drain = model.drains_planned;
+      push_shrink(row);
+      while (model.drains_planned <= first_drain)
+        @(posedge clk);
+
+      new_base = ~model.base_lo & 32'hFFFF_FFE0;
+      apb_write(REG_BASE_LO, new_base);
+      if (model.drains_done > first_drain || model.base_lo !== new_base || !model.base_lo_known)
+        fail("bench: the base write did not complete while the first drain waited");
+      push_shrink(row + 1);
+      wait_cycles(150 + 100 * variant);
+      if (model.drains_planned != first_drain + 1)
+        fail("a second command was accepted before the first drain's last beat");
+
+      // Release both channels, or one of them first
+      case (variant)
+        0: axi_settings(100, 100, 0, 0);
+        1: begin
+          axi_settings(100, 0, 0, 0);
+          wait_cycles(60);
+          axi_settings(100, 100, 0, 0);
+        end
+        2: begin
+          axi_settings(0, 100, 0, 0);
+          wait_cycles(60);
+          axi_settings(100, 100, 0, 0);
+        end
+        default: axi_settings(50, 50, 0, 0);
+      endcase
+      wait_drains_idle();
+    end
+    axi_settings(100, 100, 0, 0);
+  endtask
+
+  // TB-2: two updates of a fresh row, the second k cycles after the first.
+  // Row 8 is fresh after the reset for k = 1 and after its own drain later.
+  task automatic fresh_row_forward();
+    int     first_tag;
+    int     second_tag;
+    int     first_lane;
+    longint at;
+    for (int distance = 1; distance <= 8; distance++) begin
+      quiesce();
+      if (distance > 1) begin
+        if (model.pointer > 8)
+          shrink_and_wait(TILE_ROWS - 1);
+        shrink_and_wait(8);
+      end
+      first_tag  = new_tag();
+      second_tag = new_tag();
+      first_lane = random.below(LANES);
+      at         = core_cycle + 4;
+      push_update(first_lane, 8, random.normal_row(20), at, first_tag);
+      push_update((first_lane + distance) % LANES, 8, random.normal_row(20), at + distance, second_tag);
+      wait_lanes_idle();
+      expect_accepted("TB-2 first update", first_tag, at);
+      expect_accepted("TB-2 second update", second_tag, at + distance);
+    end
+    quiesce();
+    if (model.pointer > 8)
+      shrink_and_wait(TILE_ROWS - 1);
+    shrink_and_wait(8);
+  endtask
+
+  // TB-3: an update of row R, a command whose bound is R (the last row of
+  // bank 0 in the range), and an update of R k cycles after the command
+  task automatic update_behind_drain_sweep();
+    int     row;
+    int     before_tag;
+    int     command_tag;
+    int     late_tag;
+    int     valid_percent;
+    longint at;
+    valid_percent      = lane_valid_percent;
+    lane_valid_percent = 100;
+    for (int distance = 0; distance <= 12; distance++) begin
+      quiesce();
+      room_above_pointer(40);
+      row = ((model.pointer + 8 + 3) / 4) * 4;
+      while (shrink_ready !== 1'b1)
+        @(posedge clk);
+      before_tag  = new_tag();
+      command_tag = new_tag();
+      late_tag    = new_tag();
+      at          = core_cycle + 6;
+      push_update(random.below(LANES), row, random.normal_row(20), at - 3, before_tag);
+      push_shrink(row, at, command_tag);
+      push_update(random.below(LANES), row, random.normal_row(20), at + distance, late_tag);
+      wait_lanes_idle();
+      wait_drains_idle();
+      expect_accepted("TB-3 update before the command", before_tag, at - 3);
+      expect_accepted("TB-3 command", command_tag, at);
+      expect_accepted("TB-3 late update", late_tag, at + distance);
+    end
+    lane_valid_percent = valid_percent;
+  endtask
+
+  // TB-4: rows 0 and 4 share macro 0 of bank 0. Both hold a sum first, so a
+  // read that met a write would return stale data.
+  task automatic same_macro_rows();
+    int     first_tag;
+    int     second_tag;
+    longint at;
+    for (int distance = 1; distance <= 8; distance++) begin
+      push_update(2, 0, random.normal_row(20));
+      push_update(3, 4, random.normal_row(20));
+      wait_lanes_idle();
+      wait_cycles(20);
+      first_tag  = new_tag();
+      second_tag = new_tag();
+      at         = core_cycle + 4;
+      push_update(0, 0, random.normal_row(20), at, first_tag);
+      push_update(1, 4, random.normal_row(20), at + distance, second_tag);
+      wait_lanes_idle();
+      wait_cycles(20);
+      expect_accepted("TB-4 update of row 0", first_tag, at);
+      expect_accepted("TB-4 update of row 4", second_tag, at + distance);
+    end
+  endtask
+
+  // Cycles per update over the last window updates of a stream on lane 0,
+  // once the queues have filled
+  task automatic stream_period(string name, int rows[$], int count, int window, int period);
+    int     tags[$];
+    longint cycles;
+    wait_lanes_idle();
+    wait_cycles(20);
+    for (int index = 0; index < count; index++) begin
+      tags.push_back(new_tag());
+      push_update(0, rows[index % rows.size()], random.normal_row(20), 0, tags[index]);
+    end
+    wait_lanes_idle();
+    wait_cycles(20);
+    cycles = accepted_at(tags[count - 1]) - accepted_at(tags[count - 1 - window]);
+    $display("run %s seed %0d: %s stream, %0d cycles for %0d updates", test_name, seed, name, cycles, window);
+    if (cycles < window * period - 4 || cycles > window * period + 4)
+      fail($sformatf("%s stream: %0d cycles for %0d updates, expected %0d", name, cycles, window, window * period));
+  endtask
+
+  // TB-5: rows 0, 4, 8, 12 and 16 on consecutive cycles on lane 0, then row
+  // 20, which waits five cycles in D. Updates of one row wait three. Both
+  // waits show at the port as the rate of a long stream.
+  task automatic macro_stall_chain();
+    int     tags[6];
+    int     rows[$];
+    longint at;
+    for (int index = 0; index < 6; index++)
+      push_update(1 + index % 3, 4 * index, random.normal_row(20));
+    wait_lanes_idle();
+    wait_cycles(20);
+    at = core_cycle + 4;
+    for (int index = 0; index < 6; index++) begin
+      tags[index] = new_tag();
+      push_update(0, 4 * index, random.normal_row(20), at + index, tags[index]);
+    end
+    wait_lanes_idle();
+    for (int index = 0; index < 6; index++)
+      expect_accepted($sformatf("TB-5 update of row %0d", 4 * index), tags[index], at + index);
+
+    // One row on consecutive cycles
+    wait_cycles(20);
+    at = core_cycle + 4;
+    for (int index = 0; index < 6; index++) begin
+      tags[index] = new_tag();
+      push_update(0, 8, random.normal_row(20), at + index, tags[index]);
+    end
+    wait_lanes_idle();
+
+    // Streams: five reads of one macro a ten-cycle round, one row every
+    // fourth cycle
+    for (int index = 0; index < 64; index++)
+      rows.push_back(4 * index);
+    stream_period("one-macro", rows, 160, 100, 2);
+    rows = {12};
+    stream_period("one-row", rows, 80, 50, 4);
+  endtask
+
+  // TB-6: four lanes on bank 0 fill the queues, and a command is accepted
+  // at the same edge as a full group. Queued updates of the drained rows are
+  // moved past the bound at that edge.
+  task automatic queue_fill_marker();
+    int     first;
+    int     last;
+    int     command_tag;
+    longint stalls;
+    for (int round = 0; round < 6; round++) begin
+      quiesce();
+      room_above_pointer(256);
+      first = model.pointer;
+      last  = first + 63;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int count = 0; count < 12; count++)
+          push_update(lane, ((first + 3) / 4) * 4 + 4 * random.below(15), random.normal_row(20));
+      retarget_first    = first;
+      retarget_last     = last;
+      retarget_offset   = 64;
+      shrink_with_group = 1;
+      command_tag       = new_tag();
+      stalls            = stall_cycles;
+      push_shrink(last, core_cycle + 4 + 2 * round, command_tag);
+      wait_lanes_idle();
+      wait_drains_idle();
+      shrink_with_group = 0;
+      if (accepted_at(command_tag) < 0 || shrink_accept_lanes !== 4'hF)
+        fail($sformatf("bench: TB-6 command not accepted with a full group (lanes %b)", shrink_accept_lanes));
+      if (stall_cycles == stalls)
+        fail("bench: TB-6 lanes never stalled, so the queues did not fill");
+    end
+  endtask
+
+  // TB-7: a drain from row 1,024 to the end of the tile, stopped three
+  // times by the slave. Updates of rows below its first row are offered once
+  // it first stands. They fill the queues, which later stops find full.
+  task automatic drain_backpressure();
+    longint accepted;
+    longint beats;
+    longint resume;
+    quiesce();
+    if (model.pointer > 1024)
+      shrink_and_wait(TILE_ROWS - 1);
+    shrink_and_wait(1023);
+    for (int count = 0; count < 1200; count++)
+      push_update(random.below(LANES), 1024 + random.below(TILE_ROWS - 1024), random.normal_row(16));
+    wait_lanes_idle();
+    quiesce();
+    axi_settings(60, 60, 0, 0);
+    push_shrink(TILE_ROWS - 1);
+    for (int stop = 0; stop < 3; stop++) begin
+      wait_cycles(100 + random.below(100));
+      if (model.drains_done == model.drains_planned)
+        fail("bench: TB-7 drain ended before the slave stopped it");
+      if (stop != 1)
+        wready_hold_until = core_cycle + 1000;
+      if (stop != 0)
+        awready_hold_until = core_cycle + 1000;
+
+      wait_cycles(150);
+      accepted = accepted_updates;
+      if (stop == 0)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int count = 0; count < 40; count++)
+            push_update(lane, random.below(1024), random.normal_row(16));
+      wait (core_cycle >= awready_hold_until && core_cycle >= wready_hold_until);
+      accepted = accepted_updates - accepted;
+      $display("run %s seed %0d: TB-7 stop %0d, %0d updates accepted while the drain stood", test_name, seed, stop,
+               accepted);
+      if (stop == 0 && accepted < LANES)
+        fail($sformatf("only %0d updates accepted while the drain stood", accepted));
+
+      beats  = beats_seen;
+      resume = core_cycle;
+      while (beats_seen == beats && core_cycle < resume + 200)
+        @(posedge clk);
+      if (beats_seen == beats)
+        fail("the drain did not resume within 200 cycles of the slave's release");
+    end
+    wait_lanes_idle();
+    wait_drains_idle();
+    axi_settings(100, 100, 0, 0);
+  endtask
+
+  // A base or ID write against commands accepted from before its setup
+  // phase to after apb_pready. A command accepted in between may take the
+  // old or the new value, a later one the new value only.
+  task automatic config_write_sweep();
+    logic [11:0] targets[3] = '{REG_BASE_LO, REG_BASE_HI, REG_AXI_ID};
+    logic [31:0] value;
+    apb_result_t result;
+    int          ticket;
+    int          command_tag;
+    longint      start;
+    int          took_old;
+    int          took_new;
+    int          earlier;
+    int          during;
+    int          later;
+    foreach (targets[index]) begin
+      took_old = model.open_took_old;
+      took_new = model.open_took_new;
+      earlier  = 0;
+      during   = 0;
+      later    = 0;
+      for (int offset = 0; offset < 80; offset++) begin
+        wait_drains_idle();
+        room_above_pointer(8);
+        value = targets[index] == REG_BASE_LO ? model.base_lo : targets[index] == REG_BASE_HI ? model.base_hi
+              : model.axi_id;
+        @(posedge pclk);
+        #9.5;
+        start       = core_cycle;
+        ticket      = apb_post(1, targets[index], ~value);
+        command_tag = new_tag();
+        push_shrink(model.pointer + random.below(6), start + 3 + offset, command_tag);
+        apb_wait(ticket, result);
+        wait_drains_idle();
+        if (accepted_at(command_tag) < 0)
+          fail("bench: sweep command not accepted");
+        else if (shrink_accept_open)
+          during++;
+        else if (shrink_accept_time < config_open_time)
+          earlier++;
+        else
+          later++;
+      end
+      took_old = model.open_took_old - took_old;
+      took_new = model.open_took_new - took_new;
+      $display("run %s seed %0d: write of %h, commands before it %0d, during it %0d (old value %0d, new %0d), after it %0d",
+               test_name, seed, targets[index], earlier, during, took_old, took_new, later);
+      if (earlier == 0 || took_old == 0 || took_new == 0 || later == 0)
+        fail($sformatf("bench: the write of %h did not meet commands before it, during it with both values, and after it",
+                       targets[index]));
+    end
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2186,6 +2551,9 @@ module obf_tb;
     retarget_last         = -1;
     retarget_offset       = 0;
     shrink_accept_lanes   = '0;
+    shrink_accept_open    = 0;
+    shrink_accept_time    = 0;
+    config_open_time      = 0;
     shrink_with_group     = 0;
     lane_valid_percent    = 100;
     accepted_updates      = 0;
