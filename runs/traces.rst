@@ -8,14 +8,14 @@ Run traces: loop-closure port traces of every run
 The combining and stall logic of the bank may be restructured only if every
 port of ``obf`` behaves exactly as with the original RTL in every testbench
 run. ``make traces`` checks this. It builds the testbench twice with
-Verilator 5.046 (``--binary --timing``, as the sign-off bench builds it, with
-the kit's sequential cell models for the clock gate), once from the current
-RTL and once with each file of ``tests/traces/reference/`` in place of the
-RTL file of the same name. The top of both builds is ``tests/traces/trace_top.sv``, which instantiates
-``obf_tb`` unchanged and writes all 38 signals connected to the design's
-ports at every rising edge of ``clk`` and of ``pclk``, with the values that
-the edge samples. The APB clock keeps sampling the core ports while the
-testbench stops ``clk``.
+Verilator 5.046 (``--binary --timing``, as the sign-off bench builds it,
+with the kit's sequential cell models for the clock gate), once from the
+current RTL and once with each file of ``tests/traces/reference/`` in place
+of the RTL file of the same name. The top of both builds is
+``tests/traces/trace_top.sv``, which instantiates ``obf_tb`` unchanged and
+writes all 38 signals connected to the design's ports at every rising edge
+of ``clk`` and of ``pclk``, with the values that the edge samples. The APB
+clock keeps sampling the core ports while the testbench stops ``clk``.
 
 Every ``bench.plusargs`` entry of ``design.json`` is run in both builds, with
 ``+period_ns`` of the first clock added as the sign-off bench does.
