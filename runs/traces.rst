@@ -86,6 +86,9 @@ against the current bank and top.
    ``test=mixed,seed=12``                          28,460     3,162       pass
    ==============================================  =========  ==========  ======
 
+The same command at ``3eb7bed``, whose testbench adds the protocol models'
+cases, also matched in all twelve runs, in 65 s.
+
 The three reset runs also carry ``+verilator+rand+reset+2``. Their random
 start state comes from the simulator's default seed and each variable's
 name, so it is the same in both builds.
