@@ -29,8 +29,8 @@ The units and their planned sizes are listed below.
    ======================  ========  ==================================================  ======
    Unit                    Level     Contents                                            Cells
    ======================  ========  ==================================================  ======
-   Lane ingress            obf       four lane skid registers, group FIFO of two          2,800
-                                     groups of four updates
+   Lane ingress            obf       registered ready, group FIFO of two groups of        2,800
+                                     four updates
    Crossbar                obf       four bank queues (four deep, up to four writes a     8,500
                                      cycle), credit counters, transport registers
    Drain                   obf       shrink handling, drain buffers, row-pair merge,      2,500
@@ -49,21 +49,36 @@ The units and their planned sizes are listed below.
    ======================  ========  ==================================================  ======
 
 The statement of work estimates 26,000 cells a bank and 14,000 at the top,
-118,000 in all, with 18 SRAM macros. The bank's units add up to that estimate.
-The top's units add up to about 18,300 cells, about 30% over it, because the
-lane skids, the bank queues with four write ports each and the spine's
-repeaters are counted in full. The sign-off limits carry a planned size of
-52,000 cells for the bank and 28,000 for the top. The first synthesis counts
-each level, and the planned sizes are corrected from that count, without
-padding the design or removing function.
+118,000 in all, with 18 SRAM macros. The sign-off limits carry 52,000 cells
+for the bank and 28,000 for the top. The counts of synthesis are compared with
+the estimates below. The top is synthesized with the banks as black boxes, and
+its count holds the top's own cells only. The first synthesis is the run
+first-placement at commit ``aeaef8f``, and the latest, which also gives the
+registers, is the run ingress-write at ``9b36eaa``.
+
+.. table:: Cells after synthesis
+
+   ========  ========  ===============  ================  =========
+   Level     Estimate  First synthesis  Latest synthesis  Registers
+   ========  ========  ===============  ================  =========
+   obf_bank    26,000           17,320            16,945      3,709
+   obf         14,000           28,575            28,575      6,882
+   ========  ========  ===============  ================  =========
+
+The bank is a third under its estimate. The top is twice its estimate and
+about 10,000 cells over the unit count above, because its registers alone
+(lane groups, bank queues, transport registers and drain buffers, about
+140 bits an entry) come to half the estimate. The top's count is already
+above the 28,000 cells of its limit. Four banks and the top make about 96,000
+cells after synthesis.
 
 Rows per bank (``ROWS_PER_BANK``) is the size lever. It sets the number of
-256x128 SRAMs and first-touch flops in a bank. The package sets it to 1,024,
-and 768 is the only other value in use, because the 12-bit row index cannot
-address more than 1,024 rows a bank. At 768 the tile has 3,072 rows, an
-update to a higher row is dropped and counted in ERROR_COUNT, and the drain
-pointer wraps after row 3,071. The interface and register model would then
-change with it.
+256x128 SRAMs and first-touch flops in a bank, from 768 to 1,536 in steps of
+256. It stays at 1,024. Values above 1,024 cannot be addressed with the 12-bit
+row index, and 768 would take the bank further below its estimate, so 1,024
+is the accepted value nearest 26,000 cells. The RTL is written for 1,024 only
+(a 10-bit local row), and the handling of rows beyond the tile that 768 would
+need is not built.
 
 2 Data flow and pipeline
 ========================
@@ -72,19 +87,21 @@ change with it.
 ------------------------
 
 The four lanes share one registered ready. The updates accepted at one edge
-(one to four) form a group, which waits in the two-entry group FIFO. The
-oldest group is dispatched when every bank queue that it names has room, and
-the updates of a group enter their bank queues in lane order. A bank therefore
-receives its updates in acceptance order, lane order within a cycle, and its
-sums are formed in that order.
+(one to four) form a group, which is written straight into the two-entry
+group FIFO. The oldest group is dispatched when every bank queue that it names
+has room, and the updates of a group enter their bank queues in lane order. A
+bank therefore receives its updates in acceptance order, lane order within a
+cycle, and its sums are formed in that order.
 
 Each bank queue sends at most one update a cycle, through a transport register
 in the spine, to the bank's eight-entry ingress FIFO. The top holds eight
 credits a bank after reset, spends one for each update or drain marker sent
-and regains one for each ``in_credit`` pulse. Eight credits keep a bank fed at
-one update a cycle as long as a credit returns within eight cycles. The
-planned loop (transport register, ingress entry, the bank's credit register
-and the top's counter) is shorter than that.
+and regains one for each ``in_credit`` pulse. The bank sends that pulse when
+an entry, a marker included, moves into D, whether from the FIFO or past the
+empty FIFO. Eight credits keep a bank fed at one update a cycle as long as a
+credit returns within eight cycles. The loop (transport register, ingress
+register, the bank's credit flop and the top's return register) takes four
+cycles.
 
 2.2 Bank pipeline
 -----------------
@@ -100,7 +117,7 @@ R.
    =========  ==================================================================
    D          ingress register (clock-gated), combining decision
    R          SRAM read request (``ce_in``, address), first-touch lookup
-   M          SRAM data, operand select, first-touch mask
+   M          SRAM data, operand select with the first-touch mask
    A1 to A3   four FP32 adds, A3 giving the rounded sum
    W          SRAM write of the sum, first-touch set or clear
    =========  ==================================================================
@@ -116,7 +133,7 @@ is the edge that accepts the update at the lane port.
    =======  ========================================================
    Edge     Register
    =======  ========================================================
-   1        lane skid and group FIFO
+   1        group FIFO
    2        bank queue
    3        transport register
    4        bank ingress register (the FIFO is bypassed when empty)
@@ -125,11 +142,15 @@ is the edge that accepts the update at the lane port.
    =======  ========================================================
 
 The SRAM write is at edge 11 against the specification's limit of 12. The
-register count on every path between ports is fixed by this table, because
-port traces recorded from the first RTL are the reference for the loop
-closure. Long paths are closed by restructuring the logic between these
-registers. A new stage is a change of this specification, with its reason, a
-new review and new reference traces.
+latency check (``make latency``) sends one update at a time through every
+lane, bank and macro and takes the worst. The register count on every path
+between ports is fixed by this table, because the port traces of the first
+RTL are the reference for the loop closure. The trace comparison
+(``make traces``) runs every testbench run with the current combining logic
+and with that of commit ``315527d``, the first to pass every run, and fails
+on the first difference at a port. Long paths are closed by restructuring the
+logic between these registers. A new stage is a change of this
+specification, with its reason, a new review and new reference traces.
 
 3 Combining rules
 =================
@@ -138,18 +159,18 @@ new review and new reference traces.
 ------------
 
 The combining decision is made in D, in one cycle. It compares the row of the
-update in D with the valid rows in R, M, A1, A2 and A3, and its macro
+operation in D with the valid rows in R, M, A1, A2 and A3, and its macro
 (local row ``[9:8]``) with the macro that A3 will write. In the same cycle it
 selects the addend source, decides whether to stall, enables the ingress
-register's clock gate and pops the ingress FIFO. The next update sees the
+register's clock gate and pops the ingress FIFO. The next operation sees the
 result at the next edge. This loop is one cycle by specification.
 
-M holds one 128-bit forward register. When the update in R forwards, the
+M holds one 128-bit forward register. When the operation in R forwards, the
 register captures A3's output at the edge that ends R, and the operand select
 in M takes it in place of the SRAM data.
 
-Let X be the update in D and Y the youngest older update of the same row. The
-outcome for each position of Y is given below.
+Let X be the operation in D and Y the youngest older operation of the same
+row. The outcome for each position of Y is given below.
 
 .. table:: Same-row outcomes
 
@@ -174,38 +195,59 @@ each takes the sum of the one before.
 3.2 Macro collision
 -------------------
 
-A single-port macro cannot read and write in one cycle. An update that reads
-stalls when its macro is the one that A3 holds, because that write takes
-place in the cycle of its read. A drain operation in A3 writes nothing and
-causes no collision, and an update that forwards makes no read. Nothing enters
-D behind a stalled update, so the stages ahead of it empty in four cycles and
-no update stalls for more than four cycles in a row.
+A single-port macro cannot read and write in one cycle. An operation that
+reads stalls when A3 holds an update of the same macro, because that write
+takes place in the cycle of its read. The compare does not look at the
+first-touch bit, so an operation stalls even where its read will be masked.
+A drain operation in A3 writes nothing and stalls no read of another row, and
+an operation that forwards makes no read.
+
+Nothing enters R while D waits, so the stages from R to A3 empty in five
+cycles and no operation stalls for more than five cycles in a row. Five
+stalls in a row occur when R to A3 all hold updates of one macro as the next
+update of that macro reaches D, one stall for each of them in A3
+(Nathdwara-OBF protocol models, section 6.6).
 
 3.3 First-touch
 ---------------
 
 Each bank keeps one first-touch bit for each local row, in 1,024 flops. The
-bit is read in R, registered into M, and forces the SRAM data to +0.0 when it
-is clear. An update sets its row's bit at W, together with its SRAM write. A
-drain operation clears the bit at W, and the core reset clears all of them.
-The SRAM contents are never cleared. A row whose bit is clear reads as +0.0,
-so the first update after reset or after a drain is added to +0.0.
+bit is read in R and folded into the registered macro selects of M, so the
+mask acts on the SRAM leg of the operand select, ahead of the forward mux. A
+forwarded sum passes unmasked. A mask after the forward mux would turn the
+forwarded sum of a fresh row into +0.0 and lose the first update, because
+the row's bit is still clear when the second update looks it up
+(Nathdwara-OBF protocol models, section 6.3).
 
-When X reads, every older update of its row has passed W, so the lookup in R
-sees their bits. An older update in W while X is in R would have stalled X in
-D, and in the change order X then forwards and does not use the bit.
+An update sets its row's bit at the edge that ends W, together with its SRAM
+write, and a drain operation clears the bit at that edge. A lookup in R sees
+the change from the next cycle. The core reset clears all bits. The SRAM
+contents are never cleared. A row whose bit is clear reads as +0.0, so the
+first update after reset or after a drain is added to +0.0.
+
+When X reads, every older operation of its row has passed W, so the lookup in
+R sees their bits. An older operation in W while X is in R was in A3 while X
+was in D. X then stalled, or forwarded from a younger operation in A2, or in
+the change order forwarded from W, and in none of these cases does it read
+the bit that W is changing.
 
 3.4 Drain operations
 --------------------
 
 A drain operation is an update with no data that takes the same path and
-obeys the same decision. At the operand select in M it sends the row's value
-(the masked SRAM data or the forward register) to the bank's drain output
-register. Both of its A1 operands are then forced to +0.0, so its sum is
-+0.0. It writes no SRAM and clears the row's first-touch bit at W. An update
-of the same row that follows it therefore starts from +0.0, whether it
-forwards the drain operation's sum or reads the SRAM after the bit has been
-cleared. A bank issues a drain operation only while it holds a drain credit.
+obeys the same decision. It reads the SRAM when it does not forward. At the
+operand select in M it sends the row's value (the masked SRAM data or the
+forward register) to the bank's drain output register. Both of its A1
+operands are then forced to +0.0, so its sum is +0.0. It writes no SRAM and
+clears the row's first-touch bit at W.
+
+An update of the same row that follows it therefore starts from +0.0, whether
+it forwards the drain operation's sum or reads the SRAM after the bit has been
+cleared. A drain operation in A3 still stalls a following update of its own
+row, as any Y in A3 does. The macro compare would not stop that update,
+because a drain writes nothing, and it would read while the bit is still set
+and add the drained sum again (Nathdwara-OBF protocol models, section 6.2). A
+bank issues a drain operation only while it holds a drain credit.
 
 4 Shrink and drain
 ==================
@@ -213,29 +255,60 @@ cleared. A bank issues a drain operation only while it holds a drain credit.
 4.1 Commands and the pointer
 ----------------------------
 
-The top keeps the drain pointer *P*, which is 0 after the core reset. A
-command with bound *B* is accepted at an edge where ``shrink_valid`` and
-``shrink_ready`` are both 1, and ``shrink_ready`` falls at that edge.
+The top keeps the drain pointer *P*, which is 0 after the core reset, and one
+drain description (base address, AXI ID, first and last row). A command with
+bound *B* is accepted at an edge where ``shrink_valid`` and ``shrink_ready``
+are both 1. If *B* is at least *P*, rows *P* to *B* are drained in ascending
+order. If *B* is below *P*, nothing is drained. The table below gives the
+edges that follow, with the accepting edge as edge 0.
 
-* If *B* is at least *P*, rows *P* to *B* are drained in ascending order.
-  *P* keeps its value while the drain is pending and takes *B* + 1 (0 after
-  row 4,095) when the last row of the drain has left the banks.
-  ``shrink_ready`` rises then.
-* If *B* is below *P*, nothing is drained. ERROR_COUNT is incremented,
-  STATUS.BOUND_ERROR is set and ``shrink_ready`` rises within two cycles.
+.. table:: Shrink command timing
+
+   ===================  ================================================  ================================================
+   Edge                 *B* at least *P*                                  *B* below *P*
+   ===================  ================================================  ================================================
+   0                    ``shrink_ready`` falls. The bound, pointer, base  as for a drain
+                        and AXI_ID are sampled, and a marker flag joins
+                        the newest group.
+   1                    the bound is compared with the pointer            as for a drain
+   2                    *P* takes *B* + 1 (0 after row 4,095). The        the marker is cancelled, ERROR_COUNT and
+                        marker contents are ready and the drain starts.   STATUS.BOUND_ERROR count the error, and
+                                                                          ``shrink_ready`` rises
+   last beat accepted   ``shrink_ready`` rises at the edge that accepts   no write beat
+                        the drain's last write beat
+   ===================  ================================================  ================================================
+
+A new command can therefore be accepted at the edge after the one that accepts
+the drain's last beat, or at edge 3 after a bound error. DRAIN_POINTER reads
+*B* + 1 from edge 2 on, which is no later than the rise of ``shrink_ready``
+that the interface requires. STATUS.DRAIN_BUSY is set at edge 0 and cleared
+when ``shrink_ready`` rises, also after a bound error.
+
+``shrink_ready`` waits for the last write beat rather than for the last row
+to leave the banks, because the top holds one description. Raised when the
+last row had left the banks, it would let a second command be accepted while
+rows of the first still waited for the slave, and the new base would
+overwrite the one that those rows are written at (Nathdwara-OBF protocol
+models, section 6.1).
 
 The base address (BASE_HI and BASE_LO, bits [4:0] read as 0) and AXI_ID are
-sampled at the edge that accepts the command. A register write that takes
-effect at that edge is not seen by that command.
+sampled at the accepting edge. A register write that takes effect at that
+edge is not seen by that command.
 
 4.2 Drain markers
 -----------------
 
-The crossbar places a drain marker in each bank queue behind every update
-accepted at or before the accepting edge, once those updates have left the
-group FIFO. A marker carries the
-bank's first and last local rows, or the flag that the bank has no row to
-drain (interface and register model, section 8). For bank *b* they are::
+A drain marker follows every update accepted at or before the accepting edge.
+It travels as a flag on the newest of those groups in the group FIFO and
+leaves one cycle after that group's updates, into every bank queue at once,
+when each queue has room and the marker contents are ready. Groups accepted
+later wait behind it. A marker carried inside its group could never leave when
+four lanes name one bank, because the group and the marker would need five
+entries of a four-entry queue.
+
+A marker carries the bank's first and last local rows, or the flag that the
+bank has no row to drain (interface and register model, section 8). For
+bank *b* they are::
 
    first_row = P + ((b - P) mod 4)        first local row = first_row / 4
    last_row  = B - ((B - b) mod 4)        last local row  = last_row / 4
@@ -244,28 +317,46 @@ drain (interface and register model, section 8). For bank *b* they are::
 When the marker reaches D it stays there, and the bank's drain sequencer
 issues one drain operation a cycle for the local rows in ascending order, as
 drain credits and the combining decision allow. Updates behind the marker wait
-in the ingress FIFO until the last drain operation has been issued.
+in the ingress FIFO until the last drain operation has been issued, so an
+update accepted after the command always lands in the row's next sum.
 
 4.3 Merge, staging and bursts
 -----------------------------
 
-Each bank's drained rows enter a four-entry drain buffer at the top, and the
-top sends a ``drain_credit`` pulse for each entry that it frees. The merge
-takes rows in ascending index order, which visits the banks in turn, and packs
-two rows into a 256-bit beat, the even row in bits [127:0]. A lone row at
-either end of a drain fills half a beat, with the other half zero and its
-strobes clear. Beats are written into the two 64x256 staging SRAMs, used as a
-ping-pong pair, and are read out to the AXI4 master in INCR bursts of
-32-byte beats, at the base address plus 16 bytes a row. A burst ends at the
-drain's last beat or before an address that is a multiple of 512, so no burst
-is longer than 16 beats or crosses a 4 KB boundary.
+Each bank's drained rows enter a four-entry drain buffer at the top. When a
+row leaves the buffer for staging, the top sends a ``drain_credit`` pulse to
+its bank. The merge takes rows in ascending index order, which visits the
+banks in turn, and packs two rows into a 256-bit beat, the even row in bits
+[127:0]. A lone row at either end of a drain fills half a beat, with the other
+half zero on ``m_axi_wdata`` and its strobes clear.
+
+The merge ends a drain at the beat that holds the bound. Comparing with the
+bound is safe because the merge serves one drain at a time and no drain passes
+row 4,095. A design that held two descriptions would have to count the rows
+that it owes instead, because two whole-tile drains end on the same row
+(Nathdwara-OBF protocol models, section 4, decision 4). The AXI4 master counts
+the beats that it owes.
+
+Beats are written into the two 64x256 staging SRAMs, used as a ping-pong pair,
+and each SRAM holds beats of one drain at most. They are read out to the AXI4
+master in INCR bursts of 32-byte beats, at the base address plus 16 bytes a
+row. A burst ends at the drain's last beat or before an address that is a
+multiple of 512, so no burst is longer than 16 beats or crosses a 4 KB
+boundary.
+
+The master's address register loads only when it is empty, so a write address
+is issued at most every other cycle. The first beat of a burst is offered at
+the second edge after its address is accepted at the earliest, because the
+count of open bursts takes the address handshake from a register. The other
+beats of the burst follow back to back while ``m_axi_wready`` is 1.
+``m_axi_bready`` is 1 in every cycle out of reset.
 
 The drain target is one row a cycle. The merge and the staging pair move one
-beat (two rows) a cycle, and the four banks can issue four drain operations a
-cycle, so every step has at least twice the rate needed. At one row a cycle a
-bank supplies a row every fourth cycle, so its four drain credits cover a
-credit loop of up to 16 cycles. Each staging SRAM holds 64 beats, four full
-bursts, so one can fill while the other is written out.
+beat (two rows) a cycle, the master needs one address for every 16 beats, and
+the four banks can issue four drain operations a cycle, so every step has at
+least twice the rate needed. At one row a cycle a bank supplies a row every
+fourth cycle, so its four drain credits cover a credit loop of up to 16
+cycles.
 
 AXI4 back-pressure first fills the staging pair and then the drain buffers.
 The banks' drain credits then run out and the sequencers wait, so no row is
@@ -359,11 +450,20 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Every other flop has a synchronous reset or
 none, so that every flop except the synchronizers can be a scan flop (ASAP7
 has no scan flop with an asynchronous reset). The handshake outputs
-``lane_ready``, ``shrink_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are each the AND of their flop and the core reset
-synchronizer's output, and ``apb_pready`` likewise with the APB one. These
-outputs fall with the reset and not at the next edge, also with the clock
-stopped, so no port accepts a transfer while the logic behind it is in reset.
+``lane_ready``, ``shrink_ready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are
+each the AND of their flop and the core reset synchronizer's output, and
+``apb_pready`` likewise with the APB one. ``m_axi_bready`` is the core reset
+synchronizer's output flop itself, so it is 1 in every cycle out of reset.
+These outputs fall with the reset and not at the next edge, also with the
+clock stopped, so no port accepts a transfer while the logic behind it is in
+reset.
+
+Each bank registers ``rst_n`` at its boundary, so that its reset tree starts
+from a flop and has the whole cycle. A bank therefore enters and leaves reset
+one edge after the top's synchronized reset. No update reaches a bank while
+it is still in reset, because the first update accepted after a reset reaches
+the transport register no sooner than the fourth edge after the top leaves
+reset.
 
 The table below gives what a reset of one domain alone does.
 
@@ -445,8 +545,9 @@ The other chains are shorter. After a ``presetn`` fall the request is cleared
 at the first pclk edge (10 ns), the core sees it low within two clk edges and
 clears the acknowledge, and the acknowledge passes two pclk flops (20 ns), in
 about 33 ns in all. The core side needs two clk edges for its reset
-synchronizer and two for the request synchronizer (4.4 ns). The derivation
-counts clock edges, so both clocks must run while either reset is asserted.
+synchronizer and two for the request synchronizer (4.4 ns), and a bank two
+more to take the reset through its boundary register. The derivation counts
+clock edges, so both clocks must run while either reset is asserted.
 
 7.5 Neighbours
 --------------
@@ -463,46 +564,63 @@ slave must therefore be reset with ``rst_n``, and the APB master with
 8.1 Top
 -------
 
-The outline is an L, a 2:1 rectangle of about 500 x 250 um with its northeast
-quarter removed for the index-fetch unit, which must abut the tile's NoC
-router. The first floorplan is drawn below, north up and not to scale. S marks
-the shrink pins.
+The outline is an L, a 2:1 rectangle with its northeast quarter removed for
+the index-fetch unit, which must abut the tile's NoC router. The floorplan is
+drawn below, north up and not to scale. S marks the shrink pins.
 
 ::
 
     y (um)
-    250 +---------------------------+
-        | crossbar   +------------+ |
-        | lane pins  | u_bank0 MX | |            notch
-        | (west)     | pins south | |     (index-fetch unit)
-        |            +------------+ |
-    125 |                           S---------------------------+
-        |====== spine: bank queues, transport, drain merge =====| AXI4
-     95 +---------+  +---------+  +---------+  +----------------+ pins
-        | u_bank1 |  | u_bank2 |  | u_bank3 |  | staging SRAMs  |
-        | R0      |  | R0      |  | R0      |  | AXI4 master    |
-        | pins N  |  | pins N  |  | pins N  |  | APB, registers |
-      0 +---------+--+---------+--+---------+--+------APB-------+
-        0                      250                            500  x (um)
+    268 +---------------------------------+
+        | crossbar          +-----------+ |
+        | lane pins         | u_bank0   | |              notch
+        | (west)            | MX        | |       (index-fetch unit)
+        |                   | pins S    | |
+    134 |                   +-----------+ S---------------------------------+
+        |======= spine: bank queues, transport, drain merge ================| AXI4
+    103 +---------+  +---------+  +---------+  +----------------------------+ pins
+        | u_bank1 |  | u_bank2 |  | u_bank3 |  | staging SRAMs              |
+        | R0      |  | R0      |  | R0      |  | AXI4 master                |
+        | pins N  |  | pins N  |  | pins N  |  | APB, registers             |
+      0 +---------+--+---------+--+---------+--+-----------APB--------------+
+        0                                  268                            536  x (um)
 
 ``u_bank1`` to ``u_bank3`` stand in a row on the south edge with their pins
 north. ``u_bank0`` is mirrored (MX) against the north edge and the notch, with
-its pins south. A horizontal spine, a top logic region of about 30 um and not
-a plain channel, runs from the crossbar to the drain column at the east edge,
-under the notch. Crossbar buses run east along the spine and drop into each
-bank, so ``u_bank3``, beyond the elbow, is fed over about 350 um. The drain
-gathers back along the spine to the staging SRAMs, which are stacked in the
-drain column beside ``u_bank3`` with their pins east towards the AXI4 logic.
-Plain channels between banks are at most 12 um wide.
+its pins south, and the crossbar lies west of it. A horizontal spine, a top
+logic region and not a plain channel, runs from the crossbar to the drain
+column at the east edge, under the notch. Crossbar buses run east along the
+spine and drop into each bank, so ``u_bank3``, beyond the elbow, is fed over
+about 350 um. The drain gathers back along the spine to the staging SRAMs,
+which are stacked in the drain column beside ``u_bank3`` with their pins east
+towards the AXI4 logic. Plain channels between banks are at most 12 um wide.
 
-The width follows from the lower row. Three banks of about 140 um, two
-channels of 12 um and a drain column of about 56 um give 500 um, and the 2:1
-ratio gives 250 um. The lower half (125 um) holds a bank (95 um) and the
-spine (30 um). East of ``u_bank2`` the spine carries the update bus of
-``u_bank3`` and the drain buses of three banks, about 560 wires, against
-about 1,090 horizontal tracks on M4 and M6 in 30 um. The figure is a
-first cut. The bank's size comes from the first synthesis, and the outline
-follows it.
+The lower half of the die must hold a bank and a spine of at least 30 um, so
+the bank's height sets the outline. Four times the sum of the bank height
+(101.52 um), the spine and two core margins of 1.08 um, rounded up to four row
+heights, gives a width of 535.68 um and, at 2:1, a height of 267.84 um. The
+row of three banks with two channels of about 10.8 um and the minimum drain
+column of 56 um needs only about 459 um, so the drain column takes the rest,
+about 133 um. The outline figures of the first top placement are listed below
+(run record "Top floorplan, grid and placement", commit ``3ec15f0``).
+
+.. table:: Top outline
+
+   =============================  =====================
+   Figure                         Value
+   =============================  =====================
+   Bounding box                   535.68 x 267.84 um
+   L (three quarters of it)       107,607 um2
+   Notch                          267.84 x 133.92 um
+   Spine                          30.24 um
+   Channels between banks         10.79 um
+   Rows after macros and halos    47,406 um2
+   =============================  =====================
+
+East of ``u_bank2`` the spine carries the update bus of ``u_bank3`` and the
+drain buses of three banks, about 560 wires, against about 1,090 horizontal
+tracks on M4 and M6 in 30 um. A trial global route of an early top placement
+used 11% of the tracks, with 7 overflows on M6.
 
 The pin edges are listed below. Lengths assume a pin on every fourth track
 (0.192 um on M4 and M5).
@@ -512,9 +630,9 @@ The pin edges are listed below. Lengths assume a pin on every fourth track
    ===============  ====  ============================================  ==========================
    Interface        Pins  Edge                                          Length
    ===============  ====  ============================================  ==========================
-   Lanes            568   west, from the spine to the north edge        109 um of about 155 um
+   Lanes            568   west, from the spine to the north edge        109 um of about 165 um
    Shrink           14    notch inner edges, at the inner corner        3 um, half on each edge
-   AXI4             358   east, below the notch                         69 um of about 125 um
+   AXI4             358   east, below the notch                         69 um of about 134 um
    APB              81    south, under the drain column                 16 um
    Clocks, resets   4     south, channel between u_bank2 and u_bank3    1 um
    Scan             115   south, ``scan_en`` beside the clocks, chains  22 um
@@ -524,39 +642,49 @@ The pin edges are listed below. Lengths assume a pin on every fourth track
 8.2 Bank
 --------
 
-A bank is about 140 x 95 um. Its four SRAMs stand in two pairs at the west
-and east ends, flush with the south edge of the core, with the datapath column
-between them and a strip of rows above. The west pair is placed MY and the
-east pair R0, so that every macro's pins face the datapath column. The outer
-macro of each pair reaches the column over its inner neighbour on M6, and a
-gap of a few microns between the two lets its wires climb from M4. All signal
-pins are on the north edge above the datapath column, with the ingress pins in
-its western half, the drain pins in its eastern half, and clock, reset and
-scan between them. In
-the top's frame the macros of ``u_bank0`` appear as MX and R180.
+A bank is 126.4 x 101.5 um (run ingress-write, ``9b36eaa``), taller and
+narrower than the first plan of 140 x 95 um. Its four SRAMs stand in two pairs
+at the west and east ends, flush with the south edge of the core, with the
+datapath column between them and a strip of rows 10.8 um high above them. The
+height follows from the macros (84.0 um), the halo, that strip and the core
+margins. The west pair is placed MY and the east pair R0, so that every
+macro's pins face the datapath column. The outer macro of each pair reaches
+the column over its inner neighbour on M6, and a 4.32 um channel inside each
+pair, kept free of rows, lets its wires climb from M4. In the top's frame the
+macros of ``u_bank0`` appear as MX and R180.
 
-Utilization is 53%, counted as standard-cell area over the core less macros
-and halos. With the gap inside each pair and a 2 um halo, the two pairs take
-about 6,900 um2 of the 13,300 um2 core. That leaves about 6,400 um2 for rows,
-and 53% of it is about 3,400 um2 of cells, or about 0.13 um2 a cell at
-26,000 cells. About 1,500 um2 of that goes to some 4,000 scan flops
-(0.36 um2 each for SDFHx1). These figures are estimates. The floorplan sets
-the bank's width from the synthesized cell area at 53%.
+All signal pins are on M5 on the north edge above the datapath column, with
+the ingress pins in its western half towards the crossbar, the drain pins in
+its eastern half towards the AXI4 master, and clock, reset and scan pins in
+the free slots.
+
+Utilization is 53%, counted as standard-cell area over the rows that remain
+after the macros and their halos. The floorplan sets the bank's width from
+the synthesized cell area at 53%, with every flop counted at the area of the
+scan flop that replaces it. Port buffers and placement repair then take the
+rows to 54.9%, with 2,719 um2 of cells (run ingress-write). These figures
+rest on the SRAM abstracts and are estimates.
 
 8.3 Layers and power
 --------------------
 
 The banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only. The bank grid has M1 and M2 rails and M5 and M6 straps, M5 running over
-the SRAMs' M4 supply pins, and its supply pins are on M6. The top grid adds
-M7, M8 and M9 straps and drops onto the banks' M6 pins through M7. The top is
-fed at bump points on M9 rather than over all its straps.
+only. The bank grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um
+pitch, M5 running over the SRAMs' M4 supply pins, and its supply pins are on
+M6. The top grid has M5 straps at 5.4 um, M7 straps at 5.4 um over the banks
+and 1.6 um M8 and M9 straps at 6.48 um, and drops onto the banks' M6 pins
+through M7. The top is fed at bump points on a 43.2 um grid on M9 rather than
+over all its straps.
 
 The static drop limit of 3% a rail is divided between the levels, because
-their drops add. The bank is given 1% and the top 2%. The drop is computed with
-3 mW for each 256x128 macro and 4 mW for each 64x256 macro, which are
+their drops add. The bank is given 1% and the top 2%. The drop is computed
+with 3 mW for each 256x128 macro and 4 mW for each 64x256 macro, which are
 estimates, and with the logic's power from the sustained workload's activity.
-The figures will come from the sign-off run of each level.
+At the first top placement the static drop from the bumps read 1.16% on VDD
+and 1.26% on VSS (``make top-ir``, commit ``3ec15f0``), with 30 mW for each
+bank and an input activity of 0.1, both estimates. Packing the M8 and M9
+straps to a 6.48 um pitch brought it down from 3.1%, because those two layers
+carried most of the drop. The bank's own drop has not been computed yet.
 
 9 Timing budget
 ===============
@@ -574,24 +702,33 @@ at most 32% of the cells, and LVT cells are not limited.
 9.2 Long paths
 --------------
 
-The paths expected to be longest at placement are listed below. Each is kept
-to one cycle by the stage boundaries of section 2.
+The paths expected to be longest are listed below with their slack at
+placement. Bank figures come from the run adder-restructure (``93b667f``) and
+top figures from the first top placement (``3ec15f0``), both at SS with ideal
+clocks, so the clock tree and routing will take some of this margin.
 
 .. table:: Long paths
 
-   ===============================  ==============================================================
-   Path                             Budget
-   ===============================  ==============================================================
-   Operand select in M              SRAM output at 0.240 ns, then the macro mux, forward mux,
-                                    first-touch mask and wire to A1 in about 0.76 ns (estimate)
-   FP32 add stages A1 to A3         about 0.9 ns each
-   Combining loop                   row compares in D to the stall, the FIFO pop and the clock
-                                    gate's enable, one cycle
-   Crossbar transport               a repeated wire of about 350 um, about 0.3 ns (estimate),
-                                    between top registers
-   Drain gather                     along the spine to the drain column, between top registers
-   Core reset fan-out               synchronizer output to every synchronous reset, one cycle
-   ===============================  ==============================================================
+   ===============================  ==================================================  ==========
+   Path                             Contents                                            Slack
+   ===============================  ==================================================  ==========
+   FP32 add stages A1 to A3         logic of the adders, worst A2 to A3                 +54.6 ps
+   SRAM read in M                   SRAM output at 0.240 ns, then the macro mux with    +534 ps
+                                    the first-touch mask in its selects, then the
+                                    forward mux
+   Combining loop                   row compares in D to the stall, the FIFO pop and    +426 ps
+                                    the clock gate's enable
+   SRAM address and data            W and R registers to the macro pins                 +309 ps
+   Crossbar transport               a repeated wire of about 350 um to ``u_bank3``      +205 ps
+   Bank scan outputs (``func``)     bank ``scan_out`` pins to the top's ports           +68.6 ps
+   ===============================  ==================================================  ==========
+
+The adders set the bank's slack, because synthesis builds their logic just
+fast enough for the clock and takes the rest back as area. The worst paths of
+the top in ``func`` carry the banks' scan outputs about 250 um to the pins
+under the drain column. The first functional paths of the top follow at
++105 ps, and every other functional path of the top, the drain gather
+included, has more slack than that.
 
 9.3 Top port budgets
 --------------------
@@ -614,16 +751,16 @@ and the budget.
    m_axi inputs                      clk     in      0.55 ns   0.526 ns
    m_axi outputs                     clk     out     0.60 ns   0.476 ns
    apb inputs and outputs            pclk    both    4 ns      5.7 ns
-   scan_in, scan_out (shift)         own     both    4 ns      5.965 ns
-   scan_in, scan_out (func)          own     both    0 ns      1.076 ns
+   scan, chains 0 to 55, func        clk     both    0.444 ns  0.632 ns
+   scan, chains 0 to 55, shift       clk     both    4 ns      5.965 ns
+   scan, chain 56, both modes        pclk    both    4 ns      5.7 ns
    ================================  ======  ======  ========  ========
 
-The specification gives no budget for ``shrink_ready``, so it takes
-0.50 ns, as ``lane_ready`` does. In ``func`` nothing outside samples the scan
-ports. They carry a zero external delay there so that every port stays
-constrained. ``scan_en`` is held by case analysis in both modes and has no
-timed path. Chain 56
-runs on pclk and its internal time is 5.7 ns in ``shift``.
+The specification gives no budget for ``shrink_ready``, so it takes 0.50 ns,
+as ``lane_ready`` does. Every scan port of the top, ``scan_en`` included, has
+40% of its clock's period outside in both modes. Nothing outside samples the
+scan ports in ``func``, but sign-off rejects a zero budget there, so they keep
+the same share. ``scan_en`` is also held by case analysis in each mode.
 
 9.4 Bank port budgets
 ---------------------
@@ -648,9 +785,9 @@ in 0.444 ns. The outputs get 60% outside, because the drain buffers and the
 credit counters are reached along the spine, over up to about 350 um (about
 0.3 ns). The bank keeps 0.409 ns from its output registers, which stand under
 the north-edge pins. The bank's ``rst_n`` comes from the core reset
-synchronizer through a buffer tree. In ``func`` the bank's scan ports take
-the budgets of its other ports. Flat timing across both levels checks the
-split.
+synchronizer and goes to the bank's boundary register like any other input.
+In ``func`` the bank's scan ports take the budgets of its other ports. Flat
+timing across both levels checks the split.
 
 9.5 Resets and crossings
 ------------------------
@@ -684,60 +821,86 @@ is a scan flop. Chains hold at most 600 flops, are stitched by location after
 the first global placement, and each stays in one clock domain. Each bank has
 its own chains behind its ``scan_in`` and ``scan_out`` ports, and the top
 connects chain *k* of bank *b* to top chain 10 *b* + *k*. The chains are
-listed below with flop counts estimated from the unit contents.
+listed below.
 
 .. table:: Scan chains
 
-   ==========  ======  =======  =================  ===============  ==============
-   Level       Clock   Chains   Top chain numbers  Flops (est.)     Flops a chain
-   ==========  ======  =======  =================  ===============  ==============
-   each bank   clk     10       10b to 10b+9       4,000            about 400
-   top core    clk     16       40 to 55           7,700            about 480
-   APB side    pclk    1        56                 100              about 100
-   ==========  ======  =======  =================  ===============  ==============
+   ==========  ======  =======  =================
+   Level       Clock   Chains   Top chain numbers
+   ==========  ======  =======  =================
+   each bank   clk     10       10b to 10b+9
+   top core    clk     16       40 to 55
+   APB side    pclk    1        56
+   ==========  ======  =======  =================
 
-The 57 chains are fixed by the package. The top's core chains have the least
-room, with 16 chains holding up to 9,600 flops. Shifting does not depend on
-the resets, because every reset in a scan flop is synchronous and the scan
+The 57 chains are fixed by the package. Synthesis counts 3,709 registers in a
+bank (run ingress-write), about 371 a chain, and 6,882 at the top for both
+clocks (run first-placement), about 420 a core chain. Shifting does not depend
+on the resets, because every reset in a scan flop is synchronous and the scan
 input bypasses it.
 
 Clock gates are the kit's ICG cells behind a wrapper, with the test enable
 tied to ``scan_en``. Synthesis may infer further gates on register enables,
 and their test enable is tied to ``scan_en`` too. The floorplan and scan check
-in CI holds the test pin of every ICG to ``scan_en``. A shift simulation
-through every chain checks the stitching, and capture is not timed.
+in CI holds the test pin of every ICG and the enable of every scan flop to
+``scan_en`` and counts the flops of each chain. A shift simulation through
+every chain, which checks the stitching, is still to be written. Capture is
+not timed.
 
 11 Change order
 ===============
 
-The change order extends the combining match to the write stage. An update in
-D whose youngest older update of the same row is in A3 will read in the cycle
-in which that row is written. In the base it stalls for one cycle. After the
-change it takes the sum from the W register into M's forward register at the
-edge that ends R, and makes no read, so it causes no macro collision.
+The change order extends the combining match to the write stage. An operation
+in D whose youngest older operation of the same row is in A3 would read in the
+cycle in which that row is written. In the base it stalls for one cycle. After
+the change it takes the sum from the W register into M's forward register at
+the edge that ends R, and makes no read, so it causes no macro collision. The
+forwarded sum passes unmasked, as a sum forwarded from A3 does, and the macro
+compare is unchanged.
 
 The forward register, its clock leaf and its scan chain exist in the base.
 The change adds a second input to the register's mux and new compare terms.
 The mux select can be formed in R from the rows held in A3 and W, youngest
 first, so no flop is added. Sums and their order are unchanged, and so is the
 latency. Stall cycles are fewer, so ``lane_ready`` traces change, and the
-change order's trace reference is its own RTL.
+change order's trace reference is its own RTL. The pipeline model holds every
+check with the change order (Nathdwara-OBF protocol models, section 5).
 
 The base routed database, SRAM placement, clock tree and top stay frozen. At
 most 300 existing cells move in each partition, and any new flop would join
-an existing clock leaf and scan chain. The RTL change is a patch that make
-applies to a copy. The netlist change is a script on the base database, is
-proved equivalent to the changed RTL, and is signed off against the same
+an existing clock leaf and scan chain. The RTL change will be a patch that
+make applies to a copy. The netlist change will be a script on the base
+database, proved equivalent to the changed RTL and signed off against the same
 targets as the variant ``eco`` of each level. Both revisions are delivered.
 
 12 Figures and status
 =====================
 
-The testbench prints ``updates_per_cycle`` (at least 2.0, from the sustained
-workload) and ``drain_rows_per_cycle`` (at least 1.0, from a full-tile
-drain), measured as the interface and register model, section 9, defines.
+The testbench prints ``updates_per_cycle`` from the sustained workload and
+``drain_rows_per_cycle`` from a full-tile drain, measured as the interface
+and register model, section 9, defines. The figures measured so far are
+listed below with the command and commit of each.
 
-No synthesis, layout or simulation had been run when this revision was
-written. Every size, area and delay above is a planned value or an estimate
-read from the kit's views, and the runs that replace them are recorded with
-their commands and commits.
+.. table:: Measured figures
+
+   ================================  =========  ==========  ==================================================
+   Figure                            Value      Limit       Command, commit
+   ================================  =========  ==========  ==================================================
+   updates_per_cycle                 2.8254     >= 2.0      ``signoff run signoff/obf.toml --only
+                                                            design,bench``, ``e5132ef``
+   drain_rows_per_cycle              1.9845     >= 1.0      the same run
+   Lane port to SRAM write           11 edges   <= 12       ``make latency``, ``e5132ef``
+   Port traces, 12 runs              equal      equal       ``make traces``, ``e5132ef``
+   Bank setup WNS at placement (SS)  +62.0 ps   >= 0        ``make snapshot RUN=ingress-write``, ``9b36eaa``
+   Top setup WNS at placement (SS)   +68.6 ps   >= 0        ``make top-check top-ir top-image``, ``3ec15f0``
+   Top static drop, VDD and VSS      1.16%,     2%          ``make top-ir``, ``3ec15f0`` (estimate)
+                                     1.26%
+   ================================  =========  ==========  ==================================================
+
+All twelve testbench runs pass on the RTL at ``e5132ef``. The bank's placed
+netlist was proved equal to its RTL in the runs first-placement and
+adder-restructure. Not yet run are the clock tree, routing, extraction, hold
+with propagated clocks, the ``shift`` mode's timing, gate-level simulation,
+the bank's static drop, DRC and LVS, the scan shift simulation and the change
+order. Every timing figure above rests on ideal clocks and the SRAMs' typical
+views, and is an estimate until the routed sign-off runs.
