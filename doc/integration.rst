@@ -73,24 +73,31 @@ out of its own side of the budget.
    shrink_*            clk     0.50 ns    0.50 ns     inner edges of the notch, at its corner
    m_axi_*             clk     0.55 ns    0.60 ns     east, below the notch
    apb_*               pclk    4 ns       4 ns        south, under the drain column at the east end
-   scan_in, scan_out   own     4 ns       4 ns        south, beside the banks' chains (``shift``)
+   scan_in, scan_out   own     40%        40%         south, beside the banks' chains
+   scan_en             clk     40%        none        south, near the middle
    clk, pclk           none    none       none        south, near the middle
    rst_n, presetn      own     0 ns       none        south, near the middle
-   scan_en             none    none       none        south, near the middle
    ==================  ======  =========  ==========  =============================================
 
 The specification gives no budget for ``shrink_ready``, so it is built for
-0.50 ns, as ``lane_ready`` is. In ``func`` the scan ports carry no external
-delay, and ``scan_en`` is held constant in each mode. The asynchronous fall of
-each reset reaches its gated outputs within one period of its clock. The
-block is an L, a 2:1 rectangle of about 500 x 250 um with its northeast
-quarter left free for the index-fetch unit, which must abut the tile's NoC
-router. The shrink pins face that unit on the notch's inner edges. Exact pin
-positions are given by the LEF view.
+0.50 ns, as ``lane_ready`` is. The scan ports and ``scan_en`` have 40% of
+their clock's period outside in both modes, which is 0.444 ns on ``clk`` in
+``func`` and 4 ns in ``shift`` and on ``pclk`` (chain 56). Nothing outside
+samples the scan ports in ``func``. ``scan_en`` is held constant in each mode.
+The asynchronous fall of each reset reaches its gated outputs within one
+period of its clock.
 
-Every output is driven from a flop (the handshake outputs through the reset
-AND), and every input goes to a flop before other logic. No path runs
-combinationally from an input to an output.
+The block is an L, a 2:1 rectangle of 535.68 x 267.84 um with its northeast
+quarter (267.84 x 133.92 um) left free for the index-fetch unit, which must
+abut the tile's NoC router. These are the figures of the first top placement
+(commit ``3ec15f0``). The shrink pins face that unit on the notch's inner
+edges. Exact pin positions will be given by the top's LEF view, which is not
+built yet.
+
+Every output is driven from a flop, the handshake outputs through the reset
+AND and ``m_axi_bready`` straight from the core reset synchronizer. Every
+input goes to a flop before other logic. No path runs combinationally from an
+input to an output.
 
 4 AXI4 write master
 ===================
@@ -118,10 +125,13 @@ below.
    ====================  ==========================================================
 
 The number of bursts awaiting a response is not limited, so the slave or the
-interconnect must accept as many as it offers ready for. Write addresses go
-out no later than the first beat of their burst. The master has no AWLOCK,
-AWCACHE, AWPROT, AWQOS, AWREGION or user signals, so the interconnect must
-drive its own defaults for them, and its read channels must be tied off.
+interconnect must accept as many as it offers ready for. A write address goes
+out at most every other cycle, and always before the first beat of its burst,
+which is offered at the second edge after the address is accepted at the
+earliest. The other beats of a burst follow back to back while the slave is
+ready. The master has no AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user
+signals, so the interconnect must drive its own defaults for them, and its
+read channels must be tied off.
 
 5 APB
 =====
@@ -171,44 +181,43 @@ it.
 The macro power used for the drop is 3 mW for each of the 16 row SRAMs and
 4 mW for each of the two staging SRAMs, 56 mW in all. These figures are
 estimates, because both SRAMs have a typical timing view only. The logic
-power will come from the sustained workload's activity. The block's LEF
-obstructs M1 to M7 over the whole outline, and M8 and M9 carry its straps, so
-chip wires must not cross it.
+power will come from the sustained workload's activity. The first estimate of
+the drop at the top is given in the specification, section 8.3. The top's LEF
+is to obstruct M1 to M7 over the whole outline, and M8 and M9 carry its
+straps, so chip wires must not cross the block.
 
 8 Hand-off views
 ================
 
-The views that the block hands to chip integration are listed below. All are
-rebuilt by make from a clean checkout into the build folder, for the base
-revision and for the change-order revision. The targets named are planned,
-because the flow is still being written.
+The block is to hand chip integration the views listed below, for the base
+revision and for the change-order revision. The table gives what the flow
+builds today, from a clean checkout into the build folder.
 
 .. table:: Hand-off views
 
-   ========  ===================================================  ========================
-   View      Contents                                             make target (planned)
-   ========  ===================================================  ========================
-   GDS       merged layout of ``obf`` with its four banks         ``make views``
-   LEF       abstract of ``obf``: L outline, pins, obstructions   ``make views``
-             on M1 to M7, supply pins on M9
-   Liberty   timing model of ``obf`` at the SS, TT and FF         ``make views``
-             corners in ``func``
-   Netlist   Verilog of the routed ``obf`` and ``obf_bank``       ``make views``
-   SPEF      parasitics of each level at each corner              ``make views``
-   SDC       constraints of ``func`` and ``shift``                ``make views``
-   ========  ===================================================  ========================
+   ========  ===================================================  ====================================
+   View      Contents                                             Built today
+   ========  ===================================================  ====================================
+   GDS       merged layout of ``obf`` with its four banks         not yet
+   LEF       abstract of ``obf``: L outline, pins, obstructions   the bank's alone
+             on M1 to M7, supply pins on M9                       (``make bank-abstract``)
+   Liberty   timing model of ``obf`` at the SS, TT and FF         the bank's three views alone
+             corners in ``func``                                  (``make bank-abstract``)
+   Netlist   Verilog of the routed ``obf`` and ``obf_bank``       placed bank (``make bank-place``)
+   SPEF      parasitics of each level at each corner              not yet
+   SDC       constraints of ``func`` and ``shift``                one file a level, in the repository
+   ========  ===================================================  ====================================
 
-The change-order revision is planned as ``make eco``, which builds the same
-views from the patched design. ``make signoff`` rebuilds every level from a
-clean checkout and runs sign-off on both revisions.
+No make target yet builds the views of ``obf``, the change-order revision or
+a full sign-off run. The flow reaches placement at both levels.
 
 9 Status
 ========
 
-The interface contract, the specification, the design review and the package
-of common sizes are written. The RTL, the testbench, the constraints, the layout flow
-and the sign-off configurations are being written, and none of them has been
-run to a result yet. No view exists, and no figure in these notes has been
-measured. The insertion delay, the pin positions, the bump positions, the
-power and the drop will be given once the first routed revision is built.
-The change order awaits the customer's approval.
+The RTL, the testbench, the constraints of both modes and the flow through
+placement of both levels are written and run. Every testbench run passes, and
+the measured figures are given in the specification, section 12. Clock tree,
+routing and a full sign-off run have not been made, so no view of ``obf``
+exists. The insertion delay, the pin positions, the bump positions, the power
+and the drop will be given once the first routed revision is built. The change
+order awaits the customer's approval.
