@@ -339,7 +339,7 @@ ci-function:
 latency:
 	tests/latency/run_latency.sh
 
-ci: ci-function latency ci-flow equivalence early
+ci: ci-function latency traces ci-flow equivalence early
 	@echo "ci: all checks passed"
 
 # =============================================================================

@@ -74,6 +74,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/obf_model_pkg.sv",
   "macros": [
+    "obf_bank",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],
