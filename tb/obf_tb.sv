@@ -914,8 +914,6 @@ module obf_tb;
     // Every access starts with its setup phase, also the first after presetn
     if (checks_on && presetn && apb_psel && apb_penable && !previous_psel)
       fail("the APB master entered an access phase without a setup phase");
-    if (apb_psel && apb_penable && apb_pready === 1'b1)
-      ready_edge_time = $realtime;
     previous_psel = presetn && apb_psel;
   end
 
@@ -1108,6 +1106,7 @@ module obf_tb;
         if (apb_aborted)
           break;
         if (apb_pready === 1'b1) begin
+          ready_edge_time  = $realtime;
           result.completed = 1;
           result.error     = apb_pslverr;
           result.data      = apb_prdata;
@@ -2061,6 +2060,7 @@ module obf_tb;
       apb_read(target, value);
       read_all_registers();
     end
+    reset_in_write_sweep();
     background_traffic(0);
     quiesce();
     read_all_registers();
@@ -2499,6 +2499,146 @@ module obf_tb;
       if (earlier == 0 || took_old == 0 || took_new == 0 || later == 0)
         fail($sformatf("bench: the write of %h did not meet commands before it, during it with both values, and after it",
                        targets[index]));
+    end
+  endtask
+
+  // Sets both STATUS bits with a bound error and an error response
+  task automatic set_status_bits();
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (!value[0]) begin
+      room_above_pointer(8);
+      if (model.pointer == 0)
+        shrink_and_wait(0);
+      shrink_and_wait(model.pointer - 1);
+    end
+    if (!value[1]) begin
+      room_above_pointer(8);
+      axi_settings(100, 100, 100, 0);
+      shrink_and_wait(model.pointer);
+      axi_settings(100, 100, 0, 0);
+    end
+    quiesce();
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("bench: STATUS reads %h, not both bits set", value));
+  endtask
+
+  // presetn falls in every pclk cycle of a register write, from before psel
+  // to after pready. The access just before it names a register whose
+  // address differs in two or three bits, so that a mixed address would
+  // name a third register, and the old and new data differ in every byte.
+  task automatic reset_in_write_sweep();
+    logic [11:0] targets[4]    = '{REG_BASE_LO, REG_AXI_ID, REG_BASE_HI, REG_STATUS};
+    logic [11:0] neighbours[4] = '{REG_UPDATES, REG_BASE_HI, REG_AXI_ID, REG_STALLS};
+    real         phases[3]     = '{0.5, 5.0, 9.5};
+    bit          hit[int];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    apb_result_t result;
+    int          ticket;
+    int          cycles;
+    int          position;
+    realtime     round_start;
+    realtime     fall_time;
+    string       positions;
+    int          kept_old;
+    int          took_new;
+
+    // Counters and bits that a stray write would change
+    background_traffic(0);
+    quiesce();
+    for (int count = 0; count < 200; count++)
+      push_update(count % LANES, random.below(1024) * 4 + 2, random.normal_row(10));
+    wait_lanes_idle();
+    room_above_pointer(64);
+    shrink_and_wait(model.pointer + 40);
+    quiesce();
+
+    foreach (targets[index]) begin
+      hit.delete();
+      cycles   = 99;
+      kept_old = 0;
+      took_new = 0;
+      for (int cycle = -1; cycle <= 8; cycle++)
+        foreach (phases[phase]) begin
+          // Old value, then the neighbour
+          if (targets[index] == REG_STATUS) begin
+            set_status_bits();
+            new_value = 32'h0000_0003;
+          end else begin
+            old_value = random.word();
+            apb_write(targets[index], old_value);
+            new_value = ~old_value;
+          end
+          case (neighbours[index])
+            REG_BASE_HI: apb_write(REG_BASE_HI, model.base_hi);
+            REG_AXI_ID:  apb_write(REG_AXI_ID, model.axi_id);
+            default:     apb_read(neighbours[index], value);
+          endcase
+
+          // The write is posted just before the edge that starts its setup
+          // phase, 20 ns after round_start.
+          @(posedge pclk);
+          round_start = $realtime;
+          fork
+            begin
+              #(20.0 + 10.0 * cycle + phases[phase]);
+              clear_of_edges();
+              presetn   = 0;
+              fall_time = $realtime;
+              #40.0;
+              clear_of_edges();
+              presetn = 1;
+            end
+            begin
+              #19.5;
+              ticket = apb_post(1, targets[index], new_value);
+            end
+          join
+          apb_wait(ticket, result);
+          if (psel_rise_time < round_start || psel_rise_time > fall_time)
+            position = -1;
+          else if (result.completed && ready_edge_time < fall_time)
+            position = 99;
+          else
+            position = int'($floor((fall_time - psel_rise_time) / 10.0));
+          hit[position] = 1;
+
+          // Shortest write that presetn left whole
+          if (result.completed && psel_rise_time > round_start
+              && int'($ceil((ready_edge_time - psel_rise_time) / 10.0)) < cycles)
+            cycles = int'($ceil((ready_edge_time - psel_rise_time) / 10.0));
+
+          // First pclk cycle after the reset, then every register
+          apb_read(targets[index], value);
+          if (targets[index] == REG_STATUS && value[0] != value[1])
+            fail($sformatf("STATUS reads %h after a write of 3 met presetn", value));
+          if (!result.completed) begin
+            if (targets[index] == REG_STATUS ? value[0]
+                : ((value ^ old_value) & (targets[index] == REG_AXI_ID ? 32'h0000_000F : 32'h0000_00E0)) == 0)
+              kept_old++;
+            else
+              took_new++;
+          end
+          read_all_registers();
+        end
+
+      // Coverage: before psel, each cycle of the write, after pready
+      positions = hit.exists(-1) ? " before psel," : "";
+      for (int position = 0; position < 99; position++)
+        if (hit.exists(position))
+          positions = {positions, $sformatf(" %0d", position)};
+      if (hit.exists(99))
+        positions = {positions, ", after pready"};
+      $display("run %s seed %0d: presetn in a write of %h (shortest %0d cycles) at%s, cut writes kept the old value %0d, took the new %0d",
+               test_name, seed, targets[index], cycles, positions, kept_old, took_new);
+      if (!hit.exists(-1) || !hit.exists(99))
+        fail($sformatf("bench: presetn never fell before psel or after pready of a write of %h", targets[index]));
+      for (int cycle = 0; cycle < cycles; cycle++)
+        if (!hit.exists(cycle))
+          fail($sformatf("bench: presetn never fell in cycle %0d of a write of %h", cycle, targets[index]));
     end
   endtask
 
