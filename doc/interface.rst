@@ -283,9 +283,10 @@ command with bound *B* is accepted only while ``shrink_ready`` is 1.
 
 ``shrink_ready`` falls at the edge that accepts a command. After a bound
 error it rises again within two cycles. After a drain it stays 0 until the
-last row of that drain has left the bank partitions, and rises no later than
-eight cycles after the drain's last beat is accepted on the write data
-channel. No command is ever taken twice or lost.
+drain's last beat has been accepted on the write data channel, and rises no
+later than eight cycles after that. A drain's base address is held until its
+last beat, so no command may start before then. No command is ever taken
+twice or lost.
 
 Every row from *P* to *B* is drained, whether or not it was updated, and
 every drained row is then cleared to +0.0.
@@ -358,8 +359,9 @@ writes.
    ======  ===============  ======  =====================================================
    0x000   ID               RO      0x4F424601
    0x004   STATUS           RW1C    bit 0 BOUND_ERROR, bit 1 AXI_ERROR (sticky);
-                                    bit 8 DRAIN_BUSY (read-only, 1 from a drain's
-                                    acceptance until ``shrink_ready`` rises)
+                                    bit 8 DRAIN_BUSY (read-only, 1 from a command's
+                                    acceptance until ``shrink_ready`` rises,
+                                    bound errors included)
    0x008   BASE_LO          RW      bits [31:5]: base address bits [31:5]
    0x00C   BASE_HI          RW      bits [7:0]: base address bits [39:32]
    0x010   AXI_ID           RW      bits [3:0]: ``m_axi_awid``
