@@ -8,3 +8,7 @@ adder-restructure,93b667f,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_
 ingress-write,9b36eaa,obf_bank,synth,-,-,-,-,-,-,-,16945,make bank-synth
 ingress-write,9b36eaa,obf_bank,place,62.0,0.0,2.9,0.0997,-,2719.1,0.549,18022,make bank-place
 ingress-write,9b36eaa,obf,synth,-,-,-,-,-,-,-,28575,make top-synth TOP_BANK_VIEW=blackbox
+synthesis-derate,398f5aa,obf_bank,synth,-,-,-,-,-,-,-,16953,make bank-synth
+synthesis-derate,398f5aa,obf_bank,place,40.0,0.0,2.7,0.0998,-,2715.4,0.548,18013,make bank-place
+synthesis-derate,398f5aa,obf,synth,-,-,-,-,-,-,-,29102,make top-synth TOP_BANK_VIEW=blackbox
+synthesis-derate,398f5aa,obf,place,69.0,0.0,-,-,-,-,-,-,make top-place
