@@ -289,6 +289,21 @@ $(BANK_DIR)/equivalence.done: $(BANK_DIR)/3_2_place.odb $(EQUIV_SCRIPT) $(EQUIV_
 .PHONY: equivalence
 equivalence: $(BANK_DIR)/equivalence.done
 
+# The proof must fail on the placed netlist with its first AND2 turned into
+# an OR2.
+.PHONY: equivalence-fault
+equivalence-fault: $(BANK_DIR)/3_2_place.odb
+	sed '0,/AND2x2_ASAP7_75t_R/s//OR2x2_ASAP7_75t_R/' $(BANK_DIR)/3_2_place.v > $(BANK_DIR)/equivalence_fault.v
+	@status=0; env $(TOOL_ENV) THREADS=$(THREADS) PYTHON=$(PYTHON) $(PIN_CPUS) \
+	    $(EQUIV_SCRIPT) $(BANK_DIR)/equivalence_fault $(BANK) $(ROOT)/$(BANK_DIR)/equivalence_fault.v $(ROOT)/$(BANK_DIR)/synth_stages \
+	    "$(SLOW_LIB_FILES) $(BANK_MACRO_LIB)" clk "scan_en=0" scan_out $(addprefix $(ROOT)/,$(BANK_RTL)) \
+	    > $(BANK_DIR)/logs/equivalence_fault.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "equivalence-fault: exit $$status, where only 1 (not equal) shows the fault found"; exit 1; \
+	fi
+	@tail -n 1 $(BANK_DIR)/logs/equivalence_fault.log
+	@echo "equivalence-fault: the changed netlist was refused, as it must be"
+
 # =============================================================================
 # Groups and CI
 # =============================================================================
@@ -363,6 +378,7 @@ help:
 	@echo "  make ci-flow          both levels through placement, with their checks"
 	@echo "  make bank-check-faults   the flow check must fail on planted faults"
 	@echo "  make equivalence      prove the bank's placed netlist equal to its RTL"
+	@echo "  make equivalence-fault   the proof must refuse a netlist with one gate changed"
 	@echo "  make early            sign-off's early checks on the placed levels"
 	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
