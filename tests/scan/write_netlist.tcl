@@ -1,0 +1,6 @@
+# =============================================================================
+# write_netlist.tcl : Verilog netlist of a placed database
+# =============================================================================
+
+read_db $::env(IN_DB)
+write_verilog $::env(OUT_NETLIST)
