@@ -333,6 +333,7 @@ ci-flow: bank-place bank-check
 -include flow/obf.mk
 -include model/model.mk
 -include tests/traces/traces.mk
+-include tests/signoff.mk
 
 # =============================================================================
 # Tests and CI
