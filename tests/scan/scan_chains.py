@@ -185,6 +185,15 @@ class Tracer:
         self.scan_out = scan_out
         self.memo = {}
 
+    def scan_flops(self, module_name):
+        total = 0
+        for cell, _, _ in self.modules[module_name].instances:
+            if cell in self.modules:
+                total += self.scan_flops(cell)
+            elif SCAN_FLOP.match(cell):
+                total += 1
+        return total
+
     def port_bit(self, module, pin, position):
         child = self.modules[module]
         return child.bits(pin)[position]
@@ -282,7 +291,8 @@ def trace_command(arguments):
     tracer = Tracer(modules, arguments.scan_in, arguments.scan_out)
     chains = len(top.bits(arguments.scan_in))
 
-    lines = [f"# {'chain':>5}  {'flops':>6}  {'inversions':>10}  result"]
+    lines = [f"# scan flops {tracer.scan_flops(arguments.top)}",
+             f"# {'chain':>5}  {'flops':>6}  {'inversions':>10}  result"]
     failed = 0
     for chain in range(chains):
         start = f"{arguments.scan_in}[{chain}]"
@@ -311,8 +321,11 @@ def trace_command(arguments):
 
 def read_chains(path):
     chains = []
+    total = None
     with open(path) as handle:
         for line in handle:
+            if line.startswith("# scan flops "):
+                total = int(line.split()[-1])
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split(None, 3)
@@ -322,9 +335,9 @@ def read_chains(path):
             chains.append({"flops": int(fields[1]) if known else None,
                            "inversions": int(fields[2]) if known else None,
                            "note": fields[3].strip()})
-    if not chains:
-        raise NetlistError(f"{path}: no chains")
-    return chains
+    if not chains or total is None:
+        raise NetlistError(f"{path}: no chains or no count of scan flops")
+    return chains, total
 
 
 MARGIN = 40
@@ -347,7 +360,7 @@ def sequences(count, limit):
 
 
 def stimulus_command(arguments):
-    chains = read_chains(arguments.chains)
+    chains, _ = read_chains(arguments.chains)
     patterns = sequences(len(chains), arguments.limit)
     cycles = len(patterns[0])
     with open(arguments.out, "w") as handle:
@@ -393,13 +406,14 @@ def measured_delay(driven, seen, longest):
 
 
 def compare_command(arguments):
-    chains = read_chains(arguments.chains)
+    chains, total = read_chains(arguments.chains)
     patterns = sequences(len(chains), arguments.limit)
     cycles = len(patterns[0])
     response = read_response(arguments.response, len(chains), cycles)
     longest = arguments.limit + MARGIN
 
     lines = [f"{'chain':>5}  {'traced':>6}  {'shifted':>7}  result"]
+    passed = 0
     failed = 0
     for chain, entry in enumerate(chains):
         driven = patterns[chain]
@@ -416,12 +430,20 @@ def compare_command(arguments):
                 verdict = "pass"
             else:
                 verdict = f"FAIL cycle {cycle}: scan_out {seen[cycle]}, expected {driven[cycle - entry['flops']] ^ entry['inversions'] % 2}"
-        if verdict != "pass":
+        if verdict == "pass":
+            passed += 1
+        else:
             failed += 1
         traced = "-" if entry["flops"] is None else str(entry["flops"])
         lines.append(f"{chain:>5}  {traced:>6}  {shifted:>7}  {verdict}")
 
-    lines.append(f"scan: {len(chains) - failed} passed, {failed} failed")
+    # Every scan flop must be on a chain.
+    stitched = sum(entry["flops"] for entry in chains if entry["flops"] is not None)
+    if failed == 0 and stitched != total:
+        failed += 1
+        lines.append(f"FAIL {total - stitched} of {total} scan flops on no chain")
+
+    lines.append(f"scan: {passed} passed, {failed} failed")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for line in lines:
