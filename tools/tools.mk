@@ -21,8 +21,14 @@ PNR_EXE          ?= laypnr
 PNR_CMD           = $(PNR_EXE) -exit -no_splash
 PNR_HOOK_DIR      = $(ROOT)/tools/hooks
 PNR_HOOK_FILES    = $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+PNR_LATE_HOOKS    = $(wildcard $(PNR_HOOK_DIR)/late/*.tcl)
 PNR_EFFORT       ?= normal
 PNR_SEED         ?= 1
+
+# Tree limits: skew within 25 ps, so that port registers stay inside sign-off's
+# 30 ps of the mean, and register clock slews aimed at 4/5 of 70 ps at the slow
+# corner, which keeps them under the 60 ps limit at typical.
+PNR_CTS_ARGS     ?= -max_skew 25 -max_sink_slew 70
 
 # =============================================================================
 # Equivalence (eqcheck)
@@ -45,7 +51,7 @@ SIM_EXE          ?= poppy
 
 TOOL_ENV = HOOK_DIR=$(PNR_HOOK_DIR) PNR_EFFORT=$(PNR_EFFORT) PNR_SEED=$(PNR_SEED) \
            SYNTH_EXE=$(SYNTH_EXE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-           EQUIV_EXE=$(EQUIV_EXE) EQUIV_WALL_S=$(EQUIV_WALL_S)
+           EQUIV_EXE=$(EQUIV_EXE) EQUIV_WALL_S=$(EQUIV_WALL_S) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
 # Everything above and the tools' versions, for the stages' content hashes
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1; $(PNR_EXE) -version 2>&1; $(EQUIV_EXE) --version 2>&1)
