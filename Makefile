@@ -10,6 +10,7 @@ SHELL          := /bin/bash
 ROOT           := $(CURDIR)
 BUILD          := build
 PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS        ?= 8
 CPUS           ?=
 PIN_CPUS        = $(if $(CPUS),taskset -c $(CPUS))
@@ -150,7 +151,7 @@ $(BANK_DIR)/abstract.sdc: $(BANK_SDC)
 	grep -v '^\s*set_driving_cell' $< > $@
 
 $(BANK_DIR)/abstract.hash: $(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc FORCE
-	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl $(PNR_HOOK_FILES) flow/abstract.tcl,$(BANK_SETTINGS))
+	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl $(PNR_HOOK_FILES) flow/abstract.tcl flow/extract.tcl,$(BANK_SETTINGS))
 
 $(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
 	$(call run_stage,abstract_slow,env $(BANK_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
@@ -164,6 +165,82 @@ $(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
 	    OUT_LIB=$(ROOT)/$(BANK_DIR)/$(BANK)_fast.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
 
 $(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_typ.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef ;
+
+# Clock tree and repair at both corners
+$(BANK_DIR)/4_cts.hash: $(BANK_DIR)/3_2_place.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/cts.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_CTS_ENV) $(PNR_CTS_ARGS))
+
+$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/4_cts.hash
+	$(call run_stage,4_cts,env $(BANK_ENV) $(BANK_CTS_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/cts.tcl)
+	@cat $(BANK_DIR)/reports/4_cts_summary.txt
+
+# Global route, repair on its wires and fillers
+$(BANK_DIR)/5_1_grt.hash: $(BANK_DIR)/4_cts.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/global_route.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_ROUTE_ENV))
+
+$(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/5_1_grt.hash
+	$(call run_stage,5_1_grt,env $(BANK_ENV) $(BANK_ROUTE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/4_cts.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/global_route.tcl)
+	@cat $(BANK_DIR)/reports/5_1_grt_summary.txt
+
+# Detailed route
+$(BANK_DIR)/5_2_route.hash: $(BANK_DIR)/5_1_grt.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/detail_route.tcl flow/extract.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_ROUTE_ENV))
+
+$(BANK_DIR)/5_2_route.odb: $(BANK_DIR)/5_2_route.hash
+	$(call run_stage,5_2_route,env $(BANK_ENV) $(BANK_ROUTE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/5_1_grt.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/detail_route.tcl)
+	@cat $(BANK_DIR)/reports/5_2_route_summary.txt
+
+# Timing repair on the routed bank, on extracted wires
+$(BANK_DIR)/5_3_eco.hash: $(BANK_DIR)/5_2_route.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/eco.tcl flow/extract.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_ROUTE_ENV))
+
+$(BANK_DIR)/5_3_eco.odb: $(BANK_DIR)/5_3_eco.hash
+	$(call run_stage,5_3_eco,env $(BANK_ENV) $(BANK_ROUTE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/5_2_route.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/eco.tcl)
+	@cat $(BANK_DIR)/reports/5_3_eco_summary.txt
+
+# Final database, DEF, netlist and parasitics, timed at every corner
+$(BANK_DIR)/6_final.hash: $(BANK_DIR)/5_3_eco.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_ROUTE_ENV))
+
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/6_final.hash
+	$(call run_stage,6_final,env $(BANK_ENV) $(BANK_ROUTE_ENV) CORNERS="slow typ fast" \
+	    IN_DB=$(ROOT)/$(BANK_DIR)/5_3_eco.odb OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
+	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(BANK_SRAM) --max-slvt $(MAX_SLVT_PCT) | tee $(BANK_DIR)/reports/6_final.cells
+	@cat $(BANK_DIR)/reports/6_final_summary.txt
+
+$(BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v: $(BANK_DIR)/6_final.odb ;
+
+# GDS: the routed DEF streamed by KLayout with the kit's layer map, cells kept
+# as instances of the kit's layouts. The SRAM has no layout in the kit and
+# stays an empty cell.
+BANK_GDS_CELLS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.def flow/gds.py
+	$(call run_stage,6_gds,$(PIN_CPUS) $(KLAYOUT_PYTHON) flow/gds.py --def $< \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) $(BANK_MACRO_LEF) \
+	    --gds $(BANK_GDS_CELLS) --allow-empty '$(BANK_SRAM)' --out $@)
+	@grep '^gds:' $(BANK_DIR)/logs/6_gds.log
+
+# Views of the routed bank for the top, each corner in a session of its own
+BANK_FINAL_DIR  = $(BANK_DIR)/final
+
+$(BANK_FINAL_DIR)/$(BANK).lef: $(BANK_DIR)/6_final.odb $(BANK_DIR)/abstract.sdc flow/abstract.tcl flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,final_abstract_slow,env $(BANK_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(BANK_DIR)/6_final.odb OUT_LEF=$(ROOT)/$@ \
+	    OUT_LIB=$(ROOT)/$(@D)/$(BANK)_slow.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,final_abstract_typ,env $(BANK_ENV) CORNERS=typ SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(BANK_DIR)/6_final.odb \
+	    OUT_LIB=$(ROOT)/$(@D)/$(BANK)_typ.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,final_abstract_fast,env $(BANK_ENV) CORNERS=fast SDC_FILE=$(ROOT)/$(BANK_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(BANK_DIR)/6_final.odb \
+	    OUT_LIB=$(ROOT)/$(@D)/$(BANK)_fast.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+
+$(BANK_FINAL_DIR)/$(BANK)_slow.lib $(BANK_FINAL_DIR)/$(BANK)_typ.lib $(BANK_FINAL_DIR)/$(BANK)_fast.lib: $(BANK_FINAL_DIR)/$(BANK).lef ;
 
 # Flow check: constraints, macros and supplies of the placed bank
 $(BANK_DIR)/reports/check_flow.rpt: $(BANK_DIR)/3_2_place.odb flow/check_flow.tcl FORCE
@@ -232,12 +309,28 @@ bank-picture:
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BANK_DIR)/logs/picture.log 2>&1
 	@echo "picture: $(BANK_DIR)/reports/$(DB).png"
 
+# The routed bank's picture for the documents, cut to 900 pixels and 64 colours
+.PHONY: bank-image
+bank-image: $(BANK_DIR)/6_final.def
+	$(MAKE) bank-picture DB=6_final
+	@mkdir -p doc/images
+	convert $(BANK_DIR)/reports/6_final.png -resize 900x -colors 64 -strip PNG8:doc/images/obf_bank_routed.png
+
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check
 bank-synth:     $(BANK_DIR)/1_synth.v
 bank-floorplan: $(BANK_DIR)/2_3_pdn.odb
 bank-place:     $(BANK_DIR)/3_2_place.odb
 bank-abstract:  $(BANK_DIR)/$(BANK).lef
 bank-check:     $(BANK_DIR)/reports/check_flow.rpt
+
+.PHONY: bank-cts bank-route bank-eco bank-final bank-gds bank-views bank-layout
+bank-cts:       $(BANK_DIR)/4_cts.odb
+bank-route:     $(BANK_DIR)/5_2_route.odb
+bank-eco:       $(BANK_DIR)/5_3_eco.odb
+bank-final:     $(BANK_DIR)/6_final.odb
+bank-gds:       $(BANK_DIR)/6_final.gds
+bank-views:     $(BANK_FINAL_DIR)/$(BANK).lef
+bank-layout:    bank-gds bank-views
 
 # =============================================================================
 # Top: obf
@@ -372,6 +465,15 @@ help:
 	@echo "  make bank-place       global placement and repair      -> $(BANK_DIR)/3_2_place.odb"
 	@echo "  make bank-abstract    LEF and slow, typical and fast views of the placed bank"
 	@echo "  make bank-check       constraints, macros and supplies of the placed bank"
+	@echo "  make bank-cts         clock tree, SRAM clocks, repair at both corners -> $(BANK_DIR)/4_cts.odb"
+	@echo "  make bank-route       global and detailed route, fillers  -> $(BANK_DIR)/5_2_route.odb"
+	@echo "  make bank-eco         timing repair on extracted wires     -> $(BANK_DIR)/5_3_eco.odb"
+	@echo "  make bank-final       final DEF, netlist and SPEF          -> $(BANK_DIR)/6_final.*"
+	@echo "  make bank-gds         GDS with the kit's cell layouts      -> $(BANK_DIR)/6_final.gds"
+	@echo "  make bank-views       LEF and slow, typical and fast views of the routed bank"
+	@echo "                                                         -> $(BANK_FINAL_DIR)/"
+	@echo "  make bank-layout      bank-gds and bank-views"
+	@echo "  make bank-image       picture of the routed bank           -> doc/images/obf_bank_routed.png"
 	@echo "  make top-synth        synthesize obf, bank as a black box (TOP_BANK_VIEW=abstract"
 	@echo "                        times it by the bank's slow view) -> $(TOP_DIR)/1_synth.v"
 	@echo "  make top-floorplan | top-place | top-check   the top's stages (flow/obf.mk)"

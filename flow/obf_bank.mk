@@ -58,3 +58,33 @@ BANK_REPAIR_ENV = SETUP_MARGIN=$(BANK_SETUP_MARGIN)
 # M1 stays inside the cells.
 
 BANK_LAYER_ENV  = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4 MAX_CLOCK_LAYER=M6
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# LVT buffers, leaf clusters of at most 24 flops within 40 um. Hold is padded
+# 10 ps beyond zero because flat timing inside the top reads it a few ps
+# worse than the bank alone.
+
+BANK_CTS_CLUSTER_SIZE     = 24
+BANK_CTS_CLUSTER_DIAMETER = 40
+BANK_HOLD_MARGIN          = 10
+
+BANK_CTS_ENV    = SRAM_MASTER=$(BANK_SRAM) CTS_CLUSTER_SIZE=$(BANK_CTS_CLUSTER_SIZE) \
+                  CTS_CLUSTER_DIAMETER=$(BANK_CTS_CLUSTER_DIAMETER) \
+                  SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Global routing keeps a quarter of each layer's tracks in hand for the
+# detailed router. Plain fillers only: the rows are filled before detailed
+# routing, and decap cells would add M1 shapes under the router's pin access.
+# Each threshold voltage needs its own fillers, whose implant matches the row's
+# neighbours.
+
+BANK_ROUTING_ADJUSTMENT = 0.25
+BANK_FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+BANK_ROUTE_ENV  = ROUTING_ADJUSTMENT=$(BANK_ROUTING_ADJUSTMENT) FILL_CELLS="$(BANK_FILL_CELLS)" \
+                  SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
