@@ -112,6 +112,89 @@ $(TOP_DIR)/3_place_ir.txt: $(TOP_DIR)/3_place.odb flow/obf/ir.tcl
 	@grep -h -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(TOP_DIR)/logs/ir.log | tee $@
 
 # =============================================================================
+# Routed bank views
+# =============================================================================
+# From the clock tree on, the banks are timed by the routed partition's views,
+# whose clock pin carries the bank tree's insertion delay, so that the top's
+# tree is balanced against it. Their LEF is the placed abstract's. The placed
+# views above stay with floorplan and placement, which CI builds.
+
+TOP_ROUTED_DIR      ?= $(BANK_DIR)/final
+TOP_ROUTED_LEF       = $(TOP_ROUTED_DIR)/$(BANK).lef
+TOP_ROUTED_LIBS      = $(foreach corner,slow typ fast,$(TOP_ROUTED_DIR)/$(BANK)_$(corner).lib)
+TOP_BANK_GDS        ?= $(BANK_DIR)/6_final.gds
+TOP_LATE_THREADS    ?= 6
+
+TOP_LATE_ENV  = $(TOP_ENV) THREADS=$(TOP_LATE_THREADS) BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
+                MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_ROUTED_LEF))" MACRO_LIB_FILES="$(TOP_MACRO_LIB)" \
+                SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(abspath $(TOP_ROUTED_DIR)/$(BANK)_slow.lib)" \
+                TYP_LIB_FILES="$(TYP_LIB_FILES) $(abspath $(TOP_ROUTED_DIR)/$(BANK)_typ.lib)" \
+                FAST_LIB_FILES="$(FAST_LIB_FILES) $(abspath $(TOP_ROUTED_DIR)/$(BANK)_fast.lib)" $(TOP_LAYER_ENV)
+TOP_LATE_SETTINGS = $(TOOL_SETTINGS) $(TOP_LATE_THREADS) $(DONT_USE) $(PLATFORM_DIR) $(TOP_LAYER_ENV)
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# One tree for clk reaches the top's registers and the banks' clock pins,
+# which count with their insertion delay; the staging SRAMs are hung on its
+# leaves afterwards. pclk gets a tree of its own. Hold is padded 10 ps beyond
+# zero, since the views read hold a few ps better than flat timing.
+
+TOP_CTS_CLUSTER_SIZE     = 24
+TOP_CTS_CLUSTER_DIAMETER = 40
+TOP_SETUP_MARGIN         = 0
+TOP_HOLD_MARGIN          = 10
+
+TOP_CTS_ENV   = CLOCK_PORT=clk CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
+                CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
+                SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Global routing keeps a quarter of each layer's tracks for the detailed
+# router. Plain fillers of each threshold voltage, as in the bank.
+
+TOP_ROUTING_ADJUSTMENT = 0.25
+TOP_FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+TOP_ROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) FILL_CELLS="$(TOP_FILL_CELLS)" \
+                SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+# =============================================================================
+# Stages after placement
+# =============================================================================
+
+TOP_LATE_VIEWS = $(TOP_ROUTED_LEF) $(TOP_ROUTED_LIBS)
+
+# Clock trees, SRAM clocks and repair at both corners
+$(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_LATE_VIEWS) FORCE
+	$(call hash_files,$< $(TOP_LATE_VIEWS) flow/load.tcl $(PNR_LATE_HOOKS) flow/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_CTS_ENV) $(PNR_CTS_ARGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
+	$(call run_stage,4_cts,env $(TOP_LATE_ENV) $(TOP_CTS_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/cts.tcl)
+	@cat $(TOP_DIR)/reports/4_cts_summary.txt
+
+# Global route, repair on its wires and fillers
+$(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
+	$(call run_stage,5_1_grt,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/4_cts.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/global_route.tcl)
+	@cat $(TOP_DIR)/reports/5_1_grt_summary.txt
+
+# Detailed route, antennas and extracted timing
+$(TOP_DIR)/5_2_route.hash: $(TOP_DIR)/5_1_grt.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/detail_route.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.hash
+	$(call run_stage,5_2_route,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/5_1_grt.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/detail_route.tcl)
+	@cat $(TOP_DIR)/reports/5_2_route_summary.txt
+
+# =============================================================================
 # Picture and floorplan check
 # =============================================================================
 
@@ -133,12 +216,14 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: top-floorplan top-place top-ir top-image top-check
+.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-ir:        $(TOP_DIR)/3_place_ir.txt
 top-image:     doc/images/obf_placed.png
 top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
+top-cts:       $(TOP_DIR)/4_cts.odb
+top-route:     $(TOP_DIR)/5_2_route.odb
 
 floorplan: top-floorplan
 place:     top-place
