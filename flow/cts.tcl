@@ -45,17 +45,19 @@ clock_tree_synthesis \
 # =============================================================================
 # SRAMs on the register tree
 # =============================================================================
-# Each SRAM takes the leaf net whose driver stands nearest its clock pin. The
-# walk follows buffers only, so no SRAM lands behind the ingress clock gate.
+# Each SRAM gets a buffer of its own beside the leaf buffer that stands
+# nearest its clock pin, driven from the same net. An SRAM clock pin is 25 fF,
+# more than a whole leaf of flops, so it would slow the leaf's edges past the
+# clock slew limit if it hung on the leaf net itself. The walk follows
+# buffers only, so no SRAM lands behind the ingress clock gate.
 
 proc clock_leaves {net} {
     set leaves {}
     set has_sinks 0
     foreach pin [$net getITerms] {
-        if {![$pin isInputSignal] && [$pin getIoType] ne "INPUT"} continue
+        if {[$pin getIoType] ne "INPUT"} continue
         set inst [$pin getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                     lappend leaves {*}[clock_leaves [$out getNet]]
@@ -77,6 +79,8 @@ proc net_driver {net} {
 }
 
 set leaves [clock_leaves $clock_net]
+set units  [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster [env_or CTS_SRAM_BUFFER BUFx6f_ASAP7_75t_L]]
 puts "cts: [llength $leaves] ungated leaf nets"
 foreach inst $srams {
     set pin [$inst findITerm clk]
@@ -89,15 +93,28 @@ foreach inst $srams {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts: no leaf net for [$inst getName]" }
-    $pin connect $best
-    puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq ""} { error "cts: no leaf for [$inst getName]" }
+
+    set leaf_input [[$best getInst] findITerm A]
+    set index  [lsearch $srams $inst]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$leaf_input getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [[$best getInst] getLocation] bx by
+    $buffer setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s, beside %s (%.1f um away)" [$inst getName] [$buffer getName] \
+        [[$best getInst] getName] [expr {$best_distance / double($units)}]]
 }
+global_connect
+detailed_placement
 
 # =============================================================================
 # Constraints after the tree
