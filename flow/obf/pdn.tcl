@@ -39,8 +39,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # =============================================================================
 # Banks
 # =============================================================================
+# The core straps keep 1 um off the banks. Without that halo the M6 straps
+# along u_bank0's south edge took a second, overlapping row of V6 cuts where
+# the bank's M7 straps end on them, and the top's M5 straps crowded its pins.
 
-define_pdn_grid -macro -name bank -cells $bank_master -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -macro -name bank -cells $bank_master -voltage_domains CORE -grid_over_boundary \
+    -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid bank -layers {M7 M8}
