@@ -8,11 +8,13 @@ design = "designs/obf_bank.json"
 # =============================================================================
 # Built files
 # =============================================================================
-# The layout is the placed database until the partition is routed.
+# The layout is the routed and filled bank. CI's early check names the placed
+# DEF on its command line.
 
 [files]
 synth = "build/obf_bank/1_synth.v"
-def = "build/obf_bank/3_2_place.def"
+def = "build/obf_bank/6_final.def"
+gds = "build/obf_bank/6_final.gds"
 
 # =============================================================================
 # Modes
