@@ -12,3 +12,13 @@ synthesis-derate,398f5aa,obf_bank,synth,-,-,-,-,-,-,-,16953,make bank-synth
 synthesis-derate,398f5aa,obf_bank,place,40.0,0.0,2.7,0.0998,-,2715.4,0.548,18013,make bank-place
 synthesis-derate,398f5aa,obf,synth,-,-,-,-,-,-,-,29102,make top-synth TOP_BANK_VIEW=blackbox
 synthesis-derate,398f5aa,obf,place,69.0,0.0,-,-,-,-,-,-,make top-place
+route-1,41ad9af,obf_bank,cts,79.7,0.0,10.0,-,-,-,-,-,make bank-cts
+route-1,41ad9af,obf_bank,grt,61.0,0.0,11.3,0,-,-,-,-,make bank-route
+route-1,41ad9af,obf_bank,route,77.5,0.0,9.8,0,0,-,-,-,make bank-route
+route-1,41ad9af,obf_bank,eco,77.5,0.0,13.6,0,0,-,-,18683,make bank-eco
+route-1,41ad9af,obf_bank,signoff,92.5,0.0,13.7,0,0,2805.9,0.566,18683,signoff run signoff/obf_bank.toml -j 8
+route-2,0855d39,obf_bank,cts,35.9,0.0,10.0,-,-,-,-,-,make bank-cts
+route-2,0855d39,obf_bank,grt,24.9,0.0,11.9,0,-,-,-,-,make bank-route
+route-2,0855d39,obf_bank,route,37.9,0.0,10.0,0,0,-,-,-,make bank-route
+route-2,0855d39,obf_bank,eco,37.9,0.0,13.6,0,0,-,-,18903,make bank-eco
+route-2,0855d39,obf_bank,signoff,47.1,0.0,13.7,0,0,2799.1,0.565,18903,signoff run signoff/obf_bank.toml -j 8 --record
