@@ -22,6 +22,11 @@ PNR_CMD           = $(PNR_EXE) -exit -no_splash
 PNR_HOOK_DIR      = $(ROOT)/tools/hooks
 PNR_HOOK_FILES    = $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 PNR_LATE_HOOKS    = $(wildcard $(PNR_HOOK_DIR)/late/*.tcl)
+
+# The top's stages after placement take their hooks from a folder of their own
+PNR_TOP_HOOK_DIR   = $(ROOT)/tools/hooks/obf
+PNR_TOP_LATE_HOOKS = $(wildcard $(PNR_TOP_HOOK_DIR)/late/*.tcl)
+
 PNR_EFFORT       ?= normal
 PNR_SEED         ?= 1
 
