@@ -343,6 +343,8 @@ module obf_tb;
              test_name, seed, transfers_in_reset, transfers_met_reset, transfers_failed_after_reset, transfers_interrupted);
     $display("run %s seed %0d: counter reads checked exactly %0d, within a range %0d",
              test_name, seed, counter_exact_checks, counter_range_checks);
+    $display("run %s seed %0d: drains accepted with a base or ID write open %0d, took the old value %0d, the new %0d",
+             test_name, seed, model.open_drains, model.open_took_old, model.open_took_new);
     $display("run %s seed %0d: same-row distances 0 to 12: %p", test_name, seed, same_row_hits);
     $display("run %s seed %0d: same-macro distances 0 to 12: %p", test_name, seed, macro_hits);
     if (failures == 0) begin
@@ -2554,14 +2556,14 @@ module obf_tb;
     wait_lanes_idle();
     room_above_pointer(64);
     shrink_and_wait(model.pointer + 40);
-    quiesce();
+    set_status_bits();
 
     foreach (targets[index]) begin
       hit.delete();
       cycles   = 99;
       kept_old = 0;
       took_new = 0;
-      for (int cycle = -1; cycle <= 8; cycle++)
+      for (int cycle = -1; cycle <= 8; cycle++) begin
         foreach (phases[phase]) begin
           // Old value, then the neighbour
           if (targets[index] == REG_STATUS) begin
@@ -2611,7 +2613,7 @@ module obf_tb;
               && int'($ceil((ready_edge_time - psel_rise_time) / 10.0)) < cycles)
             cycles = int'($ceil((ready_edge_time - psel_rise_time) / 10.0));
 
-          // First pclk cycle after the reset, then every register
+          // First pclk cycle after the reset
           apb_read(targets[index], value);
           if (targets[index] == REG_STATUS && value[0] != value[1])
             fail($sformatf("STATUS reads %h after a write of 3 met presetn", value));
@@ -2622,8 +2624,11 @@ module obf_tb;
             else
               took_new++;
           end
-          read_all_registers();
         end
+
+        // A stray write keeps its effect until this read of every register
+        read_all_registers();
+      end
 
       // Coverage: before psel, each cycle of the write, after pready
       positions = hit.exists(-1) ? " before psel," : "";
