@@ -125,7 +125,7 @@ TOP_ROUTED_LIBS      = $(foreach corner,slow typ fast,$(TOP_ROUTED_DIR)/$(BANK)_
 TOP_BANK_GDS        ?= $(BANK_DIR)/6_final.gds
 TOP_LATE_THREADS    ?= 6
 
-TOP_LATE_ENV  = $(TOP_ENV) THREADS=$(TOP_LATE_THREADS) BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
+TOP_LATE_ENV  = $(TOP_ENV) THREADS=$(TOP_LATE_THREADS) HOOK_DIR=$(PNR_TOP_HOOK_DIR) BANK_MASTER=$(BANK) SRAM_MASTER=$(TOP_SRAM) \
                 MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_ROUTED_LEF))" MACRO_LIB_FILES="$(TOP_MACRO_LIB)" \
                 SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(abspath $(TOP_ROUTED_DIR)/$(BANK)_slow.lib)" \
                 TYP_LIB_FILES="$(TYP_LIB_FILES) $(abspath $(TOP_ROUTED_DIR)/$(BANK)_typ.lib)" \
@@ -169,7 +169,7 @@ TOP_LATE_VIEWS = $(TOP_ROUTED_LEF) $(TOP_ROUTED_LIBS)
 
 # Clock trees, SRAM clocks and repair at both corners
 $(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_LATE_VIEWS) FORCE
-	$(call hash_files,$< $(TOP_LATE_VIEWS) flow/load.tcl $(PNR_LATE_HOOKS) flow/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_CTS_ENV) $(PNR_CTS_ARGS))
+	$(call hash_files,$< $(TOP_LATE_VIEWS) flow/load.tcl $(PNR_TOP_LATE_HOOKS) flow/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_CTS_ENV) $(PNR_CTS_ARGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 	$(call run_stage,4_cts,env $(TOP_LATE_ENV) $(TOP_CTS_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
@@ -178,7 +178,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 
 # Global route, repair on its wires and fillers
 $(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb FORCE
-	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_TOP_LATE_HOOKS) flow/global_route.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
 	$(call run_stage,5_1_grt,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/4_cts.odb \
@@ -187,12 +187,43 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
 
 # Detailed route, antennas and extracted timing
 $(TOP_DIR)/5_2_route.hash: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/detail_route.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_TOP_LATE_HOOKS) flow/detail_route.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.hash
 	$(call run_stage,5_2_route,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/5_1_grt.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/detail_route.tcl)
 	@cat $(TOP_DIR)/reports/5_2_route_summary.txt
+
+# Final database, DEF, netlist and parasitics, timed at every corner
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_2_route.odb FORCE
+	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
+	$(call run_stage,6_final,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS="slow typ fast" \
+	    IN_DB=$(ROOT)/$(TOP_DIR)/5_2_route.odb OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
+	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(TOP_SRAM) $(BANK) --max-slvt $(MAX_SLVT_PCT) | tee $(TOP_DIR)/reports/6_final.cells
+	@cat $(TOP_DIR)/reports/6_final_summary.txt
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
+
+# GDS: the routed DEF streamed with the kit's cells, banks and staging SRAMs
+# as empty cells, then each bank's routed layout put into its cell. The kit
+# has no layout of the staging SRAM, which stays an empty cell.
+TOP_GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_BANK_GDS) flow/gds.py flow/obf/merge_gds.py
+	$(call run_stage,6_gds,$(PIN_CPUS) $(KLAYOUT_PYTHON) flow/gds.py --def $< \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) $(TOP_MACRO_LEF) $(abspath $(TOP_ROUTED_LEF)) \
+	    --gds $(TOP_GDS_CELLS) --allow-empty '$(TOP_SRAM)|$(BANK)' --out $(TOP_DIR)/6_final_top.gds)
+	$(call run_stage,6_merge,$(PIN_CPUS) $(KLAYOUT_PYTHON) flow/obf/merge_gds.py --top $(TOP_DIR)/6_final_top.gds --cell $(TOP) \
+	    --block $(BANK)=$(TOP_BANK_GDS) --library $(TOP_GDS_CELLS) --out $@)
+	@grep -h -E '^(gds|merge):' $(TOP_DIR)/logs/6_gds.log $(TOP_DIR)/logs/6_merge.log
+
+# Static drop of the routed top from its bumps
+$(TOP_DIR)/6_final_ir.txt: $(TOP_DIR)/6_final.odb flow/obf/ir.tcl
+	$(call run_stage,6_ir,env $(TOP_LATE_ENV) $(TOP_IR_ENV) CORNERS=slow IN_DB=$(ROOT)/$(TOP_DIR)/6_final.odb \
+	    $(PIN_CPUS) $(PNR_CMD) flow/obf/ir.tcl)
+	@grep -h -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(TOP_DIR)/logs/6_ir.log | tee $@
 
 # =============================================================================
 # Picture and floorplan check
@@ -216,7 +247,7 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route
+.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-final top-gds top-final-ir
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-ir:        $(TOP_DIR)/3_place_ir.txt
@@ -224,6 +255,9 @@ top-image:     doc/images/obf_placed.png
 top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
 top-cts:       $(TOP_DIR)/4_cts.odb
 top-route:     $(TOP_DIR)/5_2_route.odb
+top-final:     $(TOP_DIR)/6_final.odb
+top-gds:       $(TOP_DIR)/6_final.gds
+top-final-ir:  $(TOP_DIR)/6_final_ir.txt
 
 floorplan: top-floorplan
 place:     top-place
