@@ -2168,7 +2168,7 @@ module obf_tb;
       fail($sformatf("bench: %s accepted at cycle %0d, planned for %0d", name, accepted_at(tag), cycle));
   endfunction
 
-  // Moves the pointer back to row 0 when fewer than rows are left above it
+  // Drains to the last row when fewer than the given rows lie above the pointer
   task automatic room_above_pointer(int rows);
     if (model.pointer > TILE_ROWS - rows)
       shrink_and_wait(TILE_ROWS - 1);
