@@ -53,8 +53,10 @@ The findings are listed below.
          the array. Two updates of 1.0 to a fresh row              macros with plain overwrite and names them      every cycle for a while, two fresh rows of
          store +Inf, and four-state simulation leaves              for sign-off.                                   one macro at every distance and a few rows
          X after the first write.                                                                                  of one macro densely, drained and compared
-                                                                                                                   with the model, on the RTL. The same runs on
-                                                                                                                   netlists are to be added.
+                                                                                                                   with the model, on the RTL, and sign-off's
+                                                                                                                   gate simulation of all runs on the bank's
+                                                                                                                   synthesized and routed netlists (run
+                                                                                                                   route-2).
    R6    An update one cycle behind the drain of its     minor     Both A1 operands of a drain operation are       The drain_traffic runs, which offer updates
          row forwards the drained value and counts the             forced to +0.0.                                 of a short drain's rows 0 to 31 cycles after
          old tile's value twice.                                                                                   its command and accept only the two outcomes
@@ -73,8 +75,8 @@ The findings are listed below.
    R10   A clock gate inferred on a register enable      minor     The test pin of every ICG is tied to            The floorplan and scan check in CI
          with its test pin tied low passes no clock in             ``scan_en``.                                    (``make top-check``), which holds every
          shift.                                                                                                    ICG's test pin to ``scan_en`` at both
-                                                                                                                   levels. The scan shift simulation through
-                                                                                                                   every chain is to be added.
+                                                                                                                   levels, and the scan shift simulation
+                                                                                                                   through every chain (``make scan-check``).
    R11   A base address of 32m + 16 places every         minor     Base bits [4:0] read as 0, and the base is      The shrink_edges run, which writes ones to
          drained row 16 bytes off.                                 sampled when a shrink is accepted.              the low bits of BASE_LO and changes the base
                                                                                                                    during a drain, and the apb run.

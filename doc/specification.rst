@@ -844,8 +844,8 @@ tied to ``scan_en``. Synthesis may infer further gates on register enables,
 and their test enable is tied to ``scan_en`` too. The floorplan and scan check
 in CI holds the test pin of every ICG and the enable of every scan flop to
 ``scan_en`` and counts the flops of each chain. A shift simulation through
-every chain, which checks the stitching, is still to be written. Capture is
-not timed.
+every chain (``make scan-check``) checks the stitching on the placed
+netlists of both levels. Capture is not timed.
 
 11 Change order
 ===============
