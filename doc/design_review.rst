@@ -87,10 +87,10 @@ The findings are listed below.
          unconstrained endpoints.                                  resets.                                         an unconstrained endpoint (run
                                                                                                                    flow-check-faults).
    A     ``presetn`` falls near the pclk edge that       serious   The held address and data are loaded one pclk   The reset_apb run, with ``presetn`` falling
-         sets the request. The request flop and the                edge before the request is set, the request is  in each of the first six pclk cycles of a
-         held registers' enables see the reset at                  set only while the APB side is out of reset,    register write, at a different phase in
-         different times, so the core can take a                   and the held registers stay closed until the    each, checking that the register holds the
-         mixed address and data word.                              acknowledge is seen low.                        old or the new word.
+         sets the request. The request flop and the                edge before the request is set, the request is  at three phases of each pclk cycle from
+         held registers' enables see the reset at                  set only while the APB side is out of reset,    before ``apb_psel`` to after ``apb_pready``
+         different times, so the core can take a                   and the held registers stay closed until the    of writes to four registers, checking that
+         mixed address and data word.                              acknowledge is seen low.                        each holds the old or the whole new word.
    B     ``lane_ready`` and ``shrink_ready`` fall        minor     The lane sources and the index-fetch unit are   The reset_core, reset_apb and reset_transfer
          asynchronously into a neighbour that may still            specified to be reset with ``rst_n``, and the   runs, whose drivers are reset with ``rst_n``
          be running, so the source's flops can see                 APB master with ``presetn``.                    and ``presetn`` as specified and are checked
