@@ -11,6 +11,9 @@ placed four times.
 
 ![Placed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_placed.png)
 
+The RTL is frozen at commit `8f20c0b`: a later change to `rtl/` or `sim/`
+needs a reason from a report, a review or a failing test, named in its commit.
+
 The design is placed at both levels. It is not routed and not signed off.
 
 ## Targets and results
