@@ -908,7 +908,9 @@ module obf_tb;
   always @(posedge pclk) begin : apb_side
     if (presetn && pclk_edges_since_rise < 1000)
       pclk_edges_since_rise++;
-    if (checks_on && !finished && (!presetn || pclk_edges_since_rise < 3) && apb_pready !== 1'b0)
+    // The second edge after the rise still finds the APB side in reset, so
+    // apb_pready can first be seen high at the fourth edge.
+    if (checks_on && !finished && (!presetn || pclk_edges_since_rise < 4) && apb_pready !== 1'b0)
       fail("apb_pready is high while the APB side is in reset");
     if (checks_on && !presetn)
       check_apb_driver_idle();
