@@ -1540,6 +1540,7 @@ module obf_tb;
     // A full group with the marker, and a drain stopped by the slave
     queue_fill_marker();
     drain_backpressure();
+    credit_stall_sweep();
     quiesce();
     read_all_registers();
     drain_everything();
@@ -2451,6 +2452,28 @@ module obf_tb;
     wait_lanes_idle();
     wait_drains_idle();
     axi_settings(100, 100, 0, 0);
+  endtask
+
+  // Each bank's drain sequencer stands on its credits at local rows 1010 to
+  // 1018 in turn, with every row of the drain holding a sum. The slave holds
+  // wready low from the command on, so both staging memories (64 rows of
+  // each bank) and the four drain buffers fill, and a drain that starts at
+  // local row k stands at local row k + 68 for some hundred cycles.
+  task automatic credit_stall_sweep();
+    int first;
+    for (int stand = 1010; stand <= 1018; stand++) begin
+      first = 4 * (stand - 68);
+      quiesce();
+      if (model.pointer > first)
+        shrink_and_wait(TILE_ROWS - 1);
+      if (model.pointer < first)
+        shrink_and_wait(first - 1);
+      fill_rows(first, TILE_ROWS - 1);
+      quiesce();
+      wready_hold_until = core_cycle + 400;
+      push_shrink(TILE_ROWS - 1);
+      wait_drains_idle();
+    end
   endtask
 
   // A base or ID write against commands accepted from before its setup
