@@ -47,6 +47,31 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
+# Setup repair can take out the buffer behind an input port (shrink_valid
+# lost its own), but sign-off wants one at every port that switches. Each
+# such input gets a buffer again, kept from later repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set restored 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [$bterm getName]
+    set label [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell [env_or PORT_BUFFER BUFx2_ASAP7_75t_R] -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name ${label}_port_buffer -net_name ${label}_buffered
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    incr restored
+}
+puts "place: $restored input port buffers restored"
+
 # =============================================================================
 # Detailed placement
 # =============================================================================
