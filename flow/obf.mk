@@ -239,6 +239,15 @@ doc/images/obf_placed.png: $(TOP_DIR)/obf_placed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(TOP_DIR)/obf_routed.png: $(TOP_DIR)/6_final.def flow/obf/image.tcl
+	$(call run_stage,image_routed,env $(KIT_ENV) MACRO_LEFS="$(TOP_MACRO_LEF) $(abspath $(TOP_ROUTED_LEF))" \
+	    IN_DEF=$(ROOT)/$(TOP_DIR)/6_final.def OUT_IMAGE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(PIN_CPUS) openroad -no_init -no_splash -exit flow/obf/image.tcl)
+
+doc/images/obf_routed.png: $(TOP_DIR)/obf_routed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_place.odb flow/check_floorplan.py FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/check_floorplan.py --top-def $(TOP_DIR)/3_place.def --bank-def $(BANK_DIR)/3_2_place.def \
@@ -247,7 +256,7 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-final top-gds top-final-ir
+.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-final top-gds top-final-ir top-image-routed
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-ir:        $(TOP_DIR)/3_place_ir.txt
@@ -258,6 +267,7 @@ top-route:     $(TOP_DIR)/5_2_route.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-final-ir:  $(TOP_DIR)/6_final_ir.txt
+top-image-routed: doc/images/obf_routed.png
 
 floorplan: top-floorplan
 place:     top-place
