@@ -427,6 +427,7 @@ ci-flow: bank-place bank-check
 -include model/model.mk
 -include tests/traces/traces.mk
 -include tests/signoff.mk
+-include tests/flat/flat.mk
 
 # =============================================================================
 # Tests and CI
