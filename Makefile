@@ -430,6 +430,25 @@ ci-flow: bank-place bank-check
 -include tests/flat/flat.mk
 
 # =============================================================================
+# Sign-off
+# =============================================================================
+# Every level is rebuilt to GDS, the bank is signed off first, then the top on
+# the bank's routed views, then the project's own checks (signoff-own: scan
+# shift, four-state reset check, flat timing). Each run has a folder of its
+# own, since a run empties its folder.
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-bank signoff-top
+signoff-bank: bank-layout
+	$(SIGNOFF) run signoff/$(BANK).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(BANK)
+
+signoff-top: signoff-bank top-gds
+	$(SIGNOFF) run signoff/$(TOP).toml -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+
+signoff: signoff-top
+
+# =============================================================================
 # Tests and CI
 # =============================================================================
 # The README's test command is 'make ci'. Sign-off's function checks run on
@@ -486,6 +505,7 @@ help:
 	@echo "  make early            sign-off's early checks on the placed levels"
 	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
+	@echo "  make signoff          every level to GDS, sign-off of the bank then the top, own checks"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
