@@ -216,27 +216,36 @@ foreach check $checks {
 # Levels
 # =============================================================================
 # The worst slack at endpoints inside each bank copy and at the top's own
-# cells and ports, for comparison with each level's own sign-off.
+# cells and ports, for comparison with each level's own sign-off, and on the
+# paths that cross between the levels, which neither level times alone.
 
+set bank_cells {}
 set regions {}
-foreach copy $copies { dict set regions $copy [get_cells $copy/*] }
+foreach copy $copies {
+    set cells [get_cells $copy/*]
+    dict set regions $copy [list -to $cells]
+    lappend bank_cells {*}$cells
+}
 set top_cells {}
 foreach instance [get_cells *] {
     if {[get_full_name $instance] ni $copies} { lappend top_cells $instance }
 }
-dict set regions $top [concat $top_cells [all_outputs]]
+dict set regions $top [list -to [concat $top_cells [all_outputs]]]
+dict set regions $top>$bank [list -from [concat $top_cells [all_inputs]] -to $bank_cells]
+dict set regions $bank>$top [list -from $bank_cells -to [concat $top_cells [all_outputs]]]
 
 puts $out "== levels"
 foreach check $checks {
     set side [expr {$check eq "setup" ? "max" : "min"}]
-    dict for {region objects} $regions {
-        set ends [find_timing_paths -path_delay $side -to $objects -group_path_count 1 -sort_by_slack]
+    dict for {region filter} $regions {
+        set ends [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -sort_by_slack]
         if {![llength $ends]} {
-            puts $out [format "%-6s %-8s %8s" $check $region none]
+            puts $out [format "%-6s %-16s %9s" $check $region none]
             continue
         }
-        puts $out [format "%-6s %-8s %8.1f ps  %s" $check $region [sta::time_sta_ui [[lindex $ends 0] slack]] \
-            [get_full_name [[lindex $ends 0] pin]]]
+        set worst [lindex $ends 0]
+        puts $out [format "%-6s %-16s %9.1f ps  %s" $check $region [sta::time_sta_ui [$worst slack]] \
+            [get_full_name [$worst pin]]]
     }
 }
 
