@@ -128,6 +128,56 @@ stage = "layout"
 reason = "the chains are stitched after global placement, so the RTL ties the scan outputs to 0"
 
 # =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst"]
+reason = "beats are 32-byte aligned, bursts are at most 16 beats, and every burst is INCR of 32-byte beats, as the interface fixes them"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid"]
+reason = "the master issues one ID at a time and the interface leaves the response ID unchecked"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.reset_n_sync", "u_core_reset.stage"]
+reason = "the core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.reset_n_sync", "u_apb_reset.stage"]
+reason = "the APB reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.reset_n_sync"]
+reason = "the synchronized core reset, carried into pclk through a two-flop synchronizer as the APB side's view of the core's reset status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_q", "u_registers.acknowledge_q"]
+reason = "the four-phase register handshake: request and acknowledge are levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.held_address_q", "u_apb_slave.held_write_q", "u_apb_slave.held_write_data_q"]
+reason = "held from one pclk edge before the request rises until the acknowledge is seen low, and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data_q", "u_registers.response_error_q"]
+reason = "loaded one clk edge before the acknowledge rises and held until the request falls, and read in pclk only after the synchronized acknowledge"
+
+# =============================================================================
 # Macros
 # =============================================================================
 # The bank partition is taken by the views named above and by its routed
