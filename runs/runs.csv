@@ -22,3 +22,13 @@ route-2,0855d39,obf_bank,grt,24.9,0.0,11.9,0,-,-,-,-,make bank-route
 route-2,0855d39,obf_bank,route,37.9,0.0,10.0,0,0,-,-,-,make bank-route
 route-2,0855d39,obf_bank,eco,37.9,0.0,13.6,0,0,-,-,18903,make bank-eco
 route-2,0855d39,obf_bank,signoff,47.1,0.0,13.7,0,0,2799.1,0.565,18903,signoff run signoff/obf_bank.toml -j 8 --record
+top-route-1,acf2a86,obf,cts,54.8,0.0,1.2,-,-,-,-,-,make top-cts
+top-route-1,acf2a86,obf,grt,-2.0,-2.0,9.9,0,-,-,-,-,make top-route
+top-route-1,acf2a86,obf,route,29.3,0.0,10.6,0,389,-,-,-,make top-route
+top-route-2,112393a,obf,route,19.9,0.0,10.3,0,28,-,-,45806,make top-final
+top-route-3,18b2506,obf,route,91.9,0.0,9.4,0,28,-,-,36766,make top-final
+top-route-3,18b2506,obf,signoff,94.0,0.0,9.4,0,0,5452.0,0.423,36766,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6
+top-route-4,c903ff8,obf,cts,83.5,0.0,10.0,-,-,-,-,-,make top-cts
+top-route-4,c903ff8,obf,grt,21.5,0.0,10.8,0,-,-,-,-,make top-route
+top-route-4,c903ff8,obf,route,57.8,0.0,6.1,0,28,-,-,36394,make top-final
+top-route-4,c903ff8,obf,signoff,51.3,0.0,3.9,0,0,5425.6,0.423,36394,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6 --record

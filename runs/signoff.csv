@@ -1,4 +1,21 @@
 name,figure,value
+obf,bench_drain_rows_per_cycle,1.9845
+obf,bench_updates_per_cycle,2.8254
+obf,bench_workload_end_ns,24543.7
+obf,bench_workload_start_ns,2323.7
+obf,cell_area_um2,5425.63
+obf,core_area_um2,141746
+obf,die_area_um2,143477
+obf,excepted_endpoints,1138
+obf,exceptions,10
+obf,hold_slack_ns,0.003856
+obf,max_delays_ns,20
+obf,period_ns,1.111
+obf,power_mw,152.96
+obf,setup_slack_ns,0.051252
+obf,synth_cells,29102
+obf,timed_endpoints,31054
+obf,wire_length_um,521364
 obf_bank,bench_drain_rows_per_cycle,1.9845
 obf_bank,bench_updates_per_cycle,2.8254
 obf_bank,bench_workload_end_ns,24543.7
