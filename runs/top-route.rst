@@ -174,11 +174,13 @@ views as given, and flat timing across the levels was not run.
 4 Open and unchecked
 ====================
 
-Sign-off still fails ``structure`` (14 constant AXI4 outputs and the four
-unread ``m_axi_bid`` bits are not listed under ``[[allow]]``) and
-``crossings`` (3,253 crossings with no ``[[crossing]]`` entry). Both are
-entries of the configuration that the layout does not change, and they stand
-in ``signoff/pending``. With those rows a run of the two checks reads them as
-open, so the whole run would end SIGNOFF OPEN. The staging SRAMs have no layout in the kit and stay
-empty cells in the GDS. Their timing rests on a typical view only, so paths
-through them are estimates. Flat timing across the levels was not run.
+The whole run of run 4 failed ``structure`` (14 constant AXI4 outputs and
+the four unread ``m_axi_bid`` bits without ``[[allow]]`` entries) and
+``crossings`` (3,253 crossings without ``[[crossing]]`` entries). Both are
+entries of the configuration that the layout does not change. Commit
+``2f83604`` adds them, and a run of those two checks alone on the same
+layout then passed, so no row for them stands in ``signoff/pending``. No
+whole run was made after that commit. The staging SRAMs have no layout in
+the kit and stay empty cells in the GDS. Their timing rests on a typical
+view only, so paths through them are estimates. Flat timing across the
+levels was not run.
