@@ -9,49 +9,51 @@ The block is built in ASAP7 for 0.9 GHz at SS, 0.63 V, 100 C, in two levels:
 the top `obf` and the bank partition `obf_bank`, which is hardened once and
 placed four times.
 
-![Placed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_placed.png)
+![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
 The RTL is frozen at commit `8f20c0b`: a later change to `rtl/` or `sim/`
 needs a reason from a report, a review or a failing test, named in its commit.
 
-The design is placed at both levels. It is not routed and not signed off.
+Both levels are routed to GDS. The bank partition is signed off (SIGNOFF
+PASS). The top is not signed off yet: its last whole run failed only on two
+configuration entries, which have since been added and pass on their own
+(see below), and no whole run has passed since.
 
 ## Targets and results
 
-The figures below come from commit `398f5aa` (run `synthesis-derate` in
-`runs/runs.csv`, built from a clean clone with `make ci`), unless a row names
-another. Timing is at the slow corner on placement estimates with ideal
-clocks, and the SRAMs have a typical view only, so every timing figure is an
-estimate.
+Each figure names its run; `runs/runs.csv` holds the table of runs and
+`runs/` a record of each. Timing and power through the SRAMs rest on their
+typical-only views, so those paths are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, bank | 1.111 ns, WNS >= 0 | +40 ps, TNS 0 (placed) | `make bank-place` |
-| Core clock, top | 1.111 ns, WNS >= 0 | +69 ps, TNS 0 (placed, bank by its abstract) | `make top-place` |
-| Hold at FF | >= 0 | +2.7 ps in the bank with ideal clocks; not yet with a clock tree | `make bank-place` |
-| Sustained updates | >= 2.0 a cycle | 2.8254 | workload run of the testbench |
-| Drain rate | >= 1.0 row a cycle | 1.9845 | drain_rate run of the testbench |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-2, `0855d39` |
+| Sign-off, top | SIGNOFF PASS | FAIL on structure and crossings only; both pass with the entries of `2f83604` | top-route run 4, `c903ff8`; `--only structure,crossings` at `2f83604` |
+| Core clock setup, bank | >= 0 at SS, 1.111 ns | +47.1 ps | route-2 sign-off, `0855d39` |
+| Core clock setup, top | >= 0 at SS | +51.3 ps | top-route run 4 sign-off, `c903ff8` |
+| Hold at FF | >= 0 | bank +13.7 ps, top +3.9 ps | the same sign-off runs |
+| Flat timing across both levels | >= 0 | setup +38.7 ps, hold +5.8 ps (func); shift +384.1 and +5.8 ps | `make flat-timing`, `31c3eaf` |
+| Clock slew at registers | <= 60 ps (typical) | bank 25.8 ps, top 24.9 ps | the same sign-off runs |
+| Static IR drop | bank <= 1%, top <= 2% a rail | bank 0.23%, top 1.59% | the same sign-off runs |
+| DRC, LVS, routing | no violation | 0 at both levels | the same sign-off runs |
+| Sustained updates | >= 2.0 a cycle | 2.8254 | workload run of the testbench, CI at `31c3eaf` |
+| Drain rate | >= 1.0 row a cycle | 1.9845 | drain_rate run of the testbench, CI at `31c3eaf` |
 | Latency, lane port to SRAM write | <= 12 edges | 11 | `make latency` |
-| SLVT share | <= 32% of cells | bank 4.6%, top 2.2% (synthesis) | `make bank-synth`, `make top-synth` |
-| Bank utilization at the start | 53% | 53% at the floorplan, 54.8% placed | `make bank-place` |
+| SLVT share | <= 32% of cells | bank 0.4% routed, top 2.2% synthesized | route-2; synthesis-derate, `398f5aa` |
+| Bank utilization at the start | 53% | 53% at the floorplan | `make bank-floorplan` |
 | Channels between partitions | <= 12 um | 10.78 and 10.82 um | `make top-check` |
-| Outline | L, 2:1, northeast quarter removed | 535.68 x 267.84 um, L area 107,607 um2 | `runs/obf_floorplan.rst` (commit `3ec15f0`) |
+| Outline | L, 2:1, northeast quarter removed | 535.68 x 267.84 um box (143,477 um2), L 107,607 um2 | top-route run 4 sign-off |
 | Pin edges, macro orientation, layers, scan | as specified | 49 of 49 checks pass | `make top-check` |
-| Static IR drop, top | <= 2% a rail | 1.16% VDD, 1.26% VSS (estimate from the flow, not sign-off) | `runs/obf_floorplan.rst` |
-| Static IR drop, bank | <= 1% a rail | not measured | |
-| Cells, bank | 26,000 planned | 16,953 after synthesis, 18,013 placed | `make bank-synth` |
-| Cells, top | 14,000 planned | 29,102 after synthesis (banks apart) | `make top-synth` |
-| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops | `make top-check` |
-| Constraints | the specification's | sign-off early checks pass at both levels | `make early` |
-| Equivalence | placed bank netlist equals RTL | proved | `make equivalence` |
-| DRC, LVS, routing, sign-off | SIGNOFF PASS | not run | |
+| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | `make scan-check` |
+| Control outputs after reset | never unknown | none unknown in 3,570 samples | `make xcheck` |
+| Cells | 26,000 a bank, 14,000 at the top | bank 18,903, top 36,394 (placed), 96,804 in all | the same sign-off runs |
 | Functional ECO | change order | not started | |
 
 ## What is open
 
-- Clock trees, routing, GDS and the full `signoff run` of both levels have not
-  been run, so nothing is signed off.
-- Hold is judged only with ideal clocks.
+- The top's whole sign-off has to pass once with the new entries.
+- Hold at the top is thin (+3.9 ps at FF, +5.8 ps flat).
+- The change order (ECO revision) is not started.
 - The top is about twice its planned cell count. Its registers are set by the
   planned queues and buffers (about 7,000), and the kit's flops have only an
   inverted output, which adds an inverter behind most of them. The bank is a
@@ -59,11 +61,15 @@ estimate.
   that a 12-bit row index can address.
 - The locked limits give 52,000 cells for the bank and 28,000 for the top,
   twice the specification's 26,000 and 14,000 (`signoff/pending`).
-- Own scripts still to be written: flat timing across the levels, the scan
-  shift simulation through every chain, and the four-state simulation that
-  no control output is unknown after reset.
-- Surviving mutants of the last CI run are listed in `runs/` and wait for
-  better tests.
+- The bank's `drain_row` output is read by nothing at the top, so its ten
+  flops in each bank serve no function (found by a surviving mutant,
+  `runs/mutants.rst`). The RTL is frozen, so it stays until a change is made
+  for a reason of its own.
+- Three mutants survive, none visible at the ports under the interface's
+  rules (`runs/mutants.rst`). The drain rate has about 0.65 rows a cycle of
+  margin that no limit holds.
+- The kit ships no layout for the SRAMs, so they are empty cells in the GDS
+  and black boxes to LVS.
 
 ## Use
 
@@ -76,8 +82,13 @@ at the top) on both levels, the latency check, the comparison of every
 testbench run's port traces with the loop-closure reference (`make traces`),
 both levels through placement with the flow and floorplan checks, the
 equivalence proof of the placed bank, and sign-off's early checks of both
-levels. It takes about 15 minutes on 8 threads. `make help` lists the stages,
-and `make model` runs the protocol models (outside CI).
+levels. It takes about 15 minutes on 8 threads.
+
+`make signoff` rebuilds both levels to GDS and runs the sign-off command on
+the bank, then on the top with the bank's routed views, then the project's
+own checks (scan shift through every chain, the four-state reset check and
+flat timing). It runs outside CI and takes about an hour. `make help` lists
+the stages, and `make model` runs the protocol models (outside CI).
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, the four tools named in `tools/README.rst` (synthesis, place and
