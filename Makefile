@@ -446,7 +446,14 @@ signoff-bank: bank-layout
 signoff-top: signoff-bank top-gds
 	$(SIGNOFF) run signoff/$(TOP).toml -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
 
-signoff: signoff-top
+# The levels' static drops add, and their sum is held to 3% a rail.
+.PHONY: ir-sum
+ir-sum: signoff-top
+	$(PYTHON) tests/ir/ir_sum.py --limit 3.0 $(BUILD)/signoff/$(BANK)/report.json $(BUILD)/signoff/$(TOP)/report.json
+
+signoff-own: latency
+
+signoff: signoff-top ir-sum
 
 # =============================================================================
 # Tests and CI

@@ -153,3 +153,23 @@ With ``SI`` open, chain 8 showed X at ``scan_out`` in all 1,888 cycles, so the
 simulation fails it as well as the trace. With ``SE`` held at 0 the trace
 passes and only the shift finds the fault, since that flop then captures its
 functional input.
+
+Static drop over both levels
+============================
+
+``tests/ir/ir_sum.py`` adds the static drop of the two levels' sign-off runs
+and holds the sum to 3% a rail, since the top feeds each partition's supply
+pins and the drops add. ``make signoff`` runs it after both sign-off runs
+(target ``ir-sum``). On the whole runs of the bank at ``0855d39`` and of the
+top at ``c903ff8`` it read the following.
+
+::
+
+    ir-sum: 0.231% from build/signoff/obf_bank_full/report.json
+    ir-sum: 1.590% from build/signoff/obf_full/report.json
+    ir-sum: 1.821% in all, limit 3.0%
+    ir-sum: PASS
+
+With ``--limit 1.5`` it printed FAIL and exited 1, and with a missing report
+it exited 1 with "cannot read". A report whose ``ir`` check did not pass, or
+that gives no ``ir_drop_pct`` figure, also fails.
