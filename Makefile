@@ -513,6 +513,8 @@ help:
 	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
 	@echo "  make signoff          every level to GDS, sign-off of the bank then the top, own checks"
+	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
+	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"
