@@ -684,7 +684,11 @@ At the first top placement the static drop from the bumps read 1.16% on VDD
 and 1.26% on VSS (``make top-ir``, commit ``3ec15f0``), with 30 mW for each
 bank and an input activity of 0.1, both estimates. Packing the M8 and M9
 straps to a 6.48 um pitch brought it down from 3.1%, because those two layers
-carried most of the drop. The bank's own drop has not been computed yet.
+carried most of the drop. The core straps keep 1 um off every bank, because
+the grid generator otherwise placed via arrays that broke the V6 cut spacing
+along the banks' edges. On the routed layouts sign-off read 0.23% in the bank
+(run route-2, ``0855d39``) and 1.59% at the top (run top-route-4,
+``c903ff8``), 1.82% in all, which ``make signoff`` holds to 3%.
 
 9 Timing budget
 ===============
@@ -886,21 +890,23 @@ listed below with the command and commit of each.
    ================================  =========  ==========  ==================================================
    Figure                            Value      Limit       Command, commit
    ================================  =========  ==========  ==================================================
-   updates_per_cycle                 2.8254     >= 2.0      ``signoff run signoff/obf.toml --only
-                                                            design,bench``, ``e5132ef``
+   updates_per_cycle                 2.8254     >= 2.0      ``make ci``, ``31c3eaf``
    drain_rows_per_cycle              1.9845     >= 1.0      the same run
-   Lane port to SRAM write           11 edges   <= 12       ``make latency``, ``e5132ef``
-   Port traces, 12 runs              equal      equal       ``make traces``, ``e5132ef``
-   Bank setup WNS at placement (SS)  +62.0 ps   >= 0        ``make snapshot RUN=ingress-write``, ``9b36eaa``
-   Top setup WNS at placement (SS)   +68.6 ps   >= 0        ``make top-check top-ir top-image``, ``3ec15f0``
-   Top static drop, VDD and VSS      1.16%,     2%          ``make top-ir``, ``3ec15f0`` (estimate)
-                                     1.26%
+   Lane port to SRAM write           11 edges   <= 12       ``make latency``, ``31c3eaf``
+   Port traces, 12 runs              equal      equal       ``make traces``, ``31c3eaf``
+   Bank sign-off                     PASS       PASS        run route-2, ``0855d39``
+   Bank setup and hold               +47.1 ps,  >= 0        the same run
+                                     +13.7 ps
+   Top setup and hold                +51.3 ps,  >= 0        run top-route-4, ``c903ff8``
+                                     +3.9 ps
+   Flat setup and hold               +38.7 ps,  >= 0        ``make flat-timing``, ``31c3eaf``
+                                     +5.8 ps
+   Static drop, bank and top         0.23%,     1%, 2%      runs route-2 and top-route-4
+                                     1.59%
    ================================  =========  ==========  ==================================================
 
-All twelve testbench runs pass on the RTL at ``e5132ef``. The bank's placed
-netlist was proved equal to its RTL in the runs first-placement and
-adder-restructure. Not yet run are the clock tree, routing, extraction, hold
-with propagated clocks, the ``shift`` mode's timing, gate-level simulation,
-the bank's static drop, DRC and LVS, the scan shift simulation and the change
-order. Every timing figure above rests on ideal clocks and the SRAMs' typical
-views, and is an estimate until the routed sign-off runs.
+The bank passed its whole sign-off. The top's whole run failed only the
+structure and crossings checks, for want of configuration entries that were
+then added and passed on their own. The change order is not yet built. Timing
+through the SRAMs rests on their typical views, and those paths are
+estimates.
