@@ -196,28 +196,32 @@ builds today, from a clean checkout into the build folder.
 .. table:: Hand-off views
 
    ========  ===================================================  ====================================
-   View      Contents                                             Built today
+   View      Contents                                             Target, file in the build folder
    ========  ===================================================  ====================================
-   GDS       merged layout of ``obf`` with its four banks         not yet
-   LEF       abstract of ``obf``: L outline, pins, obstructions   the bank's alone
-             on M1 to M7, supply pins on M9                       (``make bank-abstract``)
-   Liberty   timing model of ``obf`` at the SS, TT and FF         the bank's three views alone
-             corners in ``func``                                  (``make bank-abstract``)
-   Netlist   Verilog of the routed ``obf`` and ``obf_bank``       placed bank (``make bank-place``)
-   SPEF      parasitics of each level at each corner              not yet
-   SDC       constraints of ``func`` and ``shift``                one file a level, in the repository
+   GDS       merged layout of ``obf`` with its four banks         ``make top-gds``, ``obf/6_final.gds``
+   LEF       abstract of ``obf``: pins, obstructions on M1 to     ``make top-views``, ``obf/views/``
+             M7                                                   ``obf.lef``
+   Liberty   timing model of ``obf`` at SS, TT and FF in          ``make top-views``,
+             ``func``, one corner a session                       ``obf/views/obf_{slow,typ,fast}.lib``
+   Netlist   Verilog of the routed ``obf`` and ``obf_bank``       ``make top-final``, ``obf/6_final.v``
+                                                                  and ``obf_bank/6_final.v``
+   SPEF      parasitics of each level                             ``obf/6_final.spef``,
+                                                                  ``obf_bank/6_final.spef``
+   SDC       constraints of ``func`` and ``shift``                ``constraints/``, one file a level
    ========  ===================================================  ====================================
 
-No make target yet builds the views of ``obf``, the change-order revision or
-a full sign-off run. The flow reaches placement at both levels.
+``make views`` builds them all for the base revision. The LEF gives the
+bounding box of the L as its size and does not yet describe the notch, so the
+tile must keep the index-fetch unit's area clear by the floorplan of this
+document rather than by the LEF. No view of the change-order revision exists
+yet.
 
 9 Status
 ========
 
-The RTL, the testbench, the constraints of both modes and the flow through
-placement of both levels are written and run. Every testbench run passes, and
-the measured figures are given in the specification, section 12. Clock tree,
-routing and a full sign-off run have not been made, so no view of ``obf``
-exists. The insertion delay, the pin positions, the bump positions, the power
-and the drop will be given once the first routed revision is built. The change
-order awaits the customer's approval.
+The RTL, the testbench, the constraints of both modes and the flow to GDS of
+both levels are written and run. The bank partition has passed its whole
+sign-off. The top has been routed and signed off but for two configuration
+entries that were added afterwards. The measured figures are given in the
+specification, section 12. The change order awaits the customer's approval
+and is not yet built.

@@ -272,3 +272,31 @@ top-image-routed: doc/images/obf_routed.png
 floorplan: top-floorplan
 place:     top-place
 ci-flow:   top-check
+
+# =============================================================================
+# Hand-off views of the top
+# =============================================================================
+# LEF and one timing view a corner from the routed top, each corner in a
+# session of its own, from the constraints without the port driver.
+
+TOP_VIEW_DIR = $(TOP_DIR)/views
+
+$(TOP_DIR)/abstract.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/abstract.tcl flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_slow,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS=slow SDC_FILE=$(ROOT)/$(TOP_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(TOP_DIR)/6_final.odb OUT_LEF=$(ROOT)/$@ \
+	    OUT_LIB=$(ROOT)/$(@D)/$(TOP)_slow.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,views_typ,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS=typ SDC_FILE=$(ROOT)/$(TOP_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(TOP_DIR)/6_final.odb \
+	    OUT_LIB=$(ROOT)/$(@D)/$(TOP)_typ.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+	$(call run_stage,views_fast,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS=fast SDC_FILE=$(ROOT)/$(TOP_DIR)/abstract.sdc \
+	    CLOCK_TREE_BUILT=1 IN_DB=$(ROOT)/$(TOP_DIR)/6_final.odb \
+	    OUT_LIB=$(ROOT)/$(@D)/$(TOP)_fast.lib $(PIN_CPUS) $(PNR_CMD) flow/abstract.tcl)
+
+.PHONY: top-views views
+top-views: $(TOP_VIEW_DIR)/$(TOP).lef
+views:     top-gds top-views bank-layout
