@@ -220,8 +220,7 @@ yet.
 ========
 
 The RTL, the testbench, the constraints of both modes and the flow to GDS of
-both levels are written and run. The bank partition has passed its whole
-sign-off. The top has been routed and signed off but for two configuration
-entries that were added afterwards. The measured figures are given in the
+both levels are written and run. Both levels have passed their whole
+sign-off. The measured figures are given in the
 specification, section 12. The change order awaits the customer's approval
 and is not yet built.

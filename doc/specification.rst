@@ -905,8 +905,8 @@ listed below with the command and commit of each.
                                      1.59%
    ================================  =========  ==========  ==================================================
 
-The bank passed its whole sign-off. The top's whole run failed only the
-structure and crossings checks, for want of configuration entries that were
-then added and passed on their own. The change order is not yet built. Timing
+Both levels passed their whole sign-off (the bank in run route-2 at
+``0855d39``, the top in run top-signoff with the configuration of
+``2f83604`` on the layout of ``c903ff8``). The change order is not yet built. Timing
 through the SRAMs rests on their typical views, and those paths are
 estimates.

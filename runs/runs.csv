@@ -33,3 +33,4 @@ top-route-4,c903ff8,obf,grt,21.5,0.0,10.8,0,-,-,-,-,make top-route
 top-route-4,c903ff8,obf,route,57.8,0.0,6.1,0,28,-,-,36394,make top-final
 top-route-4,c903ff8,obf,signoff,51.3,0.0,3.9,0,0,5425.6,0.423,36394,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6 --record
 flat-timing,31c3eaf,obf with obf_bank,flat,38.7,0.0,5.8,-,-,-,-,-,make flat-timing
+top-signoff,2f83604,obf,signoff,51.3,0.0,3.9,0,0,5425.6,0.423,36394,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6

@@ -14,10 +14,9 @@ placed four times.
 The RTL is frozen at commit `8f20c0b`: a later change to `rtl/` or `sim/`
 needs a reason from a report, a review or a failing test, named in its commit.
 
-Both levels are routed to GDS. The bank partition is signed off (SIGNOFF
-PASS). The top is not signed off yet: its last whole run failed only on two
-configuration entries, which have since been added and pass on their own
-(see below), and no whole run has passed since.
+Both levels are routed to GDS and signed off: the installed `signoff`
+command gave SIGNOFF PASS on the bank partition and on the top. The change
+order (ECO revision) is not built yet.
 
 ## Targets and results
 
@@ -28,7 +27,7 @@ typical-only views, so those paths are estimates.
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-2, `0855d39` |
-| Sign-off, top | SIGNOFF PASS | FAIL on structure and crossings only; both pass with the entries of `2f83604` | top-route run 4, `c903ff8`; `--only structure,crossings` at `2f83604` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff, configuration `2f83604`, layout of top-route run 4 (`c903ff8`); `runs/top-signoff-pass.txt` |
 | Core clock setup, bank | >= 0 at SS, 1.111 ns | +47.1 ps | route-2 sign-off, `0855d39` |
 | Core clock setup, top | >= 0 at SS | +51.3 ps | top-route run 4 sign-off, `c903ff8` |
 | Hold at FF | >= 0 | bank +13.7 ps, top +3.9 ps | the same sign-off runs |
@@ -51,7 +50,6 @@ typical-only views, so those paths are estimates.
 
 ## What is open
 
-- The top's whole sign-off has to pass once with the new entries.
 - Hold at the top is thin (+3.9 ps at FF, +5.8 ps flat).
 - The change order (ECO revision) is not started.
 - The top is about twice its planned cell count. Its registers are set by the
