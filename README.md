@@ -14,9 +14,11 @@ placed four times.
 The RTL is frozen at commit `8f20c0b`: a later change to `rtl/` or `sim/`
 needs a reason from a report, a review or a failing test, named in its commit.
 
-Both levels are routed to GDS and signed off: the installed `signoff`
-command gave SIGNOFF PASS on the bank partition and on the top. The change
-order (ECO revision) is not built yet.
+Both levels are routed to GDS, and the installed `signoff` command gave
+SIGNOFF PASS on the bank partition and on the top, each in a whole run of its
+own, and the project's own checks passed on those layouts. `make signoff` has
+not yet been run as one run from a clean checkout, which is what signs the
+design off. The change order (ECO revision) is not built yet.
 
 ## Targets and results
 
@@ -50,6 +52,8 @@ typical-only views, so those paths are estimates.
 
 ## What is open
 
+- One `make signoff` run from a clean checkout, which rebuilds every level
+  and signs both off in one go.
 - Hold at the top is thin (+3.9 ps at FF, +5.8 ps flat).
 - The change order (ECO revision) is not started.
 - The top is about twice its planned cell count. Its registers are set by the
