@@ -11,3 +11,6 @@ sim_run           = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SI
 
 # Netlists run on the kit's cell models without their timing blocks.
 SIM_NETLIST_OPTS  = -nospecify
+
+# Elaboration only, for checks of parameters
+SIM_ELAB          = $(SIM_EXE) elab
