@@ -67,3 +67,9 @@ min = 2.0
 [[goal]]
 figure = "bench_drain_rows_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: the L's bounding box at 53% bank utilization
+# (535.68 x 267.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 143480

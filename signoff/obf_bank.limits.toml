@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the bank at 53% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 12830
