@@ -66,7 +66,7 @@ set in_max    [expr {round($in_share  * $clk_period)}]
 set out_max   [expr {round($out_share * $clk_period)}]
 
 set bank_inputs  [get_ports {rst_n in_valid in_marker in_row* in_data* drain_credit}]
-set bank_outputs [get_ports {in_credit drain_valid drain_row* drain_data*}]
+set bank_outputs [get_ports {in_credit drain_valid drain_data*}]
 
 set_input_delay  {*}$outside -max $in_max  $bank_inputs
 set_input_delay  {*}$outside -min 0        $bank_inputs

@@ -133,7 +133,7 @@ proc port_names {patterns} {
 }
 
 set ingress_pins [port_names {in_valid in_marker in_row* in_data* in_credit}]
-set drain_pins   [port_names {drain_credit drain_valid drain_row* drain_data*}]
+set drain_pins   [port_names {drain_credit drain_valid drain_data*}]
 set other_pins   [port_names {clk rst_n scan_en scan_in* scan_out*}]
 
 # A group that outgrows its half of the column spreads outwards, over the SRAMs.

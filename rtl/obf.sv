@@ -60,6 +60,13 @@ module obf
   output logic [SCAN_CHAINS-1:0]            scan_out
 );
 
+  // Elaboration check: the row map addresses four macros of 256 rows a bank
+  // and 12-bit rows over four banks, so 1,024 rows a bank is the only size
+  // that the RTL supports (design review, finding R9).
+  if (ROWS_PER_BANK != 1024) begin : g_rows_per_bank_check
+    $fatal(1, "obf: ROWS_PER_BANK is %0d; the row map supports 1024 only", ROWS_PER_BANK);
+  end
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -148,9 +155,6 @@ module obf
   // ==========================================================================
 
   logic [BANKS-1:0]                 drain_valid;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [BANKS*LOCAL_ROW_BITS-1:0]  drain_row;
-  // verilator lint_on UNUSEDSIGNAL
   logic [BANKS*DATA_BITS-1:0]       drain_data;
   logic [BANKS-1:0]                 drain_credit;
 
@@ -166,7 +170,6 @@ module obf
     .in_data      (in_data[0*DATA_BITS +: DATA_BITS]),
     .in_credit    (in_credit[0]),
     .drain_valid  (drain_valid[0]),
-    .drain_row    (drain_row[0*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]),
     .drain_data   (drain_data[0*DATA_BITS +: DATA_BITS]),
     .drain_credit (drain_credit[0])
   );
@@ -183,7 +186,6 @@ module obf
     .in_data      (in_data[1*DATA_BITS +: DATA_BITS]),
     .in_credit    (in_credit[1]),
     .drain_valid  (drain_valid[1]),
-    .drain_row    (drain_row[1*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]),
     .drain_data   (drain_data[1*DATA_BITS +: DATA_BITS]),
     .drain_credit (drain_credit[1])
   );
@@ -200,7 +202,6 @@ module obf
     .in_data      (in_data[2*DATA_BITS +: DATA_BITS]),
     .in_credit    (in_credit[2]),
     .drain_valid  (drain_valid[2]),
-    .drain_row    (drain_row[2*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]),
     .drain_data   (drain_data[2*DATA_BITS +: DATA_BITS]),
     .drain_credit (drain_credit[2])
   );
@@ -217,7 +218,6 @@ module obf
     .in_data      (in_data[3*DATA_BITS +: DATA_BITS]),
     .in_credit    (in_credit[3]),
     .drain_valid  (drain_valid[3]),
-    .drain_row    (drain_row[3*LOCAL_ROW_BITS +: LOCAL_ROW_BITS]),
     .drain_data   (drain_data[3*DATA_BITS +: DATA_BITS]),
     .drain_credit (drain_credit[3])
   );

@@ -18,12 +18,18 @@ module obf_bank
   input  logic [DATA_BITS-1:0]      in_data,
   output logic                      in_credit,
   output logic                      drain_valid,
-  output logic [LOCAL_ROW_BITS-1:0] drain_row,
   output logic [DATA_BITS-1:0]      drain_data,
   input  logic                      drain_credit
 );
 
   localparam int ADDRESS_BITS = $clog2(MACRO_ROWS);
+
+  // Elaboration check: the row map addresses four macros of 256 rows a bank
+  // and 12-bit rows over four banks, so 1,024 rows a bank is the only size
+  // that the RTL supports (design review, finding R9).
+  if (ROWS_PER_BANK != 1024) begin : g_rows_per_bank_check
+    $fatal(1, "obf_bank: ROWS_PER_BANK is %0d; the row map supports 1024 only", ROWS_PER_BANK);
+  end
 
   logic                                reset_n;
   logic                                d_valid;
@@ -157,7 +163,6 @@ module obf_bank
     .memory_write_data (memory_write_data),
     .memory_read_data  (memory_read_data),
     .drain_valid       (drain_valid),
-    .drain_row         (drain_row),
     .drain_data        (drain_data)
   );
 

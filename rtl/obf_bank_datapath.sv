@@ -43,7 +43,6 @@ module obf_bank_datapath
 
   // Drain output
   output logic                                       drain_valid,
-  output logic [LOCAL_ROW_BITS-1:0]                  drain_row,
   output logic [DATA_BITS-1:0]                       drain_data
 );
 
@@ -160,7 +159,6 @@ module obf_bank_datapath
 
   always_ff @(posedge clk) begin
     if (m_valid && m_drain) begin
-      drain_row  <= m_row;
       drain_data <= addend;
     end
   end

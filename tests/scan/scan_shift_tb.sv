@@ -82,7 +82,6 @@ module scan_shift_tb;
     .in_data      ('0),
     .in_credit    (),
     .drain_valid  (),
-    .drain_row    (),
     .drain_data   (),
     .drain_credit (1'b0)
   );
