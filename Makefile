@@ -428,6 +428,7 @@ ci-flow: bank-place bank-check
 -include tests/traces/traces.mk
 -include tests/signoff.mk
 -include tests/flat/flat.mk
+-include tests/elab/elab.mk
 
 # =============================================================================
 # Sign-off
@@ -475,7 +476,7 @@ ci-function:
 latency:
 	tests/latency/run_latency.sh
 
-ci: ci-function latency traces ci-flow equivalence early
+ci: ci-function latency rows-check traces ci-flow equivalence early
 	@echo "ci: all checks passed"
 
 # =============================================================================
@@ -511,6 +512,7 @@ help:
 	@echo "  make equivalence-fault   the proof must refuse a netlist with one gate changed"
 	@echo "  make early            sign-off's early checks on the placed levels"
 	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
+	@echo "  make rows-check       the RTL must refuse 768 rows a bank (rows-check-fault: and 1024 must fail it)"
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
 	@echo "  make signoff          every level to GDS, sign-off of the bank then the top, own checks"
 	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
