@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : timing repair on the routed bank
+# eco.tcl : timing repair on a routed level
 # =============================================================================
 
 set ::clock_tree_built 1

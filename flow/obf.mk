@@ -194,13 +194,27 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.hash
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/detail_route.tcl)
 	@cat $(TOP_DIR)/reports/5_2_route_summary.txt
 
+# Hold repair on the extracted wires of the routed top. Detailed routing took
+# up to 4 ps off the hold that repair before it had left (run top-route-4).
+# Its margin is half the tree's, because at 10 ps it added 840 buffers for
+# paths between 8.7 and 10 ps.
+TOP_ECO_HOLD_MARGIN = 5
+
+$(TOP_DIR)/5_3_eco.hash: $(TOP_DIR)/5_2_route.odb FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_TOP_LATE_HOOKS) flow/eco.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV) $(TOP_ECO_HOLD_MARGIN))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.hash
+	$(call run_stage,5_3_eco,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) IN_DB=$(ROOT)/$(TOP_DIR)/5_2_route.odb \
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/eco.tcl)
+	@cat $(TOP_DIR)/reports/5_3_eco_summary.txt
+
 # Final database, DEF, netlist and parasitics, timed at every corner
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_2_route.odb FORCE
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
 	$(call run_stage,6_final,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS="slow typ fast" \
-	    IN_DB=$(ROOT)/$(TOP_DIR)/5_2_route.odb OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
+	    IN_DB=$(ROOT)/$(TOP_DIR)/5_3_eco.odb OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
 	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(TOP_SRAM) $(BANK) --max-slvt $(MAX_SLVT_PCT) | tee $(TOP_DIR)/reports/6_final.cells
 	@cat $(TOP_DIR)/reports/6_final_summary.txt
 
@@ -256,7 +270,7 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_p
 	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-final top-gds top-final-ir top-image-routed
+.PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-eco top-final top-gds top-final-ir top-image-routed
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-ir:        $(TOP_DIR)/3_place_ir.txt
@@ -264,6 +278,7 @@ top-image:     doc/images/obf_placed.png
 top-check:     $(TOP_DIR)/reports/check_floorplan.rpt
 top-cts:       $(TOP_DIR)/4_cts.odb
 top-route:     $(TOP_DIR)/5_2_route.odb
+top-eco:       $(TOP_DIR)/5_3_eco.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-final-ir:  $(TOP_DIR)/6_final_ir.txt
@@ -300,3 +315,25 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/
 .PHONY: top-views views
 top-views: $(TOP_VIEW_DIR)/$(TOP).lef
 views:     top-gds top-views bank-layout
+
+# =============================================================================
+# Worst paths of the routed top
+# =============================================================================
+# Hold at the fast corner and setup at the slow one, each corner in a session
+# of its own, overall and at the banks' pins, with the units that each path
+# crosses.
+
+TOP_PATHS_DB   ?= $(TOP_DIR)/6_final.odb
+TOP_PATHS_SPEF ?= $(TOP_DIR)/6_final.spef
+TOP_PATHS_DIR  ?= $(TOP_DIR)/reports
+
+.PHONY: top-paths
+top-paths:
+	@mkdir -p $(TOP_PATHS_DIR)
+	$(call run_stage,paths_hold,env $(TOP_LATE_ENV) CORNERS=fast PATH_SIDE=min PATH_COUNT=5 \
+	    IN_DB=$(abspath $(TOP_PATHS_DB)) IN_SPEF=$(abspath $(TOP_PATHS_SPEF)) \
+	    OUT_REPORT=$(abspath $(TOP_PATHS_DIR))/paths_hold.rpt $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
+	$(call run_stage,paths_setup,env $(TOP_LATE_ENV) CORNERS=slow PATH_SIDE=max PATH_COUNT=10 \
+	    IN_DB=$(abspath $(TOP_PATHS_DB)) IN_SPEF=$(abspath $(TOP_PATHS_SPEF)) \
+	    OUT_REPORT=$(abspath $(TOP_PATHS_DIR))/paths_setup.rpt $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
+	@cat $(TOP_PATHS_DIR)/paths_hold.rpt $(TOP_PATHS_DIR)/paths_setup.rpt
