@@ -24,6 +24,7 @@ FLAT_COPIES       ?= u_bank0 u_bank1 u_bank2 u_bank3
 FLAT_BANK_SPEFS   ?= $(foreach copy,$(FLAT_COPIES),$(copy)=$(FLAT_BANK_SPEF))
 FLAT_SDC          ?= $(TOP_SDC)
 FLAT_MACRO_LIBS    = $(BANK_MACRO_LIB) $(TOP_MACRO_LIB)
+FLAT_TYPICAL_ONLY ?= $(BANK_SRAM) $(TOP_SRAM)
 
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_SCRIPT) $(FLAT_SRC)/flat.mk \
               $(wildcard $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_SDC))
@@ -52,7 +53,7 @@ define flat_session
 	@env FLAT_MODE=$(call flat_mode,$(2)) FLAT_CORNER=$(call flat_corner,$(2)) \
 	    FLAT_CHECKS="$(FLAT_CHECKS_$(call flat_corner,$(2)))" FLAT_REPORT=$(1) FLAT_PATHS=$(FLAT_PATHS) \
 	    FLAT_TOP=$(TOP) FLAT_BANK=$(BANK) FLAT_LIB_FILES="$(FLAT_LIBS_$(call flat_corner,$(2)))" \
-	    FLAT_MACRO_LIB_FILES="$(FLAT_MACRO_LIBS)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    FLAT_MACRO_LIB_FILES="$(FLAT_MACRO_LIBS)" FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	    FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEFS="$(4)" \
 	    FLAT_SDC=$(3) $(PIN_CPUS) timeout $(FLAT_TIMEOUT_S) \
 	    $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) \
@@ -85,8 +86,11 @@ section == "summary"            { fail("unparsed summary line: " $$0); next }
 /^spef: .* warnings [1-9]/      { fail("SPEF of " $$2 " read with warnings") }
 /slack \((MET|VIOLATED)\)/      { slacks[section]++ }
 /^flat: done$$/                 { done = 1 }
+/^derate: /                     { derated[$$2] = 1 }
 END {
     if (!done) fail("report ends early")
+    count = split(typical, masters, " ")
+    for (i = 1; i <= count; i++) if (!(masters[i] in derated)) fail("typical-only macro " masters[i] " not derated")
     count = split("summary levels annotation unconstrained", sections, " ")
     for (i = 1; i <= count; i++) if (!(sections[i] in seen)) fail("no section " sections[i])
     if (need("spef_warnings") && value["spef_warnings"] > 0) fail(value["spef_warnings"] " SPEF warnings")
@@ -114,7 +118,7 @@ export FLAT_JUDGE_AWK
 FLAT_HEADER = printf '%-6s %-6s %-6s %9s %9s %10s %13s %11s\n' mode corner check wns_ps tns_ps violators unconstrained unannotated
 
 # $(call flat_judge,REPORT,RUN)
-flat_judge = awk -v run=$(2) -v checks="$(FLAT_CHECKS_$(call flat_corner,$(2)))" "$$FLAT_JUDGE_AWK" $(1)
+flat_judge = awk -v run=$(2) -v typical="$(FLAT_TYPICAL_ONLY)" -v checks="$(FLAT_CHECKS_$(call flat_corner,$(2)))" "$$FLAT_JUDGE_AWK" $(1)
 
 # =============================================================================
 # Targets

@@ -134,6 +134,17 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts $out "sdc: $sdc"
 
+# The SRAMs of both levels have a typical view only. Each level's own
+# constraints derate them by 10%, and the top's SDC knows only its own, so
+# every typical-only macro is derated here alike.
+foreach master [setting FLAT_TYPICAL_ONLY] {
+    set cells [get_lib_cells -quiet */$master]
+    if {![llength $cells]} { error "flat: no library cell $master to derate" }
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late  1.10 -cell_delay $cells
+    puts $out "derate: $master early 0.90 late 1.10"
+}
+
 foreach clock [all_clocks] {
     set name [get_name $clock]
     puts $out [format "clock: %-5s period %8.1f ps  mean arrival %6.1f ps" $name \
