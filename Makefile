@@ -429,6 +429,7 @@ ci-flow: bank-place bank-check
 -include tests/signoff.mk
 -include tests/flat/flat.mk
 -include tests/elab/elab.mk
+-include tests/cells/cells.mk
 
 # =============================================================================
 # Sign-off
@@ -517,6 +518,8 @@ help:
 	@echo "  make signoff          every level to GDS, sign-off of the bank then the top, own checks"
 	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
 	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
+	@echo "  make tile-cells       routed cells of both levels, the tile's total and SLVT share"
+	@echo "  make top-paths        worst hold and setup paths of the routed top, by unit"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"

@@ -23,25 +23,19 @@ CLASSES = [
 ]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--macros", nargs="*", default=[])
-    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of cells, percent")
-    args = parser.parse_args()
-
-    with open(args.netlist) as handle:
+def count_cells(netlist, macros):
+    with open(netlist) as handle:
         text = handle.read()
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
     if len(modules) != 1:
-        sys.exit(f"cell_report: expected one flat module in {args.netlist}, found {len(modules)}")
+        sys.exit(f"cell_report: expected one flat module in {netlist}, found {len(modules)}")
 
     counts = collections.Counter()
     thresholds = collections.Counter()
     for cell, _ in INSTANCE.findall(text):
         if cell in KEYWORDS:
             continue
-        if cell in args.macros:
+        if cell in macros:
             counts["macro"] += 1
             continue
         if "_ASAP7_" not in cell:
@@ -51,9 +45,20 @@ def main():
         if kind != "physical":
             thresholds[THRESHOLD.search(cell).group(1)] += 1
 
+    if sum(thresholds.values()) == 0:
+        sys.exit(f"cell_report: no standard cells in {netlist}")
+    return counts, thresholds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of cells, percent")
+    args = parser.parse_args()
+
+    counts, thresholds = count_cells(args.netlist, args.macros)
     standard = sum(thresholds.values())
-    if standard == 0:
-        sys.exit(f"cell_report: no standard cells in {args.netlist}")
     print(f"netlist      {args.netlist}")
     for kind in ("logic", "buffer", "inverter", "register", "clock_gate", "tie", "macro", "physical"):
         print(f"{kind:<12} {counts[kind]:>8}")
