@@ -327,13 +327,16 @@ TOP_PATHS_DB   ?= $(TOP_DIR)/6_final.odb
 TOP_PATHS_SPEF ?= $(TOP_DIR)/6_final.spef
 TOP_PATHS_DIR  ?= $(TOP_DIR)/reports
 
-.PHONY: top-paths
-top-paths:
-	@mkdir -p $(TOP_PATHS_DIR)
+$(TOP_PATHS_DIR)/paths_hold.rpt: $(TOP_PATHS_DB) $(TOP_PATHS_SPEF) flow/obf/paths.tcl
 	$(call run_stage,paths_hold,env $(TOP_LATE_ENV) CORNERS=fast PATH_SIDE=min PATH_COUNT=5 \
 	    IN_DB=$(abspath $(TOP_PATHS_DB)) IN_SPEF=$(abspath $(TOP_PATHS_SPEF)) \
-	    OUT_REPORT=$(abspath $(TOP_PATHS_DIR))/paths_hold.rpt $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
+	    OUT_REPORT=$(abspath $@) $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
+
+$(TOP_PATHS_DIR)/paths_setup.rpt: $(TOP_PATHS_DB) $(TOP_PATHS_SPEF) flow/obf/paths.tcl
 	$(call run_stage,paths_setup,env $(TOP_LATE_ENV) CORNERS=slow PATH_SIDE=max PATH_COUNT=10 \
 	    IN_DB=$(abspath $(TOP_PATHS_DB)) IN_SPEF=$(abspath $(TOP_PATHS_SPEF)) \
-	    OUT_REPORT=$(abspath $(TOP_PATHS_DIR))/paths_setup.rpt $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
-	@cat $(TOP_PATHS_DIR)/paths_hold.rpt $(TOP_PATHS_DIR)/paths_setup.rpt
+	    OUT_REPORT=$(abspath $@) $(PIN_CPUS) $(PNR_CMD) flow/obf/paths.tcl)
+
+.PHONY: top-paths
+top-paths: $(TOP_PATHS_DIR)/paths_hold.rpt $(TOP_PATHS_DIR)/paths_setup.rpt
+	@cat $^

@@ -11,3 +11,5 @@ rows-check-fault:
 	@if ELAB="$(SIM_ELAB)" tests/elab/rows_check.sh 1024; then \
 	    echo "rows-check-fault: the check passed at 1024"; exit 1; fi
 	@echo "rows-check-fault: the check refused a supported size, as it must"
+
+signoff-own: rows-check

@@ -2,11 +2,13 @@
 # flat.mk : flat timing of the top with its four banks
 # =============================================================================
 
-FLAT_DIR        = $(BUILD)/flat
+FLAT_DIR       ?= $(BUILD)/flat
 FLAT_SRC        = tests/flat
 FLAT_SCRIPT     = $(FLAT_SRC)/flat_timing.tcl
 STA            ?= sta
-FLAT_THREADS   ?= 4
+# The timer ends in a segmentation fault after reading the constraints when
+# it runs four threads on these netlists, and runs through on one.
+FLAT_THREADS   ?= 1
 FLAT_TIMEOUT_S ?= 1800
 FLAT_PATHS     ?= 10
 
