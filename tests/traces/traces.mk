@@ -5,6 +5,7 @@
 PYTHON            ?= python3
 VERILATOR         ?= verilator
 TRACE_SRC          = tests/traces
+TRACE_DESIGN      ?= design.json
 TRACE_DIR          = $(BUILD)/traces
 TRACE_JOBS         = 4
 TRACE_RUN_SECONDS  = 120
@@ -14,11 +15,12 @@ TRACE_RUN_SECONDS  = 120
 # =============================================================================
 # Every bench run of the design description, with the macro models that
 # sign-off names. The reference build takes each file of TRACE_REF_DIR in
-# place of the RTL file of the same name.
+# place of the RTL file of the same name. The change order sets
+# TRACE_DESIGN, TRACE_DIR, TRACE_REF_DIR and TRACE_MODELS to its copies.
 
-TRACE_RTL       := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
-TRACE_BENCH     := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])' 2>/dev/null)
-TRACE_RUN_IDS   := $(shell $(PYTHON) -c 'import json; print(*range(1, 1 + len(json.load(open("design.json"))["bench"]["plusargs"])))' 2>/dev/null)
+TRACE_RTL       := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(TRACE_DESIGN)"))["files"])' 2>/dev/null)
+TRACE_BENCH     := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(TRACE_DESIGN)"))["bench"]["files"])' 2>/dev/null)
+TRACE_RUN_IDS   := $(shell $(PYTHON) -c 'import json; print(*range(1, 1 + len(json.load(open("$(TRACE_DESIGN)"))["bench"]["plusargs"])))' 2>/dev/null)
 TRACE_MODELS    := $(shell $(PYTHON) -c 'import tomllib; print(*[f for m in tomllib.load(open("signoff/obf.toml", "rb")).get("macro", []) for f in m.get("model", [])])' 2>/dev/null)
 TRACE_CELLS      = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TRACE_REF_DIR   ?= $(TRACE_SRC)/reference
@@ -45,7 +47,7 @@ $(TRACE_DIR)/%/files.txt: trace-always
 	@mkdir -p $(@D)
 	@echo "$(TRACE_FILES)" | cmp -s - $@ || echo "$(TRACE_FILES)" > $@
 
-$(TRACE_DIR)/%/obj/sim: $(TRACE_DIR)/%/files.txt $(TRACE_BENCH) $(TRACE_MODELS) $(TRACE_SRC)/trace_top.sv design.json
+$(TRACE_DIR)/%/obj/sim: $(TRACE_DIR)/%/files.txt $(TRACE_BENCH) $(TRACE_MODELS) $(TRACE_SRC)/trace_top.sv $(TRACE_DESIGN)
 	@command -v $(VERILATOR) > /dev/null || { echo "traces: $(VERILATOR) not found"; exit 1; }
 	@test -f $(TRACE_CELLS) || { echo "traces: no cell models at $(TRACE_CELLS)"; exit 1; }
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -60,11 +62,11 @@ $(TRACE_DIR)/%/obj/sim: $(TRACE_DIR)/%/files.txt $(TRACE_BENCH) $(TRACE_MODELS) 
 # A run always leaves its trace, log and exit status. The comparison below
 # judges them, so that every run is reported.
 
-TRACE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+TRACE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(TRACE_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 define trace_run
 	@mkdir -p $(@D)
-	@plusargs=$$($(PYTHON) -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $*); \
+	@plusargs=$$($(PYTHON) -c 'import json, sys; print(json.load(open("$(TRACE_DESIGN)"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $*); \
 	status=0; \
 	timeout $(TRACE_RUN_SECONDS) $< $$plusargs +period_ns=$(TRACE_PERIOD_NS) +trace=$(@:.log=.trace) > $@.new 2>&1 || status=$$?; \
 	echo "exit $$status" >> $@.new; \
@@ -87,7 +89,7 @@ bench_passed = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) && grep
 
 $(TRACE_DIR)/compare/run%.txt: $(TRACE_DIR)/reference/run%.log $(TRACE_DIR)/current/run%.log $(TRACE_SRC)/compare_traces.py
 	@mkdir -p $(@D)
-	@{ name=$$($(PYTHON) -c 'import json, sys; print(",".join(a.lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1].split()))' $*); \
+	@{ name=$$($(PYTHON) -c 'import json, sys; print(",".join(a.lstrip("+") for a in json.load(open("$(TRACE_DESIGN)"))["bench"]["plusargs"][int(sys.argv[1]) - 1].split()))' $*); \
 	verdict=PASS; \
 	for build in reference current; do \
 	    log=$(TRACE_DIR)/$$build/run$*.log; \
@@ -113,7 +115,7 @@ trace-sims: $(TRACE_DIR)/current/files.txt $(TRACE_DIR)/reference/files.txt \
 trace-results: $(TRACE_LOGS) $(TRACE_RESULTS)
 
 traces:
-	@test -n "$(TRACE_RUN_IDS)" || { echo "traces: no bench runs in design.json"; exit 1; }
+	@test -n "$(TRACE_RUN_IDS)" || { echo "traces: no bench runs in $(TRACE_DESIGN)"; exit 1; }
 	@test -n "$(TRACE_MODELS)" || { echo "traces: no macro models in signoff/obf.toml"; exit 1; }
 	@test -n "$(TRACE_REF_FILES)" || { echo "traces: no files in $(TRACE_REF_DIR)"; exit 1; }
 	@test -z "$(TRACE_REF_EXTRA)" || { echo "traces: $(TRACE_REF_EXTRA) not in the design's files"; exit 1; }
