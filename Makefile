@@ -430,6 +430,9 @@ ci-flow: bank-place bank-check
 -include tests/flat/flat.mk
 -include tests/elab/elab.mk
 -include tests/cells/cells.mk
+-include tests/eco/eco_tests.mk
+-include eco/eco.mk
+-include flow/handoff.mk
 
 # =============================================================================
 # Sign-off
@@ -520,6 +523,12 @@ help:
 	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
 	@echo "  make tile-cells       routed cells of both levels, the tile's total and SLVT share"
 	@echo "  make top-paths        worst hold and setup paths of the routed top, by unit"
+	@echo "  make handoff          hand-off views of both revisions and levels -> build/handoff/REVISION/LEVEL/"
+	@echo "  make handoff-base | handoff-eco   one revision (eco needs the change order's bank)"
+	@echo "  make top-lef-check    the top's L-shaped LEF read back against the routed DEF (top-lef-check-fault must fail)"
+	@echo "  make eco-src | eco-reference   change-order copy under build/eco/src, patched frozen reference"
+	@echo "  make eco-traces       change-order port traces against the patched frozen reference"
+	@echo "                        (eco-traces-fault and eco-src-fault must fail)"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"

@@ -8,99 +8,173 @@ Nathdwara-OBF chip integration notes
 Nathdwara-OBF is the output buffet of one sparse-dense tile. It accumulates
 FP32 updates from four lanes into a tile of 4,096 rows and drains finished
 rows over a 256-bit AXI4 write master when the tile's index-fetch unit sends
-a shrink command. Registers are reached over APB. The block is built in ASAP7
-and is delivered as one hardened macro, ``obf``, which contains four copies
-of the hardened bank partition ``obf_bank``. The chip sees only ``obf``.
+a shrink command. Registers are reached over APB on a clock of their own. The
+block is built in ASAP7 and is delivered as one hardened macro, ``obf``,
+which contains four placements of the hardened bank partition ``obf_bank``.
+The chip sees only ``obf``.
 
-The behaviour at the ports is defined in the Nathdwara-OBF interface and
-register model, and the structure, clocking and budgets in the Nathdwara-OBF
-specification. These notes collect what the chip must provide and what it
-receives.
+Two revisions are delivered, the base design and the change-order revision
+(Nathdwara-OBF specification, section 11). Both have the same outline, pins
+and top layout. The behaviour at the ports is defined in the Nathdwara-OBF
+interface and register model, and the structure, clocking and budgets in the
+Nathdwara-OBF specification.
 
-2 Clocks and resets
+Figures marked *handoff* below were measured by ``make handoff-base`` and
+``make top-lef-check`` on the routed layouts of commit ``f1c8334``. Sign-off
+figures name their run.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is an L, a 2:1 rectangle with its northeast quarter removed. The
+notch is left free on every layer for the index-fetch unit, which must abut
+the tile's NoC router there. The origin is the lower-left corner of the
+bounding box. The outline figures are listed below (*handoff*, read from the
+die area of the routed top).
+
+.. table:: Outline
+
+   ======================  ======================================================
+   Figure                  Value
+   ======================  ======================================================
+   Bounding box            535.68 x 267.84 um (LEF SIZE)
+   Notch                   267.84 x 133.92 um, x 267.84 to 535.68, y 133.92 to
+                           267.84
+   L                       107,607 um2, as two rectangles: 535.68 x 133.92 um at
+                           the origin and 267.84 x 133.92 um above its west half
+   Corners of the die      6
+   ======================  ======================================================
+
+The top's LEF describes the L (section 9.2). Its obstructions and OVERLAP
+shapes cover the L and nothing of the notch.
+
+2.2 Pin edges and layers
+------------------------
+
+Pins are 0.4 um deep on the notch's inner edges and 0.069 to 0.084 um deep
+on the outer edges. The pins of each interface are listed below with their
+edge, layers and extent (*handoff*). Signal pins use M4 to M7, and the supply
+pins are the M9 straps.
+
+.. table:: Pins of the top
+
+   ====================  =====  =========================  =====================  ============================
+   Interface             Pins   Edge                       Layers                 Extent (um)
+   ====================  =====  =========================  =====================  ============================
+   lane_*                568    west                       M4 (327), M6 (241)     y 106.85 to 152.38
+   shrink_*              14     notch, south inner edge    M5 (7)                 x 269.86 to 272.76
+                                notch, west inner edge     M4 (7)                 y 135.94 to 138.84
+   m_axi_*               358    east, below the notch      M4 (208), M6 (150)     y 2.02 to 113.44
+   apb_*                 81     south                      M5 (49), M7 (32)       x 441.31 to 457.46
+   scan_in, scan_out     114    south                      M5 (66), M7 (48)       x 128.51 to 533.54
+   scan_en               1      south                      M5                     x 266.69
+   clk                   1      south                      M7                     x 266.75
+   rst_n, presetn, pclk  3      south                      M5, M7, M5             x 274.27 to 274.39
+   VDD                   1      82 straps over the L       M9, 1.6 um wide        x 5.08 to 531.56
+   VSS                   1      83 straps over the L       M9, 1.6 um wide        x 2.28 to 535.24
+   ====================  =====  =========================  =====================  ============================
+
+The seven shrink pins on M5 hold ``shrink_bound[11:7]``, ``shrink_ready``
+and ``shrink_valid``, and the seven on M4 hold ``shrink_bound[6:0]``. The
+exact shapes are those of the LEF, which the read-back check compares with
+the routed DEF pin by pin.
+
+3 Clocks and resets
 ===================
 
-The block has two clocks and two resets, listed below.
+The block has two clocks and two resets, listed below (Nathdwara-OBF
+specification, sections 7.1 and 7.4).
 
 .. table:: Clocks and resets
 
-   =========  ===================================  =============================================
-   Port       Function                             Requirement
-   =========  ===================================  =============================================
-   clk        core clock, 1.111 ns (0.9 GHz)       10 ns in shift mode
-   pclk       APB clock, 10 ns (100 MHz)           asynchronous to ``clk``, 10 ns in shift mode
-   rst_n      core reset, active low               at least 40 ns low, any phase
-   presetn    APB reset, active low                at least 40 ns low, any phase
-   =========  ===================================  =============================================
+   =========  ==================================  ==================================================
+   Port       Function                            Requirement
+   =========  ==================================  ==================================================
+   clk        core clock, 1.111 ns (0.9 GHz)      10 ns in shift mode
+   pclk       APB clock, 10 ns (100 MHz)          asynchronous to ``clk``, 10 ns in shift mode
+   rst_n      core reset, active low              at least 40 ns low, asserted in any phase
+   presetn    APB reset, active low               at least 40 ns low, asserted in any phase
+   =========  ==================================  ==================================================
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer inside the block. They may be asserted together or one at a time.
-Both clocks must run while either reset is low, because the 40 ns minimum
-counts clock edges on both sides of the register handshake. A reset of the
-core alone leaves the APB side working, and a reset of the APB side alone
-leaves the core working with its registers intact.
+synchronizer inside the block. They may be asserted together or one at a
+time. Both clocks must run while either reset is low, because the 40 ns
+minimum counts clock edges on both sides of the register handshake. A reset
+of the core alone leaves the APB side working, and a reset of the APB side
+alone leaves the core working with its registers intact.
 
 The handshake outputs fall with their reset, without a clock edge
 (``lane_ready``, ``shrink_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` with ``rst_n``, ``apb_pready`` with ``presetn``). A
-neighbour that kept running could see such a fall inside its setup window.
-The neighbours must therefore be reset as follows:
+neighbour that kept running could see such a fall inside its setup window, so
+the neighbours must be reset as follows:
 
 * the four lane sources, the index-fetch unit and the AXI4 slave with
   ``rst_n``,
 * the APB master with ``presetn``.
 
-After any scan shift, both resets must be asserted before functional use,
+After a scan shift both resets must be asserted before functional use,
 because shifting leaves the block in an arbitrary state.
 
-3 Ports, budgets and edges
-==========================
+The port budgets of section 4 count from the mean clock arrival at the top's
+registers. The chip's clock tree must bring each neighbour's registers to the
+same arrival. The measured arrival, midway between early and late, is given
+below for each clock and corner (*handoff*, with the extracted wires of the
+routed top).
 
-The budgets below are the external delays that the block is built for,
-counted from the mean clock arrival at the block's registers. The chip's clock
-tree must deliver the neighbours' clocks balanced to that arrival. The
-insertion delay inside the block will be reported with the views. Every port
-is timed as driven by ``BUFx2_ASAP7_75t_R`` and loaded with 2 fF. A neighbour
-with a weaker driver, a heavier load or a longer wire takes the difference
-out of its own side of the budget.
+.. table:: Mean clock arrival at the top's registers
 
-.. table:: Port budgets and edges
+   =====  ========  ==========  ========
+   Clock  SS        TT          FF
+   =====  ========  ==========  ========
+   clk    355.7 ps  258.4 ps    203.7 ps
+   pclk   241.3 ps  177.4 ps    141.3 ps
+   =====  ========  ==========  ========
 
-   ==================  ======  =========  ==========  =============================================
-   Ports               Clock   In         Out         Edge
-   ==================  ======  =========  ==========  =============================================
-   lane_*              clk     0.45 ns    0.50 ns     west, from the spine to the north edge
-   shrink_*            clk     0.50 ns    0.50 ns     inner edges of the notch, at its corner
-   m_axi_*             clk     0.55 ns    0.60 ns     east, below the notch
-   apb_*               pclk    4 ns       4 ns        south, under the drain column at the east end
-   scan_in, scan_out   own     40%        40%         south, beside the banks' chains
-   scan_en             clk     40%        none        south, near the middle
-   clk, pclk           none    none       none        south, near the middle
-   rst_n, presetn      own     0 ns       none        south, near the middle
-   ==================  ======  =========  ==========  =============================================
+4 Port budgets
+==============
 
-The specification gives no budget for ``shrink_ready``, so it is built for
-0.50 ns, as ``lane_ready`` is. The scan ports and ``scan_en`` have 40% of
-their clock's period outside in both modes, which is 0.444 ns on ``clk`` in
-``func`` and 4 ns in ``shift`` and on ``pclk`` (chain 56). Nothing outside
-samples the scan ports in ``func``. ``scan_en`` is held constant in each mode.
-The asynchronous fall of each reset reaches its gated outputs within one
-period of its clock.
+The budgets are the external delays that the block is built for, taken from
+the Nathdwara-OBF specification, section 9.3. Every port is timed as driven
+by ``BUFx2_ASAP7_75t_R`` and loaded with 2 fF, the clocks and resets
+included. A neighbour with a weaker driver, a heavier load or a longer wire
+takes the difference out of its own side of the budget. The budgets are
+listed below.
 
-The block is an L, a 2:1 rectangle of 535.68 x 267.84 um with its northeast
-quarter (267.84 x 133.92 um) left free for the index-fetch unit, which must
-abut the tile's NoC router. These are the figures of the first top placement
-(commit ``3ec15f0``). The shrink pins face that unit on the notch's inner
-edges. Exact pin positions will be given by the top's LEF view, which is not
-built yet.
+.. table:: Port budgets
 
-Every output is driven from a flop, the handshake outputs through the reset
-AND and ``m_axi_bready`` straight from the core reset synchronizer. Every
-input goes to a flop before other logic. No path runs combinationally from an
-input to an output.
+   ======================  ======  =========  =========================================
+   Ports                   Clock   In, out    Note
+   ======================  ======  =========  =========================================
+   lane_*                  clk     0.45 ns,   ``lane_ready`` is the output
+                                   0.50 ns
+   shrink_*                clk     0.50 ns,   ``shrink_ready`` takes the lane outputs'
+                                   0.50 ns    budget, which the statement of work
+                                              leaves open
+   m_axi_*                 clk     0.55 ns,   in both modes
+                                   0.60 ns
+   apb_*                   pclk    4 ns,      in both modes
+                                   4 ns
+   scan, chains 0 to 55    clk     40%        0.444 ns in ``func``, 4 ns in ``shift``
+   scan, chain 56          pclk    40%        4 ns in both modes
+   scan_en                 clk     40%        also held constant in each mode
+   rst_n                   clk     0 ns       its fall reaches the gated outputs
+                                              within 1.0 ns
+   presetn                 pclk    0 ns       its fall reaches ``apb_pready`` within
+                                              9.0 ns
+   ======================  ======  =========  =========================================
 
-4 AXI4 write master
-===================
+Nothing outside samples the scan ports in ``func``. Every output is driven
+from a flop, the handshake outputs through the reset AND and
+``m_axi_bready`` straight from the core reset synchronizer. Every input goes
+to a flop before other logic, and no path runs combinationally from an input
+to an output.
+
+5 AXI4 write master and APB
+===========================
 
 The master writes only and has no read channels. Its fixed fields are listed
 below.
@@ -113,7 +187,7 @@ below.
    m_axi_awsize          3'b101, 32 bytes a beat
    m_axi_awburst         2'b01, INCR
    m_axi_awlen           0 to 15. A burst never crosses a 512-byte boundary, so
-                         never a 4 KB one.
+                         it never crosses a 4 KB one.
    m_axi_awid            the AXI_ID register, sampled when a shrink is accepted
    m_axi_awaddr          40 bits, base + 16 x row, rounded down to 32 bytes
    m_axi_wstrb           all set, except 0xFFFF0000 for a lone odd row at the start
@@ -125,102 +199,240 @@ below.
    ====================  ==========================================================
 
 The number of bursts awaiting a response is not limited, so the slave or the
-interconnect must accept as many as it offers ready for. A write address goes
-out at most every other cycle, and always before the first beat of its burst,
-which is offered at the second edge after the address is accepted at the
-earliest. The other beats of a burst follow back to back while the slave is
-ready. The master has no AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user
-signals, so the interconnect must drive its own defaults for them, and its
-read channels must be tied off.
+interconnect must accept as many as it offers ready for. The master has no
+AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user signals, so the interconnect
+must drive its own defaults for them, and its read channels must be tied off.
 
-5 APB
-=====
+The APB slave has a 12-bit byte address, 32-bit data, wait states and an
+error response, and no ``pprot`` or ``pstrb``. An access takes at least four
+``pclk`` cycles, because every register lives in the core clock domain. While
+the core is in reset, and for up to three ``pclk`` cycles after ``rst_n``
+rises, accesses end with ``apb_pslverr`` and no effect.
 
-The APB slave has a 12-bit byte address, 32-bit data and wait states
-(``apb_pready``) with an error response (``apb_pslverr``). It has no
-``pprot`` or ``pstrb``. Every register lives in the core clock domain, so an
-access takes at least four ``pclk`` cycles. While the core is in reset, and
-for up to three ``pclk`` cycles after ``rst_n`` rises, accesses end with
-``apb_pslverr`` and no effect.
-
-6 Scan and modes
-================
-
-The block has two modes, functional (``func``) and scan shift (``shift``).
-Scan is full, with 57 chains of at most 600 flops, each in one clock domain.
-The scan ports are listed below.
-
-.. table:: Scan ports
-
-   ==========  =====  =====  ==============================================================
-   Port        Dir    Bits   Use
-   ==========  =====  =====  ==============================================================
-   scan_en     in     1      0 in ``func``, 1 in ``shift``
-   scan_in     in     57     chains 0 to 39 in the banks (bank *b* holds 10 *b* to
-                             10 *b* + 9), 40 to 55 in the top's core logic on ``clk``, 56 in
-                             the APB logic on ``pclk``
-   scan_out    out    57     the same chains
-   ==========  =====  =====  ==============================================================
-
-In ``shift`` both clocks run at 10 ns. Capture is not a separately timed
-mode, so at-speed capture is not supported. Clock gates pass the clock while
-``scan_en`` is 1. The reset and crossing synchronizers are the only flops
-outside the chains. Shifting does not depend on the resets. The SRAMs are not
-tested by scan.
-
-7 Power
+6 Power
 =======
 
-The block has one supply pair (VDD and VSS). The banks' grid runs on M1, M2,
-M5 and M6. The top adds straps on M7, M8 and M9, and M8 and M9 carry power
-only. The block is fed at bump points on M9. The static IR-drop limit of 3%
-a rail covers the path from those bump points to the cells, split as 1% in
-the banks and 2% at the top, so the chip's drop above the bumps is outside
-it.
+The block has one supply pair, VDD and VSS, at 0.63 V for sign-off at SS. It
+is fed at bumps on M9, and the chip must place its bumps where the block was
+analysed. There are 54 bumps, 27 for each net, in six rows 43.2 um apart
+(y = 21.6 um to 237.6 um) over the L. Along a row VDD and VSS alternate about
+43.2 um apart, each bump a 16 um pad over three M9 straps of its net. The
+top's sign-off configuration lists the source points under each pad.
 
-The macro power used for the drop is 3 mW for each of the 16 row SRAMs and
-4 mW for each of the two staging SRAMs, 56 mW in all. These figures are
-estimates, because both SRAMs have a typical timing view only. The logic
-power will come from the sustained workload's activity. The first estimate of
-the drop at the top is given in the specification, section 8.3. The top's LEF
-is to obstruct M1 to M7 over the whole outline, and M8 and M9 carry its
-straps, so chip wires must not cross the block.
+The static IR-drop limit of 3% a rail covers the path from the bumps to the
+cells. Because the drops of the two levels add, the limit is shared as listed
+below (Nathdwara-OBF specification, section 8.3). The chip's drop above the
+bumps is outside it.
 
-8 Hand-off views
+.. table:: Static IR drop by level
+
+   ======  =====  ========  ======================================
+   Level   Share  Measured  Run
+   ======  =====  ========  ======================================
+   bank    1%     0.23%     route-2, sign-off, ``0855d39``
+   top     2%     1.59%     top-route-4, sign-off, ``c903ff8``
+   sum     3%     1.82%     the two above
+   ======  =====  ========  ======================================
+
+The drop is computed with 3 mW for each of the 16 row SRAMs and 4 mW for each
+of the two staging SRAMs, 56 mW in all, and with the logic's power from the
+sustained workload's activity. The macro figures are estimates of the
+statement of work.
+
+7 Scan
+======
+
+Scan is full, with 57 chains, each in one clock domain. The reset and
+crossing synchronizers are the only flops outside the chains, and the SRAMs
+are not tested by scan. The chains and their ports are listed below.
+
+.. table:: Scan chains
+
+   ==========  ======  ================================  ===========================
+   Chains      Clock   Logic                             Ports
+   ==========  ======  ================================  ===========================
+   0 to 39     clk     banks, chain 10b + k is chain k   ``scan_in[39:0]``,
+                       of ``u_bank<b>``                  ``scan_out[39:0]``
+   40 to 55    clk     core logic of the top             ``scan_in[55:40]``,
+                                                         ``scan_out[55:40]``
+   56          pclk    APB logic                         ``scan_in[56]``,
+                                                         ``scan_out[56]``
+   ==========  ======  ================================  ===========================
+
+``scan_en`` is 0 in ``func`` and 1 in ``shift``. In ``shift`` both clocks run
+at 10 ns. Capture is not a separately timed mode, so at-speed capture is not
+supported. Clock gates pass the clock while ``scan_en`` is 1, and shifting
+does not depend on the resets. The chains held 370 and 371 flops in the
+banks, 430 and 431 in the top's core logic and 83 on the APB side (run
+own-checks, section 3, at ``bf29317``). Each bank has since lost ten flops
+(the removed ``drain_row`` output), and the lengths are not measured again.
+
+8 SRAM views
+============
+
+Both SRAM macros, the 256x128 row SRAM in the banks and the 64x256 staging
+SRAM at the top, have a typical timing view only. Their timing carries a 10%
+derate in place of the 5% OCV derate at every corner. Every path into or out
+of an SRAM, in the slow and fast views of both levels too, is therefore an
+estimate, and so are the SRAM power figures of section 6.
+
+The kit ships no layout of either SRAM. They are empty cells in the GDS and
+black boxes to LVS, and the chip must put the memories' layouts into those
+cells.
+
+9 Hand-off views
 ================
 
-The block is to hand chip integration the views listed below, for the base
-revision and for the change-order revision. The table gives what the flow
-builds today, from a clean checkout into the build folder.
+9.1 Views and targets
+---------------------
 
-.. table:: Hand-off views
+``make handoff`` builds both revisions, and ``make handoff-base`` and ``make
+handoff-eco`` one each. Each writes the views of a level and revision into
+``build/handoff/<revision>/<level>/``, where the revision is ``base`` or
+``eco`` and the level ``obf_bank`` or ``obf``, with a ``manifest.txt`` that
+gives the size and SHA-256 of each file. The files of a level are listed
+below, with ``<level>`` standing for its name.
 
-   ========  ===================================================  ====================================
-   View      Contents                                             Target, file in the build folder
-   ========  ===================================================  ====================================
-   GDS       merged layout of ``obf`` with its four banks         ``make top-gds``, ``obf/6_final.gds``
-   LEF       abstract of ``obf``: pins, obstructions on M1 to     ``make top-views``, ``obf/views/``
-             M7                                                   ``obf.lef``
-   Liberty   timing model of ``obf`` at SS, TT and FF in          ``make top-views``,
-             ``func``, one corner a session                       ``obf/views/obf_{slow,typ,fast}.lib``
-   Netlist   Verilog of the routed ``obf`` and ``obf_bank``       ``make top-final``, ``obf/6_final.v``
-                                                                  and ``obf_bank/6_final.v``
-   SPEF      parasitics of each level                             ``obf/6_final.spef``,
-                                                                  ``obf_bank/6_final.spef``
-   SDC       constraints of ``func`` and ``shift``                ``constraints/``, one file a level
-   ========  ===================================================  ====================================
+.. table:: Hand-off files of one level
 
-``make views`` builds them all for the base revision. The LEF gives the
-bounding box of the L as its size and does not yet describe the notch, so the
-tile must keep the index-fetch unit's area clear by the floorplan of this
-document rather than by the LEF. No view of the change-order revision exists
-yet.
+   ===========================  =====================================================
+   File                         Contents
+   ===========================  =====================================================
+   ``<level>.gds``              layout. The top's GDS holds the top's layout with
+                                the revision's bank layout in each bank cell.
+   ``<level>.lef``              abstract. The bank's is the routed partition's, and
+                                the top's is the L-shaped abstract of section 9.2.
+   ``<level>_slow.lib``,        timing model at SS, TT and FF in ``func``, each
+   ``_typ.lib``, ``_fast.lib``  written in a session of its own, from constraints
+                                without the port driver
+   ``<level>.v``                routed netlist without fillers. The top's
+                                instantiates ``obf_bank``, whose netlist is the
+                                bank's own.
+   ``<level>_slow.spef``,       parasitics of the routed level
+   ``_typ.spef``,
+   ``_fast.spef``
+   ``<level>_func.sdc``,        constraints of each mode as the timer writes them
+   ``<level>_shift.sdc``        after reading them on the routed level
+   ``manifest.txt``             file, size in bytes and SHA-256 of each file above
+   ===========================  =====================================================
 
-9 Status
-========
+The base revision is built from the routed bank and top of the flow, and
+make rebuilds them first where their inputs have changed. The change-order
+revision takes its bank from the change order's ECO stage (routed database,
+DEF, netlist, GDS and the bank's LEF and timing views) and the frozen base top.
+Where a file of that bank is missing, ``make handoff-eco`` stops and names
+it.
 
-The RTL, the testbench, the constraints of both modes and the flow to GDS of
-both levels are written and run. Both levels have passed their whole
-sign-off. The measured figures are given in the
-specification, section 12. The change order awaits the customer's approval
-and is not yet built.
+Several points of the views are not obvious:
+
+* The kit's extraction rules hold a single model, so each level has one
+  extraction, copied under the name of each corner. The manifest shows the
+  three SPEF files equal.
+* The timing views are written from constraints without the port driver,
+  because the timing model would otherwise count the driver into every arc.
+  The SDC files keep it, and they name the driver from the slow library.
+* In the SDC files the clocks are propagated, and each port delay refers to
+  the register clock pin nearest the mean arrival of its clock, as the
+  constraints resolve it on a built tree.
+* The top's Liberty holds the banks through the revision's bank views, so
+  it differs between the revisions even though the top's layout does not.
+
+9.2 The top's LEF
+-----------------
+
+The top's LEF gives the bounding box as its SIZE and describes the L by two
+OVERLAP rectangles. It obstructs every layer from the implants to M9 over
+those two rectangles only, so the notch is free. The pins are
+taken from the routed DEF, on their layers and with their shapes. The
+abstract that the router writes covers the whole bounding box on every layer,
+and the hand-off rewrites it from the die area of the routed DEF.
+
+The OVERLAP rectangles are read only where the technology LEF defines an
+OVERLAP layer. The kit's technology LEF has that layer commented out, and a
+reader without it drops the rectangles with a warning, so the chip's
+technology LEF must define it.
+
+``make top-lef-check`` reads the LEF back in the place-and-route tool, as the
+master of one instance in a scratch design that holds the routed DEF's die
+area and pins. It checks the results listed below (*handoff*).
+
+.. table:: Read-back check of the top's LEF
+
+   ========  ==================================================  ===========================
+   Check     Condition                                           Result
+   ========  ==================================================  ===========================
+   outline   the macro's size and placed box equal the DEF's     PASS, 535.68 x 267.84 um
+             bounding box
+   notch     no obstruction or OVERLAP shape enters the notch    PASS, 42 shapes on 21
+             or leaves the box                                   layers
+   cover     OVERLAP and each obstructed layer, M1 to M9 at      PASS
+             least, cover the L
+   pins      each pin of the DEF is in the LEF with its          PASS, 1,142 pins
+             direction, layers and shapes, inside the L, and
+             the LEF has no other pin
+   ========  ==================================================  ===========================
+
+``make top-lef-check-fault`` runs the check on two faulty copies of the LEF,
+one with its first M4 obstruction moved into the notch and one without
+``shrink_ready``, and passes only if both fail with the finding of their
+kind. Its run failed them as follows (*handoff*)::
+
+   FAIL notch: M4 267.840 133.920 535.680 267.840 covers 35869.133 um2 of the notch
+   FAIL cover: M4 leaves 71738.266 um2 of the L uncovered (2 shapes)
+   FAIL pins: shrink_ready of the DEF is not in the LEF
+
+The abstract that the router writes for the same layout fails the notch check
+on all 20 of its layers.
+
+10 Revisions
+============
+
+The change order extends the combining match to the write stage and is
+built as an ECO on the frozen base (Nathdwara-OBF specification, section
+11). The top's layout, its SRAM placement and its clock tree are the same in
+both revisions, and the bank keeps its ports, pins, outline and clock tree.
+What differs is listed below.
+
+.. table:: Differences between the revisions
+
+   ===================  ==================================  ==========================================
+   Item                 Base                                Change order
+   ===================  ==================================  ==========================================
+   Ports                as in the interface and register    the same ports and pins. ``lane_ready``
+                        model                               shows fewer stall cycles, and sums, their
+                                                            order and the latency are unchanged.
+   Bank layout          routed base bank                    base bank with at most 300 cells moved.
+                                                            The plan adds no flop.
+   Bank views           from the base bank                  from the change order's bank (netlist,
+                                                            GDS, Liberty, SPEF). The LEF keeps the
+                                                            base's outline and pins.
+   Top layout           routed top                          the same
+   Top views            timed with the base bank            Liberty and SDC rewritten with the change
+                                                            order's bank views. LEF, netlist and SPEF
+                                                            as in the base.
+   Top GDS              top with the base bank's layout     top with the change order's bank layout
+   ===================  ==================================  ==========================================
+
+11 Status
+=========
+
+The base revision's views were built by ``make handoff-base`` on the routed
+layouts of commit ``f1c8334``, and its top LEF passed ``make top-lef-check``.
+Earlier layouts of both levels passed their whole sign-off (run route-2 at
+``0855d39`` and run top-signoff on the layout of ``c903ff8``), and the drop
+figures of section 6 are theirs. No sign-off run is recorded on the layouts of
+``f1c8334``. The figures of the following items do not exist yet and stay
+open:
+
+* the change-order revision's views, which ``make handoff-eco`` builds once
+  the change order's ECO stage has produced its bank, and its timing, drop
+  and sign-off figures,
+* a check that the change order's bank LEF equals the base's, which its
+  manifest will show,
+* scan chain lengths on the routed layouts after the removal of
+  ``drain_row``,
+* sign-off of the layouts of ``f1c8334``, and one ``make signoff`` run from a
+  clean checkout.
+
+The top's GDS differs between two builds by its time stamp, so its SHA-256
+in the manifest names one build, not the layout alone.
