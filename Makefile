@@ -444,12 +444,17 @@ ci-flow: bank-place bank-check
 
 SIGNOFF_JOBS ?= 4
 
+# A layout that moves the main figures beyond 2% is judged against its own
+# figures only with SIGNOFF_RECORD=--record, which rewrites runs/signoff.csv
+# for the commit that follows.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-layout
-	$(SIGNOFF) run signoff/$(BANK).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(BANK)
+	$(SIGNOFF) run signoff/$(BANK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(BANK)
 
 signoff-top: signoff-bank top-gds
-	$(SIGNOFF) run signoff/$(TOP).toml -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 
 # The levels' static drops add, and their sum is held to 3% a rail.
 .PHONY: ir-sum
