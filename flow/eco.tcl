@@ -59,17 +59,19 @@ foreach inst [$block getInsts] {
     dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# The scan enable is left free through the repair, because a net held at a
+# constant gets no slew repair and shift paths would get no hold repair.
 # Setup is left alone where it is met, because its repair would resize cells
-# across the whole bank to spend the slack.
+# across the whole level to spend the slack.
+set scan_case [expr {[env_or SIGNOFF_MODE func] eq "shift"}]
+unset_case_analysis [get_ports scan_en]
+
 global_route -start_incremental
 repair_design
 set setup_margin [env_or SETUP_MARGIN 0]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
-
-set scan_case [expr {[env_or SIGNOFF_MODE func] eq "shift"}]
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
 set_case_analysis $scan_case [get_ports scan_en]
 
