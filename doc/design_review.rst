@@ -5,14 +5,13 @@ Nathdwara-OBF design review
 1 Findings
 ==========
 
-The architecture plan was reviewed before any design work by readers who had
-no part in it and were given only the requirements and the plan. They worked
-concrete cases through it and reported only faults that they could show.
-Findings R1 to R13 come from that review. A second reading of the fixed plan
-found A and B, each of which held for the plan. Every fix below is part of
-the specification. The last column names the testbench runs (by their
-``+test`` argument) and the checks that now cover each finding. Where it says
-"to be added", nothing in the repository covers that part yet.
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it. Only
+faults that a case could show were reported. Findings R1 to R13 come from
+that review. A second reading of the fixed plan found A and B, each of which
+held for the plan. Every fix below is part of the specification. The last
+column names the testbench runs (by their ``+test`` argument) and the checks
+that now cover each finding.
 
 The findings are listed below.
 
@@ -68,10 +67,10 @@ The findings are listed below.
          of 3,071, an update to row 100 was called                 pointer through the pending bound.              updates of every row while drains are
          free although it belongs to the next tile.                                                                pending and rows outside the drain checked
                                                                                                                    exactly.
-   R9    At 768 rows a bank, row 4,000 maps to a         minor     Values above 1,024 are not used. At 768 the     To be added: an elaboration check that
-         missing macro. At 1,280 or 1,536 the extra                tile would have 3,072 rows, higher rows would   ``ROWS_PER_BANK`` is 1,024, the only value
-         macros cannot be addressed by 12 bits.                    be counted errors and the pointer would wrap    that the RTL supports. No run with rows
-                                                                   after 3,071. The value stays at 1,024.          beyond the tile is needed at 1,024.
+   R9    At 768 rows a bank, row 4,000 maps to a         minor     Values above 1,024 are not used. At 768 the     The elaboration check in ``obf`` and
+         missing macro. At 1,280 or 1,536 the extra                tile would have 3,072 rows, higher rows would   ``obf_bank``, which stops at any
+         macros cannot be addressed by 12 bits.                    be counted errors and the pointer would wrap    ``ROWS_PER_BANK`` but 1,024. ``make
+                                                                   after 3,071. The value stays at 1,024.          rows-check`` in CI shows it refusing 768.
    R10   A clock gate inferred on a register enable      minor     The test pin of every ICG is tied to            The floorplan and scan check in CI
          with its test pin tied low passes no clock in             ``scan_en``.                                    (``make top-check``), which holds every
          shift.                                                                                                    ICG's test pin to ``scan_en`` at both
@@ -96,6 +95,43 @@ The findings are listed below.
          be running, so the source's flops can see                 APB master with ``presetn``.                    and ``presetn`` as specified and are checked
          ready inconsistently.                                                                                     to offer no transfer while their reset is
                                                                                                                    low.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+A reading of the landed design, with both levels signed off, found C1 to C8,
+which are listed below. Each was fixed at its cause or recorded, and the
+commit that fixes it names it.
+
+.. table:: Findings on the landed design
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   C1    ``obf_bank``'s ``drain_row`` output is read     serious   The output and its ten flops a bank are         Every bench run at both levels, and the
+         by nothing at the top, so ten flops in each               removed. The top finds a drained row from its   mutants of the whole sign-off run base-1,
+         bank serve no function. A mutant that stops              own drain sequence. This is the reason for      in which the ``drain_row`` mutant no longer
+         the register survived.                                    the RTL change after freeze.                    exists.
+   C2    Flat timing derates the banks' 256x128 SRAMs    serious   Flat timing derates every typical-only macro    ``make flat-timing``, whose judge fails a
+         by 5%, while each level's own constraints                 of both levels by 10%.                          report without a derate line for each such
+         give every typical-only macro 10%.                                                                        macro.
+   C3    The top's hold is +3.9 ps at FF. The top stays  serious   None of the worst hold paths touches a bank;    The run record of the top's worst paths,
+         frozen for the change order while the bank's              bank pins keep over 50 ps. The thin paths       with the five worst hold paths before and
+         views change under it.                                    were shift paths that detailed routing had      after, and ``make top-paths``.
+                                                                   worsened. The top now repairs hold on its
+                                                                   extracted wires after routing.
+   C4    The README's total of 96,804 cells mixes        minor     The README and the specification give each      The whole sign-off run base-1, and ``make
+         synthesized and placed counts.                            level's synthesized and routed counts and the   tile-cells``.
+                                                                   routed total of the tile, each with its run.
+   C5    The top's SLVT share comes from synthesis.      minor     ``make tile-cells`` measures it on both routed  ``make tile-cells`` in ``make signoff``, and
+                                                                   levels and gives the share of the tile.         ``make tile-cells-fault``.
+   C6    R9's elaboration check was still to be added.   minor     Added to ``obf`` and ``obf_bank``.              ``make rows-check`` in CI.
+   C7    The change order's trace reference was its own  serious   The change order's port traces are compared     ``make eco-traces``, and ``make
+         RTL, which compares the revision with itself.             with the frozen loop-closure reference of the   eco-traces-fault``, which plants a stall
+                                                                   combining logic with the same patch applied.    in the reference and must fail.
+   C8    The upper arm west of ``u_bank0`` holds no      minor     The ten worst setup paths all run from the      The run record of the top's worst paths.
+         cells while the lane ingress, group FIFO and              AXI4 ports and the shrink unit into the AXI4
+         bank queues crowd the west end of the spine.              master at the east end. A region in the upper
+                                                                   arm would shorten none of them, so it was not
+                                                                   tried.
    ====  ==============================================  ========  ==============================================  ==============================================
 
 2 Found sound

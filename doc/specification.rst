@@ -22,55 +22,62 @@ partition, ``obf_bank``, is hardened once and placed four times as
 registers is defined in the Nathdwara-OBF interface and register model. This
 document describes the structure behind it.
 
-The units and their planned sizes are listed below.
+The units and their planned sizes are listed below. The sizes are what the
+design needs after synthesis. A level's total is measured, and its split over
+the units is estimated from each unit's registers, which synthesis keeps by
+name, with the remaining logic shared by the units' datapaths.
 
 .. table:: Units and planned sizes
 
-   ======================  ========  ==================================================  ======
-   Unit                    Level     Contents                                            Cells
-   ======================  ========  ==================================================  ======
-   Lane ingress            obf       registered ready, group FIFO of two groups of        2,800
+   ======================  ========  ==================================================  =========  ======
+   Unit                    Level     Contents                                            Registers  Cells
+   ======================  ========  ==================================================  =========  ======
+   Lane ingress            obf       registered ready, group FIFO of two groups of           1,135   3,500
                                      four updates
-   Crossbar                obf       four bank queues (four deep, up to four writes a     8,500
+   Crossbar                obf       four bank queues (four deep, up to four writes a        2,832  13,500
                                      cycle), credit counters, transport registers
-   Drain                   obf       shrink handling, drain buffers, row-pair merge,      2,500
+   Drain                   obf       shrink handling, drain buffers, row-pair merge,         2,296   7,500
                                      two staging SRAMs
-   AXI4 write master       obf       AW, W and B control, burst split, response check     1,000
-   APB and counters        obf       APB slave on pclk, register handshake, registers,    1,500
-                                     32-bit counters
-   Repeaters               obf       buffers on about 670 spine wires of 200 to 380 um    2,000
-   Bank ingress            obf_bank  eight-entry credit FIFO, ingress register and its    3,000
+   AXI4 write master       obf       AW, W and B control, burst split, response check          381   1,500
+   APB and counters        obf       APB slave on pclk, register handshake, registers,         340   2,000
+                                     32-bit counters, reset synchronizers
+   Repeaters               obf       buffers on the spine wires, added in placement              0       0
+   Bank ingress            obf_bank  eight-entry credit FIFO, ingress register and its       1,264   3,000
                                      clock gate
-   Combining stage         obf_bank  in-flight row compare, stall, addend select          1,000
-   First-touch store       obf_bank  1,024 flops with set and clear, read mux             5,000
-   Read-add-write path     obf_bank  four SRAMs, operand select, four FP32 adders in     15,000
+   Combining stage         obf_bank  in-flight row compare, stall, addend select                 0     600
+   First-touch store       obf_bank  1,024 flops with set and clear, read mux                1,024   3,500
+   Read-add-write path     obf_bank  four SRAMs, operand select, four FP32 adders in         1,278   9,300
                                      three stages, write stage
-   Bank drain              obf_bank  drain sequencer and output register                  2,000
-   ======================  ========  ==================================================  ======
+   Bank drain              obf_bank  drain sequencer and output register                       133     600
+   ======================  ========  ==================================================  =========  ======
 
-The statement of work estimates 26,000 cells a bank and 14,000 at the top,
-118,000 in all, with 18 SRAM macros. The sign-off limits carry 52,000 cells
-for the bank and 28,000 for the top. The counts of synthesis are compared with
-the estimates below. The top is synthesized with the banks as black boxes, and
-its count holds the top's own cells only. The first synthesis is the run
-first-placement at commit ``aeaef8f``, and the latest, which also gives the
-registers, is the run ingress-write at ``9b36eaa``.
+The plan is therefore about 17,000 cells a bank and 29,000 at the top. The
+top's count is set by its registers, about 6,900 (lane groups, bank queues,
+transport registers and drain buffers, about 140 bits an entry). Every flop
+of the kit that synthesis may use has only an inverted output, so most
+registers bring an inverter with them, and the top's registers and their
+inverters alone come to about 14,600 cells. The statement of work estimated
+26,000 cells a bank and 14,000 at the top, 118,000 in all. The sign-off
+limits carry each level's size bar at twice that estimate (52,000 and
+28,000), and sign-off allows 1.5 times the bar. The design is neither padded
+nor cut to come nearer the estimates.
 
-.. table:: Cells after synthesis
+The counts of synthesis and of the routed layouts are listed below. The top
+is synthesized with the banks as black boxes, and its count holds the top's
+own cells only. Routed counts include the clock trees and the repair buffers
+but no taps or fillers.
 
-   ========  ========  ===============  ================  =========
-   Level     Estimate  First synthesis  Latest synthesis  Registers
-   ========  ========  ===============  ================  =========
-   obf_bank    26,000           17,320            16,945      3,709
-   obf         14,000           28,575            28,575      6,882
-   ========  ========  ===============  ================  =========
+.. table:: Cells after synthesis and routing
 
-The bank is a third under its estimate. The top is twice its estimate and
-about 10,000 cells over the unit count above, because its registers alone
-(lane groups, bank queues, transport registers and drain buffers, about
-140 bits an entry) come to half the estimate. The top's count is already
-above the 28,000 cells of its limit. Four banks and the top make about 96,000
-cells after synthesis.
+   ========  =========  ===========  ======  =========  ================
+   Level     Synthesis  Registers    Routed  Copies     Routed in tile
+   ========  =========  ===========  ======  =========  ================
+   obf_bank  SYNTH_BANK  REGS_BANK   ROUTED_BANK    4     TILE_BANK
+   obf       SYNTH_TOP   REGS_TOP    ROUTED_TOP     1     TILE_TOP
+   Tile                                                   TILE_ALL
+   ========  =========  ===========  ======  =========  ================
+
+FIGURES_SOURCE
 
 Rows per bank (``ROWS_PER_BANK``) is the size lever. It sets the number of
 256x128 SRAMs and first-touch flops in a bank, from 768 to 1,536 in steps of
@@ -866,9 +873,11 @@ The forward register, its clock leaf and its scan chain exist in the base.
 The change adds a second input to the register's mux and new compare terms.
 The mux select can be formed in R from the rows held in A3 and W, youngest
 first, so no flop is added. Sums and their order are unchanged, and so is the
-latency. Stall cycles are fewer, so ``lane_ready`` traces change, and the
-change order's trace reference is its own RTL. The pipeline model holds every
-check with the change order (Nathdwara-OBF protocol models, section 5).
+latency. Stall cycles are fewer, so ``lane_ready`` traces change. The change
+order's port traces are therefore compared with the frozen loop-closure
+reference of the combining logic with the same patch applied, and not with
+the base. The pipeline model holds every check with the change order
+(Nathdwara-OBF protocol models, section 5).
 
 The base routed database, SRAM placement, clock tree and top stay frozen. At
 most 300 existing cells move in each partition, and any new flop would join
