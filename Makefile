@@ -432,6 +432,8 @@ ci-flow: bank-place bank-check
 -include tests/cells/cells.mk
 -include tests/eco/eco_tests.mk
 -include eco/eco.mk
+-include flow/eco.mk
+-include tests/eco_signoff.mk
 -include flow/handoff.mk
 
 # =============================================================================
@@ -534,6 +536,9 @@ help:
 	@echo "  make eco-src | eco-reference   change-order copy under build/eco/src, patched frozen reference"
 	@echo "  make eco-traces       change-order port traces against the patched frozen reference"
 	@echo "                        (eco-traces-fault and eco-src-fault must fail)"
+	@echo "  make eco-tiles | eco-stalls   final tiles of both revisions, write-stage stalls of both"
+	@echo "  make signoff-eco      sign-off of the change order's bank and top, and its own checks"
+	@echo "  make signoff-eco-bank | signoff-eco-top | ci-eco-function"
 	@echo "  make bank-run SCRIPT=x.tcl [DB=3_2_place]   a script on a bank database"
 	@echo "  make bank-picture [DB=3_2_place]           a PNG of a bank DEF"
 	@echo "  make record RUN=name  rows of runs/runs.csv from the last synthesis and placement"

@@ -18,7 +18,7 @@ SRAM_MODELS       = sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
 # Scan shift
 # =============================================================================
 
-SCAN_DIR          = $(BUILD)/scan
+SCAN_DIR         ?= $(BUILD)/scan
 SCAN_SRC          = tests/scan
 SCAN_LIMIT        = 600
 SCAN_TIMEOUT_S    = 300
@@ -96,15 +96,16 @@ scan-fault:
 # Four-state reset check
 # =============================================================================
 
-XCHECK_DIR        = $(BUILD)/xcheck
+XCHECK_DIR       ?= $(BUILD)/xcheck
 XCHECK_SRC        = tests/xcheck
 XCHECK_TIMEOUT_S  = 300
-XCHECK_RTL       := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+XCHECK_DESIGN    ?= design.json
+XCHECK_RTL       := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(XCHECK_DESIGN)"))["files"])' 2>/dev/null)
 
 # $(call xcheck_run,RUN,RTL_FILES)
 define xcheck_run
 	@command -v $(SIM_EXE) > /dev/null || { echo "xcheck: simulator $(SIM_EXE) not found"; exit 1; }
-	@test -n "$(strip $(2))" || { echo "xcheck: no RTL files in design.json"; exit 1; }
+	@test -n "$(strip $(2))" || { echo "xcheck: no RTL files in $(XCHECK_DESIGN)"; exit 1; }
 	@rm -rf $(XCHECK_DIR)/$(1) && mkdir -p $(XCHECK_DIR)/$(1)
 	@printf '%s\n' $(2) $(SRAM_MODELS) $(ICG_MODEL) $(XCHECK_SRC)/xcheck_tb.sv > $(XCHECK_DIR)/$(1)/files.f
 
