@@ -64,18 +64,14 @@ $(ECO_SRC)/sim.done: $(ECO_SRC)/sim.hash
 # Design descriptions
 # =============================================================================
 # Every path under rtl/, tb/ or sim/ is turned into its copy, and each copy
-# must exist. Clocks, constraints and documents stay those of the base, and
-# the runs are the base's with the directed write-stage run added.
-ECO_EXTRA_RUNS = +test=write_hit +seed=13
-
+# must exist. Clocks, constraints, documents and runs stay those of the base.
 
 ECO_DESCRIBE = $(PYTHON) -c 'import json, os, re, sys; \
-    source, target, prefix, extra = sys.argv[1:]; \
+    source, target, prefix = sys.argv[1:]; \
     move = lambda x: {k: move(v) for k, v in x.items()} if isinstance(x, dict) \
         else [move(v) for v in x] if isinstance(x, list) \
         else prefix + "/" + x if isinstance(x, str) and re.match(r"(rtl|tb|sim)/", x) else x; \
     design = move(json.load(open(source))); \
-    design["bench"]["plusargs"].append(extra); \
     paths = design["files"] + design["bench"]["files"] + [design["model"]]; \
     missing = [p for p in paths if not os.path.isfile(p)]; \
     sys.exit("eco: %s names missing files: %s" % (target, " ".join(missing))) if missing else None; \
@@ -85,10 +81,10 @@ ECO_DESCRIBE = $(PYTHON) -c 'import json, os, re, sys; \
 ECO_PARTS = $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done $(ECO_SRC)/sim.done
 
 $(ECO_SRC)/design.json: design.json $(ECO_PARTS) eco/eco.mk
-	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC) "$(ECO_EXTRA_RUNS)"
+	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC)
 
 $(ECO_SRC)/obf_bank.json: designs/obf_bank.json $(ECO_PARTS) eco/eco.mk
-	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC) "$(ECO_EXTRA_RUNS)"
+	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC)
 
 # =============================================================================
 # Patched loop-closure reference

@@ -33,17 +33,16 @@
    } command_t;
  
    typedef struct {
-@@ -286,6 +298,17 @@
+@@ -286,6 +298,16 @@
    logic [288:0] previous_w;
    longint       last_progress_cycle;
  
 +  // Slave's copy of every drained row, for the final tile
 +  row_t         slave_rows[int];
-+  string        tile_dump_path;
++  bit           tile_dump_on;
 +
 +  // Transfer log and its replay
-+  int           transfer_log;
-+  string        transfer_log_path;
++  bit           transfer_log_on;
 +  int           transfer_groups;
 +  bit           replay_on;
 +  int           replay_group;
@@ -51,61 +50,52 @@
    // Registers in address order
    logic [11:0]  register_list[11] = '{REG_ID, REG_STATUS, REG_BASE_LO, REG_BASE_HI, REG_AXI_ID, REG_POINTER,
                                        REG_UPDATES, REG_ROWS, REG_STALLS, REG_SHRINKS, REG_ERRORS};
-@@ -347,6 +370,10 @@
+@@ -347,6 +369,8 @@
               test_name, seed, model.open_drains, model.open_took_old, model.open_took_new);
      $display("run %s seed %0d: same-row distances 0 to 12: %p", test_name, seed, same_row_hits);
      $display("run %s seed %0d: same-macro distances 0 to 12: %p", test_name, seed, macro_hits);
-+    if (tile_dump_path != "")
++    if (tile_dump_on)
 +      dump_tile();
-+    if (transfer_log != 0)
-+      $fclose(transfer_log);
      if (failures == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -355,6 +382,21 @@
+@@ -355,6 +379,14 @@
      $finish;
    endtask
  
 +  // One line a drained row, in row order: the row in decimal and its four
 +  // elements as 32 hex digits, element 3 first
 +  function automatic void dump_tile();
-+    int file;
-+    file = $fopen(tile_dump_path, "w");
-+    if (file == 0) begin
-+      fail($sformatf("cannot write the tile to %s", tile_dump_path));
-+      return;
-+    end
 +    foreach (slave_rows[row])
-+      $fdisplay(file, "%0d %032h", row, slave_rows[row]);
-+    $fclose(file);
-+    $display("run %s seed %0d: %0d drained rows written to %s", test_name, seed, slave_rows.num(), tile_dump_path);
++      $display("TILE %0d %032h", row, slave_rows[row]);
++    $display("run %s seed %0d: %0d drained rows in the tile", test_name, seed, slave_rows.num());
 +  endfunction
 +
    // ==========================================================================
    // Clocks
    // ==========================================================================
-@@ -403,6 +445,9 @@
+@@ -403,6 +435,9 @@
      core_epoch++;
      if (checks_on)
        core_resets++;
-+    if (transfer_log != 0)
-+      $fdisplay(transfer_log, "R");
++    if (transfer_log_on)
++      $display("XFER R");
 +    transfer_groups = 0;
      lane_valid        = '0;
      shrink_valid      = 0;
      m_axi_awready     = 0;
-@@ -621,6 +666,10 @@
+@@ -621,6 +656,10 @@
          end
          item = lane_queue[lane].pop_front();
          lanes_taken[lane] = 1;
-+        if (transfer_log != 0)
-+          $fdisplay(transfer_log, "U %0d %0d %0d %032h", transfer_groups, lane, item.row, item.data);
++        if (transfer_log_on)
++          $display("XFER U %0d %0d %0d %032h", transfer_groups, lane, item.row, item.data);
 +        if (replay_on && item.group != replay_group)
 +          fail($sformatf("replay: lane %0d took an update of group %0d with group %0d", lane, item.group, replay_group));
          if (core_in_reset)
            fail($sformatf("lane %0d accepted an update while the core is in reset", lane));
          if (item.epoch != core_epoch)
-@@ -637,6 +686,15 @@
+@@ -637,6 +676,15 @@
            window_updates++;
        end
      end
@@ -121,7 +111,7 @@
      if (rst_n && |lane_valid && lane_ready[0] !== 1'b1 && edges_since_rise >= 3) begin
        stall_cycles++;
        if (edges_since_rise > 6)
-@@ -662,6 +720,21 @@
+@@ -662,6 +710,21 @@
      macro_last_row[slot]   = row;
    endfunction
  
@@ -143,7 +133,7 @@
    task automatic drive_lanes();
      logic [3:0]   valid;
      logic [47:0]  rows;
-@@ -678,7 +751,7 @@
+@@ -678,7 +741,7 @@
          continue;
        valid[lane] = 0;
        if (lane_queue[lane].size() > 0 && lane_queue[lane][0].not_before <= core_cycle + 1
@@ -152,13 +142,13 @@
          valid[lane]              = 1;
          rows[12*lane +: 12]      = 12'(lane_queue[lane][0].row);
          data[128*lane +: 128]    = lane_queue[lane][0].data;
-@@ -724,6 +797,13 @@
+@@ -724,6 +787,13 @@
          return;
        end
        command = shrink_queue.pop_front();
-+      if (transfer_log != 0)
-+        $fdisplay(transfer_log, "S %0d %0d %0d", lanes_taken != 0 ? transfer_groups - 1 : transfer_groups,
-+                  lanes_taken != 0, command.bound);
++      if (transfer_log_on)
++        $display("XFER S %0d %0d %0d", lanes_taken != 0 ? transfer_groups - 1 : transfer_groups,
++                 lanes_taken != 0, command.bound);
 +      if (replay_on && command.group >= 0
 +          && (command.with_group != (lanes_taken != 0)
 +              || command.group != (command.with_group ? replay_group - 1 : replay_group)))
@@ -166,7 +156,7 @@
        if (core_in_reset)
          fail("a shrink command was accepted while the core is in reset");
        if (command.epoch != core_epoch)
-@@ -752,7 +832,8 @@
+@@ -752,7 +822,8 @@
      end
      if (shrink_valid && shrink_ready !== 1'b1)
        return;
@@ -176,7 +166,7 @@
        next_shrink_valid = 1;
        next_shrink_bound = 12'(shrink_queue[0].bound);
      end else begin
-@@ -834,6 +915,10 @@
+@@ -834,6 +905,10 @@
            fail($sformatf("beat at %h wlast %b, expected %b", beat.address, m_axi_wlast, beat.last));
          if ((m_axi_wdata & mask) !== '0)
            fail($sformatf("beat at %h has data in bytes without strobe", beat.address));
@@ -187,7 +177,7 @@
          if (beat.even_valid) begin
            if (!model.drained_row(beat.even_row, m_axi_wdata[127:0]))
              fail(model.last_message);
-@@ -1293,6 +1378,7 @@
+@@ -1293,6 +1368,7 @@
      item.not_before = not_before;
      item.tag        = tag;
      item.epoch      = core_epoch;
@@ -195,7 +185,7 @@
      lane_queue[lane].push_back(item);
    endtask
  
-@@ -1302,6 +1388,8 @@
+@@ -1302,6 +1378,8 @@
      command.not_before = not_before;
      command.tag        = tag;
      command.epoch      = core_epoch;
@@ -204,7 +194,20 @@
      shrink_queue.push_back(command);
    endtask
  
-@@ -2162,6 +2250,137 @@
+@@ -1633,6 +1711,12 @@
+     read_all_registers();
+     drain_everything();
+     read_all_registers();
++
++    // Rows in W, from fresh rows after the drain
++    write_hit_rounds();
++    read_all_registers();
++    drain_everything();
++    read_all_registers();
+     for (int distance = 0; distance <= 12; distance++)
+       if (same_row_hits[distance] == 0 || macro_hits[distance] == 0)
+         fail($sformatf("no same-row or same-macro pair met at a distance of %0d cycles", distance));
+@@ -2162,6 +2246,143 @@
      read_all_registers();
    endtask
  
@@ -214,7 +217,7 @@
 +  // turn use different macros, so no read meets a write of another row. The
 +  // stalls show at the lane port once the queues have filled. The data are
 +  // drawn up front, so that both revisions add the same values.
-+  task automatic test_write_hit();
++  task automatic write_hit_rounds();
 +    int          rows[5];
 +    row_t        values[800];
 +    int          tags[$];
@@ -256,15 +259,19 @@
 +      total += stalls;
 +      tags.delete();
 +    end
-+    $display("STALLS write_hit %0d", total);
++    $display("FIGURE write_hit_stall_cycles %0d", total);
++  endtask
++
++  task automatic test_write_hit();
++    write_hit_rounds();
 +    read_all_registers();
 +    drain_everything();
 +    read_all_registers();
 +  endtask
 +
-+  // Replay of a transfer log: every group of updates and every command after
-+  // the log's last core reset, in their order, each command at its group's
-+  // edge or between the same two groups
++  // Replay of the transfer lines of a run log: every group of updates and
++  // every command after the last core reset, in their order, each command at
++  // its group's edge or between the same two groups
 +  task automatic test_replay();
 +    string    path;
 +    string    line;
@@ -292,15 +299,17 @@
 +    updates  = 0;
 +    commands = 0;
 +    while ($fgets(line, file) > 0) begin
++      if (line.len() < 5 || line.substr(0, 4) != "XFER ")
++        continue;
 +      kind   = "";
-+      fields = $sscanf(line, "%s", kind);
++      fields = $sscanf(line, "XFER %s", kind);
 +      if (kind == "R" && fields == 1) begin
 +        for (int index = 0; index < LANES; index++)
 +          lane_queue[index].delete();
 +        shrink_queue.delete();
 +        updates  = 0;
 +        commands = 0;
-+      end else if (kind == "U" && $sscanf(line, "U %d %d %d %h", group, lane, row, data) == 4
++      end else if (kind == "U" && $sscanf(line, "XFER U %d %d %d %h", group, lane, row, data) == 4
 +                   && lane >= 0 && lane < LANES && row >= 0 && row < TILE_ROWS) begin
 +        item.row        = row;
 +        item.data       = data;
@@ -310,7 +319,7 @@
 +        item.group      = group;
 +        lane_queue[lane].push_back(item);
 +        updates++;
-+      end else if (kind == "S" && $sscanf(line, "S %d %d %d", group, with_group, row) == 3
++      end else if (kind == "S" && $sscanf(line, "XFER S %d %d %d", group, with_group, row) == 3
 +                   && row >= 0 && row < TILE_ROWS) begin
 +        command.bound      = row;
 +        command.not_before = 0;
@@ -342,26 +351,20 @@
    // ==========================================================================
    // Directed cases of the protocol models
    // ==========================================================================
-@@ -2783,7 +3002,18 @@
+@@ -2783,7 +3004,12 @@
      transfers_interrupted        = 0;
      counter_exact_checks         = 0;
      counter_range_checks         = 0;
-+    transfer_log                 = 0;
 +    transfer_groups              = 0;
 +    replay_on                    = 0;
 +    replay_group                 = 0;
      verbose = $test$plusargs("verbose");
-+    if (!$value$plusargs("tile_dump=%s", tile_dump_path))
-+      tile_dump_path = "";
-+    if ($value$plusargs("transfer_log=%s", transfer_log_path)) begin
-+      transfer_log = $fopen(transfer_log_path, "w");
-+      if (transfer_log == 0)
-+        fail($sformatf("cannot write the transfer log to %s", transfer_log_path));
-+    end
++    tile_dump_on    = $test$plusargs("tile_dump");
++    transfer_log_on = $test$plusargs("transfer_log");
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2812,6 +3042,8 @@
+@@ -2812,6 +3038,8 @@
        "reset_apb":      test_reset_apb();
        "reset_transfer": test_reset_transfer();
        "mixed":          test_mixed();

@@ -47,6 +47,12 @@ min    = 2.0
 figure = "bench_drain_rows_per_cycle"
 min    = 1.0
 
+# The write-stage rounds of the same_row run stall in the base and must pass
+# without a stall in the change order.
+[[goal]]
+figure = "bench_write_hit_stall_cycles"
+max    = 0
+
 # =============================================================================
 # Modes
 # =============================================================================

@@ -35,6 +35,16 @@ keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", 
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # =============================================================================
+# Change order targets
+# =============================================================================
+# The write-stage rounds of the same_row run stall in the base and must pass
+# without a stall in the change order.
+
+[[goal]]
+figure = "bench_write_hit_stall_cycles"
+max    = 0
+
+# =============================================================================
 # Modes
 # =============================================================================
 

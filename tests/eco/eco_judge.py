@@ -10,10 +10,13 @@ import shutil
 import sys
 
 TILE_ROWS = 4096
-TILE_LINE = re.compile(r"^(\d+) ([0-9a-f]{32})$")
-UPDATE_LINE = re.compile(r"^U (\d+) ([0-3]) (\d+) ([0-9a-f]{32})$")
-COMMAND_LINE = re.compile(r"^S (\d+) ([01]) (\d+)$")
-STALL_LINE = re.compile(r"^STALLS write_hit (\d+)$")
+TILE_TAG = "TILE "
+TRANSFER_TAG = "XFER "
+TILE_LINE = re.compile(r"^TILE (\d+) ([0-9a-f]{32})$")
+UPDATE_LINE = re.compile(r"^XFER U (\d+) ([0-3]) (\d+) ([0-9a-f]{32})$")
+COMMAND_LINE = re.compile(r"^XFER S (\d+) ([01]) (\d+)$")
+RESET_LINE = "XFER R"
+STALL_LINE = re.compile(r"^FIGURE write_hit_stall_cycles (\d+)$")
 
 
 class JudgeError(Exception):
@@ -49,10 +52,13 @@ def bench_verdict(path):
 
 
 def read_tile(path):
+    """The TILE lines of a run log."""
     rows = {}
     previous = -1
-    lines = read_lines(path, "tile")
+    lines = read_lines(path, "log")
     for number, line in enumerate(lines, 1):
+        if not line.startswith(TILE_TAG):
+            continue
         match = TILE_LINE.match(line)
         if not match:
             raise JudgeError(f"{path}:{number}: unparsed line {line!r}")
@@ -62,17 +68,19 @@ def read_tile(path):
         rows[row] = int(match.group(2), 16)
         previous = row
     if not rows:
-        raise JudgeError(f"{path}: no rows")
+        raise JudgeError(f"{path}: no TILE lines")
     return rows
 
 
 def read_transfers(path):
-    """Transfers after the log's last core reset."""
+    """The XFER lines of a run log after its last core reset."""
     transfers = []
     resets = 0
-    lines = read_lines(path, "transfer log")
+    lines = read_lines(path, "log")
     for number, line in enumerate(lines, 1):
-        if line == "R":
+        if not line.startswith(TRANSFER_TAG):
+            continue
+        if line == RESET_LINE:
             transfers = []
             resets += 1
         elif UPDATE_LINE.match(line) or COMMAND_LINE.match(line):
@@ -132,9 +140,10 @@ def judge_run(name, folders, run):
     tiles = {}
     transfers = {}
     for build in ("base", "change", "replay"):
+        log = os.path.join(folders[build], f"run{run}.log")
         try:
-            tiles[build] = read_tile(os.path.join(folders[build], f"tile{run}.txt"))
-            transfers[build] = read_transfers(os.path.join(folders[build], f"transfers{run}.txt"))
+            tiles[build] = read_tile(log)
+            transfers[build] = read_transfers(log)
         except JudgeError as error:
             reasons.append(str(error))
 
@@ -204,23 +213,33 @@ def stall_count(path):
         raise JudgeError(f"{path}: {verdict}")
     counts = [int(match.group(1)) for match in map(STALL_LINE.match, read_lines(path, "log")) if match]
     if len(counts) != 1:
-        raise JudgeError(f"{path}: {len(counts)} STALLS write_hit lines, expected one")
+        raise JudgeError(f"{path}: {len(counts)} FIGURE write_hit_stall_cycles lines, expected one")
     return counts[0]
 
 
-def command_stalls(arguments):
+def judge_stalls(name, base_log, change_log):
     try:
-        base = stall_count(arguments.base_log)
-        change = stall_count(arguments.change_log)
+        base = stall_count(base_log)
+        change = stall_count(change_log)
     except JudgeError as error:
-        print(f"eco-stalls: FAIL {error}")
-        return 1
-    print(f"eco-stalls: write_hit stall cycles at the lanes, base {base}, change order {change}")
+        print(f"eco-stalls: FAIL {name}: {error}")
+        return False
+    print(f"eco-stalls: {name}: write-stage stall cycles at the lanes, base {base}, change order {change}")
     if change != 0:
         print(f"eco-stalls: FAIL the change order stalls {change} cycles on updates that meet their row in W")
-        return 1
+        return False
     if base <= change:
         print("eco-stalls: FAIL the base stalls no more than the change order")
+        return False
+    return True
+
+
+def command_stalls(arguments):
+    if not (len(arguments.run) == len(arguments.base_log) == len(arguments.change_log)):
+        print("eco-stalls: FAIL each --run needs one --base-log and one --change-log")
+        return 1
+    results = [judge_stalls(*pair) for pair in zip(arguments.run, arguments.base_log, arguments.change_log)]
+    if not all(results):
         return 1
     print("eco-stalls: PASS")
     return 0
@@ -247,34 +266,33 @@ def command_faults(arguments):
             print(f"{label}: the run fails before it is spoiled")
             return 1
 
-        # Spoiled copy of the replay's results
+        # Spoiled copy of the replay's log
         spoiled = os.path.join(arguments.work, f"case{cases}")
         shutil.rmtree(spoiled, ignore_errors=True)
         os.makedirs(spoiled)
-        for name in (f"run{run}.log", f"tile{run}.txt", f"transfers{run}.txt"):
-            shutil.copy(os.path.join(arguments.replay, name), spoiled)
-        tile_path = os.path.join(spoiled, f"tile{run}.txt")
-        lines = read_lines(tile_path, "tile")
-        index = next((i for i, text in enumerate(lines) if text.split()[0] == str(row)), None)
-        if index is None and kind != "transfer":
-            print(f"{label}: the row is not in the tile")
-            return 1
-        if kind == "flip":
-            value = int(lines[index].split()[1], 16) ^ (1 << bit)
-            lines[index] = f"{row} {value:032x}"
-        elif kind == "drop":
-            del lines[index]
-        elif kind == "junk":
-            lines[index] = lines[index] + " x"
+        log_path = os.path.join(spoiled, f"run{run}.log")
+        shutil.copy(os.path.join(arguments.replay, f"run{run}.log"), log_path)
+        lines = read_lines(log_path, "log")
         if kind == "transfer":
-            transfer_path = os.path.join(spoiled, f"transfers{run}.txt")
-            transfer_lines = read_lines(transfer_path, "transfer log")
-            del transfer_lines[-(row + 1)]
-            with open(transfer_path, "w", encoding="ascii") as file:
-                file.write("\n".join(transfer_lines) + "\n")
+            positions = [i for i, text in enumerate(lines) if text.startswith(TRANSFER_TAG)]
+            if row >= len(positions):
+                print(f"{label}: the log holds {len(positions)} transfer lines")
+                return 1
+            del lines[positions[-(row + 1)]]
         else:
-            with open(tile_path, "w", encoding="ascii") as file:
-                file.write("\n".join(lines) + "\n")
+            index = next((i for i, text in enumerate(lines) if text.startswith(f"{TILE_TAG}{row} ")), None)
+            if index is None:
+                print(f"{label}: the row is not in the tile")
+                return 1
+            if kind == "flip":
+                value = int(lines[index].split()[2], 16) ^ (1 << bit)
+                lines[index] = f"{TILE_TAG}{row} {value:032x}"
+            elif kind == "drop":
+                del lines[index]
+            elif kind == "junk":
+                lines[index] = lines[index] + " x"
+        with open(log_path, "w", encoding="ascii") as file:
+            file.write("\n".join(lines) + "\n")
 
         passed, _, reasons = judge_run(f"run {run}", dict(folders, replay=spoiled), run)
         text = "; ".join(reasons)
@@ -311,8 +329,9 @@ def main():
             command.add_argument("--work", required=True)
 
     stalls = commands.add_parser("stalls")
-    stalls.add_argument("--base-log", required=True)
-    stalls.add_argument("--change-log", required=True)
+    stalls.add_argument("--run", required=True, action="append")
+    stalls.add_argument("--base-log", required=True, action="append")
+    stalls.add_argument("--change-log", required=True, action="append")
     stalls.set_defaults(function=command_stalls)
 
     arguments = parser.parse_args()

@@ -19,13 +19,14 @@ ECO_TEST_RTL_TARGET  = $(if $(filter $(BUILD)/eco/src/rtl,$(ECO_RTL_DIR)),eco-sr
 # =============================================================================
 # Runs
 # =============================================================================
-# Every bench run of the design description, then the write-stage hit
+# Every bench run of the design description. The same-row run ends with the
+# write-stage rounds, which the directed run makes alone.
 
-ECO_TEST_EXTRA_RUN   = +test=write_hit +seed=13
 ECO_TEST_RUN_LIST    = $(ECO_TEST_DIR)/runs.txt
-ECO_TEST_RUN_COUNT  := $(shell $(PYTHON) -c 'import json; print(1 + len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+ECO_TEST_RUN_COUNT  := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 ECO_TEST_RUN_IDS    := $(if $(ECO_TEST_RUN_COUNT),$(shell seq 1 $(ECO_TEST_RUN_COUNT)))
-ECO_TEST_STALL_RUN  := $(ECO_TEST_RUN_COUNT)
+ECO_TEST_SAME_ROW   := $(shell $(PYTHON) -c 'import json; print(*[i for i, p in enumerate(json.load(open("design.json"))["bench"]["plusargs"], 1) if p.split()[0] == "+test=same_row"])' 2>/dev/null)
+ECO_TEST_STALL_RUN   = +test=write_hit +seed=13
 
 # =============================================================================
 # Sources
@@ -54,8 +55,7 @@ $(ECO_TEST_DIR)/src/applied: $(wildcard tb/*.sv) $(ECO_TEST_PATCH)
 
 $(ECO_TEST_RUN_LIST): design.json $(MAKEFILE_LIST)
 	@mkdir -p $(@D)
-	@{ $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'; \
-	   echo "$(ECO_TEST_EXTRA_RUN)"; } > $@.new
+	@$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # =============================================================================
@@ -85,32 +85,33 @@ $(ECO_TEST_DIR)/%/obj/sim: $(ECO_TEST_DIR)/%/files.txt $(ECO_TEST_DIR)/src/appli
 # =============================================================================
 # Runs
 # =============================================================================
-# A run leaves its log with its exit status, its final tile and its
-# transfers, and the comparison judges them. The replay runs the change
-# order on the transfers of the base run, so that both add the same updates
-# in the same order whatever their stalls.
+# A run prints its final tile and its transfers into its log, which ends
+# with the run's exit status, and the comparison judges them. The replay
+# runs the change order on the transfers of the base run, so that both add
+# the same updates in the same order whatever their stalls.
 
-# $(call eco_test_run,SIM,FOLDER,ID,PLUSARGS)
+# $(call eco_test_run,SIM,FOLDER,NAME,PLUSARGS)
 define eco_test_run
 	@mkdir -p $(2)
-	@rm -f $(2)/tile$(3).txt $(2)/transfers$(3).txt
 	@status=0; \
-	timeout $(ECO_TEST_SECONDS) $(1) $(4) +tile_dump=$(2)/tile$(3).txt +transfer_log=$(2)/transfers$(3).txt \
-	    > $(2)/run$(3).log.new 2>&1 || status=$$?; \
-	echo "exit $$status" >> $(2)/run$(3).log.new; \
-	mv $(2)/run$(3).log.new $(2)/run$(3).log
+	timeout $(ECO_TEST_SECONDS) $(1) $(4) +tile_dump +transfer_log > $(2)/$(3).log.new 2>&1 || status=$$?; \
+	echo "exit $$status" >> $(2)/$(3).log.new; \
+	mv $(2)/$(3).log.new $(2)/$(3).log
 endef
 
 eco_test_plusargs = $$(sed -n '$(1)p' $(ECO_TEST_RUN_LIST))
 
 $(ECO_TEST_DIR)/base/run%.log: $(ECO_TEST_DIR)/base/obj/sim $(ECO_TEST_RUN_LIST)
-	$(call eco_test_run,$<,$(@D),$*,$(call eco_test_plusargs,$*))
+	$(call eco_test_run,$<,$(@D),run$*,$(call eco_test_plusargs,$*))
 
 $(ECO_TEST_DIR)/change/run%.log: $(ECO_TEST_DIR)/change/obj/sim $(ECO_TEST_RUN_LIST)
-	$(call eco_test_run,$<,$(@D),$*,$(call eco_test_plusargs,$*))
+	$(call eco_test_run,$<,$(@D),run$*,$(call eco_test_plusargs,$*))
 
 $(ECO_TEST_DIR)/replay/run%.log: $(ECO_TEST_DIR)/change/obj/sim $(ECO_TEST_DIR)/base/run%.log
-	$(call eco_test_run,$<,$(@D),$*,$$(sed -n '$*p' $(ECO_TEST_RUN_LIST) | sed 's/+test=[^ ]*/+test=replay/') +replay=$(ECO_TEST_DIR)/base/transfers$*.txt)
+	$(call eco_test_run,$<,$(@D),run$*,$$(sed -n '$*p' $(ECO_TEST_RUN_LIST) | sed 's/+test=[^ ]*/+test=replay/') +replay=$(ECO_TEST_DIR)/base/run$*.log)
+
+$(ECO_TEST_DIR)/%/write_hit.log: $(ECO_TEST_DIR)/%/obj/sim
+	$(call eco_test_run,$<,$(@D),write_hit,$(ECO_TEST_STALL_RUN))
 
 $(ECO_TEST_DIR)/compare/run%.txt: $(foreach build,base change replay,$(ECO_TEST_DIR)/$(build)/run%.log) $(ECO_TEST_JUDGE)
 	@mkdir -p $(@D)
@@ -154,11 +155,16 @@ eco-tiles:
 	if [ $$failed -ne 0 ]; then echo "eco-tiles: the revisions differ or a run failed"; exit 1; fi; \
 	echo "eco-tiles: every run passes on both revisions with equal final tiles"
 
+# The directed run alone, then the same rounds at the end of the same-row run
 eco-stalls:
 	$(eco_test_prepare)
-	@$(MAKE) --no-print-directory -j 2 $(ECO_TEST_DIR)/base/run$(ECO_TEST_STALL_RUN).log $(ECO_TEST_DIR)/change/run$(ECO_TEST_STALL_RUN).log
-	@$(PYTHON) $(ECO_TEST_JUDGE) stalls --base-log $(ECO_TEST_DIR)/base/run$(ECO_TEST_STALL_RUN).log \
-	    --change-log $(ECO_TEST_DIR)/change/run$(ECO_TEST_STALL_RUN).log
+	@test -n "$(ECO_TEST_SAME_ROW)" || { echo "eco: no same_row run in design.json"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 $(foreach build,base change,$(ECO_TEST_DIR)/$(build)/write_hit.log \
+	    $(ECO_TEST_DIR)/$(build)/run$(ECO_TEST_SAME_ROW).log)
+	@$(PYTHON) $(ECO_TEST_JUDGE) stalls --run "$(ECO_TEST_STALL_RUN)" \
+	    --base-log $(ECO_TEST_DIR)/base/write_hit.log --change-log $(ECO_TEST_DIR)/change/write_hit.log \
+	    --run "$$(sed -n '$(ECO_TEST_SAME_ROW)p' $(ECO_TEST_RUN_LIST))" \
+	    --base-log $(ECO_TEST_DIR)/base/run$(ECO_TEST_SAME_ROW).log --change-log $(ECO_TEST_DIR)/change/run$(ECO_TEST_SAME_ROW).log
 
 # Each case of the list spoils one result of a passing run, which must fail.
 eco-tiles-fault:
@@ -176,9 +182,10 @@ eco-stalls-fault:
 	@grep -q 'FAIL the change order stalls' $(ECO_TEST_DIR)/fault/stalls.log \
 	    || { cat $(ECO_TEST_DIR)/fault/stalls.log; echo "eco-stalls-fault: failed for another reason"; exit 1; }
 	@grep 'eco-stalls:' $(ECO_TEST_DIR)/fault/stalls.log
-	@grep -v '^STALLS write_hit' $(ECO_TEST_DIR)/fault/stalls/change/run$(ECO_TEST_STALL_RUN).log \
+	@grep -v '^FIGURE write_hit_stall_cycles' $(ECO_TEST_DIR)/fault/stalls/change/write_hit.log \
 	    > $(ECO_TEST_DIR)/fault/uncounted.log
-	@if $(PYTHON) $(ECO_TEST_JUDGE) stalls --base-log $(ECO_TEST_DIR)/fault/stalls/base/run$(ECO_TEST_STALL_RUN).log \
+	@if $(PYTHON) $(ECO_TEST_JUDGE) stalls --run "$(ECO_TEST_STALL_RUN)" \
+	        --base-log $(ECO_TEST_DIR)/fault/stalls/base/write_hit.log \
 	        --change-log $(ECO_TEST_DIR)/fault/uncounted.log; then \
 	    echo "eco-stalls-fault: a log without its count passed"; exit 1; fi
 	@echo "eco-stalls-fault: both spoiled inputs failed, as they must"
