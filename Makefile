@@ -465,7 +465,17 @@ ir-sum: signoff-top
 
 signoff-own: latency
 
-signoff: signoff-top ir-sum
+# The base first, then the change order on the base's routed databases. A
+# failure in the base still lets the change order run, and fails the whole.
+.PHONY: signoff-base
+signoff-base: signoff-top ir-sum signoff-own
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
+	echo "signoff: both revisions signed off and every own check passed"
 
 # =============================================================================
 # Tests and CI
@@ -476,6 +486,12 @@ signoff: signoff-top ir-sum
 # Coverage is judged once, at the top, whose bench exercises the banks too.
 
 CI_DIR          = $(BUILD)/ci
+
+# The change order's function checks: sign-off's on its sources, its traces
+# against the patched reference, its tiles against the base's and its
+# write-stage stalls.
+.PHONY: ci-eco
+ci-eco: ci-eco-function eco-traces eco-tiles eco-stalls
 CI_BANK_CHECKS ?= lock,design,bench,mutants
 CI_TOP_CHECKS  ?= lock,design,bench,coverage,mutants
 
@@ -487,7 +503,7 @@ ci-function:
 latency:
 	tests/latency/run_latency.sh
 
-ci: ci-function latency rows-check traces ci-flow equivalence early
+ci: ci-function latency rows-check traces ci-flow equivalence early ci-eco
 	@echo "ci: all checks passed"
 
 # =============================================================================
@@ -525,7 +541,8 @@ help:
 	@echo "  make latency          lane port to SRAM write latency (limit 12 edges)"
 	@echo "  make rows-check       the RTL must refuse 768 rows a bank (rows-check-fault: and 1024 must fail it)"
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
-	@echo "  make signoff          every level to GDS, sign-off of the bank then the top, own checks"
+	@echo "  make signoff          both revisions: base levels to GDS and signed off with the own checks,"
+	@echo "                        then the change order on the base databases, signed off with its own"
 	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
 	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
 	@echo "  make tile-cells       routed cells of both levels, the tile's total and SLVT share"

@@ -108,7 +108,7 @@ eco-ir-sum: signoff-eco-top
 	$(PYTHON) tests/ir/ir_sum.py --limit 3.0 $(ECO_BANK_RUN)/report.json $(ECO_TOP_RUN)/report.json
 
 .NOTPARALLEL: signoff-eco eco-own
-eco-own: eco-moves eco-flat eco-scan eco-xcheck eco-latency eco-ir-sum
+eco-own: eco-moves eco-bank-equivalence eco-flat eco-scan eco-xcheck eco-latency eco-ir-sum
 
 # =============================================================================
 # Group and CI

@@ -146,4 +146,4 @@ xcheck-no-reset:
 .PHONY: signoff-own signoff
 .NOTPARALLEL: signoff-own scan-check
 signoff-own: scan-check xcheck
-signoff: signoff-own
+
