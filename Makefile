@@ -465,17 +465,16 @@ ir-sum: signoff-top
 
 signoff-own: latency
 
-# The base first, then the change order on the base's routed databases. A
-# failure in the base still lets the change order run, and fails the whole.
+# Both revisions. The change order starts from the base's routed databases,
+# so its stages wait for the base layouts, and with make -j the two
+# revisions' sign-off runs go side by side (make -k -j 3 signoff).
 .PHONY: signoff-base
 signoff-base: signoff-top ir-sum signoff-own
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: both revisions signed off and every own check passed"
+$(ECO_BANK_DIR)/cones.hash $(ECO_BANK_DIR)/5_2_patch.hash: | bank-layout
+$(ECO_TOP_LAYOUT)/6_final.def $(ECO_TOP_LAYOUT)/6_final.hash: | top-gds
+
+signoff: signoff-base signoff-eco
 
 # =============================================================================
 # Tests and CI
