@@ -69,15 +69,16 @@ but no taps or fillers.
 
 .. table:: Cells after synthesis and routing
 
-   ========  =========  ===========  ======  =========  ================
-   Level     Synthesis  Registers    Routed  Copies     Routed in tile
-   ========  =========  ===========  ======  =========  ================
-   obf_bank  SYNTH_BANK  REGS_BANK   ROUTED_BANK    4     TILE_BANK
-   obf       SYNTH_TOP   REGS_TOP    ROUTED_TOP     1     TILE_TOP
-   Tile                                                   TILE_ALL
-   ========  =========  ===========  ======  =========  ================
+   ========  =========  =========  ======  ======  ==============
+   Level     Synthesis  Registers  Routed  Copies  Routed in tile
+   ========  =========  =========  ======  ======  ==============
+   obf_bank     17,097      3,699  18,943       4          75,772
+   obf          28,794      6,984  36,935       1          36,935
+   Tile                                                   112,707
+   ========  =========  =========  ======  ======  ==============
 
-FIGURES_SOURCE
+The counts come from the whole sign-off run base-1 at ``e8176cf``. The tile's
+112,707 routed cells compare with the statement of work's 118,000.
 
 Rows per bank (``ROWS_PER_BANK``) is the size lever. It sets the number of
 256x128 SRAMs and first-touch flops in a bank, from 768 to 1,536 in steps of
@@ -85,7 +86,7 @@ Rows per bank (``ROWS_PER_BANK``) is the size lever. It sets the number of
 row index, and 768 would take the bank further below its estimate, so 1,024
 is the accepted value nearest 26,000 cells. The RTL is written for 1,024 only
 (a 10-bit local row), and the handling of rows beyond the tile that 768 would
-need is not built.
+need is not built. An elaboration check in both levels refuses any other value.
 
 2 Data flow and pipeline
 ========================

@@ -144,3 +144,27 @@ the testbench. No gate-level run of the new steps was made. The sweep's
 stand row of k + 68 follows from the sizes of the staging memories and the
 drain buffers, and was confirmed only through the two mutants at rows 1014
 and 1018.
+
+4 Whole sign-off run base-1
+===========================
+
+The whole sign-off run base-1 (``make signoff`` from a clean checkout at
+``e8176cf``) drew its mutants from the RTL without the bank's ``drain_row``
+output, which finding C1 removed. The results are listed below.
+
+.. table:: Mutant and coverage results of run base-1
+
+   =================  ====================
+   Item               Run base-1
+   =================  ====================
+   top, all           29 of 30 caught
+   top, control       20 of 20 caught
+   top, lines         100 %
+   top, branches      99.6 %
+   bank, all          29 of 30 caught
+   bank, control      20 of 20 caught
+   =================  ====================
+
+The survivors are top 2 and bank 24 of section 2, with the same changes and
+the same outcome. The ``drain_row`` mutant no longer exists, because the
+register is gone.

@@ -3,32 +3,49 @@ obf,bench_drain_rows_per_cycle,1.9845
 obf,bench_updates_per_cycle,2.8254
 obf,bench_workload_end_ns,24543.7
 obf,bench_workload_start_ns,2323.7
-obf,cell_area_um2,5425.63
+obf,cell_area_um2,5555.68
 obf,core_area_um2,141746
 obf,die_area_um2,143477
 obf,excepted_endpoints,1138
 obf,exceptions,10
-obf,hold_slack_ns,0.003856
+obf,hold_slack_ns,0.009676
 obf,max_delays_ns,20
 obf,period_ns,1.111
-obf,power_mw,152.96
-obf,setup_slack_ns,0.051252
-obf,synth_cells,29102
+obf,power_mw,153.299
+obf,setup_slack_ns,0.06536
+obf,synth_cells,28794
 obf,timed_endpoints,31054
-obf,wire_length_um,521364
+obf,wire_length_um,542837
 obf_bank,bench_drain_rows_per_cycle,1.9845
 obf_bank,bench_updates_per_cycle,2.8254
 obf_bank,bench_workload_end_ns,24543.7
 obf_bank,bench_workload_start_ns,2323.7
-obf_bank,cell_area_um2,2799.11
+obf_bank,cell_area_um2,2793.57
 obf_bank,core_area_um2,11862.3
 obf_bank,die_area_um2,12828.1
 obf_bank,excepted_endpoints,0
 obf_bank,exceptions,1
-obf_bank,hold_slack_ns,0.013656
+obf_bank,hold_slack_ns,0.011028
 obf_bank,period_ns,1.111
-obf_bank,power_mw,30.6264
-obf_bank,setup_slack_ns,0.047089
-obf_bank,synth_cells,16953
-obf_bank,timed_endpoints,16242
-obf_bank,wire_length_um,136729
+obf_bank,power_mw,30.6174
+obf_bank,setup_slack_ns,0.096789
+obf_bank,synth_cells,17097
+obf_bank,timed_endpoints,16182
+obf_bank,wire_length_um,136762
+obf_bank-eco,bench_drain_rows_per_cycle,1.9845
+obf_bank-eco,bench_updates_per_cycle,2.813
+obf_bank-eco,bench_workload_end_ns,24543.7
+obf_bank-eco,bench_workload_start_ns,2323.7
+obf_bank-eco,bench_write_hit_stall_cycles,0
+obf_bank-eco,cell_area_um2,2818.62
+obf_bank-eco,core_area_um2,11862.3
+obf_bank-eco,die_area_um2,12828.1
+obf_bank-eco,excepted_endpoints,0
+obf_bank-eco,exceptions,1
+obf_bank-eco,hold_slack_ns,0.015398
+obf_bank-eco,period_ns,1.111
+obf_bank-eco,power_mw,30.6595
+obf_bank-eco,setup_slack_ns,0.054405
+obf_bank-eco,synth_cells,17198
+obf_bank-eco,timed_endpoints,16182
+obf_bank-eco,wire_length_um,144024

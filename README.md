@@ -11,67 +11,72 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
-The RTL is frozen at commit `8f20c0b`: a later change to `rtl/` or `sim/`
-needs a reason from a report, a review or a failing test, named in its commit.
+The base revision is frozen at commit `e8176cf`: its RTL, constraints and
+scripts rebuild the base layouts exactly, and the change order is a script on
+those layouts. A later change to the base needs a reason from a report, a
+review or a failing test, named in its commit. The RTL was first frozen at
+`8f20c0b` and changed after that only for the design review's finding C1.
 
-Both levels are routed to GDS, and the installed `signoff` command gave
-SIGNOFF PASS on the bank partition and on the top, each in a whole run of its
-own, and the project's own checks passed on those layouts. `make signoff` has
-not yet been run as one run from a clean checkout, which is what signs the
-design off. The change order (ECO revision) is not built yet.
+The base revision is signed off: one `make signoff` from a clean checkout of
+`e8176cf` (run base-1, `runs/base-1.rst`) rebuilt both levels to GDS and gave
+SIGNOFF PASS on the bank partition and on the top, with the outline goals, and
+every own check passed. The change order (ECO revision) is built, and its own
+whole sign-off is still to be run together with the base.
 
 ## Targets and results
 
-Each figure names its run; `runs/runs.csv` holds the table of runs and
-`runs/` a record of each. Timing and power through the SRAMs rest on their
-typical-only views, so those paths are estimates.
+Each figure names its run; `runs/` holds a record of each run that decided
+something and `runs/runs.csv` the table of layout runs. Timing and power
+through the SRAMs rest on their typical-only views, so those paths are
+estimates. The figures below come from run base-1 at `e8176cf` unless a row
+says otherwise.
 
-| Target | Limit | Measured | Run and commit |
-|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-2, `0855d39` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff, configuration `2f83604`, layout of top-route run 4 (`c903ff8`); `runs/top-signoff-pass.txt` |
-| Core clock setup, bank | >= 0 at SS, 1.111 ns | +47.1 ps | route-2 sign-off, `0855d39` |
-| Core clock setup, top | >= 0 at SS | +51.3 ps | top-route run 4 sign-off, `c903ff8` |
-| Hold at FF | >= 0 | bank +13.7 ps, top +3.9 ps | the same sign-off runs |
-| Flat timing across both levels | >= 0 | setup +38.7 ps, hold +5.8 ps (func); shift +384.1 and +5.8 ps | `make flat-timing`, `31c3eaf` |
-| Clock slew at registers | <= 60 ps (typical) | bank 25.8 ps, top 24.9 ps | the same sign-off runs |
-| Static IR drop | bank <= 1%, top <= 2% a rail | bank 0.23%, top 1.59% | the same sign-off runs |
-| DRC, LVS, routing | no violation | 0 at both levels | the same sign-off runs |
-| Sustained updates | >= 2.0 a cycle | 2.8254 | workload run of the testbench, CI at `31c3eaf` |
-| Drain rate | >= 1.0 row a cycle | 1.9845 | drain_rate run of the testbench, CI at `31c3eaf` |
-| Latency, lane port to SRAM write | <= 12 edges | 11 | `make latency` |
-| SLVT share | <= 32% of cells | bank 0.4% routed, top 2.2% synthesized | route-2; synthesis-derate, `398f5aa` |
-| Bank utilization at the start | 53% | 53% at the floorplan | `make bank-floorplan` |
-| Channels between partitions | <= 12 um | 10.78 and 10.82 um | `make top-check` |
-| Outline | L, 2:1, northeast quarter removed | 535.68 x 267.84 um box (143,477 um2), L 107,607 um2 | top-route run 4 sign-off |
-| Pin edges, macro orientation, layers, scan | as specified | 49 of 49 checks pass | `make top-check` |
-| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | `make scan-check` |
-| Control outputs after reset | never unknown | none unknown in 3,570 samples | `make xcheck` |
-| Cells | 26,000 a bank, 14,000 at the top | bank 18,903, top 36,394 (placed), 96,804 in all | the same sign-off runs |
-| Functional ECO | change order | not started | |
+| Target | Limit | Base revision |
+|---|---|---|
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps |
+| Flat timing across both levels | >= 0 | setup +72.8 ps, hold +9.4 ps (func); shift +414.9 and +9.4 ps |
+| Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | bank 0.24%, top 1.59%, sum 1.83% |
+| DRC, LVS, router markers | none | 0 at both levels |
+| Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 126.36 x 101.52 um (12,828 um2); top L in a 535.68 x 267.84 um box (143,477 um2), L 107,607 um2 |
+| Sustained updates | >= 2.0 a cycle | 2.8254 |
+| Drain rate | >= 1.0 row a cycle | 1.9845 |
+| Latency, lane port to SRAM write | <= 12 edges | 11 |
+| Coverage, mutants | as the limits | lines 100%, branches 99.6%; mutants 29/30 at each level, control 20/20 |
+| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 (4 banks and the top) |
+| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% |
+| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts |
+| Control outputs after reset | never unknown | none unknown in 3,570 samples |
+| Channels between partitions | <= 12 um | every pair passes `make top-check` |
+
+The change order extends the combining match to the write stage without a
+new flop (`eco/`). Its figures so far, from the runs named, are listed below.
+
+| Target | Limit | Change order |
+|---|---|---|
+| Port traces against the patched frozen reference | equal | 12 of 12 runs (`make eco-traces`, `runs/traces.rst`) |
+| Final tile against the base | bit-identical | 12 of 12 runs on the base's transfers (`make eco-tiles`, `runs/eco-bench.rst`) |
+| Write-stage stalls of the same_row run | 0 | 0, against 138 in the base (`make eco-stalls`) |
+| Base cells moved or removed | <= 300 | 148 (`make eco-moves`, `runs/eco-layout.rst`) |
+| Equivalence with the changed RTL | proved | proved (`make eco-bank-equivalence`) |
 
 ## What is open
 
-- One `make signoff` run from a clean checkout, which rebuilds every level
-  and signs both off in one go.
-- Hold at the top is thin (+3.9 ps at FF, +5.8 ps flat).
-- The change order (ECO revision) is not started.
-- The top is about twice its planned cell count. Its registers are set by the
-  planned queues and buffers (about 7,000), and the kit's flops have only an
-  inverted output, which adds an inverter behind most of them. The bank is a
-  third under its estimate. `ROWS_PER_BANK` stays at 1,024, the largest value
-  that a 12-bit row index can address.
-- The locked limits give 52,000 cells for the bank and 28,000 for the top,
-  twice the specification's 26,000 and 14,000 (`signoff/pending`).
-- The bank's `drain_row` output is read by nothing at the top, so its ten
-  flops in each bank serve no function (found by a surviving mutant,
-  `runs/mutants.rst`). The RTL is frozen, so it stays until a change is made
-  for a reason of its own.
-- Three mutants survive, none visible at the ports under the interface's
-  rules (`runs/mutants.rst`). The drain rate has about 0.65 rows a cycle of
+- The change order's whole sign-off of both levels in one `make signoff`
+  with the base, and release 1.0.
+- The top's LEF is now an L-shaped abstract with an OVERLAP outline. The
+  kit's technology LEF leaves its OVERLAP layer commented out, so a reader
+  needs that layer defined (`doc/integration.rst`).
+- Two mutants survive, both changes of timing only that the interface leaves
+  free (`runs/mutants.rst`). The drain rate has about 0.65 rows a cycle of
   margin that no limit holds.
 - The kit ships no layout for the SRAMs, so they are empty cells in the GDS
-  and black boxes to LVS.
+  and black boxes to LVS, and their timing views are typical only.
+- `signoff/pending` is empty.
 
 ## Use
 
@@ -82,15 +87,20 @@ The test command is
 It runs sign-off's function checks (lock, design, bench, mutants, and coverage
 at the top) on both levels, the latency check, the comparison of every
 testbench run's port traces with the loop-closure reference (`make traces`),
-both levels through placement with the flow and floorplan checks, the
-equivalence proof of the placed bank, and sign-off's early checks of both
-levels. It takes about 15 minutes on 8 threads.
+the bank size elaboration check, both levels through placement with the flow
+and floorplan checks, the equivalence proof of the placed bank, sign-off's
+early checks of both levels, and the change order's function checks, trace
+comparison, final tiles and write-stage stalls.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 the bank, then on the top with the bank's routed views, then the project's
-own checks (scan shift through every chain, the four-state reset check and
-flat timing). It runs outside CI and takes about an hour. `make help` lists
-the stages, and `make model` runs the protocol models (outside CI).
+own checks (flat timing, scan shift through every chain, the four-state reset
+check, latency, the bank size check, routed cells and SLVT share, the
+floorplan check and the summed IR drop). It then builds the change order on
+the base's routed bank and signs it off the same way. It runs outside CI;
+`make -k -j 3 signoff` runs the two revisions side by side. `make handoff`
+builds the hand-off views of both revisions, `make help` lists the stages,
+and `make model` runs the protocol models (outside CI).
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, the four tools named in `tools/README.rst` (synthesis, place and
