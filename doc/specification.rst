@@ -890,33 +890,33 @@ targets as the variant ``eco`` of each level. Both revisions are delivered.
 12 Figures and status
 =====================
 
-The testbench prints ``updates_per_cycle`` from the sustained workload and
-``drain_rows_per_cycle`` from a full-tile drain, measured as the interface
-and register model, section 9, defines. The figures measured so far are
-listed below with the command and commit of each.
+The base revision is frozen at commit ``e8176cf``. Its RTL, constraints and
+scripts rebuild the base layouts exactly, and the change order is built on
+those layouts. The testbench prints ``updates_per_cycle`` from the sustained
+workload and ``drain_rows_per_cycle`` from a full-tile drain, measured as the
+interface and register model, section 9, defines. The base's figures from the
+whole sign-off run base-1, one ``make signoff`` from a clean checkout of
+``e8176cf``, are listed below.
 
-.. table:: Measured figures
+.. table:: Measured figures of the base revision
 
-   ================================  =========  ==========  ==================================================
-   Figure                            Value      Limit       Command, commit
-   ================================  =========  ==========  ==================================================
-   updates_per_cycle                 2.8254     >= 2.0      ``make ci``, ``31c3eaf``
-   drain_rows_per_cycle              1.9845     >= 1.0      the same run
-   Lane port to SRAM write           11 edges   <= 12       ``make latency``, ``31c3eaf``
-   Port traces, 12 runs              equal      equal       ``make traces``, ``31c3eaf``
-   Bank sign-off                     PASS       PASS        run route-2, ``0855d39``
-   Bank setup and hold               +47.1 ps,  >= 0        the same run
-                                     +13.7 ps
-   Top setup and hold                +51.3 ps,  >= 0        run top-route-4, ``c903ff8``
-                                     +3.9 ps
-   Flat setup and hold               +38.7 ps,  >= 0        ``make flat-timing``, ``31c3eaf``
-                                     +5.8 ps
-   Static drop, bank and top         0.23%,     1%, 2%      runs route-2 and top-route-4
+   ================================  ==========  ==========  ==========================================
+   Figure                            Value       Limit       Run
+   ================================  ==========  ==========  ==========================================
+   updates_per_cycle                 2.8254      >= 2.0      base-1
+   drain_rows_per_cycle              1.9845      >= 1.0      base-1
+   Lane port to SRAM write           11 edges    <= 12       base-1 (``make latency``)
+   Bank sign-off                     PASS        PASS        base-1
+   Top sign-off                      PASS        PASS        base-1
+   Bank setup and hold               +96.8 ps,   >= 0        base-1
+                                     +11.0 ps
+   Top setup and hold                +65.4 ps,   >= 0        base-1
+                                     +9.7 ps
+   Flat setup and hold               +72.8 ps,   >= 0        base-1 (``make flat-timing``)
+                                     +9.4 ps
+   Static drop, bank and top         0.24%,      1%, 2%      base-1
                                      1.59%
-   ================================  =========  ==========  ==================================================
+   ================================  ==========  ==========  ==========================================
 
-Both levels passed their whole sign-off (the bank in run route-2 at
-``0855d39``, the top in run top-signoff with the configuration of
-``2f83604`` on the layout of ``c903ff8``). The change order is not yet built. Timing
-through the SRAMs rests on their typical views, and those paths are
+Timing through the SRAMs rests on their typical views, and those paths are
 estimates.
