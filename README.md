@@ -108,6 +108,21 @@ route, simulation, equivalence), Verilator, OpenROAD, Yosys, and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from
 `signoff run` counts as signed off.
 
+## Hand-off views
+
+`make handoff` builds, for each revision and level, the GDS, the LEF
+abstract, Liberty at the slow, typical and fast corners (one corner a session
+of the place-and-route tool), the Verilog netlist, SPEF for each corner and
+the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
+sizes and hashes (`make handoff-base` and `make handoff-eco` build one
+revision). The partition abstract that the top reads is the routed bank's
+LEF and Liberty, `build/obf_bank/final/obf_bank.lef` and
+`obf_bank_{slow,typ,fast}.lib` (`make bank-views`). The top's LEF is an
+L-shaped abstract, read back and checked against the routed layout by
+`make top-lef-check`. The trace comparisons of both revisions are in
+`runs/traces.rst`, and chip integration is described in
+`doc/integration.rst`.
+
 ## Contents
 
 | Folder | Contents |
