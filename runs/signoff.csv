@@ -16,6 +16,24 @@ obf,setup_slack_ns,0.06536
 obf,synth_cells,28794
 obf,timed_endpoints,31054
 obf,wire_length_um,542837
+obf-eco,bench_drain_rows_per_cycle,1.9845
+obf-eco,bench_updates_per_cycle,2.813
+obf-eco,bench_workload_end_ns,24543.7
+obf-eco,bench_workload_start_ns,2323.7
+obf-eco,bench_write_hit_stall_cycles,0
+obf-eco,cell_area_um2,5555.68
+obf-eco,core_area_um2,141746
+obf-eco,die_area_um2,143477
+obf-eco,excepted_endpoints,1138
+obf-eco,exceptions,10
+obf-eco,hold_slack_ns,0.009676
+obf-eco,max_delays_ns,20
+obf-eco,period_ns,1.111
+obf-eco,power_mw,153.459
+obf-eco,setup_slack_ns,0.06536
+obf-eco,synth_cells,28794
+obf-eco,timed_endpoints,31054
+obf-eco,wire_length_um,542837
 obf_bank,bench_drain_rows_per_cycle,1.9845
 obf_bank,bench_updates_per_cycle,2.8254
 obf_bank,bench_workload_end_ns,24543.7
