@@ -207,7 +207,7 @@
      for (int distance = 0; distance <= 12; distance++)
        if (same_row_hits[distance] == 0 || macro_hits[distance] == 0)
          fail($sformatf("no same-row or same-macro pair met at a distance of %0d cycles", distance));
-@@ -2162,6 +2246,143 @@
+@@ -2206,6 +2290,143 @@
      read_all_registers();
    endtask
  
@@ -351,7 +351,7 @@
    // ==========================================================================
    // Directed cases of the protocol models
    // ==========================================================================
-@@ -2783,7 +3004,12 @@
+@@ -2827,7 +3048,12 @@
      transfers_interrupted        = 0;
      counter_exact_checks         = 0;
      counter_range_checks         = 0;
@@ -364,7 +364,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2812,6 +3038,8 @@
+@@ -2856,6 +3082,8 @@
        "reset_apb":      test_reset_apb();
        "reset_transfer": test_reset_transfer();
        "mixed":          test_mixed();

@@ -44,15 +44,15 @@ The outcome of each survivor is given in the table below.
 
 .. table:: Survivors and outcome
 
-   ======  ==================================================  =========================
-   Mutant  Change                                              Outcome
-   ======  ==================================================  =========================
-   top 2   ``close`` of the drain merge true at every beat     not seen at the ports
-   top 16  ``u_apb_reset.stage`` never reset                   caught by reset_transfer
-   bank 3  ``write_valid`` stuck at 1 for local row 1014       caught by drain_rate
-   bank 24 ``a1_drain`` stuck at 0                             not seen at the ports
-   bank 94 ``drain_row`` register never loaded                 not seen at the ports
-   ======  ==================================================  =========================
+   =======  ==================================================  =========================
+   Mutant   Change                                              Outcome
+   =======  ==================================================  =========================
+   top 2    ``close`` of the drain merge true at every beat     not seen at the ports
+   top 16   ``u_apb_reset.stage`` never reset                   caught by reset_transfer
+   bank 3   ``write_valid`` stuck at 1 for local row 1014       caught by drain_rate
+   bank 24  ``a1_drain`` stuck at 0                             not seen at the ports
+   bank 94  ``drain_row`` register never loaded                 not seen at the ports
+   =======  ==================================================  =========================
 
 2.1 Top 2: staging fill closed at every beat
 --------------------------------------------
@@ -168,3 +168,129 @@ output, which finding C1 removed. The results are listed below.
 The survivors are top 2 and bank 24 of section 2, with the same changes and
 the same outcome. The ``drain_row`` mutant no longer exists, because the
 register is gone.
+
+5 Change order sign-off
+=======================
+
+5.1 Top 30: infinity flag of operand a
+--------------------------------------
+
+The mutant check of the change order's top (variant ``obf-eco``) left top 30
+as a survivor beside top 2. It ties the fraction test of the infinity flag
+to zero in one adder::
+
+   rtl/obf_fp32_add.sv:61: '|fraction_a' stuck at 0 in '~(|fraction_a)', in the logic of u_bank1.u_datapath.g_add[0].u_add.infinite_a
+
+Operand a of each adder is the update from the lane. Operand b is the sum of
+the row, from the macro, the forward register or +0.0 at a first touch. On
+the mutant an update with an exponent of all ones counts as an infinity even
+when its fraction is not zero. Such an update is a NaN, and its NaN flag is
+formed apart from the infinity flag and stays as it was. That flag sets the
+NaN result in A1, which the changed flag could only set as well, and the
+pack step of A3 tests the NaN result before the infinity flag. The changed
+flag thus reaches only the infinity registers of A2 and A3 in an operation
+whose result is already the quiet NaN, so no output of the adder can
+differ. The runs of section 1 drew the same mutant and
+proved it equivalent. In the change order's run its proof stopped without a
+verdict, and the mutant was counted as a survivor.
+
+The mutation was applied by hand to copies of the base RTL and of the change
+order's RTL under ``build/nan/``, and the twelve runs were built with
+Verilator as the trace comparison builds them (``--binary --timing
+-DFUNCTIONAL``, the macro models and the kit's SEQ cell models). The results
+are given in the table below.
+
+.. table:: Twelve runs on the mutant
+
+   ===========================  ====================  ===========
+   RTL                          Testbench             Runs passed
+   ===========================  ====================  ===========
+   base, mutated                before the new step   12 of 12
+   change order, mutated        before the new step   12 of 12
+   base, mutated                with the new step     12 of 12
+   change order, mutated        with the new step     12 of 12
+   ===========================  ====================  ===========
+
+The equivalence was also proved on the adder alone. Yosys builds a miter of
+the adder and its mutant and proves by induction from a start of zeros that
+the sums never differ:
+
+.. code-block:: text
+
+   read_verilog -sv gold.sv mutant.sv
+   proc
+   opt_clean
+   miter -equiv -flatten -make_outputs adder_gold adder_mutant miter
+   hierarchy -top miter
+   flatten
+   opt
+   sat -verify -tempinduct -prove trigger 0 -set-init-zero -seq 1 -maxsteps 12 miter
+
+It ends with ``Induction step proven: SUCCESS!`` at an induction length of
+2. The same miter fails with a counterexample when the NaN flag of operand
+a is tied to zero instead (``ERROR: Called with -verify and proof did
+fail!``). No test can catch top 30, and it stays a survivor of every draw
+whose proof does not finish.
+
+The fp32 run already added NaN updates to finite, infinite and NaN sums from
+the macro in every element of every bank. Through the forward register it
+met a NaN update on an infinite or NaN sum in only a few element positions.
+A new step at the end of the run now sends 96 rows of 4 updates, 24 rows in
+each bank, with 8 NaN patterns (4 quiet and 4 signalling, of both signs and
+several fractions). Each element of a row takes a finite value, an infinity
+of either sign or a NaN, then a NaN, then again a value of one of these
+kinds, and last a finite value, which keeps a wrong sum visible at the
+drain. Over the 24 rows of a bank each element position meets every pair of
+kinds before and after the NaN. The updates of a row are 1, 2, 3, 4, 5 or 8
+cycles apart, so the sum reaches the next update through the forward
+register or the macro. Every drained row is checked against the reference
+model as in every run. The model already gives the quiet NaN 0x7FC00000 for
+every NaN operand, as the interface document requires (section 4.3), and is
+unchanged.
+
+The operand cases that reach the adders through the forward register in the
+fp32 run on the change order's RTL are counted in the table below. They were
+counted by a monitor bound into the bank datapath in a scratch build,
+because the testbench may not reach inside the design. A position is one
+element of one bank, 16 in all.
+
+.. table:: Forwarded operand cases of the fp32 run
+
+   =====================  ==================  ==================
+   Update and row sum     Before, positions   With the new step,
+                          without the case    positions without
+   =====================  ==================  ==================
+   NaN and finite         0 (24 cases)        0 (104 cases)
+   NaN and infinity       13 (5 cases)        0 (165 cases)
+   NaN and NaN            14 (3 cases)        0 (163 cases)
+   finite and NaN         0 (300 cases)       0 (700 cases)
+   infinity and NaN       0 (19 cases)        0 (179 cases)
+   =====================  ==================  ==================
+
+The run grows from 7,984 to 8,368 updates, and its trace comparison covers
+9,195 core clock edges. No failing line exists on top 30. The step was seen to fail on a mutant that
+does change the outputs, the NaN flag of operand a tied to zero in every
+adder. On a scratch copy of the testbench whose fp32 run holds only the new
+step, the run fails on the first row of the step::
+
+   ERROR 2080.348 ns cycle 1873: row 440 drained ff8000007fc000007fc000007f800000, expected 7fc000007fc000007fc000007fc00000
+
+The checks of the changed testbench are listed in the table below, on the
+RTL of commit 902ba41 with the regenerated testbench patch of the change
+order.
+
+.. table:: Checks of the changed testbench
+
+   =====================================================================  =======================================
+   Command                                                                Result
+   =====================================================================  =======================================
+   twelve runs on the RTL                                                 12 of 12 pass
+   ``make traces``                                                        every run matches the reference
+   ``make eco-src eco-traces eco-tiles eco-stalls``                       pass, write-stage stalls 138 and 0
+   ``signoff run signoff/obf.toml --only lock,design,bench -j 4``         SIGNOFF PARTIAL, lock, design and bench
+                                                                          passed, 3.3 s of simulation
+   =====================================================================  =======================================
+
+The mutant check was not run again on the changed testbench. Its draw and
+its proofs depend on the RTL alone, but the verdicts of the caught mutants
+with the new step are unchecked.

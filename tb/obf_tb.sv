@@ -1926,9 +1926,28 @@ module obf_tb;
     32'hBF7F_FFFF, 32'hB300_0000, 32'h8000_0000, 32'h8000_0000    // negative tie at the exponent step
   };
 
+  // Quiet and signalling NaN patterns
+  localparam logic [31:0] NAN_PATTERNS[8] = '{
+    32'h7FC0_0000, 32'hFFC0_0000, 32'h7FC0_1234, 32'h7FFF_FFFF,
+    32'h7F80_0001, 32'hFF80_0001, 32'h7FA0_0000, 32'hFFBF_FFFF
+  };
+
+  // Finite value, +Inf, -Inf or NaN
+  function automatic logic [31:0] kind_value(int kind, int pattern);
+    case (kind)
+      0:       return random.normal(20);
+      1:       return 32'h7F80_0000;
+      2:       return 32'hFF80_0000;
+      default: return NAN_PATTERNS[pattern % 8];
+    endcase
+  endfunction
+
   task automatic test_fp32();
-    row_t value;
-    int   row;
+    row_t   value;
+    int     row;
+    int     distance;
+    int     position;
+    longint at;
     axi_settings(100, 100, 0, 0);
     lane_valid_percent = 100;
 
@@ -1965,6 +1984,31 @@ module obf_tb;
       push_update(random.below(LANES), row, value);
     end
     wait_lanes_idle();
+
+    // NaN rows under further updates. Every element of every bank takes each
+    // kind of value, a NaN on it, each kind again and a last finite value,
+    // which keeps a wrong sum in sight. Updates 1 to 5 cycles apart meet the
+    // earlier sum in the pipeline, and 8 cycles apart read it from the macro.
+    for (int pass = 0; pass < 6; pass++)
+      for (int rotation = 0; rotation < 4; rotation++)
+        for (int bank = 0; bank < 4; bank++) begin
+          distance = pass < 5 ? pass + 1 : 8;
+          row      = ((110 + 4 * (4 * pass + rotation)) << 2) | bank;
+          at       = core_cycle + 3;
+          for (int step = 0; step < 4; step++) begin
+            for (int element = 0; element < 4; element++) begin
+              position = element + rotation + bank;
+              case (step)
+                0:       value[32*element +: 32] = kind_value((element + rotation) % 4, position + 3);
+                1:       value[32*element +: 32] = NAN_PATTERNS[(position + pass) % 8];
+                2:       value[32*element +: 32] = kind_value((element + pass) % 4, position + 6);
+                default: value[32*element +: 32] = random.normal(20);
+              endcase
+            end
+            push_update((step + bank) % LANES, row, value, at + step * distance);
+          end
+          wait_lanes_idle();
+        end
     quiesce();
     drain_everything();
     read_all_registers();
