@@ -108,7 +108,7 @@ commit that fixes it names it.
    ====  ==============================================  ========  ==============================================  ==============================================
    C1    ``obf_bank``'s ``drain_row`` output is read     serious   The output and its ten flops a bank are         Every bench run at both levels, and the
          by nothing at the top, so ten flops in each               removed. The top finds a drained row from its   mutants of the whole sign-off run base-1,
-         bank serve no function. A mutant that stops              own drain sequence. This is the reason for      in which the ``drain_row`` mutant no longer
+         bank serve no function. A mutant that stops               own drain sequence. This is the reason for      in which the ``drain_row`` mutant no longer
          the register survived.                                    the RTL change after freeze.                    exists.
    C2    Flat timing derates the banks' 256x128 SRAMs    serious   Flat timing derates every typical-only macro    ``make flat-timing``, whose judge fails a
          by 5%, while each level's own constraints                 of both levels by 10%.                          report without a derate line for each such

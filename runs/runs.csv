@@ -34,3 +34,8 @@ top-route-4,c903ff8,obf,route,57.8,0.0,6.1,0,28,-,-,36394,make top-final
 top-route-4,c903ff8,obf,signoff,51.3,0.0,3.9,0,0,5425.6,0.423,36394,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6 --record
 flat-timing,31c3eaf,obf with obf_bank,flat,38.7,0.0,5.8,-,-,-,-,-,make flat-timing
 top-signoff,2f83604,obf,signoff,51.3,0.0,3.9,0,0,5425.6,0.423,36394,signoff run signoff/obf.toml -D bank_views=build/obf_bank/final -j 6
+base-1,e8176cf,obf_bank,route,93.1,0.0,12.6,-,0,-,-,18943,make signoff (clean checkout)
+base-1,e8176cf,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make signoff (clean checkout)
+base-1,e8176cf,obf,route,61.1,0.0,10.2,-,28,-,-,36935,make signoff (clean checkout)
+base-1,e8176cf,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make signoff (clean checkout)
+flat-1,e8176cf,obf with obf_bank,flat,72.8,0.0,9.4,-,-,-,-,-,make flat-timing (in run base-1)
