@@ -367,6 +367,17 @@ proc eco_apply {block file} {
             default { error "eco: patch line not understood: $line" }
         }
     }
+
+    # Every output of a new cell gets a net, even where nothing reads it. The
+    # kit's full adder forms SN from its own CON output, and the timer stops
+    # with a segmentation fault on an adder whose CON is left unconnected.
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" || ![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            $iterm connect [odb::dbNet_create $block "[$inst getName]_$pin"]
+        }
+    }
     return [list $added $flops $left $endings]
 }
 
