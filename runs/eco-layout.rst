@@ -209,11 +209,25 @@ The checks and their faults ended as listed below.
                                          OA21
    ====================================  ==============================================================
 
-5 Not checked
+5 Unconnected adder output
+==========================
+
+Flat timing with the changed bank ended in a segmentation fault of the timer
+in every session, on one thread as on four, where the base's netlists ran
+through. The changed netlist held one full adder, ``eco_cell_110``, whose
+``CON`` output the patch had left without a net, because nothing outside the
+adder reads it. The kit's adder forms ``SN`` from its own ``CON``, and with
+that pin unconnected the timer stopped. The same netlist with a net on the
+pin timed through (func at SS: setup +40.5 ps, hold +32.8 ps). The patch now
+gives every output of a new cell a net, and the layout figures above are
+unchanged: 148 cells moved or removed, setup +39.8 ps and hold +15.4 ps in
+the flow. The change order's sign-off of the bank passed before this fix, on
+the layout with the unconnected pin.
+
+6 Not checked
 =============
 
-The change order's sign-off (the variant ``eco`` of the bank) was not run
-with this layout, so its setup and hold at sign-off are open. The router did not stop with a
+The change order's sign-off is recorded in the release run's record. The router did not stop with a
 pin access fault (DRT-1231) in any run. A new flop would join the chain and
 clock leaf of the nearest flop under the same clock root. That was tried only
 with a stand-in that renames one register. Its chains and clock leaf came out
