@@ -882,17 +882,18 @@ the base. The pipeline model holds every check with the change order
 
 The base routed database, SRAM placement, clock tree and top stay frozen. At
 most 300 existing cells move in each partition, and any new flop would join
-an existing clock leaf and scan chain. The RTL change will be a patch that
-make applies to a copy. The netlist change will be a script on the base
-database, proved equivalent to the changed RTL and signed off against the same
-targets as the variant ``eco`` of each level. Both revisions are delivered.
+an existing clock leaf and scan chain. The RTL change is a patch that make
+applies to a copy. The netlist change is a script on the base database, proved
+equivalent to the changed RTL and signed off against the same targets as the
+variant ``eco`` of each level. Both revisions are delivered.
 
 12 Figures and status
 =====================
 
 The base revision is frozen at commit ``e8176cf``. Its RTL, constraints and
 scripts rebuild the base layouts exactly, and the change order is built on
-those layouts. The testbench prints ``updates_per_cycle`` from the sustained
+those layouts. Since then only the testbench of the base changed, with a
+step of NaN and infinite updates through the forwarding paths. The testbench prints ``updates_per_cycle`` from the sustained
 workload and ``drain_rows_per_cycle`` from a full-tile drain, measured as the
 interface and register model, section 9, defines. The base's figures from the
 whole sign-off run base-1, one ``make signoff`` from a clean checkout of
@@ -918,5 +919,35 @@ whole sign-off run base-1, one ``make signoff`` from a clean checkout of
                                      1.59%
    ================================  ==========  ==========  ==========================================
 
+The change order was built and signed off in the release run release-3 at
+``518aacf``, one ``make signoff`` of both revisions from a clean checkout,
+which also repeated the base's figures above. Its figures are listed below.
+
+.. table:: Measured figures of the change order
+
+   ================================  ==========  ==========  ==========================================
+   Figure                            Value       Limit       Run
+   ================================  ==========  ==========  ==========================================
+   updates_per_cycle                 2.8130      >= 2.0      release-3
+   drain_rows_per_cycle              1.9845      >= 1.0      release-3
+   write_hit_stall_cycles            0           0           release-3 (the base: 138)
+   Port traces, 12 runs              equal       equal       ``make eco-traces`` against the patched
+                                                             frozen reference, CI at ``98a2c54``
+   Base cells moved or removed       148         <= 300      release-3 (``make eco-moves``)
+   Bank and top sign-off             PASS        PASS        release-3
+   Bank setup and hold               +54.4 ps,   >= 0        release-3
+                                     +15.4 ps
+   Top setup and hold                +65.4 ps,   >= 0        release-3
+                                     +9.7 ps
+   Flat setup and hold               +40.5 ps,   >= 0        release-3
+                                     +9.4 ps
+   Static drop, bank and top         0.24%,      1%, 2%      release-3
+                                     1.59%
+   ================================  ==========  ==========  ==========================================
+
+The change order's workload sees other rows than the base's, because the
+testbench's sources draw new rows while their queues have room, so its
+sustained rate is no measure of the change. The patch adds no flop, and the
+bank's setup slack is now set by the forward register's new input from W.
 Timing through the SRAMs rests on their typical views, and those paths are
 estimates.

@@ -182,15 +182,15 @@ standing in for the changed one. It took 11 s, merged 12 cells and 299,261
 instances into ``obf`` and gave a GDS of the same size as the base top's
 (195,898,916 bytes).
 
-5 Open
-======
+5 Later runs
+============
 
-The following was not run or did not pass:
-
-* the whole runs of both variants, the summed drop and the move count,
-  since the ECO layout of the bank did not exist yet,
-* flat timing on the stand-in, whose first session ended in a segmentation
-  fault of the timer at commit ``4351196``, as the base's flat timing did on
-  the same netlists a few minutes before,
-* the design check of both variants, which fails until the patched
-  testbench keeps to twelve runs and writes no file.
+The testbench patch was then changed to keep to twelve runs and to print its
+tiles and transfers instead of writing files, and both variants passed design
+and bench. The flat timing fault came from one full adder of the change
+order's patch whose ``CON`` output had no net (Run eco-layout: change order
+on the routed bank, section 5). Both variants were signed off in whole runs
+after that: first from the working build, then in the release run release-3
+at ``518aacf``, where ``obf_bank-eco`` and ``obf-eco`` gave SIGNOFF PASS and
+every own check of the change order passed (Run record: release-3, release
+sign-off).

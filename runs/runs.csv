@@ -39,3 +39,8 @@ base-1,e8176cf,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make signoff (c
 base-1,e8176cf,obf,route,61.1,0.0,10.2,-,28,-,-,36935,make signoff (clean checkout)
 base-1,e8176cf,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make signoff (clean checkout)
 flat-1,e8176cf,obf with obf_bank,flat,72.8,0.0,9.4,-,-,-,-,-,make flat-timing (in run base-1)
+release-3,518aacf,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 3 signoff (clean checkout)
+release-3,518aacf,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
+release-3,518aacf,obf_bank-eco,route,39.8,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
+release-3,518aacf,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
+release-3,518aacf,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
