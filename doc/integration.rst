@@ -19,9 +19,9 @@ and top layout. The behaviour at the ports is defined in the Nathdwara-OBF
 interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
 
-Figures marked *handoff* below were measured by ``make handoff-base`` and
-``make top-lef-check`` on the routed layouts of commit ``f1c8334``. Sign-off
-figures name their run.
+Figures marked *handoff* below were measured by ``make handoff`` and ``make
+top-lef-check`` in the checkout of the release run release-3 at ``518aacf``, on the
+layouts that the run built and signed off. Sign-off figures name their run.
 
 2 Outline and pins
 ==================
@@ -130,8 +130,8 @@ routed top).
    =====  ========  ==========  ========
    Clock  SS        TT          FF
    =====  ========  ==========  ========
-   clk    355.7 ps  258.4 ps    203.7 ps
-   pclk   241.3 ps  177.4 ps    141.3 ps
+   clk    359.3 ps  261.2 ps    205.9 ps
+   pclk   244.0 ps  179.8 ps    143.5 ps
    =====  ========  ==========  ========
 
 4 Port budgets
@@ -226,13 +226,13 @@ bumps is outside it.
 
 .. table:: Static IR drop by level
 
-   ======  =====  ========  ======================================
-   Level   Share  Measured  Run
-   ======  =====  ========  ======================================
-   bank    1%     0.23%     route-2, sign-off, ``0855d39``
-   top     2%     1.59%     top-route-4, sign-off, ``c903ff8``
-   sum     3%     1.82%     the two above
-   ======  =====  ========  ======================================
+   ======  =====  ========  ============  ======================================
+   Level   Share  Base      Change order  Run
+   ======  =====  ========  ============  ======================================
+   bank    1%     0.24%     0.24%         release-3, sign-off
+   top     2%     1.59%     1.59%         release-3, sign-off
+   sum     3%     1.83%     1.84%         release-3, ``make signoff``
+   ======  =====  ========  ============  ======================================
 
 The drop is computed with 3 mW for each of the 16 row SRAMs and 4 mW for each
 of the two staging SRAMs, 56 mW in all, and with the logic's power from the
@@ -262,10 +262,9 @@ are not tested by scan. The chains and their ports are listed below.
 ``scan_en`` is 0 in ``func`` and 1 in ``shift``. In ``shift`` both clocks run
 at 10 ns. Capture is not a separately timed mode, so at-speed capture is not
 supported. Clock gates pass the clock while ``scan_en`` is 1, and shifting
-does not depend on the resets. The chains held 370 and 371 flops in the
-banks, 430 and 431 in the top's core logic and 83 on the APB side (run
-own-checks, section 3, at ``bf29317``). Each bank has since lost ten flops
-(the removed ``drain_row`` output), and the lengths are not measured again.
+does not depend on the resets. In run release-3 the bank's chains held 369 and
+370 flops and the top's longest chain 431, and every chain of both levels and
+both revisions shifted through (``make scan-check``).
 
 8 SRAM views
 ============
@@ -416,23 +415,11 @@ What differs is listed below.
 11 Status
 =========
 
-The base revision's views were built by ``make handoff-base`` on the routed
-layouts of commit ``f1c8334``, and its top LEF passed ``make top-lef-check``.
-Earlier layouts of both levels passed their whole sign-off (run route-2 at
-``0855d39`` and run top-signoff on the layout of ``c903ff8``), and the drop
-figures of section 6 are theirs. No sign-off run is recorded on the layouts of
-``f1c8334``. The figures of the following items do not exist yet and stay
-open:
-
-* the change-order revision's views, which ``make handoff-eco`` builds once
-  the change order's ECO stage has produced its bank, and its timing, drop
-  and sign-off figures,
-* a check that the change order's bank LEF equals the base's, which its
-  manifest will show,
-* scan chain lengths on the routed layouts after the removal of
-  ``drain_row``,
-* sign-off of the layouts of ``f1c8334``, and one ``make signoff`` run from a
-  clean checkout.
-
-The top's GDS differs between two builds by its time stamp, so its SHA-256
-in the manifest names one build, not the layout alone.
+Both revisions were signed off in one ``make signoff`` from a clean checkout
+of ``518aacf`` (run release-3): SIGNOFF PASS for ``obf_bank``, ``obf``,
+``obf_bank-eco`` and ``obf-eco``, and every own check of both revisions
+passed. In the same checkout ``make handoff`` built the views of both
+revisions, and ``make top-lef-check`` passed. The change order's bank LEF is
+byte for byte the base's, as the two manifests show. The top's GDS differs
+between two builds by its time stamp, so its SHA-256 in the manifest names
+one build, not the layout alone.
