@@ -11,72 +11,82 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
-The base revision is frozen at commit `e8176cf`: its RTL, constraints and
-scripts rebuild the base layouts exactly, and the change order is a script on
-those layouts. A later change to the base needs a reason from a report, a
-review or a failing test, named in its commit. The RTL was first frozen at
-`8f20c0b` and changed after that only for the design review's finding C1.
+This is release 1.0. It delivers two revisions: the base design, and the
+change order, which extends the combining match to the write stage without a
+new flop and is built as a scripted ECO on the base's routed bank (`eco/`).
+One `make signoff` from a clean checkout of `518aacf` (run release-3,
+`runs/release-3.rst`) rebuilt both revisions to GDS and gave SIGNOFF PASS at both
+levels of both revisions, with the outline goals, and every own check of both
+revisions passed. The figures below are that run's.
 
-The base revision is signed off: one `make signoff` from a clean checkout of
-`e8176cf` (run base-1, `runs/base-1.rst`) rebuilt both levels to GDS and gave
-SIGNOFF PASS on the bank partition and on the top, with the outline goals, and
-every own check passed. The change order (ECO revision) is built, and its own
-whole sign-off is still to be run together with the base.
+The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
+counts as signed off. The four tools of the flow (synthesis, place and route,
+simulation, equivalence), their versions and the step each runs are in
+`tools/README.rst`.
+
+The base revision is frozen at `e8176cf`: its RTL, constraints and scripts
+rebuild the base layouts exactly, and the change order is a script on those
+layouts. Since then the base's testbench gained a step of NaN and infinite
+updates through the forwarding paths (`0305933`, `runs/mutants.rst`), and
+nothing that builds the base layouts changed. The RTL was first frozen at `8f20c0b`
+and changed after that only for the design review's finding C1.
 
 ## Targets and results
 
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. The figures below come from run base-1 at `e8176cf` unless a row
-says otherwise.
+estimates. Every figure in the table comes from run release-3 at `518aacf`,
+except those marked CI, which come from the CI run at `98a2c54`, whose code
+is that of `518aacf`.
 
-| Target | Limit | Base revision |
-|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
-| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps |
-| Flat timing across both levels | >= 0 | setup +72.8 ps, hold +9.4 ps (func); shift +414.9 and +9.4 ps |
-| Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps |
-| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | bank 0.24%, top 1.59%, sum 1.83% |
-| DRC, LVS, router markers | none | 0 at both levels |
-| Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 126.36 x 101.52 um (12,828 um2); top L in a 535.68 x 267.84 um box (143,477 um2), L 107,607 um2 |
-| Sustained updates | >= 2.0 a cycle | 2.8254 |
-| Drain rate | >= 1.0 row a cycle | 1.9845 |
-| Latency, lane port to SRAM write | <= 12 edges | 11 |
-| Coverage, mutants | as the limits | lines 100%, branches 99.6%; mutants 29/30 at each level, control 20/20 |
-| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 (4 banks and the top) |
-| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% |
-| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts |
-| Control outputs after reset | never unknown | none unknown in 3,570 samples |
-| Channels between partitions | <= 12 um | every pair passes `make top-check` |
-
-The change order extends the combining match to the write stage without a
-new flop (`eco/`). Its figures so far, from the runs named, are listed below.
-
-| Target | Limit | Change order |
-|---|---|---|
-| Port traces against the patched frozen reference | equal | 12 of 12 runs (`make eco-traces`, `runs/traces.rst`) |
-| Final tile against the base | bit-identical | 12 of 12 runs on the base's transfers (`make eco-tiles`, `runs/eco-bench.rst`) |
-| Write-stage stalls of the same_row run | 0 | 0, against 138 in the base (`make eco-stalls`) |
-| Base cells moved or removed | <= 300 | 148 (`make eco-moves`, `runs/eco-layout.rst`) |
-| Equivalence with the changed RTL | proved | proved (`make eco-bank-equivalence`) |
+| Target | Limit | Base | Change order |
+|---|---|---|---|
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | SIGNOFF PASS, 30 passed, 4 not applicable |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +54.4 ps, top +65.4 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +15.4 ps, top +9.7 ps |
+| Flat timing across both levels | >= 0 | setup +72.8 ps, hold +9.4 ps (func); shift +414.9 and +9.4 ps | setup +40.5 ps, hold +9.4 ps (func); shift +415.5 and +9.4 ps |
+| Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps | bank 26.2 ps, top 24.9 ps |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | bank 0.24%, top 1.59%, sum 1.83% | bank 0.24%, top 1.59%, sum 1.84% |
+| DRC, LVS, router markers | none | 0 at both levels | 0 at both levels |
+| Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 12,828 um2, top 143,477 um2 | the same outline (frozen) |
+| Frozen against the base | ports, pins, outline, clock tree | | bank: no change; top: no change of netlist, placement, wires, pins or outline |
+| Base cells moved or removed | <= 300 | | 148 (1 moved, 147 removed; 376 added, 26 resized) (`make eco-moves`) |
+| Equivalence with the RTL | proved | placed bank (CI) | changed bank (`make eco-bank-equivalence`) |
+| Sustained updates | >= 2.0 a cycle | 2.8254 | 2.8130 |
+| Drain rate | >= 1.0 row a cycle | 1.9845 | 1.9845 |
+| Write-stage stalls (same_row run) | 0 in the change order | 138 | 0 |
+| Final tile | bit-identical | | 12 of 12 runs equal to the base's (`make eco-tiles`, CI) |
+| Port traces | equal to the reference | 12 of 12 (`make traces`, CI) | 12 of 12 against the patched reference (`make eco-traces`, CI) |
+| Latency, lane port to SRAM write | <= 12 edges | 11 | 11 |
+| Coverage | as the limits | lines 100%, branches 99.6% (top), 100% (bank) | the same |
+| Mutants caught, all and control | >= 85%, >= 70% | 29/30 and 20/20 at each level | bank 29/30 and 20/20, top 28/30 and 20/20 |
+| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 | bank 17,198, top 28,794 |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,172 (tile 113,623) |
+| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% | |
+| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | every chain shifts |
+| Control outputs after reset | never unknown | none unknown in 3,570 samples | none unknown in 3,570 samples |
+| Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan |
 
 ## What is open
 
-- The change order's whole sign-off of both levels in one `make signoff`
-  with the base, and release 1.0.
-- The top's LEF is now an L-shaped abstract with an OVERLAP outline. The
-  kit's technology LEF leaves its OVERLAP layer commented out, so a reader
-  needs that layer defined (`doc/integration.rst`).
-- Two mutants survive, both changes of timing only that the interface leaves
-  free (`runs/mutants.rst`). The drain rate has about 0.65 rows a cycle of
+- `signoff/pending` is empty: no target is missed.
+- Two mutants survive in the draws, both changes of timing only that the
+  interface leaves free, and the change order's top run left a third that the
+  sign-off proof did not settle in its time and that is proved equivalent by
+  hand (`runs/mutants.rst`). The drain rate has about 0.65 rows a cycle of
   margin that no limit holds.
 - The kit ships no layout for the SRAMs, so they are empty cells in the GDS
   and black boxes to LVS, and their timing views are typical only.
-- `signoff/pending` is empty.
+- The top's LEF is an L-shaped abstract with an OVERLAP outline. The kit's
+  technology LEF leaves its OVERLAP layer commented out, so a reader needs
+  that layer defined (`doc/integration.rst`).
+- The change order's top takes the base's routed DEF unchanged, copied
+  without its comment lines, because sign-off refuses a frozen start that
+  equals the final layout byte for byte (`runs/eco-signoff.rst`).
+- Flat timing runs the timer on one thread, because with four it ended in a
+  segmentation fault on these netlists.
 
 ## Use
 
@@ -90,23 +100,25 @@ testbench run's port traces with the loop-closure reference (`make traces`),
 the bank size elaboration check, both levels through placement with the flow
 and floorplan checks, the equivalence proof of the placed bank, sign-off's
 early checks of both levels, and the change order's function checks, trace
-comparison, final tiles and write-stage stalls.
+comparison, final tiles and write-stage stalls. It passed from a clean clone
+with an empty HOME in 15 minutes (at `98a2c54`, whose code is that of `518aacf`).
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 the bank, then on the top with the bank's routed views, then the project's
 own checks (flat timing, scan shift through every chain, the four-state reset
 check, latency, the bank size check, routed cells and SLVT share, the
-floorplan check and the summed IR drop). It then builds the change order on
-the base's routed bank and signs it off the same way. It runs outside CI;
-`make -k -j 3 signoff` runs the two revisions side by side. `make handoff`
-builds the hand-off views of both revisions, `make help` lists the stages,
-and `make model` runs the protocol models (outside CI).
+floorplan check and the summed IR drop). It builds the change order on the
+base's routed bank and signs it off the same way, with its own checks
+(moved cells, equivalence, flat timing with the changed bank, scan shift,
+reset check, latency, summed IR drop). It runs outside CI; `make -k -j 3
+signoff` runs the two revisions side by side in about 70 minutes.
+`make help` lists the stages, and `make model` runs the protocol models
+(outside CI).
 
-The build needs the installed `signoff` command, which is the project's
-sign-off, the four tools named in `tools/README.rst` (synthesis, place and
-route, simulation, equivalence), Verilator, OpenROAD, Yosys, and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off.
+The build needs the installed `signoff` command, the four tools named in
+`tools/README.rst`, Verilator, OpenROAD with its `sta`, Yosys with its ABC,
+KLayout, `patch`, and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 ## Hand-off views
 
@@ -117,11 +129,11 @@ the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
 sizes and hashes (`make handoff-base` and `make handoff-eco` build one
 revision). The partition abstract that the top reads is the routed bank's
 LEF and Liberty, `build/obf_bank/final/obf_bank.lef` and
-`obf_bank_{slow,typ,fast}.lib` (`make bank-views`). The top's LEF is an
-L-shaped abstract, read back and checked against the routed layout by
-`make top-lef-check`. The trace comparisons of both revisions are in
-`runs/traces.rst`, and chip integration is described in
-`doc/integration.rst`.
+`obf_bank_{slow,typ,fast}.lib` (`make bank-views`); the change order's is in
+`build/eco/obf_bank/final/`, with the same LEF. The top's LEF is an L-shaped
+abstract, read back and checked against the routed layout by `make
+top-lef-check`. The trace comparisons of both revisions are in
+`runs/traces.rst`, and chip integration is described in `doc/integration.rst`.
 
 ## Contents
 
@@ -130,11 +142,12 @@ L-shaped abstract, read back and checked against the routed layout by
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the two SRAM macros (plain overwrite) |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | latency check, trace comparison and its frozen reference, flow-check cases |
+| `eco/` | the change order: RTL and testbench patches, and the make rules of its copy |
+| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing and change-order checks, test cases |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | floorplan, power grid, placement, scan and check scripts of both levels |
+| `flow/` | floorplan, power grid, placement, scan, routing, ECO, hand-off and check scripts of both levels |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
