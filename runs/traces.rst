@@ -204,6 +204,14 @@ to 8 on the current builds of both comparisons (``obj/sim +test=workload
 2.8276 in the change order, over 2.8178 to 2.8352 and 2.8130 to 2.8422, and
 passed the testbench in all sixteen runs.
 
+5.2.1 Repeat with the longer fp32 run
+--------------------------------------
+
+The testbench's fp32 run later gained a step of NaN and infinite updates
+through the forwarding paths (``0305933``). CI at ``98a2c54`` ran both
+comparisons again, ``make traces`` and ``make eco-traces``, and every run of
+each matched its reference.
+
 5.3 Failing demonstrations
 --------------------------
 
