@@ -359,12 +359,9 @@ count of open bursts takes the address handshake from a register. The other
 beats of the burst follow back to back while ``m_axi_wready`` is 1.
 ``m_axi_bready`` is 1 in every cycle out of reset.
 
-The drain target is one row a cycle. The merge and the staging pair move one
-beat (two rows) a cycle, the master needs one address for every 16 beats, and
-the four banks can issue four drain operations a cycle, so every step has at
-least twice the rate needed. At one row a cycle a bank supplies a row every
-fourth cycle, so its four drain credits cover a credit loop of up to 16
-cycles.
+The interface asks for one row a cycle at least. Section 4.5 derives the rate
+that this structure delivers, 256 rows in 129 cycles, and the testbench holds
+the design to it.
 
 AXI4 back-pressure first fills the staging pair and then the drain buffers.
 The banks' drain credits then run out and the sequencers wait, so no row is
@@ -379,6 +376,50 @@ the row's next sum is free (interface and register model, section 5.2). In
 this design it waits behind the marker and enters the next sum, but a test
 must accept either outcome. Updates to rows outside *P* to *B* are ordinary
 traffic and are summed exactly.
+
+4.5 Drain rate
+--------------
+
+The interface's one row a cycle is the floor that the tile needs. The tile's
+schedule and the integration notes rely on the rate that the design
+delivers, which is derived here for a whole drain with an AXI4 slave that is
+always ready and no update traffic. Each step from the banks to the port is
+taken in turn.
+
+* Banks. A bank issues at most one drain operation a cycle, and only while it
+  holds a drain credit. Drain operations write no SRAM and name distinct
+  rows, so the combining decision stalls none of them. Counting the edge
+  that spends a credit as edge 1, the row is in the bank's drain output
+  register after edge 3 and in the top's drain buffer after edge 4. The
+  merge can take it in the next cycle, whose edge 5 sets the
+  ``drain_credit`` pulse; the bank registers the pulse at edge 6 and counts
+  the credit again at edge 7, so it can be spent again at edge 8. A credit
+  is thus spent at most once in seven cycles, and four credits carry 4/7 of
+  a row a cycle from each bank.
+* Merge. A beat takes its two rows from banks 0 and 1 or from banks 2 and 3,
+  in turn, so one beat a cycle takes half a row a cycle from each bank, less
+  than the 4/7 that the credits carry. With every drain buffer holding a row,
+  the merge writes one beat a cycle into the open staging memory.
+* Staging pair. Each memory holds 64 beats. If the merge writes a memory's
+  first beat in cycle *s*, it closes the memory at the edge that ends cycle
+  *s* + 63. The AXI4 master reads it from cycle *s* + 64, a beat a cycle, and
+  reads its last beat in cycle *s* + 127. That beat moves to the write data
+  register at the edge that ends cycle *s* + 128, which releases the memory,
+  so the merge can write it again from cycle *s* + 129. A memory thus turns at
+  most once in 129 cycles, and while one is read the other is filled, so the
+  pair moves 128 beats in 129 cycles. This is the one step that the drain
+  waits for.
+* AXI4 master. It reads one beat a cycle and sends one a cycle while
+  ``m_axi_wready`` is 1. It issues a write address at most every other cycle
+  and needs one for every 16 beats, so after the first burst the addresses
+  run ahead of the data and no burst's first beat waits for its address.
+
+The steady rate is therefore 256 rows in 129 cycles, 1.9845 rows a cycle.
+The drain_rate run measures from the first beat of row 512 to that of row
+3,584 (interface and register model, section 9): 3,072 rows, or 1,536 beats,
+which are twelve turns of the staging pair at any phase of the pair, so at
+most 12 x 129 = 1,548 cycles. The run fails if the window takes longer. The
+start of the drain and its last memory lie outside the window.
 
 5 FP32 addition
 ===============

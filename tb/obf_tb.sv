@@ -1516,9 +1516,22 @@ module obf_tb;
     read_all_registers();
   endtask
 
+  // Drain rate that the structure gives with an always-ready slave and no
+  // update traffic (specification, section 4.5). Each staging memory holds
+  // 64 beats and is open again for the merge two cycles after the AXI master
+  // reads its last beat, so the pair moves 128 beats in 129 cycles. The
+  // window from the first beat of row 512 to that of row 3584 holds 1,536
+  // beats, twelve turns of the pair whatever the phase.
+  localparam int STAGING_BEATS       = 64;
+  localparam int PAIR_BEATS          = 2 * STAGING_BEATS;
+  localparam int PAIR_CYCLES         = PAIR_BEATS + 1;
+  localparam int DRAIN_WINDOW_ROWS   = 3072;
+  localparam int DRAIN_WINDOW_CYCLES = DRAIN_WINDOW_ROWS / 2 / PAIR_BEATS * PAIR_CYCLES;
+
   // Full-tile drain with idle lanes and an AXI slave that is always ready
   task automatic test_drain_rate();
-    real rate;
+    real    rate;
+    longint cycles;
     axi_settings(100, 100, 0, 0);
     lane_valid_percent = 100;
     for (int count = 0; count < 3000; count++)
@@ -1531,10 +1544,17 @@ module obf_tb;
     if (first_beat_cycle[512] < 0 || first_beat_cycle[3584] <= first_beat_cycle[512])
       fail("rows 512 and 3584 were not both drained");
     else begin
-      rate = 3072.0 / real'(first_beat_cycle[3584] - first_beat_cycle[512]);
+      cycles = first_beat_cycle[3584] - first_beat_cycle[512];
+      rate   = real'(DRAIN_WINDOW_ROWS) / real'(cycles);
       $display("FIGURE drain_rows_per_cycle %0.4f", rate);
+      $display("drain window: %0d rows in %0d cycles, at most %0d from the structure",
+               DRAIN_WINDOW_ROWS, cycles, DRAIN_WINDOW_CYCLES);
       if (rate < 1.0)
         fail($sformatf("drain rate %0.4f rows a cycle is below 1.0", rate));
+      if (cycles > DRAIN_WINDOW_CYCLES)
+        fail($sformatf("drain window took %0d cycles for %0d rows, above the %0d that the staging pair allows (%0.4f rows a cycle against %0.4f)",
+                       cycles, DRAIN_WINDOW_ROWS, DRAIN_WINDOW_CYCLES, rate,
+                       real'(DRAIN_WINDOW_ROWS) / real'(DRAIN_WINDOW_CYCLES)));
     end
 
     // A full group with the marker, and a drain stopped by the slave
