@@ -9,10 +9,13 @@ design = "build/eco/src/design.json"
 # =============================================================================
 # Built files
 # =============================================================================
-# The top's netlist and layout are the base's. Its DEF is a copy of the base
-# routed DEF without its comment lines, because the frozen check refuses a
-# start that is the final layout byte for byte. Its GDS is the base top's
-# streamed DEF with the changed bank's layout merged in.
+# The change order leaves the top's layout as it is: its netlist and routed
+# DEF are the base top's own files, read where the base run wrote them. The
+# top is frozen because it is the base's routed top, so this configuration
+# has no [frozen] table; the bank's configuration compares the changed bank
+# with its base. Only the GDS is new: the base top's streamed DEF with the
+# changed bank's layout merged into each bank cell. Timing, power, drop and
+# the level check take the changed bank's views and run.
 
 [vars]
 layout      = "build/eco/obf"
@@ -20,19 +23,8 @@ bank_layout = "build/eco/obf_bank"
 
 [files]
 synth = "build/obf/1_synth.v"
-def   = "$layout/6_final.def"
+def   = "build/obf/6_final.def"
 gds   = "$layout/6_final.gds"
-
-# =============================================================================
-# Frozen base
-# =============================================================================
-# The whole top is frozen: its netlist, clock tree, placement, pins, outline
-# and every wire on M1 to M9 are compared with the base routed top.
-
-[frozen]
-start  = "build/obf/6_final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # =============================================================================
 # Change order targets

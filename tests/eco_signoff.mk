@@ -24,17 +24,9 @@ eco_need_base = for file in $(1); do test -s $$file || { echo "eco: no base $$fi
 # =============================================================================
 # Top layout of the change order
 # =============================================================================
-# The top stays the base's. Its DEF is copied without comment lines, because
-# sign-off's frozen check refuses a start that equals the final layout byte
-# for byte. Its GDS is the base top's streamed DEF with the changed bank's
-# layout put into each bank cell.
-
-$(ECO_TOP_LAYOUT)/6_final.def: FORCE
-	@$(call eco_need_base,$(TOP_DIR)/6_final.def)
-	@mkdir -p $(@D)
-	@grep -v '^#' $(TOP_DIR)/6_final.def > $@.new
-	@! cmp -s $(TOP_DIR)/6_final.def $@.new || { rm -f $@.new; echo "eco: $(TOP_DIR)/6_final.def has no comment line to drop"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+# The top stays the base's: sign-off reads the base top's netlist and routed
+# DEF where the base run wrote them. Its GDS is the base top's streamed DEF
+# with the changed bank's layout put into each bank cell.
 
 $(ECO_TOP_LAYOUT)/6_final.hash: $(ECO_BANK_LAYOUT)/6_final.gds FORCE
 	@$(call eco_need_base,$(TOP_DIR)/6_final_top.gds)
@@ -46,7 +38,7 @@ $(ECO_TOP_LAYOUT)/6_final.gds: $(ECO_TOP_LAYOUT)/6_final.hash
 	@grep -h '^merge:' $(@D)/logs/6_merge.log
 
 .PHONY: eco-top-layout
-eco-top-layout: $(ECO_TOP_LAYOUT)/6_final.def $(ECO_TOP_LAYOUT)/6_final.gds
+eco-top-layout: $(ECO_TOP_LAYOUT)/6_final.gds
 
 # =============================================================================
 # Sign-off of both levels
@@ -60,6 +52,7 @@ signoff-eco-bank: $(ECO_DESIGNS) $(ECO_BANK_FILES)
 	$(SIGNOFF) run $(ECO_BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_BANK_RUN)
 
 signoff-eco-top: signoff-eco-bank eco-top-layout
+	@$(call eco_need_base,$(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.def)
 	$(SIGNOFF) run $(ECO_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_TOP_RUN)
 
 # =============================================================================
