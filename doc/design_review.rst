@@ -134,6 +134,26 @@ commit that fixes it names it.
                                                                    tried.
    ====  ==============================================  ========  ==============================================  ==============================================
 
+The mutant check of release 1.0 left two survivors in every draw, at both
+levels of both revisions. Both change only the drain rate, which no limit
+held. They are finding D1, listed below. A survivor that changes only
+timing is treated the same way from now on.
+
+.. table:: Finding on the release
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   D1    Top mutant 2 closes a staging memory at every   serious   The specification derives the rate that the     The drain_rate run, which fails on both
+         beat (1.3333 rows a cycle), and bank mutant 24            structure delivers: the staging pair turns      mutants, applied by hand, in both revisions
+         writes each drained row into its row memory               128 beats in 129 cycles, 1.9845 rows a cycle    (Run mutants: testbench against RTL, section
+         (1.8351 rows a cycle). Both pass every run,               (section 4.5). The drain_rate run fails if      6), and the mutant check of the whole
+         since the only bound was the interface's floor            rows 512 to 3,584 take more than 1,548 cycles.  sign-off run release-4.
+         of one row a cycle, while the integration                 The design is unchanged.
+         notes and the tile's schedule rely on the
+         delivered rate.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
 2 Found sound
 =============
 

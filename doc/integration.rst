@@ -198,6 +198,14 @@ below.
                          goes on
    ====================  ==========================================================
 
+With a slave that is always ready and no update traffic, a drain moves 256
+rows in every 129 cycles once it runs, 1.9845 rows a cycle, set by the turn
+of the two staging memories (Nathdwara-OBF specification, section 4.5). The
+testbench holds the design to that rate, above the interface's floor of one
+row a cycle. The rate was measured only with that slave; cycles in which a
+slave holds ``m_axi_wready`` low while a beat waits stop the staging reads
+and lengthen the drain.
+
 The number of bursts awaiting a response is not limited, so the slave or the
 interconnect must accept as many as it offers ready for. The master has no
 AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user signals, so the interconnect
@@ -416,10 +424,12 @@ What differs is listed below.
 =========
 
 Both revisions were signed off in one ``make signoff`` from a clean checkout
-of ``518aacf`` (run release-3): SIGNOFF PASS for ``obf_bank``, ``obf``,
+of ``5811f7f`` (run release-4): SIGNOFF PASS for ``obf_bank``, ``obf``,
 ``obf_bank-eco`` and ``obf-eco``, and every own check of both revisions
-passed. In the same checkout ``make handoff`` built the views of both
-revisions, and ``make top-lef-check`` passed. The change order's bank LEF is
+passed. The layouts are byte for byte those of run release-3 at
+``518aacf``, in whose checkout ``make handoff`` built the views of both
+revisions and ``make top-lef-check`` passed; the hand-off was not built
+again in run release-4. The change order's bank LEF is
 byte for byte the base's, as the two manifests show. The top's GDS differs
 between two builds by its time stamp, so its SHA-256 in the manifest names
 one build, not the layout alone.

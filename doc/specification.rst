@@ -928,13 +928,23 @@ applies to a copy. The netlist change is a script on the base database, proved
 equivalent to the changed RTL and signed off against the same targets as the
 variant ``eco`` of each level. Both revisions are delivered.
 
+The change is made in the bank, so only the bank's sign-off compares its
+layout with the base's (ports, pins, pin order, outline and clock tree
+frozen). The change order's top is the base's routed top itself: its
+sign-off reads the base top's netlist and routed DEF, and has nothing to
+compare at that level. Only its GDS is new, the base top's stream with the
+changed bank's layout merged into each bank cell, and its timing, power,
+static drop and level check are judged with the changed bank's views and
+sign-off run.
+
 12 Figures and status
 =====================
 
 The base revision is frozen at commit ``e8176cf``. Its RTL, constraints and
 scripts rebuild the base layouts exactly, and the change order is built on
 those layouts. Since then only the testbench of the base changed, with a
-step of NaN and infinite updates through the forwarding paths. The testbench prints ``updates_per_cycle`` from the sustained
+step of NaN and infinite updates through the forwarding paths and the bound
+of section 4.5 on the drain rate. The testbench prints ``updates_per_cycle`` from the sustained
 workload and ``drain_rows_per_cycle`` from a full-tile drain, measured as the
 interface and register model, section 9, defines. The base's figures from the
 whole sign-off run base-1, one ``make signoff`` from a clean checkout of
@@ -946,7 +956,7 @@ whole sign-off run base-1, one ``make signoff`` from a clean checkout of
    Figure                            Value       Limit       Run
    ================================  ==========  ==========  ==========================================
    updates_per_cycle                 2.8254      >= 2.0      base-1
-   drain_rows_per_cycle              1.9845      >= 1.0      base-1
+   drain_rows_per_cycle              1.9845      >= 1.9845   base-1; the bound held from release-4 on
    Lane port to SRAM write           11 edges    <= 12       base-1 (``make latency``)
    Bank sign-off                     PASS        PASS        base-1
    Top sign-off                      PASS        PASS        base-1
@@ -970,7 +980,7 @@ which also repeated the base's figures above. Its figures are listed below.
    Figure                            Value       Limit       Run
    ================================  ==========  ==========  ==========================================
    updates_per_cycle                 2.8130      >= 2.0      release-3
-   drain_rows_per_cycle              1.9845      >= 1.0      release-3
+   drain_rows_per_cycle              1.9845      >= 1.9845   release-3; the bound held from release-4 on
    write_hit_stall_cycles            0           0           release-3 (the base: 138)
    Port traces, 12 runs              equal       equal       ``make eco-traces`` against the patched
                                                              frozen reference, CI at ``98a2c54``
@@ -985,6 +995,12 @@ which also repeated the base's figures above. Its figures are listed below.
    Static drop, bank and top         0.24%,      1%, 2%      release-3
                                      1.59%
    ================================  ==========  ==========  ==========================================
+
+The release run release-4 at ``5811f7f``, one ``make signoff`` of both
+revisions from a clean checkout, repeated every figure of both tables. It
+rebuilt the same layouts byte for byte, held the drain rate to the bound of
+section 4.5, under which the interface's 1.0 stays the floor, and caught
+both drain-rate mutants at their level in both revisions.
 
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its

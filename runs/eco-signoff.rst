@@ -28,19 +28,24 @@ The inputs of each variant are listed below.
    Design              the bank description of the patched copy     the top description of the patched copy
    RTL and testbench   patched copy of the RTL and testbench        patched copy of the RTL and testbench
    Synthesized         the changed RTL's synthesis                  the base top's synthesis
-   Layout              the ECO on the base routed bank              the base routed top, as a copy of its DEF
+   Layout              the ECO on the base routed bank              the base routed top's own DEF and netlist
    GDS                 the changed bank's stream                    the base top's stream with the changed
                                                                     bank merged into each bank cell
    Bank views          none                                         the changed bank's LEF and three Liberty
                                                                     views, and its own whole run for ``levels``
-   Frozen start        the base routed bank                         the base routed top
+   Frozen start        the base routed bank                         none: the top is the base's routed top
    ==================  ===========================================  ===========================================
 
-The frozen check refuses a start that equals the final layout byte for byte.
-The top's layout is the base's, so its DEF is handed to sign-off as a copy
-without the comment lines of the original, which DEF readers ignore. The
-comparison then runs on the same layout and proves that the variant judged
-the frozen top.
+The change is made in the bank, so the bank's variant compares its layout
+with the base's. The top's layout is the base's routed top itself: ``obf-eco``
+reads the base top's netlist and routed DEF where the base run wrote them,
+and has no ``[frozen]`` table, since there is nothing at that level for a
+comparison to judge. Only its GDS is new, the base top's stream with the
+changed bank merged into each bank cell, and its timing, power, drop and
+level check take the changed bank's views and run. Until release 1.0 the
+variant read a copy of the base DEF without its comment lines and froze it
+against the original, because the frozen check refuses a start that is the
+final layout itself (section 4). That copy is gone (section 6).
 
 The frozen items and the change order's own targets are listed below. The
 move limit and the latency come from the specification's section 11. The
@@ -52,11 +57,9 @@ the top's locked limits already carry.
    ========================  ===============================================  ====================================
    Item                      ``obf_bank-eco``                                 ``obf-eco``
    ========================  ===============================================  ====================================
-   Frozen                    ports, pins, pin order, outline, clock tree      ports, netlist, clock tree,
-                                                                              placement, base layers, pins, pin
-                                                                              order, outline, wires on M1 to M9
+   Frozen                    ports, pins, pin order, outline, clock tree      none: the base's own top files
    ``frozen.except``         none                                             none
-   ``cells_moved``           at most 300                                      0, by the frozen placement
+   ``cells_moved``           at most 300                                      0: the base top itself
    Updates a cycle           at least 2.0                                     at least 2.0 (locked)
    Drained rows a cycle      at least 1.0                                     at least 1.0 (locked)
    Lane port to SRAM write   at most 11 edges (own check)                     the same check
@@ -79,8 +82,8 @@ The targets of the change order's sign-off are listed below.
    Target                 Work
    =====================  ===================================================================
    ``signoff-eco-bank``   whole run of ``obf_bank-eco`` on the ECO layout
-   ``signoff-eco-top``    the top's DEF copy and merged GDS, then the whole run of
-                          ``obf-eco``, after the bank's run
+   ``signoff-eco-top``    the top's merged GDS, then the whole run of ``obf-eco`` on the
+                          base top's netlist and DEF, after the bank's run
    ``signoff-eco``        both runs, then the own checks below
    ``eco-moves``          cells moved and removed, SRAMs and clock cells of the bank
    ``eco-flat``           flat timing of the base top with the changed bank's netlist and
@@ -194,3 +197,20 @@ after that: first from the working build, then in the release run release-3
 at ``518aacf``, where ``obf_bank-eco`` and ``obf-eco`` gave SIGNOFF PASS and
 every own check of the change order passed (Run record: release-3, release
 sign-off).
+
+6 The top on the base's own files
+=================================
+
+From ``5811f7f`` on, ``obf-eco`` names the base top's synthesized netlist and
+routed DEF (``build/obf/1_synth.v`` and ``build/obf/6_final.def``) in its
+``[files]`` table and has no ``[frozen]`` table; make no longer writes a copy
+of the DEF. The bank's ``[frozen]`` table is unchanged. Before the whole run,
+``signoff run signoff/obf_eco.toml --only frozen,placement,levels`` ran on
+the working build to see the new tables read. Frozen was not applicable
+("the configuration freezes nothing"), placement passed 4 of 4 on the base
+top's DEF, and levels failed, because the working build held no whole run of
+the changed bank on its GDS ("no run of its own has judged this GDS"). The whole
+run release-4 then gave SIGNOFF PASS for ``obf-eco`` with 29 checks passed and
+lock, frozen, antenna, rebuilt and faults not applicable, with its goal
+(``bench_write_hit_stall_cycles`` 0) met and every figure as in run release-3
+(Run record: release-4, release sign-off).

@@ -294,3 +294,100 @@ order.
 The mutant check was not run again on the changed testbench. Its draw and
 its proofs depend on the RTL alone, but the verdicts of the caught mutants
 with the new step are unchecked.
+
+6 Release 1.0.1: the drain-rate survivors
+=========================================
+
+6.1 Bound
+---------
+
+Top 2 and bank 24 (section 2) survived every draw of both levels and both
+revisions up to run release-3. Both change only the drain rate, and the only
+bound on it was the interface's floor of one row a cycle. The specification
+now derives the rate that the structure delivers with an always-ready slave
+and no update traffic (Nathdwara-OBF specification, section 4.5): the
+staging pair turns 128 beats in 129 cycles, so the window of the drain_rate
+run, from the first beat of row 512 to that of row 3,584, takes at most
+1,548 cycles. The run now prints the window's cycles beside the bound and
+fails if it takes longer (``e0a0dd2``). The bound comes from the derivation
+alone, and the design meets it exactly: 1,548 cycles, 1.9845 rows a cycle,
+as in every earlier run.
+
+The derivation was checked against the RTL's own run by a probe that printed
+the merge's and the AXI4 master's state in every cycle of the drain (a copy
+of the testbench under ``/tmp``, not committed). Between cycles 1,233 and
+2,800 of the run the merge waited in 12 cycles with both staging memories
+closed, one in every 129, and never for a drain buffer. The drain buffers of
+all four banks held a row in every cycle of the window.
+
+6.2 Failing runs
+----------------
+
+Each mutant was applied by hand to copies of the base RTL and of the change
+order's RTL (with ``eco/rtl.patch`` applied after the mutation) under
+``build/mut101/``. The twelve runs were built with Verilator as the trace
+comparison builds them (``--binary --timing -DFUNCTIONAL``, the macro models
+and the kit's SEQ cell models), with the base testbench for the base and the
+patched one for the change order. The mutations are those of the sign-off
+draws::
+
+   rtl/obf_drain_merge.sv:120     assign close = fire & 1'b1;
+   rtl/obf_bank_datapath.sv:173   a1_drain     <= 1'b0;
+
+The results are given in the table below.
+
+.. table:: Twelve runs on each mutant, with the new bound
+
+   ======================  ==============  ===========  ======================
+   RTL                     Window cycles   Rows/cycle   Runs passed
+   ======================  ==============  ===========  ======================
+   base                    1,548           1.9845       12 of 12
+   base, top 2             2,304           1.3333       11 of 12 (drain_rate)
+   base, bank 24           1,674           1.8351       11 of 12 (drain_rate)
+   change order            1,548           1.9845       12 of 12
+   change order, top 2     2,304           1.3333       11 of 12 (drain_rate)
+   change order, bank 24   1,674           1.8351       11 of 12 (drain_rate)
+   ======================  ==============  ===========  ======================
+
+The drain_rate run printed these lines on the two mutants, the same in both
+revisions::
+
+   ERROR 4796.743 ns cycle 4317: drain window took 2304 cycles for 3072 rows, above the 1548 that the staging pair allows (1.3333 rows a cycle against 1.9845)
+   BENCH FAIL drain_rate seed 2: 1 errors
+
+   ERROR 3940.162 ns cycle 3546: drain window took 1674 cycles for 3072 rows, above the 1548 that the staging pair allows (1.8351 rows a cycle against 1.9845)
+   BENCH FAIL drain_rate seed 2: 1 errors
+
+The other eleven runs pass on both mutants, as before. On top 2 each staging
+memory holds one beat, so a memory is written, read, moved to the write
+data register and released before the merge can write it again, and the
+pair moves two beats in three cycles. On bank 24 a drained row writes the
+row memory at W, so the combining decision's macro compare stalls a drain
+operation in D while a drain of the same macro is in A3. The same probe on
+the base mutant showed the merge waiting in some cycles with a staging
+memory open and a drain buffer empty, which it never did on the RTL.
+
+6.3 Whole sign-off run release-4
+--------------------------------
+
+The whole sign-off run release-4 (``make signoff`` from a clean checkout of
+``5811f7f``, Run record: release-4, release sign-off) drew both mutants at
+their level in both revisions, and the drain_rate run caught each of them.
+Its results are listed below.
+
+.. table:: Mutant results of run release-4
+
+   ==================  ==========  ==========  ==============  ===================
+   Configuration       All         Control     Proved          Drain-rate mutants
+                                               equivalent
+   ==================  ==========  ==========  ==============  ===================
+   ``obf_bank``        30 of 30    20 of 20    1 (control)     24 caught
+   ``obf``             30 of 30    20 of 20    2 (3 and 30)    2 caught
+   ``obf_bank-eco``    30 of 30    20 of 20    1 (control)     24 caught
+   ``obf-eco``         29 of 30    20 of 20    1 (4)           3 caught
+   ==================  ==========  ==========  ==============  ===================
+
+The change order's top numbers its draw differently: its mutant 3 is the
+base's top 2. Its one survivor is top 30, the adder's infinity flag of
+section 5.1, whose proof again did not end in its time; the base's draw
+proved the same mutant equivalent. No timing-only survivor is left.
