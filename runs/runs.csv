@@ -44,3 +44,8 @@ release-3,518aacf,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signo
 release-3,518aacf,obf_bank-eco,route,39.8,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
 release-3,518aacf,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
 release-3,518aacf,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
+release-4,5811f7f,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 3 signoff (clean checkout)
+release-4,5811f7f,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
+release-4,5811f7f,obf_bank-eco,route,39.8,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
+release-4,5811f7f,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
+release-4,5811f7f,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
