@@ -12,10 +12,14 @@ if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
 # Clock clk
 # =============================================================================
 
+# The functional period is 1111 ps (0.9 GHz). A speed grade's constraints set
+# obf_func_period_ps before they read this file.
+if {![info exists obf_func_period_ps]} { set obf_func_period_ps 1111 }
+
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1111
+    set clk_period $obf_func_period_ps
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]

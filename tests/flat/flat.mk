@@ -144,10 +144,11 @@ flat-timing: $(FLAT_REPORTS)
 	cat $(FLAT_DIR)/summary.txt; test $$failed -eq 0
 
 # The check must fail on a bank copy without its SPEF and on a clock period
-# cut to 1050 ps in a copy of the constraints.
+# cut to 1050 ps in a copy of the constraints, which sets the functional
+# period ahead of the constraints that it reads.
 FLAT_FAULT_DIR    = $(FLAT_DIR)/fault
 FLAT_FAULT_COPY   = u_bank3
-FLAT_FAULT_PERIOD = 1050
+FLAT_FAULT_PERIOD ?= 1050
 
 flat-timing-fault: $(FLAT_INPUTS)
 	$(call flat_session,$(FLAT_FAULT_DIR)/no_spef.rpt,func_slow,$(FLAT_SDC),$(filter-out $(FLAT_FAULT_COPY)=%,$(FLAT_BANK_SPEFS)))
@@ -157,7 +158,7 @@ flat-timing-fault: $(FLAT_INPUTS)
 	@grep -q "no SPEF for $(FLAT_FAULT_COPY)" $(FLAT_FAULT_DIR)/no_spef.txt || { echo "flat: no finding of the missing SPEF"; exit 1; }
 	@grep -q "loaded drivers unannotated" $(FLAT_FAULT_DIR)/no_spef.txt || { echo "flat: no finding of unannotated drivers"; exit 1; }
 
-	@sed 's/set clk_period 1111$$/set clk_period $(FLAT_FAULT_PERIOD)/' $(FLAT_SDC) > $(FLAT_FAULT_DIR)/tight.sdc
+	@{ echo "set obf_func_period_ps $(FLAT_FAULT_PERIOD)"; grep -v '^set obf_func_period_ps' $(FLAT_SDC); } > $(FLAT_FAULT_DIR)/tight.sdc
 	@! cmp -s $(FLAT_SDC) $(FLAT_FAULT_DIR)/tight.sdc || { echo "flat: no clock period to cut in $(FLAT_SDC)"; exit 1; }
 	$(call flat_session,$(FLAT_FAULT_DIR)/tight.rpt,func_slow,$(FLAT_FAULT_DIR)/tight.sdc,$(FLAT_BANK_SPEFS))
 	@if $(call flat_judge,$(FLAT_FAULT_DIR)/tight.rpt,func_slow) > $(FLAT_FAULT_DIR)/tight.txt; then \
