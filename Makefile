@@ -64,6 +64,12 @@ define hash_files
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 endef
 
+# Constraints for a timing view: the files that they read from constraints/
+# written in where they are read, and the port driver left out.
+# $(call abstract_sdc,SDC,OUT)
+abstract_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' \
+               $(1) | grep -v '^\s*set_driving_cell' > $(2)
+
 # $(call run_stage,LOG,COMMAND)
 define run_stage
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -146,9 +152,9 @@ $(BANK_DIR)/3_2_place.odb: $(BANK_DIR)/3_2_place.hash
 
 # Abstract for the top: LEF and one timing view a corner, each corner in a
 # session of its own, from constraints without the port driver.
-$(BANK_DIR)/abstract.sdc: $(BANK_SDC)
+$(BANK_DIR)/abstract.sdc: $(BANK_SDC) constraints/$(BANK).sdc
 	@mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+	$(call abstract_sdc,$<,$@)
 
 $(BANK_DIR)/abstract.hash: $(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc FORCE
 	$(call hash_files,$(BANK_DIR)/3_2_place.odb $(BANK_DIR)/abstract.sdc flow/load.tcl $(PNR_HOOK_FILES) flow/abstract.tcl flow/extract.tcl,$(BANK_SETTINGS))
@@ -405,14 +411,22 @@ equivalence-fault: $(BANK_DIR)/3_2_place.odb
 # Sign-off's early checks of constraints and taps on the placed bank; the
 # top's stages add its own to the group.
 SIGNOFF ?= signoff
+
+# Each level's sign-off configuration and the folder of its whole run. A
+# speed grade names its own (flow/grade.mk).
+BANK_CONFIG  ?= signoff/$(BANK).toml
+TOP_CONFIG   ?= signoff/$(TOP).toml
+BANK_RUN_DIR ?= $(BUILD)/signoff/$(BANK)
+TOP_RUN_DIR  ?= $(BUILD)/signoff/$(TOP)
+
 .PHONY: early bank-early
 bank-early: $(BANK_DIR)/3_2_place.odb
-	$(SIGNOFF) run signoff/$(BANK).toml --early $(BANK_DIR)/3_2_place.def --out $(BUILD)/signoff/$(BANK).early
+	$(SIGNOFF) run $(BANK_CONFIG) --early $(BANK_DIR)/3_2_place.def --out $(BANK_RUN_DIR).early
 
 # The top reads the bank by the abstract of the placed partition.
 .PHONY: top-early
 top-early: top-place bank-abstract
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/$(TOP).early
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def --out $(TOP_RUN_DIR).early
 
 early: bank-early top-early
 
@@ -434,6 +448,8 @@ ci-flow: bank-place bank-check
 -include eco/eco.mk
 -include flow/eco.mk
 -include tests/eco_signoff.mk
+-include flow/grade.mk
+-include tests/dropin/dropin.mk
 -include flow/handoff.mk
 
 # =============================================================================
@@ -453,15 +469,15 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-layout
-	$(SIGNOFF) run signoff/$(BANK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(BANK)
+	$(SIGNOFF) run $(BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BANK_RUN_DIR)
 
 signoff-top: signoff-bank top-gds
-	$(SIGNOFF) run signoff/$(TOP).toml -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run $(TOP_CONFIG) -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_RUN_DIR)
 
 # The levels' static drops add, and their sum is held to 3% a rail.
 .PHONY: ir-sum
 ir-sum: signoff-top
-	$(PYTHON) tests/ir/ir_sum.py --limit 3.0 $(BUILD)/signoff/$(BANK)/report.json $(BUILD)/signoff/$(TOP)/report.json
+	$(PYTHON) tests/ir/ir_sum.py --limit 3.0 $(BANK_RUN_DIR)/report.json $(TOP_RUN_DIR)/report.json
 
 signoff-own: latency
 
@@ -496,8 +512,8 @@ CI_TOP_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function latency
 ci-function:
-	$(SIGNOFF) run signoff/$(BANK).toml --only $(CI_BANK_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(BANK)
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_TOP_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)
+	$(SIGNOFF) run $(BANK_CONFIG) --only $(CI_BANK_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(notdir $(BANK_RUN_DIR))
+	$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_TOP_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(notdir $(TOP_RUN_DIR))
 
 latency:
 	tests/latency/run_latency.sh

@@ -27,6 +27,11 @@ $(HANDOFF_BANK_eco)/%:
 	@echo "handoff: $@ is missing (the change-order bank comes from its ECO stage)"; exit 1
 endif
 
+# Folder of each revision. A speed grade is built as the base revision of a
+# make of its own and names its folder (flow/grade.mk).
+HANDOFF_FOLDER_base ?= base
+HANDOFF_FOLDER_eco  ?= eco
+
 # Files of a level, each named after the level
 handoff_files = $(1).gds $(1).lef $(1).v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -58,38 +63,38 @@ handoff_top_env = $(TOP_ENV) $(call handoff_session,$(2)) BANK_MASTER=$(BANK) SR
 # the constraints in that mode on the routed bank.
 
 define handoff_bank
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK).gds: $(HANDOFF_BANK_$(1))/6_final.gds
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).gds: $(HANDOFF_BANK_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK).v: $(HANDOFF_BANK_$(1))/6_final.v
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).v: $(HANDOFF_BANK_$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK).lef: $(HANDOFF_BANK_$(1))/final/$(BANK).lef
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).lef: $(HANDOFF_BANK_$(1))/final/$(BANK).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK)_%.lib: $(HANDOFF_BANK_$(1))/final/$(BANK)_%.lib
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.lib: $(HANDOFF_BANK_$(1))/final/$(BANK)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_WORK)/$(1)/$(BANK)/$(BANK).spef: $(HANDOFF_BANK_$(1))/6_final.odb flow/handoff/spef.tcl flow/load.tcl
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(BANK)/logs/spef.log,env $$(BANK_ENV) $$(call handoff_session,$(HANDOFF_WORK)/$(1)/$(BANK)) \
+$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).spef: $(HANDOFF_BANK_$(1))/6_final.odb flow/handoff/spef.tcl flow/load.tcl
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)/logs/spef.log,env $$(BANK_ENV) $$(call handoff_session,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)) \
 	    CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SPEF=$$(abspath $$@) \
 	    OUT_ARRIVAL=$$(abspath $$(@D))/clock_arrival.txt $$(PIN_CPUS) $$(PNR_CMD) flow/handoff/spef.tcl)
 	@cat $$(@D)/clock_arrival.txt
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK)_%.spef: $(HANDOFF_WORK)/$(1)/$(BANK)/$(BANK).spef
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/$(BANK)_%.sdc: $(HANDOFF_BANK_$(1))/6_final.odb $(BANK_SDC) flow/handoff/sdc.tcl flow/load.tcl
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(BANK)/logs/sdc_$$*.log,env $$(BANK_ENV) $$(call handoff_session,$(HANDOFF_WORK)/$(1)/$(BANK)) \
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.sdc: $(HANDOFF_BANK_$(1))/6_final.odb $(BANK_SDC) flow/handoff/sdc.tcl flow/load.tcl
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)/logs/sdc_$$*.log,env $$(BANK_ENV) $$(call handoff_session,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)) \
 	    SIGNOFF_MODE=$$* CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SDC=$$(abspath $$@) \
 	    $$(PIN_CPUS) $$(PNR_CMD) flow/handoff/sdc.tcl)
 
-$(HANDOFF_DIR)/$(1)/$(BANK)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(BANK)/,$(call handoff_files,$(BANK))) flow/handoff/manifest.py
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/,$(call handoff_files,$(BANK))) flow/handoff/manifest.py
 	$$(PYTHON) flow/handoff/manifest.py --dir $$(@D) --files $$(call handoff_files,$(BANK)) --out $$@
 endef
 
@@ -102,58 +107,58 @@ endef
 # own layout with the revision's bank layout merged into each bank cell.
 
 define handoff_top
-$(HANDOFF_WORK)/$(1)/$(TOP)/abstract.sdc: $(TOP_SDC)
+$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/abstract.sdc: $(TOP_SDC) constraints/$(TOP).sdc
 	@mkdir -p $$(@D)
-	grep -v '^\s*set_driving_cell' $$< > $$@
+	$$(call abstract_sdc,$$<,$$@)
 
-$(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_TOP_$(1))/6_final.odb $(HANDOFF_BANK_$(1))/final/$(BANK)_%.lib \
-        $(HANDOFF_WORK)/$(1)/$(TOP)/abstract.sdc flow/abstract.tcl flow/extract.tcl flow/load.tcl
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(TOP)/logs/views_$$*.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(1)/$(TOP)) \
-	    CORNERS=$$* SDC_FILE=$$(abspath $(HANDOFF_WORK)/$(1)/$(TOP)/abstract.sdc) CLOCK_TREE_BUILT=1 \
+$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_%.lib: $(HANDOFF_TOP_$(1))/6_final.odb $(HANDOFF_BANK_$(1))/final/$(BANK)_%.lib \
+        $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/abstract.sdc flow/abstract.tcl flow/extract.tcl flow/load.tcl
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/views_$$*.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)) \
+	    CORNERS=$$* SDC_FILE=$$(abspath $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/abstract.sdc) CLOCK_TREE_BUILT=1 \
 	    IN_DB=$$(abspath $$<) OUT_LIB=$$(abspath $$@) \
-	    $$(if $$(filter slow,$$*),OUT_LEF=$$(abspath $(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_abstract.lef)) \
+	    $$(if $$(filter slow,$$*),OUT_LEF=$$(abspath $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_abstract.lef)) \
 	    $$(PIN_CPUS) $$(PNR_CMD) flow/abstract.tcl)
 
-$(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_abstract.lef: $(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_slow.lib ;
+$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_abstract.lef: $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_slow.lib ;
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_$(corner).lib)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_$(corner).lib)
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_%.lib
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP).lef: $(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP)_abstract.lef $(HANDOFF_TOP_$(1))/6_final.def \
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).lef: $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_abstract.lef $(HANDOFF_TOP_$(1))/6_final.def \
         flow/obf/lef_outline.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/obf/lef_outline.py --lef $$< --def $(HANDOFF_TOP_$(1))/6_final.def --out $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_$(1))/6_final.gds $(HANDOFF_BANK_$(1))/6_final.gds flow/obf/merge_gds.py
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(TOP)/logs/merge.log,$$(PIN_CPUS) $$(KLAYOUT_PYTHON) flow/obf/merge_gds.py \
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_$(1))/6_final.gds $(HANDOFF_BANK_$(1))/6_final.gds flow/obf/merge_gds.py
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/merge.log,$$(PIN_CPUS) $$(KLAYOUT_PYTHON) flow/obf/merge_gds.py \
 	    --top $(HANDOFF_TOP_$(1))/6_final_top.gds --cell $(TOP) --block $(BANK)=$(HANDOFF_BANK_$(1))/6_final.gds \
 	    --library $$(TOP_GDS_CELLS) --out $$@)
-	@grep -h '^merge:' $(HANDOFF_WORK)/$(1)/$(TOP)/logs/merge.log
+	@grep -h '^merge:' $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/merge.log
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP).v: $(HANDOFF_TOP_$(1))/6_final.v
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).v: $(HANDOFF_TOP_$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_$(1))/6_final.odb flow/handoff/spef.tcl flow/load.tcl
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(TOP)/logs/spef.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(1)/$(TOP)) \
+$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_$(1))/6_final.odb flow/handoff/spef.tcl flow/load.tcl
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/spef.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)) \
 	    CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SPEF=$$(abspath $$@) \
 	    OUT_ARRIVAL=$$(abspath $$(@D))/clock_arrival.txt $$(PIN_CPUS) $$(PNR_CMD) flow/handoff/spef.tcl)
 	@cat $$(@D)/clock_arrival.txt
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP)_%.spef: $(HANDOFF_WORK)/$(1)/$(TOP)/$(TOP).spef
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_$(1))/6_final.odb $(TOP_SDC) flow/handoff/sdc.tcl flow/load.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_$(1))/6_final.odb $(TOP_SDC) flow/handoff/sdc.tcl flow/load.tcl \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_$(1))/final/$(BANK)_$(corner).lib)
-	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/$(TOP)/logs/sdc_$$*.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(1)/$(TOP)) \
+	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/sdc_$$*.log,env $$(call handoff_top_env,$(HANDOFF_BANK_$(1)),$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)) \
 	    SIGNOFF_MODE=$$* CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SDC=$$(abspath $$@) \
 	    $$(PIN_CPUS) $$(PNR_CMD) flow/handoff/sdc.tcl)
 
-$(HANDOFF_DIR)/$(1)/$(TOP)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP)/,$(call handoff_files,$(TOP))) flow/handoff/manifest.py
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/,$(call handoff_files,$(TOP))) flow/handoff/manifest.py
 	$$(PYTHON) flow/handoff/manifest.py --dir $$(@D) --files $$(call handoff_files,$(TOP)) --out $$@
 endef
 
@@ -161,8 +166,8 @@ $(foreach revision,base eco,$(eval $(call handoff_bank,$(revision))))
 $(foreach revision,base eco,$(eval $(call handoff_top,$(revision))))
 
 .PHONY: handoff handoff-base handoff-eco
-handoff-base: $(HANDOFF_DIR)/base/$(BANK)/manifest.txt $(HANDOFF_DIR)/base/$(TOP)/manifest.txt
-handoff-eco:  $(HANDOFF_DIR)/eco/$(BANK)/manifest.txt $(HANDOFF_DIR)/eco/$(TOP)/manifest.txt
+handoff-base: $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(BANK)/manifest.txt $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/manifest.txt
+handoff-eco:  $(HANDOFF_DIR)/$(HANDOFF_FOLDER_eco)/$(BANK)/manifest.txt $(HANDOFF_DIR)/$(HANDOFF_FOLDER_eco)/$(TOP)/manifest.txt
 handoff:      handoff-base handoff-eco
 
 # =============================================================================

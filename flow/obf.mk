@@ -72,12 +72,16 @@ TOP_PNR_ENV   = $(TOP_ENV) THREADS=$(TOP_THREADS) BANK_MASTER=$(BANK) SRAM_MASTE
                 FAST_LIB_FILES="$(FAST_LIB_FILES) $(abspath $(TOP_BANK_FAST_LIB))" $(TOP_LAYER_ENV)
 TOP_SETTINGS  = $(TOOL_SETTINGS) $(TOP_THREADS) $(DONT_USE) $(PLATFORM_DIR) $(TOP_LAYER_ENV)
 
+# Pins of another top's floorplan, which a speed grade takes as they are
+TOP_PIN_DEF ?=
+
 # Die, banks, staging SRAMs, taps and pins
-$(TOP_DIR)/2_1_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_BANK_LEF) FORCE
-	$(call hash_files,$< $(TOP_VIEWS) $(TOP_SDC) flow/load.tcl flow/obf/floorplan.tcl flow/obf/pins.tcl,$(TOP_SETTINGS) $(TOP_FLOORPLAN_ENV))
+$(TOP_DIR)/2_1_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_BANK_LEF) $(TOP_PIN_DEF) FORCE
+	$(call hash_files,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_PIN_DEF) flow/load.tcl flow/obf/floorplan.tcl flow/obf/pins.tcl flow/obf/pins_from_def.tcl,$(TOP_SETTINGS) $(TOP_FLOORPLAN_ENV))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.hash
-	$(call run_stage,2_1_floorplan,env $(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV) IN_NETLIST=$(ROOT)/$(TOP_DIR)/1_synth.v \
+	$(call run_stage,2_1_floorplan,env $(TOP_PNR_ENV) $(TOP_FLOORPLAN_ENV) $(if $(TOP_PIN_DEF),PIN_DEF=$(abspath $(TOP_PIN_DEF))) \
+	    IN_NETLIST=$(ROOT)/$(TOP_DIR)/1_synth.v \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/floorplan.tcl)
 
 # Scan flops and clock gates on scan_en
@@ -296,9 +300,9 @@ ci-flow:   top-check
 
 TOP_VIEW_DIR = $(TOP_DIR)/views
 
-$(TOP_DIR)/abstract.sdc: $(TOP_SDC)
+$(TOP_DIR)/abstract.sdc: $(TOP_SDC) constraints/$(TOP).sdc
 	@mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+	$(call abstract_sdc,$<,$@)
 
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/abstract.tcl flow/extract.tcl
 	@mkdir -p $(@D)

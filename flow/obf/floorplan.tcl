@@ -142,8 +142,13 @@ puts [format "floorplan: rows %.1f um2" $row_area]
 # =============================================================================
 # Pins
 # =============================================================================
+# A speed grade takes every pin from the base top's floorplan (PIN_DEF).
 
-source [file join [file dirname [info script]] pins.tcl]
+if {[env_or PIN_DEF ""] ne ""} {
+    source [file join [file dirname [info script]] pins_from_def.tcl]
+} else {
+    source [file join [file dirname [info script]] pins.tcl]
+}
 
 # =============================================================================
 # Results
