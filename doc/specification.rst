@@ -1008,3 +1008,162 @@ sustained rate is no measure of the change. The patch adds no flop, and the
 bank's setup slack is now set by the forward register's new input from W.
 Timing through the SRAMs rests on their typical views, and those paths are
 estimates.
+
+13 Speed grade at 1.0 GHz
+=========================
+
+13.1 Scope
+----------
+
+The speed grade is the base revision re-implemented for a core clock of
+1.0 GHz. Its function, RTL, testbench, outline and pins are those of the
+base. Only the implementation changes: the constraints set a functional
+period of 1.0 ns, and both levels are synthesized, placed, routed and signed
+off anew as ``obf_bank_1ghz`` and ``obf_1ghz``. The scan shift clock and
+``pclk`` stay at 10 ns. Uncertainty, derates, the drop split between the
+levels, the layers, the SLVT bar and both die-area goals are those of the
+base. The 0.9 GHz base and the change order stay delivered as released.
+
+The grade is built in a folder of its own by the base's own flow, with its
+own constraints, which set the period and then read the base's. The top takes
+every pin's layer, shape and place from the base top's floorplan, so the
+grade drops into the tile where the base top stands.
+
+13.2 Starting point
+-------------------
+
+The released layouts of run release-4 were timed at 1.0 ns in ``func`` before
+anything was changed (run record "Speed grade: the released layouts at
+1.0 ns"). Every failing endpoint belongs to one of the classes below.
+Hold, clock slews, electrical limits and the shift mode passed.
+
+.. table:: Failing classes of the 0.9 GHz layouts at 1.0 ns (SS)
+
+   ====================================================  ========  ========  =========
+   Class                                                 WNS       TNS       Endpoints
+   ====================================================  ========  ========  =========
+   Bank adders, ``a1_operand_b`` to ``a2_aligned``       -12.9 ps  -52.4 ps  5
+   Bank adders, ``a2`` to ``a3_sum``, ``a3_near_shift``  -17.9 ps  -82.2 ps  10
+   Top, ``m_axi_wready`` to ``u_axi_master.wdata_q``     -49.9 ps  -118.5 ps 3
+   Top, ``u_shrink.first_q`` to ``next_address_q``       -38.9 ps  -182.0 ps 7
+   ====================================================  ========  ========  =========
+
+The figures come from the flow's own extraction. Sign-off's timer read the
+bank at -14.2 ps over 12 endpoints and the top at -45.6 ps over 11, and
+timed the bank's view at the top 17.9 ps short of its period (the same
+adders). Flat timing of both levels read -38.2 ps over 70 endpoints: the top's
+ten and fifteen in each bank copy.
+
+13.3 Cycle and port budgets
+---------------------------
+
+The 1.0 ns cycle less 35 ps of uncertainty leaves 0.965 ns, and about
+0.92 ns before the 5% late derate. With the scan flop's 0.09 ns from clock to
+output and 0.04 ns of setup at SS, about 0.79 ns remain for logic and wire
+between two flops, 0.11 ns less than at 0.9 GHz.
+
+The top's external delays stay those of the specification in nanoseconds,
+so every core port keeps 111 ps less inside the block. The table below gives
+each budget at 1.0 ns.
+
+.. table:: Top port budgets of the speed grade
+
+   ================================  ======  ======  ========  ========
+   Ports                             Clock   Dir     External  Internal
+   ================================  ======  ======  ========  ========
+   lane_valid, lane_row, lane_data   clk     in      0.45 ns   0.515 ns
+   lane_ready                        clk     out     0.50 ns   0.465 ns
+   shrink_valid, shrink_bound        clk     in      0.50 ns   0.465 ns
+   shrink_ready                      clk     out     0.50 ns   0.465 ns
+   m_axi inputs                      clk     in      0.55 ns   0.415 ns
+   m_axi outputs                     clk     out     0.60 ns   0.365 ns
+   apb inputs and outputs            pclk    both    4 ns      5.7 ns
+   scan, chains 0 to 55, func        clk     both    0.40 ns   0.565 ns
+   scan, chains 0 to 55, shift       clk     both    4 ns      5.965 ns
+   scan, chain 56, both modes        pclk    both    4 ns      5.7 ns
+   ================================  ======  ======  ========  ========
+
+Every output of the top is driven straight from a register, so 0.365 ns
+covers a clock-to-output and the wire to the east pins. The tightest inputs
+are ``m_axi_wready`` and ``m_axi_awready``, which advance the write and address
+channels and reach every W channel data register and the staging SRAMs'
+read enable.
+
+The bank keeps the base's shares: 40% of the cycle outside ahead of an input
+and 60% after an output. The budgets below follow.
+
+.. table:: Bank port budgets of the speed grade
+
+   ==========================================================  =====  ========  ========
+   Ports                                                       Dir    External  Internal
+   ==========================================================  =====  ========  ========
+   rst_n, in_valid, in_marker, in_row, in_data, drain_credit   in     0.40 ns   0.565 ns
+   in_credit, drain_valid, drain_data                          out    0.60 ns   0.365 ns
+   scan_in, scan_out (shift)                                   both   4 ns      5.965 ns
+   ==========================================================  =====  ========  ========
+
+Each bank input comes from a top register beside the bank's north edge, whose
+clock to output and short hop fit in 0.40 ns. Each output runs from a bank
+register under its pin along the spine to the drain buffers and credit
+counters, over up to about 350 um, which takes about 0.3 ns of the 0.60 ns.
+At 0.9 GHz the top's side of these paths had the least slack across the
+boundary at +51.8 ps into the banks and +128 ps out of them in flat timing,
+and those margins exceed the 44 ps and 67 ps that the shares take from them
+at 1.0 ns. Flat timing checks the split.
+
+13.4 Classes and fixes
+----------------------
+
+Each failing class has one cause and one planned fix, listed below.
+
+.. table:: Planned fixes of the failing classes
+
+   ======================  ==================================  ======================================
+   Class                   Cause                               Fix
+   ======================  ==================================  ======================================
+   Bank adders             Synthesis built the adder stages    Synthesize for 1.0 ns, so that the
+                           just fast enough for 1.111 ns       stages are mapped for the new clock,
+                           (section 9.2), with RVT in most     and let repair after placement swap
+                           cells                               Vt and size the critical cells. The
+                                                               bank's floorplan and outline stay.
+   ``m_axi_wready`` to     550 ps outside leave 415 ps for     Synthesize and place for 1.0 ns: the
+   ``wdata_q``             the port buffer, the W channel's    W channel registers and the fan-out
+                           advance and a fan-out to 256 data   tree of ``m_axi_wready`` are then
+                           registers; the capture registers'   placed against the east pins, where
+                           clocks came 55 ps before the mean   the port is. Their clocks stay
+                                                               balanced with the rest, since
+                                                               sign-off holds port registers to
+                                                               30 ps of the mean.
+   ``first_q`` to          A ripple adder and an incrementer   Synthesize for 1.0 ns, which maps the
+   ``next_address_q``      chain in series, 0.95 ns from       sum and the carry for the new clock.
+                           clock pin to data pin
+   ======================  ==================================  ======================================
+
+Clock skew by design is not planned. The W channel's capture registers could
+take a later clock, but their outputs feed the m_axi outputs with 0.365 ns
+inside, and sign-off holds port registers near the mean arrival. It stays a
+fallback if the W channel misses after the fixes above.
+
+13.5 Power, drop and SLVT share
+-------------------------------
+
+Dynamic power scales with the clock, and leakage does not. From the base's
+sign-off figures of run release-4, a bank at 1.0 GHz is expected to draw
+about 34 mW (30.6 mW at 0.9 GHz, 0.5 mW of it leakage) and the top with its
+banks and staging SRAMs about 170 mW (153.3 mW). The locked macro power
+scales the same way, to 3.34 mW per 256x128 SRAM and 4.45 mW per 64x256
+SRAM. The static drop scales with the current, so about 0.27% in the bank and
+1.77% at the top are expected, 2.04% in sum, within 1% and 2% of the levels
+and 3% of a rail.
+
+Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths. The
+grade's first layouts gave 0.9% SLVT cells in the bank and 4.0% at the top,
+about 1.9% of the tile, against the bar of 32%.
+
+13.6 Drop-in
+------------
+
+The grade's top keeps the base top's outline, die area and every pin's
+position, layer and size, and its bank keeps the bank's outline. An own
+check compares the grade's top LEF with the base's, outline and pins, and
+fails on any difference. Obstructions inside the outline may differ.

@@ -93,3 +93,19 @@ handoff-grade: $(TOP_DIR)/2_1_floorplan.odb
 
 signoff: signoff-grade grade-dropin
 handoff: handoff-grade
+
+# =============================================================================
+# CI of the grade
+# =============================================================================
+# The lock and the testbench under each of the grade's configurations, and
+# the grade's bank through placement with sign-off's early check. Mutants and
+# coverage are the base's, on the same RTL and testbench.
+
+GRADE_CI_CHECKS = lock,design,bench
+
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory $(GRADE_VARS) CI_BANK_CHECKS=$(GRADE_CI_CHECKS) CI_TOP_CHECKS=$(GRADE_CI_CHECKS) \
+	    ci-function bank-early
+
+ci: ci-grade
