@@ -65,6 +65,9 @@ set core_height [snap_up [expr {$pair_y + $north_strip}] $row_height]
 set row_area    [expr {$cell_area / $utilization}]
 set core_width  [snap_up [expr {($row_area + 2 * $pair_x * $pair_y) / $core_height}] [expr {2 * $site_width}]]
 
+# A speed grade keeps the base's outline and gives its core width
+if {[env_or CORE_WIDTH ""] ne ""} { set core_width $::env(CORE_WIDTH) }
+
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

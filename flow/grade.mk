@@ -16,8 +16,11 @@ GRADE_BUILD      = $(BUILD)/$(GRADE)
 GRADE_BANK_SDC   = constraints/$(BANK)_$(GRADE).sdc
 GRADE_TOP_SDC    = constraints/$(TOP)_$(GRADE).sdc
 
-# Settings of the grade that differ from the base's, by stage
-GRADE_SETTINGS   =
+# Settings of the grade that differ from the base's, by stage. The bank keeps
+# the base's core width of 122.04 um (die 126.36 x 101.52 um, 12,828 um2,
+# within the outline goal of 12,830 um2): its netlist for 1.0 ns is a little
+# larger, and the utilization alone would widen it by two sites.
+GRADE_SETTINGS   = BANK_CORE_WIDTH=122.04
 
 # The grade's top takes every pin from the base top's floorplan
 GRADE_PIN_DEF    = $(TOP_DIR)/2_1_floorplan.def

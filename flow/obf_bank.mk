@@ -27,10 +27,14 @@ BANK_NORTH_STRIP  = 10.8
 BANK_CORE_MARGIN  = 2.16
 BANK_TAP_DISTANCE = 25
 
+# A core width of its own replaces the one that the utilization gives
+BANK_CORE_WIDTH   ?=
+
 BANK_FLOORPLAN_ENV = CORE_UTILIZATION=$(BANK_UTILIZATION) MACRO_HALO=$(BANK_MACRO_HALO) \
                      MACRO_CHANNEL=$(BANK_CHANNEL) NORTH_STRIP=$(BANK_NORTH_STRIP) \
                      CORE_MARGIN=$(BANK_CORE_MARGIN) TAP_DISTANCE=$(BANK_TAP_DISTANCE) \
-                     SRAM_MASTER=$(BANK_SRAM) PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5
+                     SRAM_MASTER=$(BANK_SRAM) PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5 \
+                     $(if $(BANK_CORE_WIDTH),CORE_WIDTH=$(BANK_CORE_WIDTH))
 
 # =============================================================================
 # Power grid

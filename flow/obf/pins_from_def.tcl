@@ -23,7 +23,8 @@ while {[gets $def_file line] >= 0} {
     }
     if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
         if {$orient ne "N"} { error "pins: $name is turned $orient in $::env(PIN_DEF)" }
-        lappend shape($name) $x $y
+        # The database calls DEF's FIXED FIRM
+        lappend shape($name) $x $y [string map {FIXED FIRM} $status]
     }
 }
 close $def_file
@@ -40,14 +41,14 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$net isSpecial]} continue
     set name [$bterm getName]
-    if {![info exists shape($name)] || [llength $shape($name)] != 7} {
+    if {![info exists shape($name)] || [llength $shape($name)] != 8} {
         error "pins: no placed shape for $name in $::env(PIN_DEF)"
     }
-    lassign $shape($name) layer x0 y0 x1 y1 x y
+    lassign $shape($name) layer x0 y0 x1 y1 x y status
     foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-    $pin setPlacementStatus PLACED
+    $pin setPlacementStatus $status
     incr placed
 }
 
@@ -58,14 +59,15 @@ foreach bterm [$block getBTerms] {
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![info exists shape($name)]} continue
-    lassign $shape($name) layer x0 y0 x1 y1 x y
+    lassign $shape($name) layer x0 y0 x1 y1 x y status
     set pins [$bterm getBPins]
     if {[llength $pins] != 1} { error "pins: $name has [llength $pins] pins" }
     set boxes [[lindex $pins 0] getBoxes]
     if {[llength $boxes] != 1} { error "pins: $name has [llength $boxes] shapes" }
     set box [lindex $boxes 0]
-    set got  [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set want [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    set got  [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [[lindex $pins 0] getPlacementStatus]]
+    set want [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $status]
     if {$got ne $want} { error "pins: $name came out at $got, not $want" }
 }
 puts "pins: $placed placed as in $::env(PIN_DEF)"
