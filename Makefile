@@ -450,6 +450,7 @@ ci-flow: bank-place bank-check
 -include tests/eco_signoff.mk
 -include flow/grade.mk
 -include tests/dropin/dropin.mk
+-include tests/boundary/boundary.mk
 -include flow/handoff.mk
 
 # =============================================================================

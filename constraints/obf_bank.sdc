@@ -64,10 +64,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set in_share  0.40
-set out_share 0.60
-set in_max    [expr {round($in_share  * $clk_period)}]
-set out_max   [expr {round($out_share * $clk_period)}]
+# A speed grade may set its own shares before it reads this file.
+if {![info exists obf_bank_in_share]}  { set obf_bank_in_share  0.40 }
+if {![info exists obf_bank_out_share]} { set obf_bank_out_share 0.60 }
+set in_max    [expr {round($obf_bank_in_share  * $clk_period)}]
+set out_max   [expr {round($obf_bank_out_share * $clk_period)}]
 
 set bank_inputs  [get_ports {rst_n in_valid in_marker in_row* in_data* drain_credit}]
 set bank_outputs [get_ports {in_credit drain_valid drain_data*}]

@@ -2,19 +2,25 @@
 # obf_bank_1ghz.sdc : bank partition constraints of the 1.0 GHz speed grade
 # =============================================================================
 # The speed grade is the base revision's bank built for a core clock of
-# 1.0 GHz. Only the functional period differs from the base constraints, which
-# are read below and give every other value with its reason:
+# 1.0 GHz. The functional period and the port shares differ from the base
+# constraints, which are read below and give every other value with its
+# reason:
 #
-#   clk, func    1000 ps   the grade's core clock (specification, speed grade)
+#   clk, func    1000 ps   the grade's core clock
 #   clk, shift  10000 ps   scan shift, unchanged
-#   uncertainty  35 / 8 ps setup / hold, the specification's, unchanged
-#   inputs        400 ps   40% of the period outside, as in the base
-#   outputs       600 ps   60% of the period outside, as in the base
-#   scan ports    400 ps   the inputs' share in func, 4 ns in shift
+#   uncertainty  35 / 8 ps setup / hold, unchanged
+#   inputs        700 ps   70% of the period outside
+#   outputs       700 ps   70% of the period outside
+#   scan ports    700 ps   the inputs' and outputs' share in func, 4 ns in shift
 #
-# The port shares stay those of the base: the top's registers at the bank's
-# edge and the spine's hop scale with the period, and the specification's
-# speed grade section gives each side's budget at 1.0 ns.
+# The top's transport to u_bank3 and the drain gather from u_bank1 run the
+# length of the spine, and at 1.0 ns they took up to 0.63 ns after the mean
+# clock arrival on the inputs and 0.67 ns before it on the outputs, against
+# the base's 40% and 60%. The bank registers every port beside its pin and
+# needs about 0.12 ns behind an input and 0.2 ns ahead of an output, so 70%
+# outside on both sides still leaves it 0.265 ns.
 
 set obf_func_period_ps 1000
+set obf_bank_in_share  0.70
+set obf_bank_out_share 0.70
 source constraints/obf_bank.sdc

@@ -74,8 +74,9 @@ grade-measure-levels:
 # Sign-off and hand-off of the grade
 # =============================================================================
 # Both levels are built and signed off with the base's own checks in the
-# grade's make. The drop-in check then compares the grade's top LEF with the
-# base's, once the base make has written its own.
+# grade's make, and the top is held to the bank's port budgets. The drop-in
+# check then compares the grade's top LEF with the base's, once the base make
+# has written its own.
 
 GRADE_HANDOFF_VARS = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FOLDER_base=$(GRADE)
 GRADE_DROPIN_VARS  = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef \
@@ -83,7 +84,7 @@ GRADE_DROPIN_VARS  = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP
 
 .PHONY: signoff-grade grade-dropin grade-dropin-fault handoff-grade
 signoff-grade: $(TOP_DIR)/2_1_floorplan.odb
-	$(MAKE) --no-print-directory $(GRADE_VARS) signoff-base
+	$(MAKE) --no-print-directory $(GRADE_VARS) signoff-base boundary-check
 
 grade-dropin: signoff-grade $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_HANDOFF_VARS) $(GRADE_DROPIN_VARS) dropin-check

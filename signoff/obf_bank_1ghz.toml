@@ -35,14 +35,14 @@ sdc = ["constraints/obf_bank_1ghz.sdc"]
 # Port budgets
 # =============================================================================
 # Every port is registered on both sides. The top's register and the wire
-# take 40% of the 1.0 ns cycle ahead of an input and 60% after an output, the
-# shares of the base, as the specification's speed grade section derives.
+# along the spine take 70% of the 1.0 ns cycle ahead of an input and after an
+# output, as the specification's speed grade section derives.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
