@@ -154,6 +154,71 @@ timing is treated the same way from now on.
          delivered rate.
    ====  ==============================================  ========  ==============================================  ==============================================
 
+The speed grade's plan (specification, section 13) was read by a reviewer
+who had not written it, against the rest of the specification, the locked
+limits of the grade, the released layouts timed at 1.0 ns and the grade's
+first layouts, with timing queries of its own. It tried to break each budget.
+Its findings G1 to G8 are listed below, and section 13 of the specification
+now carries every fix of the text.
+
+.. table:: Findings on the speed grade's plan
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   G1    The bank's 40% and 60% are not met from the     serious   The grade's bank takes 70% of the cycle         ``make boundary-check`` in the grade's
+         top's side. At 1.0 ns the top delivered                   outside on both sides, in its constraints and   ``make signoff``, which fails on the base's
+         ``u_bank3``'s ``in_data`` 0.57 ns after the               its sign-off configuration, and keeps           shares (``make grade-boundary-check-fault``),
+         mean clock and needed 0.67 ns after                       0.265 ns inside. A new own check holds every    the grade bank's sign-off and flat timing.
+         ``u_bank1``'s ``drain_data``, against 0.40 and            bank pin to those budgets from the top's side.
+         0.60 ns. Release-4 at 0.9 GHz showed the same             The released base keeps its shares and is
+         (0.66 ns in, 0.70 ns out); flat timing passed             listed open.
+         only because each bank needs less.
+   G2    The crossing margins quoted at 0.9 GHz          minor     Removed. Section 13.3 gives the top's           Reading, and the boundary check's report.
+         (+51.8 and +128 ps) were those of the                     arrivals and needs at the bank pins instead.
+         released layouts timed at 1.0 ns, and the
+         111 ps cut was then taken from them a second
+         time.
+   G3    The plan held port registers to 30 ps of the    serious   Section 13.3 gives the limit (the larger of     The clocks and slack checks of the grade
+         mean arrival, but sign-off allows the larger              5% and 30 ps, 50 ps at 1.0 ns) and takes        top's sign-off.
+         of 5% of the period and 30 ps, 50 ps at                   about 50 ps of derate from each top input's
+         1.0 ns. The 55 ps lost on ``wdata_q[14]`` is              budget. The skew fallback is judged again in
+         the derate between the late reference clock               section 13.4.
+         and the early capture clock on a 0.37 ns
+         tree, not skew, and costs every top input.
+   G4    The ``m_axi_wready`` class left out its hold    serious   Section 13.4 gives the cause and places hold    The slack check of the grade top's sign-off
+         side: hold buffers of 48 to 127 ps stood on               delay on the ``ce_in`` branches. Synthesis      at SS and FF, and the class in the layout
+         the trunk shared with the W channel, set by               for 1.0 ns met the class in every layout,       run record.
+         the staging SRAMs' ``ce_in``, which needs                 with two buffers still on the trunk, so it
+         97 ps of hold at FF, while the 111 ps cut                 stays watched (listed open).
+         comes off the setup side alone.
+   G5    13.2 missed a failing endpoint,                 serious   13.2 lists the ``ce_in`` class. 13.3 names      The slack check of the grade top's sign-off.
+         ``m_axi_wready`` to a staging SRAM's ``ce_in``            ``m_axi_wready`` as the tightest input and
+         at -0.9 ps in sign-off, and named                         the shrink and lane inputs after it.
+         ``m_axi_awready`` among the tightest inputs,
+         which it is not.
+   G6    The grade's first bank was two sites wider      minor     The grade's bank keeps the base's core width    The goal of the grade bank's sign-off, and
+         (126.576 um, 12,850 um2) and failed its                   of 122.04 um (126.36 x 101.52 um).              the floorplan check.
+         outline goal of 12,830 um2.
+   G7    The SLVT figures and the adders' fix were       minor     Section 13.4 says the adders closed by          ``make tile-cells`` in the grade's ``make
+         stale: placement repair took the bank's                   mapping alone, and 13.5 gives the measured      signoff``.
+         SLVT from 7.9% to about 1%, and no Vt swap                shares.
+         closed the adders.
+   G8    Wording: functional scan ports lose 67 ps,      minor     Corrected in sections 9.4, 13.1 and 13.3.       Reading.
+         not 111. Four outputs pass the reset gate.
+         Bank outputs in shift take 70% of 10 ns.
+         Section 9.4 listed a ``drain_row`` port that
+         the bank no longer has. Section 7.4's edge
+         counts at 1.0 GHz were not given.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+The reviewer found sound: the arithmetic of every budget table and its
+application in the grade's constraints, the crossing bounds of 1,000 ps
+(one period at 1.0 GHz), the agreement of the sign-off configurations with
+the locked limits, the power and drop estimates against the base's figures
+and the locked macro power (the grade bank's sign-off later measured
+33.97 mW and 0.24%), and the drain rate, which is set in cycles.
+
 2 Found sound
 =============
 

@@ -827,7 +827,7 @@ the top's register on the other side. The table below gives them.
    Ports                                                       Dir    External  Internal
    ==========================================================  =====  ========  ========
    rst_n, in_valid, in_marker, in_row, in_data, drain_credit   in     0.444 ns  0.632 ns
-   in_credit, drain_valid, drain_row, drain_data               out    0.667 ns  0.409 ns
+   in_credit, drain_valid, drain_data                          out    0.667 ns  0.409 ns
    scan_in, scan_out (shift)                                   both   4 ns      5.965 ns
    ==========================================================  =====  ========  ========
 
@@ -1018,41 +1018,48 @@ estimates.
 The speed grade is the base revision re-implemented for a core clock of
 1.0 GHz. Its function, RTL, testbench, outline and pins are those of the
 base. Only the implementation changes: the constraints set a functional
-period of 1.0 ns, and both levels are synthesized, placed, routed and signed
-off anew as ``obf_bank_1ghz`` and ``obf_1ghz``. The scan shift clock and
-``pclk`` stay at 10 ns. Uncertainty, derates, the drop split between the
-levels, the layers, the SLVT bar and both die-area goals are those of the
-base. The 0.9 GHz base and the change order stay delivered as released.
+period of 1.0 ns and the bank's port shares of section 13.3, and both levels
+are synthesized, placed, routed and signed off anew as ``obf_bank_1ghz`` and
+``obf_1ghz``. The scan shift clock and ``pclk`` stay at 10 ns. Uncertainty,
+derates, the drop split between the levels, the layers, the SLVT bar and both
+die-area goals are those of the base. The 0.9 GHz base and the change order
+stay delivered as released.
 
 The grade is built in a folder of its own by the base's own flow, with its
-own constraints, which set the period and then read the base's. The top takes
-every pin's layer, shape and place from the base top's floorplan, so the
-grade drops into the tile where the base top stands.
+own constraints, which set the period and the shares and then read the
+base's. The top takes every pin's layer, shape, place and status from the
+base top's floorplan, and the bank keeps the base's core width of 122.04 um,
+so both levels keep the base's outlines and the grade drops into the tile
+where the base top stands. Section 7.4 counts edges, so its 40 ns of minimum
+reset length hold at 1.0 GHz too (40 clk periods, and 4.0 ns for the core
+side's four edges).
 
 13.2 Starting point
 -------------------
 
 The released layouts of run release-4 were timed at 1.0 ns in ``func`` before
-anything was changed (run record "Speed grade: the released layouts at
+anything was changed (run record "Speed grade, the released layouts at
 1.0 ns"). Every failing endpoint belongs to one of the classes below.
 Hold, clock slews, electrical limits and the shift mode passed.
 
 .. table:: Failing classes of the 0.9 GHz layouts at 1.0 ns (SS)
 
-   ====================================================  ========  ========  =========
-   Class                                                 WNS       TNS       Endpoints
-   ====================================================  ========  ========  =========
-   Bank adders, ``a1_operand_b`` to ``a2_aligned``       -12.9 ps  -52.4 ps  5
-   Bank adders, ``a2`` to ``a3_sum``, ``a3_near_shift``  -17.9 ps  -82.2 ps  10
-   Top, ``m_axi_wready`` to ``u_axi_master.wdata_q``     -49.9 ps  -118.5 ps 3
-   Top, ``u_shrink.first_q`` to ``next_address_q``       -38.9 ps  -182.0 ps 7
-   ====================================================  ========  ========  =========
+   ====================================================  ========  =========  =========
+   Class                                                 WNS       TNS        Endpoints
+   ====================================================  ========  =========  =========
+   Bank adders, ``a1_operand_b`` to ``a2_aligned``       -12.9 ps  -52.4 ps   5
+   Bank adders, ``a2`` to ``a3_sum``, ``a3_near_shift``  -17.9 ps  -82.2 ps   10
+   Top, ``m_axi_wready`` to ``u_axi_master.wdata_q``     -49.9 ps  -118.5 ps  3
+   Top, ``m_axi_wready`` to a staging SRAM's ``ce_in``   -0.9 ps   -0.9 ps    1
+   Top, ``u_shrink.first_q`` to ``next_address_q``       -38.9 ps  -182.0 ps  7
+   ====================================================  ========  =========  =========
 
-The figures come from the flow's own extraction. Sign-off's timer read the
-bank at -14.2 ps over 12 endpoints and the top at -45.6 ps over 11, and
-timed the bank's view at the top 17.9 ps short of its period (the same
-adders). Flat timing of both levels read -38.2 ps over 70 endpoints: the top's
-ten and fifteen in each bank copy.
+The figures come from the flow's own extraction, but for the SRAM's
+``ce_in``, which only sign-off's timer listed. Sign-off read the bank at
+-14.2 ps over 12 endpoints and the top at -45.6 ps over 11, and timed the
+bank's view at the top 17.9 ps short of its period (the same adders). Flat
+timing of both levels read -38.2 ps over 70 endpoints: the top's ten and
+fifteen in each bank copy.
 
 13.3 Cycle and port budgets
 ---------------------------
@@ -1060,11 +1067,14 @@ ten and fifteen in each bank copy.
 The 1.0 ns cycle less 35 ps of uncertainty leaves 0.965 ns, and about
 0.92 ns before the 5% late derate. With the scan flop's 0.09 ns from clock to
 output and 0.04 ns of setup at SS, about 0.79 ns remain for logic and wire
-between two flops, 0.11 ns less than at 0.9 GHz.
+between two flops, 0.11 ns less than at 0.9 GHz. Where the launch and capture
+clocks part early in the tree, the late and early derates of the branches
+take another 20 to 30 ps.
 
 The top's external delays stay those of the specification in nanoseconds,
-so every core port keeps 111 ps less inside the block. The table below gives
-each budget at 1.0 ns.
+so every core port keeps 111 ps less inside the block, and the functional
+scan ports, whose budget is 40% of the period, keep 67 ps less. The table
+below gives each budget at 1.0 ns.
 
 .. table:: Top port budgets of the speed grade
 
@@ -1083,66 +1093,92 @@ each budget at 1.0 ns.
    scan, chain 56, both modes        pclk    both    4 ns      5.7 ns
    ================================  ======  ======  ========  ========
 
-Every output of the top is driven straight from a register, so 0.365 ns
-covers a clock-to-output and the wire to the east pins. The tightest inputs
-are ``m_axi_wready`` and ``m_axi_awready``, which advance the write and address
-channels and reach every W channel data register and the staging SRAMs'
-read enable.
+An input delay counts from the reference register, whose clock is taken
+late, and the capture register's clock is taken early. On a clock tree of
+about 0.37 ns the derates part them by 45 to 55 ps at SS, so an input keeps
+about 50 ps less than the table shows (about 0.36 ns for the m_axi inputs).
+Outputs lose nothing. Every output leaves a register through at most the
+reset gate (``lane_ready``, ``shrink_ready``, ``m_axi_awvalid`` and
+``m_axi_wvalid``), so 0.365 ns covers the clock to output, that gate and the
+wire to the east pins. The tightest input is ``m_axi_wready``, which advances
+the W channel and reaches every W channel data register and the staging
+SRAMs' ``ce_in``. The next ones at 1.0 ns were ``shrink_valid`` into
+``ready_q`` and ``lane_valid`` into the accepted count.
 
-The bank keeps the base's shares: 40% of the cycle outside ahead of an input
-and 60% after an output. The budgets below follow.
+The bank takes 70% of the cycle outside on both sides. At 1.0 ns the top's
+transport and drain gather run the length of the spine: in the grade's first
+layouts the top delivered ``u_bank3``'s ``in_data`` 0.57 ns after the mean
+clock arrival and a functional scan input 0.63 ns after it, and needed
+0.67 ns after ``u_bank1``'s ``drain_data``. The base's 40% and 60% are not met
+from the top's side, at 1.0 ns or at 0.9 GHz, where flat timing passed only
+because each bank needs less than its share. The bank registers every port
+beside its pin, needs about 0.12 ns behind an input and 0.2 ns ahead of an
+output, and keeps 0.265 ns on both sides. The budgets below follow.
 
 .. table:: Bank port budgets of the speed grade
 
-   ==========================================================  =====  ========  ========
+   ==========================================================  =====  ========  =========
    Ports                                                       Dir    External  Internal
-   ==========================================================  =====  ========  ========
-   rst_n, in_valid, in_marker, in_row, in_data, drain_credit   in     0.40 ns   0.565 ns
-   in_credit, drain_valid, drain_data                          out    0.60 ns   0.365 ns
+   ==========================================================  =====  ========  =========
+   rst_n, in_valid, in_marker, in_row, in_data, drain_credit   in     0.70 ns   0.265 ns
+   in_credit, drain_valid, drain_data                          out    0.70 ns   0.265 ns
+   scan_in, scan_out (func)                                    both   0.70 ns   0.265 ns
    scan_in, scan_out (shift)                                   both   4 ns      5.965 ns
-   ==========================================================  =====  ========  ========
+   ==========================================================  =====  ========  =========
 
-Each bank input comes from a top register beside the bank's north edge, whose
-clock to output and short hop fit in 0.40 ns. Each output runs from a bank
-register under its pin along the spine to the drain buffers and credit
-counters, over up to about 350 um, which takes about 0.3 ns of the 0.60 ns.
-At 0.9 GHz the top's side of these paths had the least slack across the
-boundary at +51.8 ps into the banks and +128 ps out of them in flat timing,
-and those margins exceed the 44 ps and 67 ps that the shares take from them
-at 1.0 ns. Flat timing checks the split.
+In shift the bank's functional ports take 70% of the 10 ns period. An own
+check reads the routed top with the banks' views and holds every bank pin to
+these budgets from the top's side: an input's latest arrival after the mean
+clock arrival, and the part of the cycle that the top needs after an output.
+Flat timing checks the sum.
 
 13.4 Classes and fixes
 ----------------------
 
-Each failing class has one cause and one planned fix, listed below.
+Each failing class, its cause and its fix are listed below.
 
-.. table:: Planned fixes of the failing classes
+.. table:: Causes and fixes of the failing classes
 
-   ======================  ==================================  ======================================
-   Class                   Cause                               Fix
-   ======================  ==================================  ======================================
-   Bank adders             Synthesis built the adder stages    Synthesize for 1.0 ns, so that the
-                           just fast enough for 1.111 ns       stages are mapped for the new clock,
-                           (section 9.2), with RVT in most     and let repair after placement swap
-                           cells                               Vt and size the critical cells. The
-                                                               bank's floorplan and outline stay.
-   ``m_axi_wready`` to     550 ps outside leave 415 ps for     Synthesize and place for 1.0 ns: the
-   ``wdata_q``             the port buffer, the W channel's    W channel registers and the fan-out
-                           advance and a fan-out to 256 data   tree of ``m_axi_wready`` are then
-                           registers; the capture registers'   placed against the east pins, where
-                           clocks came 55 ps before the mean   the port is. Their clocks stay
-                                                               balanced with the rest, since
-                                                               sign-off holds port registers to
-                                                               30 ps of the mean.
-   ``first_q`` to          A ripple adder and an incrementer   Synthesize for 1.0 ns, which maps the
-   ``next_address_q``      chain in series, 0.95 ns from       sum and the carry for the new clock.
-                           clock pin to data pin
-   ======================  ==================================  ======================================
+   =======================  ==================================  ======================================
+   Class                    Cause                               Fix
+   =======================  ==================================  ======================================
+   Bank adders              Synthesis built the adder stages    Synthesize for 1.0 ns, so that the
+                            just fast enough for 1.111 ns       stages are mapped for the new clock.
+                            (section 9.2), with RVT in most     Repair after placement may swap Vt
+                            cells                               and size. The floorplan and outline
+                                                                stay.
+   ``m_axi_wready`` to      550 ps outside, 50 ps of derate     Synthesize and place for 1.0 ns. The
+   ``wdata_q``              between the reference and capture   staging SRAMs' hold floor stays, so
+                            clocks, and the W channel's         hold delay belongs on their
+                            advance and fan-out to 256 data     ``ce_in`` branches only, and the
+                            registers. The staging SRAMs'       class is watched in every layout.
+                            ``ce_in`` on the same net needs
+                            97 ps of hold at FF (50 ps from
+                            the SRAM, 8 ps of uncertainty,
+                            and the SRAM's extra clock
+                            buffer), and hold repair put 48
+                            to 127 ps of buffers on the
+                            shared trunk
+   ``m_axi_wready`` to      the same trunk                      as above
+   ``ce_in``
+   ``first_q`` to           A ripple adder and an incrementer   Synthesize for 1.0 ns, which maps the
+   ``next_address_q``       chain in series, 0.95 ns from       sum and the carry for the new clock.
+                            clock pin to data pin
+   =======================  ==================================  ======================================
 
-Clock skew by design is not planned. The W channel's capture registers could
-take a later clock, but their outputs feed the m_axi outputs with 0.365 ns
-inside, and sign-off holds port registers near the mean arrival. It stays a
-fallback if the W channel misses after the fixes above.
+Synthesis for 1.0 ns closed every class in the first layouts (run record
+"Speed grade, layouts at 1.0 ns"). The adders closed by mapping alone:
+placement repair took the bank's SLVT cells from 7.9% of the synthesized
+netlist down to about 1%, and the adders still kept more than 50 ps. The W
+channel kept between +17.5 and +45.1 ps in the three layouts, with two or
+three hold buffers still on its trunk, so it stays the top's worst class.
+
+Clock skew by design is not used. Sign-off holds each port register within
+the larger of 5% of the period and 30 ps of the mean arrival, 50 ps at
+1.0 ns, and the grade's port registers stand within about 8 ps of it. A
+later clock on the W channel's data registers could recover up to about
+40 ps, at the cost of their ``m_axi_wdata`` outputs, which kept about 0.1 ns.
+It stays a fallback.
 
 13.5 Power, drop and SLVT share
 -------------------------------
@@ -1156,14 +1192,16 @@ SRAM. The static drop scales with the current, so about 0.27% in the bank and
 1.77% at the top are expected, 2.04% in sum, within 1% and 2% of the levels
 and 3% of a rail.
 
-Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths. The
-grade's first layouts gave 0.9% SLVT cells in the bank and 4.0% at the top,
-about 1.9% of the tile, against the bar of 32%.
+Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths, and
+repair after placement returns most of them to RVT. The grade's layouts kept
+about 1% SLVT cells in the bank and 3 to 4% at the top, about 2% of the tile,
+against the bar of 32%.
 
 13.6 Drop-in
 ------------
 
 The grade's top keeps the base top's outline, die area and every pin's
-position, layer and size, and its bank keeps the bank's outline. An own
-check compares the grade's top LEF with the base's, outline and pins, and
-fails on any difference. Obstructions inside the outline may differ.
+position, layer, size and status, and its bank keeps the base bank's outline
+(126.36 x 101.52 um). An own check compares the grade's top LEF with the
+base's, outline and pins, and fails on any difference. Obstructions inside
+the outline may differ.

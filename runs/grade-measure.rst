@@ -1,6 +1,6 @@
-===================================================
+=======================================================
 Run record: speed grade, the released layouts at 1.0 ns
-===================================================
+=======================================================
 
 1 Run
 =====
