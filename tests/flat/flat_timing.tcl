@@ -176,8 +176,10 @@ foreach line [split $annotation "\n"] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} { set pin [get_ports -quiet $name] }
     if {$pin eq ""} { error "flat: unannotated driver $name not found" }
+    # An output left without a net (NULL) has no load either, and asking for
+    # the loads of NULL ends the timer in a segmentation fault.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [sta::net_load_pins $net]] == 0} {
+    if {$net eq "NULL" || ($net ne "" && [llength [sta::net_load_pins $net]] == 0)} {
         incr unloaded
     } else {
         lappend loaded $name
