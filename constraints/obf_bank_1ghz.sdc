@@ -11,14 +11,13 @@
 #   uncertainty  35 / 8 ps setup / hold, unchanged
 #   inputs        700 ps   70% of the period outside
 #   outputs       700 ps   70% of the period outside
-#   scan ports    700 ps   the inputs' and outputs' share in func, 4 ns in shift
+#   scan ports    700 ps   the other ports' share in func, 4 ns in shift
 #
 # The top's transport to u_bank3 and the drain gather from u_bank1 run the
-# length of the spine, and at 1.0 ns they took up to 0.63 ns after the mean
+# length of the spine, and at 1.0 ns they took up to 0.65 ns after the mean
 # clock arrival on the inputs and 0.67 ns before it on the outputs, against
 # the base's 40% and 60%. The bank registers every port beside its pin and
-# needs about 0.12 ns behind an input and 0.2 ns ahead of an output, so 70%
-# outside on both sides still leaves it 0.265 ns.
+# keeps 0.265 ns on both sides.
 
 set obf_func_period_ps 1000
 set obf_bank_in_share  0.70

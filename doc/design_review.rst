@@ -168,8 +168,8 @@ now carries every fix of the text.
    ====  ==============================================  ========  ==============================================  ==============================================
    G1    The bank's 40% and 60% are not met from the     serious   The grade's bank takes 70% of the cycle         ``make boundary-check`` in the grade's
          top's side. At 1.0 ns the top delivered                   outside on both sides, in its constraints and   ``make signoff``, which fails on the base's
-         ``u_bank3``'s ``in_data`` 0.57 ns after the               its sign-off configuration, and keeps           shares (``make grade-boundary-check-fault``),
-         mean clock and needed 0.67 ns after                       0.265 ns inside. A new own check holds every    the grade bank's sign-off and flat timing.
+         ``u_bank3``'s ``in_data`` 0.57 ns after the               sign-off configuration, and its repair aims     shares (``make grade-boundary-check-fault``),
+         mean clock and needed 0.67 ns after                       20 ps beyond zero. A new own check holds every  the grade bank's sign-off and flat timing.
          ``u_bank1``'s ``drain_data``, against 0.40 and            bank pin to those budgets from the top's side.
          0.60 ns. Release-4 at 0.9 GHz showed the same             The released base keeps its shares and is
          (0.66 ns in, 0.70 ns out); flat timing passed             listed open.

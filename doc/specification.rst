@@ -1108,12 +1108,16 @@ SRAMs' ``ce_in``. The next ones at 1.0 ns were ``shrink_valid`` into
 The bank takes 70% of the cycle outside on both sides. At 1.0 ns the top's
 transport and drain gather run the length of the spine: in the grade's first
 layouts the top delivered ``u_bank3``'s ``in_data`` 0.57 ns after the mean
-clock arrival and a functional scan input 0.63 ns after it, and needed
+clock arrival and a functional scan input 0.65 ns after it, and needed
 0.67 ns after ``u_bank1``'s ``drain_data``. The base's 40% and 60% are not met
 from the top's side, at 1.0 ns or at 0.9 GHz, where flat timing passed only
 because each bank needs less than its share. The bank registers every port
-beside its pin, needs about 0.12 ns behind an input and 0.2 ns ahead of an
-output, and keeps 0.265 ns on both sides. The budgets below follow.
+beside its pin and keeps 0.265 ns on both sides. Its inputs pass an input
+buffer, hold buffers and the ingress mux (``in_row`` into ``d_row``), and
+its outputs a clock to output and a buffer, so both fit. Synthesis and repair
+build those paths just fast enough for what they are given, so a first grade
+bank with these shares kept +0.7 ps, and the grade's repair aims at 20 ps
+beyond zero in the bank. The budgets below follow.
 
 .. table:: Bank port budgets of the speed grade
 
@@ -1126,7 +1130,8 @@ output, and keeps 0.265 ns on both sides. The budgets below follow.
    scan_in, scan_out (shift)                                   both   4 ns      5.965 ns
    ==========================================================  =====  ========  =========
 
-In shift the bank's functional ports take 70% of the 10 ns period. An own
+In shift the bank's functional ports take the same shares of the 10 ns
+period. An own
 check reads the routed top with the banks' views and holds every bank pin to
 these budgets from the top's side: an input's latest arrival after the mean
 clock arrival, and the part of the cycle that the top needs after an output.

@@ -20,7 +20,9 @@ GRADE_TOP_SDC    = constraints/$(TOP)_$(GRADE).sdc
 # the base's core width of 122.04 um (die 126.36 x 101.52 um, 12,828 um2,
 # within the outline goal of 12,830 um2): its netlist for 1.0 ns is a little
 # larger, and the utilization alone would widen it by two sites.
-GRADE_SETTINGS   = BANK_CORE_WIDTH=122.04
+# Synthesis and repair build the bank's input paths just fast enough for
+# their 0.265 ns, so repair aims 20 ps beyond zero to keep a margin there.
+GRADE_SETTINGS   = BANK_CORE_WIDTH=122.04 BANK_SETUP_MARGIN=20
 
 # The grade's top takes every pin from the base top's floorplan
 GRADE_PIN_DEF    = $(TOP_DIR)/2_1_floorplan.def

@@ -49,3 +49,11 @@ release-4,5811f7f,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signo
 release-4,5811f7f,obf_bank-eco,route,39.8,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
 release-4,5811f7f,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 3 signoff (clean checkout)
 release-4,5811f7f,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
+grade-measure,8f3a01a,obf_bank_1ghz,signoff-timing,-14.2,-54.3,11.0,-,-,-,-,18943,signoff run signoff/obf_bank_1ghz.toml --only slack (release-4 layout at 1.0 ns)
+grade-measure,8f3a01a,obf_1ghz,signoff-timing,-45.6,-295.9,-,-,-,-,-,36935,signoff run signoff/obf_1ghz.toml --only slack (release-4 layout at 1.0 ns)
+grade-1,3a57907,obf_bank_1ghz,route,50.4,0.0,12.9,-,0,-,-,19123,make grade-bank-layout
+grade-1,3a57907,obf_1ghz,route,35.9,0.0,12.5,-,28,-,-,37955,make grade-top-gds
+grade-2,ba590d2,obf_bank_1ghz,signoff,62.3,0.0,12.6,-,0,2812.0,-,19123,make signoff-grade
+grade-2,8f3a01a,obf_1ghz,route,17.5,0.0,11.5,-,28,-,-,36781,make grade-top-gds
+grade-3,a0e5442,obf_bank_1ghz,signoff,64.4,0.0,13.0,-,0,2794.7,-,18854,make grade-dropin SIGNOFF_RECORD=--record
+grade-3,a0e5442,obf_1ghz,signoff,43.2,0.0,11.3,-,0,5499.6,-,37171,make grade-dropin SIGNOFF_RECORD=--record
