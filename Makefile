@@ -448,10 +448,10 @@ ci-flow: bank-place bank-check
 -include eco/eco.mk
 -include flow/eco.mk
 -include tests/eco_signoff.mk
--include flow/grade.mk
 -include tests/dropin/dropin.mk
 -include tests/boundary/boundary.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 
 # =============================================================================
 # Sign-off
