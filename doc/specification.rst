@@ -1117,7 +1117,10 @@ buffer, hold buffers and the ingress mux (``in_row`` into ``d_row``), and
 its outputs a clock to output and a buffer, so both fit. Synthesis and repair
 build those paths just fast enough for what they are given, so a first grade
 bank with these shares kept +0.7 ps, and the grade's repair aims at 20 ps
-beyond zero in the bank. The budgets below follow.
+beyond zero in the bank. Hold repair after the clock tree puts about 60 ps of
+buffers back on those inputs, so the released bank keeps +4.9 ps. A trial
+with 65% on the inputs gave the bank +6.7 ps and left the top 1 ps over it on
+a scan input, so 70% stays. The budgets below follow.
 
 .. table:: Bank port budgets of the speed grade
 
@@ -1197,10 +1200,14 @@ SRAM. The static drop scales with the current, so about 0.27% in the bank and
 1.77% at the top are expected, 2.04% in sum, within 1% and 2% of the levels
 and 3% of a rail.
 
-Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths, and
-repair after placement returns most of them to RVT. The grade's layouts kept
-about 1% SLVT cells in the bank and 3 to 4% at the top, about 2% of the tile,
-against the bar of 32%.
+Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths. The
+grade's first layouts kept about 1% SLVT cells in the bank, where repair
+returned most of them to RVT, and 3 to 4% at the top. With repair aiming at
+20 ps in the bank (section 13.3), the released bank keeps 8.4%, and the tile
+6.8%, against the bar of 32%.
+
+The release run measured the drop and power that were expected: 34.0 mW and
+0.27% in the bank, 170.1 mW and 1.77% at the top, and 2.04% in sum.
 
 13.6 Drop-in
 ------------
@@ -1210,3 +1217,32 @@ position, layer, size and status, and its bank keeps the base bank's outline
 (126.36 x 101.52 um). An own check compares the grade's top LEF with the
 base's, outline and pins, and fails on any difference. Obstructions inside
 the outline may differ.
+
+13.7 Figures
+------------
+
+The grade was signed off in the release run release-5, one ``make signoff`` of
+every revision from a clean checkout. Its figures are listed below.
+
+.. table:: Measured figures of the speed grade
+
+   ================================  ==========  ===========  ==========================================
+   Figure                            Value       Limit        Run
+   ================================  ==========  ===========  ==========================================
+   Bank and top sign-off             PASS        PASS         release-5
+   Bank setup and hold               +4.9 ps,    >= 0         release-5
+                                     +13.1 ps
+   Top setup and hold                +28.4 ps,   >= 0         release-5
+                                     +10.9 ps
+   Flat setup and hold               +25.7 ps,   >= 0         release-5 (``make grade-flat-timing``)
+                                     +10.6 ps
+   Top against the bank budgets      +52.8 ps    >= 0         release-5 (``make grade-boundary-check``)
+   Static drop, bank, top and sum    0.27%,      1%, 2%, 3%   release-5
+                                     1.77%,
+                                     2.04%
+   SLVT share of the routed tile     6.8%        <= 32%       release-5 (``make grade-tile-cells``)
+   Top LEF against the base's        equal       equal        release-5 (``make grade-dropin``)
+   updates_per_cycle                 2.8236      >= 2.0       release-5
+   drain_rows_per_cycle              1.9845      >= 1.9845    release-5
+   ================================  ==========  ===========  ==========================================
+

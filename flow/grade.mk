@@ -115,3 +115,13 @@ ci-grade:
 	    ci-function bank-early
 
 ci: ci-grade
+
+# =============================================================================
+# Picture of the grade's routed top
+# =============================================================================
+
+.PHONY: grade-image-routed
+grade-image-routed: $(TOP_DIR)/2_1_floorplan.odb
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_BUILD)/$(TOP)/obf_routed.png
+	@mkdir -p doc/images
+	cp $(GRADE_BUILD)/$(TOP)/obf_routed.png doc/images/obf_$(GRADE)_routed.png
