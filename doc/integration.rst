@@ -13,15 +13,19 @@ block is built in ASAP7 and is delivered as one hardened macro, ``obf``,
 which contains four placements of the hardened bank partition ``obf_bank``.
 The chip sees only ``obf``.
 
-Two revisions are delivered, the base design and the change-order revision
-(Nathdwara-OBF specification, section 11). Both have the same outline, pins
-and top layout. The behaviour at the ports is defined in the Nathdwara-OBF
+Three implementations are delivered: the base design and the change-order
+revision at 0.9 GHz (Nathdwara-OBF specification, section 11), and the speed
+grade of the base at 1.0 GHz (section 13 there, and section 11 below). All
+three have the same outline and pins, and the two revisions at 0.9 GHz the
+same top layout. The behaviour at the ports is defined in the Nathdwara-OBF
 interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
 
 Figures marked *handoff* below were measured by ``make handoff`` and ``make
 top-lef-check`` in the checkout of the release run release-3 at ``518aacf``, on the
-layouts that the run built and signed off. Sign-off figures name their run.
+layouts that the run built and signed off. The base's and the change order's
+layouts are unchanged since, and release-5 built every view again. Sign-off
+figures name their run.
 
 2 Outline and pins
 ==================
@@ -293,10 +297,11 @@ cells.
 9.1 Views and targets
 ---------------------
 
-``make handoff`` builds both revisions, and ``make handoff-base`` and ``make
-handoff-eco`` one each. Each writes the views of a level and revision into
-``build/handoff/<revision>/<level>/``, where the revision is ``base`` or
-``eco`` and the level ``obf_bank`` or ``obf``, with a ``manifest.txt`` that
+``make handoff`` builds both revisions and the speed grade, and ``make
+handoff-base``, ``make handoff-eco`` and ``make handoff-grade`` one each. Each
+writes the views of a level into ``build/handoff/<revision>/<level>/``, where
+the revision is ``base``, ``eco`` or ``1ghz`` and the level ``obf_bank`` or
+``obf``, with a ``manifest.txt`` that
 gives the size and SHA-256 of each file. The files of a level are listed
 below, with ``<level>`` standing for its name.
 
@@ -420,16 +425,52 @@ What differs is listed below.
    Top GDS              top with the base bank's layout     top with the change order's bank layout
    ===================  ==================================  ==========================================
 
-11 Status
+11 Speed grade at 1.0 GHz
+=========================
+
+The speed grade is the base revision built for a core clock of 1.0 GHz
+(Nathdwara-OBF specification, section 13). Its function, ports, behaviour
+at the ports, testbench and latency in cycles are the base's. The tile sees
+the same macro: the grade's top LEF equals the base's in outline, size and
+every pin's direction, layers and shapes, which ``make grade-dropin``
+checks. The grade is delivered beside the base and the change order, each
+with its own views, and a chip uses the views of the grade that it places.
+
+What differs is listed below.
+
+.. table:: Differences of the speed grade from the base
+
+   =====================  ==================================  ==========================================
+   Item                   Base                                Speed grade
+   =====================  ==================================  ==========================================
+   Core clock             1.111 ns                            1.0 ns; ``pclk`` and scan shift stay at
+                                                              10 ns
+   Port budgets           section 4                           the same external delays in ns, so every
+                                                              core port keeps 111 ps less inside
+   Bank port shares       40% in, 60% out                     70% on both sides, checked from the top's
+                                                              side by ``make boundary-check``
+   Power at SS, top       153.3 mW                            170.1 mW
+   Static drop, sum       1.83%                               2.04%
+   Cells, routed tile     112,707                             115,216
+   SLVT share, tile       1.8%                                6.8%
+   Views                  ``build/handoff/base/``             ``build/handoff/1ghz/``
+   =====================  ==================================  ==========================================
+
+The grade's bank is hardened once with the base's outline and placed four
+times at the base's positions. Its Liberty views hold the grade's timing, so
+a chip that times the grade must read them, and not the base's. The bumps,
+grid and pins are the base's.
+
+12 Status
 =========
 
-Both revisions were signed off in one ``make signoff`` from a clean checkout
-of ``5811f7f`` (run release-4): SIGNOFF PASS for ``obf_bank``, ``obf``,
-``obf_bank-eco`` and ``obf-eco``, and every own check of both revisions
-passed. The layouts are byte for byte those of run release-3 at
-``518aacf``, in whose checkout ``make handoff`` built the views of both
-revisions and ``make top-lef-check`` passed; the hand-off was not built
-again in run release-4. The change order's bank LEF is
-byte for byte the base's, as the two manifests show. The top's GDS differs
-between two builds by its time stamp, so its SHA-256 in the manifest names
-one build, not the layout alone.
+Every implementation was signed off in the release run release-5 from a clean
+checkout of ``6f99438``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+``obf_bank_1ghz`` and ``obf_1ghz`` in one ``make signoff``, and for
+``obf_bank-eco`` and ``obf-eco`` in a second ``make`` in the same checkout,
+on the same layouts, after the first had lost the change order's top run for
+lack of memory. Every own check passed. The base's and the change order's
+layouts are byte for byte those of run release-4. ``make handoff`` built the
+views of all three in the same checkout. The change order's bank LEF is byte
+for byte the base's, as the two manifests show. The top's GDS differs between two builds by its time
+stamp, so its SHA-256 in the manifest names one build, not the layout alone.

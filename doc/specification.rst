@@ -1000,7 +1000,9 @@ The release run release-4 at ``5811f7f``, one ``make signoff`` of both
 revisions from a clean checkout, repeated every figure of both tables. It
 rebuilt the same layouts byte for byte, held the drain rate to the bound of
 section 4.5, under which the interface's 1.0 stays the floor, and caught
-both drain-rate mutants at their level in both revisions.
+both drain-rate mutants at their level in both revisions. The release run
+release-5 at ``6f99438`` rebuilt both revisions byte for byte again beside the
+speed grade of section 13, and repeated every figure of both tables.
 
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its

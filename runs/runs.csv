@@ -57,3 +57,9 @@ grade-2,ba590d2,obf_bank_1ghz,signoff,62.3,0.0,12.6,-,0,2812.0,-,19123,make sign
 grade-2,8f3a01a,obf_1ghz,route,17.5,0.0,11.5,-,28,-,-,36781,make grade-top-gds
 grade-3,a0e5442,obf_bank_1ghz,signoff,64.4,0.0,13.0,-,0,2794.7,-,18854,make grade-dropin SIGNOFF_RECORD=--record
 grade-3,a0e5442,obf_1ghz,signoff,43.2,0.0,11.3,-,0,5499.6,-,37171,make grade-dropin SIGNOFF_RECORD=--record
+release-5,6f99438,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 3 signoff (clean checkout)
+release-5,6f99438,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 3 signoff (clean checkout)
+release-5,6f99438,obf_bank_1ghz,signoff,4.9,0.0,13.1,-,0,2832.8,-,19417,make -k -j 3 signoff (clean checkout)
+release-5,6f99438,obf_1ghz,signoff,28.4,0.0,10.9,-,0,5546.8,-,37548,make -k -j 3 signoff (clean checkout)
+release-5,6f99438,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 2 signoff-eco handoff (same checkout)
+release-5,6f99438,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 2 signoff-eco handoff (same checkout)

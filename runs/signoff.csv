@@ -38,19 +38,19 @@ obf_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_1ghz,bench_updates_per_cycle,2.8236
 obf_1ghz,bench_workload_end_ns,22101.5
 obf_1ghz,bench_workload_start_ns,2101.5
-obf_1ghz,cell_area_um2,5499.58
+obf_1ghz,cell_area_um2,5546.77
 obf_1ghz,core_area_um2,141746
 obf_1ghz,die_area_um2,143477
 obf_1ghz,excepted_endpoints,1138
 obf_1ghz,exceptions,10
-obf_1ghz,hold_slack_ns,0.011303
+obf_1ghz,hold_slack_ns,0.010869
 obf_1ghz,max_delays_ns,20
 obf_1ghz,period_ns,1
-obf_1ghz,power_mw,169.684
-obf_1ghz,setup_slack_ns,0.043163
+obf_1ghz,power_mw,170.057
+obf_1ghz,setup_slack_ns,0.028377
 obf_1ghz,synth_cells,29013
 obf_1ghz,timed_endpoints,31054
-obf_1ghz,wire_length_um,528770
+obf_1ghz,wire_length_um,534035
 obf_bank,bench_drain_rows_per_cycle,1.9845
 obf_bank,bench_updates_per_cycle,2.8254
 obf_bank,bench_workload_end_ns,24543.7
@@ -88,15 +88,15 @@ obf_bank_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_bank_1ghz,bench_updates_per_cycle,2.8236
 obf_bank_1ghz,bench_workload_end_ns,22101.5
 obf_bank_1ghz,bench_workload_start_ns,2101.5
-obf_bank_1ghz,cell_area_um2,2794.68
+obf_bank_1ghz,cell_area_um2,2832.76
 obf_bank_1ghz,core_area_um2,11862.3
 obf_bank_1ghz,die_area_um2,12828.1
 obf_bank_1ghz,excepted_endpoints,0
 obf_bank_1ghz,exceptions,1
-obf_bank_1ghz,hold_slack_ns,0.013014
+obf_bank_1ghz,hold_slack_ns,0.013116
 obf_bank_1ghz,period_ns,1
-obf_bank_1ghz,power_mw,33.9329
-obf_bank_1ghz,setup_slack_ns,0.064414
-obf_bank_1ghz,synth_cells,17111
+obf_bank_1ghz,power_mw,34.021
+obf_bank_1ghz,setup_slack_ns,0.004927
+obf_bank_1ghz,synth_cells,17107
 obf_bank_1ghz,timed_endpoints,16182
-obf_bank_1ghz,wire_length_um,136008
+obf_bank_1ghz,wire_length_um,134352
