@@ -353,6 +353,7 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.not_applicable = 0
 
     def item(self, name, ok, detail):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
@@ -360,6 +361,15 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+    def na(self, name, detail):
+        """An item with nothing to judge in the files given: neither a pass nor a fail."""
+        print(f"N/A {name}: {detail}")
+        self.not_applicable += 1
+
+    def counts(self, extra_failed=0):
+        return (f"{self.passed} passed, {self.failed + extra_failed} failed, "
+                f"{self.not_applicable} not applicable")
 
     def ok(self):
         return self.failed == 0
@@ -590,7 +600,9 @@ def check_bank_orientation(report, design, masters, bank_lef):
 # Checks: routing layers
 # =============================================================================
 
-def check_layers(report, level, design, layers, settings, variable, limit, supply_layers=None):
+def check_layers(report, level, design, layers, settings, variable, limit, supply_layers=None, routed_design=None):
+    """Settings, pins and supply of the level's layers. Signal wires are judged
+    on the routed DEF where one is given; a placed DEF has none to judge."""
     env = environment(settings, variable)
     for key in ("MAX_ROUTING_LAYER", "MAX_CLOCK_LAYER"):
         value = env.get(key)
@@ -601,11 +613,20 @@ def check_layers(report, level, design, layers, settings, variable, limit, suppl
     high_pins = [f"{p.name} on {p.layer}" for p in design.pins.values() if layer_level(p.layer, layers) > top]
     report.item(f"{level}/layers/pins", not high_pins,
                 f"{len(design.pins)} signal pins up to {limit}" + (f", above: {some(high_pins)}" if high_pins else ""))
-    high_wires = [f"{name} on {sorted(used)}" for name, (_, used) in design.nets.items()
+    wired = routed_design if routed_design is not None else design
+    high_wires = [f"{name} on {sorted(used)}" for name, (_, used) in wired.nets.items()
                   if any(layer_level(layer, layers) > top for layer in used)]
-    routed = sum(1 for _, used in design.nets.values() if used)
-    report.item(f"{level}/layers/signal_wires", not high_wires,
-                f"{routed} routed signal nets, none above {limit}" if not high_wires else f"above {limit}: {some(high_wires)}")
+    routed = sum(1 for _, used in wired.nets.values() if used)
+    source = pathlib.Path(wired.path).name
+    if routed == 0 and routed_design is None:
+        report.na(f"{level}/layers/signal_wires",
+                  f"{source} has no routed signal net; the routed DEF is judged with --routed-{level}-def")
+    elif routed == 0:
+        report.item(f"{level}/layers/signal_wires", False, f"{source} was given as routed and has no routed signal net")
+    else:
+        report.item(f"{level}/layers/signal_wires", not high_wires,
+                    f"{source}: {routed} routed signal nets, none above {limit}" if not high_wires
+                    else f"{source}: above {limit}: {some(high_wires)}")
     if supply_layers is not None:
         used = set().union(*design.special_layers.values()) if design.special_layers else set()
         missing = supply_layers - used
@@ -784,7 +805,11 @@ def main():
     parser.add_argument("--bank-lef", required=True, help="the bank's abstract, as the top read it")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEFs")
     parser.add_argument("--settings", nargs="+", required=True, help="make fragments of both levels")
+    parser.add_argument("--routed-top-def", help="routed top, whose signal wires are judged in place of the placed one's")
+    parser.add_argument("--routed-bank-def", help="routed bank, whose signal wires are judged in place of the placed one's")
     args = parser.parse_args()
+    if (args.routed_top_def is None) != (args.routed_bank_def is None):
+        parser.error("give both routed DEFs or neither")
 
     report = Report()
     try:
@@ -807,6 +832,10 @@ def main():
         missing = [name for name in BANKS if name not in top.components]
         if missing:
             raise CheckError(f"{args.top_def} lacks {some(missing)}")
+        routed_top = Design(args.routed_top_def) if args.routed_top_def else None
+        routed_bank = Design(args.routed_bank_def) if args.routed_bank_def else None
+        if (routed_top and routed_top.name != "obf") or (routed_bank and routed_bank.name != "obf_bank"):
+            raise CheckError("the routed DEFs are not obf and obf_bank")
 
         check_bank_utilization(report, bank_start, masters, settings)
         check_channels(report, top, masters, settings)
@@ -819,14 +848,14 @@ def main():
         check_sram_orientation(report, "bank", bank, masters)
         check_scan(report, "top", top, masters)
         check_scan(report, "bank", bank, masters)
-        check_layers(report, "top", top, layers, settings, "TOP_LAYER_ENV", TOP_MAX_LAYER, TOP_SUPPLY_LAYERS)
-        check_layers(report, "bank", bank, layers, settings, "BANK_LAYER_ENV", BANK_MAX_LAYER)
+        check_layers(report, "top", top, layers, settings, "TOP_LAYER_ENV", TOP_MAX_LAYER, TOP_SUPPLY_LAYERS, routed_top)
+        check_layers(report, "bank", bank, layers, settings, "BANK_LAYER_ENV", BANK_MAX_LAYER, routed_design=routed_bank)
         check_abstract_layers(report, bank_masters["obf_bank"], layers, others)
     except (CheckError, OSError, ValueError, KeyError, AttributeError, IndexError, StopIteration) as error:
         print(f"FAIL check: cannot run: {type(error).__name__}: {error}")
-        print(f"{report.passed} passed, {report.failed + 1} failed")
+        print(report.counts(extra_failed=1))
         return 2
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(report.counts())
     return 0 if report.ok() else 1
 
 

@@ -266,13 +266,39 @@ doc/images/obf_routed.png: $(TOP_DIR)/obf_routed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The placed levels have no signal wires: their items are not applicable
+# there, and the routed check judges them on the routed DEFs.
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --top-def $(TOP_DIR)/3_place.def --bank-def $(BANK_DIR)/3_2_place.def \
+                  --bank-floorplan-def $(BANK_DIR)/2_3_pdn.def --bank-lef $(TOP_BANK_LEF) \
+                  --lef $(TECH_LEF) $(SC_LEFS) $(TOP_MACRO_LEF) $(BANK_MACRO_LEF) \
+                  --settings flow/obf.mk flow/obf_bank.mk
+
 $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(BANK_DIR)/3_2_place.odb flow/check_floorplan.py FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) flow/check_floorplan.py --top-def $(TOP_DIR)/3_place.def --bank-def $(BANK_DIR)/3_2_place.def \
-	    --bank-floorplan-def $(BANK_DIR)/2_3_pdn.def --bank-lef $(TOP_BANK_LEF) \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(TOP_MACRO_LEF) $(BANK_MACRO_LEF) \
-	    --settings flow/obf.mk flow/obf_bank.mk > $@ || { cat $@; exit 1; }
+	$(CHECK_FLOORPLAN) > $@ || { cat $@; exit 1; }
 	@cat $@
+
+$(TOP_DIR)/reports/check_floorplan_routed.rpt: $(TOP_DIR)/6_final.def $(BANK_DIR)/6_final.def flow/check_floorplan.py FORCE
+	@mkdir -p $(@D)
+	$(CHECK_FLOORPLAN) --routed-top-def $(TOP_DIR)/6_final.def --routed-bank-def $(BANK_DIR)/6_final.def > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The routed check must fail on the routed bank with one signal wire moved
+# from its layer to M7, above the bank's highest routing layer.
+CHECK_ROUTED_FAULT_DIR = $(TOP_DIR)/check_routed_fault
+
+.PHONY: top-check-routed top-check-routed-fault
+top-check-routed: $(TOP_DIR)/reports/check_floorplan_routed.rpt
+
+top-check-routed-fault: $(TOP_DIR)/6_final.def $(BANK_DIR)/6_final.def
+	@mkdir -p $(CHECK_ROUTED_FAULT_DIR)
+	$(PYTHON) tests/cases/def_high_wire.py --def $(BANK_DIR)/6_final.def --layer M7 --out $(CHECK_ROUTED_FAULT_DIR)/bank_high_wire.def
+	@status=0; $(CHECK_FLOORPLAN) --routed-top-def $(TOP_DIR)/6_final.def --routed-bank-def $(CHECK_ROUTED_FAULT_DIR)/bank_high_wire.def \
+	    > $(CHECK_ROUTED_FAULT_DIR)/check.rpt || status=$$?; \
+	grep -E '^(FAIL|N/A)|passed, ' $(CHECK_ROUTED_FAULT_DIR)/check.rpt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL bank/layers/signal_wires: .*above M6' $(CHECK_ROUTED_FAULT_DIR)/check.rpt; then \
+	    echo "top-check-routed-fault: the wire on M7 was not found (exit $$status)"; exit 1; fi
+	@echo "top-check-routed-fault: the bank's wire above M6 was refused, as it must be"
 
 .PHONY: top-floorplan top-place top-ir top-image top-check top-cts top-route top-eco top-final top-gds top-final-ir top-image-routed
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -344,3 +370,11 @@ $(TOP_PATHS_DIR)/paths_setup.rpt: $(TOP_PATHS_DB) $(TOP_PATHS_SPEF) flow/obf/pat
 .PHONY: top-paths
 top-paths: $(TOP_PATHS_DIR)/paths_hold.rpt $(TOP_PATHS_DIR)/paths_setup.rpt
 	@cat $^
+
+# Any script on a routed top database with its parasitics, for study:
+# make top-run SCRIPT=x.tcl [TOP_RUN_DB=6_final] [CORNERS=slow]
+TOP_RUN_DB ?= 6_final
+.PHONY: top-run
+top-run:
+	@env $(TOP_LATE_ENV) CORNERS="$(or $(CORNERS),slow fast)" IN_DB=$(ROOT)/$(TOP_DIR)/$(TOP_RUN_DB).odb \
+	    IN_SPEF=$(ROOT)/$(TOP_DIR)/$(TOP_RUN_DB).spef $(PIN_CPUS) $(PNR_CMD) $(SCRIPT)
