@@ -2,21 +2,55 @@
 # boundary.tcl : the top against the bank's port budgets
 # =============================================================================
 # Reads the routed top with the banks' views at one corner and measures each
-# bank pin from the top's side: how late after the mean clock arrival the top
-# delivers an input, and how much of the cycle the top needs after an output.
-# Each must stay within the budget that the bank is signed off against.
+# bank pin from the top's side. With BOUNDARY_SIDE=max (slow corner): how late
+# after the mean clock arrival the top delivers an input, and how much of the
+# cycle the top needs after an output; each must stay within the bank's
+# largest input and output delay. With BOUNDARY_SIDE=min (fast corner): how
+# early after the mean clock arrival an input can change, and how long after
+# it the top still needs an output held; each must be at least the bank's
+# smallest input and output delay.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. .. flow load.tcl]
 read_spef $::env(IN_SPEF)
 set_propagated_clock [all_clocks]
 
-set in_budget  $::env(BOUNDARY_IN_PS)
-set out_budget $::env(BOUNDARY_OUT_PS)
+set side       [env_or BOUNDARY_SIDE max]
+if {$side ni {max min}} { error "boundary: BOUNDARY_SIDE must be max or min, not $side" }
 set period     [get_property [get_clocks clk] period]
 set mean       [mean_clock_arrival clk]
 set skip       [env_or BOUNDARY_SKIP_PINS "clk scan_en"]
 set out        [open $::env(OUT_REPORT) w]
+
+# Budgets: DIRECTION PATTERN LEAST_PS MOST_PS a line (tests/boundary/budgets.py).
+# The entry named "*" binds every port that no later entry names.
+set budgets {}
+set handle [open $::env(BOUNDARY_BUDGETS)]
+foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 4 || [lindex $line 0] ni {input output}} { error "boundary: budget line not understood: $line" }
+    lappend budgets $line
+}
+close $handle
+foreach direction {input output} {
+    if {[llength [lsearch -all -inline -index 1 -exact [lsearch -all -inline -index 0 -exact $budgets $direction] "*"]] != 1} {
+        error "boundary: no single '*' $direction budget"
+    }
+}
+
+# The budget of one bank pin on this side, in ps
+proc budget_of {direction name} {
+    global budgets side
+    set found ""
+    foreach entry $budgets {
+        lassign $entry kind pattern least most
+        if {$kind ne $direction} continue
+        if {$pattern eq "*" ? $found eq "" : [string match $pattern $name]} {
+            set found [expr {$side eq "max" ? $most : $least}]
+        }
+    }
+    return $found
+}
 
 proc worst {values pick} {
     set found {}
@@ -27,10 +61,10 @@ proc worst {values pick} {
     return $found
 }
 
-puts $out [format "boundary: period %.1f ps, mean clock arrival %.1f ps, budgets in %.1f ps, out %.1f ps" \
-    $period $mean $in_budget $out_budget]
+puts $out [format "boundary: side %s, period %.1f ps, mean clock arrival %.1f ps" $side $period $mean]
+foreach entry $budgets { puts $out "budget: $entry" }
 puts $out "== pins"
-puts $out [format "%-8s %-4s %5s %9s %9s %9s  %s" bank dir pins worst_ps budget_ps margin_ps pin]
+puts $out [format "%-8s %-4s %5s %9s %9s %9s  %s" bank dir pins value_ps budget_ps margin_ps pin]
 
 set banks {}
 foreach inst [get_cells *] {
@@ -44,32 +78,40 @@ set untimed {}
 foreach bank $banks {
     foreach direction {input output} {
         set count 0
-        set worst_value ""
-        set worst_pin ""
+        set worst_margin ""
         foreach pin [get_pins -of_objects [get_cells $bank] -filter "direction == $direction"] {
             set name [get_property $pin lib_pin_name]
             set base [regsub {\[.*$} $name {}]
             if {[llength [lmap pattern $skip { if {[string match $pattern $base]} { set pattern } else continue }]]} continue
-            if {$direction eq "input"} {
+            if {$side eq "max" && $direction eq "input"} {
                 set arrival [worst [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
                 set value [expr {$arrival eq "" ? "" : $arrival - $mean}]
-            } else {
+            } elseif {$side eq "max"} {
                 set required [worst [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
                 set value [expr {$required eq "" ? "" : $period + $mean - $required}]
+            } elseif {$direction eq "input"} {
+                set arrival [worst [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] min]
+                set value [expr {$arrival eq "" ? "" : $arrival - $mean}]
+            } else {
+                set required [worst [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
+                set value [expr {$required eq "" ? "" : $mean - $required}]
             }
             if {$value eq ""} { lappend untimed [get_full_name $pin]; continue }
             incr count
-            if {$worst_value eq "" || $value > $worst_value} {
+            # The max side must stay within the budget, the min side beyond it
+            set budget [budget_of $direction $name]
+            set margin [expr {$side eq "max" ? $budget - $value : $value - $budget}]
+            if {$worst_margin eq "" || $margin < $worst_margin} {
+                set worst_margin $margin
                 set worst_value $value
+                set worst_budget $budget
                 set worst_pin [get_full_name $pin]
             }
         }
         if {$count == 0} { error "boundary: no timed $direction pin on $bank" }
-        set budget [expr {$direction eq "input" ? $in_budget : $out_budget}]
-        set margin [expr {$budget - $worst_value}]
-        if {$margin < 0} { incr failed }
+        if {$worst_margin < 0} { incr failed }
         puts $out [format "%-8s %-4s %5d %9.1f %9.1f %9.1f  %s" $bank [string range $direction 0 2] $count \
-            $worst_value $budget $margin $worst_pin]
+            $worst_value $worst_budget $worst_margin $worst_pin]
     }
 }
 
