@@ -9,7 +9,8 @@
 #   clk, func    1000 ps   the grade's core clock
 #   clk, shift  10000 ps   scan shift, unchanged
 #   uncertainty  35 / 8 ps setup / hold, unchanged
-#   inputs        700 ps   70% of the period outside
+#   inputs        700 ps   70% of the period outside; at least 25 ps, the
+#                          top's earliest change at FF less 10 ps
 #   outputs       700 ps   70% of the period outside
 #   scan ports    700 ps   the other ports' share in func, 4 ns in shift
 #
@@ -23,3 +24,12 @@ set obf_func_period_ps 1000
 set obf_bank_in_share  0.70
 set obf_bank_out_share 0.70
 source constraints/obf_bank.sdc
+
+# The functional inputs' least delay. The routed top changes no bank input
+# earlier than 35.0 ps after the mean clock arrival at FF (u_bank3's rst_n;
+# the others from 37.9 ps), so 10 ps below that are given to the bank, in
+# both modes, in place of the base's 0. It replaces the base file's -min on
+# the same ports; the scan inputs keep 0. The boundary check holds the top to
+# it at FF.
+set obf_bank_in_min 25
+set_input_delay {*}$outside -min $obf_bank_in_min $bank_inputs

@@ -36,12 +36,14 @@ sdc = ["constraints/obf_bank_1ghz.sdc"]
 # =============================================================================
 # Every port is registered on both sides. The top's register and the wire
 # along the spine take 70% of the 1.0 ns cycle ahead of an input and after an
-# output, as the specification's speed grade section derives.
+# output, as the specification's speed grade section derives. No input
+# changes earlier than 25 ps after the mean clock arrival (the top's earliest
+# at FF, 35.0 ps, less 10 ps); the scan inputs' 0 lies below it.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
@@ -49,7 +51,7 @@ load_ff = 2
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
