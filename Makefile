@@ -65,10 +65,11 @@ define hash_files
 endef
 
 # Constraints for a timing view: the files that they read from constraints/
-# written in where they are read, and the port driver left out.
+# written in where they are read, at any depth, and the port driver left out.
 # $(call abstract_sdc,SDC,OUT)
-abstract_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' \
-               $(1) | grep -v '^\s*set_driving_cell' > $(2)
+abstract_sdc = awk 'function put(file,   line, word) { while ((getline line < file) > 0) { split(line, word); \
+                   if (word[1] == "source" && word[2] ~ /^constraints\//) put(word[2]); else print line } close(file) } \
+                   BEGIN { put(ARGV[1]); exit }' $(1) | grep -v '^\s*set_driving_cell' > $(2)
 
 # $(call run_stage,LOG,COMMAND)
 define run_stage
@@ -491,7 +492,29 @@ signoff-base: signoff-top ir-sum signoff-own
 $(ECO_BANK_DIR)/cones.hash $(ECO_BANK_DIR)/5_2_patch.hash: | bank-layout
 $(ECO_TOP_LAYOUT)/6_final.def $(ECO_TOP_LAYOUT)/6_final.hash: | top-gds
 
+# A top-level sign-off run takes up to about 14 GB. In a make that signs off
+# both revisions, the change order's top run waits for the base's, so that
+# one make runs one top-level run at a time, whatever -j is given. make
+# signoff runs the speed grade's revisions in a make of their own
+# (flow/grade.mk), ordered alike, so at most two go at once.
+SIGNOFF_TOPS_IN_ORDER ?= $(if $(filter signoff,$(MAKECMDGOALS)),1)
+ifneq ($(SIGNOFF_TOPS_IN_ORDER),)
+signoff-eco-top: | signoff-top
+endif
+
 signoff: signoff-base signoff-eco
+
+# The release run: make signoff, with the peak memory of each sign-off run
+# and of the machine sampled every 5 s into RELEASE_MEMORY
+# (flow/release/memory_log.py), which ends with the make.
+RELEASE_MEMORY ?= $(BUILD)/release_memory.txt
+
+.PHONY: release-signoff
+release-signoff:
+	@mkdir -p $(dir $(RELEASE_MEMORY))
+	@$(PYTHON) flow/release/memory_log.py --out $(RELEASE_MEMORY) --until $$$$ --command $(notdir $(SIGNOFF)) &
+	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_TOPS_IN_ORDER=1 || status=$$?; \
+	sleep 6; cat $(RELEASE_MEMORY); exit $$status
 
 # =============================================================================
 # Tests and CI
@@ -559,6 +582,14 @@ help:
 	@echo "  make ci               the CI test: function checks, latency, flow, proof, early"
 	@echo "  make signoff          both revisions: base levels to GDS and signed off with the own checks,"
 	@echo "                        then the change order on the base databases, signed off with its own"
+	@echo "  make release-signoff  make signoff with each sign-off run's peak memory (build/release_memory.txt);"
+	@echo "                        one make runs one top-level sign-off run at a time"
+	@echo "  make top-check-routed the floorplan check with signal wires judged on the routed DEFs"
+	@echo "                        (top-check-routed-fault must fail on a bank wire on M7)"
+	@echo "  make boundary-check   the routed top against the bank's port budgets, latest at SS and earliest at FF"
+	@echo "                        (boundary-check-fault and boundary-check-min-fault must fail)"
+	@echo "  make grade-TARGET     any target for the 1.0 GHz speed grade (flow/grade.mk), its change order too:"
+	@echo "                        grade-eco-bank-layout, grade-eco-measure, grade-signoff-eco, grade-eco-boundary-check"
 	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
 	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
 	@echo "  make tile-cells       routed cells of both levels, the tile's total and SLVT share"

@@ -80,10 +80,15 @@ ECO_DESCRIBE = $(PYTHON) -c 'import json, os, re, sys; \
 
 ECO_PARTS = $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done $(ECO_SRC)/sim.done
 
-$(ECO_SRC)/design.json: design.json $(ECO_PARTS) eco/eco.mk
+# The descriptions that the copies start from: the base's, or a speed
+# grade's (flow/grade.mk), which differ in clocks and constraints only.
+ECO_DESIGN_SOURCE      ?= design.json
+ECO_BANK_DESIGN_SOURCE ?= designs/obf_bank.json
+
+$(ECO_SRC)/design.json: $(ECO_DESIGN_SOURCE) $(ECO_PARTS) eco/eco.mk
 	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC)
 
-$(ECO_SRC)/obf_bank.json: designs/obf_bank.json $(ECO_PARTS) eco/eco.mk
+$(ECO_SRC)/obf_bank.json: $(ECO_BANK_DESIGN_SOURCE) $(ECO_PARTS) eco/eco.mk
 	@$(ECO_DESCRIBE) $< $@ $(ECO_SRC)
 
 # =============================================================================

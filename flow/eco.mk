@@ -13,8 +13,12 @@ ECO_THREADS    ?= 4
 ECO_BANK_RTL    = $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
                     $(ECO_SRC_DIR)/$(BANK).json 2>/dev/null)
 
+# The change order's constraints: the level's own, unless a speed grade gives
+# its change order a file of its own (flow/grade.mk)
+ECO_BANK_SDC   ?= $(BANK_SDC)
+
 ECO_BANK_ENV    = $(BANK_ENV) THREADS=$(ECO_THREADS) RESULTS_DIR=$(ROOT)/$(ECO_BANK_DIR) \
-                  REPORTS_DIR=$(ROOT)/$(ECO_BANK_DIR)/reports
+                  REPORTS_DIR=$(ROOT)/$(ECO_BANK_DIR)/reports SDC_FILE=$(ROOT)/$(ECO_BANK_SDC)
 ECO_SETTINGS    = $(TOOL_SETTINGS) $(ECO_THREADS) $(DONT_USE) $(PLATFORM_DIR) $(BANK_LAYER_ENV)
 
 # The base is frozen and never rebuilt from here: a missing file stops the stage.
@@ -30,7 +34,7 @@ endef
 
 $(ECO_BANK_DIR)/1_synth.hash: $(ECO_SRC_TARGET) FORCE
 	@test -n "$(ECO_BANK_RTL)" || { echo "eco: no RTL listed in $(ECO_SRC_DIR)/$(BANK).json"; exit 1; }
-	$(call hash_files,$(ECO_BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT),$(ECO_SETTINGS) $(BANK_RESETS) $(ECO_BANK_RTL))
+	$(call hash_files,$(ECO_BANK_RTL) $(ECO_BANK_SDC) $(SYNTH_SCRIPT),$(ECO_SETTINGS) $(BANK_RESETS) $(ECO_BANK_RTL))
 
 $(ECO_BANK_DIR)/1_synth.v: $(ECO_BANK_DIR)/1_synth.hash
 	$(call run_stage,1_synth,env $(ECO_BANK_ENV) RTL_FILES="$(ECO_BANK_RTL)" SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
@@ -70,7 +74,7 @@ $(ECO_BANK_DIR)/cones.txt: $(ECO_BANK_DIR)/cones.hash
 # Patch, placement of the new cells and incremental route
 $(ECO_BANK_DIR)/5_2_patch.hash: $(ECO_BANK_DIR)/cones.txt FORCE
 	$(call hash_files,$< $(ECO_BASE_DIR)/6_final.odb flow/load.tcl flow/extract.tcl flow/eco/bank_eco.tcl \
-	    flow/eco/patch.tcl $(BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV) $(ECO_REUSE_RADIUS))
+	    flow/eco/patch.tcl $(ECO_BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV) $(ECO_REUSE_RADIUS))
 
 $(ECO_BANK_DIR)/5_2_patch.odb: $(ECO_BANK_DIR)/5_2_patch.hash
 	$(call run_stage,5_2_patch,env $(ECO_BANK_ENV) $(BANK_ROUTE_ENV) IN_DB=$(ROOT)/$(ECO_BASE_DIR)/6_final.odb \
@@ -79,18 +83,25 @@ $(ECO_BANK_DIR)/5_2_patch.odb: $(ECO_BANK_DIR)/5_2_patch.hash
 	@grep '^eco:' $(ECO_BANK_DIR)/logs/5_2_patch.log
 	@cat $(ECO_BANK_DIR)/reports/5_2_patch_summary.txt
 
-# Timing repair on extracted wires, as on the base, then fillers
+# Timing repair on extracted wires, as on the base, then fillers. A speed
+# grade may repair setup in the mode's case analysis (ECO_SETUP_IN_MODE=1,
+# flow/eco.tcl) and at a higher effort of the router (ECO_REPAIR_EFFORT,
+# which the router's hook reads).
+ECO_SETUP_IN_MODE ?=
+ECO_REPAIR_EFFORT ?=
+ECO_REPAIR_ENV     = $(if $(ECO_SETUP_IN_MODE),SETUP_IN_MODE=1) $(if $(ECO_REPAIR_EFFORT),REPAIR_EFFORT=$(ECO_REPAIR_EFFORT))
+
 $(ECO_BANK_DIR)/5_3_eco.hash: $(ECO_BANK_DIR)/5_2_patch.odb FORCE
-	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/eco.tcl flow/extract.tcl $(BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV))
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/eco.tcl flow/extract.tcl $(ECO_BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV) $(ECO_REPAIR_ENV))
 
 $(ECO_BANK_DIR)/5_3_eco.odb: $(ECO_BANK_DIR)/5_3_eco.hash
-	$(call run_stage,5_3_eco,env $(ECO_BANK_ENV) $(BANK_ROUTE_ENV) IN_DB=$(ROOT)/$(ECO_BANK_DIR)/5_2_patch.odb \
+	$(call run_stage,5_3_eco,env $(ECO_BANK_ENV) $(BANK_ROUTE_ENV) $(ECO_REPAIR_ENV) IN_DB=$(ROOT)/$(ECO_BANK_DIR)/5_2_patch.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/eco.tcl)
 	@cat $(ECO_BANK_DIR)/reports/5_3_eco_summary.txt
 
 # Final database, DEF, netlist and parasitics, timed at every corner
 $(ECO_BANK_DIR)/6_final.hash: $(ECO_BANK_DIR)/5_3_eco.odb FORCE
-	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV))
+	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(ECO_BANK_SDC),$(ECO_SETTINGS) $(BANK_ROUTE_ENV))
 
 $(ECO_BANK_DIR)/6_final.odb: $(ECO_BANK_DIR)/6_final.hash
 	$(call run_stage,6_final,env $(ECO_BANK_ENV) $(BANK_ROUTE_ENV) CORNERS="slow typ fast" \
@@ -115,9 +126,9 @@ $(ECO_BANK_DIR)/6_final.gds: $(ECO_BANK_DIR)/6_final.def flow/gds.py
 
 ECO_FINAL_DIR   = $(ECO_BANK_DIR)/final
 
-$(ECO_BANK_DIR)/abstract.sdc: $(BANK_SDC)
+$(ECO_BANK_DIR)/abstract.sdc: $(ECO_BANK_SDC) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+	$(call abstract_sdc,$<,$@)
 
 $(ECO_FINAL_DIR)/$(BANK).lef: $(ECO_BANK_DIR)/6_final.odb $(ECO_BANK_DIR)/abstract.sdc flow/abstract.tcl flow/extract.tcl
 	@mkdir -p $(@D)

@@ -62,9 +62,14 @@ foreach inst [$block getInsts] {
 # The scan enable is left free through the repair, because a net held at a
 # constant gets no slew repair and shift paths would get no hold repair.
 # Setup is left alone where it is met, because its repair would resize cells
-# across the whole level to spend the slack.
+# across the whole level to spend the slack. With SETUP_IN_MODE=1, setup is
+# repaired in the mode's case analysis instead, as after the tree and at
+# global route: where the scan enable's input delay leaves its paths into the
+# scan flops short of the functional period, those paths, which no mode
+# times, would otherwise fill the repair.
 set scan_case [expr {[env_or SIGNOFF_MODE func] eq "shift"}]
-unset_case_analysis [get_ports scan_en]
+set setup_in_mode [env_or SETUP_IN_MODE 0]
+if {!$setup_in_mode} { unset_case_analysis [get_ports scan_en] }
 
 global_route -start_incremental
 repair_design
@@ -72,6 +77,7 @@ set setup_margin [env_or SETUP_MARGIN 0]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
+if {$setup_in_mode} { unset_case_analysis [get_ports scan_en] }
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
 set_case_analysis $scan_case [get_ports scan_en]
 

@@ -22,15 +22,33 @@ GRADE_TOP_SDC    = constraints/$(TOP)_$(GRADE).sdc
 # larger, and the utilization alone would widen it by two sites.
 # Synthesis and repair build the bank's input paths just fast enough for
 # their 0.265 ns, so repair aims 20 ps beyond zero to keep a margin there.
-GRADE_SETTINGS   = BANK_CORE_WIDTH=122.04 BANK_SETUP_MARGIN=20
+# The top's repair aims 20 ps beyond zero too: the W channel's paths from
+# m_axi_wready, which share their trunk and its hold buffers with the
+# staging SRAMs' ce_in, otherwise kept +2.5 ps on the bank with its inputs'
+# least delay, and keep +11.5 ps with it (run record "Speed grade, bank
+# inputs' least delay and the W channel").
+GRADE_SETTINGS   = BANK_CORE_WIDTH=122.04 BANK_SETUP_MARGIN=20 TOP_SETUP_MARGIN=20
 
 # The grade's top takes every pin from the base top's floorplan
 GRADE_PIN_DEF    = $(TOP_DIR)/2_1_floorplan.def
 
+# The grade's change order is the base's change order, built by the same
+# stages on the grade's frozen bank (build/1ghz/eco/), with its own
+# configurations and the grade's descriptions under its copy of the sources.
+# Its bank takes the grade's constraints with in_valid's budget refined
+# (constraints/obf_bank_1ghz_eco.sdc), and its repair works on setup in the
+# mode's case analysis at high effort (flow/eco.mk): the four attempts that
+# led to these are in the run record "Change order of the speed grade".
+GRADE_ECO_BANK_SDC ?= constraints/$(BANK)_$(GRADE)_eco.sdc
+GRADE_ECO_REPAIR   ?= ECO_SETUP_IN_MODE=1 ECO_REPAIR_EFFORT=high
+GRADE_ECO_VARS = ECO_BANK_CONFIG=signoff/$(BANK)_$(GRADE)_eco.toml ECO_TOP_CONFIG=signoff/$(TOP)_$(GRADE)_eco.toml \
+                 ECO_DESIGN_SOURCE=designs/$(TOP)_$(GRADE).json ECO_BANK_DESIGN_SOURCE=designs/$(BANK)_$(GRADE).json \
+                 ECO_BANK_SDC=$(GRADE_ECO_BANK_SDC) $(GRADE_ECO_REPAIR)
+
 GRADE_VARS = BUILD=$(GRADE_BUILD) TOP_PIN_DEF=$(GRADE_PIN_DEF) BANK_SDC=$(GRADE_BANK_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
              BANK_CONFIG=signoff/$(BANK)_$(GRADE).toml TOP_CONFIG=signoff/$(TOP)_$(GRADE).toml \
              BANK_RUN_DIR=$(BUILD)/signoff/$(BANK)_$(GRADE) TOP_RUN_DIR=$(BUILD)/signoff/$(TOP)_$(GRADE) \
-             XCHECK_DESIGN=designs/$(TOP)_$(GRADE).json $(GRADE_SETTINGS)
+             XCHECK_DESIGN=designs/$(TOP)_$(GRADE).json $(GRADE_ECO_VARS) $(GRADE_SETTINGS)
 
 # Any target of the base flow, run for the grade: make grade-TARGET. The
 # top's targets first need the base top's floorplan, whose pins they take.
@@ -73,20 +91,55 @@ grade-measure-levels:
 	    sed -n '/^== classes/,/^endpoints: done/p' $(GRADE_MEASURE_DIR)/$${level}_endpoints.rpt; done
 
 # =============================================================================
+# Measurement of the grade's change order
+# =============================================================================
+# The changed bank of the grade (make grade-eco-bank-layout) timed with the
+# grade's constraints at the slow corner: every failing setup endpoint by
+# class, flat timing with the grade's top, and the cells that the change
+# moved. Each part reports even when it fails.
+
+GRADE_ECO_MEASURE_DIR ?= $(GRADE_BUILD)/eco/measure
+GRADE_ECO_MEASURE_SDC ?= $(GRADE_ECO_BANK_SDC)
+GRADE_ECO_BANK_DIR     = $(GRADE_BUILD)/eco/$(BANK)
+
+# The levels are measured as they were built, never rebuilt from here
+GRADE_ECO_AS_BUILT     = $(foreach file,v spef,-o $(GRADE_ECO_BANK_DIR)/6_final.$(file) -o $(GRADE_BUILD)/$(TOP)/6_final.$(file))
+
+.PHONY: grade-eco-measure
+grade-eco-measure:
+	@mkdir -p $(GRADE_ECO_MEASURE_DIR)
+	@for file in $(GRADE_ECO_BANK_DIR)/6_final.odb $(GRADE_ECO_BANK_DIR)/6_final.spef $(GRADE_ECO_BANK_DIR)/6_final.def \
+	    $(GRADE_BUILD)/$(BANK)/6_final.def $(GRADE_BUILD)/$(TOP)/6_final.v; do test -f $$file \
+	    || { echo "grade-eco-measure: no $$file (make grade-eco-bank-layout)"; exit 1; }; done
+	@env $(BANK_ENV) SDC_FILE=$(ROOT)/$(GRADE_ECO_MEASURE_SDC) CORNERS=slow IN_DB=$(abspath $(GRADE_ECO_BANK_DIR)/6_final.odb) \
+	    IN_SPEF=$(abspath $(GRADE_ECO_BANK_DIR)/6_final.spef) OUT_REPORT=$(abspath $(GRADE_ECO_MEASURE_DIR))/$(BANK)_endpoints.rpt \
+	    $(PIN_CPUS) $(PNR_CMD) flow/grade/endpoints.tcl > $(GRADE_ECO_MEASURE_DIR)/$(BANK)_endpoints.log 2>&1
+	@grep -q '^endpoints: done' $(GRADE_ECO_MEASURE_DIR)/$(BANK)_endpoints.rpt \
+	    || { echo "grade-eco-measure: bank report ends early"; exit 1; }
+	@echo "grade-eco-measure: bank against $(GRADE_ECO_MEASURE_SDC)"
+	@sed -n '/^== classes/,/^endpoints: done/p' $(GRADE_ECO_MEASURE_DIR)/$(BANK)_endpoints.rpt
+	-$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_AS_BUILT) flat-timing FLAT_PATHS=30 \
+	    FLAT_DIR=$(abspath $(GRADE_ECO_MEASURE_DIR))/flat FLAT_BANK_NETLIST=$(GRADE_ECO_BANK_DIR)/6_final.v \
+	    FLAT_BANK_SPEF=$(GRADE_ECO_BANK_DIR)/6_final.spef
+	-$(PYTHON) flow/eco/count_moves.py --base $(GRADE_BUILD)/$(BANK)/6_final.def --eco $(GRADE_ECO_BANK_DIR)/6_final.def \
+	    --limit 300 --report $(GRADE_ECO_MEASURE_DIR)/moves_cells.txt | tee $(GRADE_ECO_MEASURE_DIR)/moves.txt | grep -v 'clock tree cell'
+
+# =============================================================================
 # Sign-off and hand-off of the grade
 # =============================================================================
-# Both levels are built and signed off with the base's own checks in the
-# grade's make, and the top is held to the bank's port budgets. The drop-in
-# check then compares the grade's top LEF with the base's, once the base make
-# has written its own.
+# Both levels of both revisions are built and signed off with their own
+# checks in the grade's make, the change order's top run after the grade's
+# (SIGNOFF_TOPS_IN_ORDER), and the top is held to each revision's bank
+# budgets. The drop-in check then compares the grade's top LEF with the
+# base's, once the base make has written its own.
 
-GRADE_HANDOFF_VARS = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FOLDER_base=$(GRADE)
+GRADE_HANDOFF_VARS = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FOLDER_base=$(GRADE) HANDOFF_FOLDER_eco=$(GRADE)-eco
 GRADE_DROPIN_VARS  = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef \
                      DROPIN_GRADE_LEF=$(HANDOFF_DIR)/$(GRADE)/$(TOP)/$(TOP).lef DROPIN_DIR=$(BUILD)/dropin
 
 .PHONY: signoff-grade grade-dropin grade-dropin-fault handoff-grade
 signoff-grade: $(TOP_DIR)/2_1_floorplan.odb
-	$(MAKE) --no-print-directory $(GRADE_VARS) signoff-base boundary-check
+	$(MAKE) --no-print-directory $(GRADE_VARS) SIGNOFF_TOPS_IN_ORDER=1 signoff-base boundary-check signoff-eco eco-boundary-check
 
 grade-dropin: signoff-grade $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_HANDOFF_VARS) $(GRADE_DROPIN_VARS) dropin-check
@@ -95,7 +148,7 @@ grade-dropin-fault: $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_HANDOFF_VARS) $(GRADE_DROPIN_VARS) dropin-check-fault
 
 handoff-grade: $(TOP_DIR)/2_1_floorplan.odb
-	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_HANDOFF_VARS) handoff-base
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_HANDOFF_VARS) handoff-base handoff-eco
 
 signoff: signoff-grade grade-dropin
 handoff: handoff-grade

@@ -7,8 +7,8 @@ ECO_BANK_LAYOUT  = $(BUILD)/eco/$(BANK)
 ECO_TOP_LAYOUT   = $(BUILD)/eco/$(TOP)
 ECO_SIGNOFF_DIR  = $(BUILD)/eco/signoff
 ECO_OWN_DIR      = $(BUILD)/eco/own
-ECO_BANK_CONFIG  = signoff/$(BANK)_eco.toml
-ECO_TOP_CONFIG   = signoff/$(TOP)_eco.toml
+ECO_BANK_CONFIG ?= signoff/$(BANK)_eco.toml
+ECO_TOP_CONFIG  ?= signoff/$(TOP)_eco.toml
 ECO_BANK_RUN     = $(ECO_SIGNOFF_DIR)/$(BANK)-eco
 ECO_TOP_RUN      = $(ECO_SIGNOFF_DIR)/$(TOP)-eco
 
@@ -100,8 +100,22 @@ eco-latency: $(ECO_SOURCE_DIR)/design.json tests/latency/obf_latency_tb.sv
 eco-ir-sum: signoff-eco-top
 	$(PYTHON) tests/ir/ir_sum.py --limit 3.0 $(ECO_BANK_RUN)/report.json $(ECO_TOP_RUN)/report.json
 
+# Routed cells and SLVT share of the tile with the changed bank
+eco-tile-cells: $(ECO_BANK_LAYOUT)/6_final.v
+	@$(call eco_need_base,$(TOP_DIR)/6_final.v)
+	@$(MAKE) --no-print-directory tile-cells -o $(TOP_DIR)/6_final.v -o $(ECO_BANK_LAYOUT)/6_final.v \
+	    TILE_CELLS_BANK=$(ECO_BANK_LAYOUT)/6_final.v TILE_CELLS_DIR=$(ECO_OWN_DIR)/cells
+
+# The frozen top against the changed bank's port budgets, with the changed
+# bank's views in its place
+eco-boundary-check: $(ECO_BANK_VIEWS)
+	@$(call eco_need_base,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef)
+	@$(MAKE) --no-print-directory boundary-check -o $(TOP_DIR)/6_final.odb TOP_ROUTED_DIR=$(ECO_BANK_LAYOUT)/final \
+	    BOUNDARY_CONFIG=$(ECO_BANK_CONFIG) BOUNDARY_DIR=$(ECO_OWN_DIR)/boundary
+
+.PHONY: eco-tile-cells eco-boundary-check
 .NOTPARALLEL: signoff-eco eco-own
-eco-own: eco-moves eco-bank-equivalence eco-flat eco-scan eco-xcheck eco-latency eco-ir-sum
+eco-own: eco-moves eco-bank-equivalence eco-flat eco-scan eco-xcheck eco-latency eco-ir-sum eco-tile-cells
 
 # =============================================================================
 # Group and CI
