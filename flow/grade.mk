@@ -156,16 +156,17 @@ handoff: handoff-grade
 # =============================================================================
 # CI of the grade
 # =============================================================================
-# The lock and the testbench under each of the grade's configurations, and
-# the grade's bank through placement with sign-off's early check. Mutants and
-# coverage are the base's, on the same RTL and testbench.
+# The lock and the testbench under each of the grade's configurations and
+# those of its change order, and the grade's bank through placement with
+# sign-off's early check. Mutants and coverage are the base's and the 0.9 GHz
+# change order's, on the same RTL and testbench.
 
 GRADE_CI_CHECKS = lock,design,bench
 
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) --no-print-directory $(GRADE_VARS) CI_BANK_CHECKS=$(GRADE_CI_CHECKS) CI_TOP_CHECKS=$(GRADE_CI_CHECKS) \
-	    ci-function bank-early
+	    ECO_CI_CHECKS=$(GRADE_CI_CHECKS) ci-function ci-eco-function bank-early
 
 ci: ci-grade
 

@@ -27,6 +27,11 @@ $(HANDOFF_BANK_eco)/%:
 	@echo "handoff: $@ is missing (the change-order bank comes from its ECO stage)"; exit 1
 endif
 
+# Constraints of each revision's bank: a speed grade's change order has its
+# own (flow/grade.mk); elsewhere they are the level's.
+HANDOFF_BANK_SDC_base ?= $(BANK_SDC)
+HANDOFF_BANK_SDC_eco  ?= $(ECO_BANK_SDC)
+
 # Folder of each revision. A speed grade is built as the base revision of a
 # make of its own and names its folder (flow/grade.mk).
 HANDOFF_FOLDER_base ?= base
@@ -89,9 +94,9 @@ $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.spef: $(HANDOFF_WORK)/$(
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.sdc: $(HANDOFF_BANK_$(1))/6_final.odb $(BANK_SDC) flow/handoff/sdc.tcl flow/load.tcl
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_%.sdc: $(HANDOFF_BANK_$(1))/6_final.odb $(HANDOFF_BANK_SDC_$(1)) flow/handoff/sdc.tcl flow/load.tcl
 	$$(call handoff_run,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)/logs/sdc_$$*.log,env $$(BANK_ENV) $$(call handoff_session,$(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(BANK)) \
-	    SIGNOFF_MODE=$$* CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SDC=$$(abspath $$@) \
+	    SDC_FILE=$(ROOT)/$(HANDOFF_BANK_SDC_$(1)) SIGNOFF_MODE=$$* CORNERS="$$(HANDOFF_CORNERS)" IN_DB=$$(abspath $$<) OUT_SDC=$$(abspath $$@) \
 	    $$(PIN_CPUS) $$(PNR_CMD) flow/handoff/sdc.tcl)
 
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/,$(call handoff_files,$(BANK))) flow/handoff/manifest.py

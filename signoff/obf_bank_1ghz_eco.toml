@@ -62,11 +62,11 @@ max    = 0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/obf_bank_1ghz.sdc"]
+sdc = ["constraints/obf_bank_1ghz_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/obf_bank_1ghz.sdc"]
+sdc = ["constraints/obf_bank_1ghz_eco.sdc"]
 
 # =============================================================================
 # Port budgets
