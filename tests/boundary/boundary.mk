@@ -7,6 +7,11 @@ BOUNDARY_CONFIG ?= $(BANK_CONFIG)
 BOUNDARY_SCRIPT  = tests/boundary/boundary.tcl
 BOUNDARY_SKIP_PINS ?= clk scan_en
 
+# The routed bank whose views the top reads, and its constraints, for the
+# bank's own mean clock arrival
+BOUNDARY_BANK_DIR ?= $(BANK_DIR)
+BOUNDARY_BANK_SDC ?= $(BANK_SDC)
+
 # The latest side is timed at the slow corner, the earliest at the fast one
 boundary_corner = $(if $(filter min,$(1)),fast,slow)
 
@@ -16,8 +21,13 @@ boundary_corner = $(if $(filter min,$(1)),fast,slow)
 define boundary_run
 	@mkdir -p $(dir $(1))
 	@$(PYTHON) tests/boundary/budgets.py --config $(BOUNDARY_CONFIG) --out $(1:.rpt=.budgets) $(3)
+	@env $(BANK_ENV) SDC_FILE=$(ROOT)/$(BOUNDARY_BANK_SDC) CORNERS=$(call boundary_corner,$(2)) \
+	    IN_DB=$(abspath $(BOUNDARY_BANK_DIR)/6_final.odb) IN_SPEF=$(abspath $(BOUNDARY_BANK_DIR)/6_final.spef) \
+	    OUT_REPORT=$(abspath $(1:.rpt=.bank_mean)) $(PIN_CPUS) $(PNR_CMD) tests/boundary/bank_mean.tcl > $(1:.rpt=.bank_mean.log) 2>&1 \
+	    || { tail -n 20 $(1:.rpt=.bank_mean.log); echo "boundary: no mean clock arrival of the bank"; exit 1; }
+	@grep -q '^bank_mean_ps [0-9.]*$$' $(1:.rpt=.bank_mean) || { echo "boundary: no mean in $(1:.rpt=.bank_mean)"; exit 1; }
 	@env $(TOP_LATE_ENV) CORNERS=$(call boundary_corner,$(2)) BOUNDARY_SIDE=$(2) BOUNDARY_SKIP_PINS="$(BOUNDARY_SKIP_PINS)" \
-	    BOUNDARY_BUDGETS=$(abspath $(1:.rpt=.budgets)) \
+	    BOUNDARY_BUDGETS=$(abspath $(1:.rpt=.budgets)) BOUNDARY_BANK_MEAN_PS=$$(awk '{print $$2}' $(1:.rpt=.bank_mean)) \
 	    IN_DB=$(abspath $(TOP_DIR)/6_final.odb) IN_SPEF=$(abspath $(TOP_DIR)/6_final.spef) OUT_REPORT=$(abspath $(1)) \
 	    $(PIN_CPUS) $(PNR_CMD) $(BOUNDARY_SCRIPT) > $(1:.rpt=.log) 2>&1 \
 	    || { tail -n 20 $(1:.rpt=.log); echo "boundary: no report (log $(1:.rpt=.log))"; exit 1; }
@@ -40,7 +50,7 @@ endef
 # =============================================================================
 
 .PHONY: boundary-check boundary-check-fault boundary-check-min-fault
-boundary-check: $(TOP_DIR)/6_final.odb $(BOUNDARY_SCRIPT)
+boundary-check: $(TOP_DIR)/6_final.odb $(BOUNDARY_BANK_DIR)/6_final.odb $(BOUNDARY_SCRIPT)
 	$(call boundary_run,$(BOUNDARY_DIR)/boundary.rpt,max)
 	$(call boundary_run,$(BOUNDARY_DIR)/boundary_min.rpt,min)
 	@cat $(BOUNDARY_DIR)/boundary.rpt $(BOUNDARY_DIR)/boundary_min.rpt

@@ -2,13 +2,11 @@
 # boundary.tcl : the top against the bank's port budgets
 # =============================================================================
 # Reads the routed top with the banks' views at one corner and measures each
-# bank pin from the top's side. With BOUNDARY_SIDE=max (slow corner): how late
-# after the mean clock arrival the top delivers an input, and how much of the
-# cycle the top needs after an output; each must stay within the bank's
-# largest input and output delay. With BOUNDARY_SIDE=min (fast corner): how
-# early after the mean clock arrival an input can change, and how long after
-# it the top still needs an output held; each must be at least the bank's
-# smallest input and output delay.
+# bank pin from the top's side, against the bank's own mean clock arrival.
+# The latest side (slow corner): how late an input arrives, and how much of
+# the cycle the top needs after an output, each within the bank's largest
+# delay. The earliest side (fast corner): how early an input can change, and
+# how long the top needs an output held, each at least the bank's least delay.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. .. flow load.tcl]
@@ -19,6 +17,7 @@ set side       [env_or BOUNDARY_SIDE max]
 if {$side ni {max min}} { error "boundary: BOUNDARY_SIDE must be max or min, not $side" }
 set period     [get_property [get_clocks clk] period]
 set mean       [mean_clock_arrival clk]
+set bank_mean  $::env(BOUNDARY_BANK_MEAN_PS)
 set skip       [env_or BOUNDARY_SKIP_PINS "clk scan_en"]
 set out        [open $::env(OUT_REPORT) w]
 
@@ -61,7 +60,20 @@ proc worst {values pick} {
     return $found
 }
 
-puts $out [format "boundary: side %s, period %.1f ps, mean clock arrival %.1f ps" $side $period $mean]
+# A bank's budgets count from its own registers' mean clock arrival: the
+# clock's arrival at its clock pin, midway between early and late, plus the
+# bank's own mean from its pin (BOUNDARY_BANK_MEAN_PS, bank_mean.tcl).
+proc reference_of {bank} {
+    global bank_mean
+    set pin [get_pins $bank/clk]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { error "boundary: no clock arrival at $bank/clk" }
+    return [expr {($early + $late) / 2.0 + $bank_mean}]
+}
+
+puts $out [format "boundary: side %s, period %.1f ps, top's mean clock arrival %.1f ps, bank's own %.1f ps from its pin" \
+    $side $period $mean $bank_mean]
 foreach entry $budgets { puts $out "budget: $entry" }
 puts $out "== pins"
 puts $out [format "%-8s %-4s %5s %9s %9s %9s  %s" bank dir pins value_ps budget_ps margin_ps pin]
@@ -76,6 +88,11 @@ if {[llength $banks] == 0} { error "boundary: no instance of $::env(BANK_MASTER)
 set failed 0
 set untimed {}
 foreach bank $banks {
+    set reference [reference_of $bank]
+    puts $out [format "reference: %s %.1f ps, %+.1f ps from the top's mean" $bank $reference [expr {$reference - $mean}]]
+}
+foreach bank $banks {
+    set reference [reference_of $bank]
     foreach direction {input output} {
         set count 0
         set worst_margin ""
@@ -85,16 +102,16 @@ foreach bank $banks {
             if {[llength [lmap pattern $skip { if {[string match $pattern $base]} { set pattern } else continue }]]} continue
             if {$side eq "max" && $direction eq "input"} {
                 set arrival [worst [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
-                set value [expr {$arrival eq "" ? "" : $arrival - $mean}]
+                set value [expr {$arrival eq "" ? "" : $arrival - $reference}]
             } elseif {$side eq "max"} {
                 set required [worst [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
-                set value [expr {$required eq "" ? "" : $period + $mean - $required}]
+                set value [expr {$required eq "" ? "" : $period + $reference - $required}]
             } elseif {$direction eq "input"} {
                 set arrival [worst [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] min]
-                set value [expr {$arrival eq "" ? "" : $arrival - $mean}]
+                set value [expr {$arrival eq "" ? "" : $arrival - $reference}]
             } else {
                 set required [worst [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
-                set value [expr {$required eq "" ? "" : $mean - $required}]
+                set value [expr {$required eq "" ? "" : $reference - $required}]
             }
             if {$value eq ""} { lappend untimed [get_full_name $pin]; continue }
             incr count

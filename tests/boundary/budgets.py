@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Writes a bank's functional port budgets for the boundary check.
+# =============================================================================
+# budgets.py : a bank's functional port budgets for the boundary check
+# =============================================================================
 
-Reads the bank's sign-off configuration and writes one line for each
-functional [[timing.port]] entry that gives a budget, in the configuration's
-order: DIRECTION PATTERN LEAST_PS MOST_PS, with DIRECTION input or output.
-The entry named "*" comes first; a named entry after it binds the ports that
-it matches. With --most-in, --most-out, --least-in or --least-out, only the
-"*" entries are written, with those values in place of the configuration's:
-the check's fault cases use them.
-"""
+# Reads the bank's sign-off configuration and writes one line for each
+# functional [[timing.port]] entry that gives a budget, in the configuration's
+# order: DIRECTION PATTERN LEAST_PS MOST_PS, with DIRECTION input or output.
+# The entry named "*" comes first; a named entry after it binds the ports that
+# it matches. With --most-in, --most-out, --least-in or --least-out, only the
+# "*" entries are written, with those values in place of the configuration's:
+# the check's fault cases use them.
 
 import argparse
 import sys
@@ -16,7 +17,7 @@ import tomllib
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="a bank's functional port budgets for the boundary check")
     parser.add_argument("--config", required=True, help="the bank's sign-off configuration")
     parser.add_argument("--out", required=True, help="budget file to write")
     for side in ("least", "most"):
