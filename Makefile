@@ -512,8 +512,8 @@ RELEASE_MEMORY ?= $(BUILD)/release_memory.txt
 .PHONY: release-signoff
 release-signoff:
 	@mkdir -p $(dir $(RELEASE_MEMORY))
-	@$(PYTHON) flow/release/memory_log.py --out $(RELEASE_MEMORY) --until $$$$ --command $(notdir $(SIGNOFF)) &
-	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_TOPS_IN_ORDER=1 || status=$$?; \
+	@$(PYTHON) flow/release/memory_log.py --out $(RELEASE_MEMORY) --until $$$$ --command $(notdir $(SIGNOFF)) & \
+	status=0; $(MAKE) --no-print-directory signoff SIGNOFF_TOPS_IN_ORDER=1 || status=$$?; \
 	sleep 6; cat $(RELEASE_MEMORY); exit $$status
 
 # =============================================================================

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Peak memory of each sign-off run while a release run goes on.
+# =============================================================================
+# memory_log.py : peak memory of each sign-off run
+# =============================================================================
 
-Samples /proc every few seconds. A sign-off run is a process whose command
-line holds 'run CONFIG' after the sign-off command; its memory is the sum of
-the resident set of that process and all its descendants. The peak of each
-run and of the machine (total less available) is rewritten to the output
-file after every sample, so that the file holds the figures however the
-release run ends. Stops when the process given by --until has ended.
-"""
+# Samples /proc every few seconds. A sign-off run is a process whose command
+# line holds 'run CONFIG' after the sign-off command; its memory is the sum of
+# the resident set of that process and all its descendants. The peak of each
+# run and of the machine (total less available) is rewritten to the output
+# file after every sample, so that the file holds the figures however the
+# release run ends. Stops when the process given by --until has ended.
 
 import argparse
 import os
@@ -37,14 +38,15 @@ def processes():
 
 
 def run_name(args, command):
-    """The configuration's file stem for a sign-off run's root process, else None."""
-    names = [os.path.basename(a) for a in args[:3]]
-    if command not in names:
+    """The configuration's file stem for a sign-off run's root process, else None.
+
+    The command may be a script run by an interpreter, so it is looked for
+    anywhere in the argument list, followed by 'run'."""
+    starts = [index for index, arg in enumerate(args[:-2])
+              if os.path.basename(arg) == command and args[index + 1] == "run"]
+    if not starts:
         return None
-    index = names.index(command)
-    rest = args[index + 1:]
-    if len(rest) < 2 or rest[0] != "run":
-        return None
+    rest = args[starts[0] + 1:]
     config = pathlib.Path(rest[1]).stem
     out = rest[rest.index("--out") + 1] if "--out" in rest[:-1] else ""
     only = rest[rest.index("--only") + 1] if "--only" in rest[:-1] else ""
@@ -57,7 +59,7 @@ def machine_used_kb():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='peak memory of each sign-off run')
     parser.add_argument("--out", required=True, help="file of peaks, rewritten after every sample")
     parser.add_argument("--until", type=int, required=True, help="pid of the release run; stop when it ends")
     parser.add_argument("--command", default="signoff", help="name of the sign-off command")
