@@ -62,11 +62,11 @@ foreach inst [$block getInsts] {
 # The scan enable is left free through the repair, because a net held at a
 # constant gets no slew repair and shift paths would get no hold repair.
 # Setup is left alone where it is met, because its repair would resize cells
-# across the whole level to spend the slack. With SETUP_IN_MODE=1, setup is
-# repaired in the mode's case analysis instead, as after the tree and at
-# global route: where the scan enable's input delay leaves its paths into the
-# scan flops short of the functional period, those paths, which no mode
-# times, would otherwise fill the repair.
+# across the whole level to spend the slack. With SETUP_IN_MODE=1, slew and
+# setup are repaired in the mode's case analysis instead, and only hold with
+# the scan enable free: where the scan enable's input delay leaves its paths
+# into the scan flops short of the functional period, those paths, which no
+# mode times, would otherwise fill the setup repair.
 set scan_case [expr {[env_or SIGNOFF_MODE func] eq "shift"}]
 set setup_in_mode [env_or SETUP_IN_MODE 0]
 if {!$setup_in_mode} { unset_case_analysis [get_ports scan_en] }

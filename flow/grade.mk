@@ -179,3 +179,10 @@ grade-image-routed: $(TOP_DIR)/2_1_floorplan.odb
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_BUILD)/$(TOP)/obf_routed.png
 	@mkdir -p doc/images
 	cp $(GRADE_BUILD)/$(TOP)/obf_routed.png doc/images/obf_$(GRADE)_routed.png
+
+# Picture of the grade's changed bank, added, moved and resized cells marked
+.PHONY: grade-eco-image
+grade-eco-image:
+	$(MAKE) --no-print-directory $(GRADE_VARS) eco-image
+	@mkdir -p doc/images
+	cp $(GRADE_BUILD)/eco/$(BANK)/eco_cells.png doc/images/obf_bank_$(GRADE)_eco_cells.png

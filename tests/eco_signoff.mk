@@ -110,10 +110,23 @@ eco-tile-cells: $(ECO_BANK_LAYOUT)/6_final.v
 # bank's views in its place
 eco-boundary-check: $(ECO_BANK_VIEWS)
 	@$(call eco_need_base,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef)
-	@$(MAKE) --no-print-directory boundary-check -o $(TOP_DIR)/6_final.odb TOP_ROUTED_DIR=$(ECO_BANK_LAYOUT)/final \
+	@$(MAKE) --no-print-directory boundary-check -o $(TOP_DIR)/6_final.odb -o $(ECO_BANK_LAYOUT)/6_final.odb \
+	    TOP_ROUTED_DIR=$(ECO_BANK_LAYOUT)/final BOUNDARY_BANK_DIR=$(ECO_BANK_LAYOUT) BOUNDARY_BANK_SDC=$(ECO_BANK_SDC) \
 	    BOUNDARY_CONFIG=$(ECO_BANK_CONFIG) BOUNDARY_DIR=$(ECO_OWN_DIR)/boundary
 
-.PHONY: eco-tile-cells eco-boundary-check
+# Picture of the changed bank with the change's added, moved and resized
+# cells marked, cut to 900 pixels and 64 colours
+ECO_IMAGE ?= $(ECO_BANK_LAYOUT)/eco_cells.png
+
+$(ECO_IMAGE): $(ECO_BANK_LAYOUT)/6_final.def $(ECO_BANK_LAYOUT)/reports/moves.txt flow/eco/image.tcl
+	$(call run_stage,eco_image,env $(KIT_ENV) MACRO_LEFS="$(BANK_MACRO_LEF)" IN_DEF=$(ROOT)/$< \
+	    MOVES_CELLS=$(ROOT)/$(ECO_BANK_LAYOUT)/reports/moves_cells.txt OUT_IMAGE=$(ROOT)/$@.full.png QT_QPA_PLATFORM=offscreen \
+	    $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit flow/eco/image.tcl)
+	@grep '^image:' $(@D)/logs/eco_image.log
+	convert $@.full.png -resize 900x -colors 64 -strip PNG8:$@
+
+.PHONY: eco-tile-cells eco-boundary-check eco-image
+eco-image: $(ECO_IMAGE)
 .NOTPARALLEL: signoff-eco eco-own
 eco-own: eco-moves eco-bank-equivalence eco-flat eco-scan eco-xcheck eco-latency eco-ir-sum eco-tile-cells
 
