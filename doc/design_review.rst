@@ -219,6 +219,92 @@ the locked limits, the power and drop estimates against the base's figures
 and the locked macro power (the grade bank's sign-off later measured
 33.97 mW and 0.24%), and the drain rate, which is set in cycles.
 
+The change order of the speed grade (specification, section 14) was read by
+a reviewer who had not written it, with the run records of the freeze and of
+the change order, the constraints, configurations and scripts, and timing
+queries of its own on the frozen grade and the changed bank. It tried to
+break each budget. Its findings H1 to H9 are listed below, and section 14
+of the specification and the run records carry every fix of the text.
+
+.. table:: Findings on the change order of the speed grade
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   H1    Sections 14.3 and 14.4 took a3_sum to           serious   Section 14.4 describes the loop as section 9.2  The slack check of the obf_bank_1ghz-eco
+         forward_sum (+33.6 ps) for the loop and said              does, with its slacks before and after the      sign-off, and make grade-eco-measure, in every
+         the loop did not fail. The combining loop of              change, and names a3_sum to forward_sum the     release run.
+         section 9.2 (row compares to the stall, the               forwarding path. Section 14.3 says the failing
+         FIFO pop and the clock gate) is what the patch            classes are loop paths.
+         changes, and it failed in attempt 1 (in_valid
+         into the ingress at -40.9 ps, d_row to
+         read_pointer at -17.7 ps). Its
+         register-to-register margin fell from +142.8
+         to +37.9 ps, and in_row to d_row, now the
+         bank's worst path, from +37.0 to +21.5 ps.
+   H2    The refined in_valid budget left 0.40 ns        minor     Corrected to 0.365 ns in section 14.5 and in    Reading.
+         inside in the table and the constraints'                  the change order's bank constraints.
+         comment. By the rule of sections 9.3 and 13.3
+         it is 1.000 - 0.035 - 0.600 = 0.365 ns.
+   H3    The d_row registers were said to be clocked 28  minor     Section 14.5 and the run record give the        Reading, and the full clock paths of the
+         ps early. Their clock arrives at 140.6 ps                 derate as the cause; the item about the early   bank's sign-off.
+         early and 168.3 ps late, whose midpoint is the            clock is taken out of the run record.
+         bank's mean. The 28 ps is the derate between
+         the late reference clock and the early capture
+         clock, as G3 found at the top, and it costs
+         every bank input.
+   H4    The boundary check measured every bank pin      minor     The check now takes each bank's reference as    make grade-boundary-check and make
+         from the top's mean clock arrival, while a                the clock's arrival at its clock pin plus the   grade-eco-boundary-check, and flat timing (top
+         bank's budgets count from its own registers'              bank's own mean from a bank session. Section    to bank hold +52.7 ps at FF).
+         mean, 1 to 6 ps later. The earliest input                 14.2 states that shift reaches the bank inputs
+         (u_bank1's in_data[78]) keeps 9.0 ps over 25              with the same arrivals.
+         ps, not 14.8 ps. Shift was not checked.
+   H5    The in_valid refinement is sound for the        minor     Section 14.5 says that the changed bank may be  make grade-eco-boundary-check, which holds the
+         frozen top (arrivals 0.178 to 0.468 ns, 132 ps            used only under the frozen grade top, that      frozen top to the new budget.
+         margin), but the changed bank no longer meets             shift keeps 70%, and that a patch keeping the
+         the grade's bank budget on in_valid: the ECO              routed ingress cones was not tried; the
+         rebuilt the ingress cones from synthesis and              integration notes say it too.
+         lost 106 ps there. The text did not say so,
+         nor that shift keeps 70%.
+   H6    Section 14.6 counted 330 added cells as         minor     Section 14.6 gives the measured figures, and    The power and ir checks of the
+         including reused gates (they are not), gave               section 14.8 those of the release run.          obf_bank_1ghz-eco sign-off, make
+         1.7% growth (it is 0.8%, +149 cells), 128 mux                                                             eco-tile-cells, eco-moves and eco-ir-sum.
+         cells (about 255), a rise of SLVT (it fell
+         from 10.8 to 10.6%), and the grade bank's drop
+         as 0.27% (the frozen bank's is 0.294%, the
+         changed bank's 0.311%).
+   H7    Section 14 called the change order signed off   minor     Section 14.7 lists what had passed and what     The release run.
+         at both levels while its top's run had been               had not run before the release run, and
+         stopped, and it named a section 14.8 that did             section 14.8 gives the release run's figures.
+         not exist.
+   H8    Wording: section 14.3 spoke of one class above  minor     Corrected in sections 12, 14.3 and 14.5 and in  Reading.
+         three; two readings of the same path (-40.9               the run record.
+         and -42.5 ps) were not reconciled; the scan
+         enable's paths were called scan-in paths; +37
+         ps belonged to in_row, not in_valid; section
+         12 said the 0.9 GHz change order's slack is
+         set by the new input from W (it is set by the
+         path from A3 through the new mux). The run
+         record gave a flat figure for attempt 2,
+         counted the clock gate as a register and did
+         not say that attempt 4 synthesized again.
+   H9    With setup repaired in the mode's case          minor     The comment says so. Lifting the case analysis  The electrical check of the bank's sign-off
+         analysis, the ECO's slew repair also runs with            around the slew repair, as the placement        (listed open for a net held constant in both
+         scan_en held, against the script's comment. No            repair does, would change the layout and is     modes).
+         violation follows: with scan_en free the                  listed open.
+         changed bank has no slew, capacitance or
+         fan-out violator, and shift passes.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+The reviewer found sound: the top's arrivals of ``in_valid`` and the
+per-port binding of the boundary check (a 460 ps budget failed exactly at
+``u_bank3``'s ``in_valid``), the refined constraint with its 25 ps least
+delay, hold of every bank input at FF in both modes (+20.7 ps at least),
+the forwarding path's arithmetic and its select (+301.5 ps), the moved-cell
+count, the run record's arithmetic and the frozen files' hashes. It did not
+check the typical corner, the top-level sign-off of the change order or the
+earlier attempts, whose databases were not kept.
+
 2 Found sound
 =============
 

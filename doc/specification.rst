@@ -1007,7 +1007,8 @@ speed grade of section 13, and repeated every figure of both tables.
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its
 sustained rate is no measure of the change. The patch adds no flop, and the
-bank's setup slack is now set by the forward register's new input from W.
+bank's setup slack is now set by the forward register's path from A3 through
+its new mux.
 Timing through the SRAMs rests on their typical views, and those paths are
 estimates.
 
@@ -1248,3 +1249,212 @@ every revision from a clean checkout. Its figures are listed below.
    drain_rows_per_cycle              1.9845      >= 1.9845    release-5
    ================================  ==========  ===========  ==========================================
 
+
+14 Change order at 1.0 GHz
+==========================
+
+14.1 Scope
+----------
+
+The change order of section 11 is built a second time, on the speed grade.
+Its RTL and testbench patches are the same. The netlist change is the same
+scripted ECO, run on the grade's routed bank and signed off at 1.0 ns at
+both levels as the variant ``1ghz-eco``, against the grade's locked limits.
+The change order's rules of section 11 hold: the grade's routed bank, SRAM
+placement, clock tree and top stay frozen, at most 300 existing cells of the
+bank move or go, any new flop joins an existing clock leaf and scan chain,
+and the ECO is proved equivalent to the changed RTL. As at 0.9 GHz, the
+change is in the bank alone: the top of the grade's change order is the
+grade's routed top itself, with the changed bank's views, run and layout.
+
+14.2 The grade before the freeze
+--------------------------------
+
+Two changes were made to the grade before it was frozen (run record
+"Speed grade, bank inputs' least delay and the W channel").
+
+Least input delay of the bank. Every functional bank input had a least
+input delay of 0 after the mean clock arrival, so hold repair put two
+buffers of about 60 ps on the inputs, the path of the released bank's
++4.9 ps. The routed top changes no bank input earlier than 35.0 ps after
+the mean clock arrival at FF (``u_bank3``'s ``rst_n``; the others from
+37.9 ps). The grade's bank takes 25 ps in both modes, 10 ps below the top's
+earliest. The scan inputs keep 0. The boundary check holds the top to it at
+FF, against each bank's own mean clock arrival, which lies 1 to 6 ps after
+the top's: on the frozen top the earliest bank input changes 34.0 ps after
+its bank's mean (``u_bank1``'s ``in_data[78]``), 9.0 ps beyond 25 ps, and
+flat timing with the changed bank of section 14.5 gives the top's paths into
+the banks +52.7 ps of hold at FF. The
+shift mode reaches the bank inputs with the same arrivals. The rebuilt bank
+keeps +33.9 ps of setup in the flow (+3.5 ps before) with 251 fewer
+buffers, and no class fails.
+
+W channel. Hold delay on the staging SRAMs' ``ce_in`` branches alone, as
+section 13.4 planned, cannot be placed: each ``ce_in`` pin has had a driver
+of its own since placement (an AO21 of fan-out 1), the cone is shared before
+it, and the ``ce_in`` path has only +11.5 to +12.7 ps of setup with its own
+buffers, since ``m_axi_wready`` arrives anywhere from 0 to 550 ps after the
+clock and the SRAM needs 50 ps of hold. The trunk buffers come from hold
+repair at global route, and after routing they keep about 50 ps of hold
+slack, so they are not needed there. The grade's top repair now aims 20 ps
+beyond zero, as the bank's does, which took the W channel from +2.5 ps to
++18.0 ps in the flow with the new bank, and left the ``ce_in`` class the
+top's worst at +11.5 ps.
+
+The frozen grade is named by the SHA-256 of its routed DEFs and netlists in
+that run record (bank DEF ``96f25c3769d3``, top DEF ``4c39886c8d1f``). The
+0.9 GHz base and change order stay byte for byte those of release-4.
+
+14.3 Measurement
+----------------
+
+The change order's ECO procedure, unchanged, was run on the frozen grade's
+bank at 1.0 ns (run record "Change order of the speed grade", attempt 1). It
+moved 58 cells and removed 191, 249 of the 300 allowed. The failing
+endpoints fall into the three classes below, all of them paths of the
+combining loop of section 9.2, which the change alters through the stall.
+
+.. table:: Failing classes of the unchanged procedure at 1.0 ns (flow, SS)
+
+   ================================================================  ========  =========  =========
+   Class                                                             WNS       TNS        Endpoints
+   ================================================================  ========  =========  =========
+   ``in_valid`` to ``u_ingress.d_row``                               -40.9 ps  -320.4 ps  10
+   ``in_valid`` to ``d_valid``, ``write_pointer``, ``fifo_count``,   -30.1 ps  -156.7 ps  8
+   the ingress clock gate and ``in_credit``
+   ``d_row`` to ``read_pointer`` and the drain sequencer's           -17.7 ps  -20.9 ps   2
+   ``credits``
+   ================================================================  ========  =========  =========
+
+The worst path of the same layout read -42.5 ps in the level's final report
+(``d_row[3]``), whose extraction differs slightly from the measurement's.
+Flat timing of the changed bank under the grade's top failed by 8.6 ps, at
+``read_pointer[2]`` in each bank copy, and passed hold and shift. The
+forwarding path from ``a3_sum`` into ``forward_sum``, which the change
+extends, did not fail: +33.1 ps (+98.3 ps in the grade's bank).
+
+14.4 The combining loop and the forwarding path
+-----------------------------------------------
+
+The combining loop runs from the row compares in D to the stall, the FIFO
+pop and the ingress clock gate's enable (section 9.2). The change alters the
+stall (``stall_row`` is now the younger match alone), and the stall enables
+the ingress registers, so the proof between the grade's routed bank and the
+changed synthesis finds the ingress registers changed and the ECO rebuilds
+their cones from the changed synthesis, down to ``in_valid``. That is where
+the change order failed at 1.0 ns. The table below gives the loop's paths in
+the grade's bank and in the changed bank of section 14.5 (flow, SS).
+
+.. table:: Combining loop before and after the change at 1.0 ns (flow, SS)
+
+   ============================================  ================  ====================================
+   Path                                          Grade's bank      Changed bank
+   ============================================  ================  ====================================
+   Register to register into the ingress and     +142.8 ps         +37.9 ps (``d_row`` to ``credits``)
+   the drain sequencer
+   ``in_valid`` to ``d_row`` and ``fifo_count``  +33.9 ps          +27.5 ps at 0.60 ns outside
+                                                 at 0.70 ns        (-72.5 ps at 0.70 ns)
+   ``in_valid`` to the ingress clock gate        not measured      +54.8 ps
+   ``in_row`` to ``d_row`` at 0.70 ns            +37.0 ps          +21.5 ps, the bank's worst path
+   ============================================  ================  ====================================
+
+The forwarding path starts at an A3 result register of one of the four
+adders, runs through the adder's normalization and rounding
+(``add_result``), and ends at the forward register, whose new mux selects
+``add_result`` when the row in A3 equals the row in R and the W register
+otherwise. The select is formed from A3's and R's rows, registered on both
+sides, and reaches the mux at 0.62 to 0.83 ns, before the sum at 0.93 to
+0.96 ns. In the changed bank the path takes 106 ps from clock to output at
+``a3_sum``'s fan-out of 35, 0.68 ns of the adder's logic and 0.11 ns of the
+new mux (two gates), against 1.0 ns less 35 ps of uncertainty and 20 ps of
+setup, with the launch clock 27 ps later than the capture clock, 21 ps of
+which the tree's shared part gives back. The grade's synthesis for 1.0 ns
+mapped the adder for the new clock (section 13.4), so the path keeps
++33.6 ps with the change, where the same change took the 0.9 GHz bank to
++54.4 ps from +96.8 ps. It needs no fix. The W register's input to the mux
+keeps at least +57.9 ps.
+
+14.5 Classes, causes and fixes
+------------------------------
+
+Synthesis leaves the rebuilt ``in_valid`` cone 88 ps short of its 0.265 ns
+in its own view: ``in_valid`` passes five to eight gates, two of them with
+fan-outs of 20 and 11. In the grade's bank, placement repair had rebuilt and
+buffered the same logic to +33.9 ps; in the ECO, repair works on the routed
+level. Each fix below is kept in the change order's make (run record
+"Change order of the speed grade", attempts 2 to 4).
+
+.. table:: Causes and fixes of the change order's classes at 1.0 ns
+
+   ===========================  ======================================  ======================================
+   Class                        Cause                                   Fix
+   ===========================  ======================================  ======================================
+   All                          The ECO's setup repair ran with the     Slew and setup are repaired in the
+                                scan enable free, as the 0.9 GHz ECO    mode's case analysis, as after the
+                                does. At 1.0 ns the scan enable's       tree and at global route; hold still
+                                0.70 ns outside leaves about 3,700      with the scan enable free (attempt 2:
+                                paths into scan-enable pins short,      -40.2 ps).
+                                which no mode times, and they filled
+                                the repair.
+   ``in_valid`` to the          At normal effort the router's setup     The ECO's repair runs at high effort,
+   ingress registers;           repair on a routed level changes a few  which adds buffering: 51 buffers on
+   ``d_row`` to                 cells at a time and stopped at          the fan-outs of 20 and 11 (attempt 3:
+   ``read_pointer`` and         -44.7 ps.                               -9.7 ps, flat +16.5 ps, the register
+   ``credits``                                                          to register class closed).
+   ``in_valid`` to              The rebuilt cone still needs about      ``in_valid``'s budget is refined from
+   ``u_ingress.d_row``          0.20 ns after the input buffers, and    the frozen top: the top delivers it at
+                                the derate between the late reference   most 0.468 ns after the mean clock
+                                clock and the early capture clock       arrival at SS, so the changed bank
+                                takes 28 ps of every bank input's       takes 0.60 ns outside and 0.365 ns
+                                0.265 ns at SS (as G3 found at the      inside (attempt 4: +21.5 ps, no class
+                                top).                                   fails, flat +16.4 ps).
+   ===========================  ======================================  ======================================
+
+Every other port keeps the grade's budgets of section 13.3 and the least
+input delay of section 14.2. The budget of ``in_valid`` is given below.
+
+.. table:: Bank port budget changed by the change order at 1.0 GHz
+
+   ============  =====  ==========  ==========  =================================================
+   Port          Dir    External    Internal    Top's need on the frozen top (SS)
+   ============  =====  ==========  ==========  =================================================
+   ``in_valid``  in     0.60 ns     0.365 ns    0.178 to 0.468 ns (``u_bank1`` to ``u_bank3``)
+   ============  =====  ==========  ==========  =================================================
+
+In shift, ``in_valid`` keeps the grade's 70% of 10 ns. The changed bank
+meets the grade's bank budgets on every port but ``in_valid``, whose cone
+now needs 0.1 ns more inside than the grade's bank. It may be used only
+under the frozen grade top, which delivers ``in_valid`` 0.132 ns within the
+new budget: the change order's bank is signed off with it, and the boundary
+check holds the frozen top to it. The grade's bank keeps 0.70 ns on
+``in_valid``. A patch that kept the routed ingress cones and rewired only
+the stall term might keep 0.70 ns; it was not tried.
+
+A restructured patch of the RTL was not needed: the patches are those of the
+0.9 GHz change order.
+
+14.6 Cells, power, drop and SLVT share
+--------------------------------------
+
+The patch adds 297 cells, reuses 107 dead gates in place and removes 181,
+and the repair adds 33: 330 cells added, 181 removed and 2 moved, 183 of the
+300 allowed. It resizes 74, which is no move, and moves no SRAM and no clock
+tree cell. The changed bank has 19,346 cells, 149 (0.8%) more than the
+grade's. The forwarding mux takes about 255 new cells within two levels of
+the 128 ``forward_sum`` registers, placed beside them. The change turns the
+new muxes and the rebuilt ingress logic, so the bank's power was expected to
+rise by well under 1 mW from the grade bank's 34.0 mW, and its static drop
+with it, from the grade bank's 0.294% in the bank, with the frozen top's
+1.765%, about 2.1% in sum, within 1%, 2% and 3%. The changed bank holds
+10.6% SLVT cells (10.8% in the grade's bank) and the routed tile 8.4%,
+against 32%.
+
+14.7 Figures
+------------
+
+Before the release run, the changed bank's sign-off passed (29 checks,
+setup +24.2 ps, hold +12.6 ps, 34.14 mW, drop 0.311%), and flat timing
+(+16.4 ps, +12.2 ps at FF), the boundary check, the moved-cell count and the
+tile's cells passed. The top's sign-off, the summed drop, scan shift, the
+reset check and latency of the change order had not run; the release run
+gives every figure of both levels below.

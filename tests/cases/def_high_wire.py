@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Writes a copy of a routed DEF with one signal wire moved to another layer.
+# =============================================================================
+# def_high_wire.py : a routed DEF with one wire on another layer
+# =============================================================================
 
-The first routed segment of the first signal net in the NETS section is
-put on the given layer, so that a check of routing layers must refuse the
-copy. Nothing else changes.
-"""
+# The first routed segment of the first signal net in the NETS section is
+# put on the given layer, so that a check of routing layers must refuse the
+# copy. Nothing else changes.
 
 import argparse
 import re
@@ -12,7 +13,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='a routed DEF with one wire on another layer')
     parser.add_argument("--def", dest="path", required=True, help="routed DEF")
     parser.add_argument("--layer", required=True, help="layer to put the wire on, such as M7")
     parser.add_argument("--out", required=True, help="faulty copy")
