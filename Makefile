@@ -491,6 +491,7 @@ signoff-base: signoff-top ir-sum signoff-own
 
 $(ECO_BANK_DIR)/cones.hash $(ECO_BANK_DIR)/5_2_patch.hash: | bank-layout
 $(ECO_TOP_LAYOUT)/6_final.def $(ECO_TOP_LAYOUT)/6_final.hash: | top-gds
+eco-boundary-check: | top-final
 
 # A top-level sign-off run takes up to about 14 GB. In a make that signs off
 # both revisions, the change order's top run waits for the base's, so that
