@@ -1121,7 +1121,9 @@ its outputs a clock to output and a buffer, so both fit. Synthesis and repair
 build those paths just fast enough for what they are given, so a first grade
 bank with these shares kept +0.7 ps, and the grade's repair aims at 20 ps
 beyond zero in the bank. Hold repair after the clock tree puts about 60 ps of
-buffers back on those inputs, so the released bank keeps +4.9 ps. A trial
+buffers back on those inputs, so release 1.1's bank kept +4.9 ps; with the
+least input delay of section 14.2 the frozen grade's bank keeps +36.3 ps at
+sign-off. A trial
 with 65% on the inputs gave the bank +6.7 ps and left the top 1 ps over it on
 a scan input, so 70% stays. The budgets below follow.
 
@@ -1183,6 +1185,8 @@ placement repair took the bank's SLVT cells from 7.9% of the synthesized
 netlist down to about 1%, and the adders still kept more than 50 ps. The W
 channel kept between +17.5 and +45.1 ps in the three layouts, with two or
 three hold buffers still on its trunk, so it stays the top's worst class.
+Section 14.2 gives why hold delay on the ``ce_in`` branches alone cannot be
+placed, and the repair margin that the frozen grade's top takes instead.
 
 Clock skew by design is not used. Sign-off holds each port register within
 the larger of 5% of the period and 30 ps of the mean arrival, 50 ps at
@@ -1206,8 +1210,9 @@ and 3% of a rail.
 Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths. The
 grade's first layouts kept about 1% SLVT cells in the bank, where repair
 returned most of them to RVT, and 3 to 4% at the top. With repair aiming at
-20 ps in the bank (section 13.3), the released bank keeps 8.4%, and the tile
-6.8%, against the bar of 32%.
+20 ps in the bank (section 13.3), release 1.1's bank kept 8.4%, and the tile
+6.8%, against the bar of 32%. The frozen grade of section 14.2 keeps 10.8%
+in the bank, 3.5% at the top and 8.5% in the tile.
 
 The release run measured the drop and power that were expected: 34.0 mW and
 0.27% in the bank, 170.1 mW and 1.77% at the top, and 2.04% in sum.

@@ -63,3 +63,9 @@ release-5,6f99438,obf_bank_1ghz,signoff,4.9,0.0,13.1,-,0,2832.8,-,19417,make -k 
 release-5,6f99438,obf_1ghz,signoff,28.4,0.0,10.9,-,0,5546.8,-,37548,make -k -j 3 signoff (clean checkout)
 release-5,6f99438,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,-,-,19172,make -k -j 2 signoff-eco handoff (same checkout)
 release-5,6f99438,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 2 signoff-eco handoff (same checkout)
+freeze-1,d576fd3,obf_bank_1ghz,final,33.9,0.0,12.8,-,0,-,-,19197,make grade-bank-layout
+freeze-3,6ede76f,obf_1ghz,final,11.5,0.0,12.2,-,0,-,-,35966,make grade-top-gds
+grade-eco-1,6ede76f,obf_bank_1ghz-eco,final,-42.5,-526.5,12.8,-,0,-,-,19343,make grade-eco-bank-layout GRADE_ECO_REPAIR= GRADE_ECO_BANK_SDC=constraints/obf_bank_1ghz.sdc
+grade-eco-2,trial,obf_bank_1ghz-eco,final,-40.2,-529.2,12.8,-,0,-,-,-,make grade-eco-bank-layout (setup repaired in the mode)
+grade-eco-3,trial,obf_bank_1ghz-eco,final,-9.7,-21.2,12.8,-,0,-,-,-,make grade-eco-bank-layout (and high repair effort)
+grade-eco-4,99e599b,obf_bank_1ghz-eco,final,21.5,0.0,12.8,-,0,-,-,19346,make grade-eco-bank-layout
