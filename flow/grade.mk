@@ -102,7 +102,8 @@ GRADE_ECO_MEASURE_DIR ?= $(GRADE_BUILD)/eco/measure
 GRADE_ECO_MEASURE_SDC ?= $(GRADE_ECO_BANK_SDC)
 GRADE_ECO_BANK_DIR     = $(GRADE_BUILD)/eco/$(BANK)
 
-# The levels are measured as they were built, never rebuilt from here
+# The levels are measured as they were built, never rebuilt from here, and
+# flat timing always runs afresh, since the old-file flags hide a new top
 GRADE_ECO_AS_BUILT     = $(foreach file,v spef,-o $(GRADE_ECO_BANK_DIR)/6_final.$(file) -o $(GRADE_BUILD)/$(TOP)/6_final.$(file))
 
 .PHONY: grade-eco-measure
@@ -118,6 +119,7 @@ grade-eco-measure:
 	    || { echo "grade-eco-measure: bank report ends early"; exit 1; }
 	@echo "grade-eco-measure: bank against $(GRADE_ECO_MEASURE_SDC)"
 	@sed -n '/^== classes/,/^endpoints: done/p' $(GRADE_ECO_MEASURE_DIR)/$(BANK)_endpoints.rpt
+	@rm -rf $(GRADE_ECO_MEASURE_DIR)/flat
 	-$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_AS_BUILT) flat-timing FLAT_PATHS=30 \
 	    FLAT_DIR=$(abspath $(GRADE_ECO_MEASURE_DIR))/flat FLAT_BANK_NETLIST=$(GRADE_ECO_BANK_DIR)/6_final.v \
 	    FLAT_BANK_SPEF=$(GRADE_ECO_BANK_DIR)/6_final.spef
