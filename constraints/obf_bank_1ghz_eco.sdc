@@ -9,9 +9,9 @@
 # stall feeds the ingress registers' enables), and those paths cannot meet
 # the grade's 0.265 ns inside the frozen layout (specification, change order
 # at 1.0 GHz). The grade's routed top, which the change order leaves as it
-# is, delivers in_valid to every bank at most 0.468 ns after the mean clock
+# is, delivers in_valid to every bank at most 0.394 ns after the mean clock
 # arrival at SS (u_bank3). The bank's in_valid budget is therefore 0.60 ns
-# outside in func, 0.132 ns later than the top needs, and 0.365 ns inside.
+# outside in func, 0.206 ns later than the top needs, and 0.365 ns inside.
 # The boundary check holds the top to it. Every other port keeps the grade's
 # budget, and shift keeps the grade's delays.
 

@@ -305,6 +305,13 @@ count, the run record's arithmetic and the frozen files' hashes. It did not
 check the typical corner, the top-level sign-off of the change order or the
 earlier attempts, whose databases were not kept.
 
+The reviewer's figures at the top were read on the grade's top of the run
+freeze-3, whose placement predated the bank's least input delay. The frozen
+top was then placed anew (run record "Speed grade, bank inputs' least delay
+and the W channel", section 2): on it ``in_valid`` arrives at most 0.394 ns
+after the mean clock arrival, and the earliest bank input 36.4 ps after its
+bank's mean, 11.4 ps beyond 25 ps. Every finding holds.
+
 2 Found sound
 =============
 

@@ -13,11 +13,11 @@ block is built in ASAP7 and is delivered as one hardened macro, ``obf``,
 which contains four placements of the hardened bank partition ``obf_bank``.
 The chip sees only ``obf``.
 
-Three implementations are delivered: the base design and the change-order
-revision at 0.9 GHz (Nathdwara-OBF specification, section 11), and the speed
-grade of the base at 1.0 GHz (section 13 there, and section 11 below). All
-three have the same outline and pins, and the two revisions at 0.9 GHz the
-same top layout. The behaviour at the ports is defined in the Nathdwara-OBF
+Four implementations are delivered: the base design and the change-order
+revision at 0.9 GHz (Nathdwara-OBF specification, section 11), and the same
+two at 1.0 GHz, the speed grade (section 13 there) and its change order
+(section 14 there, and section 11 below). All four have the same outline and
+pins. The two revisions of each speed have the same top layout. The behaviour at the ports is defined in the Nathdwara-OBF
 interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
 
@@ -460,6 +460,35 @@ The grade's bank is hardened once with the base's outline and placed four
 times at the base's positions. Its Liberty views hold the grade's timing, so
 a chip that times the grade must read them, and not the base's. The bumps,
 grid and pins are the base's.
+
+11.1 Change order at 1.0 GHz
+----------------------------
+
+The grade's change order is the change order of section 10 built as an ECO
+on the grade's frozen routed bank, with the same RTL and testbench patches.
+Its top layout is the grade's, and its bank keeps the grade bank's ports,
+pins, outline and clock tree. It differs from the grade as the change order
+differs from the base (section 10), and in one more way: its bank's
+``in_valid`` input takes 0.60 ns outside in place of 0.70 ns, so the changed
+bank needs ``in_valid`` 0.1 ns earlier than the grade's bank does. The
+grade's top delivers it at most 0.394 ns after the mean clock arrival, and
+the boundary check holds it there. The changed bank is therefore delivered
+for use under the grade's top only, and its views must not be combined with
+another top.
+
+The four implementations and their views are listed below.
+
+.. table:: Implementations and their views
+
+   ==============================  ===========  =================================  =============================
+   Implementation                  Core clock   Bank                               Views
+   ==============================  ===========  =================================  =============================
+   Base                            1.111 ns     routed base bank                   ``build/handoff/base/``
+   Change order                    1.111 ns     ECO on the base bank               ``build/handoff/eco/``
+   Speed grade                     1.0 ns       routed grade bank                  ``build/handoff/1ghz/``
+   Change order of the grade       1.0 ns       ECO on the grade bank; in_valid    ``build/handoff/1ghz-eco/``
+                                                at 0.60 ns outside
+   ==============================  ===========  =================================  =============================
 
 12 Status
 =========

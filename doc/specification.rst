@@ -1286,8 +1286,9 @@ the mean clock arrival at FF (``u_bank3``'s ``rst_n``; the others from
 37.9 ps). The grade's bank takes 25 ps in both modes, 10 ps below the top's
 earliest. The scan inputs keep 0. The boundary check holds the top to it at
 FF, against each bank's own mean clock arrival, which lies 1 to 6 ps after
-the top's: on the frozen top the earliest bank input changes 34.0 ps after
-its bank's mean (``u_bank1``'s ``in_data[78]``), 9.0 ps beyond 25 ps, and
+the top's or a few ps before: on the frozen top the earliest bank input
+changes 36.4 ps after its bank's mean (``u_bank1``'s ``in_data[119]``),
+11.4 ps beyond 25 ps, and
 flat timing with the changed bank of section 14.5 gives the top's paths into
 the banks +52.7 ps of hold at FF. The
 shift mode reaches the bank inputs with the same arrivals. The rebuilt bank
@@ -1297,17 +1298,18 @@ buffers, and no class fails.
 W channel. Hold delay on the staging SRAMs' ``ce_in`` branches alone, as
 section 13.4 planned, cannot be placed: each ``ce_in`` pin has had a driver
 of its own since placement (an AO21 of fan-out 1), the cone is shared before
-it, and the ``ce_in`` path has only +11.5 to +12.7 ps of setup with its own
+it, and the ``ce_in`` path has only +11.5 to +22.1 ps of setup with its own
 buffers, since ``m_axi_wready`` arrives anywhere from 0 to 550 ps after the
 clock and the SRAM needs 50 ps of hold. The trunk buffers come from hold
 repair at global route, and after routing they keep about 50 ps of hold
 slack, so they are not needed there. The grade's top repair now aims 20 ps
-beyond zero, as the bank's does, which took the W channel from +2.5 ps to
-+18.0 ps in the flow with the new bank, and left the ``ce_in`` class the
-top's worst at +11.5 ps.
+beyond zero, as the bank's does. Placed anew with the new bank's views, the
+frozen grade's top keeps about 81 ps on the W channel with no hold buffer on
+its worst path, and the ``ce_in`` class is its worst at +22.1 ps in the
+flow; the margin gained 1.5 to 2.1 ps there and halved the top's SLVT share.
 
 The frozen grade is named by the SHA-256 of its routed DEFs and netlists in
-that run record (bank DEF ``96f25c3769d3``, top DEF ``4c39886c8d1f``). The
+that run record (bank DEF ``96f25c3769d3``, top DEF ``fbad9661c8cb``). The
 0.9 GHz base and change order stay byte for byte those of release-4.
 
 14.3 Measurement
@@ -1408,7 +1410,7 @@ level. Each fix below is kept in the change order's make (run record
    ``credits``                                                          to register class closed).
    ``in_valid`` to              The rebuilt cone still needs about      ``in_valid``'s budget is refined from
    ``u_ingress.d_row``          0.20 ns after the input buffers, and    the frozen top: the top delivers it at
-                                the derate between the late reference   most 0.468 ns after the mean clock
+                                the derate between the late reference   most 0.394 ns after the mean clock
                                 clock and the early capture clock       arrival at SS, so the changed bank
                                 takes 28 ps of every bank input's       takes 0.60 ns outside and 0.365 ns
                                 0.265 ns at SS (as G3 found at the      inside (attempt 4: +21.5 ps, no class
@@ -1423,13 +1425,13 @@ input delay of section 14.2. The budget of ``in_valid`` is given below.
    ============  =====  ==========  ==========  =================================================
    Port          Dir    External    Internal    Top's need on the frozen top (SS)
    ============  =====  ==========  ==========  =================================================
-   ``in_valid``  in     0.60 ns     0.365 ns    0.178 to 0.468 ns (``u_bank1`` to ``u_bank3``)
+   ``in_valid``  in     0.60 ns     0.365 ns    0.181 to 0.394 ns (``u_bank1`` to ``u_bank3``)
    ============  =====  ==========  ==========  =================================================
 
 In shift, ``in_valid`` keeps the grade's 70% of 10 ns. The changed bank
 meets the grade's bank budgets on every port but ``in_valid``, whose cone
 now needs 0.1 ns more inside than the grade's bank. It may be used only
-under the frozen grade top, which delivers ``in_valid`` 0.132 ns within the
+under the frozen grade top, which delivers ``in_valid`` 0.206 ns within the
 new budget: the change order's bank is signed off with it, and the boundary
 check holds the frozen top to it. The grade's bank keeps 0.70 ns on
 ``in_valid``. A patch that kept the routed ingress cones and rewired only

@@ -30,6 +30,9 @@ Attempts 2 and 3 also gave the repair a price of speed of 10% of area for
             outside (``99e599b``)
    =======  ======================================  ===========  ==========  ============  ================
 
+Flat timing ran under the grade's top of freeze-3, whose placement predates
+the least input delay (run record "Speed grade, bank inputs' least delay
+and the W channel", section 2); the changed bank does not depend on the top.
 Endpoints are those of ``make grade-eco-measure`` against the bank's
 constraints of the attempt (the grade's 0.70 ns on ``in_valid`` in attempts
 1 to 3). Hold passed in every attempt in the bank (+12.8 ps at FF), and in
@@ -122,19 +125,22 @@ closed, and flat timing +16.5 ps.
 The remaining path needs about 0.20 ns after the input buffers, and the
 derate between the late reference clock of the input delay and the early
 capture clock takes 28 ps of every bank input's 0.265 ns at SS.
-The frozen top delivers ``in_valid`` to the banks at most
+The grade's top of freeze-3 delivered ``in_valid`` to the banks at most
 468.1 ps after the mean clock arrival at SS (``u_bank3``; 196.3, 178.0 and
-246.7 ps at the others), against the grade's 0.70 ns budget. The change
-order's bank takes 0.60 ns outside on ``in_valid`` in func, and keeps the
-grade's budgets everywhere else (``constraints/obf_bank_1ghz_eco.sdc``).
+246.7 ps at the others), against the grade's 0.70 ns budget, and the frozen
+top placed anew (freeze-5) at most 394.0 ps (``u_bank3``; 195.2, 180.6 and
+227.7 ps). The change order's bank takes 0.60 ns outside on ``in_valid`` in
+func, and keeps the grade's budgets everywhere else
+(``constraints/obf_bank_1ghz_eco.sdc``).
 The constraints are an input of the changed RTL's synthesis, so attempt 4
 synthesized again: the patch then added 297 cells, reused 107 dead gates and
 removed 181 (310, 91 and 191 before). The
 boundary check holds the frozen top to the new budget: its latest
-``in_valid`` stays 132 ps within it.
+``in_valid`` stays 206 ps within it.
 
 Result: bank +21.5 ps in the flow, no endpoint failing, hold +12.8 ps; flat
-+16.4 ps, the worst flat path being the top's ``ce_in`` class; the loop
++16.4 ps under freeze-3's top and +24.3 ps (hold +11.4 ps at FF) under the
+frozen top, the worst flat path being the top's ``ce_in`` class; the loop
 ``a3_sum`` to ``forward_sum`` +33.6 ps. The ECO moved 2 cells and removed
 181 (183 of 300), added 330 and resized 74, and moved no SRAM and no clock
 tree cell. The changed bank has 19,346 cells, 10.6% of them SLVT; the tile

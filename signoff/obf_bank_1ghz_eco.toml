@@ -72,7 +72,7 @@ sdc = ["constraints/obf_bank_1ghz_eco.sdc"]
 # Port budgets
 # =============================================================================
 # The grade's budgets, with in_valid's refined: the grade's routed top, which
-# the change order keeps, delivers in_valid at most 0.468 ns after the mean
+# the change order keeps, delivers in_valid at most 0.394 ns after the mean
 # clock arrival, so the change order's bank gives it 0.60 ns outside
 # (constraints/obf_bank_1ghz_eco.sdc). Every other input keeps the grade's
 # 0.70 ns, named below, and every output 0.70 ns. No functional input
