@@ -69,3 +69,11 @@ grade-eco-1,6ede76f,obf_bank_1ghz-eco,final,-42.5,-526.5,12.8,-,0,-,-,19343,make
 grade-eco-2,trial,obf_bank_1ghz-eco,final,-40.2,-529.2,12.8,-,0,-,-,-,make grade-eco-bank-layout (setup repaired in the mode)
 grade-eco-3,trial,obf_bank_1ghz-eco,final,-9.7,-21.2,12.8,-,0,-,-,-,make grade-eco-bank-layout (and high repair effort)
 grade-eco-4,99e599b,obf_bank_1ghz-eco,final,21.5,0.0,12.8,-,0,-,-,19346,make grade-eco-bank-layout
+release-7,e6337a1,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,2818.6,-,19172,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf_1ghz,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
+release-7,e6337a1,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)

@@ -38,19 +38,37 @@ obf_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_1ghz,bench_updates_per_cycle,2.8236
 obf_1ghz,bench_workload_end_ns,22101.5
 obf_1ghz,bench_workload_start_ns,2101.5
-obf_1ghz,cell_area_um2,5546.77
+obf_1ghz,cell_area_um2,5466.77
 obf_1ghz,core_area_um2,141746
 obf_1ghz,die_area_um2,143477
 obf_1ghz,excepted_endpoints,1138
 obf_1ghz,exceptions,10
-obf_1ghz,hold_slack_ns,0.010869
+obf_1ghz,hold_slack_ns,0.011211
 obf_1ghz,max_delays_ns,20
 obf_1ghz,period_ns,1
-obf_1ghz,power_mw,170.057
-obf_1ghz,setup_slack_ns,0.028377
+obf_1ghz,power_mw,169.949
+obf_1ghz,setup_slack_ns,0.017708
 obf_1ghz,synth_cells,29013
 obf_1ghz,timed_endpoints,31054
-obf_1ghz,wire_length_um,534035
+obf_1ghz,wire_length_um,531054
+obf_1ghz-eco,bench_drain_rows_per_cycle,1.9845
+obf_1ghz-eco,bench_updates_per_cycle,2.8368
+obf_1ghz-eco,bench_workload_end_ns,22101.5
+obf_1ghz-eco,bench_workload_start_ns,2101.5
+obf_1ghz-eco,bench_write_hit_stall_cycles,0
+obf_1ghz-eco,cell_area_um2,5466.77
+obf_1ghz-eco,core_area_um2,141746
+obf_1ghz-eco,die_area_um2,143477
+obf_1ghz-eco,excepted_endpoints,1138
+obf_1ghz-eco,exceptions,10
+obf_1ghz-eco,hold_slack_ns,0.011211
+obf_1ghz-eco,max_delays_ns,20
+obf_1ghz-eco,period_ns,1
+obf_1ghz-eco,power_mw,170.539
+obf_1ghz-eco,setup_slack_ns,0.017708
+obf_1ghz-eco,synth_cells,29013
+obf_1ghz-eco,timed_endpoints,31054
+obf_1ghz-eco,wire_length_um,531054
 obf_bank,bench_drain_rows_per_cycle,1.9845
 obf_bank,bench_updates_per_cycle,2.8254
 obf_bank,bench_workload_end_ns,24543.7
@@ -88,15 +106,32 @@ obf_bank_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_bank_1ghz,bench_updates_per_cycle,2.8236
 obf_bank_1ghz,bench_workload_end_ns,22101.5
 obf_bank_1ghz,bench_workload_start_ns,2101.5
-obf_bank_1ghz,cell_area_um2,2832.76
+obf_bank_1ghz,cell_area_um2,2820.37
 obf_bank_1ghz,core_area_um2,11862.3
 obf_bank_1ghz,die_area_um2,12828.1
 obf_bank_1ghz,excepted_endpoints,0
 obf_bank_1ghz,exceptions,1
-obf_bank_1ghz,hold_slack_ns,0.013116
+obf_bank_1ghz,hold_slack_ns,0.012618
 obf_bank_1ghz,period_ns,1
-obf_bank_1ghz,power_mw,34.021
-obf_bank_1ghz,setup_slack_ns,0.004927
+obf_bank_1ghz,power_mw,33.9997
+obf_bank_1ghz,setup_slack_ns,0.036288
 obf_bank_1ghz,synth_cells,17107
 obf_bank_1ghz,timed_endpoints,16182
-obf_bank_1ghz,wire_length_um,134352
+obf_bank_1ghz,wire_length_um,134084
+obf_bank_1ghz-eco,bench_drain_rows_per_cycle,1.9845
+obf_bank_1ghz-eco,bench_updates_per_cycle,2.8368
+obf_bank_1ghz-eco,bench_workload_end_ns,22101.5
+obf_bank_1ghz-eco,bench_workload_start_ns,2101.5
+obf_bank_1ghz-eco,bench_write_hit_stall_cycles,0
+obf_bank_1ghz-eco,cell_area_um2,2837.76
+obf_bank_1ghz-eco,core_area_um2,11862.3
+obf_bank_1ghz-eco,die_area_um2,12828.1
+obf_bank_1ghz-eco,excepted_endpoints,0
+obf_bank_1ghz-eco,exceptions,1
+obf_bank_1ghz-eco,hold_slack_ns,0.012612
+obf_bank_1ghz-eco,period_ns,1
+obf_bank_1ghz-eco,power_mw,34.1404
+obf_bank_1ghz-eco,setup_slack_ns,0.024194
+obf_bank_1ghz-eco,synth_cells,17316
+obf_bank_1ghz-eco,timed_endpoints,16182
+obf_bank_1ghz-eco,wire_length_um,142485
