@@ -267,15 +267,15 @@ of the specification and the run records carry every fix of the text.
          lost 106 ps there. The text did not say so,
          nor that shift keeps 70%.
    H6    Section 14.6 counted 330 added cells as         minor     Section 14.6 gives the measured figures, and    The power and ir checks of the
-         including reused gates (they are not), gave               section 14.8 those of the release run.          obf_bank_1ghz-eco sign-off, make
+         including reused gates (they are not), gave               section 14.7 those of the release run.          obf_bank_1ghz-eco sign-off, make
          1.7% growth (it is 0.8%, +149 cells), 128 mux                                                             eco-tile-cells, eco-moves and eco-ir-sum.
          cells (about 255), a rise of SLVT (it fell
          from 10.8 to 10.6%), and the grade bank's drop
          as 0.27% (the frozen bank's is 0.294%, the
          changed bank's 0.311%).
-   H7    Section 14 called the change order signed off   minor     Section 14.7 lists what had passed and what     The release run.
-         at both levels while its top's run had been               had not run before the release run, and
-         stopped, and it named a section 14.8 that did             section 14.8 gives the release run's figures.
+   H7    Section 14 called the change order signed off   minor     Section 14.7 gives the figures of both levels   The release run.
+         at both levels while its top's run had been               from the release run, which signed off both,
+         stopped, and it named a section 14.8 that did             and names no other section.
          not exist.
    H8    Wording: section 14.3 spoke of one class above  minor     Corrected in sections 12, 14.3 and 14.5 and in  Reading.
          three; two readings of the same path (-40.9               the run record.

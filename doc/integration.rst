@@ -24,7 +24,7 @@ Nathdwara-OBF specification.
 Figures marked *handoff* below were measured by ``make handoff`` and ``make
 top-lef-check`` in the checkout of the release run release-3 at ``518aacf``, on the
 layouts that the run built and signed off. The base's and the change order's
-layouts are unchanged since, and release-5 built every view again. Sign-off
+layouts are unchanged since, and release-7 built every view again. Sign-off
 figures name their run.
 
 2 Outline and pins
@@ -447,12 +447,13 @@ What differs is listed below.
                                                               10 ns
    Port budgets           section 4                           the same external delays in ns, so every
                                                               core port keeps 111 ps less inside
-   Bank port shares       40% in, 60% out                     70% on both sides, checked from the top's
-                                                              side by ``make boundary-check``
-   Power at SS, top       153.3 mW                            170.1 mW
-   Static drop, sum       1.83%                               2.04%
-   Cells, routed tile     112,707                             115,216
-   SLVT share, tile       1.8%                                6.8%
+   Bank port shares       40% in, 60% out                     70% on both sides, inputs no earlier than
+                                                              25 ps, checked from the top's side by
+                                                              ``make boundary-check``
+   Power at SS, top       153.3 mW                            169.9 mW
+   Static drop, sum       1.83%                               2.06%
+   Cells, routed tile     112,707                             113,299
+   SLVT share, tile       1.8%                                8.1%
    Views                  ``build/handoff/base/``             ``build/handoff/1ghz/``
    =====================  ==================================  ==========================================
 
@@ -493,13 +494,16 @@ The four implementations and their views are listed below.
 12 Status
 =========
 
-Every implementation was signed off in the release run release-5 from a clean
-checkout of ``6f99438``: SIGNOFF PASS for ``obf_bank``, ``obf``,
-``obf_bank_1ghz`` and ``obf_1ghz`` in one ``make signoff``, and for
-``obf_bank-eco`` and ``obf-eco`` in a second ``make`` in the same checkout,
-on the same layouts, after the first had lost the change order's top run for
-lack of memory. Every own check passed. The base's and the change order's
-layouts are byte for byte those of run release-4. ``make handoff`` built the
-views of all three in the same checkout. The change order's bank LEF is byte
-for byte the base's, as the two manifests show. The top's GDS differs between two builds by its time
-stamp, so its SHA-256 in the manifest names one build, not the layout alone.
+Every implementation was signed off in the release run release-7 from a
+clean checkout of ``e6337a1``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+``obf_bank-eco``, ``obf-eco``, ``obf_bank_1ghz``, ``obf_1ghz``,
+``obf_bank_1ghz-eco`` and ``obf_1ghz-eco`` in one ``make signoff``, and
+every own check passed. The base's and the change order's layouts are byte
+for byte those of release-4 and release-5. The speed grade's layouts are new
+in release-7: its bank takes a least input delay and its top was placed
+anew (Nathdwara-OBF specification, section 14.2), so a chip that took the
+grade's views of release 1.1 must take them again. ``make handoff`` built
+the views of all four in the same checkout. Each change order's bank LEF is
+byte for byte its base's. The top's GDS differs between two builds by its
+time stamp, so its SHA-256 in the manifest names one build, not the layout
+alone.

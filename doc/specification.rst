@@ -1212,7 +1212,7 @@ grade's first layouts kept about 1% SLVT cells in the bank, where repair
 returned most of them to RVT, and 3 to 4% at the top. With repair aiming at
 20 ps in the bank (section 13.3), release 1.1's bank kept 8.4%, and the tile
 6.8%, against the bar of 32%. The frozen grade of section 14.2 keeps 10.8%
-in the bank, 3.5% at the top and 8.5% in the tile.
+in the bank, 2.4% at the top and 8.1% in the tile (release-7).
 
 The release run measured the drop and power that were expected: 34.0 mW and
 0.27% in the bank, 170.1 mW and 1.77% at the top, and 2.04% in sum.
@@ -1229,31 +1229,41 @@ the outline may differ.
 13.7 Figures
 ------------
 
-The grade was signed off in the release run release-5, one ``make signoff`` of
-every revision from a clean checkout. Its figures are listed below.
+The grade was signed off in the release run release-5, and again, frozen
+with the changes of section 14.2, in the release run release-7, one
+``make signoff`` of every revision from a clean checkout. The figures of
+release-7 are listed below.
 
 .. table:: Measured figures of the speed grade
 
    ================================  ==========  ===========  ==========================================
    Figure                            Value       Limit        Run
    ================================  ==========  ===========  ==========================================
-   Bank and top sign-off             PASS        PASS         release-5
-   Bank setup and hold               +4.9 ps,    >= 0         release-5
-                                     +13.1 ps
-   Top setup and hold                +28.4 ps,   >= 0         release-5
-                                     +10.9 ps
-   Flat setup and hold               +25.7 ps,   >= 0         release-5 (``make grade-flat-timing``)
-                                     +10.6 ps
-   Top against the bank budgets      +52.8 ps    >= 0         release-5 (``make grade-boundary-check``)
-   Static drop, bank, top and sum    0.27%,      1%, 2%, 3%   release-5
+   Bank and top sign-off             PASS        PASS         release-7
+   Bank setup and hold               +36.3 ps,   >= 0         release-7 (release-5: +4.9 and +13.1 ps)
+                                     +12.6 ps
+   Top setup and hold                +17.7 ps,   >= 0         release-7 (release-5: +28.4 and +10.9 ps)
+                                     +11.2 ps
+   Flat setup and hold               +24.8 ps,   >= 0         release-7 (``make grade-flat-timing``)
+                                     +11.4 ps
+   Top against the bank budgets      +58.6 ps    >= 0         release-7 (``make grade-boundary-check``)
+                                     latest,
+                                     +4.4 ps
+                                     earliest
+   Static drop, bank, top and sum    0.29%,      1%, 2%, 3%   release-7
                                      1.77%,
-                                     2.04%
-   SLVT share of the routed tile     6.8%        <= 32%       release-5 (``make grade-tile-cells``)
-   Top LEF against the base's        equal       equal        release-5 (``make grade-dropin``)
-   updates_per_cycle                 2.8236      >= 2.0       release-5
-   drain_rows_per_cycle              1.9845      >= 1.9845    release-5
+                                     2.06%
+   Power, bank and top with banks    34.0 mW,                 release-7
+                                     169.9 mW
+   SLVT share of the routed tile     8.1%        <= 32%       release-7 (``make grade-tile-cells``)
+   Top LEF against the base's        equal       equal        release-7 (``make grade-dropin``)
+   updates_per_cycle                 2.8236      >= 2.0       release-7
+   drain_rows_per_cycle              1.9845      >= 1.9845    release-7
    ================================  ==========  ===========  ==========================================
 
+The top's setup slack fell from +28.4 to +17.7 ps: the top was placed anew
+with the bank's new views, and its worst path is now the ``ce_in`` class of
+section 14.2, which flat timing gives +24.8 ps.
 
 14 Change order at 1.0 GHz
 ==========================
@@ -1453,15 +1463,51 @@ new muxes and the rebuilt ingress logic, so the bank's power was expected to
 rise by well under 1 mW from the grade bank's 34.0 mW, and its static drop
 with it, from the grade bank's 0.294% in the bank, with the frozen top's
 1.765%, about 2.1% in sum, within 1%, 2% and 3%. The changed bank holds
-10.6% SLVT cells (10.8% in the grade's bank) and the routed tile 8.4%,
+10.6% SLVT cells (10.8% in the grade's bank) and the routed tile 8.0%,
 against 32%.
 
 14.7 Figures
 ------------
 
-Before the release run, the changed bank's sign-off passed (29 checks,
-setup +24.2 ps, hold +12.6 ps, 34.14 mW, drop 0.311%), and flat timing
-(+16.4 ps, +12.2 ps at FF), the boundary check, the moved-cell count and the
-tile's cells passed. The top's sign-off, the summed drop, scan shift, the
-reset check and latency of the change order had not run; the release run
-gives every figure of both levels below.
+The grade's change order was signed off at both levels in the release run
+release-7, one ``make signoff`` of every revision from a clean checkout. Its
+figures are listed below.
+
+.. table:: Measured figures of the change order at 1.0 GHz
+
+   ================================  ==========  ===========  ==========================================
+   Figure                            Value       Limit        Run
+   ================================  ==========  ===========  ==========================================
+   Bank and top sign-off             PASS        PASS         release-7
+   Bank setup and hold               +24.2 ps,   >= 0         release-7
+                                     +12.6 ps
+   Top setup and hold                +17.7 ps,   >= 0         release-7
+                                     +11.2 ps
+   Flat setup and hold               +24.3 ps,   >= 0         release-7
+                                     +11.4 ps
+   Flat shift setup and hold         +512.9 ps,  >= 0         release-7
+                                     +11.4 ps
+   Base cells moved or removed       183         <= 300       release-7 (``make grade-eco-moves``)
+   Equivalence with the changed RTL  EQUIVALENT  proved       release-7 (``make grade-eco-bank-equivalence``)
+   Top against the bank budgets      +58.1 ps    >= 0         release-7 (``make grade-eco-boundary-check``)
+                                     latest,
+                                     +4.7 ps
+                                     earliest
+   Static drop, bank, top and sum    0.31%,      1%, 2%, 3%   release-7
+                                     1.77%,
+                                     2.08%
+   Power, bank and top with banks    34.1 mW,                 release-7
+                                     170.5 mW
+   SLVT share of the routed tile     8.0%        <= 32%       release-7
+   Routed cells, bank and tile       19,346,                  release-7
+                                     113,895
+   Latency, lane port to SRAM write  11 edges    <= 12        release-7
+   Scan shift, reset check           pass,       pass         release-7 (every chain; no unknown output)
+                                     pass
+   updates_per_cycle                 2.8368      >= 2.0       release-7
+   drain_rows_per_cycle              1.9845      >= 1.0       release-7
+   write_hit_stall_cycles            0           0            release-7
+   ================================  ==========  ===========  ==========================================
+
+The bank's power rose by 0.14 mW and its static drop from 0.29% to 0.31%, as
+section 14.6 expected.

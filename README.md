@@ -11,42 +11,57 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
-This is release 1.1. It delivers three implementations of one design: the
+This is release 1.2. It delivers four implementations of one design: the
 base at 0.9 GHz; the change order at 0.9 GHz, which extends the combining
 match to the write stage without a new flop and is built as a scripted ECO
-on the base's routed bank (`eco/`); and the speed grade at 1.0 GHz, the
-base's RTL re-implemented for a 1.0 ns core clock with the base's outline
-and pins, so that it drops into the tile where the base stands. One `make
-signoff` from a clean checkout of `6f99438` (run release-5,
-`runs/release-5.rst`) rebuilt all three to GDS and gave SIGNOFF PASS for the
-base's and the grade's four configurations and the change order's bank, with
-the outline goals, and every own check of the base and the grade passed. The
-change order's top run was killed there for lack of memory, with three top
-runs side by side, and was run again in the same checkout on the same
-layouts: SIGNOFF PASS for both of its levels, and every own check of the
-change order passed. The figures below are those runs'.
+on the base's routed bank (`eco/`); the speed grade at 1.0 GHz, the base's
+RTL re-implemented for a 1.0 ns core clock with the base's outline and pins,
+so that it drops into the tile where the base stands; and the change order
+at 1.0 GHz, the same patches built as a scripted ECO on the grade's frozen
+routed bank. One `make release-signoff` (`make signoff` with a memory log)
+from a clean checkout of `e6337a1` with an empty build folder and an empty
+HOME (run release-7, `runs/release-7.rst`) rebuilt all four to GDS and gave
+SIGNOFF PASS for all eight configurations, with the outline and change-order
+goals, and every own check of every revision passed. The figures below are
+that run's. Commits after `e6337a1` change documents, run records and
+comments, and two make rules that a clean build does not reach: the top
+placement's stage hash now names the bank's placed views, and `make
+grade-eco-measure` runs flat timing afresh.
 
 ![Routed top of the 1.0 GHz speed grade](doc/images/obf_1ghz_routed.png)
 
-Changes since release 1.0.1 (run release-4 at `5811f7f`):
+![Changed bank of the 1.0 GHz change order: added cells in green, resized cells in cyan; the two moved cells are too small to show](doc/images/obf_bank_1ghz_eco_cells.png)
 
-- The speed grade at 1.0 GHz, with its own constraints, sign-off
-  configurations `obf_bank_1ghz` and `obf_1ghz` and build folder
-  (`make grade-TARGET`, `flow/grade.mk`). Its plan, budgets and fixes are in
-  the Nathdwara-OBF specification, section 13, and the review of that plan
-  in the design review's findings G1 to G8.
-- The released layouts timed at 1.0 ns failed in the bank's adders and the
-  top's W channel and shrink paths (`runs/grade-measure.rst`). Synthesis
-  for 1.0 ns met every class, with the RTL unchanged (`runs/grade-layout.rst`).
-- The grade's top takes every pin from the base top's floorplan, and its bank
-  keeps the base's core width. `make grade-dropin` compares the grade's top
-  LEF with the base's and fails on a moved pin (`make grade-dropin-fault`).
-- The grade's bank takes 70% of the cycle outside on both sides, since the
-  top's spine transport and drain gather need up to 0.65 ns, and `make
-  boundary-check` holds the top to those budgets pin by pin.
-- The base constraints now read the functional period and the bank's port
-  shares from variables that a grade sets, and the base and the change order
-  rebuild byte for byte as in release-4.
+Changes since release 1.1 (run release-5 at `6f99438`):
+
+- The change order at 1.0 GHz, with its configurations `obf_bank_1ghz_eco`
+  and `obf_1ghz_eco` (`signoff/`), built in `build/1ghz/eco` by the change
+  order's own stages (`make grade-eco-bank-layout`, `make grade-signoff-eco`).
+  Its plan, classes and fixes are in the Nathdwara-OBF specification, section
+  14, and the review of that plan in the design review's findings H1 to H9.
+  The unchanged ECO procedure failed at 1.0 ns in the combining loop's
+  ingress paths (-42.5 ps, 20 endpoints); repair in the mode's case
+  analysis at high effort and a budget of 0.60 ns for the bank's `in_valid`,
+  derived from the frozen top's 0.394 ns, closed it (`runs/grade-eco.rst`).
+- Before the freeze, the grade's bank inputs took a least input delay of
+  25 ps, from the top's earliest change at FF, which took the grade bank from
+  +4.9 to +36.3 ps, and the grade's top repair aims 20 ps beyond zero
+  (`runs/grade-freeze.rst`). Hold delay on the staging SRAMs' `ce_in`
+  branches alone could not be placed (specification, section 14.2).
+- The grade's layouts are new: a chip that took the grade's views of release
+  1.1 must take those of release 1.2. The base's and the 0.9 GHz change
+  order's layouts are byte for byte those of release 1.1.
+- `make boundary-check` also holds the top to the bank's least input delay
+  at FF, reads each port's own budget, and measures from each bank's own
+  mean clock arrival. The floorplan check reports its signal-wire items as
+  not applicable on placed DEFs and judges them on the routed DEFs in `make
+  signoff` (`make top-check-routed`, `make top-check-routed-fault`).
+- `make signoff` runs at most two top-level sign-off runs at once, whatever
+  `-j`: in each make the change order's top run waits for the base's, and
+  the grade's revisions go in a make of their own. Each top run took 18 to
+  21 GB and the machine 34.5 GB at most in release-7.
+- The top's placement now reruns when the bank's placed views change; it
+  did not, so a working tree could keep a stale top placement.
 
 The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
 counts as signed off. The four tools of the flow (synthesis, place and route,
@@ -66,62 +81,68 @@ and changed after that only for the design review's finding C1.
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. Every figure in the table comes from run release-5 at `6f99438`,
-except those marked CI, which come from `make ci` in a clean clone of
-`6f99438`. Limits are those of the 0.9 GHz revisions; the grade's differ
-only where the row says so. In the clean checkout the lock check had no
-locked files to compare (`signoff lock` in the working tree passes), and the
-run wrote the sign-off record rather than comparing it, so both count as not
-applicable.
+estimates. Every figure in the table comes from run release-7 at `e6337a1`,
+except those marked CI, which come from `make ci`. Limits are those of the
+0.9 GHz revisions; the 1.0 GHz ones differ only where the row says so. In
+the clean checkout the lock check had no locked files to compare (`signoff
+lock` in the working tree passes), and the run wrote the sign-off record
+rather than comparing it, so both count as not applicable.
 
-| Target | Limit | Base | Change order | Speed grade (1.0 GHz) |
-|---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | SIGNOFF PASS, 28 passed, 6 not applicable | SIGNOFF PASS, 27 passed, 7 not applicable |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable | SIGNOFF PASS, 28 passed, 6 not applicable (the base's own top files) | SIGNOFF PASS, 28 passed, 6 not applicable |
-| Core clock setup | >= 0 at SS, 1.111 ns (grade 1.0 ns) | bank +96.8 ps, top +65.4 ps | bank +54.4 ps, top +65.4 ps | bank +4.9 ps, top +28.4 ps |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +15.4 ps, top +9.7 ps | bank +13.1 ps, top +10.9 ps |
-| Flat timing across both levels | >= 0 | setup +72.8 ps, hold +9.4 ps (func); shift +414.9 and +9.4 ps | setup +40.5 ps, hold +9.4 ps (func); shift +415.5 and +9.4 ps | setup +25.7 ps, hold +10.6 ps (func); shift +475.0 and +10.6 ps |
-| Top against the bank's port budgets | every bank pin within its budget | | | at least 52.8 ps left (`make boundary-check`) |
-| Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps | bank 26.2 ps, top 24.9 ps | bank 25.5 ps, top 26.4 ps |
-| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | | bank 34.0 mW, top with banks 170.1 mW |
-| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | bank 0.24%, top 1.59%, sum 1.83% | bank 0.24%, top 1.59%, sum 1.84% | bank 0.27%, top 1.77%, sum 2.04% |
-| DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels |
-| Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 12,828 um2, top 143,477 um2 | the same outline (frozen) | the base's outline, bank 12,828 um2, top 143,477 um2 |
-| Drop-in | the base top's outline and pins | | the base's top | LEF equal to the base's in outline and all 1,142 pins (`make grade-dropin`) |
-| Frozen against the base | ports, pins, outline, clock tree | | bank: no change; top: the base's routed top itself | |
-| Base cells moved or removed | <= 300 | | 148 (1 moved, 147 removed; 376 added, 26 resized) (`make eco-moves`) | |
-| Equivalence with the RTL | proved | placed bank (CI) | changed bank (`make eco-bank-equivalence`) | sign-off's equivalence and RTL checks at both levels |
-| Sustained updates | >= 2.0 a cycle | 2.8254 | 2.8130 | 2.8236 |
-| Drain rate | >= 1.0 row a cycle; 1.9845 derived from the structure | 1.9845 (3,072 rows in 1,548 cycles) | 1.9845 (1,548 cycles) | 1.9845 |
-| Write-stage stalls (same_row run) | 0 in the change order | 138 | 0 | as the base |
-| Final tile | bit-identical | | 12 of 12 runs equal to the base's (`make eco-tiles`, CI) | |
-| Port traces | equal to the reference | 12 of 12 (`make traces`, CI) | 12 of 12 against the patched reference (`make eco-traces`, CI) | the base's RTL |
-| Latency, lane port to SRAM write | <= 12 edges | 11 | 11 | 11 |
-| Coverage | as the limits | lines 100%, branches 99.6% (top), 100% (bank) | the same | the same |
-| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | bank 30/30 and 20/20, top 29/30 and 20/20 | 30/30 and 20/20 at each level |
-| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 | bank 17,198, top 28,794 | bank 17,107, top 29,013 |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,172 (tile 113,623) | bank 19,417, top 37,548, tile 115,216 |
-| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% | | bank 8.4%, top 3.6%, tile 6.8% |
-| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | every chain shifts | every chain shifts |
-| Control outputs after reset | never unknown | none unknown in 3,570 samples | none unknown in 3,570 samples | none unknown in 3,570 samples |
-| Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` |
+| Target | Limit | Base | Change order | Speed grade (1.0 GHz) | Change order at 1.0 GHz |
+|---|---|---|---|---|---|
+| Sign-off, bank | SIGNOFF PASS | PASS, 27 checks passed, 7 not applicable | PASS, 28 passed, 6 not applicable | PASS, 27 passed, 7 not applicable | PASS, 28 passed, 6 not applicable |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 passed, 6 not applicable | PASS, 28 passed, 6 not applicable (the base's own top files) | PASS, 28 passed, 6 not applicable | PASS, 28 passed, 6 not applicable (the grade's own top files) |
+| Core clock setup | >= 0 at SS, 1.111 ns (1.0 ns) | bank +96.8 ps, top +65.4 ps | bank +54.4 ps, top +65.4 ps | bank +36.3 ps, top +17.7 ps | bank +24.2 ps, top +17.7 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +15.4 ps, top +9.7 ps | bank +12.6 ps, top +11.2 ps | bank +12.6 ps, top +11.2 ps |
+| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +40.5 and +9.4 ps; shift +415.5 and +9.4 ps | +24.8 and +11.4 ps; shift +513.3 and +11.4 ps | +24.3 and +11.4 ps; shift +512.9 and +11.4 ps |
+| Top against the bank's port budgets | every bank pin within its budget, latest at SS, earliest at FF | | | at least 58.6 ps and 4.4 ps left (`make boundary-check`) | at least 58.1 ps and 4.7 ps left, `in_valid` at 0.60 ns |
+| Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps | bank 26.2 ps, top 24.9 ps | bank 25.5 ps, top 25.4 ps | bank 25.6 ps, top 25.4 ps |
+| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.7 mW, top 153.5 mW | bank 34.0 mW, top 169.9 mW | bank 34.1 mW, top 170.5 mW |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.24%, 1.59%, sum 1.84% | 0.29%, 1.77%, sum 2.06% | 0.31%, 1.77%, sum 2.08% |
+| DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels |
+| Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 12,828 um2, top 143,477 um2 | the same outline (frozen) | the base's outline | the same outline (frozen) |
+| Drop-in | the base top's outline and pins | | the base's top | LEF equal to the base's in outline and all 1,142 pins (`make grade-dropin`) | the grade's top |
+| Frozen against its start | ports, pins, outline, clock tree | | bank: no change; top: the base's routed top itself | | bank: no change; top: the grade's routed top itself |
+| Base cells moved or removed | <= 300 | | 148 (1 moved, 147 removed; 376 added, 26 resized) | | 183 (2 moved, 181 removed; 330 added, 74 resized) |
+| Equivalence with the RTL | proved | placed bank (CI) | changed bank EQUIVALENT | sign-off's equivalence and RTL checks | changed bank EQUIVALENT |
+| Sustained updates | >= 2.0 a cycle | 2.8254 | 2.8130 | 2.8236 | 2.8368 |
+| Drain rate | >= 1.0 row a cycle; 1.9845 derived from the structure | 1.9845 | 1.9845 | 1.9845 | 1.9845 |
+| Write-stage stalls (same_row run) | 0 in a change order | 138 | 0 | as the base | 0 |
+| Final tile | bit-identical | | 12 of 12 runs equal to the base's (`make eco-tiles`, CI) | | the same patches and testbench |
+| Port traces | equal to the reference | 12 of 12 (`make traces`, CI) | 12 of 12 against the patched reference (`make eco-traces`, CI) | the base's RTL | the change order's RTL |
+| Latency, lane port to SRAM write | <= 12 edges | 11 | 11 | 11 | 11 |
+| Coverage | as the limits | lines 100%, branches 99.6% (top), 100% (bank) | the same | the same | the same |
+| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | bank 30/30 and 20/20, top 29/30 and 20/20 | 30/30 and 20/20 at each level | bank 30/30 and 20/20, top 29/30 and 20/20 |
+| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 | bank 17,198 | bank 17,107, top 29,013 | bank 17,316 |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,172, tile 113,623 | bank 19,197, top 36,511, tile 113,299 | bank 19,346, tile 113,895 |
+| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% | tile 1.8% | bank 10.8%, top 2.4%, tile 8.1% | bank 10.6%, tile 8.0% |
+| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | every chain shifts | every chain shifts | every chain shifts |
+| Control outputs after reset | never unknown | none unknown in 3,570 samples | the same | the same | the same |
+| Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` | the same floorplan |
 
 ## What is open
 
 - `signoff/pending` is empty: no target is missed.
-- The speed grade's bank keeps only +4.9 ps of setup, on its input paths
-  (`in_row` into `d_row`), which carry two hold buffers because the bank's
-  inputs are budgeted from 0 ps after the mean clock arrival. A budget with a
-  realistic minimum delay, held by the boundary check at FF, would free them;
-  it was not tried. The W channel of the grade's top also keeps two hold
-  buffers on its shared trunk, set by the staging SRAMs' hold floor
-  (design review, G4).
+- The change order at 1.0 GHz needs `in_valid` 0.1 ns earlier than the
+  grade's bank does: its bank takes 0.60 ns outside on `in_valid`, which the
+  frozen grade top meets with 206 ps to spare, so its views serve under the
+  grade's top only. The ECO rebuilds the ingress cones from synthesis; a
+  patch that kept the routed cones and rewired only the stall term might keep
+  0.70 ns, and was not tried (design review, H5).
+- The change order at 1.0 GHz repairs slew with the scan enable held at 0
+  (design review, H9). No violation follows, but no signed-off mode times
+  the scan-enable net with it free.
+- The grade's top still has hold buffers that global-route repair put on
+  paths whose routed hold slack is about 50 ps (run record "Speed grade, bank
+  inputs' least delay and the W channel"). Its worst class is now the staging
+  SRAMs' `ce_in` (+17.7 ps at sign-off), whose 50 ps of SRAM hold and the
+  0 to 550 ps window of `m_axi_wready` leave little room either way.
 - The base's bank port shares (40% in, 60% out) are not met from the top's
   side: the top delivers some inputs up to 0.66 ns after the mean clock at
   0.9 GHz. Flat timing passes because each bank needs less than its share.
   The released base keeps its shares; the grade has its own (design review,
   G1).
-- The change order's top run left one mutant, the adder's infinity flag,
+- Both change orders' top runs left one mutant, the adder's infinity flag,
   that the sign-off proof did not settle in its time. The base's draw proved
   the same mutant equivalent, as does a proof by induction on the adder
   (Run mutants: testbench against RTL, section 5). No test can catch it.
@@ -130,10 +151,9 @@ applicable.
 - The top's LEF is an L-shaped abstract with an OVERLAP outline. The kit's
   technology LEF leaves its OVERLAP layer commented out, so a reader needs
   that layer defined (`doc/integration.rst`).
-- Three top-level sign-off runs side by side need more than the 48 GB of
-  the build machine: in run release-5 the kernel ended the change order's top
-  run, which then passed alone. `make signoff` does not keep the top runs apart,
-  and a release run with fewer jobs was not tried.
+- The boundary check runs in the functional mode only; the shift mode
+  reaches the bank inputs with the same arrivals (specification, section
+  14.2).
 - Flat timing runs the timer on one thread, because with four it ended in a
   segmentation fault on these netlists.
 
@@ -149,26 +169,36 @@ testbench run's port traces with the loop-closure reference (`make traces`),
 the bank size elaboration check, both levels through placement with the flow
 and floorplan checks, the equivalence proof of the placed bank, sign-off's
 early checks of both levels, the change order's function checks, trace
-comparison, final tiles and write-stage stalls, and the speed grade's lock
-and bench checks of both configurations with its bank through placement and
-sign-off's early check. It leaves out the grade's mutants and coverage,
-which are the base's on the same RTL and testbench, and every layout past
-placement. It passed from a clean clone with an empty HOME in 16 minutes at
-`6f99438`, on eight threads beside a release run.
+comparison, final tiles and write-stage stalls, the speed grade's lock,
+design and bench checks of both configurations with its bank through
+placement and sign-off's early check, and the lock, design and bench checks
+of both configurations of the change order at 1.0 GHz. It leaves out the
+1.0 GHz revisions' mutants and coverage, which are those of the 0.9 GHz
+revisions on the same RTL and testbench, and every layout past placement.
+CI_FIGURE
 
-`make signoff` rebuilds the base's levels to GDS and runs the sign-off command
-on the bank, then on the top with the bank's routed views, then the project's
-own checks (flat timing, scan shift through every chain, the four-state reset
-check, latency, the bank size check, routed cells and SLVT share, the
-floorplan check and the summed IR drop). It builds the change order on the
-base's routed bank and signs it off the same way, with its own checks
-(moved cells, equivalence, flat timing with the changed bank, scan shift,
-reset check, latency, summed IR drop). It builds the speed grade in
-`build/1ghz/` and signs it off with the base's own checks, the boundary check
-and the drop-in check. It runs outside CI. In run release-5, `make -k -j 3 signoff` ran the three
-side by side in 62 minutes, but three top-level sign-off runs at once
-needed more than the machine's 48 GB (see What is open).
-`make grade-TARGET` runs any target of the flow for the grade, `make help`
+The release command is
+
+    make -k -j 4 release-signoff SIGNOFF_JOBS=6
+
+`make release-signoff` is `make signoff` with the peak memory of each
+sign-off run logged in `build/release_memory.txt`. `make signoff` rebuilds
+the base's levels to GDS and runs the sign-off command on the bank, then on
+the top with the bank's routed views, then the project's own checks (flat
+timing, scan shift through every chain, the four-state reset check,
+latency, the bank size check, routed cells and SLVT share, the floorplan
+check on the placed and routed levels and the summed IR drop). It builds
+the change order on the base's routed bank and signs it off the same way,
+with its own checks (moved cells, equivalence, flat timing with the changed
+bank, scan shift, reset check, latency, summed IR drop, routed cells and
+SLVT share). It builds the speed grade in `build/1ghz/` and signs it off
+with the base's own checks, the boundary check and the drop-in check, and
+its change order in `build/1ghz/eco/` with the change order's own checks and
+the boundary check. It runs outside CI. In run release-7 it took 104
+minutes, with at most two top-level sign-off runs at once and 34.5 GB at
+most on the machine. Add `SIGNOFF_RECORD=--record` where the figures have
+moved on purpose, to write the sign-off record anew. `make grade-TARGET`
+runs any target of the flow for the grade and its change order, `make help`
 lists the stages, and `make model` runs the protocol models (outside CI).
 
 The build needs the installed `signoff` command, the four tools named in
@@ -178,19 +208,20 @@ KLayout, `patch`, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 ## Hand-off views
 
-`make handoff` builds, for each revision and level, the GDS, the LEF
+`make handoff` builds, for each implementation and level, the GDS, the LEF
 abstract, Liberty at the slow, typical and fast corners (one corner a session
 of the place-and-route tool), the Verilog netlist, SPEF for each corner and
 the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
-sizes and hashes (`make handoff-base` and `make handoff-eco` build one
-revision). The partition abstract that the top reads is the routed bank's
-LEF and Liberty, `build/obf_bank/final/obf_bank.lef` and
-`obf_bank_{slow,typ,fast}.lib` (`make bank-views`); the change order's is in
-`build/eco/obf_bank/final/`, with the same LEF. The top's LEF is an L-shaped
-abstract, read back and checked against the routed layout by `make
-top-lef-check`. `make handoff` also builds the speed grade's views under
-`build/handoff/1ghz/` (`make handoff-grade` alone). The trace comparisons of both revisions are in
-`runs/traces.rst`, and chip integration is described in `doc/integration.rst`.
+sizes and hashes: `base`, `eco`, `1ghz` and `1ghz-eco` (`make handoff-base`,
+`make handoff-eco` and `make handoff-grade` build parts). The partition
+abstract that the top reads is the routed bank's LEF and Liberty,
+`build/obf_bank/final/obf_bank.lef` and `obf_bank_{slow,typ,fast}.lib`
+(`make bank-views`); each change order's is in its own bank folder, with the
+same LEF as its base. The top's LEF is an L-shaped abstract, read back and
+checked against the routed layout by `make top-lef-check`. The change order
+at 1.0 GHz serves under the grade's top only (`doc/integration.rst`). The
+trace comparisons of both revisions are in `runs/traces.rst`, and chip
+integration is described in `doc/integration.rst`.
 
 ## Contents
 
@@ -202,9 +233,9 @@ top-lef-check`. `make handoff` also builds the speed grade's views under
 | `eco/` | the change order: RTL and testbench patches, and the make rules of its copy |
 | `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in and change-order checks, test cases |
 | `model/` | protocol models (Murphi) |
-| `constraints/` | SDC of each level, both modes, and the speed grade's |
+| `constraints/` | SDC of each level and mode, and of the 1.0 GHz revisions |
 | `flow/` | floorplan, power grid, placement, scan, routing, ECO, hand-off and check scripts of both levels |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the revisions and the speed grade, locked limits and open items |
+| `signoff/` | sign-off configurations of the revisions at both speeds, locked limits and open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
