@@ -175,7 +175,8 @@ placement and sign-off's early check, and the lock, design and bench checks
 of both configurations of the change order at 1.0 GHz. It leaves out the
 1.0 GHz revisions' mutants and coverage, which are those of the 0.9 GHz
 revisions on the same RTL and testbench, and every layout past placement.
-CI_FIGURE
+It passed from a clean clone of `561ae86` with an empty HOME in 18
+minutes, on eight threads.
 
 The release command is
 
