@@ -134,12 +134,15 @@ $(BANK_DIR)/2_3_pdn.odb: $(BANK_DIR)/2_3_pdn.hash
 	$(call run_stage,2_3_pdn,env $(BANK_ENV) $(BANK_PDN_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_2_scan.odb \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/pdn_bank.tcl)
 
-# Placement: timing-driven global placement, then repair and legalization
-$(BANK_DIR)/3_1_gplace.hash: $(BANK_DIR)/2_3_pdn.odb FORCE
+# Placement: timing-driven global placement, then repair and legalization.
+# A revision with spare cells starts it from the database that holds them.
+BANK_PLACE_START ?= $(BANK_DIR)/2_3_pdn.odb
+
+$(BANK_DIR)/3_1_gplace.hash: $(BANK_PLACE_START) FORCE
 	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/place.tcl flow/obf/scan_stitch.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_PLACE_ENV))
 
 $(BANK_DIR)/3_1_gplace.odb: $(BANK_DIR)/3_1_gplace.hash
-	$(call run_stage,3_1_gplace,env $(BANK_ENV) $(BANK_PLACE_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/2_3_pdn.odb \
+	$(call run_stage,3_1_gplace,env $(BANK_ENV) $(BANK_PLACE_ENV) IN_DB=$(ROOT)/$(BANK_PLACE_START) \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/place.tcl)
 
 $(BANK_DIR)/3_2_place.hash: $(BANK_DIR)/3_1_gplace.odb FORCE
@@ -453,6 +456,7 @@ ci-flow: bank-place bank-check
 -include tests/boundary/boundary.mk
 -include flow/handoff.mk
 -include flow/grade.mk
+-include flow/revb.mk
 
 # =============================================================================
 # Sign-off
@@ -464,6 +468,11 @@ ci-flow: bank-place bank-check
 
 SIGNOFF_JOBS ?= 4
 
+# Every top-level sign-off run, from any revision's make, holds one of two
+# slots (flow/release/top_slot.sh), so that at most two go at once.
+SIGNOFF_SLOT_DIR ?= $(ROOT)/build/.signoff-slots
+TOP_SLOT          = flow/release/top_slot.sh $(SIGNOFF_SLOT_DIR)
+
 # A layout that moves the main figures beyond 2% is judged against its own
 # figures only with SIGNOFF_RECORD=--record, which rewrites runs/signoff.csv
 # for the commit that follows.
@@ -474,7 +483,7 @@ signoff-bank: bank-layout
 	$(SIGNOFF) run $(BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BANK_RUN_DIR)
 
 signoff-top: signoff-bank top-gds
-	$(SIGNOFF) run $(TOP_CONFIG) -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_RUN_DIR)
+	$(TOP_SLOT) $(SIGNOFF) run $(TOP_CONFIG) -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_RUN_DIR)
 
 # The levels' static drops add, and their sum is held to 3% a rail.
 .PHONY: ir-sum

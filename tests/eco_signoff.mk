@@ -53,7 +53,7 @@ signoff-eco-bank: $(ECO_DESIGNS) $(ECO_BANK_FILES)
 
 signoff-eco-top: signoff-eco-bank eco-top-layout
 	@$(call eco_need_base,$(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.def)
-	$(SIGNOFF) run $(ECO_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_TOP_RUN)
+	$(TOP_SLOT) $(SIGNOFF) run $(ECO_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_TOP_RUN)
 
 # =============================================================================
 # Own checks on the changed bank
