@@ -23,7 +23,7 @@ CLASSES = [
 ]
 
 
-def count_cells(netlist, macros):
+def count_cells(netlist, macros, spares=None):
     with open(netlist) as handle:
         text = handle.read()
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
@@ -32,9 +32,11 @@ def count_cells(netlist, macros):
 
     counts = collections.Counter()
     thresholds = collections.Counter()
-    for cell, _ in INSTANCE.findall(text):
+    for cell, name in INSTANCE.findall(text):
         if cell in KEYWORDS:
             continue
+        if spares is not None and spares.match(name.lstrip("\\")):
+            counts["spare"] += 1
         if cell in macros:
             counts["macro"] += 1
             continue

@@ -37,8 +37,10 @@ HANDOFF_BANK_SDC_eco  ?= $(ECO_BANK_SDC)
 HANDOFF_FOLDER_base ?= base
 HANDOFF_FOLDER_eco  ?= eco
 
-# Files of a level, each named after the level
-handoff_files = $(1).gds $(1).lef $(1).v \
+# Files of a level, each named after the level. A revision with decap cells
+# adds the netlist that LVS compares (HANDOFF_LVS).
+HANDOFF_LVS ?=
+handoff_files = $(1).gds $(1).lef $(1).v $(if $(HANDOFF_LVS),$(1).lvs.v) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
@@ -73,6 +75,10 @@ $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).gds: $(HANDOFF_BANK_$(1))/
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).v: $(HANDOFF_BANK_$(1))/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).lvs.v: $(HANDOFF_BANK_$(1))/6_final.lvs.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -142,6 +148,10 @@ $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_$(1))/6_f
 	    --top $(HANDOFF_TOP_$(1))/6_final_top.gds --cell $(TOP) --block $(BANK)=$(HANDOFF_BANK_$(1))/6_final.gds \
 	    --library $$(TOP_GDS_CELLS) --out $$@)
 	@grep -h '^merge:' $(HANDOFF_WORK)/$(HANDOFF_FOLDER_$(1))/$(TOP)/logs/merge.log
+
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).lvs.v: $(HANDOFF_TOP_$(1))/6_final.lvs.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).v: $(HANDOFF_TOP_$(1))/6_final.v
 	@mkdir -p $$(@D)

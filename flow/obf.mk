@@ -102,12 +102,15 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 
 # Timing-driven placement, repair and legalization
 # Placement is timed through the bank's placed views, so they are among its
-# inputs.
-$(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_VIEWS) FORCE
+# inputs. A revision with spare cells starts it from the database that holds
+# them.
+TOP_PLACE_START ?= $(TOP_DIR)/2_floorplan.odb
+
+$(TOP_DIR)/3_place.hash: $(TOP_PLACE_START) $(TOP_VIEWS) FORCE
 	$(call hash_files,$< $(TOP_VIEWS) flow/load.tcl flow/obf/place.tcl flow/obf/scan_stitch.tcl $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
-	$(call run_stage,3_place,env $(TOP_PNR_ENV) $(TOP_PLACE_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/2_floorplan.odb \
+	$(call run_stage,3_place,env $(TOP_PNR_ENV) $(TOP_PLACE_ENV) IN_DB=$(ROOT)/$(TOP_PLACE_START) \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/obf/place.tcl)
 	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/3_place.log | tee $(TOP_DIR)/reports/3_place.slack
 

@@ -6,7 +6,10 @@ TILE_CELLS_DIR  ?= $(BUILD)/cells
 TILE_CELLS_BANK ?= $(BANK_DIR)/6_final.v
 TILE_CELLS_TOP  ?= $(TOP_DIR)/6_final.v
 TILE_CELLS_ARGS  = --level $(BANK):4:$(TILE_CELLS_BANK) --level $(TOP):1:$(TILE_CELLS_TOP) \
-                   --macros $(BANK_SRAM) $(TOP_SRAM) $(BANK)
+                   --macros $(BANK_SRAM) $(TOP_SRAM) $(BANK) $(if $(TILE_SPARES),--spares '$(TILE_SPARES)')
+
+# A revision with spare cells names them, and they are counted apart
+TILE_SPARES     ?=
 
 .PHONY: tile-cells tile-cells-fault
 tile-cells: $(TILE_CELLS_BANK) $(TILE_CELLS_TOP)
