@@ -457,6 +457,7 @@ ci-flow: bank-place bank-check
 -include flow/handoff.mk
 -include flow/grade.mk
 -include flow/revb.mk
+-include tests/spares/spares.mk
 
 # =============================================================================
 # Sign-off
@@ -600,6 +601,10 @@ help:
 	@echo "                        (boundary-check-fault and boundary-check-min-fault must fail)"
 	@echo "  make grade-TARGET     any target for the 1.0 GHz speed grade (flow/grade.mk), its change order too:"
 	@echo "                        grade-eco-bank-layout, grade-eco-measure, grade-signoff-eco, grade-eco-boundary-check"
+	@echo "  make revb-TARGET      any target for revision B (flow/revb.mk): spare groups and decap, bank budgets"
+	@echo "                        from the top; signoff-revb, handoff-revb, revb-image, revb-decap-figures"
+	@echo "  make spare-check      spare groups, reach, ties, loads, clock and chains (revb-spare-check;"
+	@echo "                        revb-spare-check-fault must fail on a removed group and an open input)"
 	@echo "  make flat-timing      both routed levels timed flat, every mode, setup and hold"
 	@echo "  make scan-check | xcheck   scan shift through every chain, four-state reset check"
 	@echo "  make tile-cells       routed cells of both levels, the tile's total and SLVT share"
