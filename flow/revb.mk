@@ -21,12 +21,12 @@ REVB_BANK_SDC    = constraints/$(BANK)_$(REVB).sdc
 # =============================================================================
 # A checkerboard lattice of groups 16 um apart lies within 16 um of every
 # point of the rows. Further groups close the gaps that the macros leave, so
-# that a group centre lies within 17 um of every point of the rows. A group
-# is 6.4 um wide, so a cell of each kind lies within 20 um of any register or
-# gate (specification, revision B).
+# that a cell of each spare kind lies within 19 um of every point of the rows,
+# sampled every 1 um, and so within 20 um of any register or gate
+# (specification, revision B).
 
 SPARE_PITCH      = 16.0
-SPARE_REACH      = 17.0
+SPARE_REACH      = 19.0
 SPARE_ENV        = SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) SPARE_CLOCK=clk
 
 # The bank's groups go in after the power grid, the top's after its own
@@ -110,7 +110,8 @@ revb-top-%: $(TOP_DIR)/2_1_floorplan.odb FORCE
 # =============================================================================
 # Both levels are built and signed off with their own checks in revision B's
 # make: the base's own checks, the boundary check against revision B's bank
-# budgets, the spare check and the decap figures. The drop-in check then
+# budgets, the spare check, the proof of the placed bank with its spares and
+# the decap figures. The drop-in check then
 # compares revision B's top LEF with the base's, once the base make has
 # written its own.
 
@@ -123,7 +124,8 @@ revb-lvs-netlists: $(BANK_DIR)/6_final.lvs.v $(TOP_DIR)/6_final.lvs.v
 	@grep -h '^lvs_netlist:' $(BANK_DIR)/logs/lvs_netlist.log $(TOP_DIR)/logs/lvs_netlist.log
 
 signoff-revb: $(TOP_DIR)/2_1_floorplan.odb
-	$(MAKE) --no-print-directory $(REVB_VARS) signoff-base boundary-check spare-check revb-lvs-netlists decap-figures
+	$(MAKE) --no-print-directory $(REVB_VARS) signoff-base boundary-check spare-check equivalence revb-lvs-netlists \
+	    decap-figures
 
 revb-dropin: signoff-revb $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) $(REVB_DROPIN_VARS) dropin-check
@@ -149,13 +151,14 @@ handoff: handoff-revb
 # CI of revision B
 # =============================================================================
 # The lock under both of revision B's configurations, and its bank through
-# placement with its spares, the spare check of the placed bank and
-# sign-off's early check. The testbench and RTL are the base's.
+# placement with its spares, the spare check of the placed bank, the proof
+# of the placed bank against the RTL with the spares in it, and sign-off's
+# early check. The testbench and RTL are the base's.
 
 .PHONY: ci-revb
 ci-revb:
 	$(MAKE) --no-print-directory $(REVB_VARS) CI_BANK_CHECKS=lock CI_TOP_CHECKS=lock \
-	    ci-function bank-early spare-check-placed
+	    ci-function bank-early spare-check-placed equivalence
 
 ci: ci-revb
 

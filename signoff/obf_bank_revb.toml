@@ -39,14 +39,14 @@ sdc = ["constraints/obf_bank_revb.sdc"]
 # Every port is registered on both sides. The top takes 70% of the 1.111 ns
 # cycle ahead of an input and after an output, 110 ps and 76 ps beyond the
 # latest that the base top was measured to need, as the specification's
-# revision B section derives. No input changes earlier than 25 ps after the
+# revision B section derives. No input changes earlier than 15 ps after the
 # mean clock arrival, and every output holds 15 ps; the scan inputs' 0 lies
-# below the 25 ps.
+# below the 15 ps.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.778]
+input_ns = [0.015, 0.778]
 output_ns = [-0.015, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
@@ -54,7 +54,7 @@ load_ff = 2
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.025, 4.0]
+input_ns = [0.015, 4.0]
 output_ns = [-0.015, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

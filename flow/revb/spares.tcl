@@ -8,27 +8,29 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Group mix, in placement order along one row
+# Group mix, in placement order along one row. Kinds that come twice stand
+# at both ends and the single kinds and the ties in the middle, so that no
+# kind lies far from the group's centre.
 set mix {
     nand2_0 NAND2x1_ASAP7_75t_R
-    nand2_1 NAND2x1_ASAP7_75t_R
     nor2_0  NOR2x1_ASAP7_75t_R
-    nor2_1  NOR2x1_ASAP7_75t_R
     inv_0   INVx1_ASAP7_75t_R
-    inv_1   INVx1_ASAP7_75t_R
-    buf     BUFx2_ASAP7_75t_R
     aoi21   AOI21x1_ASAP7_75t_R
-    oai21   OAI21x1_ASAP7_75t_R
-    xor2    XOR2x1_ASAP7_75t_R
-    flop    SDFHx1_ASAP7_75t_R
+    buf     BUFx2_ASAP7_75t_R
     tielo   TIELOx1_ASAP7_75t_R
+    flop    SDFHx1_ASAP7_75t_R
     tiehi   TIEHIx1_ASAP7_75t_R
+    xor2    XOR2x1_ASAP7_75t_R
+    oai21   OAI21x1_ASAP7_75t_R
+    inv_1   INVx1_ASAP7_75t_R
+    nor2_1  NOR2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
 }
 
 set prefix      [env_or SPARE_PREFIX spare]
 set pitch       [expr {round([env_or SPARE_PITCH 16.0] * $dbu)}]
-set reach       [expr {round([env_or SPARE_REACH 16.0] * $dbu)}]
-set sample_step [expr {round([env_or SPARE_SAMPLE 2.0] * $dbu)}]
+set reach       [expr {round([env_or SPARE_REACH 19.0] * $dbu)}]
+set sample_step [expr {round([env_or SPARE_SAMPLE 1.0] * $dbu)}]
 set gap_sites   [env_or SPARE_GAP_SITES 2]
 set report_file [env_or SPARE_REPORT ""]
 
@@ -119,6 +121,17 @@ foreach {kind master_name} $mix {
 }
 set group_width [expr {$group_width - $gap}]
 
+# Centre of each spare kind's cells from the group's left edge; ties are no
+# spares of their own and are left out
+set offset 0
+array set kind_offsets {}
+foreach {kind master_name} $mix {
+    regsub {_\d+$} $kind {} base
+    if {$base ni {tielo tiehi}} { lappend kind_offsets($base) [expr {$offset + $widths($kind) / 2}] }
+    incr offset [expr {$widths($kind) + $gap}]
+}
+set reach_kinds [lsort [array names kind_offsets]]
+
 # =============================================================================
 # Slot search
 # =============================================================================
@@ -178,12 +191,12 @@ if {[llength $samples] == 0} { error "spares: the rows have no free space" }
 # First on a checkerboard lattice of SPARE_PITCH, whose points lie within
 # SPARE_PITCH of every point in Manhattan distance, each moved to the nearest
 # free slot within half a pitch. Then one more group for each sample point
-# that no group reaches within SPARE_REACH, a little more than the pitch, such
-# as the edges of the rows beside macros.
+# from which a cell of some spare kind lies further than SPARE_REACH, such as
+# the edges of the rows beside macros.
 
 set die [$block getDieArea]
 set groups {}
-set bin_size $pitch
+set bin_size [expr {max($pitch, $reach)}]
 array set bins {}
 
 proc add_group {index x} {
@@ -192,24 +205,49 @@ proc add_group {index x} {
     set centre_x [expr {$x + $::group_width / 2}]
     set centre_y [expr {($row_y + $row_top) / 2}]
     lappend ::groups [list $index $x $centre_x $centre_y]
-    lappend ::bins([expr {$centre_x / $::bin_size}],[expr {$centre_y / $::bin_size}]) [list $centre_x $centre_y]
+    lappend ::bins([expr {$centre_x / $::bin_size}],[expr {$centre_y / $::bin_size}]) [list $x $centre_y]
 }
 
-proc nearest_group {x y} {
-    set best ""
+proc remove_last_group {} {
+    lassign [lindex $::groups end] index x centre_x centre_y
+    set ::groups [lrange $::groups 0 end-1]
+    set ::occupied($index) [lrange $::occupied($index) 0 end-1]
+    set key [expr {$centre_x / $::bin_size}],[expr {$centre_y / $::bin_size}]
+    set ::bins($key) [lrange $::bins($key) 0 end-1]
+}
+
+# The largest, over the spare kinds, of the Manhattan distance from a point
+# to the nearest cell of that kind; empty where no group is near
+proc kind_reach {x y} {
     set bin_x [expr {$x / $::bin_size}]
     set bin_y [expr {$y / $::bin_size}]
-    for {set i [expr {$bin_x - 2}]} {$i <= $bin_x + 2} {incr i} {
-        for {set j [expr {$bin_y - 2}]} {$j <= $bin_y + 2} {incr j} {
+    foreach kind $::reach_kinds { set best($kind) "" }
+    for {set i [expr {$bin_x - 1}]} {$i <= $bin_x + 1} {incr i} {
+        for {set j [expr {$bin_y - 1}]} {$j <= $bin_y + 1} {incr j} {
             if {![info exists ::bins($i,$j)]} continue
-            foreach centre $::bins($i,$j) {
-                lassign $centre gx gy
-                set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-                if {$best eq "" || $distance < $best} { set best $distance }
+            foreach group $::bins($i,$j) {
+                lassign $group gx gy
+                set dy [expr {abs($gy - $y)}]
+                foreach kind $::reach_kinds {
+                    foreach offset $::kind_offsets($kind) {
+                        set distance [expr {$dy + abs($gx + $offset - $x)}]
+                        if {$best($kind) eq "" || $distance < $best($kind)} { set best($kind) $distance }
+                    }
+                }
             }
         }
     }
-    return $best
+    set worst 0
+    foreach kind $::reach_kinds {
+        if {$best($kind) eq ""} { return "" }
+        set worst [expr {max($worst, $best($kind))}]
+    }
+    return $worst
+}
+
+proc reached {x y} {
+    set distance [kind_reach $x $y]
+    return [expr {$distance ne "" && $distance <= $::reach}]
 }
 
 set lattice_groups 0
@@ -225,27 +263,24 @@ for {set m 0} {$m * $pitch <= [$die xMax]} {incr m} {
 
 # Samples are taken row by row from the bottom left, so the first one that
 # is not reached lies at the lower left of its gap: the group aims half a
-# reach up and to the right of it, as long as it still reaches it.
-proc slot_centre {slot} {
-    lassign $slot index x
-    lassign [lindex $::rows $index] row_y - - row_top
-    return [list [expr {$x + $::group_width / 2}] [expr {($row_y + $row_top) / 2}]]
-}
-
+# reach up and to the right of it, and goes to the nearest slot if that does
+# not reach it. A point that no group reaches stops the stage.
 set fill_groups 0
 foreach sample $samples {
     lassign $sample x y
-    set distance [nearest_group $x $y]
-    if {$distance ne "" && $distance <= $reach} continue
+    if {[reached $x $y]} continue
     set half [expr {$reach / 2}]
-    set slot [find_slot [expr {$x + $half}] [expr {$y + $half}] $half]
-    if {$slot ne ""} {
-        lassign [slot_centre $slot] centre_x centre_y
-        if {abs($centre_x - $x) + abs($centre_y - $y) > $reach} { set slot "" }
+    set placed 0
+    foreach target [list [list [expr {$x + $half}] [expr {$y + $half}] $half] [list $x $y [expr {2 * $pitch}]]] {
+        set slot [find_slot {*}$target]
+        if {$slot eq ""} continue
+        add_group {*}$slot
+        if {[reached $x $y]} { set placed 1; break }
+        remove_last_group
     }
-    if {$slot eq ""} { set slot [find_slot $x $y [expr {2 * $pitch}]] }
-    if {$slot eq ""} { error "spares: no slot for a group near ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])" }
-    add_group {*}$slot
+    if {!$placed} {
+        error "spares: no group reaches ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) within [expr {double($reach) / $dbu}] um"
+    }
     incr fill_groups
 }
 
@@ -316,13 +351,13 @@ global_connect
 # Report
 # =============================================================================
 # The design-time reach: the largest Manhattan distance from a sample point
-# to the nearest group centre.
+# to the nearest cell of each spare kind.
 
 set worst 0
 foreach sample $samples {
-    lassign $sample x y
-    set distance [nearest_group $x $y]
-    if {$distance > $worst} { set worst $distance }
+    set distance [kind_reach {*}$sample]
+    if {$distance eq "" || $distance > $reach} { error "spares: a sample point is left unreached" }
+    set worst [expr {max($worst, $distance)}]
 }
 set spare_cells [expr {$number * ([llength $mix] / 2)}]
 set lines [list \
