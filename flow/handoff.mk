@@ -38,9 +38,10 @@ HANDOFF_FOLDER_base ?= base
 HANDOFF_FOLDER_eco  ?= eco
 
 # Files of a level, each named after the level. A revision with decap cells
-# adds the netlist that LVS compares (HANDOFF_LVS).
+# and spares adds the netlist that LVS compares and the list of its spare
+# cells (HANDOFF_LVS).
 HANDOFF_LVS ?=
-handoff_files = $(1).gds $(1).lef $(1).v $(if $(HANDOFF_LVS),$(1).lvs.v) \
+handoff_files = $(1).gds $(1).lef $(1).v $(if $(HANDOFF_LVS),$(1).lvs.v $(1)_spares.txt) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
@@ -81,6 +82,10 @@ $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).v: $(HANDOFF_BANK_$(1))/6_
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).lvs.v: $(HANDOFF_BANK_$(1))/6_final.lvs.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK)_spares.txt: $(HANDOFF_BANK_$(1))/6_final.def flow/revb/spare_list.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/revb/spare_list.py --def $$< --out $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(BANK)/$(BANK).lef: $(HANDOFF_BANK_$(1))/final/$(BANK).lef
 	@mkdir -p $$(@D)
@@ -152,6 +157,10 @@ $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_$(1))/6_f
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).lvs.v: $(HANDOFF_TOP_$(1))/6_final.lvs.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP)_spares.txt: $(HANDOFF_TOP_$(1))/6_final.def flow/revb/spare_list.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/revb/spare_list.py --def $$< --out $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_FOLDER_$(1))/$(TOP)/$(TOP).v: $(HANDOFF_TOP_$(1))/6_final.v
 	@mkdir -p $$(@D)
