@@ -312,6 +312,81 @@ and the W channel", section 2): on it ``in_valid`` arrives at most 0.394 ns
 after the mean clock arrival, and the earliest bank input 36.4 ps after its
 bank's mean, 11.4 ps beyond 25 ps. Every finding holds.
 
+The plan of revision B (specification, section 15) was read by a reviewer
+who had not written it, with the spare, decap and budget scripts, the
+constraints and configurations, the base top's boundary measurement and
+the first two layouts of revision B (runs revb-1 and revb-2), on which it
+measured reach, chains, clock leaves, hold, track use and budgets with
+scripts of its own. Its findings R1 to R8 are listed below, and section 15
+carries every fix.
+
+.. table:: Findings on revision B
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   R1    The reach argument did not add up: group        serious   The spare stage tests every kind's cell, not    make revb-spare-check (reach item, 20 um) in
+         centres within 17 um and kinds 3.2 um from                the group centre, against 19 um at points       every sign-off of revision B, and the spare
+         them give 20.2 um, and points every 2 um add              every 1 um, puts the ties and single kinds in   stage's own report (worst_reach_um).
+         up to 1 um. On revb-2, hold1905 in the bank               the middle of the group, and fails when a
+         lay 20.5 to 20.8 um from the nearest tie                  point is left unreached (section 15.3).
+         cells, rebuffer8202 in the top 20.6 to
+         20.9 um, and a bank point 20.5 um from any
+         NAND2. The stage's last fallback placed a
+         group without testing that it reached the
+         point, and the stage never failed on reach.
+   R2    The 25 ps least input delay rested on one       serious   The functional inputs take 15 ps, 8.7 ps        make revb-boundary-check (earliest side at
+         layout (earliest 34.6 ps). On the re-placed               below the re-placed top's earliest (section     FF) in every sign-off of revision B.
+         top of revb-1, u_bank3's rst_n changed at                 15.7).
+         23.7 ps after its bank's mean clock arrival,
+         1.3 ps inside the budget, so the boundary
+         check would fail. Flat hold was still
+         +44.9 ps.
+   R3    Each tie net is routed as an M2 trunk through   minor     Section 15.4 says so, and that a metal-only     The metal-only change that follows revision B.
+         the input pins (366 of 416 pin vias in the                change routes the whole tie net of a group it   Not exercised yet; listed open.
+         bank lie mid-trunk), so cutting one input's               touches again, with wires alone.
+         wire disconnects the inputs beyond it.
+   R4    An AOI21 and an inverter make no hold mux:      minor     Section 15.5 gives the gates: NOR2(en, QN),     Reading.
+         the spare flop has only QN, so the hold term              AOI21, a second NOR2 with the reset, and an
+         needs NOR2(en, QN).                                       inverter, which one group holds.
+   R5    20 um of M3 crosses 556 tracks, not 370, and    minor     Corrected in section 15.3.                      Reading.
+         its 3.1 fF adds about 20 ps to an x1 spare
+         gate at SS, not 2 ps.
+   R6    The bank's own side was given as 333 ps; by     minor     Section 15.7 gives 298, 632 and 265 ps, and     Reading, and the boundary check's budgets file.
+         the convention of section 13.3 (period less               says that the boundary check holds the scan
+         uncertainty less the outside budget) it is                inputs to the functional inputs' least delay.
+         298 ps, the base's inputs kept 632 ps, not
+         667 ps. The boundary check holds the scan
+         inputs to the functional least delay, not
+         to 0 as the text said.
+   R7    Expected figures did not match the builds: top  minor     Section 15.8 and 15.5 give the measured         The power, ir and tile-cells figures of the
+         chains 430 to 440 flops (not 415 to 425),                 figures of revb-2 and the new counts.           release run.
+         bank power +0.03 mW (not +0.2), routed tile
+         SLVT about 1.5% (not 4%), top spare leakage
+         0.2 uW (not under 0.1), and static drop read
+         0.23% and 0.30% on two banks of the same
+         power.
+   R8    Decap cells were said to have source and        minor     Section 15.6 describes the cross-coupled pair   Reading. Listed open: no device-level check of
+         drain on one rail (they are a cross-coupled               and says that sign-off's ASAP7 LVS extracts no  the decap cells here.
+         pair), and to be traced by sign-off's LVS,                devices, and that the LVS netlist is a
+         which on ASAP7 extracts no devices and reads              hand-off file for the integrator's LVS.
+         no LVS netlist.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+The reviewer found sound: the lattice and the count table's arithmetic;
+every spare cell unchanged from the spare stage to the routed DEF; every
+chain within 600 flops; every spare flop an ungated leaf of ``clk`` at the
+depth of the other flops (5 in the bank, 8 to 9 in the top), with the skew
+reports unchanged; hold on the spare flops' scan paths at FF of at least
+13.8 ps against the design's worst of 12.3 ps; M2 to M4 track use over and
+beside the groups below that of other cell windows (worst group 64% on M2);
+decap cells with M1 shapes only, which block no change above M1; the budget
+arithmetic and the sign of the output least delay; the revb-2 top within
+every budget; and the decap figures. It did not check the top-level
+sign-off of revision B, the typical corner, the exact earliest values of the
+bank outputs, shift hold behind the bank's clock gate, or pin access to the
+spare outputs.
+
 2 Found sound
 =============
 

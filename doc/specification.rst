@@ -1511,3 +1511,279 @@ figures are listed below.
 
 The bank's power rose by 0.14 mW and its static drop from 0.29% to 0.31%, as
 section 14.6 expected.
+
+15 Revision B
+=============
+
+15.1 Scope
+----------
+
+Revision B is the base revision re-implemented at 0.9 GHz as the database of
+a new tapeout. Its RTL, testbench, function, outline and pins are those of
+the base, and so are its locked limits. Three things are new. Spare cell
+groups and their tie cells are placed in every standard-cell region of both
+levels before global placement, so that a later metal-only change finds a
+spare gate of each kind near any logic that it changes. Every gap in the
+rows takes a decap cell ahead of plain filler. The bank's port budgets are
+derived from the arrivals that the routed base top was measured to give,
+and the routed top of revision B is held to them.
+
+Revision B is built in a folder of its own by the base's flow, as the
+variants ``obf_bank-revb`` and ``obf-revb``. The bank's spare stage runs on
+the power grid's database and the top's on its own, and placement starts
+from the result. The bank keeps the base's core width of 122.04 um, and the
+top takes every pin from the base top's floorplan. The base, the speed grade
+and both change orders stay as released.
+
+15.2 Spare groups
+-----------------
+
+Every group holds the mix below, in one row, with two sites between cells.
+A group is 6.37 um wide. Kinds that come twice stand at both ends, and the
+single kinds and the tie cells in the middle, so that every kind lies close
+to the group's centre. The spare cells are RVT, so that they add little
+leakage and count against no SLVT share.
+
+.. table:: Mix of a spare group, from its left edge
+
+   =========  ========================  =====  =============================================
+   Kind       Cell                      Count  Use
+   =========  ========================  =====  =============================================
+   nand2      ``NAND2x1_ASAP7_75t_R``   2      AND, OR of inverted inputs, a reset term
+   nor2       ``NOR2x1_ASAP7_75t_R``    2      OR, AND of inverted inputs, a hold term on QN
+   inv        ``INVx1_ASAP7_75t_R``     2      inversion, a flop's Q from its QN
+   aoi21      ``AOI21x1_ASAP7_75t_R``   1      a 2:1 mux with a NOR2, gating
+   buf        ``BUFx2_ASAP7_75t_R``     1      a repeater or a hold delay
+   tielo      ``TIELOx1_ASAP7_75t_R``   1      holds every spare input low
+   flop       ``SDFHx1_ASAP7_75t_R``    1      a new register
+   tiehi      ``TIEHIx1_ASAP7_75t_R``   1      a high level for a later change
+   xor2       ``XOR2x1_ASAP7_75t_R``    1      compares and parity
+   oai21      ``OAI21x1_ASAP7_75t_R``   1      enables and gated resets
+   =========  ========================  =====  =============================================
+
+A group and its cells are named ``spare_gNNN`` and ``spare_gNNN_KIND`` (for
+example ``spare_g017_nand2_1``), numbered by row from the lower left. The
+cells are fixed in place and kept from repair, so that no later step moves,
+resizes or removes them.
+
+15.3 Reach and group pitch
+--------------------------
+
+A metal-only fix should reach a spare of each kind with a short wire, about
+20 um, from any register or gate of the level. 20 um of M3 crosses 556
+tracks and adds 3.1 fF, which costs an x1 spare gate about 20 ps at SS, or
+twice that out to a spare and back. A fix on a path with less slack takes
+the BUFx2 or a nearer group.
+
+Groups on a checkerboard lattice (points ``(m a, n a)`` with ``m + n`` even)
+lie within a Manhattan distance ``a`` of every point of the plane, and each
+takes an area of ``2 a^2``. The lattice pitch is 16 um. A lattice point is
+moved to the nearest free slot in a row (taps, macro halos and blockages are
+found by query), and points over a macro are dropped. Points are then taken
+every 1 um along every row, and wherever a cell of some spare kind lies more
+than 19 um from a point, a further group is placed half that distance beyond
+it, or at the nearest free slot that reaches it. The stage fails if a point
+is left unreached. A register or gate lies within 0.5 um of a point along its
+row, so every kind lies within 19.5 um of it, under the 20 um that the spare
+check holds. The further groups go mostly along macro edges and into the ends
+of narrow strips.
+
+.. table:: Spare groups of each level
+
+   =========  ==========  =======  ========  ======  ===========  ==============  ==========
+   Level      Row area    Lattice  Further   Groups  Spare cells  Cells of level  Share
+   =========  ==========  =======  ========  ======  ===========  ==============  ==========
+   obf_bank   4,957 um2   13       10        23      253          about 19,100    1.3%
+   obf        47,361 um2  100      42        142     1,562        about 38,700    4.0%
+   Tile                                      234     2,574        about 115,000   2.2%
+   =========  ==========  =======  ========  ======  ===========  ==============  ==========
+
+The spare cells leave out the two tie cells of each group. The bank meets the
+intended 1 to 2% of its cells. The top does not: its rows hold 0.8 cells per
+um2 against the bank's 3.7, so the same reach costs it 4.0% of its cells. A
+pitch of 24 um would bring the top to about 2% at a reach of 28 um. The
+reach is kept and the share is not: the top's spares take 245 um2, 0.5% of
+its row area, and leak about 0.2 uW at TT.
+
+15.4 Spare connections
+----------------------
+
+Every input of a spare gate and the spare flop's D are on the group's tie
+net, driven by its TIELO in the middle of the group. The TIEHI drives no
+load and stays for a change that needs a high level. Every gate output
+drives a net of its own with no load.
+
+The router lays each tie net as a short M2 trunk that passes through the
+input pins, so an input in the middle of the trunk cannot be cut out alone.
+A metal-only change therefore takes the whole tie net of every group that
+it touches and routes it again: it disconnects the inputs that it uses,
+destroys the tie net's wires and routes it to the inputs that stay tied,
+with wires and vias alone.
+
+The tie net and the gates are marked don't-touch, so that repair neither
+buffers the tie net nor removes an unloaded gate. A metal-only change lifts
+the mark on the cells that it uses. The placed bank's netlist is proved
+equal to the RTL with the spares in it (section 15.9).
+
+15.5 Spare flops
+----------------
+
+The spare flop clocks from the ``clk`` port's net when it is placed, so the
+tree builder takes it as a sink of the region's tree, balanced with the
+other leaves. Its SE is on the scan enable. Its SI is left open until the
+chains are stitched by location after global placement, which puts each
+spare flop into the chain that passes it. The bank's ten chains grow from
+369 or 370 flops to about 372 and the top's sixteen ``clk`` chains, which
+count the banks' flops that they pass through, from about 430 to about 440,
+within 600. ``pclk`` gets no spare flop. The shift paths into and out of
+the spare flops get hold repair with every other shift path, since the flow
+leaves ``scan_en`` free while it repairs hold.
+
+A new register built from a spare flop takes its reset as the design's
+registers do, synchronously, from the level's registered reset
+(``reset_n`` in the bank, the synchronized core reset in the top). Its
+flop has only QN, so an inverter of the group gives Q. A register with an
+enable takes its hold term from a NOR2 of the enable and QN, combines it
+with the enabled next state in the AOI21, and takes the reset through a
+second NOR2 with the reset inverted: two NOR2, one AOI21 and one inverter,
+which one group holds. D is tied low until then, and the flop's QN loads
+only the scan chain.
+
+15.6 Decap
+----------
+
+After global routing, the gaps in the rows are filled with the widest decap
+cell that fits, of each threshold voltage, and plain fillers only where no
+decap fits (gaps under 0.216 um). Decap cells are cells of the database, the
+DEF and the GDS. Sign-off's ASAP7 LVS traces the GDS's metal to the cells'
+pins and extracts no devices, so nothing here checks the decap devices
+themselves. For a device-level LVS at integration, the hand-off adds a
+netlist that keeps the decap cells and taps and leaves out only the plain
+fillers (``<level>.lvs.v``). The logical netlist leaves both out, since the
+Liberty has no decap cell.
+
+The capacitance of each cell was simulated from the kit's schematic netlist
+and device models (``make revb-decap-figures``). The table below gives the
+RVT cells at TT (0.70 V, 25 C). LVT and SLVT cells hold 1.5% and 2.7% more.
+
+.. table:: Decap cells (RVT, TT)
+
+   ============  ========  ===========  ===============
+   Cell          Width     Capacitance  Leakage
+   ============  ========  ===========  ===============
+   DECAPx10      22 sites  3.96 fF      16 pW
+   DECAPx6       14 sites  2.37 fF      10 pW
+   DECAPx4       10 sites  1.58 fF      7 pW
+   DECAPx2       6 sites   0.79 fF      3 pW
+   DECAPx1       4 sites   0.40 fF      2 pW
+   ============  ========  ===========  ===============
+
+Each cell is a cross-coupled pair: each device's drain holds the other's gate
+at the opposite rail, so both are on and carry no channel current in steady
+state, and only gate tunnelling leaks. The first layout (run revb-1) held
+10,508 decap cells with 21.4 pF in the bank and 142,101 with 498 pF in the
+top, which leak 0.09 uW and 2.1 uW at TT. Sign-off's power counts no decap
+leakage, since the Liberty has none. Static drop is not changed by decap.
+
+15.7 Bank port budgets
+----------------------
+
+The base's bank shares (40% of the period ahead of an input, 60% after an
+output) are not met from the top's side (design review, finding G1). The
+routed base top of run release-7 was measured with the boundary check at
+0.9 GHz, latest at SS and earliest at FF, each against the bank's own mean
+clock arrival. The table below gives the worst pin of each side.
+
+.. table:: Bank pins as the base top drives and loads them
+
+   ========  ======  ===============  ====================  ============
+   Side      Dir     Worst value      Pin                   Base budget
+   ========  ======  ===============  ====================  ============
+   latest    in      668.0 ps         u_bank2 scan_in[8]    444 ps
+   latest    out     702.2 ps         u_bank3 scan_out[9]   667 ps
+   earliest  in      34.6 ps          u_bank1 in_data[123]  0 ps
+   earliest  out     -0.9 ps          u_bank2 drain_data    0 ps
+   ========  ======  ===============  ====================  ============
+
+An output's earliest value is the hold that the top needs after the mean
+clock arrival, negated: -0.9 ps means that ``drain_data[30]`` of
+``u_bank2`` must hold 0.9 ps past the arrival. Revision B's bank takes 70%
+of the 1.111 ns period on both sides, 778 ps, as the speed grade does. That
+leaves 110 ps above the latest input and 76 ps above the latest output, for
+the top that revision B re-places with its spares. The bank keeps
+1,111 - 35 - 778 = 298 ps for its own side of each port, against 632 ps for
+the base's inputs and 265 ps for the speed grade's bank at 1.0 GHz.
+
+No functional input may change earlier than 15 ps after the mean arrival.
+The base top changes none earlier than 34.6 ps, but the first top placed
+anew for revision B (run revb-1) changed ``u_bank3``'s ``rst_n`` at 23.7 ps,
+since the top's flow aims hold at its own registers and not at the bank's
+budget. 15 ps keeps 8.7 ps below that. Every output must hold 15 ps, 14.1 ps
+beyond the base top's need. The scan inputs' constraint keeps a least delay
+of 0, and the boundary check holds them to the functional inputs' 15 ps,
+which is stricter. The boundary check holds revision B's routed top to these
+budgets at 0.9 GHz.
+
+.. table:: Bank port budgets of revision B
+
+   ==============  ==========  ==========  ==========
+   Ports           Mode        Latest      Earliest
+   ==============  ==========  ==========  ==========
+   inputs          func        778 ps      15 ps
+   outputs         func        778 ps      -15 ps
+   scan inputs     func        778 ps      0 ps
+   scan outputs    func        778 ps      -15 ps
+   scan ports      shift       4 ns        0 / -15 ps
+   ==============  ==========  ==========  ==========
+
+15.8 Expected figures
+---------------------
+
+The spares add 299 cells to the bank and 1,846 to the top with their ties,
+and the tree grows by 23 sinks in the bank and 142 in the top. Their clock
+pins and the few extra leaf buffers (23 of the top's 337 leaf buffers drive
+only spare flops in run revb-2) add little power: the bank of run revb-2
+drew 30.65 mW against the base bank's 30.62 mW. The spare gates' inputs
+never switch, so they add only their leakage. The bank's wider port budgets
+leave its own side of each port 298 ps, against 632 ps for the base's
+inputs, so its input cones take faster cells: the first placement held 5.6%
+SLVT cells against the base bank's 1.3%, but repair after routing took most
+of them back, and the routed bank of run revb-2 held 1.2%, its top 2.2% and
+the tile about 1.5%, against 32%. Static drop changes with the placement of
+the clock buffers more than with the power (0.23% and 0.30% were read on two
+banks of the same power), so about 0.25% in the bank and 1.6% in the top
+were expected, 1.9% in sum, within 1%, 2% and 3%. Routed cells were
+expected near 19,100 in the bank and 38,700 in the top, about 115,000 in the
+tile.
+
+15.9 Checks of revision B
+-------------------------
+
+Revision B runs every own check of the base on its own layouts: flat timing
+across both levels, scan shift through every chain with the spare flops in
+them, the four-state reset check, latency, summed drop, routed cells and
+SLVT share, the floorplan check, the boundary check against the budgets of
+section 15.7 and the drop-in check against the base top's LEF. The spare
+check reads each level's routed DEF and netlist and judges the items below.
+
+.. table:: Items of the spare check
+
+   ============  ===========================================================
+   Item          Pass when
+   ============  ===========================================================
+   groups        every group holds the mix of section 15.2 once
+   reach         every kind lies within 20 um (Manhattan, centre to centre)
+                 of every register and gate of the level
+   ties          every spare gate input and flop D is on its group's TIELO
+   loads         no spare gate or TIEHI output has a load, and a spare flop's
+                 QN loads only the scan chain
+   clock         every spare flop is a leaf of the tree from ``clk``
+   chains        every spare flop lies on a chain from ``scan_in`` to
+                 ``scan_out``, and no chain exceeds 600 flops
+   ============  ===========================================================
+
+It must fail on a layout with a group removed and on one with a spare input
+left open. The bank's placed netlist is proved equal to its RTL with the
+spares in place, in functional mode with the scan outputs left out: the
+spare gates drive nothing, and the spare flops feed only scan inputs, which
+``scan_en`` at 0 holds unused.
