@@ -469,10 +469,12 @@ ci-flow: bank-place bank-check
 
 SIGNOFF_JOBS ?= 4
 
-# Every top-level sign-off run, from any revision's make, holds one of two
-# slots (flow/release/top_slot.sh), so that at most two go at once.
+# Every sign-off run, from any revision's make, holds a slot of its kind
+# (flow/release/run_slot.sh): at most two top-level runs and three bank runs
+# go at once, which keeps the machine within its 48 GB.
 SIGNOFF_SLOT_DIR ?= $(ROOT)/build/.signoff-slots
-TOP_SLOT          = flow/release/top_slot.sh $(SIGNOFF_SLOT_DIR)
+TOP_SLOT          = flow/release/run_slot.sh $(SIGNOFF_SLOT_DIR)/top 2
+BANK_SLOT         = flow/release/run_slot.sh $(SIGNOFF_SLOT_DIR)/bank 3
 
 # A layout that moves the main figures beyond 2% is judged against its own
 # figures only with SIGNOFF_RECORD=--record, which rewrites runs/signoff.csv
@@ -481,7 +483,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-layout
-	$(SIGNOFF) run $(BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BANK_RUN_DIR)
+	$(BANK_SLOT) $(SIGNOFF) run $(BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BANK_RUN_DIR)
 
 signoff-top: signoff-bank top-gds
 	$(TOP_SLOT) $(SIGNOFF) run $(TOP_CONFIG) -D bank_views=$(BANK_FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_RUN_DIR)

@@ -49,7 +49,7 @@ eco-top-layout: $(ECO_TOP_LAYOUT)/6_final.gds
 
 .PHONY: signoff-eco-bank signoff-eco-top
 signoff-eco-bank: $(ECO_DESIGNS) $(ECO_BANK_FILES)
-	$(SIGNOFF) run $(ECO_BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_BANK_RUN)
+	$(BANK_SLOT) $(SIGNOFF) run $(ECO_BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_BANK_RUN)
 
 signoff-eco-top: signoff-eco-bank eco-top-layout
 	@$(call eco_need_base,$(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.def)
