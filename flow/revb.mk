@@ -150,14 +150,15 @@ handoff: handoff-revb
 # =============================================================================
 # CI of revision B
 # =============================================================================
-# The lock under both of revision B's configurations, and its bank through
-# placement with its spares, the spare check of the placed bank, the proof
+# The lock under both of revision B's configurations, with the design check
+# (a run that judges nothing fails, and CI has no lock to compare), and its
+# bank through placement with its spares, the spare check of the placed bank, the proof
 # of the placed bank against the RTL with the spares in it, and sign-off's
 # early check. The testbench and RTL are the base's.
 
 .PHONY: ci-revb
 ci-revb:
-	$(MAKE) --no-print-directory $(REVB_VARS) CI_BANK_CHECKS=lock CI_TOP_CHECKS=lock \
+	$(MAKE) --no-print-directory $(REVB_VARS) CI_BANK_CHECKS=lock,design CI_TOP_CHECKS=lock,design \
 	    ci-function bank-early spare-check-placed equivalence
 
 ci: ci-revb

@@ -33,7 +33,7 @@ TIE_KINDS = ("tielo", "tiehi")
 GATE_KINDS = tuple(kind for kind in MIX if kind not in TIE_KINDS + ("flop",))
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 SCAN_IN = re.compile(r"^scan_in(\[\d+\])?$")
