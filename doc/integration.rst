@@ -13,11 +13,14 @@ block is built in ASAP7 and is delivered as one hardened macro, ``obf``,
 which contains four placements of the hardened bank partition ``obf_bank``.
 The chip sees only ``obf``.
 
-Four implementations are delivered: the base design and the change-order
-revision at 0.9 GHz (Nathdwara-OBF specification, section 11), and the same
-two at 1.0 GHz, the speed grade (section 13 there) and its change order
-(section 14 there, and section 11 below). All four have the same outline and
-pins. The two revisions of each speed have the same top layout. The behaviour at the ports is defined in the Nathdwara-OBF
+Five implementations are delivered: the base design and the change-order
+revision at 0.9 GHz (Nathdwara-OBF specification, section 11), the same two
+at 1.0 GHz, the speed grade (section 13 there) and its change order
+(section 14 there, and section 11 below), and revision B, the base at
+0.9 GHz laid out anew with spare cells and decap as the database for a new
+tapeout (section 15 there, and section 12 below). All five have the same
+outline and pins. The two revisions of each speed have the same top layout.
+The behaviour at the ports is defined in the Nathdwara-OBF
 interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
 
@@ -477,7 +480,59 @@ the boundary check holds it there. The changed bank is therefore delivered
 for use under the grade's top only, and its views must not be combined with
 another top.
 
-The four implementations and their views are listed below.
+12 Revision B
+=============
+
+Revision B is the database for a new tapeout: the base's RTL, function,
+ports, outline and pins at 0.9 GHz, laid out anew with spare cells and decap
+designed in (Nathdwara-OBF specification, section 15). Its top LEF equals
+the base top's in outline and every pin, and its bank LEF the base bank's,
+which ``make revb-dropin`` checks, so it takes the base's place in the tile
+with the same bumps and grid. A chip that
+tapes out revision B takes all of its views, never a mix with the base's.
+After tapeout, the spares allow a change of wires and vias alone.
+
+What differs from the base is listed below.
+
+.. table:: Differences of revision B from the base
+
+   =====================  ==================================  ==========================================
+   Item                   Base                                Revision B
+   =====================  ==================================  ==========================================
+   Spare cells            none                                groups of 11 spare cells and two tie
+                                                              cells in every standard-cell region of
+                                                              both levels; see below
+   Fill                   plain filler                        decap cells ahead of plain filler
+   Bank port budgets      40% in, 60% out, least delays 0     70% (778 ps) on both sides, inputs no
+                                                              earlier than 15 ps, outputs held 15 ps,
+                                                              checked from the top's side by ``make
+                                                              revb-boundary-check``
+   Layouts                routed base                         new layouts of both levels; the bank is
+                                                              synthesized anew for its budgets
+   Views                  ``build/handoff/base/``             ``build/handoff/revb/``, with two more
+                                                              files a level (below)
+   =====================  ==================================  ==========================================
+
+Each level's hand-off folder adds two files. ``<level>_spares.txt`` lists
+every spare cell by group with its cell, place (lower left, in um) and
+orientation; the top's list covers the top's own groups, and each bank copy
+holds the bank's list at its own place and orientation. ``<level>.lvs.v``
+is the netlist for a device-level LVS: it keeps the decap cells and taps
+that the logical netlist ``<level>.v`` leaves out, and leaves out only the
+plain fillers.
+
+The spare groups are spread over every row region of both levels: the
+bank's north strip and central column, and the top's spine, the region
+above ``u_bank1`` and the drain column. Every register or gate lies within
+20 um (Manhattan) of a spare of each kind. The pictures in the
+specification's revision B section and ``doc/images/obf_bank_revb_spares.png``
+and ``doc/images/obf_revb_spares.png`` mark them. Every spare input is tied
+low through its group's TIELO, the spare outputs are unloaded, and each
+spare flop is a leaf of the ``clk`` tree and a member of a scan chain, with
+its D tied low. A metal-only change uses them as section 15 of the
+specification describes.
+
+The implementations and their views are listed below.
 
 .. table:: Implementations and their views
 
@@ -489,9 +544,11 @@ The four implementations and their views are listed below.
    Speed grade                     1.0 ns       routed grade bank                  ``build/handoff/1ghz/``
    Change order of the grade       1.0 ns       ECO on the grade bank; in_valid    ``build/handoff/1ghz-eco/``
                                                 at 0.60 ns outside
+   Revision B                      1.111 ns     routed revision B bank, with       ``build/handoff/revb/``
+                                                spares and decap
    ==============================  ===========  =================================  =============================
 
-12 Status
+13 Status
 =========
 
 Every implementation was signed off in the release run release-7 from a

@@ -111,15 +111,14 @@ revb-top-%: $(TOP_DIR)/2_1_floorplan.odb FORCE
 # Both levels are built and signed off with their own checks in revision B's
 # make: the base's own checks, the boundary check against revision B's bank
 # budgets, the spare check, the proof of the placed bank with its spares and
-# the decap figures. The drop-in check then
-# compares revision B's top LEF with the base's, once the base make has
-# written its own.
+# the decap figures. The drop-in check then compares revision B's top and
+# bank LEFs with the base's, once the base make has written its own.
 
 REVB_HANDOFF_VARS = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FOLDER_base=$(REVB) HANDOFF_LVS=1
 REVB_DROPIN_VARS  = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef \
                     DROPIN_GRADE_LEF=$(HANDOFF_DIR)/$(REVB)/$(TOP)/$(TOP).lef DROPIN_DIR=$(BUILD)/dropin-$(REVB)
 
-.PHONY: signoff-revb revb-dropin revb-bank-dropin revb-dropin-fault handoff-revb revb-lvs-netlists
+.PHONY: signoff-revb revb-dropin revb-dropin-fault handoff-revb revb-lvs-netlists
 revb-lvs-netlists: $(BANK_DIR)/6_final.lvs.v $(TOP_DIR)/6_final.lvs.v
 	@grep -h '^lvs_netlist:' $(BANK_DIR)/logs/lvs_netlist.log $(TOP_DIR)/logs/lvs_netlist.log
 
@@ -127,15 +126,16 @@ signoff-revb: $(TOP_DIR)/2_1_floorplan.odb
 	$(MAKE) --no-print-directory $(REVB_VARS) signoff-base boundary-check spare-check equivalence revb-lvs-netlists \
 	    decap-figures
 
-revb-dropin: signoff-revb $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
-	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) $(REVB_DROPIN_VARS) dropin-check
-
 # The bank's LEF against the base bank's: the same outline and pins
 REVB_BANK_DROPIN_VARS = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(BANK)/$(BANK).lef \
                         DROPIN_GRADE_LEF=$(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef DROPIN_MACRO=$(BANK) \
                         DROPIN_DIR=$(BUILD)/dropin-$(REVB)-bank DROPIN_FAULT_PIN='in_data[0]'
 
-revb-bank-dropin: signoff-revb $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(BANK)/$(BANK).lef
+# Both levels in one recipe, one make after the other, since two makes on
+# revision B's folder at once would race on its stage files
+revb-dropin: signoff-revb $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef \
+             $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(BANK)/$(BANK).lef
+	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) $(REVB_DROPIN_VARS) dropin-check
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) $(REVB_BANK_DROPIN_VARS) dropin-check
 
 revb-dropin-fault: $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
@@ -144,7 +144,7 @@ revb-dropin-fault: $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 handoff-revb: $(TOP_DIR)/2_1_floorplan.odb
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) revb-lvs-netlists handoff-base
 
-signoff: signoff-revb revb-dropin revb-bank-dropin
+signoff: signoff-revb revb-dropin
 handoff: handoff-revb
 
 # =============================================================================
