@@ -1593,14 +1593,16 @@ of narrow strips.
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
    Level      Row area    Lattice  Further   Groups  Spare cells  Cells of level  Share
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
-   obf_bank   4,957 um2   13       10        23      253          about 19,100    1.3%
-   obf        47,361 um2  100      42        142     1,562        about 38,700    4.0%
-   Tile                                      234     2,574        about 115,000   2.2%
+   obf_bank   4,957 um2   13       10        23      253          18,845          1.3%
+   obf        47,361 um2  100      42        142     1,562        37,329          4.2%
+   Tile                                      234     2,574        112,709         2.3%
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
 
-The spare cells leave out the two tie cells of each group. The bank meets the
-intended 1 to 2% of its cells. The top does not: its rows hold 0.8 cells per
-um2 against the bank's 3.7, so the same reach costs it 4.0% of its cells. A
+The spare cells leave out the two tie cells of each group, and the cells of
+each level are its routed cells of run revb-3 without spares, ties, taps and
+fill. The bank meets the intended 1 to 2% of its cells. The top does not:
+its rows hold 0.8 cells per um2 against the bank's 3.7, so the same reach
+costs it 4.2% of its cells. A
 pitch of 24 um would bring the top to about 2% at a reach of 28 um. The
 reach is kept and the share is not: the top's spares take 245 um2, 0.5% of
 its row area, and leak about 0.2 uW at TT.
