@@ -113,11 +113,15 @@ $(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.hash
 	@$(PYTHON) flow/cell_report.py $@ --macros $(BANK_SRAM) --max-slvt $(MAX_SLVT_PCT) | tee $(BANK_DIR)/reports/1_synth.cells
 
 # Floorplan, scan swap and power grid
-$(BANK_DIR)/2_1_floorplan.hash: $(BANK_DIR)/1_synth.v FORCE
-	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/floorplan_bank.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_FLOORPLAN_ENV))
+# Pins of another bank's floorplan, which a revision takes as they are
+BANK_PIN_DEF ?=
+
+$(BANK_DIR)/2_1_floorplan.hash: $(BANK_DIR)/1_synth.v $(BANK_PIN_DEF) FORCE
+	$(call hash_files,$< flow/load.tcl $(PNR_HOOK_FILES) flow/floorplan_bank.tcl flow/obf/pins_from_def.tcl $(BANK_SDC) $(BANK_PIN_DEF),$(BANK_SETTINGS) $(BANK_FLOORPLAN_ENV))
 
 $(BANK_DIR)/2_1_floorplan.odb: $(BANK_DIR)/2_1_floorplan.hash
-	$(call run_stage,2_1_floorplan,env $(BANK_ENV) $(BANK_FLOORPLAN_ENV) IN_NETLIST=$(ROOT)/$(BANK_DIR)/1_synth.v \
+	$(call run_stage,2_1_floorplan,env $(BANK_ENV) $(BANK_FLOORPLAN_ENV) $(if $(BANK_PIN_DEF),PIN_DEF=$(abspath $(BANK_PIN_DEF))) \
+	    IN_NETLIST=$(ROOT)/$(BANK_DIR)/1_synth.v \
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/floorplan_bank.tcl)
 
 $(BANK_DIR)/2_2_scan.hash: $(BANK_DIR)/2_1_floorplan.odb FORCE

@@ -144,12 +144,18 @@ set pin_pitch    [expr {[env_or PIN_SLOT_PITCH 0.096] * 1.25}]
 set ingress_west [expr {max($margin, min($column_west, $column_mid - [llength $ingress_pins] * $pin_pitch))}]
 set drain_east   [expr {min($margin + $core_width, max($column_east, $column_mid + [llength $drain_pins] * $pin_pitch))}]
 
-set_io_pin_constraint -pin_names $ingress_pins -region [format "top:%.3f-%.3f" $ingress_west $column_mid] -group -order
-set_io_pin_constraint -pin_names $drain_pins   -region [format "top:%.3f-%.3f" $column_mid $drain_east] -group -order
-set_io_pin_constraint -pin_names $other_pins   -region [format "top:%.3f-%.3f" $ingress_west $drain_east]
+# A revision that keeps the base bank's pins takes each from its floorplan
+# (PIN_DEF).
+if {[env_or PIN_DEF ""] ne ""} {
+    source [file join [file dirname [info script]] obf pins_from_def.tcl]
+} else {
+    set_io_pin_constraint -pin_names $ingress_pins -region [format "top:%.3f-%.3f" $ingress_west $column_mid] -group -order
+    set_io_pin_constraint -pin_names $drain_pins   -region [format "top:%.3f-%.3f" $column_mid $drain_east] -group -order
+    set_io_pin_constraint -pin_names $other_pins   -region [format "top:%.3f-%.3f" $ingress_west $drain_east]
 
-place_pins -hor_layers [env_or PIN_LAYER_HORIZONTAL M4] -ver_layers [env_or PIN_LAYER_VERTICAL M5] \
-    -exclude left:* -exclude right:* -exclude bottom:*
+    place_pins -hor_layers [env_or PIN_LAYER_HORIZONTAL M4] -ver_layers [env_or PIN_LAYER_VERTICAL M5] \
+        -exclude left:* -exclude right:* -exclude bottom:*
+}
 
 # =============================================================================
 # Results

@@ -84,25 +84,28 @@ decap-figures: $(BUILD)/decap.txt
 # Revision B's make
 # =============================================================================
 # The top takes every pin from the base top's floorplan, as the speed grade
-# does.
+# does, and the bank every pin from the base bank's, so that both LEFs keep
+# the base's outline and pins.
 
-REVB_PIN_DEF = $(TOP_DIR)/2_1_floorplan.def
+REVB_PIN_DEF      = $(TOP_DIR)/2_1_floorplan.def
+REVB_BANK_PIN_DEF = $(BANK_DIR)/2_1_floorplan.def
+REVB_BASE_PINS    = $(TOP_DIR)/2_1_floorplan.odb $(BANK_DIR)/2_1_floorplan.odb
 
 # The bank keeps the base's core width of 122.04 um, whatever the
 # utilization of its netlist for the wider port budgets gives.
 REVB_SETTINGS = BANK_CORE_WIDTH=122.04
 
-REVB_VARS = BUILD=$(REVB_BUILD) TOP_PIN_DEF=$(REVB_PIN_DEF) BANK_SDC=$(REVB_BANK_SDC) \
+REVB_VARS = BUILD=$(REVB_BUILD) TOP_PIN_DEF=$(REVB_PIN_DEF) BANK_PIN_DEF=$(REVB_BANK_PIN_DEF) BANK_SDC=$(REVB_BANK_SDC) \
             BANK_CONFIG=signoff/$(BANK)_$(REVB).toml TOP_CONFIG=signoff/$(TOP)_$(REVB).toml \
             BANK_RUN_DIR=$(BUILD)/signoff/$(BANK)_$(REVB) TOP_RUN_DIR=$(BUILD)/signoff/$(TOP)_$(REVB) \
             BANK_PLACE_START=$(REVB_BUILD)/$(BANK)/2_4_spares.odb TOP_PLACE_START=$(REVB_BUILD)/$(TOP)/2_spares.odb \
             BANK_FILL_CELLS="$(REVB_FILL_CELLS)" TOP_FILL_CELLS="$(REVB_FILL_CELLS)" \
             TILE_SPARES='^spare_g[0-9]+_' $(REVB_SETTINGS)
 
-revb-%: FORCE
+revb-%: $(BANK_DIR)/2_1_floorplan.odb FORCE
 	$(MAKE) --no-print-directory $(REVB_VARS) $*
 
-revb-top-%: $(TOP_DIR)/2_1_floorplan.odb FORCE
+revb-top-%: $(REVB_BASE_PINS) FORCE
 	$(MAKE) --no-print-directory $(REVB_VARS) top-$*
 
 # =============================================================================
@@ -122,14 +125,14 @@ REVB_DROPIN_VARS  = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)
 revb-lvs-netlists: $(BANK_DIR)/6_final.lvs.v $(TOP_DIR)/6_final.lvs.v
 	@grep -h '^lvs_netlist:' $(BANK_DIR)/logs/lvs_netlist.log $(TOP_DIR)/logs/lvs_netlist.log
 
-signoff-revb: $(TOP_DIR)/2_1_floorplan.odb
+signoff-revb: $(REVB_BASE_PINS)
 	$(MAKE) --no-print-directory $(REVB_VARS) signoff-base boundary-check spare-check equivalence revb-lvs-netlists \
 	    decap-figures
 
 # The bank's LEF against the base bank's: the same outline and pins
 REVB_BANK_DROPIN_VARS = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(BANK)/$(BANK).lef \
                         DROPIN_GRADE_LEF=$(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef DROPIN_MACRO=$(BANK) \
-                        DROPIN_DIR=$(BUILD)/dropin-$(REVB)-bank DROPIN_FAULT_PIN='in_data[0]'
+                        DROPIN_DIR=$(BUILD)/dropin-$(REVB)-bank DROPIN_FAULT_PIN='in_data[0]' DROPIN_ARGS=--rectangular
 
 # Both levels in one recipe, one make after the other, since two makes on
 # revision B's folder at once would race on its stage files
@@ -141,7 +144,7 @@ revb-dropin: signoff-revb $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).le
 revb-dropin-fault: $(HANDOFF_DIR)/$(HANDOFF_FOLDER_base)/$(TOP)/$(TOP).lef
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) $(REVB_DROPIN_VARS) dropin-check-fault
 
-handoff-revb: $(TOP_DIR)/2_1_floorplan.odb
+handoff-revb: $(REVB_BASE_PINS)
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_HANDOFF_VARS) revb-lvs-netlists handoff-base
 
 signoff: signoff-revb revb-dropin
@@ -157,7 +160,7 @@ handoff: handoff-revb
 # early check. The testbench and RTL are the base's.
 
 .PHONY: ci-revb
-ci-revb:
+ci-revb: $(BANK_DIR)/2_1_floorplan.odb
 	$(MAKE) --no-print-directory $(REVB_VARS) CI_BANK_CHECKS=lock,design CI_TOP_CHECKS=lock,design \
 	    ci-function bank-early spare-check-placed equivalence
 
@@ -177,7 +180,7 @@ $(TOP_DIR)/spares.png: $(TOP_DIR)/6_final.def flow/revb/spare_image.tcl
 	    -exit flow/revb/spare_image.tcl)
 
 .PHONY: revb-image
-revb-image: $(TOP_DIR)/2_1_floorplan.odb
+revb-image: $(REVB_BASE_PINS)
 	$(MAKE) --no-print-directory $(REVB_VARS) $(REVB_BUILD)/$(BANK)/spares.png $(REVB_BUILD)/$(TOP)/spares.png
 	@mkdir -p doc/images
 	convert $(REVB_BUILD)/$(BANK)/spares.png -resize 900x -colors 64 -strip PNG8:doc/images/obf_bank_revb_spares.png

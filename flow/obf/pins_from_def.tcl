@@ -1,10 +1,11 @@
 # =============================================================================
 # pins_from_def.tcl : signal pins placed as in a given DEF
 # =============================================================================
-# Sourced by floorplan.tcl in place of pins.tcl. Every signal pin takes the
-# layer, shape and place that PIN_DEF gives it, so that a speed grade drops
-# into the tile where the base top stands. A pin that the DEF lacks, or a
-# shape that comes out elsewhere, stops the stage.
+# Sourced by either level's floorplan in place of its own pin placement.
+# Every signal pin takes the layer, shape and place that PIN_DEF gives it, so
+# that a speed grade or revision drops into the tile where the base stands.
+# A pin that the DEF lacks, or a shape that comes out elsewhere, stops the
+# stage.
 
 set def_file [open $::env(PIN_DEF)]
 set in_pins 0

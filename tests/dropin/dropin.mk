@@ -8,9 +8,10 @@ DROPIN_DIR       ?= $(BUILD)/dropin
 DROPIN_FAULT_PIN ?= shrink_ready
 DROPIN_GROUPS     = size outline macro pins shapes
 DROPIN_MACRO     ?= $(TOP)
+DROPIN_ARGS      ?=
 
 # $(call dropin_compare,GRADE_LEF,REPORT)
-dropin_compare = $(PYTHON) tests/dropin/lef_compare.py --base $(DROPIN_BASE_LEF) --grade $(1) --macro $(DROPIN_MACRO) --out $(2)
+dropin_compare = $(PYTHON) tests/dropin/lef_compare.py --base $(DROPIN_BASE_LEF) --grade $(1) --macro $(DROPIN_MACRO) $(DROPIN_ARGS) --out $(2)
 
 DROPIN_INPUTS = $(DROPIN_BASE_LEF) $(DROPIN_GRADE_LEF) tests/dropin/lef_compare.py
 

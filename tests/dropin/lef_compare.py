@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# lef_compare.py : drop-in comparison of two top-level LEFs
+# lef_compare.py : drop-in comparison of two macro LEFs
 # =============================================================================
 
 import argparse
@@ -286,7 +286,7 @@ def need(condition, message):
         raise LefError(message)
 
 
-def compare(base, grade):
+def compare(base, grade, rectangular=False):
     groups = []
     details = []
 
@@ -300,7 +300,16 @@ def compare(base, grade):
     groups.append(("size", differ == 0,
                    f"SIZE {text(base['SIZE'])}, ORIGIN {text(base['ORIGIN'])}, {differ} of 2 differ"))
 
-    # OVERLAP outline
+    # Outline: a rectangular macro's is its SIZE, and neither LEF may hold an
+    # OVERLAP shape; an L-shaped macro's is its OVERLAP shapes
+    if rectangular:
+        extra = len(base["outline"]) + len(grade["outline"])
+        if extra:
+            details.append(f"outline: {len(base['outline'])} {OVERLAP_LAYER} shapes in base, "
+                           f"{len(grade['outline'])} in grade, where a rectangle has none")
+        groups.append(("outline", extra == 0, f"rectangular, SIZE {text(base['SIZE'])}, "
+                       f"{len(base['outline'])} and {len(grade['outline'])} {OVERLAP_LAYER} shapes"))
+        return compare_rest(base, grade, groups, details)
     need(base["outline"], f"the base LEF has no {OVERLAP_LAYER} shapes to compare")
     base_only, grade_only = unmatched(base["outline"], grade["outline"])
     for shape in base_only:
@@ -311,6 +320,10 @@ def compare(base, grade):
                    f"{len(base['outline'])} {OVERLAP_LAYER} shapes in base, {len(grade['outline'])} in grade, "
                    f"{len(base_only)} missing, {len(grade_only)} extra"))
 
+    return compare_rest(base, grade, groups, details)
+
+
+def compare_rest(base, grade, groups, details):
     # Class, foreign, symmetry and site
     differ = 0
     for key in ("CLASS", "SYMMETRY"):
@@ -413,12 +426,13 @@ def main():
     parser.add_argument("--grade", required=True, help="LEF of the speed grade's top")
     parser.add_argument("--macro", required=True)
     parser.add_argument("--out", help="report file, else standard output")
+    parser.add_argument("--rectangular", action="store_true", help="the macro is a rectangle without OVERLAP")
     args = parser.parse_args()
 
     try:
         base = read_lef(args.base, args.macro)
         grade = read_lef(args.grade, args.macro)
-        groups, details = compare(base, grade)
+        groups, details = compare(base, grade, args.rectangular)
         lines = report_lines(args, groups, details)
         write(args.out, lines)
     except (OSError, UnicodeDecodeError, LefError) as error:
