@@ -1531,9 +1531,10 @@ and the routed top of revision B is held to them.
 Revision B is built in a folder of its own by the base's flow, as the
 variants ``obf_bank-revb`` and ``obf-revb``. The bank's spare stage runs on
 the power grid's database and the top's on its own, and placement starts
-from the result. The bank keeps the base's core width of 122.04 um, and the
-top takes every pin from the base top's floorplan. The base, the speed grade
-and both change orders stay as released.
+from the result. The bank keeps the base's core width of 122.04 um, and each
+level takes every pin from the base's floorplan of that level, so that both
+LEFs keep the base's outline and pins. The base, the speed grade and both
+change orders stay as released.
 
 15.2 Spare groups
 -----------------

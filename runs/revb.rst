@@ -178,3 +178,22 @@ revb-spare-check-fault``). In run revb-2 the routed top's spare check had
 failed on its own: repair had put a ``CKINVDCx16`` between the last spare
 flop of chain 55 and ``scan_out[55]``, which the check did not take for an
 inverter. The check now does, and passes that top.
+
+5 The bank's pins (run revb-4)
+==============================
+
+The release run release-8 at ``3f5adba`` was stopped 73 minutes in, after
+seven of its ten sign-off runs had passed, with the record compared
+(``obf_bank``, ``obf_bank-eco``, ``obf_bank_1ghz``, ``obf_bank_1ghz-eco``,
+``obf_bank-revb``, ``obf``, ``obf-revb``). Its drop-in check of revision B's
+bank failed. The comparison first stopped on the bank LEF's lack of an
+OVERLAP outline, which only the L-shaped top has. Run with a rectangular
+outline, it found the bank's outline equal but 164 of its 296 pins moved:
+the bank's own pin placement had put the ingress group 1.248 um further
+east, and ``clk`` 12.77 um west, so revision B's bank did not keep the base
+bank's pins. The top's drop-in check had passed.
+
+The bank now takes every pin from the base bank's floorplan, as the top
+takes the base top's, and the comparison takes a rectangular macro by its
+SIZE (``--rectangular``). Rebuilt, the bank's LEF equals the base bank's in
+size, outline, class and all 296 pins and their shapes.
