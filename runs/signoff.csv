@@ -38,19 +38,19 @@ obf-revb,bench_drain_rows_per_cycle,1.9845
 obf-revb,bench_updates_per_cycle,2.8254
 obf-revb,bench_workload_end_ns,24543.7
 obf-revb,bench_workload_start_ns,2323.7
-obf-revb,cell_area_um2,5674.93
+obf-revb,cell_area_um2,5687.92
 obf-revb,core_area_um2,141746
 obf-revb,die_area_um2,143477
 obf-revb,excepted_endpoints,1138
 obf-revb,exceptions,10
-obf-revb,hold_slack_ns,0.01173
+obf-revb,hold_slack_ns,0.007951
 obf-revb,max_delays_ns,20
 obf-revb,period_ns,1.111
-obf-revb,power_mw,153.575
-obf-revb,setup_slack_ns,0.029354
+obf-revb,power_mw,153.501
+obf-revb,setup_slack_ns,0.129551
 obf-revb,synth_cells,28794
 obf-revb,timed_endpoints,31338
-obf-revb,wire_length_um,545212
+obf-revb,wire_length_um,537088
 obf_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_1ghz,bench_updates_per_cycle,2.8236
 obf_1ghz,bench_workload_end_ns,22101.5
@@ -123,18 +123,18 @@ obf_bank-revb,bench_drain_rows_per_cycle,1.9845
 obf_bank-revb,bench_updates_per_cycle,2.8254
 obf_bank-revb,bench_workload_end_ns,24543.7
 obf_bank-revb,bench_workload_start_ns,2323.7
-obf_bank-revb,cell_area_um2,2826
+obf_bank-revb,cell_area_um2,2830.21
 obf_bank-revb,core_area_um2,11862.3
 obf_bank-revb,die_area_um2,12828.1
 obf_bank-revb,excepted_endpoints,0
 obf_bank-revb,exceptions,1
-obf_bank-revb,hold_slack_ns,0.013036
+obf_bank-revb,hold_slack_ns,0.012192
 obf_bank-revb,period_ns,1.111
-obf_bank-revb,power_mw,30.6223
-obf_bank-revb,setup_slack_ns,0.021491
+obf_bank-revb,power_mw,30.6159
+obf_bank-revb,setup_slack_ns,0.009166
 obf_bank-revb,synth_cells,16947
 obf_bank-revb,timed_endpoints,16228
-obf_bank-revb,wire_length_um,135656
+obf_bank-revb,wire_length_um,136015
 obf_bank_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_bank_1ghz,bench_updates_per_cycle,2.8236
 obf_bank_1ghz,bench_workload_end_ns,22101.5
