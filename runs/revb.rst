@@ -197,3 +197,33 @@ The bank now takes every pin from the base bank's floorplan, as the top
 takes the base top's, and the comparison takes a rectangular macro by its
 SIZE (``--rectangular``). Rebuilt, the bank's LEF equals the base bank's in
 size, outline, class and all 296 pins and their shapes.
+
+The rebuilt levels (run revb-4) were signed off in the working tree with
+``make revb-signoff-top SIGNOFF_RECORD=--record``, which rewrote the record
+rows (``a688a71``). The boundary and spare checks ran on the same layouts.
+
+.. table:: Run revb-4
+
+   ==============================  ===============  ===============
+   Figure                          obf_bank-revb    obf-revb
+   ==============================  ===============  ===============
+   Groups, spare and tie cells     23, 299          142, 1,846
+   Routed setup, hold (flow)       +5.5, +12.5 ps   +122.9, +10.8 ps
+   Sign-off                        PASS, 28 passed  PASS, 29 passed
+   Setup slack (SS)                +9.2 ps          +129.6 ps
+   Hold slack (FF)                 +12.2 ps         +8.0 ps
+   Power                           30.62 mW         153.5 mW
+   Static drop                     0.20%            1.59%
+   Cells, placed                   19,126           38,998
+   Worst reach of a kind, routed   18.39 um (xor2)  18.71 um (aoi21)
+   ==============================  ===============  ===============
+
+With the base's pins, the bank's worst path is its own side of ``in_row``
+into ``u_ingress.d_row`` (+9.2 ps), 12.3 ps less than in revb-3, whose pins
+lay nearer the ingress logic. Flat timing of both levels read +14.3 ps
+(func, SS), since the top delivers ``in_row`` well before its 778 ps
+budget. The top's worst setup path moved to ``u_shrink`` (+129.6 ps), and
+its worst hold is ``m_axi_wready`` into ``u_axi_master.wvalid_q`` at FF
+(+8.0 ps). The boundary check passed with at least 51.9 ps on the latest
+side (``u_bank3``'s ``scan_out[2]``) and 9.0 ps on the earliest
+(``u_bank1``'s ``in_data[48]`` at 24.0 ps, against 15 ps).
