@@ -77,3 +77,12 @@ release-7,e6337a1,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k
 release-7,e6337a1,obf_1ghz,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
 release-7,e6337a1,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
 release-7,e6337a1,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+revb-1,-,obf_bank-revb,route,23.2,0.0,12.7,-,0,-,-,19232,make revb-bank-layout (working tree before 1dea73a)
+revb-1,-,obf-revb,route,90.5,0.0,12.8,-,28,-,-,39930,make revb-top-gds (working tree before 1dea73a)
+revb-1,-,obf_bank-revb,signoff,28.0,0.0,12.3,-,0,-,-,-,signoff run signoff/obf_bank_revb.toml (working tree before 1dea73a)
+revb-2,1dea73a,obf_bank-revb,signoff,24.0,0.0,12.6,-,0,2826.6,-,19127,make signoff-revb SIGNOFF_RECORD=--record
+revb-2,1dea73a,obf-revb,signoff,113.5,0.0,10.8,-,0,5652.4,-,38361,make signoff-revb SIGNOFF_RECORD=--record
+revb-3,5efd3a5,obf_bank-revb,signoff,21.5,0.0,13.0,-,0,2826.0,-,19144,make signoff-revb SIGNOFF_RECORD=--record
+revb-3,5efd3a5,obf-revb,signoff,29.4,0.0,11.7,-,0,5674.9,-,39175,make signoff-revb SIGNOFF_RECORD=--record
+revb-4,0624cb4,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make revb-signoff-top SIGNOFF_RECORD=--record
+revb-4,0624cb4,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make revb-signoff-top SIGNOFF_RECORD=--record
