@@ -86,3 +86,13 @@ revb-3,5efd3a5,obf_bank-revb,signoff,21.5,0.0,13.0,-,0,2826.0,-,19144,make signo
 revb-3,5efd3a5,obf-revb,signoff,29.4,0.0,11.7,-,0,5674.9,-,39175,make signoff-revb SIGNOFF_RECORD=--record
 revb-4,0624cb4,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make revb-signoff-top SIGNOFF_RECORD=--record
 revb-4,0624cb4,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make revb-signoff-top SIGNOFF_RECORD=--record
+release-9,a688a71,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,2818.6,-,19172,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_1ghz,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make -k -j 4 release-signoff (clean checkout)
+release-9,a688a71,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
