@@ -551,16 +551,15 @@ The implementations and their views are listed below.
 13 Status
 =========
 
-Every implementation was signed off in the release run release-7 from a
-clean checkout of ``e6337a1``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+Every implementation was signed off in the release run release-9 from a
+clean checkout of ``a688a71``: SIGNOFF PASS for ``obf_bank``, ``obf``,
 ``obf_bank-eco``, ``obf-eco``, ``obf_bank_1ghz``, ``obf_1ghz``,
-``obf_bank_1ghz-eco`` and ``obf_1ghz-eco`` in one ``make signoff``, and
-every own check passed. The base's and the change order's layouts are byte
-for byte those of release-4 and release-5. The speed grade's layouts are new
-in release-7: its bank takes a least input delay and its top was placed
-anew (Nathdwara-OBF specification, section 14.2), so a chip that took the
-grade's views of release 1.1 must take them again. ``make handoff`` built
-the views of all four in the same checkout. Each change order's bank LEF is
-byte for byte its base's. The top's GDS differs between two builds by its
-time stamp, so its SHA-256 in the manifest names one build, not the layout
-alone.
+``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb`` and ``obf-revb``
+in one ``make signoff``, each compared with the sign-off record, and every
+own check passed. The layouts of the four implementations of release 1.2 are
+byte for byte those of release-7. Revision B's layouts are new. ``make
+handoff`` built the views of all five in the same checkout. Each change
+order's bank LEF is byte for byte its base's, and revision B's top LEF is
+byte for byte the base top's. The top's GDS differs between two builds by
+its time stamp, so its SHA-256 in the manifest names one build, not the
+layout alone.

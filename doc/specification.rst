@@ -1004,6 +1004,11 @@ both drain-rate mutants at their level in both revisions. The release run
 release-5 at ``6f99438`` rebuilt both revisions byte for byte again beside the
 speed grade of section 13, and repeated every figure of both tables.
 
+The release run release-9 at ``a688a71`` rebuilt the base, the change
+order, the speed grade and its change order byte for byte beside revision B
+(section 15.10), with every sign-off run compared with the record, and
+repeated every figure of both tables.
+
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its
 sustained rate is no measure of the change. The patch adds no flop, and the
@@ -1594,14 +1599,14 @@ of narrow strips.
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
    Level      Row area    Lattice  Further   Groups  Spare cells  Cells of level  Share
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
-   obf_bank   4,957 um2   13       10        23      253          18,845          1.3%
-   obf        47,361 um2  100      42        142     1,562        37,329          4.2%
-   Tile                                      234     2,574        112,709         2.3%
+   obf_bank   4,957 um2   13       10        23      253          18,827          1.3%
+   obf        47,361 um2  100      42        142     1,562        37,152          4.2%
+   Tile                                      234     2,574        112,460         2.3%
    =========  ==========  =======  ========  ======  ===========  ==============  ==========
 
 The spare cells leave out the two tie cells of each group, and the cells of
-each level are its routed cells of run revb-3 without spares, ties, taps and
-fill. The bank meets the intended 1 to 2% of its cells. The top does not:
+each level are its routed cells of run release-9 without spares, ties, taps
+and fill. The bank meets the intended 1 to 2% of its cells. The top does not:
 its rows hold 0.8 cells per um2 against the bank's 3.7, so the same reach
 costs it 4.2% of its cells. A
 pitch of 24 um would bring the top to about 2% at a reach of 28 um. The
@@ -1790,3 +1795,54 @@ left open. The bank's placed netlist is proved equal to its RTL with the
 spares in place, in functional mode with the scan outputs left out: the
 spare gates drive nothing, and the spare flops feed only scan inputs, which
 ``scan_en`` at 0 holds unused.
+
+15.10 Figures
+-------------
+
+Revision B was signed off at both levels in the release run release-9, one
+``make signoff`` of every implementation from a clean checkout, with the
+sign-off record compared. Its figures are listed below, beside the base's
+from the same run.
+
+.. table:: Measured figures of revision B
+
+   ================================  ==============  ==============  ==========
+   Figure                            Revision B      Base            Limit
+   ================================  ==============  ==============  ==========
+   Bank and top sign-off             PASS, PASS      PASS, PASS      PASS
+   Bank setup and hold               +9.2 ps,        +96.8 ps,       >= 0
+                                     +12.2 ps        +11.0 ps
+   Top setup and hold                +129.6 ps,      +65.4 ps,       >= 0
+                                     +8.0 ps         +9.7 ps
+   Flat setup and hold (func)        +14.3 ps,       +72.8 ps,       >= 0
+                                     +8.7 ps         +9.4 ps
+   Flat shift setup and hold         +433.5 ps,      +414.9 ps,      >= 0
+                                     +8.7 ps         +9.4 ps
+   Top against the bank budgets      +51.9 ps        not met (G1)    >= 0
+                                     latest,
+                                     +9.0 ps
+                                     earliest
+   Power, bank and top with banks    30.6 mW,        30.6 mW,
+                                     153.5 mW        153.3 mW
+   Static drop, bank, top and sum    0.20%, 1.59%,   0.24%, 1.59%,   1%, 2%, 3%
+                                     1.79%           1.83%
+   Spare groups, bank and top        23, 142         none
+   Spare and tie cells, tile         3,042           none
+   Worst reach of a spare kind       18.7 um         none            <= 20 um
+   Decap, bank and top               21.4 pF,        none
+                                     500 pF
+   Routed cells, tile                115,502         112,707
+   SLVT share, tile                  1.1%            1.8%            <= 32%
+   Latency, lane port to SRAM write  11 edges        11 edges        <= 12
+   updates_per_cycle                 2.8254          2.8254          >= 2.0
+   drain_rows_per_cycle              1.9845          1.9845          >= 1.0
+   Scan shift, reset check           pass, pass      pass, pass      pass
+   ================================  ==============  ==============  ==========
+
+The bank's worst setup path is its own side of ``in_row`` into
+``u_ingress.d_row``, which keeps 298 ps inside the bank. The spare and tie
+cells are 2.6% of the tile's cells. Without them the tile holds 112,460
+cells, 247 fewer than the base's 112,707: the bank, synthesized for the
+wider port budgets, holds 116 fewer cells than the base's, and the top 217
+more. Sign-off's power counts no decap, whose leakage from the device models
+is 2.5 uW over the tile at TT.

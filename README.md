@@ -11,57 +11,55 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
-This is release 1.2. It delivers four implementations of one design: the
+This is release 1.3. It delivers five implementations of one design: the
 base at 0.9 GHz; the change order at 0.9 GHz, which extends the combining
 match to the write stage without a new flop and is built as a scripted ECO
 on the base's routed bank (`eco/`); the speed grade at 1.0 GHz, the base's
-RTL re-implemented for a 1.0 ns core clock with the base's outline and pins,
-so that it drops into the tile where the base stands; and the change order
-at 1.0 GHz, the same patches built as a scripted ECO on the grade's frozen
-routed bank. One `make release-signoff` (`make signoff` with a memory log)
-from a clean checkout of `e6337a1` with an empty build folder and an empty
-HOME (run release-7, `runs/release-7.rst`) rebuilt all four to GDS and gave
-SIGNOFF PASS for all eight configurations, with the outline and change-order
-goals, and every own check of every revision passed. The figures below are
-that run's. Commits after `e6337a1` change documents, run records and
-comments, and two make rules that a clean build does not reach: the top
-placement's stage hash now names the bank's placed views, and `make
-grade-eco-measure` runs flat timing afresh.
+RTL re-implemented for a 1.0 ns core clock with the base's outline and pins;
+the change order at 1.0 GHz, the same patches built as a scripted ECO on the
+grade's frozen routed bank; and revision B, the base's RTL laid out anew at
+0.9 GHz in the base's outline and pins as the database for a new tapeout,
+with spare cells and decap designed in and bank port budgets that the top
+meets. One `make release-signoff` (`make signoff` with a memory log) from a
+clean checkout of `a688a71` with an empty build folder and an empty HOME
+(run release-9, `runs/release-9.rst`) rebuilt all five to GDS and gave
+SIGNOFF PASS for all ten configurations, each compared with the sign-off
+record, with the outline and change-order goals, and every own check of
+every implementation passed. The figures below are that run's. Commits
+after `a688a71` change documents and run records only.
 
-![Routed top of the 1.0 GHz speed grade](doc/images/obf_1ghz_routed.png)
+![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
 
-![Changed bank of the 1.0 GHz change order: added cells in green, resized cells in cyan; the two moved cells are too small to show](doc/images/obf_bank_1ghz_eco_cells.png)
+![Revision B's routed top with its 142 spare groups in green](doc/images/obf_revb_spares.png)
 
-Changes since release 1.1 (run release-5 at `6f99438`):
+![Revision B's routed bank with its 23 spare groups in green](doc/images/obf_bank_revb_spares.png)
 
-- The change order at 1.0 GHz, with its configurations `obf_bank_1ghz_eco`
-  and `obf_1ghz_eco` (`signoff/`), built in `build/1ghz/eco` by the change
-  order's own stages (`make grade-eco-bank-layout`, `make grade-signoff-eco`).
-  Its plan, classes and fixes are in the Nathdwara-OBF specification, section
-  14, and the review of that plan in the design review's findings H1 to H9.
-  The unchanged ECO procedure failed at 1.0 ns in the combining loop's
-  ingress paths (-42.5 ps, 20 endpoints); repair in the mode's case
-  analysis at high effort and a budget of 0.60 ns for the bank's `in_valid`,
-  derived from the frozen top's 0.394 ns, closed it (`runs/grade-eco.rst`).
-- Before the freeze, the grade's bank inputs took a least input delay of
-  25 ps, from the top's earliest change at FF, which took the grade bank from
-  +4.9 to +36.3 ps, and the grade's top repair aims 20 ps beyond zero
-  (`runs/grade-freeze.rst`). Hold delay on the staging SRAMs' `ce_in`
-  branches alone could not be placed (specification, section 14.2).
-- The grade's layouts are new: a chip that took the grade's views of release
-  1.1 must take those of release 1.2. The base's and the 0.9 GHz change
-  order's layouts are byte for byte those of release 1.1.
-- `make boundary-check` also holds the top to the bank's least input delay
-  at FF, reads each port's own budget, and measures from each bank's own
-  mean clock arrival. The floorplan check reports its signal-wire items as
-  not applicable on placed DEFs and judges them on the routed DEFs in `make
-  signoff` (`make top-check-routed`, `make top-check-routed-fault`).
-- `make signoff` runs at most two top-level sign-off runs at once, whatever
-  `-j`: in each make the change order's top run waits for the base's, and
-  the grade's revisions go in a make of their own. Each top run took 18 to
-  21 GB and the machine 34.5 GB at most in release-7.
-- The top's placement now reruns when the bank's placed views change; it
-  did not, so a working tree could keep a stale top placement.
+Changes since release 1.2 (run release-7 at `e6337a1`):
+
+- Revision B, with its configurations `obf_bank_revb` and `obf_revb`
+  (`signoff/`), built in `build/revb` by the base's flow with a spare stage
+  of each level before placement (`make revb-TARGET`, `make signoff-revb`).
+  Its plan is in the Nathdwara-OBF specification, section 15, and the review
+  of that plan in the design review's findings R1 to R8. Spare groups of
+  eleven cells and two tie cells keep a spare of each kind within 20 um of
+  every register and gate; decap cells fill the rows ahead of plain filler;
+  the bank takes 778 ps outside on both sides, derived from the base top's
+  measured arrivals, and the routed top is held to it (`runs/revb.rst`).
+- `make spare-check` judges the spare groups, their reach, ties and loads,
+  and the spare flops' clock and chains on both routed levels;
+  `make spare-check-fault` fails on a removed group and on an open input.
+  `make tile-cells` counts the spare cells apart.
+- The sign-off record is compared for every configuration in the release
+  run. Revision B's rows were written by its own working-tree sign-off
+  before the release.
+- Every sign-off run of every make holds a shared slot (two for top-level
+  runs, three for bank runs), so at most two top-level runs go at once
+  whatever `-j` and however many makes.
+- The hand-off adds revision B's views under `build/handoff/revb/`, with a
+  netlist for device-level LVS that keeps the decap cells and a list of the
+  spare cells of each level.
+- The base's, the change order's, the speed grade's and its change order's
+  layouts are byte for byte those of release 1.2 (`runs/release-9.rst`).
 
 The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
 counts as signed off. The four tools of the flow (synthesis, place and route,
@@ -72,8 +70,9 @@ The base revision is frozen at `e8176cf`: its RTL, constraints and scripts
 rebuild the base layouts exactly, and the change order is a script on those
 layouts. Since then the base's testbench gained a step of NaN and infinite
 updates through the forwarding paths (`0305933`, `runs/mutants.rst`) and
-the drain_rate run's bound on the drain rate (`e0a0dd2`), and nothing that
-builds the base layouts changed. The RTL was first frozen at `8f20c0b`
+the drain_rate run's bound on the drain rate (`e0a0dd2`), and every change
+since to the scripts that build the base layouts leaves them byte for byte
+the same (run release-9). The RTL was first frozen at `8f20c0b`
 and changed after that only for the design review's finding C1.
 
 ## Targets and results
@@ -81,17 +80,19 @@ and changed after that only for the design review's finding C1.
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. Every figure in the table comes from run release-7 at `e6337a1`,
-except those marked CI, which come from `make ci`. Limits are those of the
-0.9 GHz revisions; the 1.0 GHz ones differ only where the row says so. In
-the clean checkout the lock check had no locked files to compare (`signoff
-lock` in the working tree passes), and the run wrote the sign-off record
-rather than comparing it, so both count as not applicable.
+estimates. Every figure in the tables comes from run release-9 at
+`a688a71`, except those marked CI, which come from `make ci`. In the clean
+checkout the lock check had no locked files to compare (`signoff lock` in
+the working tree passes), so it counts as not applicable.
+
+The first table gives the four implementations that release 1.2 delivered,
+whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
+1.0 GHz ones differ only where the row says so.
 
 | Target | Limit | Base | Change order | Speed grade (1.0 GHz) | Change order at 1.0 GHz |
 |---|---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | PASS, 27 checks passed, 7 not applicable | PASS, 28 passed, 6 not applicable | PASS, 27 passed, 7 not applicable | PASS, 28 passed, 6 not applicable |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 passed, 6 not applicable | PASS, 28 passed, 6 not applicable (the base's own top files) | PASS, 28 passed, 6 not applicable | PASS, 28 passed, 6 not applicable (the grade's own top files) |
+| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable | PASS, 29 passed, 5 not applicable | PASS, 28 passed, 6 not applicable | PASS, 29 passed, 5 not applicable |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 passed, 5 not applicable | PASS, 29 passed, 5 not applicable (the base's own top files) | PASS, 29 passed, 5 not applicable | PASS, 29 passed, 5 not applicable (the grade's own top files) |
 | Core clock setup | >= 0 at SS, 1.111 ns (1.0 ns) | bank +96.8 ps, top +65.4 ps | bank +54.4 ps, top +65.4 ps | bank +36.3 ps, top +17.7 ps | bank +24.2 ps, top +17.7 ps |
 | Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +15.4 ps, top +9.7 ps | bank +12.6 ps, top +11.2 ps | bank +12.6 ps, top +11.2 ps |
 | Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +40.5 and +9.4 ps; shift +415.5 and +9.4 ps | +24.8 and +11.4 ps; shift +513.3 and +11.4 ps | +24.3 and +11.4 ps; shift +512.9 and +11.4 ps |
@@ -120,9 +121,49 @@ rather than comparing it, so both count as not applicable.
 | Control outputs after reset | never unknown | none unknown in 3,570 samples | the same | the same | the same |
 | Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` | the same floorplan |
 
+Revision B is the base's RTL at the base's limits, so its results are given
+beside the base's in a table of their own.
+
+| Target | Limit | Base | Revision B |
+|---|---|---|---|
+| Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps |
+| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps |
+| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) |
+| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% |
+| DRC, LVS | none | 0 at both levels | 0 at both levels |
+| Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) |
+| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) |
+| Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside |
+| Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains |
+| Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT |
+| Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) |
+| Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 |
+| Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 3,570 samples | 11 edges; 57 chains, longest 440; 3,570 samples |
+| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells |
+| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% |
+
 ## What is open
 
 - `signoff/pending` is empty: no target is missed.
+- Revision B's top holds spare cells of 4.2% of its cells, over the intended
+  1 to 2%: its rows hold 0.8 cells per um2 against the bank's 3.7, so the
+  20 um reach costs it more groups (specification, section 15.3). The bank
+  holds 1.3% and the tile 2.3%.
+- No metal-only change has yet been made on revision B. Each tie net is
+  routed as a trunk through its group's inputs, so a change reroutes the
+  whole tie net of a group that it uses (design review, R3).
+- Nothing here checks the decap cells' devices: sign-off's ASAP7 LVS traces
+  metal to cell pins and extracts no devices, and the decap capacitance and
+  leakage come from simulation of the kit's schematic with its device
+  models (design review, R8). The Liberty has no decap cell, so sign-off's
+  power leaves out their leakage (about 2.2 uW in all at TT).
+- Revision B's bank inputs take a least delay of 15 ps, which the top's
+  flow does not aim at: a top placed anew changed one input at 23.7 ps, and
+  the boundary check is what holds the top to it (design review, R2).
 - The change order at 1.0 GHz needs `in_valid` 0.1 ns earlier than the
   grade's bank does: its bank takes 0.60 ns outside on `in_valid`, which the
   frozen grade top meets with 206 ps to spare, so its views serve under the
@@ -138,10 +179,10 @@ rather than comparing it, so both count as not applicable.
   SRAMs' `ce_in` (+17.7 ps at sign-off), whose 50 ps of SRAM hold and the
   0 to 550 ps window of `m_axi_wready` leave little room either way.
 - The base's bank port shares (40% in, 60% out) are not met from the top's
-  side: the top delivers some inputs up to 0.66 ns after the mean clock at
+  side: the top delivers some inputs up to 0.67 ns after the mean clock at
   0.9 GHz. Flat timing passes because each bank needs less than its share.
-  The released base keeps its shares; the grade has its own (design review,
-  G1).
+  The released base keeps its shares; the grade and revision B have their
+  own, which their tops meet (design review, G1).
 - Both change orders' top runs left one mutant, the adder's infinity flag,
   that the sign-off proof did not settle in its time. The base's draw proved
   the same mutant equivalent, as does a proof by induction on the adder
@@ -171,12 +212,15 @@ and floorplan checks, the equivalence proof of the placed bank, sign-off's
 early checks of both levels, the change order's function checks, trace
 comparison, final tiles and write-stage stalls, the speed grade's lock,
 design and bench checks of both configurations with its bank through
-placement and sign-off's early check, and the lock, design and bench checks
-of both configurations of the change order at 1.0 GHz. It leaves out the
-1.0 GHz revisions' mutants and coverage, which are those of the 0.9 GHz
-revisions on the same RTL and testbench, and every layout past placement.
-It passed from a clean clone of `561ae86` with an empty HOME in 18
-minutes, on eight threads.
+placement and sign-off's early check, the lock, design and bench checks
+of both configurations of the change order at 1.0 GHz, and the lock and
+design checks of both configurations of revision B with its bank through
+placement with its spares, the spare check of the placed bank, the proof of
+the placed bank with its spares and sign-off's early check. It leaves out
+the 1.0 GHz revisions' and revision B's mutants and coverage, which are
+those of the base on the same RTL and testbench, and every layout past
+placement. It passed from a clean clone of `5efd3a5` with an empty HOME in
+18 minutes, on eight threads, beside a sign-off run.
 
 The release command is
 
@@ -195,12 +239,17 @@ bank, scan shift, reset check, latency, summed IR drop, routed cells and
 SLVT share). It builds the speed grade in `build/1ghz/` and signs it off
 with the base's own checks, the boundary check and the drop-in check, and
 its change order in `build/1ghz/eco/` with the change order's own checks and
-the boundary check. It runs outside CI. In run release-7 it took 104
-minutes, with at most two top-level sign-off runs at once and 34.5 GB at
-most on the machine. Add `SIGNOFF_RECORD=--record` where the figures have
-moved on purpose, to write the sign-off record anew. `make grade-TARGET`
-runs any target of the flow for the grade and its change order, `make help`
-lists the stages, and `make model` runs the protocol models (outside CI).
+the boundary check. It builds revision B in `build/revb/` and signs it off
+with the base's own checks, the boundary check against its bank budgets, the
+spare check, the proof of the placed bank, the decap figures and the drop-in
+checks of both levels. It runs outside CI. Every sign-off run compares its
+figures with the record, `runs/signoff.csv`. In run release-9 it took
+148 minutes, with at most two top-level and three bank sign-off runs
+at once and 35.1 GB at most on the machine. Add `SIGNOFF_RECORD=--record`
+only where the figures have moved on purpose, to write the record anew, and
+commit it. `make grade-TARGET` and `make revb-TARGET` run any target of the
+flow for the grade or revision B, `make help` lists the stages, and `make
+model` runs the protocol models (outside CI).
 
 The build needs the installed `signoff` command, the four tools named in
 `tools/README.rst`, Verilator, OpenROAD with its `sta`, Yosys with its ABC,
@@ -213,8 +262,11 @@ KLayout, `patch`, and the ASAP7 platform of OpenROAD-flow-scripts under
 abstract, Liberty at the slow, typical and fast corners (one corner a session
 of the place-and-route tool), the Verilog netlist, SPEF for each corner and
 the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
-sizes and hashes: `base`, `eco`, `1ghz` and `1ghz-eco` (`make handoff-base`,
-`make handoff-eco` and `make handoff-grade` build parts). The partition
+sizes and hashes: `base`, `eco`, `1ghz`, `1ghz-eco` and `revb` (`make
+handoff-base`, `make handoff-eco`, `make handoff-grade` and `make
+handoff-revb` build parts). Revision B's levels add the netlist for
+device-level LVS, which keeps the decap cells (`LEVEL.lvs.v`), and the list
+of their spare cells by group (`LEVEL_spares.txt`). The partition
 abstract that the top reads is the routed bank's LEF and Liberty,
 `build/obf_bank/final/obf_bank.lef` and `obf_bank_{slow,typ,fast}.lib`
 (`make bank-views`); each change order's is in its own bank folder, with the
@@ -232,11 +284,11 @@ integration is described in `doc/integration.rst`.
 | `sim/` | simulation models of the two SRAM macros (plain overwrite) |
 | `tb/` | reference model and self-checking testbench |
 | `eco/` | the change order: RTL and testbench patches, and the make rules of its copy |
-| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in and change-order checks, test cases |
+| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in, spare and change-order checks, test cases |
 | `model/` | protocol models (Murphi) |
-| `constraints/` | SDC of each level and mode, and of the 1.0 GHz revisions |
-| `flow/` | floorplan, power grid, placement, scan, routing, ECO, hand-off and check scripts of both levels |
+| `constraints/` | SDC of each level and mode, and of the 1.0 GHz revisions and revision B |
+| `flow/` | floorplan, power grid, placement, scan, spare and decap, routing, ECO, hand-off and check scripts of both levels |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the revisions at both speeds, locked limits and open items |
+| `signoff/` | sign-off configurations of every implementation, locked limits and open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
