@@ -402,6 +402,29 @@ An access ends with ``apb_pslverr`` = 1 and no effect when:
 
 A read that ends with an error returns 0 on ``apb_prdata``.
 
+6.4 STATUS of revision B1
+-------------------------
+
+Revision B1 adds DRAIN_DONE to STATUS. Every other register and bit is as
+above.
+
+.. table:: STATUS in revision B1
+
+   ======  ===============  ======  =====================================================
+   Offset  Name             Access  Contents
+   ======  ===============  ======  =====================================================
+   0x004   STATUS           RW1C    bit 0 BOUND_ERROR, bit 1 AXI_ERROR, bit 2 DRAIN_DONE
+                                    (sticky); bit 8 DRAIN_BUSY (read-only, 1 from a
+                                    command's acceptance until ``shrink_ready`` rises,
+                                    bound errors included)
+   ======  ===============  ======  =====================================================
+
+DRAIN_DONE is set at the edge at which DRAIN_BUSY falls, for every accepted
+command, bound errors included, and keeps the rules of the other RW1C bits.
+A STATUS read therefore never returns DRAIN_BUSY = 0 and DRAIN_DONE = 0
+after a command has ended and before software has cleared the bit. A core
+reset clears it, the APB reset alone does not.
+
 7 Where requests meet
 =====================
 

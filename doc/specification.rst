@@ -1846,3 +1846,229 @@ cells, 247 fewer than the base's 112,707: the bank, synthesized for the
 wider port budgets, holds 116 fewer cells than the base's, and the top 217
 more. Sign-off's power counts no decap, whose leakage from the device models
 is 2.5 uW over the tile at TT.
+
+16 Revision B1
+==============
+
+16.1 Scope
+----------
+
+Revision B1 is a metal-only change of revision B's top. It adds one status
+bit, DRAIN_DONE, which tells software that a shrink command was taken and
+has ended, however short the command was. A bound error ends two core
+cycles after acceptance, so DRAIN_BUSY can rise and fall between two APB
+reads, which take at least four ``pclk`` cycles (about 36 core cycles)
+each.
+
+The change is made in wires and vias alone, on the spare cells that
+revision B placed (section 15). No cell is added, removed, moved, resized
+or swapped, fill and decap included, and M1, V7, M8 and M9 keep their
+shapes. Ports, pins, outline, clock tree, scan chains and every other
+register stay as they are. The bank is revision B's, byte for byte. The RTL
+and testbench of revision B1 are revision B's with a patch applied to a
+copy, and the top is built from revision B's routed database by one
+scripted stage, which leaves that database as it is.
+
+16.2 DRAIN_DONE
+---------------
+
+DRAIN_DONE is bit 2 of STATUS. It is RW1C and sticky, resets to 0 with the
+core reset, and lives in the core clock domain. The APB reset alone leaves
+it.
+
+It is set at the ``clk`` edge at which DRAIN_BUSY falls, for every accepted
+command: an ordinary drain, a bound error, and a single-row drain, the
+shortest command that drains anything. Every command with a bound at or
+above the drain pointer drains at least one row, so a bound error is the
+command that drains nothing. The shrink unit gives the event as
+``drain_end = busy_q & !busy_next``, where ``busy_next`` is the next state
+of DRAIN_BUSY. Both bits change at the same edge and are read from the
+same cycle, so a STATUS read never returns DRAIN_BUSY = 0 and DRAIN_DONE =
+0 between the end of a command and the write that clears the bit.
+
+The rules of bits 0 and 1 hold for it. Writing 1 clears it and writing 0
+leaves it. A set event in the cycle of a clearing write leaves it set.
+Reads never change it, and an access that ends with an error has no
+effect. The new register is
+
+``drain_done_q <= reset_n & (drain_end | (drain_done_q & !clear))``, with
+``clear = write_enable & (word == STATUS) & access_write_data[2]``.
+
+The interface description gives STATUS for revision B1 in the table below.
+
+.. table:: STATUS in revision B1
+
+   ====  ===========  ======  ==========================================================
+   Bit   Name         Access  Meaning
+   ====  ===========  ======  ==========================================================
+   0     BOUND_ERROR  RW1C    a command's bound was below the drain pointer (sticky)
+   1     AXI_ERROR    RW1C    a write response was an error (sticky)
+   2     DRAIN_DONE   RW1C    a command has ended since the bit was last cleared (sticky)
+   8     DRAIN_BUSY   RO      1 from a command's acceptance until ``shrink_ready`` rises
+   ====  ===========  ======  ==========================================================
+
+16.3 Logic in spare cells
+-------------------------
+
+Synthesis maps the patched RTL to one new register and a few gates. In the
+routed top the same function is built from two spare groups, with the new
+register on the spare flop of group ``spare_g020``. The flop has only QN,
+so QN gives ``!drain_done_q``, and D takes the next state in true polarity,
+as synthesis maps every register.
+
+.. table:: Spare cells of revision B1
+
+   ======================  =========  ==========================================================
+   Cell                    Kind       Function
+   ======================  =========  ==========================================================
+   ``spare_g020_nor2_0``   NOR2       drain end, from busy's QN and busy's next state (D)
+   ``spare_g020_inv_0``    INV        drain end inverted
+   ``spare_g020_inv_1``    INV        DRAIN_DONE from the flop's QN
+   ``spare_g020_nand2_0``  NAND2      hold term inverted: DRAIN_DONE and no clearing write
+   ``spare_g020_aoi21``    AOI21      next state: not reset, and drain end or hold term
+   ``spare_g020_flop``     SDFH       the DRAIN_DONE register
+   ``spare_g003_nand2_0``  NAND2      no clearing write: not (STATUS write and data bit 2)
+   ``spare_g003_inv_0``    INV        STATUS not selected
+   ``spare_g003_inv_1``    INV        read value bit 2 inverted
+   ``spare_g003_oai21``    OAI21      read value bit 2, or DRAIN_DONE where STATUS is selected
+   ======================  =========  ==========================================================
+
+The AOI21 takes the active-high core reset on B, so that its output is
+``!rst & (drain_end | (drain_done & !clear))``. The read path enters the
+response register's existing AO32 on the pin that carried read value bit 2,
+which the OAI21 now drives. Where STATUS is selected, the old read value
+bit 2 is 0, so the OR gives exactly DRAIN_DONE there and the old value
+elsewhere. The response register, its enable, the refusal of an access and
+the clock-domain crossing of the response are unchanged.
+
+16.4 Groups and taps
+--------------------
+
+The drain end is the late signal: the busy flag's next state comes from the
+lane and AXI ports, whose budgets leave it 181.9 ps of setup at SS in
+revision B. The register therefore sits beside the busy flag, so that the
+drain end passes three gates and no long wire, and the clearing write and
+the read come from the register block's decode 63 um away, where revision
+B's slack is hundreds of ps. The table gives each tap, its distance to the
+cell that takes it, and its slack in revision B (worst of SS setup and FF
+hold, run revb1-1's probe of revision B's routed top).
+
+.. table:: Taps of revision B1
+
+   =====================================  ===================  =========  ==========  =========
+   Tapped pin (net)                       Signal               Distance   Setup       Hold
+   =====================================  ===================  =========  ==========  =========
+   ``u_shrink.busy_q`` QN (``_06902_``)   busy inverted        5 um       648.4 ps    23.1 ps
+   ``u_shrink.busy_q`` D (``_29295_``)    busy next state      5 um       181.9 ps    44.3 ps
+   ``rebuffer7227`` Y (``net6994``)       core reset           12 um      347.3 ps    98.1 ps
+   ``_51057_`` Y (``_29288_``)            STATUS write         8 um       627.2 ps    151.0 ps
+   ``_32282_`` Y (``_10439_``)            write data bit 2     8 um       9,410 ps    79.1 ps
+   ``_32164_`` Y (``_10321_``)            STATUS selected      4 um       9,091 ps    none
+   ``_32440_`` Y (``_10597_``)            read value bit 2     6 um       417.2 ps    57.6 ps
+   =====================================  ===================  =========  ==========  =========
+
+The distances are Manhattan, between cell origins. The slack of a
+register-block tap that reads APB-held data is that of the crossing's
+bounded delay. The chosen groups are the nearest to each end: ``spare_g020``
+lies 3.5 um from the busy flag and ``spare_g003`` 2.5 um from the STATUS
+decode. A first placement of the register in ``spare_g003``, with the drain
+end carried 63 um by ``spare_g020``'s NOR2, left -45.6 ps at SS before
+routing, and -22.6 ps with the group's BUFx2 as a repeater, so the register
+moved to the busy flag's side.
+
+16.5 Routing and masks
+----------------------
+
+The stage disconnects 17 spare inputs from their tie nets, connects them as
+above, moves one AO32 input, and lifts the don't-touch mark of the ten
+cells that it uses. The tie nets keep their mark. It destroys the wires of
+the 19 touched nets (7 tapped nets, the net that the AO32 input left, 9
+spare outputs, and the tie nets of ``spare_g020`` and ``spare_g003``),
+routes them again in an incremental global route limited to M2 to M5, and
+lays them with the detailed router, which may use M2 to M7 where a guide
+is blocked. Each tie net is a trunk through its group's inputs (section
+15.4), so it is routed again to the inputs that stay tied. Every other net
+must keep its wires, and the stage's comparison with revision B fails
+otherwise.
+
+The two 63 um wires run in the register block's column, where the router
+climbs to M6 and M7 to pass other wires. The changed masks are therefore
+M2 to M7 and V1 to V6. The new V1 vias land inside the spare cells' M1
+pins, so the M1 mask keeps its shapes. The base layers, M1, V7, M8 and M9
+are unchanged.
+
+16.6 Timing of the new paths
+----------------------------
+
+The stage times the new paths twice: with placement estimates on every net
+before any wire is drawn, and with extracted parasitics after routing. The
+table gives the worst slack through each new cell at the slow corner
+(setup) and the fast corner (hold). The shift mode holds ``scan_en`` at 1,
+which leaves these values unchanged, since the new paths end on D pins
+that the flop's setup arc times in both modes.
+
+.. table:: New paths of revision B1 (run revb1-1)
+
+   ==============================================  ==========  ==========  ==========  ==========
+   Path                                            Setup,      Hold,       Setup,      Hold,
+                                                   placed      placed      routed      routed
+   ==============================================  ==========  ==========  ==========  ==========
+   busy next state to ``spare_g020_flop`` D        +83.5 ps    +57.2 ps    +120.8 ps   +55.0 ps
+   DRAIN_DONE hold term to its own D               +762.8 ps   +94.3 ps    +749.1 ps   +98.4 ps
+   clearing write to ``spare_g020_flop`` D         +518.5 ps   +185.3 ps   +502.3 ps   +196.3 ps
+   core reset to ``spare_g020_flop`` D             +729.7 ps   +120.4 ps   +754.1 ps   +101.6 ps
+   read value bit 2 to the response register       +354.3 ps   +66.2 ps    +380.0 ps   +66.7 ps
+   DRAIN_DONE to the response register             +750.4 ps   +90.5 ps    +742.8 ps   +90.7 ps
+   ==============================================  ==========  ==========  ==========  ==========
+
+The busy flag's own D keeps +165.6 ps of setup, 16.3 ps less than in
+revision B, because the NOR2 and a short wire load its AO32x1. No path comes near
+the top's worst hold of revision B, +8.0 ps from ``m_axi_wready`` into
+``u_axi_master.wvalid_q``, which the change does not touch. A miss would
+have taken a nearer group or the group's BUFx2, since no repair may add or
+resize a cell.
+
+16.7 Scan and reset
+-------------------
+
+``spare_g020_flop`` keeps its place, its leaf of the ``clk`` tree and its
+place in its scan chain, so every chain and its order stay as in revision B.
+In shift mode the flop takes SI, and its QN still feeds the next scan input.
+Its QN now also loads two gates, which only slows the shift path into the
+next flop. The register's reset is synchronous, from the top's synchronized
+core reset through an existing buffer of that reset's tree, as every
+register of the top. A core reset clears it at the next edge. The APB reset
+does not reach it.
+
+16.8 Checks of revision B1
+--------------------------
+
+Revision B1 runs the top's sign-off on its own configuration ``obf-revb1``,
+which includes the top's locked limits, a ``[frozen]`` table against
+revision B's routed DEF, and the goals of ``obf-revb``. Its equivalence
+check proves the routed netlist against the synthesized patched RTL. The
+bank keeps revision B's sign-off. The own checks are flat timing of revision
+B's bank under the changed top (func and shift, SS and FF), scan shift
+through every chain, the four-state reset check on the patched RTL, latency,
+the summed drop, routed cells and SLVT share, the boundary check against
+revision B's bank budgets, the drop-in check of the top's LEF against
+revision B's, the spare check with the change list, and the mask check.
+
+The spare check takes the used cells from the stage's change list. It holds
+every listed pin on its new net, every other pin of the used cells as before,
+and every unused cell as in revision B, with each used group's tie net still
+reaching the inputs that stay tied. It reports the reach of each kind left
+after the change. The mask check XORs revision B1's GDS with revision B's,
+layer by layer, prints the changed layers and fails on any difference
+outside M2 to M7 and V1 to V6.
+
+16.9 Expected figures
+---------------------
+
+No cell is added, so cell counts, SLVT share, area and the spare share stay
+those of revision B, with ten spare cells fewer left unused. The new
+register and gates switch only when a command ends or STATUS is read, so
+power and drop change by less than the run-to-run noise of the workload.
+The top's worst setup path becomes the drain end at about +120 ps, against
+revision B's +129.6 ps elsewhere, and the worst hold stays +8.0 ps.
+Sign-off's ``nets_rerouted`` should read 19.
