@@ -461,6 +461,7 @@ ci-flow: bank-place bank-check
 -include flow/handoff.mk
 -include flow/grade.mk
 -include flow/revb.mk
+-include flow/revb1.mk
 -include tests/spares/spares.mk
 
 # =============================================================================

@@ -217,13 +217,16 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.hash
 	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/eco.tcl)
 	@cat $(TOP_DIR)/reports/5_3_eco_summary.txt
 
-# Final database, DEF, netlist and parasitics, timed at every corner
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_3_eco.odb FORCE
+# Final database, DEF, netlist and parasitics, timed at every corner. A
+# metal-only revision starts it from its own change stage.
+TOP_FINAL_START ?= $(TOP_DIR)/5_3_eco.odb
+
+$(TOP_DIR)/6_final.hash: $(TOP_FINAL_START) FORCE
 	$(call hash_files,$< flow/load.tcl flow/final.tcl flow/extract.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
 	$(call run_stage,6_final,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS="slow typ fast" \
-	    IN_DB=$(ROOT)/$(TOP_DIR)/5_3_eco.odb OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
+	    IN_DB=$(ROOT)/$(TOP_FINAL_START) OUT_DB=$(ROOT)/$@ $(PIN_CPUS) $(PNR_CMD) flow/final.tcl)
 	@$(PYTHON) flow/cell_report.py $(@:.odb=.v) --macros $(TOP_SRAM) $(BANK) --max-slvt $(MAX_SLVT_PCT) | tee $(TOP_DIR)/reports/6_final.cells
 	@cat $(TOP_DIR)/reports/6_final_summary.txt
 
