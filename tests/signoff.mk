@@ -124,6 +124,7 @@ xcheck:
 # The check must fail on a copy of the AXI4 master whose wlast register has
 # lost its reset.
 XCHECK_FAULT_FILE = $(XCHECK_DIR)/fault/obf_axi_master.sv
+XCHECK_FAULT_RTL ?= rtl/obf_axi_master.sv
 
 .PHONY: xcheck-fault xcheck-no-reset
 xcheck-fault:
@@ -136,7 +137,7 @@ xcheck-fault:
 	@echo "xcheck: the check failed on the missing reset"
 
 xcheck-no-reset:
-	$(call xcheck_run,no_reset,$(patsubst rtl/obf_axi_master.sv,$(XCHECK_FAULT_FILE),$(XCHECK_RTL)))
+	$(call xcheck_run,no_reset,$(patsubst $(XCHECK_FAULT_RTL),$(XCHECK_FAULT_FILE),$(XCHECK_RTL)))
 
 # =============================================================================
 # Group

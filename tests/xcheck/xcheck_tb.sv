@@ -282,9 +282,11 @@ module xcheck_tb;
   // ==========================================================================
   // Traffic
   // ==========================================================================
-  // Updates and register writes run together after reset, then three drains
-  // cover full beats, a lone last row and a lone first row, with updates to
-  // other rows and register reads during the second drain.
+  // Updates, register writes and a read of STATUS run together after reset,
+  // then three drains cover full beats, a lone last row and a lone first row,
+  // with updates to other rows and register reads during the second drain.
+  // STATUS is read before any command, so that its sticky bits show their
+  // reset values.
 
   initial begin
     wait (released);
@@ -294,6 +296,7 @@ module xcheck_tb;
       begin
         apb_access(1'b1, 12'h008, 32'h0001_0000);
         apb_access(1'b1, 12'h010, 32'h0000_0005);
+        apb_access(1'b0, 12'h004, '0);
       end
     join
 
@@ -316,7 +319,7 @@ module xcheck_tb;
 
     $display("xcheck: %0d updates, %0d drains, %0d bursts, %0d beats, %0d responses, %0d APB accesses",
              updates_sent, drains_done, addresses, beats, responses, apb_done);
-    if (drains_done != 3 || addresses == 0 || beats == 0 || apb_done != 5) begin
+    if (drains_done != 3 || addresses == 0 || beats == 0 || apb_done != 6) begin
       $fatal(1, "xcheck: the traffic did not complete");
     end
     foreach (unknown_count[name]) begin
