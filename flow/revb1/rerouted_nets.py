@@ -8,7 +8,9 @@ import re
 import sys
 
 SECTION = re.compile(r"^(COMPONENTS|SPECIALNETS|NETS|PINS)\s+\d+\s*;", re.M)
-LAYER = re.compile(r"\b(M\d+|V\d+)\b")
+# A routing element is a wire or patch on its layer, or a via named after the
+# layers that it joins (VIA12 is a V1 via)
+ELEMENT = re.compile(r"\b(M\d+)\s+\(\s*-?\d+\s+-?\d+\s*(?:-?\d+\s*)?\)\s*(\(|RECT|VIA(\d)\d\w*)")
 
 
 def sections(path):
@@ -38,7 +40,10 @@ def nets(body):
 
 
 def wire_layers(wires):
-    return set(LAYER.findall(wires))
+    layers = set()
+    for layer, kind, via in ELEMENT.findall(wires):
+        layers.add(f"V{via}" if via else layer)
+    return layers
 
 
 def main():
