@@ -463,6 +463,7 @@ ci-flow: bank-place bank-check
 -include flow/revb.mk
 -include flow/revb1.mk
 -include tests/spares/spares.mk
+-include tests/mask/mask.mk
 
 # =============================================================================
 # Sign-off

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
-# spare_faults.py : placed bank copies with a spare group fault
+# spare_faults.py : level copies with a spare group fault
 # =============================================================================
 
 # Two copies are written from a placed DEF and its netlist:
 #   group_removed.def/.v   one group gone from both, its flop bridged out of
 #                          its scan chain so that only the group is missing
 #   input_floating.v       one spare NAND2 input disconnected in the netlist
+# With a change list, one copy of the changed level is written instead:
+#   tie_left.def/.v        the first listed spare input that leaves its tie
+#                          net put back on it in both, the list unchanged
 
 import argparse
 import pathlib
@@ -101,14 +104,76 @@ def float_input(text, prefix, number, kind, pin):
     return text[:match.start()] + f"{head}({kept});\n" + text[match.end():]
 
 
+# =============================================================================
+# Tie left
+# =============================================================================
+
+def first_tie_change(path, prefix):
+    lines = pathlib.Path(path).read_text().splitlines()
+    if lines[:1] != ["cell\tpin\tnet_before\tnet_after"]:
+        raise FaultError(f"{path} has no header of a change list")
+    for line in lines[1:]:
+        cell, pin, before, after = line.split("\t")
+        group = re.match(rf"^{re.escape(prefix)}_g(\d{{3}})_", cell)
+        if group and before == f"{prefix}_g{group.group(1)}_tie":
+            return cell, pin, before, after
+    raise FaultError(f"{path} takes no spare input off its tie net")
+
+
+def retie_netlist(text, cell, pin, before, after):
+    match = instance_pattern(re.escape(cell)).search(text)
+    if match is None:
+        raise FaultError(f"no instance {cell} in the netlist")
+    statement, count = re.subn(rf"\.{pin}\(\s*\\?{re.escape(after)}\s*\)", f".{pin}({before})", match.group(0))
+    if count != 1:
+        raise FaultError(f"{cell} {pin} is not on {after} in the netlist")
+    return text[:match.start()] + statement + text[match.end():]
+
+
+def retie_def(text, cell, pin, before, after):
+    nets = re.search(r"^NETS \d+ ;\n", text, re.M)
+    if nets is None:
+        raise FaultError("no NETS in the DEF")
+    connection = f" ( {cell} {pin} )"
+    for net, edit in ((after, "remove"), (before, "add")):
+        start = text.find(f"\n    - {net} ", nets.end() - 1)
+        if start < 0:
+            raise FaultError(f"no net {net} in the DEF")
+        head_end = text.find(" +", start)
+        head = text[start:head_end]
+        if edit == "remove":
+            if connection not in head:
+                raise FaultError(f"{cell} {pin} is not on {net} in the DEF")
+            head = head.replace(connection, "", 1)
+        else:
+            head += connection
+        text = text[:start] + head + text[head_end:]
+    return text
+
+
 def main():
-    parser = argparse.ArgumentParser(description="placed bank copies with a spare group fault")
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
-    parser.add_argument("--netlist", required=True, help="placed netlist")
+    parser = argparse.ArgumentParser(description="level copies with a spare group fault")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF, or routed with --changes")
+    parser.add_argument("--netlist", required=True, help="netlist of the same stage")
     parser.add_argument("--out", required=True, help="folder for the copies")
     parser.add_argument("--group", type=int, help="group number, the middle one by default")
     parser.add_argument("--prefix", default="spare")
+    parser.add_argument("--changes", help="change list of a metal-only change of the level")
     args = parser.parse_args()
+
+    if args.changes:
+        try:
+            cell, pin, before, after = first_tie_change(args.changes, args.prefix)
+            out = pathlib.Path(args.out)
+            out.mkdir(parents=True, exist_ok=True)
+            netlist = retie_netlist(pathlib.Path(args.netlist).read_text(), cell, pin, before, after)
+            design = retie_def(pathlib.Path(args.def_path).read_text(), cell, pin, before, after)
+            (out / "tie_left.v").write_text(netlist)
+            (out / "tie_left.def").write_text(design)
+        except (FaultError, OSError, ValueError) as error:
+            sys.exit(f"spare_faults: {error}")
+        print(f"spare_faults: {cell} {pin} left on {before} instead of {after} in {out}/tie_left.def and .v")
+        return
 
     try:
         design = pathlib.Path(args.def_path).read_text()

@@ -67,7 +67,7 @@ def some(items, count=4):
 # LEF
 # =============================================================================
 
-Master = collections.namedtuple("Master", "name cls width height pins buses")
+Master = collections.namedtuple("Master", "name cls width height pins buses ports")
 MasterPin = collections.namedtuple("MasterPin", "direction use")
 
 
@@ -87,7 +87,7 @@ def read_lef(path, masters):
 
 
 def read_macro(lines, index, name, masters, path):
-    cls, size, pins = "", None, {}
+    cls, size, pins, ports = "", None, {}, {}
     while index < len(lines):
         words = lines[index]
         if words[:2] == ["END", name]:
@@ -97,13 +97,19 @@ def read_macro(lines, index, name, masters, path):
         elif words[:1] == ["SIZE"] and len(words) >= 4:
             size = float(words[1]), float(words[3])
         elif words[:1] == ["PIN"] and len(words) == 2:
-            pin, direction, use = words[1], "", "SIGNAL"
+            pin, direction, use, layer = words[1], "", "SIGNAL", None
+            ports[pin] = []
             index += 1
             while index < len(lines) and lines[index][:2] != ["END", pin]:
                 if lines[index][:1] == ["DIRECTION"]:
                     direction = lines[index][1]
                 elif lines[index][:1] == ["USE"]:
                     use = lines[index][1]
+                elif lines[index][:1] == ["LAYER"]:
+                    layer = lines[index][1]
+                elif lines[index][:1] == ["RECT"] and layer:
+                    numbers = [word for word in lines[index][1:] if word != "MASK"][-4:]
+                    ports[pin].append((layer, *sorted_rect(*map(float, numbers))))
                 index += 1
             pins[pin] = MasterPin(direction, use)
         elif words[:1] == ["OBS"]:
@@ -121,8 +127,12 @@ def read_macro(lines, index, name, masters, path):
         if bit:
             members[bit.group(1)].append((int(bit.group(2)), pin))
     buses = {bus: [pin for _, pin in sorted(bits, reverse=True)] for bus, bits in members.items()}
-    masters[name] = Master(name, cls, size[0], size[1], pins, buses)
+    masters[name] = Master(name, cls, size[0], size[1], pins, buses, ports)
     return index + 1
+
+
+def sorted_rect(x1, y1, x2, y2):
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
 
 
 def role(master):
@@ -157,9 +167,11 @@ def unescape_def(name):
 
 
 class Layout:
-    """Cell places of a DEF, with centres in microns. Spacers are only counted."""
+    """Cell places of a DEF, with centres in microns. Spacers are only counted.
+    With connections, also every component's place as written, the net of
+    every pin, and the routes of the nets whose names start with route_prefix."""
 
-    def __init__(self, path, masters):
+    def __init__(self, path, masters, connections=False, route_prefix=None):
         self.path = path
         text = read_text(path)
         design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
@@ -172,10 +184,12 @@ class Layout:
             raise CheckError(f"{path}: COMPONENTS has no end")
         self.name = design.group(1)
         dbu = float(units.group(1))
+        self.dbu = int(units.group(1))
 
         self.components = {}
         self.unplaced = []
         self.counts = collections.Counter()
+        self.places = {}
         statements = 0
         for match in COMPONENT.finditer(text, start.end(), end):
             statements += 1
@@ -185,9 +199,11 @@ class Layout:
                 raise CheckError(f"{path}: no LEF for {master_name} ({name})")
             kind = role(master)
             self.counts[kind] += 1
+            place = PLACEMENT.search(rest)
+            if connections:
+                self.places[name] = (master_name,) + (place.groups() if place else ("UNPLACED",))
             if kind in ("filler", "decap"):
                 continue
-            place = PLACEMENT.search(rest)
             if place is None:
                 self.unplaced.append(name)
                 self.components[name] = Component(master_name, None, None)
@@ -210,6 +226,35 @@ class Layout:
             raise CheckError(f"{path}: PINS declares {pins.group(1)} and holds {len(statements)}")
         self.pins = {unescape_def(statement.split()[1]) for statement in statements
                      if not re.search(r"\+\s*USE\s+(POWER|GROUND)", statement)}
+
+        self.pin_net, self.net_pins, self.routes = {}, {}, {}
+        if connections:
+            self.read_nets(text, route_prefix)
+
+    def read_nets(self, text, route_prefix):
+        vias = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.M | re.S)
+        self.via_text = vias.group(1) if vias else ""
+        start = re.search(r"^NETS\s+(\d+)\s*;", text, re.M)
+        end = text.find("\nEND NETS", start.end()) if start else -1
+        if end < 0:
+            raise CheckError(f"{self.path}: no whole NETS section")
+        statements = 0
+        for statement in text[start.end():end].split(";"):
+            if not statement.strip():
+                continue
+            head = re.match(r"\s*-\s+(\S+)(.*?)(?=\s\+\s|$)", statement, re.S)
+            if head is None:
+                raise CheckError(f"{self.path}: net statement '{statement.strip()[:60]}' is not read")
+            statements += 1
+            net = unescape_def(head.group(1))
+            pins = [(unescape_def(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))]
+            self.net_pins[net] = pins
+            for pin in pins:
+                self.pin_net[pin] = net
+            if route_prefix and net.startswith(route_prefix):
+                self.routes[net] = statement[head.end():]
+        if statements != int(start.group(1)):
+            raise CheckError(f"{self.path}: NETS declares {start.group(1)} and holds {statements}")
 
 
 # =============================================================================
@@ -396,6 +441,7 @@ class Circuit:
             if a.startswith("'"):
                 a, b = b, a
             parent[a] = b
+        self.parent = parent
 
         for name, direction in module.ports.items():
             for bit in module.bits(name):
@@ -432,6 +478,11 @@ class Circuit:
                         self.drive(net, (name, member))
                     else:
                         self.loads[net].append((name, member))
+
+    def root(self, net):
+        while net in self.parent:
+            net = self.parent[net]
+        return net
 
     def drive(self, net, where):
         if net in self.driver:
@@ -516,6 +567,9 @@ class Report:
 
     def na(self, name, detail):
         print(f"N/A {name}: {detail}", flush=True)
+
+    def note(self, name, detail):
+        print(f"NOTE {name}: {detail}", flush=True)
 
     def figure(self, name, value):
         self.figures.append((name, value))
@@ -636,28 +690,41 @@ class Grid:
         return best, found
 
 
-def check_reach(report, layout, roles, groups, limit):
+def logic_cells(layout, roles, groups):
     spare_names = {name for cells in groups.values() for name in cells.values()}
-    cells = [(name, c.x, c.y) for name, c in layout.components.items()
-             if name not in spare_names and roles[c.master] == "cell"]
+    return [(name, c.x, c.y) for name, c in layout.components.items()
+            if name not in spare_names and roles[c.master] == "cell"]
+
+
+def spare_points(layout, groups, kind, left_out=frozenset()):
+    return [(layout.components[name].x, layout.components[name].y, name)
+            for cells_of_group in groups.values() for sub, name in cells_of_group.items()
+            if re.sub(r"_\d+$", "", sub) == kind and name in layout.components
+            and layout.components[name].x is not None and name not in left_out]
+
+
+def worst_reach(points, placed):
+    grid = Grid(points, 10.0)
+    worst, worst_cell, worst_spare = -1.0, None, None
+    for name, x, y in placed:
+        distance, point = grid.nearest(x, y)
+        if distance > worst:
+            worst, worst_cell, worst_spare = distance, (name, x, y), point
+    return worst, worst_cell, worst_spare
+
+
+def check_reach(report, layout, roles, groups, limit):
+    cells = logic_cells(layout, roles, groups)
     unplaced = [name for name, x, _ in cells if x is None]
     placed = [cell for cell in cells if cell[1] is not None]
 
     for kind in REACH_KINDS:
-        points = [(layout.components[name].x, layout.components[name].y, name)
-                  for cells_of_group in groups.values() for sub, name in cells_of_group.items()
-                  if re.sub(r"_\d+$", "", sub) == kind and name in layout.components
-                  and layout.components[name].x is not None]
+        points = spare_points(layout, groups, kind)
         if not points or not placed:
             report.item(f"reach/{kind}", False, f"{len(points)} placed spares and {len(placed)} placed cells to judge")
             report.figure(f"reach_um_{kind}", "none")
             continue
-        grid = Grid(points, 10.0)
-        worst, worst_cell, worst_spare = -1.0, None, None
-        for name, x, y in placed:
-            distance, point = grid.nearest(x, y)
-            if distance > worst:
-                worst, worst_cell, worst_spare = distance, (name, x, y), point
+        worst, worst_cell, worst_spare = worst_reach(points, placed)
         ok = worst <= limit and not unplaced
         name, x, y = worst_cell
         report.item(f"reach/{kind}", ok,
@@ -671,12 +738,12 @@ def check_reach(report, layout, roles, groups, limit):
 # Ties and loads
 # =============================================================================
 
-def check_ties(report, circuit, groups):
+def check_ties(report, circuit, groups, used=None):
     judged, faults = 0, []
     for _, cells in sorted(groups.items()):
         ties = {cells[kind] for kind in TIE_KINDS if kind in cells}
         for kind, name in sorted(cells.items()):
-            if kind not in GATE_KINDS and kind != "flop":
+            if (kind not in GATE_KINDS and kind != "flop") or name in (used or ()):
                 continue
             master = circuit.masters[circuit.cells[name]]
             inputs = ["D"] if kind == "flop" else [pin for pin, info in master.pins.items()
@@ -693,16 +760,19 @@ def check_ties(report, circuit, groups):
                 driver = circuit.driver.get(net)
                 if driver is None or driver[0] not in ties:
                     faults.append(f"{name} {pin} on {net} driven by {driver[0] if driver else 'nothing'}")
+    spare = "spare inputs" if used is None else "inputs of unused spares"
     report.item("ties", judged > 0 and not faults,
-                "no spare inputs to judge" if not judged
-                else f"{judged} spare inputs on their own group's tie" if not faults
-                else f"{len(faults)} of {judged} spare inputs off their group's tie: {some(faults, 6)}")
+                f"no {spare} to judge" if not judged
+                else f"{judged} {spare} on their own group's tie" if not faults
+                else f"{len(faults)} of {judged} {spare} off their group's tie: {some(faults, 6)}")
 
 
-def check_loads(report, circuit, groups):
+def check_loads(report, circuit, groups, used=None):
     judged, faults = 0, []
     for cells in groups.values():
         for kind, name in sorted(cells.items()):
+            if name in (used or ()):
+                continue
             if kind in GATE_KINDS or kind == "tiehi":
                 net = circuit.output(name)
                 judged += 1
@@ -716,10 +786,11 @@ def check_loads(report, circuit, groups):
                 other = [f"{inst} {pin}" for inst, pin in circuit.fanout(net) if not circuit.scan_input((inst, pin))]
                 if other:
                     faults.append(f"{name} QN reaches {some(other)}")
+    spare = "spare outputs" if used is None else "outputs of unused spares"
     report.item("loads", judged > 0 and not faults,
-                "no spare outputs to judge" if not judged
-                else f"{judged} spare outputs unloaded or on scan inputs only" if not faults
-                else f"{len(faults)} spare outputs loaded: {some(faults, 6)}")
+                f"no {spare} to judge" if not judged
+                else f"{judged} {spare} unloaded or on scan inputs only" if not faults
+                else f"{len(faults)} {spare} loaded: {some(faults, 6)}")
 
 
 # =============================================================================
@@ -847,6 +918,435 @@ def check_chains(report, circuit, groups, module, macro_chains, max_chain):
 
 
 # =============================================================================
+# Changed level
+# =============================================================================
+
+Change = collections.namedtuple("Change", "cell pin before after line")
+
+
+def read_changes(path):
+    lines = read_text(path).splitlines()
+    if [word.strip() for word in lines[0].split("\t")] != ["cell", "pin", "net_before", "net_after"]:
+        raise CheckError(f"{path}: the header is not cell, pin, net_before and net_after")
+    changes = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            raise CheckError(f"{path} line {number}: not four tab-separated fields")
+        changes.append(Change(*map(unescape_def, fields), number))
+    return changes
+
+
+def normal(net):
+    """A netlist net by its DEF name: an escaped name loses its backslash."""
+    return net[1:] if net and net.startswith("\\") else net
+
+
+def netlist_net(circuit, name):
+    for key in (name, "\\" + name):
+        if key in circuit.driver or key in circuit.loads or key in circuit.parent:
+            return circuit.root(key)
+    return name
+
+
+def signal_pins(master, direction=None):
+    return [pin for pin, info in master.pins.items() if info.use not in ("POWER", "GROUND")
+            and (direction is None or info.direction == direction)]
+
+
+def check_changes(report, changes, circuit, layout, base, groups):
+    masters = circuit.masters
+    spare_of = {name: (number, kind) for number, cells in groups.items() for kind, name in cells.items()}
+    listed = {(change.cell, change.pin): change for change in changes}
+
+    # List and used cells
+    faults = []
+    if not changes:
+        faults.append("no rows")
+    twice = [f"{cell} {pin}" for (cell, pin), count in
+             collections.Counter((change.cell, change.pin) for change in changes).items() if count > 1]
+    if twice:
+        faults.append(f"pins listed twice: {some(twice)}")
+    for change in changes:
+        if change.cell not in circuit.cells:
+            faults.append(f"line {change.line}: no instance {change.cell} in the netlist")
+        elif change.pin not in signal_pins(masters[circuit.cells[change.cell]]):
+            faults.append(f"line {change.line}: {circuit.cells[change.cell]} has no signal pin {change.pin}")
+        if change.before == change.after:
+            faults.append(f"line {change.line}: {change.cell} {change.pin} stays on {change.after}")
+
+    # A spare is used when a row names it, or when it drives a net that a
+    # row connects to, as a gate whose inputs stay tied would
+    used = {change.cell for change in changes if change.cell in spare_of}
+    for change in changes:
+        driver = circuit.driver.get(netlist_net(circuit, change.after))
+        if driver and driver[0] in spare_of and spare_of[driver[0]][1] != "tielo":
+            used.add(driver[0])
+    by_group = collections.defaultdict(list)
+    for name in used:
+        by_group[spare_of[name][0]].append(spare_of[name][1])
+    summary = "; ".join(f"g{number:03d} {' '.join(sorted(kinds))}" for number, kinds in sorted(by_group.items()))
+    report.item("changes/list", not faults,
+                f"{len(changes)} pin connections, {len(used)} used spares in {len(by_group)} groups"
+                + (f" ({summary})" if summary else "") + (f", {'; '.join(faults)}" if faults else ""))
+    report.figure("changed_pins", len(changes))
+    report.figure("used_spares", len(used))
+    report.figure("used_groups", " ".join(f"g{number:03d}" for number in sorted(by_group)) or "none")
+
+    # Listed pins on their new nets in both views, and on their old ones before
+    faults = []
+    for change in changes:
+        pin = (change.cell, change.pin)
+        net = circuit.pins.get(pin)
+        if net is None or (normal(net) != change.after and net != netlist_net(circuit, change.after)):
+            faults.append(f"{change.cell} {change.pin} on {normal(net) if net else 'nothing'} in the netlist")
+        if layout.pin_net.get(pin) != change.after:
+            faults.append(f"{change.cell} {change.pin} on {layout.pin_net.get(pin, 'nothing')} in the DEF")
+        if base.pin_net.get(pin) != change.before:
+            faults.append(f"{change.cell} {change.pin} was on {base.pin_net.get(pin, 'nothing')}, not {change.before}")
+    off = {" ".join(fault.split()[:2]) for fault in faults}
+    report.item("changes/listed", bool(changes) and not faults,
+                f"{len(changes)} listed pins on net_after in the netlist and DEF, and on net_before before"
+                if not faults else f"{len(off)} listed pins off their nets: {some(faults, 6)}")
+
+    # Pins of spares that the list leaves alone
+    used_faults, unused_faults, used_judged, unused_judged = [], [], 0, 0
+    for name, (number, kind) in sorted(spare_of.items()):
+        if name not in circuit.cells:
+            continue
+        master = masters[circuit.cells[name]]
+        pins = signal_pins(master, "INPUT") if name in used else signal_pins(master)
+        tie = circuit.pins.get((groups[number].get("tielo"), "L"))
+        for pin in pins:
+            if (name, pin) in listed:
+                continue
+            before, after = base.pin_net.get((name, pin)), layout.pin_net.get((name, pin))
+            net = circuit.pins.get((name, pin))
+            fault = None
+            if after != before:
+                fault = f"{name} {pin} on {after or 'nothing'}, was on {before or 'nothing'}"
+            elif net is None or normal(net) != after:
+                fault = f"{name} {pin} on {normal(net) if net else 'nothing'} in the netlist, {after} in the DEF"
+            elif name in used and (kind != "flop" or pin == "D") and net != tie:
+                fault = f"{name} {pin} on {normal(net)}, not on the group's tie"
+            if name in used:
+                used_judged += 1
+                used_faults += [fault] if fault else []
+            else:
+                unused_judged += 1
+                unused_faults += [fault] if fault else []
+    report.item("changes/used_inputs", not used_faults,
+                f"{used_judged} unlisted inputs of used spares as before, gate inputs on their group's tie"
+                if not used_faults
+                else f"{len(used_faults)} unlisted inputs of used spares changed: {some(used_faults, 6)}")
+    report.item("changes/unused", unused_judged > 0 and not unused_faults,
+                f"{unused_judged} pins of unused spares on the nets they were on" if not unused_faults
+                else f"{len(unused_faults)} pins of unused spares changed: {some(unused_faults, 6)}")
+
+    # Every other connection of the level
+    faults = sorted(f"{inst} {pin} on {layout.pin_net.get((inst, pin), 'nothing')}, was on "
+                    f"{base.pin_net.get((inst, pin), 'nothing')}"
+                    for inst, pin in set(base.pin_net) | set(layout.pin_net)
+                    if inst not in spare_of and (inst, pin) not in listed
+                    and base.pin_net.get((inst, pin)) != layout.pin_net.get((inst, pin)))
+    others = sum(1 for inst, _ in layout.pin_net if inst not in spare_of)
+    report.item("changes/unlisted", not faults,
+                f"{others} other pin connections as before" if not faults
+                else f"{len(faults)} pin connections changed that the list does not give: {some(faults, 6)}")
+
+    # Cells in place, with the same masters
+    absent = ("absent",)
+    moved = sorted(f"{name} {' '.join(base.places.get(name, absent))} now {' '.join(layout.places.get(name, absent))}"
+                   for name in set(base.places) | set(layout.places) if base.places.get(name) != layout.places.get(name))
+    loose = sorted(name for name in spare_of if layout.places.get(name, ("", ""))[1] != "FIXED")
+    spares_moved = [line for line in moved if line.split()[0] in spare_of]
+    report.item("changes/cells", not moved and not loose,
+                f"{len(layout.places)} components as before, {len(spare_of)} spares among them fixed in place"
+                if not moved and not loose else
+                f"{len(moved)} components added, removed, moved or resized ({len(spares_moved)} spares): "
+                f"{some(moved, 4)}" + (f"; spares not fixed: {some(loose)}" if loose else ""))
+    return used
+
+
+# =============================================================================
+# Tie routes
+# =============================================================================
+
+class Technology:
+    """Routing layers, bottom first, with their widths, and the vias of the
+    LEFs and of the DEF, as shapes in DEF units."""
+
+    def __init__(self, paths, dbu):
+        self.dbu = dbu
+        self.layers, self.width, self.vias = [], {}, {}
+        for path in paths:
+            self.read_lef(path)
+        if not self.layers:
+            raise CheckError("no routing layer in the LEFs")
+
+    def read_lef(self, path):
+        lines = [line.split("#")[0].replace(";", " ").split() for line in read_text(path).splitlines()]
+        index = 0
+        while index < len(lines):
+            words = lines[index]
+            block = words[0] if words[:1] in (["LAYER"], ["VIA"], ["MACRO"], ["VIARULE"], ["SITE"]) else None
+            if words == ["PROPERTYDEFINITIONS"]:
+                block, words = "PROPERTYDEFINITIONS", ["PROPERTYDEFINITIONS", "PROPERTYDEFINITIONS"]
+            if block is None or len(words) < 2:
+                index += 1
+                continue
+            end = index + 1
+            while end < len(lines) and lines[end][:2] != ["END", words[1]]:
+                end += 1
+            if end == len(lines):
+                raise CheckError(f"{path}: {block} {words[1]} has no end")
+            body = lines[index + 1:end]
+            if block == "LAYER" and ["TYPE", "ROUTING"] in [line[:2] for line in body]:
+                self.layers.append(words[1])
+                width = next((line[1] for line in body if line[:1] == ["WIDTH"]), "0")
+                self.width[words[1]] = round(float(width) * self.dbu)
+            elif block == "VIA":
+                shapes, layer = [], None
+                for line in body:
+                    if line[:1] == ["LAYER"]:
+                        layer = line[1]
+                    elif line[:1] == ["RECT"] and layer:
+                        shapes.append((layer, *sorted_rect(*(round(float(value) * self.dbu) for value in line[-4:]))))
+                    elif line[:1] == ["POLYGON"]:
+                        raise CheckError(f"{path}: via {words[1]} has a polygon, which is not read")
+                self.vias[words[1]] = shapes
+            index = end + 1
+
+    def read_def_vias(self, text, path):
+        for statement in text.split(";"):
+            parts = [part.replace("(", " ").replace(")", " ").split() for part in statement.split("+")]
+            if len(parts[0]) < 2 or parts[0][0] != "-":
+                continue
+            name, value, shapes = parts[0][1], {}, []
+            for words in parts[1:]:
+                if words[:1] == ["RECT"]:
+                    shapes.append((words[1], *sorted_rect(*map(int, words[2:6]))))
+                elif words[:1] == ["POLYGON"]:
+                    raise CheckError(f"{path}: via {name} has a polygon, which is not read")
+                elif words:
+                    value[words[0]] = words[1:]
+            if "VIARULE" in value:
+                cut_x, cut_y = map(int, value["CUTSIZE"][:2])
+                bottom, _, top = value["LAYERS"][:3]
+                space_x, space_y = map(int, value["CUTSPACING"][:2])
+                enclosure = list(map(int, value["ENCLOSURE"][:4]))
+                rows, columns = map(int, value.get("ROWCOL", ["1", "1"])[:2])
+                origin_x, origin_y = map(int, value.get("ORIGIN", ["0", "0"])[:2])
+                offset = list(map(int, value.get("OFFSET", ["0", "0", "0", "0"])[:4]))
+                half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+                half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+                for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+                        (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+                    x, y = origin_x + shift_x, origin_y + shift_y
+                    shapes.append((layer, round(x - half_x - enclose_x), round(y - half_y - enclose_y),
+                                   round(x + half_x + enclose_x), round(y + half_y + enclose_y)))
+            self.vias[name] = shapes
+
+    def via_layers(self, name):
+        return [layer for layer in self.layers if any(shape[0] == layer for shape in self.vias[name])]
+
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def route_elements(text, technology):
+    """Metal of one net's route: elements, each a list of (layer, x1, y1, x2,
+    y2), and the pairs of elements that follow each other along a path."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    elements, joins = [], []
+    layer = point = last = None
+    routing = False
+
+    def add(shapes):
+        elements.append(shapes)
+        if last is not None:
+            joins.append((last, len(elements) - 1))
+        return len(elements) - 1
+
+    def coordinates(index):
+        close = tokens.index(")", index)
+        values = tokens[index + 1:close]
+        if len(values) < 2:
+            raise CheckError(f"route point '{' '.join(tokens[index:close + 1])}' is not read")
+        x = point[0] if values[0] == "*" else int(values[0])
+        y = point[1] if values[1] == "*" else int(values[1])
+        return (x, y), values, close + 1
+
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            routing = tokens[index + 1] in ("ROUTED", "FIXED", "COVER") if index + 1 < len(tokens) else False
+            if routing:
+                layer, point, last = tokens[index + 2], None, None
+                index += 3
+            else:
+                index += 2
+        elif not routing:
+            index += 1
+        elif token == "NEW":
+            layer, point, last = tokens[index + 1], None, None
+            index += 2
+        elif token == "TAPER":
+            index += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif token == "(":
+            new, _, index = coordinates(index)
+            if point is not None:
+                half = technology.width.get(layer, 0) // 2
+                last = add([(layer, min(point[0], new[0]) - half, min(point[1], new[1]) - half,
+                             max(point[0], new[0]) + half, max(point[1], new[1]) + half)])
+            point = new
+        elif token == "RECT":
+            _, values, index = coordinates(index + 1)
+            dx1, dy1, dx2, dy2 = map(int, values[:4])
+            last = add([(layer, point[0] + min(dx1, dx2), point[1] + min(dy1, dy2),
+                         point[0] + max(dx1, dx2), point[1] + max(dy1, dy2))])
+        elif token == "VIRTUAL":
+            point, _, index = coordinates(index + 1)
+        elif token in technology.vias and point is not None:
+            orient = tokens[index + 1] if index + 1 < len(tokens) and tokens[index + 1] in ORIENTATIONS else None
+            turned = orient in ("E", "W", "FE", "FW")
+            shapes = [(name, point[0] + (y1 if turned else x1), point[1] + (x1 if turned else y1),
+                       point[0] + (y2 if turned else x2), point[1] + (x2 if turned else y2))
+                      for name, x1, y1, x2, y2 in technology.vias[token]]
+            last = add(shapes)
+            layers = technology.via_layers(token)
+            if len(layers) != 2 or layer not in layers:
+                raise CheckError(f"via {token} does not join {layer} to another routing layer")
+            layer = layers[1] if layer == layers[0] else layers[0]
+            index += 2 if orient else 1
+        else:
+            raise CheckError(f"route token '{token}' is not read")
+    return elements, joins
+
+
+def pin_shapes(layout, masters, inst, pin):
+    place = layout.places.get(inst)
+    if place is None or len(place) < 5:
+        raise CheckError(f"{inst} is not placed in {layout.path}")
+    master = masters[place[0]]
+    x, y, orient = int(place[2]), int(place[3]), place[4]
+    width, height = round(master.width * layout.dbu), round(master.height * layout.dbu)
+    shapes = []
+    for layer, *corners in master.ports.get(pin, []):
+        x1, y1, x2, y2 = (round(value * layout.dbu) for value in corners)
+        if orient == "N":
+            rect = (x1, y1, x2, y2)
+        elif orient == "S":
+            rect = (width - x2, height - y2, width - x1, height - y1)
+        elif orient == "FN":
+            rect = (width - x2, y1, width - x1, y2)
+        elif orient == "FS":
+            rect = (x1, height - y2, x2, height - y1)
+        else:
+            raise CheckError(f"{inst} is placed {orient}, which the tie route check does not turn")
+        shapes.append((layer, rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+    if not shapes:
+        raise CheckError(f"{place[0]} pin {pin} has no shape in the LEF")
+    return shapes
+
+
+def touch(first, second):
+    return any(a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
+               for a in first for b in second)
+
+
+def check_tie_routes(report, circuit, layout, technology, groups, used):
+    masters = circuit.masters
+    used_groups = sorted(number for number, cells in groups.items() if used & set(cells.values()))
+    faults, nets, judged = [], 0, 0
+    for number, cells in sorted(groups.items()):
+        tielo = cells.get("tielo")
+        tie = circuit.pins.get((tielo, "L"))
+        if tie is None:
+            faults.append(f"g{number:03d} has no tie net")
+            continue
+        net = normal(tie)
+        expected = {(tielo, "L")} | set(circuit.loads.get(tie, []))
+        pins = set(layout.net_pins.get(net, []))
+        if pins != expected:
+            faults.append(f"{net} holds {some(sorted(' '.join(pin) for pin in pins ^ expected))} "
+                          f"in only one of the DEF and the netlist")
+        route = layout.routes.get(net)
+        if not route or not route.strip():
+            faults.append(f"{net} has no route")
+            continue
+        elements, joins = route_elements(route, technology)
+        nets += 1
+        judged += len(pins)
+
+        # Pieces of metal joined along paths and where they touch
+        parent = list(range(len(elements)))
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second in joins:
+            parent[find(first)] = find(second)
+        for first in range(len(elements)):
+            for second in range(first + 1, len(elements)):
+                if find(first) != find(second) and touch(elements[first], elements[second]):
+                    parent[find(first)] = find(second)
+
+        # A pin joins the pieces that land on it
+        landings = {}
+        for pin in sorted(pins):
+            shapes = pin_shapes(layout, masters, *pin)
+            landings[pin] = [index for index, element in enumerate(elements) if touch(element, shapes)]
+            for index in landings[pin][1:]:
+                parent[find(index)] = find(landings[pin][0])
+        unreached = [" ".join(pin) for pin, landing in landings.items() if not landing]
+        pieces = collections.defaultdict(list)
+        for pin, landing in landings.items():
+            if landing:
+                pieces[find(landing[0])].append(" ".join(pin))
+        if unreached:
+            faults.append(f"{net} reaches no metal of {some(unreached)}")
+        if len(pieces) > 1:
+            faults.append(f"{net} is in {len(pieces)} pieces: "
+                          + " | ".join(some(members, 2) for members in pieces.values()))
+
+        # Metal on a pin of the group that the net does not hold
+        for kind, name in sorted(cells.items()):
+            for pin in signal_pins(masters[circuit.cells[name]]):
+                if (name, pin) not in pins and any(touch(element, pin_shapes(layout, masters, name, pin))
+                                                   for element in elements):
+                    faults.append(f"{net} touches {name} {pin}")
+    report.item("changes/tie_routes", nets > 0 and not faults,
+                f"{nets} tie nets reach their {judged} tied pins in one piece and touch no other pin of their "
+                f"groups, used groups {' '.join(f'g{number:03d}' for number in used_groups) or 'none'} among them"
+                if not faults else f"{len(faults)} tie route faults: {some(faults, 6)}")
+
+
+def report_reach_after(report, layout, roles, groups, used, limit):
+    placed = [cell for cell in logic_cells(layout, roles, groups) if cell[1] is not None]
+    for kind in REACH_KINDS:
+        points = spare_points(layout, groups, kind, used)
+        if not points or not placed:
+            report.note(f"reach_after/{kind}", f"{len(points)} unused spares and {len(placed)} placed cells")
+            report.figure(f"reach_after_um_{kind}", "none")
+            continue
+        worst, (name, x, y), spare = worst_reach(points, placed)
+        report.note(f"reach_after/{kind}", f"{worst:.2f} um from {name} at ({x:.2f}, {y:.2f}) to {spare[2]}, "
+                    f"{len(points)} unused spares" + (f", beyond {limit:g} um" if worst > limit else ""))
+        report.figure(f"reach_after_um_{kind}", f"{worst:.2f}")
+    report.note("reach_after", f"reported and not held, since a change that uses every cell of a kind in a group "
+                f"(the only aoi21, say) can leave a point beyond {limit:g} um")
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -864,6 +1364,8 @@ def main():
     parser.add_argument("--spare-report", help="report of the group placement, for the planned count")
     parser.add_argument("--macro-chains", action="append", default=[], metavar="MASTER=REPORT",
                         help="a lower level's report of this check, for chains through its macros")
+    parser.add_argument("--changes", help="pin connections of a metal-only change (cell, pin, net_before, net_after)")
+    parser.add_argument("--base-def", help="routed DEF of the level before the change, with --changes")
     args = parser.parse_args()
 
     report = Report()
@@ -874,7 +1376,15 @@ def main():
         roles = {name: role(master) for name, master in masters.items()}
         macro_chains = read_macro_chains(args.macro_chains)
 
-        layout = Layout(args.def_path, masters)
+        # A changed level is judged against the level before the change
+        changes, base, used = None, None, None
+        if args.changes:
+            if not args.base_def or args.stage != "routed":
+                raise CheckError("--changes needs --base-def and the routed stage")
+            changes = read_changes(args.changes)
+            base = Layout(args.base_def, masters, connections=True)
+
+        layout = Layout(args.def_path, masters, connections=changes is not None, route_prefix=f"{args.prefix}_g")
         modules = Parser(args.netlist).modules()
         if layout.name not in modules:
             raise CheckError(f"{args.netlist} has no module {layout.name}")
@@ -902,11 +1412,18 @@ def main():
         groups = find_groups(circuit.cells, args.prefix)
         layout_groups = find_groups(layout.components, args.prefix)
         check_groups(report, circuit, layout, groups, layout_groups, args.prefix, args.spare_report)
+        if changes is not None:
+            used = check_changes(report, changes, circuit, layout, base, groups)
+            technology = Technology(args.lef, layout.dbu)
+            technology.read_def_vias(layout.via_text, args.def_path)
+            check_tie_routes(report, circuit, layout, technology, groups, used)
         check_reach(report, layout, roles, layout_groups, args.reach_um)
-        check_ties(report, circuit, groups)
-        check_loads(report, circuit, groups)
+        check_ties(report, circuit, groups, used)
+        check_loads(report, circuit, groups, used)
         check_flops(report, circuit, groups, args.clock, args.scan_enable, args.stage)
         lengths = check_chains(report, circuit, groups, module, macro_chains, args.max_chain)
+        if changes is not None:
+            report_reach_after(report, layout, roles, layout_groups, used, args.reach_um)
     # Any fault of the inputs or of this script fails the level
     except Exception as error:
         print(f"FAIL check: cannot run: {type(error).__name__}: {error}")
