@@ -387,6 +387,56 @@ sign-off of revision B, the typical corner, the exact earliest values of the
 bank outputs, shift hold behind the bank's clock gate, or pin access to the
 spare outputs.
 
+The plan of revision B1 (specification, section 16) was read by a reviewer
+who had not written it, with the RTL patch, the connection list, the
+metal-only stage and its reports, and the routed netlists and DEFs of both
+revisions. It compared the spare-cell logic with the patched RTL's
+equations over every input combination (2^27 and 2^25 cases), and compared
+cells, pins and rerouted nets of both revisions with scripts of its own.
+Its findings B1 to B6 are listed below, and section 16 carries every fix.
+
+.. table:: Findings on revision B1
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   B1    The stage's shift rows equalled its func rows   serious   Each mode reads the constraints again before    Run revb1-1's placed and routed reports in
+         to 0.1 ps (+83.5 ps placed on                             its report, and the flop's QN and every         both modes (section 16.6: +8,973 ps placed in
+         ``spare_g020_flop`` D in both), because only              source pin are reported. Section 16.6 gives     shift on the new D). Sign-off's shift mode
+         ``scan_en`` was set to 1 while ``clk`` kept               shift setup, and the QN path into the next      of obf-revb1.
+         its 1,111 ps period. The QN path into the                 scan input.
+         next scan input, which now drives 63 um more
+         wire, was reported in neither mode.
+   B2    The patched copy's testbench was revision B's,  serious   A testbench patch of revision B1 models the     Bench of obf-revb1 on the RTL and both
+         which fails every run with "STATUS reads                  bit, holds the rule on every STATUS read and    netlists (gatesim), and its mutants, in
+         00000004 with unlisted bits set", and no                  adds directed cases of every rule (section      sign-off. CI runs its bench.
+         check held the rules of DRAIN_DONE.                       16.8).
+   B3    The stage printed its antenna and routing       minor     The stage stops on any antenna violation and    Run revb1-1: 0 antenna violations, 28
+         counts and went on whatever they were, and                on any marker on a touched net, and section     markers, none on a touched net. Sign-off's
+         the plan did not state the antenna rule.                  16.5 states the layer-jump rule.                routing and antenna checks.
+   B4    Section 16.9 set the stage's +120.8 ps          minor     Section 16.9 compares the flow's final timing   Sign-off of obf-revb1 (section 16.10).
+         against sign-off's +129.6 ps. The flow's                  of both revisions.
+         final timing gives +122.9 ps for revision B
+         and +122.7 ps for revision B1.
+   B5    The busy flag's next state was said to come     minor     Section 16.4 names ``shrink_valid`` and         Reading.
+         from the lane and AXI ports. Its input ports              ``m_axi_wready``.
+         are ``shrink_valid`` and ``m_axi_wready``.
+   B6    The net count named ``_10597_`` twice and       minor     Section 16.5 counts 7 tapped nets, 10 spare     Reading.
+         gave 9 spare outputs for 10. The make file's              outputs and 2 tie nets. The comment gives
+         comment said M2 to M4 for a limit of M5.                  M5. Section 16.1 lists V8.
+         Section 16.1 left V8 out.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+The reviewer found sound: the same 44,218 cells and masters in both
+revisions, with exactly the 18 listed pin changes; the spare-cell logic of
+both changed flop inputs equal to the patched RTL; the reset's polarity and
+synchronous use; the flop's clock leaf, scan enable and chain position
+unchanged; every used group's tie net reaching its remaining inputs; the tap
+distances and the figures of section 16.6 against the stage's reports;
+slew, capacitance and routing markers; and exactly 19 rerouted nets, all
+touched. It did not check whether the two 63 um nets could be held to M2 to
+M5 by a layer limit on the touched nets alone, the M1 mask, or sign-off.
+
 2 Found sound
 =============
 

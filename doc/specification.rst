@@ -1862,7 +1862,7 @@ each.
 
 The change is made in wires and vias alone, on the spare cells that
 revision B placed (section 15). No cell is added, removed, moved, resized
-or swapped, fill and decap included, and M1, V7, M8 and M9 keep their
+or swapped, fill and decap included, and M1, V7, M8, V8 and M9 keep their
 shapes. Ports, pins, outline, clock tree, scan chains and every other
 register stay as they are. The bank is revision B's, byte for byte. The RTL
 and testbench of revision B1 are revision B's with a patch applied to a
@@ -1944,9 +1944,9 @@ the clock-domain crossing of the response are unchanged.
 16.4 Groups and taps
 --------------------
 
-The drain end is the late signal: the busy flag's next state comes from the
-lane and AXI ports, whose budgets leave it 181.9 ps of setup at SS in
-revision B. The register therefore sits beside the busy flag, so that the
+The drain end is the late signal. The busy flag's next state comes from the
+``shrink_valid`` and ``m_axi_wready`` ports, whose budgets leave it
+181.9 ps of setup at SS in revision B, on the path from ``shrink_valid``. The register therefore sits beside the busy flag, so that the
 drain end passes three gates and no long wire, and the clearing write and
 the read come from the register block's decode 63 um away, where revision
 B's slack is hundreds of ps. The table gives each tap, its distance to the
@@ -1982,14 +1982,19 @@ moved to the busy flag's side.
 The stage disconnects 17 spare inputs from their tie nets, connects them as
 above, moves one AO32 input, and lifts the don't-touch mark of the ten
 cells that it uses. The tie nets keep their mark. It destroys the wires of
-the 19 touched nets (7 tapped nets, the net that the AO32 input left, 9
-spare outputs, and the tie nets of ``spare_g020`` and ``spare_g003``),
+the 19 touched nets (the 7 tapped nets, one of which the AO32 input left,
+the 10 spare outputs that now have loads, and the tie nets of
+``spare_g020`` and ``spare_g003``),
 routes them again in an incremental global route limited to M2 to M5, and
 lays them with the detailed router, which may use M2 to M7 where a guide
 is blocked. Each tie net is a trunk through its group's inputs (section
 15.4), so it is routed again to the inputs that stay tied. Every other net
 must keep its wires, and the stage's comparison with revision B fails
-otherwise.
+otherwise. No diode may be added, so an antenna on a new wire would be
+routed again with a jump to the next layer near the gate. The stage stops
+on any antenna violation and on any routing marker on a touched net.
+Revision B's route leaves 28 markers between ports and the die's notch,
+which the change does not touch.
 
 The two 63 um wires run in the register block's column, where the router
 climbs to M6 and M7 to pass other wires. The changed masks are therefore
@@ -2001,29 +2006,33 @@ are unchanged.
 ----------------------------
 
 The stage times the new paths twice: with placement estimates on every net
-before any wire is drawn, and with extracted parasitics after routing. The
-table gives the worst slack through each new cell at the slow corner
-(setup) and the fast corner (hold). The shift mode holds ``scan_en`` at 1,
-which leaves these values unchanged, since the new paths end on D pins
-that the flop's setup arc times in both modes.
+before any wire is drawn, and with extracted parasitics after routing. Each
+mode reads the constraints again, since the shift mode clocks ``clk`` at
+10 ns. The table gives the worst slack through each new path at the slow
+corner (setup) and the fast corner (hold), from the stage's run revb1-1.
 
 .. table:: New paths of revision B1 (run revb1-1)
 
-   ==============================================  ==========  ==========  ==========  ==========
-   Path                                            Setup,      Hold,       Setup,      Hold,
-                                                   placed      placed      routed      routed
-   ==============================================  ==========  ==========  ==========  ==========
-   busy next state to ``spare_g020_flop`` D        +83.5 ps    +57.2 ps    +120.8 ps   +55.0 ps
-   DRAIN_DONE hold term to its own D               +762.8 ps   +94.3 ps    +749.1 ps   +98.4 ps
-   clearing write to ``spare_g020_flop`` D         +518.5 ps   +185.3 ps   +502.3 ps   +196.3 ps
-   core reset to ``spare_g020_flop`` D             +729.7 ps   +120.4 ps   +754.1 ps   +101.6 ps
-   read value bit 2 to the response register       +354.3 ps   +66.2 ps    +380.0 ps   +66.7 ps
-   DRAIN_DONE to the response register             +750.4 ps   +90.5 ps    +742.8 ps   +90.7 ps
-   ==============================================  ==========  ==========  ==========  ==========
+   ==============================================  ==========  ==========  ==========  ==========  ==========
+   Path                                            Func        Shift       Hold,       Func        Hold,
+                                                   setup,      setup,      placed      setup,      routed
+                                                   placed      placed                  routed
+   ==============================================  ==========  ==========  ==========  ==========  ==========
+   busy next state to ``spare_g020_flop`` D        +84.0 ps    +8,973 ps   +57.2 ps    +119.4 ps   +55.0 ps
+   DRAIN_DONE hold term to its own D               +762.8 ps   +9,652 ps   +94.3 ps    +749.1 ps   +98.4 ps
+   clearing write to ``spare_g020_flop`` D         +518.5 ps   +9,225 ps   +185.3 ps   +502.3 ps   +196.3 ps
+   core reset to ``spare_g020_flop`` D             +729.7 ps   +9,619 ps   +120.4 ps   +754.1 ps   +101.6 ps
+   read value bit 2 to the response register       +354.3 ps   +9,243 ps   +66.2 ps    +380.0 ps   +66.7 ps
+   DRAIN_DONE to the response register             +750.4 ps   +9,639 ps   +90.5 ps    +742.8 ps   +90.7 ps
+   ``spare_g020_flop`` QN to the next scan input   +750.4 ps   +9,639 ps   +60.2 ps    +742.8 ps   +64.7 ps
+   ==============================================  ==========  ==========  ==========  ==========  ==========
 
-The busy flag's own D keeps +165.6 ps of setup, 16.3 ps less than in
-revision B, because the NOR2 and a short wire load its AO32x1. No path comes near
-the top's worst hold of revision B, +8.0 ps from ``m_axi_wready`` into
+The routed shift setup is within 40 ps of the placed one on every path. The
+busy flag's own D keeps +164.2 ps of setup, 17.7 ps less than in revision B,
+because the NOR2 and a short wire load its AO32x1. The flop's QN now also
+drives 63 um of wire to ``spare_g003``, which slows its shift path into the
+next chain flop and so only adds to that path's hold. No path comes near the
+top's worst hold of revision B, +8.0 ps from ``m_axi_wready`` into
 ``u_axi_master.wvalid_q``, which the change does not touch. A miss would
 have taken a nearer group or the group's BUFx2, since no repair may add or
 resize a cell.
@@ -2069,6 +2078,7 @@ No cell is added, so cell counts, SLVT share, area and the spare share stay
 those of revision B, with ten spare cells fewer left unused. The new
 register and gates switch only when a command ends or STATUS is read, so
 power and drop change by less than the run-to-run noise of the workload.
-The top's worst setup path becomes the drain end at about +120 ps, against
-revision B's +129.6 ps elsewhere, and the worst hold stays +8.0 ps.
-Sign-off's ``nets_rerouted`` should read 19.
+In the flow's own final timing the top's worst setup path becomes the drain
+end at +122.7 ps, against revision B's +122.9 ps elsewhere, so sign-off's
++129.6 ps of revision B should move by a few ps at most. The worst hold stays
++8.0 ps. Sign-off's ``nets_rerouted`` should read 19.

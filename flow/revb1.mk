@@ -57,8 +57,9 @@ revb1-%: revb1-src FORCE
 
 ifeq ($(TOP_DIR),$(REVB1_TOP_DIR))
 
-# New wires on M2 to M4, the lowest layers that reach 60 um across the
-# register block's column
+# New wires on M2 to M5 in the global route. The detailed router takes every
+# layer, since other nets' pins on M6 and M7 need their access points, and
+# climbs where a guide is blocked.
 REVB1_ECO_LAYERS = ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M5
 
 $(TOP_DIR)/6_1_eco.hash: FORCE

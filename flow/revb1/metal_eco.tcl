@@ -95,36 +95,43 @@ puts "metal_eco: [llength $connections] pins connected, [dict size $used] spare 
 # New paths before routing
 # =============================================================================
 # Placement estimates for every net, to judge the chosen groups before any
-# wire is drawn. Setup at the slow corner in both modes, hold at the fast one.
+# wire is drawn. Each mode reads the constraints again, since the shift mode
+# has its own clock periods. The slack through each connected pin and each
+# source pin is the worst over the slow (setup) and fast (hold) corners.
 
 set new_pins {}
 foreach connection $connections {
     lassign $connection cell pin source
-    lappend new_pins [get_pins $cell/$pin]
+    lappend new_pins $cell/$pin $source
+}
+set new_pins [lsort -unique $new_pins]
+
+proc read_mode {mode} {
+    set ::SIGNOFF_MODE $mode
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
-proc report_new_paths {file pins} {
-    set report [open $file w]
+proc report_new_paths {stem names} {
     foreach mode {func shift} {
-        set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-        puts $report "mode $mode"
+        read_mode $mode
+        set pins [get_pins $names]
+        set report [open ${stem}_paths_$mode.txt w]
         foreach pin $pins {
-            set name [get_full_name $pin]
-            set setup [get_property $pin slack_max]
-            set hold  [get_property $pin slack_min]
-            puts $report [format "  %-40s setup %9.1f  hold %9.1f" $name $setup $hold]
+            puts $report [format "%-45s setup %9.1f  hold %9.1f" [get_full_name $pin] \
+                [get_property $pin slack_max] [get_property $pin slack_min]]
         }
+        close $report
+        report_checks -path_delay max -through $pins -group_path_count 10 -format full_clock_expanded \
+            -fields {slew capacitance fanout} > ${stem}_setup_$mode.rpt
+        report_checks -path_delay min -through $pins -group_path_count 10 -format full_clock_expanded \
+            > ${stem}_hold_$mode.rpt
     }
-    set_case_analysis 0 [get_ports scan_en]
-    close $report
+    read_mode func
 }
 
 estimate_parasitics -placement
-report_new_paths $reports/6_1_eco_paths_placed.txt $new_pins
-report_checks -path_delay max -through $new_pins -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $reports/6_1_eco_setup_placed.rpt
-report_checks -path_delay min -through $new_pins -group_path_count 10 -format full_clock_expanded \
-    > $reports/6_1_eco_hold_placed.rpt
+report_new_paths $reports/6_1_eco_placed $new_pins
 
 # =============================================================================
 # Route the touched nets
@@ -143,14 +150,29 @@ global_route -end_incremental
 detailed_route -output_drc $reports/6_1_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# Revision B's route leaves markers between ports and the die's notch, which
+# no wire mends. A marker on a touched net stops the stage.
 set markers 0
+set touched_markers 0
 if {[file exists $reports/6_1_eco_drc.rpt]} {
     set file [open $reports/6_1_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set markers [regexp -all -line {^\s*violation type:} $text]
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[dict exists $touched $name]} { incr touched_markers }
+        }
+    }
 }
-puts "metal_eco: $markers violations left"
-puts "metal_eco: [check_antennas -report_file $reports/6_1_eco_antenna.rpt] antenna violations"
+puts "metal_eco: $markers violations left, $touched_markers on touched nets"
+if {$touched_markers > 0} { error "metal_eco: routing violations on touched nets, see $reports/6_1_eco_drc.rpt" }
+
+# No diode may be added, so an antenna on a new wire is routed again with a
+# layer jump: the stage stops on one
+set antennas [check_antennas -report_file $reports/6_1_eco_antenna.rpt]
+puts "metal_eco: $antennas antenna violations"
+if {$antennas > 0} { error "metal_eco: $antennas antenna violations, see $reports/6_1_eco_antenna.rpt" }
 
 # Written before extraction, which would drop the router's patches
 write_db  $::env(OUT_DB)
@@ -161,8 +183,4 @@ write_def $stem.def
 # =============================================================================
 
 extract_for_timing $stem.spef
-report_new_paths $reports/6_1_eco_paths_routed.txt $new_pins
-report_checks -path_delay max -through $new_pins -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $reports/6_1_eco_setup_routed.rpt
-report_checks -path_delay min -through $new_pins -group_path_count 10 -format full_clock_expanded \
-    > $reports/6_1_eco_hold_routed.rpt
+report_new_paths $reports/6_1_eco_routed $new_pins
