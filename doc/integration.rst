@@ -546,7 +546,51 @@ The implementations and their views are listed below.
                                                 at 0.60 ns outside
    Revision B                      1.111 ns     routed revision B bank, with       ``build/handoff/revb/``
                                                 spares and decap
+   Revision B1                     1.111 ns     revision B's bank                  ``build/handoff/revb1/obf/``
+                                                                                   and revision B's bank views
    ==============================  ===========  =================================  =============================
+
+12.1 Revision B1
+----------------
+
+Revision B1 is a metal-only change of revision B's top that adds STATUS bit
+2, DRAIN_DONE (interface description, section 6.4; specification, section
+16). Its cells, fill, decap, ports, pins, outline, clock tree and scan
+chains are revision B's, and only wires and vias of M2 to M7 and V1 to V6
+differ. The bank is revision B's, byte for byte.
+
+A chip that takes revision B1 replaces revision B's top GDS, netlists,
+Liberty and parasitics with those of ``build/handoff/revb1/obf/`` and keeps
+everything else, as the table below gives. The top's LEF is equal to
+revision B's in outline and every pin, which ``make revb1-dropin`` checks,
+so the floorplan, bumps and grid stay as they are. The four bank copies
+keep revision B's bank views and layout.
+
+.. table:: Views of revision B1 against revision B
+
+   ===========================================  ================================================
+   View                                         Revision B1
+   ===========================================  ================================================
+   ``obf.lef``                                  equal to revision B's (outline and all pins)
+   ``obf.gds``                                  new: revision B's with the changed wires and vias
+   ``obf.v``, ``obf.lvs.v``                     new: ten spare cells connected
+   ``obf_slow.lib``, ``_typ``, ``_fast``        new timing views
+   ``obf_slow.spef``, ``_typ``, ``_fast``       new parasitics
+   ``obf_func.sdc``, ``obf_shift.sdc``          new: the same constraints, written for the
+                                                changed netlist
+   ``obf_spares.txt``                           revision B's list; the cells of
+                                                ``obf_changes.tsv`` are no longer spare
+   ``obf_changes.tsv``                          every pin connection the change made
+   ``obf_masks.txt``                            the masks that changed: M2 to M7, V1 to V6
+   ``obf_bank`` views and layout                revision B's
+   ===========================================  ================================================
+
+The mask list names the masks that a metal-only tapeout of revision B1
+makes anew. Every other mask, base layers, M1, V7, M8, V8 and M9 included,
+is revision B's. The change used ten spare cells in groups ``spare_g020``
+and ``spare_g003``, which are listed in ``obf_changes.tsv`` and are no
+longer spare. A later change near them finds some kinds only beyond 20 um
+(up to 24.1 um).
 
 13 Status
 =========
