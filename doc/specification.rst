@@ -2063,6 +2063,24 @@ the summed drop, routed cells and SLVT share, the boundary check against
 revision B's bank budgets, the drop-in check of the top's LEF against
 revision B's, the spare check with the change list, and the mask check.
 
+The testbench of revision B1 is revision B's with a patch, written from
+sections 16.1 and 16.2 by a writer who had not written the RTL. Its model
+keeps DRAIN_DONE, and every STATUS read of every run holds the pair rule:
+after a command was accepted, and with no clearing write since, DRAIN_BUSY
+and DRAIN_DONE never both read 0, and both read 1 only after a later
+command. Directed steps in the ``apb`` run cover an ordinary drain, a bound
+error, drains of one to four rows from each bank (in which one to three
+banks have no row), a write of 0 and writes of the other bits, a write of 1,
+repeated reads, and accesses that end with an error. A poll sweep moves a
+short command's acceptance one cycle a round under back-to-back STATUS reads
+and must sample the very edge at which DRAIN_BUSY falls. A clearing-write
+sweep moves a write of 1 across the end of a command cycle by cycle. Its
+rounds with a bound error find the write that meets the set event's edge by
+BOUND_ERROR, which is set at that edge too, and the bit must then stay set.
+The ``apb`` run also resets the APB side alone, and the ``reset_core`` run
+resets the core alone in mid-drain, with an access in the first ``pclk``
+cycle after it. Mutants of the patched RTL run in sign-off.
+
 The spare check takes the used cells from the stage's change list. It holds
 every listed pin on its new net, every other pin of the used cells as before,
 and every unused cell as in revision B, with each used group's tie net still
