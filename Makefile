@@ -561,8 +561,16 @@ ci-function:
 latency:
 	tests/latency/run_latency.sh
 
-ci: ci-function latency rows-check traces ci-flow equivalence early ci-eco
+# Two checks run at a time, each in folders of its own, so that the whole
+# stays within 20 minutes on eight threads. The longest goes first.
+CI_JOBS ?= 2
+
+.PHONY: ci-checks
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
 	@echo "ci: all checks passed"
+
+ci-checks: ci-function latency rows-check traces ci-flow equivalence early ci-eco
 
 # =============================================================================
 # Help and cleaning

@@ -170,7 +170,7 @@ ci-grade:
 	$(MAKE) --no-print-directory $(GRADE_VARS) CI_BANK_CHECKS=$(GRADE_CI_CHECKS) CI_TOP_CHECKS=$(GRADE_CI_CHECKS) \
 	    ECO_CI_CHECKS=$(GRADE_CI_CHECKS) ci-function ci-eco-function bank-early
 
-ci: ci-grade
+ci-checks: ci-grade
 
 # =============================================================================
 # Picture of the grade's routed top

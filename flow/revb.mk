@@ -164,7 +164,7 @@ ci-revb: $(BANK_DIR)/2_1_floorplan.odb
 	$(MAKE) --no-print-directory $(REVB_VARS) CI_BANK_CHECKS=lock,design CI_TOP_CHECKS=lock,design \
 	    ci-function bank-early spare-check-placed equivalence
 
-ci: ci-revb
+ci-checks: ci-revb
 
 # =============================================================================
 # Pictures of revision B with the spare groups marked

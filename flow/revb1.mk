@@ -172,7 +172,7 @@ REVB1_CI_CHECKS ?= lock,design,bench
 ci-revb1: revb1-src
 	$(SIGNOFF) run signoff/$(TOP)_$(REVB1).toml --only $(REVB1_CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)_$(REVB1)
 
-ci: ci-revb1
+ci-checks: ci-revb1
 
 # The reset check must fail on the patched RTL with DRAIN_DONE's reset taken
 # out, since STATUS is read before any command
