@@ -274,6 +274,10 @@ doc/images/obf_routed.png: $(TOP_DIR)/obf_routed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The README's opening picture: the routed top cut to 640 pixels
+doc/images/obf_routed_small.png: doc/images/obf_routed.png
+	convert $< -resize 640x -colors 64 -strip PNG8:$@
+
 # The placed levels have no signal wires: their items are not applicable
 # there, and the routed check judges them on the routed DEFs.
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --top-def $(TOP_DIR)/3_place.def --bank-def $(BANK_DIR)/3_2_place.def \
@@ -320,7 +324,7 @@ top-eco:       $(TOP_DIR)/5_3_eco.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-final-ir:  $(TOP_DIR)/6_final_ir.txt
-top-image-routed: doc/images/obf_routed.png
+top-image-routed: doc/images/obf_routed.png doc/images/obf_routed_small.png
 
 floorplan: top-floorplan
 place:     top-place
