@@ -133,8 +133,15 @@ endif
 signoff-revb1: revb1-src
 	@$(MAKE) --no-print-directory $(REVB1_VARS) TOP_RTL="$(REVB1_TOP_RTL)" metal-eco-signoff metal-eco-own
 
+# Revision B1's makes read revision B's bank stages, so none of them runs
+# beside one of revision B's: in make signoff they follow revision B's
+# sign-off and drop-in check, and in make handoff revision B's hand-off.
 ifneq ($(SIGNOFF_TOPS_IN_ORDER),)
-signoff-revb1: | signoff-revb
+signoff-revb1: | signoff-revb revb-dropin
+handoff-revb1: | signoff-revb1
+endif
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+handoff-revb1: | handoff-revb
 endif
 
 # The top's hand-off views, its change list and its list of changed masks.
@@ -159,9 +166,6 @@ revb1-dropin: handoff-revb1
 revb1-dropin-fault: handoff-revb1
 	@$(MAKE) --no-print-directory $(REVB1_DROPIN_VARS) dropin-check-fault
 
-ifneq ($(SIGNOFF_TOPS_IN_ORDER),)
-revb1-dropin: | revb-dropin
-endif
 
 signoff: signoff-revb1 revb1-dropin
 handoff: handoff-revb1
