@@ -51,6 +51,23 @@ obf-revb,setup_slack_ns,0.129551
 obf-revb,synth_cells,28794
 obf-revb,timed_endpoints,31338
 obf-revb,wire_length_um,537088
+obf-revb1,bench_drain_rows_per_cycle,1.9845
+obf-revb1,bench_updates_per_cycle,2.8254
+obf-revb1,bench_workload_end_ns,24543.7
+obf-revb1,bench_workload_start_ns,2323.7
+obf-revb1,cell_area_um2,5687.92
+obf-revb1,core_area_um2,141746
+obf-revb1,die_area_um2,143477
+obf-revb1,excepted_endpoints,1142
+obf-revb1,exceptions,10
+obf-revb1,hold_slack_ns,0.007951
+obf-revb1,max_delays_ns,20
+obf-revb1,period_ns,1.111
+obf-revb1,power_mw,153.501
+obf-revb1,setup_slack_ns,0.129551
+obf-revb1,synth_cells,28642
+obf-revb1,timed_endpoints,31340
+obf-revb1,wire_length_um,537250
 obf_1ghz,bench_drain_rows_per_cycle,1.9845
 obf_1ghz,bench_updates_per_cycle,2.8236
 obf_1ghz,bench_workload_end_ns,22101.5
