@@ -2064,7 +2064,7 @@ revision B's bank budgets, the drop-in check of the top's LEF against
 revision B's, the spare check with the change list, and the mask check.
 
 The testbench of revision B1 is revision B's with a patch, written from
-sections 16.1 and 16.2 by a writer who had not written the RTL. Its model
+sections 16.1 and 16.2 apart from the RTL patch. Its model
 keeps DRAIN_DONE, and every STATUS read of every run holds the pair rule:
 after a command was accepted, and with no clearing write since, DRAIN_BUSY
 and DRAIN_DONE never both read 0, and both read 1 only after a later
