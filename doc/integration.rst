@@ -13,13 +13,14 @@ block is built in ASAP7 and is delivered as one hardened macro, ``obf``,
 which contains four placements of the hardened bank partition ``obf_bank``.
 The chip sees only ``obf``.
 
-Five implementations are delivered: the base design and the change-order
+Six implementations are delivered: the base design and the change-order
 revision at 0.9 GHz (Nathdwara-OBF specification, section 11), the same two
 at 1.0 GHz, the speed grade (section 13 there) and its change order
-(section 14 there, and section 11 below), and revision B, the base at
-0.9 GHz laid out anew with spare cells and decap as the database for a new
-tapeout (section 15 there, and section 12 below). All five have the same
-outline and pins. The two revisions of each speed have the same top layout.
+(section 14 there, and section 11 below), revision B, the base at 0.9 GHz
+laid out anew with spare cells and decap as the database for a new tapeout
+(section 15 there, and section 12 below), and revision B1, a metal-only
+change of revision B's top that adds STATUS bit DRAIN_DONE (section 16
+there, and section 12.1 below). All six have the same outline and pins. The two revisions of each speed have the same top layout.
 The behaviour at the ports is defined in the Nathdwara-OBF
 interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
@@ -595,15 +596,15 @@ longer spare. A later change near them finds some kinds only beyond 20 um
 13 Status
 =========
 
-Every implementation was signed off in the release run release-9 from a
-clean checkout of ``a688a71``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+Every implementation was signed off in the release run release-10 from a
+clean checkout of ``23ce6c3``: SIGNOFF PASS for ``obf_bank``, ``obf``,
 ``obf_bank-eco``, ``obf-eco``, ``obf_bank_1ghz``, ``obf_1ghz``,
-``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb`` and ``obf-revb``
-in one ``make signoff``, each compared with the sign-off record, and every
-own check passed. The layouts of the four implementations of release 1.2 are
-byte for byte those of release-7. Revision B's layouts are new. ``make
-handoff`` built the views of all five in the same checkout. Each change
-order's bank LEF is byte for byte its base's, and revision B's top LEF is
-byte for byte the base top's. The top's GDS differs between two builds by
-its time stamp, so its SHA-256 in the manifest names one build, not the
-layout alone.
+``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb``, ``obf-revb`` and
+``obf-revb1`` in one ``make signoff``, each compared with the sign-off
+record, and every own check passed. The layouts of the five implementations
+of release 1.3 are byte for byte those of release-9. Revision B1's layout is
+new. ``make handoff`` built the views of all six in the same checkout. Each
+change order's bank LEF is byte for byte its base's, revision B's top LEF is
+byte for byte the base top's, and revision B1's top LEF is byte for byte
+revision B's. The top's GDS differs between two builds by its time stamp,
+so its SHA-256 in the manifest names one build, not the layout alone.

@@ -1007,7 +1007,9 @@ speed grade of section 13, and repeated every figure of both tables.
 The release run release-9 at ``a688a71`` rebuilt the base, the change
 order, the speed grade and its change order byte for byte beside revision B
 (section 15.10), with every sign-off run compared with the record, and
-repeated every figure of both tables.
+repeated every figure of both tables. The release run release-10 at
+``23ce6c3`` rebuilt all five byte for byte beside revision B1 (section
+16.10) and repeated every figure again.
 
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its
@@ -2100,3 +2102,48 @@ In the flow's own final timing the top's worst setup path becomes the drain
 end at +122.7 ps, against revision B's +122.9 ps elsewhere, so sign-off's
 +129.6 ps of revision B should move by a few ps at most. The worst hold stays
 +8.0 ps. Sign-off's ``nets_rerouted`` should read 19.
+
+16.10 Figures
+-------------
+
+Revision B1 was signed off in the release run release-10, one ``make
+signoff`` of every implementation from a clean checkout, with the sign-off
+record compared. Its figures are listed below, beside revision B's from the
+same run.
+
+.. table:: Measured figures of revision B1
+
+   ================================  ==============  ==============  ==========
+   Figure                            Revision B1     Revision B      Limit
+   ================================  ==============  ==============  ==========
+   Top sign-off                      PASS, 30        PASS, 29        PASS
+                                     checks          checks
+   Top setup and hold                +129.6 ps,      +129.6 ps,      >= 0
+                                     +8.0 ps         +8.0 ps
+   Flat setup and hold (func)        +14.3 ps,       +14.3 ps,       >= 0
+                                     +8.6 ps         +8.7 ps
+   Flat shift setup and hold         +433.4 ps,      +433.5 ps,      >= 0
+                                     +8.6 ps         +8.7 ps
+   Top against the bank budgets      +51.8 ps,       +51.9 ps,       >= 0
+                                     +9.0 ps         +9.0 ps
+   Power, top with banks             153.5 mW        153.5 mW
+   Static drop, top and sum          1.59%, 1.79%    1.59%, 1.79%    2%, 3%
+   Cells added, removed, resized,    0, 0, 0, 0                      0
+   moved
+   Nets rerouted                     19              none
+   Changed masks                     M2 to M7,       none
+                                     V1 to V6
+   Spare cells used                  10 in two       none
+                                     groups
+   Mutants, all and control          29/30, 20/20    30/30, 20/20    85%, 70%
+   Latency, lane port to SRAM write  11 edges        11 edges        <= 12
+   updates_per_cycle                 2.8254          2.8254          >= 2.0
+   drain_rows_per_cycle              1.9845          1.9845          >= 1.0
+   Scan shift, reset check           pass, pass      pass, pass      pass
+   ================================  ==============  ==============  ==========
+
+The new register's paths rank below the top's worst setup path, which stays
+``u_shrink.marker_empty_q[1]`` as in revision B, and below its worst hold
+path into ``u_axi_master.wvalid_q``. The mutant left is the FP32 adder's
+infinity flag, which is equivalent, and none of the drawn mutants in the
+register block or the shrink unit survived.

@@ -97,3 +97,14 @@ release-9,a688a71,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k 
 release-9,a688a71,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make -k -j 4 release-signoff (clean checkout)
 release-9,a688a71,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
 revb1-1,23ce6c3,obf-revb1,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make signoff-revb1 SIGNOFF_RECORD=--record (working tree)
+release-10,23ce6c3,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,2818.6,-,19172,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_1ghz,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
+release-10,23ce6c3,obf-revb1,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)

@@ -9,57 +9,50 @@ The block is built in ASAP7 for 0.9 GHz at SS, 0.63 V, 100 C, in two levels:
 the top `obf` and the bank partition `obf_bank`, which is hardened once and
 placed four times.
 
-![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
+![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed_small.png)
 
-This is release 1.3. It delivers five implementations of one design: the
+This is release 1.4. It delivers six implementations of one design: the
 base at 0.9 GHz; the change order at 0.9 GHz, which extends the combining
 match to the write stage without a new flop and is built as a scripted ECO
 on the base's routed bank (`eco/`); the speed grade at 1.0 GHz, the base's
 RTL re-implemented for a 1.0 ns core clock with the base's outline and pins;
 the change order at 1.0 GHz, the same patches built as a scripted ECO on the
-grade's frozen routed bank; and revision B, the base's RTL laid out anew at
+grade's frozen routed bank; revision B, the base's RTL laid out anew at
 0.9 GHz in the base's outline and pins as the database for a new tapeout,
 with spare cells and decap designed in and bank port budgets that the top
-meets. One `make release-signoff` (`make signoff` with a memory log) from a
-clean checkout of `a688a71` with an empty build folder and an empty HOME
-(run release-9, `runs/release-9.rst`) rebuilt all five to GDS and gave
-SIGNOFF PASS for all ten configurations, each compared with the sign-off
-record, with the outline and change-order goals, and every own check of
-every implementation passed. The figures below are that run's. Commits
-after `a688a71` change documents and run records only.
+meets; and revision B1, a metal-only change of revision B's top that adds
+STATUS bit DRAIN_DONE on revision B's spare cells, in wires and vias of M2
+to M7 alone. One `make release-signoff` (`make signoff` with a memory log)
+from a clean checkout of `23ce6c3` with an empty build folder and an empty
+HOME (run release-10, `runs/release-10.rst`) rebuilt all six to GDS and gave
+SIGNOFF PASS for all eleven configurations, each compared with the sign-off
+record, with the outline, change-order and metal-only goals, and every own
+check of every implementation passed. The figures below are that run's.
+Commits after `23ce6c3` change documents and run records only.
 
-![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed.png)
+Changes since release 1.3 (run release-9 at `a688a71`):
 
-![Revision B's routed top with its 142 spare groups in green](doc/images/obf_revb_spares.png)
-
-![Revision B's routed bank with its 23 spare groups in green](doc/images/obf_bank_revb_spares.png)
-
-Changes since release 1.2 (run release-7 at `e6337a1`):
-
-- Revision B, with its configurations `obf_bank_revb` and `obf_revb`
-  (`signoff/`), built in `build/revb` by the base's flow with a spare stage
-  of each level before placement (`make revb-TARGET`, `make signoff-revb`).
-  Its plan is in the Nathdwara-OBF specification, section 15, and the review
-  of that plan in the design review's findings R1 to R8. Spare groups of
-  eleven cells and two tie cells keep a spare of each kind within 20 um of
-  every register and gate; decap cells fill the rows ahead of plain filler;
-  the bank takes 778 ps outside on both sides, derived from the base top's
-  measured arrivals, and the routed top is held to it (`runs/revb.rst`).
-- `make spare-check` judges the spare groups, their reach, ties and loads,
-  and the spare flops' clock and chains on both routed levels;
-  `make spare-check-fault` fails on a removed group and on an open input.
-  `make tile-cells` counts the spare cells apart.
-- The sign-off record is compared for every configuration in the release
-  run. Revision B's rows were written by its own working-tree sign-off
-  before the release.
-- Every sign-off run of every make holds a shared slot (two for top-level
-  runs, three for bank runs), so at most two top-level runs go at once
-  whatever `-j` and however many makes.
-- The hand-off adds revision B's views under `build/handoff/revb/`, with a
-  netlist for device-level LVS that keeps the decap cells and a list of the
-  spare cells of each level.
-- The base's, the change order's, the speed grade's and its change order's
-  layouts are byte for byte those of release 1.2 (`runs/release-9.rst`).
+- Revision B1, with its configuration `obf_revb1` (`signoff/`), built in
+  `build/revb1` (`make revb1-TARGET`, `make signoff-revb1`). Its plan is in
+  the Nathdwara-OBF specification, section 16, and the review of that plan
+  in the design review's findings B1 to B6. The RTL and testbench patches
+  are in `eco/revb1/`; one scripted stage on revision B's routed top
+  connects ten spare cells of two groups by the list in
+  `flow/revb1/connections.txt` and routes the 19 touched nets alone
+  (`runs/revb1.rst`).
+- `make revb1-mask-check` XORs revision B1's GDS with revision B's, layer by
+  layer, and fails on any change outside M2 to M7 and V1 to V6;
+  `make revb1-spare-check-changed` holds the used and unused spares against
+  the stage's change list. Both fail on planted faults, as do the
+  rerouted-net comparison and the reset check, which now reads STATUS
+  before any command.
+- The hand-off adds revision B1's top under `build/handoff/revb1/obf/` with
+  its change list and its list of changed masks; its LEF equals revision B's
+  (`make revb1-dropin`).
+- CI runs its checks two at a time and adds revision B1's lock, design and
+  bench checks on the patched copy.
+- The other five implementations' layouts are byte for byte those of
+  release 1.3 (`runs/release-10.rst`).
 
 The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
 counts as signed off. The four tools of the flow (synthesis, place and route,
@@ -72,7 +65,7 @@ layouts. Since then the base's testbench gained a step of NaN and infinite
 updates through the forwarding paths (`0305933`, `runs/mutants.rst`) and
 the drain_rate run's bound on the drain rate (`e0a0dd2`), and every change
 since to the scripts that build the base layouts leaves them byte for byte
-the same (run release-9). The RTL was first frozen at `8f20c0b`
+the same (run release-10). The RTL was first frozen at `8f20c0b`
 and changed after that only for the design review's finding C1.
 
 ## Targets and results
@@ -80,8 +73,8 @@ and changed after that only for the design review's finding C1.
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. Every figure in the tables comes from run release-9 at
-`a688a71`, except those marked CI, which come from `make ci`. In the clean
+estimates. Every figure in the tables comes from run release-10 at
+`23ce6c3`, except those marked CI, which come from `make ci`. In the clean
 checkout the lock check had no locked files to compare (`signoff lock` in
 the working tree passes), so it counts as not applicable.
 
@@ -118,33 +111,42 @@ whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
 | Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,172, tile 113,623 | bank 19,197, top 36,511, tile 113,299 | bank 19,346, tile 113,895 |
 | SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% | tile 1.8% | bank 10.8%, top 2.4%, tile 8.1% | bank 10.6%, tile 8.0% |
 | Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | every chain shifts | every chain shifts | every chain shifts |
-| Control outputs after reset | never unknown | none unknown in 3,570 samples | the same | the same | the same |
+| Control outputs after reset | never unknown | none unknown in 4,147 samples (STATUS read after reset too) | the same | the same | the same |
 | Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` | the same floorplan |
 
-Revision B is the base's RTL at the base's limits, so its results are given
-beside the base's in a table of their own.
+Revision B is the base's RTL at the base's limits, and revision B1 its
+metal-only change, so their results are given beside the base's in a table
+of their own.
 
-| Target | Limit | Base | Revision B |
-|---|---|---|---|
-| Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable |
-| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps |
-| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps |
-| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) |
-| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW |
-| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% |
-| DRC, LVS | none | 0 at both levels | 0 at both levels |
-| Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) |
-| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) |
-| Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside |
-| Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains |
-| Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT |
-| Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) |
-| Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 |
-| Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 3,570 samples | 11 edges; 57 chains, longest 440; 3,570 samples |
-| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells |
-| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% |
+| Target | Limit | Base | Revision B | Revision B1 |
+|---|---|---|---|---|
+| Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable | revision B's bank; top PASS, 30 passed, 4 not applicable |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps | bank +9.2 ps, top +129.6 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps | bank +12.2 ps, top +8.0 ps |
+| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps | +14.3 and +8.6 ps (func); shift +433.4 and +8.6 ps |
+| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 51.8 ps left latest, 9.0 ps earliest (`make revb1-boundary-check`) |
+| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% | 0.20%, 1.59%, sum 1.79% |
+| DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels |
+| Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) | revision B's outline; top LEF equal to revision B's (`make revb1-dropin`) |
+| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) | 10 spare cells used in `spare_g020` and `spare_g003`; unused spares as in revision B (`make revb1-spare-check-changed`); reach left up to 24.1 um near the two groups |
+| Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside | as revision B, 10 of them used |
+| Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains | every listed pin on its new net, every other spare pin as before, each used group's tie net reaching its tied inputs |
+| Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT | as revision B (no cell changed) |
+| Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) | routed top against the patched RTL, sign-off's equivalence and RTL checks |
+| Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 |
+| Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples |
+| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level | 29/30 and 20/20 (the adder's survivor 30) |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells | as revision B: cells added, removed, resized and moved 0 |
+| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% | tile 1.1% |
+| Metal-only change | no cell added, removed, moved or resized; only M2 to M7 and V1 to V6 | | | cells 0 added, 0 removed, 0 resized, 0 moved; 19 nets rerouted, all touched; masks changed M2 to M7 and V1 to V6, M1 and base layers unchanged (`make revb1-mask-check`) |
+| STATUS bit DRAIN_DONE | set as DRAIN_BUSY falls, RW1C, sticky | | | every directed step and sweep of the patched testbench passes; 13 faulty copies of the RTL caught |
+
+![Revision B1's top with its ten used spare cells and 19 rerouted nets marked, whole and around the change](doc/images/obf_revb1_change.png)
+
+![Revision B's routed top with its 142 spare groups in green](doc/images/obf_revb_spares.png)
+
+![Revision B's routed bank with its 23 spare groups in green](doc/images/obf_bank_revb_spares.png)
 
 ## What is open
 
@@ -153,9 +155,29 @@ beside the base's in a table of their own.
   1 to 2%: its rows hold 0.8 cells per um2 against the bank's 3.7, so the
   20 um reach costs it more groups (specification, section 15.3). The bank
   holds 1.3% and the tile 2.3%.
-- No metal-only change has yet been made on revision B. Each tie net is
-  routed as a trunk through its group's inputs, so a change reroutes the
-  whole tie net of a group that it uses (design review, R3).
+- Revision B1's two 63 um wires climb to M6 and M7 where the register
+  block's column is taken on M3 and M5, so twelve masks change (M2 to M7,
+  V1 to V6), not the eight that M2 to M5 would need. The global route keeps
+  the new wires to M5, but the router offers no layer limit on the touched
+  nets alone, and limiting the whole detailed route cut off other nets' pins
+  (run record "Revision B1", section 1).
+- Sign-off's `[frozen] layers` holds the listed layers unchanged, so
+  `obf_revb1.toml` lists the layers that must stay (V7, M8, V8, M9), not
+  those the change may use. It cannot hold M1: it counts each new V1 via's
+  M1 enclosure, which lies inside the spare cell's pin, as an M1 change.
+  The mask check holds the M1 mask instead, and found it unchanged. Its
+  start is revision B's routed DEF, since sign-off's reader does not load
+  the flow's database.
+- After revision B1, four spare kinds lie up to 24.1 um from the logic near
+  the two used groups (beyond the 20 um of revision B), since both groups
+  gave up their inverters and one its AOI21 and flop, the other its OAI21.
+- The testbench finds the edge at which DRAIN_BUSY falls through the ports
+  alone, so its clearing-write sweep calibrates on BOUND_ERROR, and a fault
+  shared by STATUS bits 0 and 2 could pass its bound-error rounds; its
+  one-row rounds hold DRAIN_DONE alone. A second draw of mutants on
+  revision B1's copy (seed 2) left four survivors in revision B's APB slave
+  and lane ingress and one unreachable in the update counter; no test was
+  added for them.
 - Nothing here checks the decap cells' devices: sign-off's ASAP7 LVS traces
   metal to cell pins and extracts no devices, and the decap capacitance and
   leakage come from simulation of the kit's schematic with its device
@@ -216,11 +238,13 @@ placement and sign-off's early check, the lock, design and bench checks
 of both configurations of the change order at 1.0 GHz, and the lock and
 design checks of both configurations of revision B with its bank through
 placement with its spares, the spare check of the placed bank, the proof of
-the placed bank with its spares and sign-off's early check. It leaves out
+the placed bank with its spares and sign-off's early check, and the lock,
+design and bench checks of revision B1 on its patched copy. It leaves out
 the 1.0 GHz revisions' and revision B's mutants and coverage, which are
-those of the base on the same RTL and testbench, and every layout past
-placement. It passed from a clean clone of `5efd3a5` with an empty HOME in
-18 minutes, on eight threads, beside a sign-off run.
+those of the base on the same RTL and testbench, revision B1's mutants,
+which its sign-off runs, and every layout past placement. It runs two
+checks at a time. It passed from a clean clone of `2669fd0` with an empty
+HOME in 684 s (11 minutes), on eight threads, beside the release run.
 
 The release command is
 
@@ -242,14 +266,19 @@ its change order in `build/1ghz/eco/` with the change order's own checks and
 the boundary check. It builds revision B in `build/revb/` and signs it off
 with the base's own checks, the boundary check against its bank budgets, the
 spare check, the proof of the placed bank, the decap figures and the drop-in
-checks of both levels. It runs outside CI. Every sign-off run compares its
-figures with the record, `runs/signoff.csv`. In run release-9 it took
-148 minutes, with at most two top-level and three bank sign-off runs
-at once and 35.1 GB at most on the machine. Add `SIGNOFF_RECORD=--record`
+checks of both levels. After revision B's sign-off it builds revision B1 in
+`build/revb1/` from revision B's routed top and signs off its top, with the
+own checks of revision B on the changed top, the rerouted-net comparison,
+the spare check with the change list, the mask check and the drop-in check
+against revision B's LEF. It runs outside CI. Every sign-off run compares its
+figures with the record, `runs/signoff.csv`. In run release-10 it took
+146 minutes, with at most two top-level and three bank sign-off runs
+at once and 34.8 GB at most on the machine. Add `SIGNOFF_RECORD=--record`
 only where the figures have moved on purpose, to write the record anew, and
-commit it. `make grade-TARGET` and `make revb-TARGET` run any target of the
-flow for the grade or revision B, `make help` lists the stages, and `make
-model` runs the protocol models (outside CI).
+commit it. `make grade-TARGET`, `make revb-TARGET` and `make revb1-TARGET`
+run any target of the flow for the grade, revision B or revision B1, `make
+help` lists the stages, and `make model` runs the protocol models (outside
+CI).
 
 The build needs the installed `signoff` command, the four tools named in
 `tools/README.rst`, Verilator, OpenROAD with its `sta`, Yosys with its ABC,
@@ -262,11 +291,14 @@ KLayout, `patch`, and the ASAP7 platform of OpenROAD-flow-scripts under
 abstract, Liberty at the slow, typical and fast corners (one corner a session
 of the place-and-route tool), the Verilog netlist, SPEF for each corner and
 the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
-sizes and hashes: `base`, `eco`, `1ghz`, `1ghz-eco` and `revb` (`make
-handoff-base`, `make handoff-eco`, `make handoff-grade` and `make
-handoff-revb` build parts). Revision B's levels add the netlist for
-device-level LVS, which keeps the decap cells (`LEVEL.lvs.v`), and the list
-of their spare cells by group (`LEVEL_spares.txt`). The partition
+sizes and hashes: `base`, `eco`, `1ghz`, `1ghz-eco`, `revb` and `revb1`
+(`make handoff-base`, `make handoff-eco`, `make handoff-grade`, `make
+handoff-revb` and `make handoff-revb1` build parts). Revision B's levels add
+the netlist for device-level LVS, which keeps the decap cells
+(`LEVEL.lvs.v`), and the list of their spare cells by group
+(`LEVEL_spares.txt`). Revision B1 has its top only, with revision B's bank,
+and adds the change list (`obf_changes.tsv`) and the changed masks
+(`obf_masks.txt`). The partition
 abstract that the top reads is the routed bank's LEF and Liberty,
 `build/obf_bank/final/obf_bank.lef` and `obf_bank_{slow,typ,fast}.lib`
 (`make bank-views`); each change order's is in its own bank folder, with the
@@ -283,11 +315,11 @@ integration is described in `doc/integration.rst`.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the two SRAM macros (plain overwrite) |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | the change order: RTL and testbench patches, and the make rules of its copy |
-| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in, spare and change-order checks, test cases |
+| `eco/` | the change order's and revision B1's RTL and testbench patches, and the make rules of their copies |
+| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in, spare, mask and change-order checks, test cases |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC of each level and mode, and of the 1.0 GHz revisions and revision B |
-| `flow/` | floorplan, power grid, placement, scan, spare and decap, routing, ECO, hand-off and check scripts of both levels |
+| `flow/` | floorplan, power grid, placement, scan, spare and decap, routing, ECO, metal-only change, hand-off and check scripts of both levels |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of every implementation, locked limits and open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
