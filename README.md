@@ -243,8 +243,10 @@ design and bench checks of revision B1 on its patched copy. It leaves out
 the 1.0 GHz revisions' and revision B's mutants and coverage, which are
 those of the base on the same RTL and testbench, revision B1's mutants,
 which its sign-off runs, and every layout past placement. It runs two
-checks at a time. It passed from a clean clone of `2669fd0` with an empty
-HOME in 684 s (11 minutes), on eight threads, beside the release run.
+checks at a time. It passed from a clean clone of `142c250` with an empty
+HOME in 568 s (under 10 minutes) on eight threads, and from a clean clone of
+`2669fd0` in 684 s beside the release run; it took 18 to 19 minutes at
+release 1.3, one check at a time.
 
 The release command is
 
