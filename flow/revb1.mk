@@ -195,6 +195,31 @@ revb1-xcheck-fault: revb1-src
 	@grep "^xcheck: apb_prdata unknown" $(REVB1_BUILD)/xcheck_fault/no_reset/sim.log
 	@echo "revb1-xcheck-fault: the check failed on DRAIN_DONE's missing reset"
 
+# The bench must fail on each copy of the patched RTL with a fault that
+# BOUND_ERROR and DRAIN_DONE share. Each copy gets its own sign-off
+# configuration, which differs from revision B1's in the design line alone.
+REVB1_SHARED_FAULTS    = $(wildcard tests/cases/revb1_shared_fault_*.patch)
+REVB1_SHARED_FAULT_DIR = $(REVB1_BUILD)/shared_fault
+
+.PHONY: revb1-shared-fault
+revb1-shared-fault: revb1-src
+	@test -n "$(REVB1_SHARED_FAULTS)" || { echo "revb1-shared-fault: no fault patches"; exit 1; }
+	@for patch in $(REVB1_SHARED_FAULTS); do \
+	    name=$$(basename $$patch .patch); copy=$(REVB1_SHARED_FAULT_DIR)/$$name; status=0; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(REVB1_SRC)/rtl $(REVB1_SRC)/tb $(REVB1_SRC)/sim $$copy/ || exit 1; \
+	    $(call eco_apply,$$patch,$$copy,rtl); \
+	    $(ECO_DESCRIBE) design.json $$copy/design.json $$copy || exit 1; \
+	    sed "s|^design = .*|design = \"$$copy/design.json\"|" signoff/$(TOP)_$(REVB1).toml > $$copy/signoff.toml; \
+	    $(SIGNOFF) run $$copy/signoff.toml --only bench -j $(THREADS) --out $$copy/run > $$copy/signoff.log 2>&1 || status=$$?; \
+	    grep '^\(PASS\|FAIL\)  bench' $$copy/signoff.log; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL  bench' $$copy/signoff.log; then \
+	        echo "revb1-shared-fault: the bench passed $$name or did not run (exit $$status)"; exit 1; fi; \
+	    failed=$$(grep -l 'BENCH FAIL' $$copy/run/bench/run.*.log); \
+	    test -n "$$failed" || { echo "revb1-shared-fault: no run of $$name failed its own checks"; exit 1; }; \
+	    for log in $$failed; do echo "  $$name, $$(basename $$log .log): $$(grep -m 1 '^ERROR' $$log)"; done; \
+	done
+	@echo "revb1-shared-fault: the bench failed on every shared fault, as it must"
+
 # =============================================================================
 # Picture of the change
 # =============================================================================

@@ -164,8 +164,9 @@ infinity flag (``obf_fp32_add.sv`` line 61), which the change orders' runs
 left too and which is equivalent (run record "Mutants", section 5). A
 second draw of mutants (seed 2) caught 27 of 30 and 18 of 20, and left none
 in the register block's or shrink unit's new logic. The testbench also ran
-against thirteen faulty copies of the patched RTL, each caught, listed
-below.
+against thirteen faulty copies of the patched RTL, each caught, and then
+against five with a fault that BOUND_ERROR and DRAIN_DONE share
+(``make revb1-shared-fault``). All are listed below.
 
 .. table:: Faulty copies of the patched RTL and the steps that caught them
 
@@ -185,15 +186,45 @@ below.
    not set on a bound error                       bound-error step, poll and clearing sweeps
    set only on a bound error                      drain steps, APB reset step, one-row sweeps
    set at acceptance                              poll sweeps, clearing sweep, pair rule
+   clear wins over set in bits 0 and 2            AXI_ID write sweep (passed before it)
+   bits 0 and 2 cleared one edge after the write  AXI_ID write sweep (passed before it)
+   bits 0 and 2 set one edge late                 bound-error poll sweep, pair rule
+   set over a clear by bound errors only          one-row clearing-write rounds
+   clear taken from data bit 0                    sticky check in five runs
    =============================================  ==================================================
+
+The clearing-write sweep placed the write's edge by BOUND_ERROR alone. The
+two faults that moved both bits' outcome by one edge therefore moved the
+round at which BOUND_ERROR first stayed set from distance 13 to 14, and the
+one-row rounds followed it, so both passed the bench as it stood. The other
+three shared faults were caught by the earlier steps. The bench now places
+that edge by a second register. After the bound-error rounds, a write of
+AXI_ID moves one cycle a round across the acceptance of a one-row drain in
+nine rounds. A drain takes the new ID exactly when the write took effect
+before the edge that accepted it (interface and register model, section
+6.2), so the first offset with the new ID must equal the distance at which
+BOUND_ERROR first stays set. Both are 13 on the patched RTL, and the two
+faults now fail::
+
+   run apb seed 7: AXI_ID write against one-row drains, 9 rounds, new ID from offset 13
+   ERROR 126413.415 ns cycle 113783: STATUS: a write of 5 meets a bound error's end at distance 14, but writes take effect at distance 13 (AXI_ID)
+
+The nine rounds lengthen the ``apb`` run from 138 to 140 us of simulated
+time. The twelve runs on the patched RTL took 5.1 to 6.8 s together in
+sign-off, as before. The bench of each faulty copy took 34 to 38 s in
+sign-off, and the make target took 3 min 11 s for all five.
 
 5 What was not checked
 ======================
 
 The same-cycle steps find the edge through ports alone, since sign-off's
-bench may not reach inside the design; the clearing-write sweep finds it by
-BOUND_ERROR, so a fault shared by bits 0 and 2 would pass its bound-error
-rounds, and only its one-row rounds hold DRAIN_DONE alone. The pair rule in
+bench may not reach inside the design. The clearing-write sweep ties the
+round at which BOUND_ERROR stays set to the edge of an AXI_ID write, and so
+takes it that every write is served at the same core cycle after its setup
+edge, whichever register it names. A fault that moved the drain's sampling
+of AXI_ID by one edge together with the STATUS bits would still pass. The
+thirteen earlier faulty copies were not run again with the AXI_ID rounds,
+and the mutants were not drawn again on the new bench. The pair rule in
 random traffic knows the sample only within an access, so it is exact only
 in the sweeps. The two 63 um wires reach M6 and M7; a layer limit on the
 touched nets alone, which the router does not offer, was not tried. The

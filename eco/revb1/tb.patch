@@ -335,7 +335,7 @@
            if (!result.completed) begin
              if (targets[index] == REG_STATUS ? value[0]
                  : ((value ^ old_value) & (targets[index] == REG_AXI_ID ? 32'h0000_000F : 32'h0000_00E0)) == 0)
-@@ -2737,6 +2830,427 @@
+@@ -2737,6 +2830,485 @@
    endtask
  
    // ==========================================================================
@@ -587,9 +587,11 @@
 +  // A write of 1 to DRAIN_DONE and BOUND_ERROR whose core cycle moves one
 +  // cycle a round across the end of a short command. BOUND_ERROR is set at
 +  // the edge where a bound error ends, so the first round in which it stays
-+  // set is the one whose write met that edge. The distance of that round,
-+  // from the write's setup edge to the port's sight of the end, then marks
-+  // the same edge for one-row drains.
++  // set is the one whose write met that edge. A write of AXI_ID places the
++  // same edge by the drains that take its new value, since a fault shared
++  // by bits 0 and 2 would move both bits' round together. The distance of
++  // that round, from the write's setup edge to the port's sight of the end,
++  // then marks the same edge for one-row drains.
 +  longint collision_distance;
 +
 +  // The command is accepted offset cycles after the write's setup edge
@@ -619,6 +621,61 @@
 +                     accepted_at(tag), result.start_cycle, start + offset, start));
 +    distance = model.busy_cycle - result.start_cycle;
 +    apb_read(REG_STATUS, value);
++  endtask
++
++  // A drain takes a new AXI_ID exactly when the write took effect before
++  // the edge that accepted it, and a clearing write that takes effect at
++  // the edge where a command ends leaves the bit set. Both writes are served
++  // at the same core cycle after their setup edge, so the first acceptance
++  // offset whose drain takes the new ID must equal collision_distance.
++  task automatic write_edge_sweep();
++    longint      offsets[$];
++    bit          took_new[$];
++    apb_result_t result;
++    int          ticket;
++    int          tag;
++    longint      start;
++    int          new_before;
++    int          old_before;
++    longint      first_new;
++    first_new = 1000000;
++    for (int offset = int'(collision_distance) - 4; offset <= int'(collision_distance) + 4; offset++) begin
++      quiesce();
++      room_above_pointer(8);
++      quiesce();
++      new_before = model.open_took_new;
++      old_before = model.open_took_old;
++      wait_clear_phase();
++      #9.5;
++      start = setup_cycle(0);
++      tag   = new_tag();
++      push_shrink(model.pointer, start + offset, tag);
++      ticket = apb_post(1, REG_AXI_ID, ~model.axi_id);
++      apb_wait(ticket, result);
++      wait_drains_idle();
++      if (accepted_at(tag) != start + offset || result.start_cycle != start || !result.completed || result.error)
++        fail($sformatf("bench: AXI_ID sweep: command at %0d, write set up at %0d, planned for %0d and %0d",
++                       accepted_at(tag), result.start_cycle, start + offset, start));
++      if (model.open_took_new - new_before + model.open_took_old - old_before != 1)
++        fail("bench: AXI_ID sweep: the drain was not accepted during the write");
++      offsets.push_back(offset);
++      took_new.push_back(model.open_took_new != new_before);
++      if (model.open_took_new != new_before && offset < first_new)
++        first_new = offset;
++    end
++
++    foreach (offsets[index])
++      if (took_new[index] !== (offsets[index] >= first_new))
++        fail($sformatf("a drain accepted %0d cycles after an AXI_ID write's setup edge took the old ID, one accepted after %0d cycles the new",
++                       offsets[index], first_new));
++    $display("run %s seed %0d: AXI_ID write against one-row drains, %0d rounds, new ID from offset %0d",
++             test_name, seed, offsets.size(), first_new);
++    if (!took_new[0] && took_new[offsets.size() - 1] && first_new != collision_distance)
++      fail($sformatf("STATUS: a write of 5 meets a bound error's end at distance %0d, but writes take effect at distance %0d (AXI_ID)",
++                     collision_distance, first_new));
++    else if (took_new[0] || !took_new[offsets.size() - 1])
++      fail($sformatf("bench: the AXI_ID write took effect outside %0d to %0d cycles after its setup edge",
++                     offsets[0], offsets[offsets.size() - 1]));
 +  endtask
 +
 +  task automatic clear_collision_sweep();
@@ -660,6 +717,7 @@
 +             test_name, seed, values.size(), collision_distance);
 +    if (!write_after || !write_met)
 +      fail("bench: no clearing write met the end of a bound error, or none came one cycle after it");
++    write_edge_sweep();
 +
 +    // One-row drains, their length measured first
 +    quiesce();
@@ -763,7 +821,7 @@
    // Run control
    // ==========================================================================
  
-@@ -2847,6 +3361,8 @@
+@@ -2847,6 +3419,8 @@
      transfers_interrupted        = 0;
      counter_exact_checks         = 0;
      counter_range_checks         = 0;
