@@ -2079,7 +2079,10 @@ and must sample the very edge at which DRAIN_BUSY falls. A clearing-write
 sweep moves a write of 1 across the end of a command cycle by cycle. Its
 rounds with a bound error find the write that meets the set event's edge by
 BOUND_ERROR, which is set at that edge too, and the bit must then stay set.
-The ``apb`` run also resets the APB side alone, and the ``reset_core`` run
+A fault shared by bits 0 and 2 would move that edge with both bits, so nine
+further rounds move a write of AXI_ID across the acceptance of a one-row
+drain, and the first round whose drain takes the new ID must fall at the
+same distance. The ``apb`` run also resets the APB side alone, and the ``reset_core`` run
 resets the core alone in mid-drain, with an access in the first ``pclk``
 cycle after it. Mutants of the patched RTL run in sign-off.
 
