@@ -216,8 +216,8 @@ The reviewer found sound: the arithmetic of every budget table and its
 application in the grade's constraints, the crossing bounds of 1,000 ps
 (one period at 1.0 GHz), the agreement of the sign-off configurations with
 the locked limits, the power and drop estimates against the base's figures
-and the locked macro power (the grade bank's sign-off later measured
-33.97 mW and 0.24%), and the drain rate, which is set in cycles.
+and the locked macro estimates (the grade bank's sign-off later measured
+33.97 mW at TT and 0.24%), and the drain rate, which is set in cycles.
 
 The change order of the speed grade (specification, section 14) was read by
 a reviewer who had not written it, with the run records of the freeze and of
@@ -361,11 +361,11 @@ carries every fix.
          to 0 as the text said.
    R7    Expected figures did not match the builds: top  minor     Section 15.8 and 15.5 give the measured         The power, ir and tile-cells figures of the
          chains 430 to 440 flops (not 415 to 425),                 figures of revb-2 and the new counts.           release run.
-         bank power +0.03 mW (not +0.2), routed tile
-         SLVT about 1.5% (not 4%), top spare leakage
-         0.2 uW (not under 0.1), and static drop read
-         0.23% and 0.30% on two banks of the same
-         power.
+         bank power at TT +0.03 mW (not +0.2), routed
+         tile SLVT about 1.5% (not 4%), top spare
+         leakage 0.2 uW at TT (not under 0.1), and
+         static drop read 0.23% and 0.30% on two banks
+         of the same power.
    R8    Decap cells were said to have source and        minor     Section 15.6 describes the cross-coupled pair   Reading. Listed open: no device-level check of
          drain on one rail (they are a cross-coupled               and says that sign-off's ASAP7 LVS extracts no  the decap cells here.
          pair), and to be traced by sign-off's LVS,                devices, and that the LVS netlist is a
@@ -436,6 +436,25 @@ distances and the figures of section 16.6 against the stage's reports;
 slew, capacitance and routing markers; and exactly 19 rerouted nets, all
 touched. It did not check whether the two 63 um nets could be held to M2 to
 M5 by a layer limit on the touched nets alone, the M1 mask, or sign-off.
+
+A reading of release 1.4 against sign-off's settings found U1, listed
+below.
+
+.. table:: Finding on release 1.4
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   U1    The README's rows "Power at SS" and the         minor     Every power figure in the README, the           Reading, and the configurations, none of which
+         integration notes' "Power at SS, top" give                integration notes, the specification and the    sets ``[power] corner``.
+         sign-off's power as a slow-corner figure.                 run records names its corner: sign-off's at
+         Sign-off's power check runs at TT (0.70 V,                TT, the flow's own drop analysis of the placed
+         25 C) unless ``[power] corner`` names another             top at SS. Macro power that fed a drop
+         corner, and no configuration does, so the                 analysis is called an estimate.
+         bank's 30.6 mW, 0.5 mW of it leakage, is a TT
+         figure. No sign-off run measured power at SS
+         or FF.
+   ====  ==============================================  ========  ==============================================  ==============================================
 
 2 Found sound
 =============

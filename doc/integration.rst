@@ -228,12 +228,14 @@ rises, accesses end with ``apb_pslverr`` and no effect.
 6 Power
 =======
 
-The block has one supply pair, VDD and VSS, at 0.63 V for sign-off at SS. It
-is fed at bumps on M9, and the chip must place its bumps where the block was
-analysed. There are 54 bumps, 27 for each net, in six rows 43.2 um apart
-(y = 21.6 um to 237.6 um) over the L. Along a row VDD and VSS alternate about
-43.2 um apart, each bump a 16 um pad over three M9 straps of its net. The
-top's sign-off configuration lists the source points under each pad.
+The block has one supply pair, VDD and VSS, at 0.63 V for timing sign-off at
+SS. Sign-off takes the power, and the static drop from it, at TT (0.70 V,
+25 C). The block is fed at bumps on M9, and the chip must place its bumps
+where the block was analysed. There are 54 bumps, 27 for each net, in six
+rows 43.2 um apart (y = 21.6 um to 237.6 um) over the L. Along a row VDD and
+VSS alternate about 43.2 um apart, each bump a 16 um pad over three M9
+straps of its net. The top's sign-off configuration lists the source points
+under each pad.
 
 The static IR-drop limit of 3% a rail covers the path from the bumps to the
 cells. Because the drops of the two levels add, the limit is shared as listed
@@ -251,8 +253,8 @@ bumps is outside it.
    ======  =====  ========  ============  ======================================
 
 The drop is computed with 3 mW for each of the 16 row SRAMs and 4 mW for each
-of the two staging SRAMs, 56 mW in all, and with the logic's power from the
-sustained workload's activity. The macro figures are estimates of the
+of the two staging SRAMs, 56 mW in all, and with the logic's power at TT from
+the sustained workload's activity. The macro figures are estimates of the
 statement of work.
 
 7 Scan
@@ -454,7 +456,7 @@ What differs is listed below.
    Bank port shares       40% in, 60% out                     70% on both sides, inputs no earlier than
                                                               25 ps, checked from the top's side by
                                                               ``make boundary-check``
-   Power at SS, top       153.3 mW                            169.9 mW
+   Power at TT, top       153.3 mW                            169.9 mW
    Static drop, sum       1.83%                               2.06%
    Cells, routed tile     112,707                             113,299
    SLVT share, tile       1.8%                                8.1%

@@ -728,16 +728,18 @@ over all its straps.
 The static drop limit of 3% a rail is divided between the levels, because
 their drops add. The bank is given 1% and the top 2%. The drop is computed
 with 3 mW for each 256x128 macro and 4 mW for each 64x256 macro, which are
-estimates, and with the logic's power from the sustained workload's activity.
-At the first top placement the static drop from the bumps read 1.16% on VDD
-and 1.26% on VSS (``make top-ir``, commit ``3ec15f0``), with 30 mW for each
-bank and an input activity of 0.1, both estimates. Packing the M8 and M9
-straps to a 6.48 um pitch brought it down from 3.1%, because those two layers
-carried most of the drop. The core straps keep 1 um off every bank, because
-the grid generator otherwise placed via arrays that broke the V6 cut spacing
-along the banks' edges. On the routed layouts sign-off read 0.23% in the bank
-(run route-2, ``0855d39``) and 1.59% at the top (run top-route-4,
-``c903ff8``), 1.82% in all, which ``make signoff`` holds to 3%.
+estimates, and with the logic's power at TT (0.70 V, 25 C) from the
+sustained workload's activity. At the first top placement the flow's own
+analysis, which takes the cells' power at SS (0.63 V, 100 C), read a static
+drop from the bumps of 1.16% on VDD and 1.26% on VSS (``make top-ir``,
+commit ``3ec15f0``), with 30 mW for each bank and an input activity of 0.1,
+both estimates. Packing the M8 and M9 straps to a 6.48 um pitch brought it
+down from 3.1%, because those two layers carried most of the drop. The core
+straps keep 1 um off every bank, because the grid generator otherwise placed
+via arrays that broke the V6 cut spacing along the banks' edges. On the
+routed layouts sign-off read 0.23% in the bank (run route-2, ``0855d39``)
+and 1.59% at the top (run top-route-4, ``c903ff8``), 1.82% in all, which
+``make signoff`` holds to 3%.
 
 9 Timing budget
 ===============
@@ -1206,13 +1208,13 @@ It stays a fallback.
 -------------------------------
 
 Dynamic power scales with the clock, and leakage does not. From the base's
-sign-off figures of run release-4, a bank at 1.0 GHz is expected to draw
-about 34 mW (30.6 mW at 0.9 GHz, 0.5 mW of it leakage) and the top with its
-banks and staging SRAMs about 170 mW (153.3 mW). The locked macro power
-scales the same way, to 3.34 mW per 256x128 SRAM and 4.45 mW per 64x256
-SRAM. The static drop scales with the current, so about 0.27% in the bank and
-1.77% at the top are expected, 2.04% in sum, within 1% and 2% of the levels
-and 3% of a rail.
+sign-off figures of run release-4, all at TT, a bank at 1.0 GHz is expected
+to draw about 34 mW (30.6 mW at 0.9 GHz, 0.5 mW of it leakage) and the top
+with its banks and staging SRAMs about 170 mW (153.3 mW). The locked macro
+estimates scale the same way, to 3.34 mW per 256x128 SRAM and 4.45 mW per
+64x256 SRAM. The static drop scales with the current, so about 0.27% in the
+bank and 1.77% at the top are expected, 2.04% in sum, within 1% and 2% of the
+levels and 3% of a rail.
 
 Synthesis for 1.0 ns uses more LVT and SLVT cells on the long paths. The
 grade's first layouts kept about 1% SLVT cells in the bank, where repair
@@ -1221,8 +1223,9 @@ returned most of them to RVT, and 3 to 4% at the top. With repair aiming at
 6.8%, against the bar of 32%. The frozen grade of section 14.2 keeps 10.8%
 in the bank, 2.4% at the top and 8.1% in the tile (release-7).
 
-The release run measured the drop and power that were expected: 34.0 mW and
-0.27% in the bank, 170.1 mW and 1.77% at the top, and 2.04% in sum.
+The release run measured the power at TT and the drop that were expected:
+34.0 mW and 0.27% in the bank, 170.1 mW and 1.77% at the top, and 2.04% in
+sum.
 
 13.6 Drop-in
 ------------
@@ -1260,8 +1263,8 @@ release-7 are listed below.
    Static drop, bank, top and sum    0.29%,      1%, 2%, 3%   release-7
                                      1.77%,
                                      2.06%
-   Power, bank and top with banks    34.0 mW,                 release-7
-                                     169.9 mW
+   Power at TT, bank                 34.0 mW                  release-7
+   Power at TT, top with banks       169.9 mW                 release-7
    SLVT share of the routed tile     8.1%        <= 32%       release-7 (``make grade-tile-cells``)
    Top LEF against the base's        equal       equal        release-7 (``make grade-dropin``)
    updates_per_cycle                 2.8236      >= 2.0       release-7
@@ -1467,8 +1470,8 @@ tree cell. The changed bank has 19,346 cells, 149 (0.8%) more than the
 grade's. The forwarding mux takes about 255 new cells within two levels of
 the 128 ``forward_sum`` registers, placed beside them. The change turns the
 new muxes and the rebuilt ingress logic, so the bank's power was expected to
-rise by well under 1 mW from the grade bank's 34.0 mW, and its static drop
-with it, from the grade bank's 0.294% in the bank, with the frozen top's
+rise by well under 1 mW from the grade bank's 34.0 mW at TT, and its static
+drop with it, from the grade bank's 0.294% in the bank, with the frozen top's
 1.765%, about 2.1% in sum, within 1%, 2% and 3%. The changed bank holds
 10.6% SLVT cells (10.8% in the grade's bank) and the routed tile 8.0%,
 against 32%.
@@ -1503,8 +1506,8 @@ figures are listed below.
    Static drop, bank, top and sum    0.31%,      1%, 2%, 3%   release-7
                                      1.77%,
                                      2.08%
-   Power, bank and top with banks    34.1 mW,                 release-7
-                                     170.5 mW
+   Power at TT, bank                 34.1 mW                  release-7
+   Power at TT, top with banks       170.5 mW                 release-7
    SLVT share of the routed tile     8.0%        <= 32%       release-7
    Routed cells, bank and tile       19,346,                  release-7
                                      113,895
@@ -1516,8 +1519,8 @@ figures are listed below.
    write_hit_stall_cycles            0           0            release-7
    ================================  ==========  ===========  ==========================================
 
-The bank's power rose by 0.14 mW and its static drop from 0.29% to 0.31%, as
-section 14.6 expected.
+The bank's power at TT rose by 0.14 mW and its static drop from 0.29% to
+0.31%, as section 14.6 expected.
 
 15 Revision B
 =============
@@ -1753,7 +1756,7 @@ The spares add 299 cells to the bank and 1,846 to the top with their ties,
 and the tree grows by 23 sinks in the bank and 142 in the top. Their clock
 pins and the few extra leaf buffers (23 of the top's 337 leaf buffers drive
 only spare flops in run revb-2) add little power: the bank of run revb-2
-drew 30.65 mW against the base bank's 30.62 mW. The spare gates' inputs
+drew 30.65 mW at TT against the base bank's 30.62 mW. The spare gates' inputs
 never switch, so they add only their leakage. The bank's wider port budgets
 leave its own side of each port 298 ps, against 632 ps for the base's
 inputs, so its input cones take faster cells: the first placement held 5.6%
@@ -1824,8 +1827,8 @@ from the same run.
                                      latest,
                                      +9.0 ps
                                      earliest
-   Power, bank and top with banks    30.6 mW,        30.6 mW,
-                                     153.5 mW        153.3 mW
+   Power at TT, bank                 30.6 mW         30.6 mW
+   Power at TT, top with banks       153.5 mW        153.3 mW
    Static drop, bank, top and sum    0.20%, 1.59%,   0.24%, 1.59%,   1%, 2%, 3%
                                      1.79%           1.83%
    Spare groups, bank and top        23, 142         none
@@ -2129,7 +2132,7 @@ same run.
                                      +8.6 ps         +8.7 ps
    Top against the bank budgets      +51.8 ps,       +51.9 ps,       >= 0
                                      +9.0 ps         +9.0 ps
-   Power, top with banks             153.5 mW        153.5 mW
+   Power at TT, top with banks       153.5 mW        153.5 mW
    Static drop, top and sum          1.59%, 1.79%    1.59%, 1.79%    2%, 3%
    Cells added, removed, resized,    0, 0, 0, 0                      0
    moved

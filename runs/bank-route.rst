@@ -91,7 +91,7 @@ corner setup, worst hold of both corners) and the sign-off reports.
 ``route-2`` ended in SIGNOFF PASS with 27 checks passed (excerpts in
 ``runs/bank-route-signoff.txt``). The static drop over the M6 supply pins
 read 0.23% (1.6 mV) against the bank's 1%, with the SRAMs at their estimated
-3 mW each and 30.6 mW in all.
+3 mW each and 30.6 mW in all at TT.
 
 Setup after the tree came out 44 ps lower in ``route-2``. Its worst path is a
 register-to-register path of the adders' alignment (``a1_operand_a`` to

@@ -64,7 +64,9 @@ working tree between ``e88eef2`` and ``6172087``, the last at ``3ec15f0``.
 
 The limit at the top is 2% a rail. The banks draw 30 mW each and the
 staging SRAMs 4 mW each in this estimate, and the cells take an input
-activity of 0.1.
+activity of 0.1. The analysis takes the cells' power at SS (0.63 V, 100 C),
+so the report's total power is the macro estimates plus the cells' power at
+SS.
 
 3 Placement
 ===========

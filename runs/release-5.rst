@@ -75,7 +75,7 @@ lists those two as not applicable.
    Period                            1.111 ns         1.111 ns         1.111 ns         1.111 ns         1.0 ns           1.0 ns
    Setup slack, worst (SS)           +96.8 ps         +65.4 ps         +54.4 ps           +65.4 ps           +4.9 ps          +28.4 ps
    Hold slack, worst (FF)            +11.0 ps         +9.7 ps          +15.4 ps           +9.7 ps           +13.1 ps         +10.9 ps
-   Power                             30.6 mW          153.3 mW         30.7 mW           153.5 mW           34.0 mW          170.1 mW
+   Power at TT                       30.6 mW          153.3 mW         30.7 mW           153.5 mW           34.0 mW          170.1 mW
    Static drop, worst rail           0.24%            1.59%            0.24%            1.59%            0.27%            1.77%
    Clock slew at registers           26.2 ps          24.9 ps          26.2 ps           24.9 ps           25.5 ps          26.4 ps
    Cells, synthesized                17,097           28,794           17,198           28,794           17,107           29,013

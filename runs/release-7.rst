@@ -96,7 +96,7 @@ so each run lists those two as not applicable.
    Checks passed, not applicable     27, 7            28, 6            28, 6            28, 6
    Setup slack, worst (SS)           +96.8 ps         +65.4 ps         +54.4 ps         +65.4 ps
    Hold slack, worst (FF)            +11.0 ps         +9.7 ps          +15.4 ps         +9.7 ps
-   Power                             30.6 mW          153.3 mW         30.7 mW          153.5 mW
+   Power at TT                       30.6 mW          153.3 mW         30.7 mW          153.5 mW
    Static drop, worst rail           0.24%            1.59%            0.24%            1.59%
    Clock slew at registers           26.2 ps          24.9 ps          26.2 ps          24.9 ps
    Cells, synthesized                17,097           28,794           17,198           28,794
@@ -114,7 +114,7 @@ so each run lists those two as not applicable.
    Checks passed, not applicable     27, 7            28, 6            28, 6              28, 6
    Setup slack, worst (SS)           +36.3 ps         +17.7 ps         +24.2 ps           +17.7 ps
    Hold slack, worst (FF)            +12.6 ps         +11.2 ps         +12.6 ps           +11.2 ps
-   Power                             34.0 mW          169.9 mW         34.1 mW            170.5 mW
+   Power at TT                       34.0 mW          169.9 mW         34.1 mW            170.5 mW
    Static drop, worst rail           0.29%            1.77%            0.31%              1.77%
    Clock slew at registers           25.5 ps          25.4 ps          25.6 ps            25.4 ps
    Cells, synthesized                17,107           29,013           17,316             29,013

@@ -91,20 +91,20 @@ holds excerpts of every report).
 
 .. table:: Sign-off of run release-9
 
-   ======================  =======  ======  ==========  =========  ========  ========
-   Configuration           Verdict  Passed  Setup (SS)  Hold (FF)  Power     Drop
-   ======================  =======  ======  ==========  =========  ========  ========
-   ``obf_bank``            PASS     28      +96.8 ps    +11.0 ps   30.6 mW   0.24%
-   ``obf``                 PASS     29      +65.4 ps    +9.7 ps    153.3 mW  1.59%
-   ``obf_bank-eco``        PASS     29      +54.4 ps    +15.4 ps   30.7 mW   0.24%
-   ``obf-eco``             PASS     29      +65.4 ps    +9.7 ps    153.5 mW  1.59%
-   ``obf_bank_1ghz``       PASS     28      +36.3 ps    +12.6 ps   34.0 mW   0.29%
-   ``obf_1ghz``            PASS     29      +17.7 ps    +11.2 ps   169.9 mW  1.77%
-   ``obf_bank_1ghz-eco``   PASS     29      +24.2 ps    +12.6 ps   34.1 mW   0.31%
-   ``obf_1ghz-eco``        PASS     29      +17.7 ps    +11.2 ps   170.5 mW  1.77%
-   ``obf_bank-revb``       PASS     28      +9.2 ps     +12.2 ps   30.6 mW   0.20%
-   ``obf-revb``            PASS     29      +129.6 ps   +8.0 ps    153.5 mW  1.59%
-   ======================  =======  ======  ==========  =========  ========  ========
+   ======================  =======  ======  ==========  =========  ===========  ========
+   Configuration           Verdict  Passed  Setup (SS)  Hold (FF)  Power at TT  Drop
+   ======================  =======  ======  ==========  =========  ===========  ========
+   ``obf_bank``            PASS     28      +96.8 ps    +11.0 ps   30.6 mW      0.24%
+   ``obf``                 PASS     29      +65.4 ps    +9.7 ps    153.3 mW     1.59%
+   ``obf_bank-eco``        PASS     29      +54.4 ps    +15.4 ps   30.7 mW      0.24%
+   ``obf-eco``             PASS     29      +65.4 ps    +9.7 ps    153.5 mW     1.59%
+   ``obf_bank_1ghz``       PASS     28      +36.3 ps    +12.6 ps   34.0 mW      0.29%
+   ``obf_1ghz``            PASS     29      +17.7 ps    +11.2 ps   169.9 mW     1.77%
+   ``obf_bank_1ghz-eco``   PASS     29      +24.2 ps    +12.6 ps   34.1 mW      0.31%
+   ``obf_1ghz-eco``        PASS     29      +17.7 ps    +11.2 ps   170.5 mW     1.77%
+   ``obf_bank-revb``       PASS     28      +9.2 ps     +12.2 ps   30.6 mW      0.20%
+   ``obf-revb``            PASS     29      +129.6 ps   +8.0 ps    153.5 mW     1.59%
+   ======================  =======  ======  ==========  =========  ===========  ========
 
 Revision B's mutants were caught 30 of 30 and 20 of 20 at each level. Its
 bank's worst setup path is its own side of ``in_row`` into

@@ -57,7 +57,7 @@ threads.
                                    checks passed    17 checks
                                    but the record
    Sign-off setup, hold            +28.0, +12.3 ps
-   Power                           30.65 mW
+   Power at TT                     30.65 mW
    ==============================  ===============  ===============
 
 The top's 28 router markers lie between the notch of the L outline and
@@ -89,7 +89,7 @@ levels and signed them off with every own check.
    Sign-off                        PASS, 28 passed  PASS, 29 passed
    Setup slack (SS)                +24.0 ps         +113.5 ps
    Hold slack (FF)                 +12.6 ps         +10.8 ps
-   Power                           30.65 mW         153.6 mW
+   Power at TT                     30.65 mW         153.6 mW
    Static drop                     0.23%            1.59%
    Cells, placed                   19,127           38,361
    ==============================  ===============  ===============
@@ -135,7 +135,7 @@ the record rows of ``obf_bank-revb`` and ``obf-revb`` (``3f5adba``).
    Sign-off                        PASS, 28 passed  PASS, 29 passed
    Setup slack (SS)                +21.5 ps         +29.4 ps
    Hold slack (FF)                 +13.0 ps         +11.7 ps
-   Power                           30.62 mW         153.57 mW
+   Power at TT                     30.62 mW         153.57 mW
    Static drop                     0.25%            1.59%
    Cells, placed                   19,144           39,175
    Decap cells, capacitance        10,597, 21.5 pF  142,385, 500 pF
@@ -212,7 +212,7 @@ rows (``a688a71``). The boundary and spare checks ran on the same layouts.
    Sign-off                        PASS, 28 passed  PASS, 29 passed
    Setup slack (SS)                +9.2 ps          +129.6 ps
    Hold slack (FF)                 +12.2 ps         +8.0 ps
-   Power                           30.62 mW         153.5 mW
+   Power at TT                     30.62 mW         153.5 mW
    Static drop                     0.20%            1.59%
    Cells, placed                   19,126           38,998
    Worst reach of a kind, routed   18.39 um (xor2)  18.71 um (aoi21)

@@ -122,7 +122,7 @@ Revision B's bank GDS had been streamed again by revision B1's first make,
 because the repository's files were newer than the earlier machine's build,
 and its level check then found no bank run on that GDS. Revision B's bank
 was signed off again in the working tree (``make revb-signoff-bank``):
-SIGNOFF PASS, 29 passed, +9.2 ps setup, +12.2 ps hold, 30.6 mW.
+SIGNOFF PASS, 29 passed, +9.2 ps setup, +12.2 ps hold, 30.6 mW at TT.
 
 4 Working-tree sign-off (run revb1-1)
 =====================================
@@ -145,7 +145,7 @@ the same make. The report's main lines::
    Figure                            Revision B          Revision B1
    ================================  ==================  ==================
    Top setup, hold (sign-off)        +129.6, +8.0 ps     +129.6, +8.0 ps
-   Power, top with banks             153.5 mW            153.5 mW
+   Power at TT, top with banks       153.5 mW            153.5 mW
    Static drop, top and sum          1.59%, 1.79%        1.59%, 1.79%
    Flat setup and hold (func)        +14.3, +8.7 ps      +14.3, +8.6 ps
    Flat shift setup and hold         +433.5, +8.7 ps     +433.4, +8.6 ps

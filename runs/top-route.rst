@@ -162,7 +162,7 @@ clocks and levels. Its main figures are listed below.
    Port register skew            7.3 ps
    Worst register clock slew     24.9 ps
    Static drop                   1.59% (limit 2%)
-   Power                         153.0 mW
+   Power at TT                   153.0 mW
    Placed cells                  36,394
    Router and DRC markers        0 and 0
    ============================  ===============

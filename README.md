@@ -91,7 +91,7 @@ whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
 | Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +40.5 and +9.4 ps; shift +415.5 and +9.4 ps | +24.8 and +11.4 ps; shift +513.3 and +11.4 ps | +24.3 and +11.4 ps; shift +512.9 and +11.4 ps |
 | Top against the bank's port budgets | every bank pin within its budget, latest at SS, earliest at FF | | | at least 58.6 ps and 4.4 ps left (`make boundary-check`) | at least 58.1 ps and 4.7 ps left, `in_valid` at 0.60 ns |
 | Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps | bank 26.2 ps, top 24.9 ps | bank 25.5 ps, top 25.4 ps | bank 25.6 ps, top 25.4 ps |
-| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.7 mW, top 153.5 mW | bank 34.0 mW, top 169.9 mW | bank 34.1 mW, top 170.5 mW |
+| Power at TT | | bank 30.6 mW, top with banks 153.3 mW | bank 30.7 mW, top 153.5 mW | bank 34.0 mW, top 169.9 mW | bank 34.1 mW, top 170.5 mW |
 | Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.24%, 1.59%, sum 1.84% | 0.29%, 1.77%, sum 2.06% | 0.31%, 1.77%, sum 2.08% |
 | DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels |
 | Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 12,828 um2, top 143,477 um2 | the same outline (frozen) | the base's outline | the same outline (frozen) |
@@ -125,7 +125,7 @@ of their own.
 | Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps | bank +12.2 ps, top +8.0 ps |
 | Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps | +14.3 and +8.6 ps (func); shift +433.4 and +8.6 ps |
 | Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 51.8 ps left latest, 9.0 ps earliest (`make revb1-boundary-check`) |
-| Power at SS | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW |
+| Power at TT | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW |
 | Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% | 0.20%, 1.59%, sum 1.79% |
 | DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels |
 | Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) | revision B's outline; top LEF equal to revision B's (`make revb1-dropin`) |
