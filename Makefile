@@ -180,13 +180,17 @@ $(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.hash
 
 $(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_typ.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef ;
 
-# Clock tree and repair at both corners
+# Clock tree and repair at both corners. A revision may run a script of its
+# own, which reads the base's.
+CTS_SCRIPT  ?= flow/cts.tcl
+CTS_SCRIPTS  = $(sort $(CTS_SCRIPT) flow/cts.tcl)
+
 $(BANK_DIR)/4_cts.hash: $(BANK_DIR)/3_2_place.odb FORCE
-	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) flow/cts.tcl $(BANK_SDC),$(BANK_SETTINGS) $(BANK_CTS_ENV) $(PNR_CTS_ARGS))
+	$(call hash_files,$< flow/load.tcl $(PNR_LATE_HOOKS) $(CTS_SCRIPTS) $(BANK_SDC),$(BANK_SETTINGS) $(BANK_CTS_ENV) $(PNR_CTS_ARGS))
 
 $(BANK_DIR)/4_cts.odb: $(BANK_DIR)/4_cts.hash
 	$(call run_stage,4_cts,env $(BANK_ENV) $(BANK_CTS_ENV) IN_DB=$(ROOT)/$(BANK_DIR)/3_2_place.odb \
-	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/cts.tcl)
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) $(CTS_SCRIPT))
 	@cat $(BANK_DIR)/reports/4_cts_summary.txt
 
 # Global route, repair on its wires and fillers
@@ -462,6 +466,7 @@ ci-flow: bank-place bank-check
 -include flow/grade.mk
 -include flow/revb.mk
 -include flow/revb1.mk
+-include flow/lp.mk
 -include tests/spares/spares.mk
 -include tests/mask/mask.mk
 

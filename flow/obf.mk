@@ -178,11 +178,11 @@ TOP_LATE_VIEWS = $(TOP_ROUTED_LEF) $(TOP_ROUTED_LIBS)
 
 # Clock trees, SRAM clocks and repair at both corners
 $(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_LATE_VIEWS) FORCE
-	$(call hash_files,$< $(TOP_LATE_VIEWS) flow/load.tcl $(PNR_TOP_LATE_HOOKS) flow/cts.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_CTS_ENV) $(PNR_CTS_ARGS))
+	$(call hash_files,$< $(TOP_LATE_VIEWS) flow/load.tcl $(PNR_TOP_LATE_HOOKS) $(CTS_SCRIPTS) $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_CTS_ENV) $(PNR_CTS_ARGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 	$(call run_stage,4_cts,env $(TOP_LATE_ENV) $(TOP_CTS_ENV) IN_DB=$(ROOT)/$(TOP_DIR)/3_place.odb \
-	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) flow/cts.tcl)
+	    OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) $(PIN_CPUS) $(PNR_CMD) $(CTS_SCRIPT))
 	@cat $(TOP_DIR)/reports/4_cts_summary.txt
 
 # Global route, repair on its wires and fillers
