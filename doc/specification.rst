@@ -2153,3 +2153,223 @@ The new register's paths rank below the top's worst setup path, which stays
 path into ``u_axi_master.wvalid_q``. The mutant left is the FP32 adder's
 infinity flag, which is equivalent, and none of the drawn mutants in the
 register block or the shrink unit survived.
+
+17 Revision C
+=============
+
+17.1 Scope
+----------
+
+Revision C is revision B laid out again for power, as the database of the
+next full-mask revision. It must draw at least 10% less than revision B on
+the sustained workload, at the same function, clock, outline and pins: at
+most 27.5 mW for the bank and 138.0 mW for the top with its four banks,
+against revision B's 30.6 mW and 153.5 mW. Every other target of the base
+holds, and so do revision B's spare groups, decap, scan chains and bank port
+budgets. Revision C keeps the base's function, so it does not carry
+revision B1's DRAIN_DONE bit.
+
+Revision C's RTL is the base's with one patch, applied by make to a copy,
+and both levels are built in a folder of their own by the base's flow with
+revision B's settings, as the variants ``obf_bank_lp`` and ``obf_lp``. The
+base, the speed grade, both change orders, revision B and revision B1 stay
+as released.
+
+17.2 Where the power goes
+-------------------------
+
+Power is sign-off's figure on the final netlist with extracted parasitics,
+on the whole ``workload`` run, at sign-off's typical corner (TT, 0.7 V,
+25 C), with each 256x128 SRAM at its locked estimate of 3 mW and each 64x256
+SRAM at 4 mW beside its Liberty power, and the top taking each bank at the
+bank's own run. The measurement is revision B's sign-off of release run
+release-10. Its classes are listed below.
+
+.. table:: Revision B's power by class at the typical corner (release-10)
+
+   ==========================  ==========  =========================
+   Class                       Bank (mW)   Top with banks (mW)
+   ==========================  ==========  =========================
+   Total                       30.62       153.50
+   Internal                    15.14       15.75
+   Switching                   2.95        7.01
+   Leakage                     0.52        0.27
+   Clock network               1.71        3.76
+   Sequential                  4.55        8.45
+   Combinational               2.09        5.72
+   Macro                       22.27       135.58
+   ==========================  ==========  =========================
+
+The top's macro class holds its four banks at 30.62 mW each and its two
+staging SRAMs, so the top's own cells draw 17.9 mW. In the bank the macro
+class is 12.0 mW of locked estimates and 10.27 mW from the SRAMs' Liberty,
+of which 9.71 mW is the internal energy of their clock pins: 1.345 pJ on
+every clock edge, rising or falling, 2.42 mW a macro at 0.9 GHz whether the
+macro is enabled or not. The workload enables each row SRAM on 31.1% of the
+cycles and each staging SRAM on 7.9%.
+
+The per-instance report splits the rest by unit and cell class. Cells that
+synthesis flattened out of their unit are counted with the unit that their
+outputs load. The main shares are listed below.
+
+.. table:: Revision B's power by unit and cell class, typical corner (release-10)
+
+   =================================  ============  ==========
+   Unit                               Class         Power (mW)
+   =================================  ============  ==========
+   Bank, row SRAMs (Liberty part)     macro         10.27
+   Bank, datapath registers           flop          1.40
+   Bank, ingress queue                flop          1.37
+   Bank, first-touch store            flop          1.07
+   Bank, adder pipeline               flop, logic   0.68, 0.53
+   Bank, clock buffers                clock buffer  1.71
+   Top, staging SRAMs (Liberty part)  macro         5.11
+   Top, crossbar queues               flop, logic   3.42, 2.95
+   Top, drain merge buffers           flop          2.32
+   Top, lane ingress                  flop, logic   1.66, 1.56
+   Top, AXI master (drain path)       flop          0.42
+   Top, clock buffers                 clock buffer  3.76
+   =================================  ============  ==========
+
+The activity of each flop gives the share of ``clk`` edges at which its
+clock runs while its data holds, averaged over the flops of each unit.
+
+.. table:: Edges at which a unit's flops are clocked while their data holds (release-10)
+
+   ======================  =====  ==================  ==========================
+   Unit                    Flops  Clocked, data held  Flops held at 90% of edges
+   ======================  =====  ==================  ==========================
+   First-touch store       1,025  100.0%              100%
+   Ingress queue           1,263  89.2%               88%
+   Datapath registers      975    77.7%               30%
+   Adder pipeline          432    72.7%               17%
+   Drain merge             2,130  99.1%               100%
+   AXI master              381    97.6%               100%
+   Crossbar queues         2,832  87.9%               79%
+   Lane ingress            1,135  77.0%               50%
+   Registers               249    99.3%               98%
+   ======================  =====  ==================  ==========================
+
+Nearly all the bank's avoidable power is the SRAM clock pins. All the
+bank's flops and clock buffers draw 6.2 mW together and the top's 12.0 mW,
+and only the part spent at the edges where the data holds could be saved by
+further gates.
+
+17.3 Measures judged
+--------------------
+
+Each candidate is judged below by the power that the measurement says it can
+recover, on the workload, and by its cost.
+
+.. table:: Candidate measures of revision C
+
+   ======================================  ============  =============  ==================================  ========
+   Measure                                 Bank (mW)     Tile (mW)      Cost                                Taken
+   ======================================  ============  =============  ==================================  ========
+   Clock gate on each SRAM, enabled by     6.69          31.2           six gates, the gate's setup on the  yes
+   its chip enable                                                      enable path, the SRAM clock later
+                                                                        by the gate's delay
+   Clock gates on groups of first-touch    up to 1.4     up to 5.6      32 gates and a decoder, enables     no
+   rows                                                                 held on during the synchronous
+                                                                        reset
+   Clock gates on the drain merge          none          up to 3.0      gates on 2,130 flops, enables       no
+   buffers                                                              from the fill and release logic
+   Clock gates on the crossbar queues      none          up to 3.5      gates on 2,832 flops, enables on    no
+                                                                        the lane paths, the tightest at
+                                                                        the top
+   Data gating of idle adder stages        up to 0.3     up to 1.2      a gate level in the adder's         no
+                                                                        critical path
+   Clock tree structure, downsizing,       under 0.3     under 2        none in function, each a layout     no
+   placement of switching wires                                         trial
+   ======================================  ============  =============  ==================================  ========
+
+The SRAM clock gates alone take the bank to about 23.9 mW and the top with
+its banks to about 122 mW, 13% and 11% below the goals, so revision C takes
+that measure alone. The other gates would each add tens of gates with enable
+paths to close and recover a few milliwatts, and are left for a later
+revision.
+
+17.4 SRAM clock gates
+---------------------
+
+Each SRAM wrapper clocks its macro through the clock-gate wrapper, with the
+macro's chip enable as the gate's enable and ``scan_en`` as its test enable.
+
+.. table:: SRAM clock gates of revision C
+
+   =====  =================================================  ====================  =====
+   Level  Gate                                               Enable                Count
+   =====  =================================================  ====================  =====
+   Bank   ``g_memory[N].u_memory.u_clock_gate``              ``memory_enable[N]``  4
+   Top    ``u_drain_merge.g_memory[N].u_sram.u_clock_gate``  ``write | read``      2
+   =====  =================================================  ====================  =====
+
+The macro acts on a rising edge only when its chip enable is high, and holds
+its read data otherwise. The gate's latch is open while ``clk`` is low, so
+it passes exactly the rising edges before which the enable was high, and the
+macro sees the same accesses in the same cycles as in revision B. Its read
+data holds between accesses in both, so the ports stay cycle-exact. With
+``scan_en`` high every edge passes, so in shift the macro is clocked as in
+revision B. No flop is added, so the 57 scan chains keep their flops, and
+the floorplan and scan check holds every clock gate's test enable on
+``scan_en``. Sign-off's equivalence proves each level's final netlist
+against revision C's own RTL.
+
+The enable must now meet the gate's setup at the gate's clock pin rather
+than the macro's setup at its own. The gate stands as a sink of the register
+tree, so its clock pin arrives with the registers', and the macro's clock
+pin follows by the gate's delay. Revision B hung each SRAM on a buffer of its
+own beside the nearest leaf buffer, because the tree builder would clock an
+SRAM on the clock net well ahead of the registers. Revision C's SRAMs are
+behind their gates, so that step finds no SRAM on the clock net and revision
+C's clock tree stage leaves them there. The enables are decoded from
+registers in two to four gates. In the routed bank of run lp-1 the four
+enables keep 152 to 536 ps of setup at SS and 127 to 148 ps of hold at FF,
+and the SRAM clock pins arrive 171 to 173 ps after ``clk``, within the
+registers' 160 to 173 ps.
+
+17.5 Layout
+-----------
+
+Revision C takes revision B's floorplans, pins, spare groups, decap, port
+budgets, clock tree settings and repair margins, so the change from revision
+B is the six gates alone. Each measure is judged at placement by the flow's
+own power report at the typical corner (``make lp-bank-power-3_2_place``),
+with the inputs at the default activity and each SRAM's chip enable at the
+workload's (0.359 transitions a cycle and 31.1% duty in the bank, 0.0012 and
+7.9% at the top). That report leaves out the locked macro estimates and the
+banks' power in the top's.
+
+.. table:: The flow's power at placement, typical corner
+
+   =========================  ==========  ==========  ==========
+   Database                   Macro (mW)  Cells (mW)  Total (mW)
+   =========================  ==========  ==========  ==========
+   Bank, revision B           10.24       20.77       31.0
+   Bank, revision C           4.43        20.47       24.9
+   Top alone, revision B      5.11        44.69       49.8
+   Top alone, revision C      2.05        44.15       46.2
+   =========================  ==========  ==========  ==========
+
+17.6 Expected figures
+---------------------
+
+Sign-off should give the bank about 30.6 - 4 x 2.43 x (1 - 0.311) = 23.9 mW
+and the top with its banks about 4 x 23.9 + 31.0 - 2 x 2.42 x (1 - 0.079) =
+122.3 mW, where 31.0 mW is revision B's top without its banks. The gates add
+six cells and a few microwatts. Timing, cells, SLVT share and drop should
+stay near revision B's, with the drop a little lower at the lower power.
+
+17.7 Checks of revision C
+-------------------------
+
+Revision C runs revision B's own checks on its own layouts: flat timing in
+both modes, scan shift through every chain, the four-state reset check,
+latency, summed drop, routed cells and SLVT share, the floorplan and scan
+check, the boundary check against revision B's bank budgets, the spare
+check, the proof of the placed bank, the drop-in check of both LEFs against
+revision B's, and the comparison of every bench run's port traces with the
+loop-closure reference on revision C's RTL. The power table
+(``make lp-power-report``) lists both levels by sign-off class and by unit
+and cell class against revision B, from the per-instance reports of both
+revisions' sign-off runs, and fails when a report that it reads is missing.
