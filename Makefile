@@ -469,6 +469,7 @@ ci-flow: bank-place bank-check
 -include flow/lp.mk
 -include tests/spares/spares.mk
 -include tests/mask/mask.mk
+-include tests/mutants/mutants.mk
 
 # =============================================================================
 # Sign-off

@@ -195,7 +195,9 @@ them to 0 (normal, non-bufferable, unprivileged, secure data access).
 The protocol is AMBA APB3, with wait states (``apb_pready``) and error
 responses (``apb_pslverr``), and without ``pprot`` or ``pstrb``. An access
 takes at least four ``pclk`` cycles, because every register lives in the
-core clock domain.
+core clock domain. Between responses ``apb_prdata`` and ``apb_pslverr`` hold
+the values of the last response, and both are 0 from the APB reset until
+the first response after it.
 
 3.5 Scan
 --------

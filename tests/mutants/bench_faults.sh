@@ -1,0 +1,68 @@
+#!/bin/bash
+# =============================================================================
+# bench_faults.sh : mutant bench on the RTL and on faulty copies
+# =============================================================================
+# Usage: tests/mutants/bench_faults.sh
+# Every run must pass on the RTL as it is, and each fault below must make the
+# run named beside it print BENCH FAIL.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/tb/mutant_faults}
+cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+runs=(apb_hold crossing count_wrap)
+cd "$root"
+
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# $1 build name, then the RTL files
+build() {
+  local name=$1
+  shift
+  mkdir -p "$out/$name"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique --top-module obf_mutant_tb -j 4 --Mdir "$out/$name/obj" -o bench \
+    "$@" sim/fakeram_256x128.sv sim/fakeram7_64x256.sv "$cell_models" tb/obf_mutant_tb.sv \
+    > "$out/$name/build.log" 2>&1 \
+    || { grep -m5 '%Error' "$out/$name/build.log"; echo "bench-faults: $name does not build"; exit 1; }
+}
+
+# $1 build name, $2 run, $3 expected verdict (PASS or FAIL)
+run() {
+  local name=$1 test=$2 expected=$3 verdict
+  timeout 120 "$out/$name/obj/bench" +verilator+rand+reset+1 +test="$test" +period_ns=1.111 \
+    > "$out/$name/$test.log" 2>&1 || true
+  verdict=$(grep -o '^BENCH [A-Z]*' "$out/$name/$test.log" | tail -1 | cut -c7-)
+  echo "bench-faults: $name, run $test: ${verdict:-no verdict}, expected $expected"
+  if [[ $verdict != "$expected" ]]; then
+    tail -5 "$out/$name/$test.log"
+    exit 1
+  fi
+  grep -m2 '^mismatch' "$out/$name/$test.log" || true
+}
+
+# RTL as it is
+rm -rf "$out" && mkdir -p "$out"
+build rtl "${rtl[@]}"
+for test in "${runs[@]}"; do
+  run rtl "$test" PASS
+done
+
+# Faulty copies
+faults=(
+  "mutant_apb_error_toggle apb_hold"
+  "mutant_apb_held_data    crossing"
+  "mutant_count_flag       count_wrap"
+)
+for fault in "${faults[@]}"; do
+  read -r name test <<< "$fault"
+  mkdir -p "$out/$name/tree/rtl"
+  cp rtl/*.sv "$out/$name/tree/rtl/"
+  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d "$out/$name/tree" \
+    < "tests/cases/$name.patch" > "$out/$name/patch.log" \
+    || { cat "$out/$name/patch.log"; echo "bench-faults: $name.patch does not apply"; exit 1; }
+  build "$name" "${rtl[@]/#rtl\//$out/$name/tree/rtl/}"
+  run "$name" "$test" FAIL
+done
+echo "bench-faults: every run passes on the RTL, and each fault fails its run"
