@@ -119,14 +119,33 @@ LP_BANK_DROPIN_VARS = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef
                       DROPIN_GRADE_LEF=$(HANDOFF_DIR)/$(LP)/$(BANK)/$(BANK).lef DROPIN_MACRO=$(BANK) \
                       DROPIN_DIR=$(BUILD)/dropin-$(LP)-bank DROPIN_FAULT_PIN='in_data[0]' DROPIN_ARGS=--rectangular
 
-lp-dropin: handoff-lp
+# Both levels in one recipe, one make after the other, after revision C's
+# sign-off, since two makes on revision C's folder at once would race on its
+# stage files
+lp-dropin: signoff-lp
 	@for lef in $(HANDOFF_DIR)/$(REVB)/$(TOP)/$(TOP).lef $(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef; do \
 	    test -s $$lef || { echo "lp: no revision B LEF $$lef (make handoff-revb writes it)"; exit 1; }; done
-	@$(MAKE) --no-print-directory $(LP_DROPIN_VARS) dropin-check
-	@$(MAKE) --no-print-directory $(LP_BANK_DROPIN_VARS) dropin-check
+	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check
+	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check
 
-lp-dropin-fault: handoff-lp
-	@$(MAKE) --no-print-directory $(LP_DROPIN_VARS) dropin-check-fault
+lp-dropin-fault: lp-src
+	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check-fault
+	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check-fault
+
+# Revision C's clock tree stage must fail on revision B's placed bank, whose
+# SRAMs are on the clock net
+LP_CTS_FAULT_DIR = $(LP_BUILD)/cts_fault
+
+.PHONY: lp-cts-fault
+lp-cts-fault: $(REVB_BUILD)/$(BANK)/3_2_place.odb
+	@mkdir -p $(LP_CTS_FAULT_DIR)
+	@if env $(BANK_ENV) $(BANK_CTS_ENV) SDC_FILE=$(ROOT)/$(REVB_BANK_SDC) RESULTS_DIR=$(ROOT)/$(LP_CTS_FAULT_DIR) \
+	    REPORTS_DIR=$(ROOT)/$(LP_CTS_FAULT_DIR) IN_DB=$(ROOT)/$< OUT_DB=$(ROOT)/$(LP_CTS_FAULT_DIR)/4_cts.odb \
+	    OUT_DEF=$(ROOT)/$(LP_CTS_FAULT_DIR)/4_cts.def $(PIN_CPUS) $(PNR_CMD) flow/$(LP)/cts.tcl \
+	    > $(LP_CTS_FAULT_DIR)/cts.log 2>&1; then \
+	    echo "lp-cts-fault: the stage passed revision B's ungated SRAMs"; exit 1; fi
+	@grep -m1 'not behind a clock gate' $(LP_CTS_FAULT_DIR)/cts.log
+	@echo "lp-cts-fault: the stage refused the ungated SRAMs, as it must"
 
 # Revision C's makes never run beside revision B's, whose hand-off LEFs the
 # drop-in check reads

@@ -39,10 +39,9 @@ sdc = ["constraints/obf_bank_revb.sdc"]
 # =============================================================================
 # Revision B's budgets. Every port is registered on both sides. The top takes
 # 70% of the 1.111 ns cycle ahead of an input and after an output, 110 ps and
-# 76 ps beyond the latest that the base top was measured to need, as the
-# specification's revision B section derives. No input changes earlier than 15 ps after the
-# mean clock arrival, and every output holds 15 ps; the scan inputs' 0 lies
-# below the 15 ps.
+# 76 ps beyond the latest that the base top was measured to need. No input
+# changes earlier than 15 ps after the mean clock arrival, and every output
+# holds 15 ps. The scan inputs' 0 lies below the 15 ps.
 
 [[timing.port]]
 name = "*"

@@ -182,6 +182,18 @@ from = ["u_registers.response_data_q", "u_registers.response_error_q"]
 reason = "loaded one clk edge before the acknowledge rises and held until the request falls, and read in pclk only after the synchronized acknowledge"
 
 # =============================================================================
+# Mutant bench
+# =============================================================================
+# Directed tests of what the testbench's runs leave to mutants: APB response
+# values held between responses, a write cut by presetn while a slow core
+# takes the held word, and UPDATE_COUNT across the carry out of bit 15.
+
+[[extra_bench]]
+top = "obf_mutant_tb"
+files = ["tb/obf_mutant_tb.sv"]
+plusargs = ["+test=apb_hold", "+test=crossing", "+test=count_wrap"]
+
+# =============================================================================
 # Macros
 # =============================================================================
 # The bank partition is taken by the views named above and by its routed

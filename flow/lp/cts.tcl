@@ -9,3 +9,34 @@
 set ::env(SRAM_MASTER) gated_sram_none
 
 source [file join [file dirname [info script]] .. cts.tcl]
+
+# =============================================================================
+# SRAM clock gates
+# =============================================================================
+# An SRAM left on the clock net would keep revision B's clock power, and no
+# other check sees it, so the stage fails unless every SRAM clock pin is
+# driven by a clock gate, through buffers alone.
+
+set ungated {}
+set gated 0
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    set found 0
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            set found 1
+            break
+        }
+        if {![string match BUF* $master]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$found} { incr gated } else { lappend ungated [$inst getName] }
+}
+if {[llength $ungated] > 0} {
+    error "cts: SRAM clock pins not behind a clock gate: [join $ungated {, }]"
+}
+puts "cts: $gated SRAM clock pins behind their clock gates"

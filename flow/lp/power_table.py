@@ -16,7 +16,6 @@ FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power
 CLASSES = ["clock buffer", "clock gate", "flop", "logic", "macro", "spare"]
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
-CLOCK_PINS = {"CLK", "clk"}
 
 
 def fail(message):
@@ -233,7 +232,7 @@ def rst_table(title, header, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Power by class and unit from sign-off runs")
     parser.add_argument("--run", action="append", required=True,
                         help="NAME=BANK_RUN,TOP_RUN: sign-off folders of one revision")
     parser.add_argument("--out", required=True)
