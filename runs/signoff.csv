@@ -185,3 +185,36 @@ obf_bank_1ghz-eco,setup_slack_ns,0.024194
 obf_bank_1ghz-eco,synth_cells,17316
 obf_bank_1ghz-eco,timed_endpoints,16182
 obf_bank_1ghz-eco,wire_length_um,142485
+obf_bank_lp,bench_drain_rows_per_cycle,1.9845
+obf_bank_lp,bench_updates_per_cycle,2.8254
+obf_bank_lp,bench_workload_end_ns,24543.7
+obf_bank_lp,bench_workload_start_ns,2323.7
+obf_bank_lp,cell_area_um2,2801.9
+obf_bank_lp,core_area_um2,11862.3
+obf_bank_lp,die_area_um2,12828.1
+obf_bank_lp,excepted_endpoints,0
+obf_bank_lp,exceptions,1
+obf_bank_lp,hold_slack_ns,0.013422
+obf_bank_lp,period_ns,1.111
+obf_bank_lp,power_mw,23.9361
+obf_bank_lp,setup_slack_ns,0.022775
+obf_bank_lp,synth_cells,16973
+obf_bank_lp,timed_endpoints,16236
+obf_bank_lp,wire_length_um,133528
+obf_lp,bench_drain_rows_per_cycle,1.9845
+obf_lp,bench_updates_per_cycle,2.8254
+obf_lp,bench_workload_end_ns,24543.7
+obf_lp,bench_workload_start_ns,2323.7
+obf_lp,cell_area_um2,5628.59
+obf_lp,core_area_um2,141746
+obf_lp,die_area_um2,143477
+obf_lp,excepted_endpoints,1138
+obf_lp,exceptions,10
+obf_lp,hold_slack_ns,0.010843
+obf_lp,max_delays_ns,20
+obf_lp,period_ns,1.111
+obf_lp,power_mw,122.431
+obf_lp,setup_slack_ns,0.038878
+obf_lp,synth_cells,28784
+obf_lp,timed_endpoints,31342
+obf_lp,wire_length_um,542728
