@@ -437,10 +437,10 @@ slew, capacitance and routing markers; and exactly 19 rerouted nets, all
 touched. It did not check whether the two 63 um nets could be held to M2 to
 M5 by a layer limit on the touched nets alone, the M1 mask, or sign-off.
 
-A reading of release 1.4 against sign-off's settings found U1, listed
-below.
+A reading of release 1.4 against sign-off's settings and the run records
+found U1 to U3, listed below.
 
-.. table:: Finding on release 1.4
+.. table:: Findings on release 1.4
 
    ====  ==============================================  ========  ==============================================  ==============================================
    ID    Failing case                                    Severity  Fix                                             Covered by
@@ -454,6 +454,99 @@ below.
          bank's 30.6 mW, 0.5 mW of it leakage, is a TT
          figure. No sign-off run measured power at SS
          or FF.
+   U2    A second draw of mutants (seed 2) on revision   serious   A bench of its own, run as an extra bench of    Seed 2's draw on the base top: 27/30 and 18/20
+         B1's copy left four survivors in the APB slave            every top whose RTL takes it, adds an APB       before, 29/30 and 20/20 after; the default
+         and lane ingress and one in the update                    response hold test, a write cut by presetn      draw 30/30 and 20/20 (run record "Mutants of
+         counter, which was called unreachable, with no            with a slow core clock, and UPDATE_COUNT        the seed-2 draw"). make mutant-checks: the
+         test added.                                               across the carry out of bit 15. The update      proof, a reachable mutant refuted, and three
+                                                                   counter's survivor is reachable (65,536         faulty copies caught.
+                                                                   updates) and is now caught. The lane ingress
+                                                                   survivor is proved equivalent.
+   U3    Revision B1's clearing-write sweep finds the    serious   Five faulty copies with shared faults were      make revb1-shared-fault: the bench fails on
+         edge at which DRAIN_BUSY falls through                    made. Two passed, so nine rounds that move an   all five copies and passes on revision B1's
+         BOUND_ERROR, so a fault shared by STATUS bits             AXI_ID write across a one-row drain's           RTL (run record "Revision B1", section 4).
+         0 and 2 could pass its bound-error rounds.                acceptance were added to revision B1's
+                                                                   testbench patch, which tie the edge to a
+                                                                   second register.
+   ====  ==============================================  ========  ==============================================  ==============================================
+
+A reviewer who did not write section 17 read it with the statement of
+work and revision C's patch, flow, configurations and working-tree results
+(run lp-1), and reran the gate timing of the routed bank and the power table
+on revision B's runs. Its findings C1 to C14 are listed below. Section 17
+carries every fix, and no finding called for a change of the design.
+
+.. table:: Findings on revision C
+
+   ====  ==============================================  ========  ==============================================  ==============================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================================
+   C1    The staging SRAMs' gates cost the top most of   serious   Section 17.4 gives the top's gate and macro     Sign-off of obf_lp (+38.9 ps at SS in func)
+         its setup margin, and section 17 did not say              timing and section 17.6 the expected margin.    and flat timing (+38.8 ps) in run lp-1 and in
+         so: the path from m_axi_wready to a staging               No change to the design: the path meets its     the release run.
+         SRAM's ce_in keeps +38.9 ps (revision B +163.9            budget, and a registered superset of the
+         ps), since the tree builder clocks the gate               accesses as the gate's enable is named as the
+         early and the macro's clock pin lands at 382              way to move the gate late in the tree.
+         ps against the inputs' reference of 434 ps.
+   C2    Section 17.4 said the gate's clock pin arrives  serious   Section 17.4 describes the early gate and the   Sign-off of obf_bank_lp: the enables keep 166
+         with the registers'. In the routed bank it                buffer behind it, with routed latencies and     to 546 ps of setup at SS.
+         arrives at about 101 ps against 164 ps, and               the cost in ps: about 60 ps of clock and the
+         the macro's clock pin behind the gate and a               gate's 41.5 ps setup in place of the macro's
+         BUFx12f at 171 to 173 ps; the registers' 160              50 ps.
+         to 173 ps was the tree builder's estimate
+         before routing.
+   C3    The task's candidate of gating pipeline         serious   Section 17.3 gives it a row: up to 2.04 mW a    Reading against the measurement tables of
+         registers that load only with a valid update              bank and 1.57 mW in the top's lane ingress,     section 17.2.
+         had no row, though the datapath registers and             with its cost in the adder's cycle.
+         adder stages are the bank's largest flop
+         groups after the SRAMs.
+   C4    The recoveries of the measures not taken were   minor     Section 17.3 states the formula (held share     Reading; the figures come from make lp-power-
+         given without working, and three candidates               times the power of the flops and of the clock   report on revision B's runs.
+         shared one row.                                           buffers above them) and gives each candidate a
+                                                                   row of its own with its cost.
+   C5    Section 17.5 said the change from revision B    minor     Section 17.5 says both levels are synthesized,  Section 17.8 and the release run's figures.
+         is the six gates alone, and 17.6 that they add            placed and repaired anew, and counts the
+         a few microwatts. A BUFx12f stands behind each            buffers. Section 17.8 gives the figures that
+         gate, the gates and buffers draw about 27 uW              moved, the boundary margin among them.
+         in the bank, and both levels are laid out
+         anew.
+   C6    The expected figures gave power alone, and the  minor     Section 17.6 gives ranges for setup, hold,      Section 17.8 against 17.6.
+         forecast of a lower drop was wrong for the                cells, SLVT share and drop per level, and the
+         bank (0.195% to 0.224%). The top's formula                formula's inputs at two decimals.
+         mixed rounded and unrounded inputs.
+   C7    The cycle-exactness argument rests on the       minor     Section 17.4 names the model and says that      The trace comparison of all 12 runs and sign-
+         project's macro model, which holds its read               revision C keeps idle edges from the macro in   off's gate-level runs.
+         data on an edge without chip enable. The kit's            functional mode, while in shift and capture
+         model drives it unknown.                                  every edge passes as in revision B.
+   C8    The whole recovery rests on the abstract        minor     Section 17.2 calls the recovery an estimate on  Reading.
+         Liberty's flat 1.345 pJ a clock edge, which a             the locked metric.
+         compiled SRAM would not draw on idle edges.
+   C9    Revision C's clock tree stage matched no SRAM   minor     The stage fails unless every SRAM clock pin is  make lp-cts-fault fails the stage on revision
+         master at all, so an SRAM left on the clock               driven by a clock gate through buffers alone.   B's placed bank; run lp-1 reports 4 and 2
+         net would pass it, and no other check counts a                                                            gated SRAM clock pins.
+         gate per SRAM.
+   C10   The class table of section 17.2 mixed the       minor     Section 17.2 says which rows add up to what,    Reading against sign-off's figures.
+         Liberty part with the locked estimates, and               and gives 12.2 mW.
+         the top's flops and clock buffers were given
+         as 12.0 mW for 12.2 mW.
+   C11   The flow's estimate at placement put revision   minor     Section 17.5 drops the total, labels the        Reading.
+         B's bank at 31.0 mW, near sign-off's 30.6 mW              cells' column, and explains the top's gap by
+         by chance, since the cells are about 2.5 times            the estimate's gate activity.
+         sign-off's at the default activity; the top's
+         saving of 3.06 mW against 4.46 mW was not
+         explained.
+   C12   The gate slacks of section 17.4 came from the   minor     Section 17.4 gives sign-off's slacks, the slew  Sign-off of obf_bank_lp in run lp-1.
+         flow's extraction, and the SRAM clock pins'               of 26 to 27 ps at SS and the hold of at least
+         slew and the macros' data-pin hold were not               +17.5 ps at FF.
+         given.
+   C13   Facts strung on colons, a table without an      minor     Rewritten.                                      Reading.
+         introducing sentence, a configuration comment
+         that referred to the specification and ran to
+         91 characters, and an unused name in the power
+         table script.
+   C14   The bank's drop-in check was never seen to      minor     make lp-dropin-fault moves a pin of each        make lp-dropin-fault fails at both levels;
+         fail, and the top configuration of revision C             level's LEF, and obf_lp.toml runs the mutant    sign-off of obf_lp with its extra bench.
+         lacked the mutant bench of the other tops.                bench.
    ====  ==============================================  ========  ==============================================  ==============================================
 
 2 Found sound

@@ -2162,9 +2162,9 @@ register block or the shrink unit survived.
 
 Revision C is revision B laid out again for power, as the database of the
 next full-mask revision. It must draw at least 10% less than revision B on
-the sustained workload, at the same function, clock, outline and pins: at
-most 27.5 mW for the bank and 138.0 mW for the top with its four banks,
-against revision B's 30.6 mW and 153.5 mW. Every other target of the base
+the sustained workload, at the same function, clock, outline and pins. The
+goals are at most 27.5 mW for the bank and 138.0 mW for the top with its
+four banks, against revision B's 30.6 mW and 153.5 mW. Every other target of the base
 holds, and so do revision B's spare groups, decap, scan chains and bank port
 budgets. Revision C keeps the base's function, so it does not carry
 revision B1's DRAIN_DONE bit.
@@ -2200,13 +2200,20 @@ release-10. Its classes are listed below.
    Macro                       22.27       135.58
    ==========================  ==========  =========================
 
-The top's macro class holds its four banks at 30.62 mW each and its two
+Internal, switching and leakage power add up to the Liberty part alone
+(18.62 mW in the bank, 23.02 mW in the top's own cells and staging SRAMs),
+without the locked estimates, and every row of the top's column but Total
+and Macro holds the top's own cells. The top's macro class holds its four banks at 30.62 mW each and its two
 staging SRAMs, so the top's own cells draw 17.9 mW. In the bank the macro
 class is 12.0 mW of locked estimates and 10.27 mW from the SRAMs' Liberty,
-of which 9.71 mW is the internal energy of their clock pins: 1.345 pJ on
-every clock edge, rising or falling, 2.42 mW a macro at 0.9 GHz whether the
-macro is enabled or not. The workload enables each row SRAM on 31.1% of the
-cycles and each staging SRAM on 7.9%.
+of which 9.71 mW is the internal energy of their clock pins. The Liberty
+charges 1.345 pJ at every clock edge, rising or falling, whether the macro
+is enabled or not, which comes to 2.42 mW a macro at 0.9 GHz. The workload
+enables each row SRAM on 31.1% of the cycles and each staging SRAM on 7.9%.
+That flat energy is the abstract Liberty's estimate (section 6). A compiled
+SRAM that gates its own clock inside would draw far less on idle edges, so
+the recovery below holds for the locked metric and is an estimate of what
+silicon would save.
 
 The per-instance report splits the rest by unit and cell class. Cells that
 synthesis flattened out of their unit are counted with the unit that their
@@ -2251,7 +2258,7 @@ clock runs while its data holds, averaged over the flops of each unit.
    ======================  =====  ==================  ==========================
 
 Nearly all the bank's avoidable power is the SRAM clock pins. All the
-bank's flops and clock buffers draw 6.2 mW together and the top's 12.0 mW,
+bank's flops and clock buffers draw 6.2 mW together and the top's 12.2 mW,
 and only the part spent at the edges where the data holds could be saved by
 further gates.
 
@@ -2259,41 +2266,57 @@ further gates.
 --------------------
 
 Each candidate is judged below by the power that the measurement says it can
-recover, on the workload, and by its cost.
+recover on the workload, and by its cost. For a clock gate on a group of
+flops the recovery is at most the share of edges at which their data holds
+times the power of the flops and of the clock buffers above them, since a
+gate removes those edges and leaves the flops' data power. The tile column
+counts the four banks and the top.
 
 .. table:: Candidate measures of revision C
 
-   ======================================  ============  =============  ==================================  ========
-   Measure                                 Bank (mW)     Tile (mW)      Cost                                Taken
-   ======================================  ============  =============  ==================================  ========
-   Clock gate on each SRAM, enabled by     6.69          31.2           six gates, the gate's setup on the  yes
-   its chip enable                                                      enable path, the SRAM clock later
-                                                                        by the gate's delay
-   Clock gates on groups of first-touch    up to 1.4     up to 5.6      32 gates and a decoder, enables     no
-   rows                                                                 held on during the synchronous
-                                                                        reset
-   Clock gates on the drain merge          none          up to 3.0      gates on 2,130 flops, enables       no
-   buffers                                                              from the fill and release logic
-   Clock gates on the crossbar queues      none          up to 3.5      gates on 2,832 flops, enables on    no
-                                                                        the lane paths, the tightest at
-                                                                        the top
-   Data gating of idle adder stages        up to 0.3     up to 1.2      a gate level in the adder's         no
-                                                                        critical path
-   Clock tree structure, downsizing,       under 0.3     under 2        none in function, each a layout     no
-   placement of switching wires                                         trial
-   ======================================  ============  =============  ==================================  ========
+   ======================================  ===============================  =========  =========  ===================================  =====
+   Measure                                 Recovery from the measurement    Bank (mW)  Tile (mW)  Cost                                 Taken
+   ======================================  ===============================  =========  =========  ===================================  =====
+   Clock gate on each SRAM, enabled by     4 x 2.43 x (1 - 0.311) in the    6.69       31.2       six gates and six buffers; the       yes
+   its chip enable                         bank, 2 x 2.42 x (1 - 0.079) at                        enable meets the gate's setup at a
+                                           the top                                                clock pin about 60 ps earlier
+                                                                                                  (section 17.4)
+   Gates on groups of first-touch rows     1.000 x (1.07 + 0.49)            1.56       6.2        32 gates and a row decoder; enables  no
+                                                                                                  held on through the synchronous
+                                                                                                  reset
+   Gates on pipeline registers that load   0.777 x (1.40 + 0.39) for the    2.04       8.2, and   gates on 1,407 bank flops with the   no
+   only with a valid update                datapath registers, 0.727 x                 1.57 in    valid terms as enables, in the
+                                           (0.68 + 0.21) for the adder                 the lane   adder's cycle, which holds the
+                                           stages; 0.770 x (1.66 + 0.38)               ingress    bank's worst path; idle cycles then
+                                           for the lane ingress                                   hold instead of load
+   Gates on the drain merge buffers        0.991 x (2.32 + 1.09)            none       3.38       gates on 2,130 flops, enables from   no
+                                                                                                  the fill and release logic
+   Gates on the crossbar queues            0.879 x (3.42 + 1.63)            none       4.44       gates on 2,832 flops, enables on     no
+                                                                                                  the lane paths
+   Data gating of idle adder stages        0.727 x 0.53 of adder logic      0.39       1.5        a gate level in the adder's          no
+                                                                                                  critical path
+   Clock tree structure (larger clusters,  10 to 20% of the clock network   0.2 to     1.1 to     skew, and the hold buffers that it   no
+   fewer levels)                           (1.71 and 3.76 mW)               0.3        2.1        brings
+   Downsizing on positive slack after      a tenth of the logic's internal  0.1 to     0.6 to     little slack to spend (revision      no
+   routing                                 and switching power              0.2        1.3        B's bank +9.2 ps); cell leakage is
+                                                                                                  under 0.01 mW
+   Placement that shortens the crossbar's  a tenth of the top's switching   none       0.3 to     a floorplan trial                    no
+   and drain's wires                       power on those nets                         0.7
+   ======================================  ===============================  =========  =========  ===================================  =====
 
 The SRAM clock gates alone take the bank to about 23.9 mW and the top with
 its banks to about 122 mW, 13% and 11% below the goals, so revision C takes
-that measure alone. The other gates would each add tens of gates with enable
-paths to close and recover a few milliwatts, and are left for a later
-revision.
+that measure alone. Each of the others adds tens of gates or a layout trial
+for a few milliwatts, and is left for a later revision. The recoveries of
+the register gates are upper bounds, since a gate serves a group whose
+flops do not all hold at once.
 
 17.4 SRAM clock gates
 ---------------------
 
 Each SRAM wrapper clocks its macro through the clock-gate wrapper, with the
 macro's chip enable as the gate's enable and ``scan_en`` as its test enable.
+The gates are listed below.
 
 .. table:: SRAM clock gates of revision C
 
@@ -2304,61 +2327,97 @@ macro's chip enable as the gate's enable and ``scan_en`` as its test enable.
    Top    ``u_drain_merge.g_memory[N].u_sram.u_clock_gate``  ``write | read``      2
    =====  =================================================  ====================  =====
 
-The macro acts on a rising edge only when its chip enable is high, and holds
-its read data otherwise. The gate's latch is open while ``clk`` is low, so
-it passes exactly the rising edges before which the enable was high, and the
-macro sees the same accesses in the same cycles as in revision B. Its read
-data holds between accesses in both, so the ports stay cycle-exact. With
-``scan_en`` high every edge passes, so in shift the macro is clocked as in
+The project's macro models (section 6) act on a rising edge only when the
+chip enable is high and hold their read data otherwise. The gate's latch is
+open while ``clk`` is low, so the gate passes exactly the rising edges before
+which the enable was high. The macro therefore sees the same accesses in the
+same cycles as in revision B, with its read data held between them, and the
+ports stay cycle-exact, as the trace comparison of every bench run shows.
+The kit's own model drives its read data unknown on an edge without chip
+enable. Revision C keeps such edges from the macro in functional mode,
+while in shift and capture, with ``scan_en`` high, every edge passes as in
 revision B. No flop is added, so the 57 scan chains keep their flops, and
 the floorplan and scan check holds every clock gate's test enable on
 ``scan_en``. Sign-off's equivalence proves each level's final netlist
 against revision C's own RTL.
 
-The enable must now meet the gate's setup at the gate's clock pin rather
-than the macro's setup at its own. The gate stands as a sink of the register
-tree, so its clock pin arrives with the registers', and the macro's clock
-pin follows by the gate's delay. Revision B hung each SRAM on a buffer of its
-own beside the nearest leaf buffer, because the tree builder would clock an
-SRAM on the clock net well ahead of the registers. Revision C's SRAMs are
-behind their gates, so that step finds no SRAM on the clock net and revision
-C's clock tree stage leaves them there. The enables are decoded from
-registers in two to four gates. In the routed bank of run lp-1 the four
-enables keep 152 to 536 ps of setup at SS and 127 to 148 ps of hold at FF,
-and the SRAM clock pins arrive 171 to 173 ps after ``clk``, within the
-registers' 160 to 173 ps.
+Each gate is a sink of the register tree. The tree builder balances the
+gate's clock pin early and adds a BUFx12f behind it, so the macro's clock
+pin arrives late. In the routed bank of run lp-1 the gate's clock pin
+arrives at about 101 ps at SS against about 164 ps at the registers, and the
+macro's at 171 to 173 ps, the latest pins of the tree. The enable thus gives
+up about 60 ps of clock and meets the gate's setup of 41.5 ps in place of
+the macro's 50 ps. The bank's enables are decoded from registers in two to
+four gates and keep 166 to 546 ps of setup at SS and 124 to 146 ps of hold
+at FF in sign-off.
+
+At the top the staging SRAMs' chip enable and the gate's enable start at
+``m_axi_wready``. The gate is clocked about 52 ps before the last register,
+and the macro's clock pin lands at 382 ps at SS, while the input delays count
+from the registers' mean of 434 ps. The path to ``ce_in`` keeps +38.9 ps in
+sign-off, the top's worst, against +163.9 ps in revision B, and the two gate
+enables keep +88.2 and +122.8 ps. These figures rest on the macro's
+typical-only timing view (section 6). A registered superset of the accesses
+as the gate's enable would let the gate hang late in the tree, and was not
+made because the path meets its budget.
+
+Behind their buffers the SRAM clock pins see a slew of 26 to 27 ps at SS,
+against a limit of 60 ps. Hold at the macros' data pins is at least
++17.5 ps at FF (revision B +17.0 ps).
+
+Revision B hung each SRAM on a buffer of its own beside the nearest leaf
+buffer, because the tree builder would clock an SRAM on the clock net well
+ahead of the registers. Revision C's clock tree stage leaves that step out,
+since its SRAMs sit behind their gates, and fails unless every SRAM clock
+pin is driven by a clock gate through buffers alone. It is seen to fail on
+revision B's placed bank (``make lp-cts-fault``).
 
 17.5 Layout
 -----------
 
-Revision C takes revision B's floorplans, pins, spare groups, decap, port
-budgets, clock tree settings and repair margins, so the change from revision
-B is the six gates alone. Each measure is judged at placement by the flow's
-own power report at the typical corner (``make lp-bank-power-3_2_place``),
-with the inputs at the default activity and each SRAM's chip enable at the
-workload's (0.359 transitions a cycle and 31.1% duty in the bank, 0.0012 and
-7.9% at the top). That report leaves out the locked macro estimates and the
-banks' power in the top's.
+Both levels are synthesized, placed, treed and repaired anew from the
+patched RTL with revision B's floorplans, pins, spare groups, decap, port
+budgets, clock tree settings and repair margins. Beside the six gates and
+their buffers every cell may therefore differ from revision B's. The
+measure was judged at placement by the flow's own power report at the
+typical corner (``make lp-bank-power-3_2_place``), with the inputs at the
+default activity and each SRAM's chip enable at the workload's (0.359
+transitions a cycle and 31.1% duty in the bank, 0.0012 and 7.9% at the
+top). That report leaves out the locked macro estimates and the banks'
+power in the top's, and at the default activity it puts the cells at about
+2.5 times sign-off's figure, so it shows the direction and size of the
+macro's saving alone. Its figures are listed below.
 
 .. table:: The flow's power at placement, typical corner
 
-   =========================  ==========  ==========  ==========
-   Database                   Macro (mW)  Cells (mW)  Total (mW)
-   =========================  ==========  ==========  ==========
-   Bank, revision B           10.24       20.77       31.0
-   Bank, revision C           4.43        20.47       24.9
-   Top alone, revision B      5.11        44.69       49.8
-   Top alone, revision C      2.05        44.15       46.2
-   =========================  ==========  ==========  ==========
+   =========================  ==========  ===========================
+   Database                   Macro (mW)  Cells, default activity (mW)
+   =========================  ==========  ===========================
+   Bank, revision B           10.24       20.77
+   Bank, revision C           4.43        20.47
+   Top alone, revision B      5.11        44.69
+   Top alone, revision C      2.05        44.15
+   =========================  ==========  ===========================
+
+The bank's macro power falls by 5.81 mW against the 6.69 mW expected. At
+the top the estimate lets the gates pass more edges than the workload's 7.9%
+duty would (1.79 mW of internal power against about 0.38 mW), so it shows
+3.06 mW of the 4.46 mW expected.
 
 17.6 Expected figures
 ---------------------
 
-Sign-off should give the bank about 30.6 - 4 x 2.43 x (1 - 0.311) = 23.9 mW
-and the top with its banks about 4 x 23.9 + 31.0 - 2 x 2.42 x (1 - 0.079) =
-122.3 mW, where 31.0 mW is revision B's top without its banks. The gates add
-six cells and a few microwatts. Timing, cells, SLVT share and drop should
-stay near revision B's, with the drop a little lower at the lower power.
+Sign-off should give the bank about 30.62 - 4 x 2.428 x (1 - 0.311) =
+23.93 mW and the top with its banks about 4 x 23.93 + 31.04 - 2 x 2.421 x
+(1 - 0.079) = 122.30 mW, where 31.04 mW is revision B's top without its
+banks. The gates and their buffers add about 30 uW a bank. The enables of
+the top's staging SRAMs start at a port, so the top's setup margin was
+expected to shrink toward the SRAM paths, to some tens of ps. The rest
+follows revision B's layouts within a relayout's spread: setup and hold
+within about 20 ps of revision B's, routed cells within 1%, SLVT share
+under 3%, and static drop within about 0.05% a level, since the drop
+follows the placement of the clock buffers more than the power (section
+15.8), about 0.2% in the bank, 1.3 to 1.6% at the top and under 2% in sum.
 
 17.7 Checks of revision C
 -------------------------
