@@ -457,7 +457,7 @@ found U1 to U3, listed below.
    U2    A second draw of mutants (seed 2) on revision   serious   A bench of its own, run as an extra bench of    Seed 2's draw on the base top: 27/30 and 18/20
          B1's copy left four survivors in the APB slave            every top whose RTL takes it, adds an APB       before, 29/30 and 20/20 after; the default
          and lane ingress and one in the update                    response hold test, a write cut by presetn      draw 30/30 and 20/20 (run record "Mutants of
-         counter, which was called unreachable, with no            with a slow core clock, and UPDATE_COUNT        the seed-2 draw"). make mutant-checks: the
+         counter, which was called unreachable, with no            with a slow core clock, and UPDATE_COUNT        draw seed 2"). make mutant-checks: the
          test added.                                               across the carry out of bit 15. The update      proof, a reachable mutant refuted, and three
                                                                    counter's survivor is reachable (65,536         faulty copies caught.
                                                                    updates) and is now caught. The lane ingress
