@@ -210,7 +210,8 @@ ci-checks: ci-lp
 .PHONY: lp-image
 lp-image: lp-src $(REVB_BASE_PINS)
 	$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" \
-	    $(LP_BUILD)/$(BANK)/spares.png $(LP_BUILD)/$(TOP)/spares.png
+	    $(LP_BUILD)/$(TOP)/obf_routed.png
+	$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" bank-picture DB=6_final
 	@mkdir -p doc/images
-	convert $(LP_BUILD)/$(BANK)/spares.png -resize 900x -colors 64 -strip PNG8:doc/images/obf_bank_lp_routed.png
-	convert $(LP_BUILD)/$(TOP)/spares.png -resize 1200x -colors 64 -strip PNG8:doc/images/obf_lp_routed.png
+	convert $(LP_BUILD)/$(BANK)/reports/6_final.png -resize 900x -colors 64 -strip PNG8:doc/images/obf_bank_lp_routed.png
+	cp $(LP_BUILD)/$(TOP)/obf_routed.png doc/images/obf_lp_routed.png
