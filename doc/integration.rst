@@ -551,6 +551,8 @@ The implementations and their views are listed below.
                                                 spares and decap
    Revision B1                     1.111 ns     revision B's bank                  ``build/handoff/revb1/obf/``
                                                                                    and revision B's bank views
+   Revision C                      1.111 ns     routed revision C bank, SRAM       ``build/handoff/lp/``
+                                                clocks gated
    ==============================  ===========  =================================  =============================
 
 12.1 Revision B1
@@ -594,6 +596,48 @@ is revision B's. The change used ten spare cells in groups ``spare_g020``
 and ``spare_g003``, which are listed in ``obf_changes.tsv`` and are no
 longer spare. A later change near them finds some kinds only beyond 20 um
 (up to 24.1 um).
+
+12.2 Revision C
+---------------
+
+Revision C is revision B laid out again for power (Nathdwara-OBF
+specification, section 17). Every SRAM is clocked through a clock gate of
+its own on its chip enable, so the SRAMs' clock pins switch only on the
+cycles that access them. Its function at the ports, outline, pins, spare
+groups, decap, scan chains and bank port budgets are revision B's, and it
+keeps the base's STATUS register without revision B1's DRAIN_DONE bit. Both
+LEFs are equal to revision B's, byte for byte, which ``make lp-dropin``
+checks, so revision C takes revision B's place in the tile with the same
+floorplan, bumps and grid.
+
+A chip that tapes out revision C takes all of its views from
+``build/handoff/lp/``, never a mix with revision B's, since both levels are
+laid out anew. The views of each level are those of revision B, as listed
+below.
+
+.. table:: Views of revision C against revision B
+
+   ===========================================  ================================================
+   View                                         Revision C
+   ===========================================  ================================================
+   ``<level>.lef``                              equal to revision B's at both levels
+   ``<level>.gds``, ``.v``, ``.lvs.v``          new layouts and netlists, with six SRAM clock
+                                                gates and a buffer behind each
+   ``<level>_slow.lib``, ``_typ``, ``_fast``    new timing views
+   ``<level>_slow.spef``, ``_typ``, ``_fast``   new parasitics
+   ``<level>_func.sdc``, ``<level>_shift.sdc``  revision B's constraints, written for the new
+                                                netlists
+   ``<level>_spares.txt``                       revision B's groups at revision B's places
+   ===========================================  ================================================
+
+The power at TT on the sustained workload falls from 30.6 mW to 23.9 mW a
+bank and from 153.5 mW to 122.4 mW for the top with its banks, and the
+static drop of the top from 1.59% to 1.24%. The gated SRAM clocks change no
+port timing model beyond the relayout's own spread. The top's worst setup
+path is now the staging SRAMs' enable from ``m_axi_wready``, which keeps
++38.9 ps at SS against its 0.55 ns input budget, and the top meets revision
+B's bank budgets with at least 6.7 ps on the latest side and 12.3 ps on the
+earliest. These figures are run lp-1's (specification, section 17.8).
 
 13 Status
 =========

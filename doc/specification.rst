@@ -2432,3 +2432,52 @@ loop-closure reference on revision C's RTL. The power table
 (``make lp-power-report``) lists both levels by sign-off class and by unit
 and cell class against revision B, from the per-instance reports of both
 revisions' sign-off runs, and fails when a report that it reads is missing.
+
+17.8 Figures
+------------
+
+Revision C was laid out and signed off in the working tree as run lp-1,
+with the sign-off record written. Its figures are listed below, beside
+revision B's of release run release-10.
+
+.. table:: Measured figures of revision C
+
+   ================================  ==============  ==============  ==========
+   Figure                            Revision C      Revision B      Limit
+   ================================  ==============  ==============  ==========
+   Bank sign-off                     PASS, 28        PASS, 28        PASS
+                                     checks          checks
+   Top sign-off                      PASS, 29        PASS, 29        PASS
+                                     checks          checks
+   Power at TT, bank                 23.9 mW         30.6 mW         27.5 mW
+   Power at TT, top with banks       122.4 mW        153.5 mW        138.0 mW
+   Bank setup and hold               +22.8 ps,       +9.2 ps,        >= 0
+                                     +13.4 ps        +12.2 ps
+   Top setup and hold                +38.9 ps,       +129.6 ps,      >= 0
+                                     +10.8 ps        +8.0 ps
+   Flat setup and hold (func)        +14.6 ps,       +14.3 ps,       >= 0
+                                     +10.9 ps        +8.7 ps
+   Flat shift setup and hold         +391.7 ps,      +433.5 ps,      >= 0
+                                     +10.9 ps        +8.7 ps
+   Top against the bank budgets      +6.7 ps,        +51.9 ps,       >= 0
+                                     +12.3 ps        +9.0 ps
+   Static drop, bank, top, sum       0.23%, 1.24%,   0.20%, 1.59%,   1%, 2%, 3%
+                                     1.47%           1.79%
+   Routed cells, tile                114,386         115,502         about
+                                                                     118,000
+   SLVT share, tile                  1.9%            1.1%            32%
+   Mutants, all and control          30/30, 20/20    30/30, 20/20    85%, 70%
+                                     each level      each level
+   Latency, lane port to SRAM write  11 edges        11 edges        <= 12
+   updates_per_cycle                 2.8254          2.8254          >= 2.0
+   drain_rows_per_cycle              1.9845          1.9845          >= 1.0
+   Scan shift, reset check, traces   pass, pass,     pass, pass,     pass
+                                     12 of 12        12 of 12
+   ================================  ==============  ==============  ==========
+
+Both goals are met, the bank by 13% and the top by 11%, with one measure.
+The bank gained setup margin and the top lost most of its own to the staging
+SRAMs' enable (section 17.4). The latest bank budget is held by 6.7 ps at
+``u_bank3/scan_out[4]``, against 51.9 ps in revision B, since the top was
+laid out anew. The drop of the top fell with its power and the bank's rose
+with its clock buffers' placement, as section 15.8 found for revision B.
