@@ -45,8 +45,12 @@ LP_VARS = BUILD=$(LP_BUILD) TOP_PIN_DEF=$(REVB_PIN_DEF) BANK_PIN_DEF=$(REVB_BANK
           TILE_SPARES='^spare_g[0-9]+_' $(REVB_SETTINGS) CTS_SCRIPT=flow/$(LP)/cts.tcl \
           XCHECK_DESIGN=$(LP_SRC)/design.json LP_BUILD=$(LP_BUILD)
 
+# Every make of revision C's folder names revision C's RTL, or it would
+# rebuild the layouts from the base's
+LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)"
+
 lp-%: lp-src $(REVB_BASE_PINS) FORCE
-	@$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" $*
+	@$(LP_MAKE) $*
 
 # =============================================================================
 # The flow's power estimate of a stage
@@ -104,12 +108,12 @@ LP_OWN_CHECKS   = signoff-top ir-sum scan-check xcheck flat-timing tile-cells to
 
 .PHONY: signoff-lp handoff-lp lp-dropin lp-dropin-fault
 signoff-lp: lp-src $(REVB_BASE_PINS)
-	@$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" $(LP_OWN_CHECKS)
+	@$(LP_MAKE) $(LP_OWN_CHECKS)
 	@$(MAKE) --no-print-directory lp-latency lp-traces
 	@$(MAKE) --no-print-directory lp-power-report
 
 handoff-lp: lp-src $(REVB_BASE_PINS)
-	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" \
+	@$(LP_MAKE) $(LP_HANDOFF_VARS) \
 	    revb-lvs-netlists handoff-base
 
 # Both LEFs against revision B's: the same outline and pins
@@ -125,12 +129,12 @@ LP_BANK_DROPIN_VARS = DROPIN_BASE_LEF=$(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef
 lp-dropin: signoff-lp
 	@for lef in $(HANDOFF_DIR)/$(REVB)/$(TOP)/$(TOP).lef $(HANDOFF_DIR)/$(REVB)/$(BANK)/$(BANK).lef; do \
 	    test -s $$lef || { echo "lp: no revision B LEF $$lef (make handoff-revb writes it)"; exit 1; }; done
-	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check
-	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check
+	@$(LP_MAKE) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check
+	@$(LP_MAKE) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check
 
 lp-dropin-fault: lp-src
-	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check-fault
-	@$(MAKE) --no-print-directory $(LP_VARS) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check-fault
+	@$(LP_MAKE) $(LP_HANDOFF_VARS) $(LP_DROPIN_VARS) dropin-check-fault
+	@$(LP_MAKE) $(LP_HANDOFF_VARS) $(LP_BANK_DROPIN_VARS) dropin-check-fault
 
 # Revision C's clock tree stage must fail on revision B's placed bank, whose
 # SRAMs are on the clock net
@@ -198,7 +202,7 @@ LP_CI_CHECKS ?= lock,design,bench
 ci-lp: lp-src $(REVB_BASE_PINS)
 	$(SIGNOFF) run signoff/$(BANK)_$(LP).toml --only $(LP_CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(BANK)_$(LP)
 	$(SIGNOFF) run signoff/$(TOP)_$(LP).toml --only $(LP_CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/$(TOP)_$(LP)
-	@$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" \
+	@$(LP_MAKE) \
 	    bank-early spare-check-placed equivalence
 
 ci-checks: ci-lp
@@ -209,9 +213,9 @@ ci-checks: ci-lp
 
 .PHONY: lp-image
 lp-image: lp-src $(REVB_BASE_PINS)
-	$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" \
+	$(LP_MAKE) \
 	    $(LP_BUILD)/$(TOP)/obf_routed.png
-	$(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_RTL="$(LP_TOP_RTL)" bank-picture DB=6_final
+	$(LP_MAKE) bank-picture DB=6_final
 	@mkdir -p doc/images
 	convert $(LP_BUILD)/$(BANK)/reports/6_final.png -resize 900x -colors 64 -strip PNG8:doc/images/obf_bank_lp_routed.png
 	cp $(LP_BUILD)/$(TOP)/obf_routed.png doc/images/obf_lp_routed.png
