@@ -179,10 +179,24 @@ check refuses both.
 The first ``make lp-dropin`` in the working tree failed on the bank. The
 revision B LEF in the working tree's hand-off was older than release-10's
 and had 164 pins elsewhere. Against release-10's LEFs both of revision C's
-compare byte for byte, and the release run compares them afresh. After the
-clock tree stage gained its check, both levels were laid out again, and
-their DEFs equal those that sign-off exported in run lp-1 apart from the
-first comment line. Only one measure was laid out. The recoveries of the
+compare byte for byte, and the release run compares them afresh. The
+drop-in make did not name revision C's RTL, so a first ``make
+lp-dropin-fault`` in the working tree rebuilt both levels from the base's
+RTL, with ungated SRAMs, before the clock tree stage had its check. Laid out
+again with revision C's RTL, both DEFs equal those that sign-off exported
+in run lp-1 apart from the first comment line. The release run release-11
+at ``d414e67`` met the same fault in its ``lp-dropin`` make, after revision
+C's sign-off and own checks had passed: the bank was synthesized again from
+the base's RTL, and the clock tree stage stopped it::
+
+   Error: cts.tcl, 41 cts: SRAM clock pins not behind a clock gate: g_memory\[0\].u_memory.u_macro, ...
+   make[1]: *** [flow/lp.mk:127: lp-dropin] Error 2
+
+Every make of revision C's folder now names its RTL through one command
+(``216d3a0``), and release-11 was stopped for a new release run. By then
+eleven configurations had passed, ``obf_bank_lp`` and ``obf_lp`` among them
+with run lp-1's figures, and the top runs of ``obf-eco`` and ``obf-revb1``
+were still going. Only one measure was laid out. The recoveries of the
 others in the specification's section 17.3 are estimates from the
 measurement, and none was tried. The top's +38.9 ps on the staging SRAMs'
 enable rests on the macro's typical-only timing view. The flow's power

@@ -11,7 +11,7 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed_small.png)
 
-This is release 1.4. It delivers six implementations of one design: the
+This is release 1.5. It delivers seven implementations of one design: the
 base at 0.9 GHz; the change order at 0.9 GHz, which extends the combining
 match to the write stage without a new flop and is built as a scripted ECO
 on the base's routed bank (`eco/`); the speed grade at 1.0 GHz, the base's
@@ -20,39 +20,49 @@ the change order at 1.0 GHz, the same patches built as a scripted ECO on the
 grade's frozen routed bank; revision B, the base's RTL laid out anew at
 0.9 GHz in the base's outline and pins as the database for a new tapeout,
 with spare cells and decap designed in and bank port budgets that the top
-meets; and revision B1, a metal-only change of revision B's top that adds
+meets; revision B1, a metal-only change of revision B's top that adds
 STATUS bit DRAIN_DONE on revision B's spare cells, in wires and vias of M2
-to M7 alone. One `make release-signoff` (`make signoff` with a memory log)
-from a clean checkout of `23ce6c3` with an empty build folder and an empty
-HOME (run release-10, `runs/release-10.rst`) rebuilt all six to GDS and gave
-SIGNOFF PASS for all eleven configurations, each compared with the sign-off
-record, with the outline, change-order and metal-only goals, and every own
-check of every implementation passed. The figures below are that run's.
-Commits after `23ce6c3` change documents and run records only.
+to M7 alone; and revision C, revision B laid out again for power with a
+clock gate on every SRAM, which draws 23.9 mW a bank and 122.4 mW for the
+top with its banks at TT on the sustained workload, 22% and 20% below
+revision B. One `make release-signoff` (`make signoff` with a memory log)
+from a clean checkout of `216d3a0` with an empty build folder and an empty
+HOME (run release-12, `runs/release-12.rst`) rebuilt all seven to GDS and
+gave SIGNOFF PASS for all thirteen configurations, each compared with the
+sign-off record, with the outline, change-order, metal-only and power
+goals, and every own check of every implementation passed. The figures
+below are that run's. Commits after `216d3a0` change documents and run
+records only.
 
-Changes since release 1.3 (run release-9 at `a688a71`):
+Changes since release 1.4 (run release-10 at `23ce6c3`):
 
-- Revision B1, with its configuration `obf_revb1` (`signoff/`), built in
-  `build/revb1` (`make revb1-TARGET`, `make signoff-revb1`). Its plan is in
-  the Nathdwara-OBF specification, section 16, and the review of that plan
-  in the design review's findings B1 to B6. The RTL and testbench patches
-  are in `eco/revb1/`; one scripted stage on revision B's routed top
-  connects ten spare cells of two groups by the list in
-  `flow/revb1/connections.txt` and routes the 19 touched nets alone
-  (`runs/revb1.rst`).
-- `make revb1-mask-check` XORs revision B1's GDS with revision B's, layer by
-  layer, and fails on any change outside M2 to M7 and V1 to V6;
-  `make revb1-spare-check-changed` holds the used and unused spares against
-  the stage's change list. Both fail on planted faults, as do the
-  rerouted-net comparison and the reset check, which now reads STATUS
-  before any command.
-- The hand-off adds revision B1's top under `build/handoff/revb1/obf/` with
-  its change list and its list of changed masks; its LEF equals revision B's
-  (`make revb1-dropin`).
-- CI runs its checks two at a time and adds revision B1's lock, design and
-  bench checks on the patched copy.
-- The other five implementations' layouts are byte for byte those of
-  release 1.3 (`runs/release-10.rst`).
+- Revision C, with its configurations `obf_bank_lp` and `obf_lp`
+  (`signoff/`), built in `build/lp` (`make lp-TARGET`, `make signoff-lp`).
+  Its plan is in the Nathdwara-OBF specification, section 17, with the
+  measurement of revision B's power by class, unit and flop activity, and
+  the review of that plan in the design review's findings C1 to C14. The
+  RTL patch `eco/lp/rtl.patch` clocks each SRAM through the clock-gate
+  wrapper on its chip enable, with its test enable on `scan_en`
+  (`runs/lp.rst`).
+- `make lp-power-report` tables both levels' power by sign-off class and by
+  unit and cell class against revision B, from both revisions' sign-off
+  runs, and fails when a report is missing. `make lp-cts-fault` shows
+  revision C's clock tree stage refusing an SRAM that is not behind a gate.
+- A mutant bench of its own (`tb/obf_mutant_tb.sv`) runs as an extra bench
+  of every top configuration. Seed 2's draw on the base top now catches
+  29/30 and 20/20, up from 27/30 and 18/20, and its last survivor is proved
+  equivalent (`make mutant-checks`, `runs/mutants-seed2.rst`).
+- Revision B1's testbench patch also places its clearing write by an AXI_ID
+  write, which catches faults shared by STATUS bits 0 and 2 (`make
+  revb1-shared-fault`); revision B1's layout is unchanged.
+- Every power figure names its corner. Sign-off's power and drop are at TT
+  (0.70 V, 25 C); earlier releases' "Power at SS" rows were wrong.
+- The hand-off adds revision C's levels under `build/handoff/lp/`; both LEFs
+  are byte for byte revision B's (`make lp-dropin`).
+- CI adds revision C's lock, design and bench checks and its bank through
+  placement with its spares, the spare check, the proof and the early check.
+- The six earlier implementations' layouts are byte for byte those of
+  release 1.4 (`runs/release-12.rst`).
 
 The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
 counts as signed off. The four tools of the flow (synthesis, place and route,
@@ -65,7 +75,7 @@ layouts. Since then the base's testbench gained a step of NaN and infinite
 updates through the forwarding paths (`0305933`, `runs/mutants.rst`) and
 the drain_rate run's bound on the drain rate (`e0a0dd2`), and every change
 since to the scripts that build the base layouts leaves them byte for byte
-the same (run release-10). The RTL was first frozen at `8f20c0b`
+the same (run release-12). The RTL was first frozen at `8f20c0b`
 and changed after that only for the design review's finding C1.
 
 ## Targets and results
@@ -73,8 +83,8 @@ and changed after that only for the design review's finding C1.
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. Every figure in the tables comes from run release-10 at
-`23ce6c3`, except those marked CI, which come from `make ci`. In the clean
+estimates. Every figure in the tables comes from run release-12 at
+`216d3a0`, except those marked CI, which come from `make ci`. In the clean
 checkout the lock check had no locked files to compare (`signoff lock` in
 the working tree passes), so it counts as not applicable.
 
@@ -114,33 +124,40 @@ whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
 | Control outputs after reset | never unknown | none unknown in 4,147 samples (STATUS read after reset too) | the same | the same | the same |
 | Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` | the same floorplan |
 
-Revision B is the base's RTL at the base's limits, and revision B1 its
-metal-only change, so their results are given beside the base's in a table
-of their own.
+Revision B is the base's RTL at the base's limits, revision B1 its
+metal-only change and revision C its relayout for power with the SRAM clock
+gates, so their results are given beside the base's in a table of their
+own. Revision C's limits are the base's with a power goal at each level.
 
-| Target | Limit | Base | Revision B | Revision B1 |
-|---|---|---|---|---|
-| Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable | revision B's bank; top PASS, 30 passed, 4 not applicable |
-| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps | bank +9.2 ps, top +129.6 ps |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps | bank +12.2 ps, top +8.0 ps |
-| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps | +14.3 and +8.6 ps (func); shift +433.4 and +8.6 ps |
-| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 51.8 ps left latest, 9.0 ps earliest (`make revb1-boundary-check`) |
-| Power at TT | | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW |
-| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% | 0.20%, 1.59%, sum 1.79% |
-| DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels |
-| Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) | revision B's outline; top LEF equal to revision B's (`make revb1-dropin`) |
-| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) | 10 spare cells used in `spare_g020` and `spare_g003`; unused spares as in revision B (`make revb1-spare-check-changed`); reach left up to 24.1 um near the two groups |
-| Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside | as revision B, 10 of them used |
-| Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains | every listed pin on its new net, every other spare pin as before, each used group's tie net reaching its tied inputs |
-| Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT | as revision B (no cell changed) |
-| Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) | routed top against the patched RTL, sign-off's equivalence and RTL checks |
-| Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 |
-| Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples |
-| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level | 29/30 and 20/20 (the adder's survivor 30) |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells | as revision B: cells added, removed, resized and moved 0 |
-| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% | tile 1.1% |
-| Metal-only change | no cell added, removed, moved or resized; only M2 to M7 and V1 to V6 | | | cells 0 added, 0 removed, 0 resized, 0 moved; 19 nets rerouted, all touched; masks changed M2 to M7 and V1 to V6, M1 and base layers unchanged (`make revb1-mask-check`) |
-| STATUS bit DRAIN_DONE | set as DRAIN_BUSY falls, RW1C, sticky | | | every directed step and sweep of the patched testbench passes; 13 faulty copies of the RTL caught |
+| Target | Limit | Base | Revision B | Revision B1 | Revision C |
+|---|---|---|---|---|---|
+| Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable | revision B's bank; top PASS, 30 passed, 4 not applicable | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable, power goals included |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps | bank +9.2 ps, top +129.6 ps | bank +22.8 ps, top +38.9 ps (staging SRAM enable from `m_axi_wready`) |
+| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps | bank +12.2 ps, top +8.0 ps | bank +13.4 ps, top +10.8 ps |
+| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps | +14.3 and +8.6 ps (func); shift +433.4 and +8.6 ps | +14.6 and +10.9 ps (func); shift +391.7 and +10.9 ps |
+| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 51.8 ps left latest, 9.0 ps earliest (`make revb1-boundary-check`) | every pin within revision B's budget: at least 6.7 ps left latest, 12.3 ps earliest (`make lp-boundary-check`) |
+| Power at TT | revision C: bank <= 27.5 mW, top with banks <= 138.0 mW | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW | bank 23.9 mW, top with banks 122.4 mW (goals 27.5 and 138.0 mW) |
+| Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% | 0.20%, 1.59%, sum 1.79% | 0.23%, 1.24%, sum 1.47% |
+| DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels |
+| Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) | revision B's outline; top LEF equal to revision B's (`make revb1-dropin`) | revision B's outline; both LEFs byte for byte revision B's (`make lp-dropin`) |
+| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) | 10 spare cells used in `spare_g020` and `spare_g003`; unused spares as in revision B (`make revb1-spare-check-changed`); reach left up to 24.1 um near the two groups | revision B's groups; worst reach 18.4 um (bank), 18.9 um (top) (`make lp-spare-check`) |
+| Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside | as revision B, 10 of them used | as revision B |
+| Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains | every listed pin on its new net, every other spare pin as before, each used group's tie net reaching its tied inputs | as revision B |
+| Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT | as revision B (no cell changed) | bank 10,702 cells, 21.9 pF; top 142,757 cells, 501 pF |
+| Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) | routed top against the patched RTL, sign-off's equivalence and RTL checks | placed bank with its spares EQUIVALENT to revision C's RTL (also CI); routed levels in sign-off |
+| Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 |
+| Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples |
+| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level | 29/30 and 20/20 (the adder's survivor 30) | 30/30 and 20/20 at each level |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells | as revision B: cells added, removed, resized and moved 0 | bank 19,023, top 38,294, tile 114,386, of which 3,042 spare and tie cells |
+| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% | tile 1.1% | tile 1.9% |
+| Metal-only change | no cell added, removed, moved or resized; only M2 to M7 and V1 to V6 | | | cells 0 added, 0 removed, 0 resized, 0 moved; 19 nets rerouted, all touched; masks changed M2 to M7 and V1 to V6, M1 and base layers unchanged (`make revb1-mask-check`) | |
+| STATUS bit DRAIN_DONE | set as DRAIN_BUSY falls, RW1C, sticky | | | every directed step and sweep of the patched testbench passes; 13 faulty copies of the RTL caught | not carried: the base's STATUS |
+| SRAM clock gates | revision C: every SRAM behind a clock gate, test enable on `scan_en` | | | | 4 in the bank, 2 at the top, all with SE on `scan_en` (`make lp-top-check`); the clock tree stage fails on an ungated SRAM (`make lp-cts-fault`) |
+| Port traces | equal to the reference | 12 of 12 (`make traces`, CI) | the base's RTL | | 12 of 12 on revision C's RTL (`make lp-traces`) |
+
+![Revision C's routed top](doc/images/obf_lp_routed.png)
+
+![Revision C's routed bank, the four row SRAMs at the sides and the logic between them](doc/images/obf_bank_lp_routed.png)
 
 ![Revision B1's top with its ten used spare cells and 19 rerouted nets marked, whole and around the change](doc/images/obf_revb1_change.png)
 
@@ -171,13 +188,28 @@ of their own.
 - After revision B1, four spare kinds lie up to 24.1 um from the logic near
   the two used groups (beyond the 20 um of revision B), since both groups
   gave up their inverters and one its AOI21 and flop, the other its OAI21.
+- Revision C's top keeps +38.9 ps of setup at SS on the staging SRAMs'
+  enable from `m_axi_wready`, against revision B's worst of +129.6 ps. The
+  tree builder clocks each SRAM's gate early, and the figure rests on the
+  macro's typical-only timing view. A registered superset of the accesses
+  as the gate's enable would move the gate late in the tree and was not
+  made (specification, section 17.4).
+- Revision C's top meets revision B's latest bank budget with 6.7 ps, at
+  `u_bank3/scan_out[4]`, where revision B's top kept 51.9 ps.
+- Revision C's saving rests on the SRAM Liberty's flat 1.345 pJ at every
+  clock edge, enabled or not, which the locked metric uses. A compiled SRAM
+  that gates its own clock would save far less. Only the SRAM clock gates
+  were laid out; the other measures of specification section 17.3 are
+  estimates from the measurement and were not tried.
 - The testbench finds the edge at which DRAIN_BUSY falls through the ports
-  alone, so its clearing-write sweep calibrates on BOUND_ERROR, and a fault
-  shared by STATUS bits 0 and 2 could pass its bound-error rounds; its
-  one-row rounds hold DRAIN_DONE alone. A second draw of mutants on
-  revision B1's copy (seed 2) left four survivors in revision B's APB slave
-  and lane ingress and one unreachable in the update counter; no test was
-  added for them.
+  alone. Revision B1's clearing-write sweep now ties it to an AXI_ID write,
+  which takes it that every register write is served at the same core
+  cycle after its setup edge; a fault that moved the drain's sampling of
+  AXI_ID together with the STATUS bits would still pass.
+- The mutant bench's `crossing` test runs `clk` at 7 ns, outside the
+  specified 0.9 GHz, since at 0.9 GHz no port shows the held write data's
+  enable. Sign-off counts an extra bench in `make signoff` but not at
+  `--release`.
 - Nothing here checks the decap cells' devices: sign-off's ASAP7 LVS traces
   metal to cell pins and extracts no devices, and the decap capacitance and
   leakage come from simulation of the kit's schematic with its device
@@ -238,15 +270,18 @@ placement and sign-off's early check, the lock, design and bench checks
 of both configurations of the change order at 1.0 GHz, and the lock and
 design checks of both configurations of revision B with its bank through
 placement with its spares, the spare check of the placed bank, the proof of
-the placed bank with its spares and sign-off's early check, and the lock,
-design and bench checks of revision B1 on its patched copy. It leaves out
+the placed bank with its spares and sign-off's early check, the lock,
+design and bench checks of revision B1 on its patched copy, and the lock,
+design and bench checks of both configurations of revision C on its
+patched copy with its bank through placement with its spares, the spare
+check and proof of the placed bank and sign-off's early check. It leaves out
 the 1.0 GHz revisions' and revision B's mutants and coverage, which are
 those of the base on the same RTL and testbench, revision B1's mutants,
-which its sign-off runs, and every layout past placement. It runs two
-checks at a time. It passed from a clean clone of `142c250` with an empty
-HOME in 568 s (under 10 minutes) on eight threads, and from a clean clone of
-`2669fd0` in 684 s beside the release run; it took 18 to 19 minutes at
-release 1.3, one check at a time.
+which its sign-off runs, revision C's mutants and coverage, which its
+sign-off runs, and every layout past placement. It runs two checks at a
+time. It passed from a clean clone of `d414e67` with an empty HOME in 746 s
+(12.4 minutes) on eight threads beside a release run; it took
+568 s from a clean clone of `142c250` at release 1.4.
 
 The release command is
 
@@ -272,13 +307,19 @@ checks of both levels. After revision B's sign-off it builds revision B1 in
 `build/revb1/` from revision B's routed top and signs off its top, with the
 own checks of revision B on the changed top, the rerouted-net comparison,
 the spare check with the change list, the mask check and the drop-in check
-against revision B's LEF. It runs outside CI. Every sign-off run compares its
+against revision B's LEF. It builds revision C in `build/lp/` and signs it
+off with revision B's own checks on its own layouts, latency and the trace
+comparison on its patched copy, the power table against revision B and the
+drop-in checks of both levels against revision B's LEFs. It also runs the
+mutant bench's proof and faulty copies (`make mutant-checks`). It runs
+outside CI. Every sign-off run compares its
 figures with the record, `runs/signoff.csv`. In run release-10 it took
 146 minutes, with at most two top-level and three bank sign-off runs
 at once and 34.8 GB at most on the machine. Add `SIGNOFF_RECORD=--record`
 only where the figures have moved on purpose, to write the record anew, and
-commit it. `make grade-TARGET`, `make revb-TARGET` and `make revb1-TARGET`
-run any target of the flow for the grade, revision B or revision B1, `make
+commit it. `make grade-TARGET`, `make revb-TARGET`, `make revb1-TARGET` and `make
+lp-TARGET` run any target of the flow for the grade, revision B, revision
+B1 or revision C, `make
 help` lists the stages, and `make model` runs the protocol models (outside
 CI).
 
@@ -293,9 +334,10 @@ KLayout, `patch`, and the ASAP7 platform of OpenROAD-flow-scripts under
 abstract, Liberty at the slow, typical and fast corners (one corner a session
 of the place-and-route tool), the Verilog netlist, SPEF for each corner and
 the SDC of each mode, under `build/handoff/REVISION/LEVEL/` with a manifest of
-sizes and hashes: `base`, `eco`, `1ghz`, `1ghz-eco`, `revb` and `revb1`
-(`make handoff-base`, `make handoff-eco`, `make handoff-grade`, `make
-handoff-revb` and `make handoff-revb1` build parts). Revision B's levels add
+sizes and hashes: `base`, `eco`, `1ghz`, `1ghz-eco`, `revb`, `revb1` and
+`lp` (`make handoff-base`, `make handoff-eco`, `make handoff-grade`, `make
+handoff-revb`, `make handoff-revb1` and `make handoff-lp` build parts).
+Revision C's levels carry the same files as revision B's. Revision B's levels add
 the netlist for device-level LVS, which keeps the decap cells
 (`LEVEL.lvs.v`), and the list of their spare cells by group
 (`LEVEL_spares.txt`). Revision B1 has its top only, with revision B's bank,
@@ -316,9 +358,9 @@ integration is described in `doc/integration.rst`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the two SRAM macros (plain overwrite) |
-| `tb/` | reference model and self-checking testbench |
-| `eco/` | the change order's and revision B1's RTL and testbench patches, and the make rules of their copies |
-| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in, spare, mask and change-order checks, test cases |
+| `tb/` | reference model and self-checking testbench, and the mutant bench |
+| `eco/` | the change order's, revision B1's and revision C's RTL and testbench patches, and the make rules of their copies |
+| `tests/` | latency, traces and their frozen reference, elaboration, cell, scan, reset, flat-timing, boundary, drop-in, spare, mask, mutant and change-order checks, test cases |
 | `model/` | protocol models (Murphi) |
 | `constraints/` | SDC of each level and mode, and of the 1.0 GHz revisions and revision B |
 | `flow/` | floorplan, power grid, placement, scan, spare and decap, routing, ECO, metal-only change, hand-off and check scripts of both levels |
