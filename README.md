@@ -279,8 +279,9 @@ the 1.0 GHz revisions' and revision B's mutants and coverage, which are
 those of the base on the same RTL and testbench, revision B1's mutants,
 which its sign-off runs, revision C's mutants and coverage, which its
 sign-off runs, and every layout past placement. It runs two checks at a
-time. It passed from a clean clone of `d414e67` with an empty HOME in 746 s
-(12.4 minutes) on eight threads beside a release run; it took
+time. It passed from a clean clone of `216d3a0` with an empty HOME in 747 s
+(12.5 minutes) on eight threads beside the release run release-12, and
+from `d414e67` in 746 s; it took
 568 s from a clean clone of `142c250` at release 1.4.
 
 The release command is
