@@ -637,20 +637,22 @@ port timing model beyond the relayout's own spread. The top's worst setup
 path is now the staging SRAMs' enable from ``m_axi_wready``, which keeps
 +38.9 ps at SS against its 0.55 ns input budget, and the top meets revision
 B's bank budgets with at least 6.7 ps on the latest side and 12.3 ps on the
-earliest. These figures are run lp-1's (specification, section 17.8).
+earliest. These figures are those of run lp-1 and of the release run
+release-12, which gave the same layouts (specification, section 17.8).
 
 13 Status
 =========
 
-Every implementation was signed off in the release run release-10 from a
-clean checkout of ``23ce6c3``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+Every implementation was signed off in the release run release-12 from a
+clean checkout of ``216d3a0``: SIGNOFF PASS for ``obf_bank``, ``obf``,
 ``obf_bank-eco``, ``obf-eco``, ``obf_bank_1ghz``, ``obf_1ghz``,
-``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb``, ``obf-revb`` and
-``obf-revb1`` in one ``make signoff``, each compared with the sign-off
-record, and every own check passed. The layouts of the five implementations
-of release 1.3 are byte for byte those of release-9. Revision B1's layout is
-new. ``make handoff`` built the views of all six in the same checkout. Each
-change order's bank LEF is byte for byte its base's, revision B's top LEF is
-byte for byte the base top's, and revision B1's top LEF is byte for byte
-revision B's. The top's GDS differs between two builds by its time stamp,
+``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb``, ``obf-revb``,
+``obf-revb1``, ``obf_bank_lp`` and ``obf_lp`` in one ``make signoff``, each
+compared with the sign-off record, and every own check passed. The layouts
+of the six implementations of release 1.4 are byte for byte those of
+release-10. Revision C's layouts are new. ``make handoff`` built the views
+of all seven in the same checkout. Each change order's bank LEF is byte for
+byte its base's, revision B's top LEF is byte for byte the base top's,
+revision B1's top LEF is byte for byte revision B's, and both of revision
+C's LEFs are byte for byte revision B's. The top's GDS differs between two builds by its time stamp,
 so its SHA-256 in the manifest names one build, not the layout alone.

@@ -2437,8 +2437,10 @@ revisions' sign-off runs, and fails when a report that it reads is missing.
 ------------
 
 Revision C was laid out and signed off in the working tree as run lp-1,
-with the sign-off record written. Its figures are listed below, beside
-revision B's of release run release-10.
+with the sign-off record written, and again in the release run release-12
+from a clean checkout, which gave byte for byte the same DEFs and the same
+figures. They are listed below, beside revision B's of release-10 and
+release-12.
 
 .. table:: Measured figures of revision C
 

@@ -113,3 +113,16 @@ lp-1,d8f5a8b,obf_bank_lp,5_3_eco,14.5,0.0,13.6,-,0,-,-,19023,make lp-bank-layout
 lp-1,d8f5a8b,obf_lp,5_3_eco,44.2,0.0,10.9,-,28,-,-,38294,make lp-top-gds
 lp-1,d8f5a8b,obf_bank_lp,signoff,22.8,0.0,13.4,-,0,2801.9,-,19023,make lp-signoff-bank SIGNOFF_RECORD=--record (working tree)
 lp-1,d8f5a8b,obf_lp,signoff,38.9,0.0,10.8,-,0,5628.6,-,38294,signoff run signoff/obf_lp.toml -D bank_views=build/lp/obf_bank/final --record (working tree)
+release-12,216d3a0,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,2818.6,-,19172,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf-eco,signoff,65.4,0.0,9.7,-,0,5555.7,-,36935,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_1ghz,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_1ghz-eco,signoff,17.7,0.0,11.2,-,0,5466.8,-,36511,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf-revb1,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_bank_lp,signoff,22.8,0.0,13.4,-,0,2801.9,-,19023,make -k -j 4 release-signoff (clean checkout)
+release-12,216d3a0,obf_lp,signoff,38.9,0.0,10.8,-,0,5628.6,-,38294,make -k -j 4 release-signoff (clean checkout)
