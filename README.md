@@ -314,11 +314,11 @@ comparison on its patched copy, the power table against revision B and the
 drop-in checks of both levels against revision B's LEFs. It also runs the
 mutant bench's proof and faulty copies (`make mutant-checks`). It runs
 outside CI. Every sign-off run compares its
-figures with the record, `runs/signoff.csv`. In run release-10 it took
-146 minutes, with at most two top-level and three bank sign-off runs
-at once and 34.8 GB at most on the machine. Add `SIGNOFF_RECORD=--record`
-only where the figures have moved on purpose, to write the record anew, and
-commit it. `make grade-TARGET`, `make revb-TARGET`, `make revb1-TARGET` and `make
+figures with the record, `runs/signoff.csv`. In run release-12 it took
+182 minutes for thirteen configurations, with at most two top-level and
+three bank sign-off runs at once and 34.8 GB at most on the machine. Add
+`SIGNOFF_RECORD=--record` only where the figures have moved on purpose, to
+write the record anew, and commit it. `make grade-TARGET`, `make revb-TARGET`, `make revb1-TARGET` and `make
 lp-TARGET` run any target of the flow for the grade, revision B, revision
 B1 or revision C, `make
 help` lists the stages, and `make model` runs the protocol models (outside
