@@ -470,6 +470,7 @@ ci-flow: bank-place bank-check
 -include tests/spares/spares.mk
 -include tests/mask/mask.mk
 -include tests/mutants/mutants.mk
+include tests/axi/axi.mk
 
 # =============================================================================
 # Sign-off

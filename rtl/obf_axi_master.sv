@@ -192,9 +192,11 @@ module obf_axi_master
   logic                       beat_high;
   logic                       beat_last;
 
-  // A burst's first beat waits in the stage until its address is sent.
-  // The open-burst count takes both handshakes one cycle late, from
-  // registers, and the burst started in the last cycle is taken off here.
+  // A burst's first beat waits in the stage until its address is loaded,
+  // never for the address handshake, since a slave may wait for WVALID
+  // before it asserts AWREADY. The open-burst count takes the load and the
+  // first beat one cycle late, from registers, and the burst started in the
+  // last cycle is taken off here.
   assign stage_move = stage_full_q
                     & (!wvalid_q | m_axi_wready)
                     & (!stage_first_q | (open_bursts_q > BURST_COUNT_BITS'(burst_started_q)));
@@ -234,7 +236,7 @@ module obf_axi_master
       open_bursts_q   <= open_bursts_q
                        + BURST_COUNT_BITS'(address_done_q)
                        - BURST_COUNT_BITS'(burst_started_q);
-      address_done_q  <= awvalid_q & m_axi_awready;
+      address_done_q  <= address_load;
       burst_started_q <= stage_move & stage_first_q;
     end
   end

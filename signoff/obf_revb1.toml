@@ -223,6 +223,18 @@ files = ["tb/obf_mutant_tb.sv"]
 plusargs = ["+test=apb_hold", "+test=crossing", "+test=count_wrap"]
 
 # =============================================================================
+# AXI4 slave bench
+# =============================================================================
+# Whole drains into slaves that AXI4 allows but the testbench never models:
+# one asserts AWREADY only while WVALID is 1, the other takes each burst's
+# first beat before it accepts the address.
+
+[[extra_bench]]
+top = "obf_axi_slave_tb"
+files = ["tb/obf_axi_slave_tb.sv"]
+plusargs = ["+test=awready_after_wvalid", "+test=data_first"]
+
+# =============================================================================
 # Macros
 # =============================================================================
 # The bank partition is taken by the views named above and by its routed

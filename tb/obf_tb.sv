@@ -818,6 +818,11 @@ module obf_tb;
       beats_seen++;
       if (core_in_reset)
         fail("write data was accepted while the core is in reset");
+
+      // The slave may take a beat while its burst's address still waits
+      if (model.beats.size() == 0 && model.open_drain_valid && model.bursts.size() == 0 && m_axi_awvalid === 1'b1)
+        if (!model.settle_drain(m_axi_awaddr, m_axi_awlen, m_axi_awid))
+          fail(model.last_message);
       if (model.beats.size() == 0)
         fail(model.open_drain_valid ? "write data came before the drain's first write address" : "unexpected write data beat");
       else begin
