@@ -76,8 +76,8 @@ eco-flat: $(ECO_BANK_LAYOUT)/6_final.v
 	    FLAT_BANK_NETLIST=$(ECO_BANK_LAYOUT)/6_final.v FLAT_BANK_SPEF=$(ECO_BANK_LAYOUT)/6_final.spef
 
 eco-scan: $(ECO_BANK_LAYOUT)/6_final.v
-	@$(call eco_need_base,$(TOP_DIR)/3_place.odb)
-	@$(MAKE) --no-print-directory scan-check -o $(TOP_DIR)/3_place.odb SCAN_DIR=$(ECO_OWN_DIR)/scan SCAN_BANK_DB=$(ECO_BANK_LAYOUT)/6_final.odb
+	@$(call eco_need_base,$(TOP_DIR)/6_final.odb)
+	@$(MAKE) --no-print-directory scan-check -o $(TOP_DIR)/6_final.odb SCAN_DIR=$(ECO_OWN_DIR)/scan SCAN_BANK_DB=$(ECO_BANK_LAYOUT)/6_final.odb
 
 eco-xcheck: $(ECO_SOURCE_DIR)/design.json
 	@$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(ECO_SOURCE_DIR)/design.json XCHECK_DIR=$(ECO_OWN_DIR)/xcheck

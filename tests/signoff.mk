@@ -23,11 +23,12 @@ SCAN_SRC          = tests/scan
 SCAN_LIMIT        = 600
 SCAN_TIMEOUT_S    = 300
 
-# Placed netlists. The top's is written here from its placed database.
-SCAN_BANK_DB     ?= $(BANK_DIR)/3_2_place.odb
+# Final routed netlists, since the clock tree and repair stages still edit
+# scan paths after placement. The top's is written here from its database.
+SCAN_BANK_DB     ?= $(BANK_DIR)/6_final.odb
 SCAN_BANK_NETLIST = $(SCAN_BANK_DB:.odb=.v)
-SCAN_TOP_DB      ?= $(TOP_DIR)/3_place.odb
-SCAN_TOP_NETLIST  = $(SCAN_DIR)/obf_3_place.v
+SCAN_TOP_DB      ?= $(TOP_DIR)/6_final.odb
+SCAN_TOP_NETLIST  = $(SCAN_DIR)/obf_$(notdir $(SCAN_TOP_DB:.odb=.v))
 
 $(SCAN_TOP_NETLIST): $(SCAN_TOP_DB) $(SCAN_SRC)/write_netlist.tcl
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 # =============================================================================
-# write_netlist.tcl : Verilog netlist of a placed database
+# write_netlist.tcl : Verilog netlist of a database
 # =============================================================================
 
 read_db $::env(IN_DB)
