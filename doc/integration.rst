@@ -109,16 +109,19 @@ specification, sections 7.1 and 7.4).
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer inside the block. They may be asserted together or one at a
-time. Both clocks must run while either reset is low, because the 40 ns
-minimum counts clock edges on both sides of the register handshake. A reset
-of the core alone leaves the APB side working, and a reset of the APB side
-alone leaves the core working with its registers intact.
+time. Both clocks must run for at least the minimum length of a reset before
+it is released. The 40 ns minimum holds at the rated clocks, and the
+interface and register model, section 2.3, gives the minimum at other
+frequencies and the times at which either clock may stop. A reset of the
+core alone leaves the APB side working, and a reset of the APB side alone
+leaves the core working with its registers intact.
 
-The handshake outputs fall with their reset, without a clock edge
-(``lane_ready``, ``shrink_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` with ``rst_n``, ``apb_pready`` with ``presetn``). A
-neighbour that kept running could see such a fall inside its setup window, so
-the neighbours must be reset as follows:
+The handshake outputs fall with their reset, without a clock edge and
+whether or not the clock runs (``lane_ready``, ``shrink_ready``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` with ``rst_n``,
+``apb_pready`` with ``presetn``). A neighbour that kept running could see
+such a fall inside its setup window, so the neighbours must be reset as
+follows:
 
 * the four lane sources, the index-fetch unit and the AXI4 slave with
   ``rst_n``,
@@ -177,9 +180,11 @@ listed below.
 
 Nothing outside samples the scan ports in ``func``. Every output is driven
 from a flop, the handshake outputs through the reset AND and
-``m_axi_bready`` straight from the core reset synchronizer. Every input goes
-to a flop before other logic, and no path runs combinationally from an input
-to an output.
+``m_axi_bready`` straight from the core reset synchronizer. Apart from the
+resets' fall at the handshake outputs, no path runs combinationally from an
+input to an output. Some inputs pass logic before their first flop
+(interface and register model, section 3), and the budgets above cover those
+paths.
 
 5 AXI4 write master and APB
 ===========================
@@ -197,7 +202,8 @@ below.
    m_axi_awlen           0 to 15. A burst never crosses a 512-byte boundary, so
                          it never crosses a 4 KB one.
    m_axi_awid            the AXI_ID register, sampled when a shrink is accepted
-   m_axi_awaddr          40 bits, base + 16 x row, rounded down to 32 bytes
+   m_axi_awaddr          40 bits, base + 16 x row modulo 2^40, rounded down to 32
+                         bytes
    m_axi_wstrb           all set, except 0xFFFF0000 for a lone odd row at the start
                          of a drain and 0x0000FFFF for a lone even row at its end
    m_axi_bready          1 whenever the core is out of reset
@@ -215,15 +221,17 @@ slave holds ``m_axi_wready`` low while a beat waits stop the staging reads
 and lengthen the drain.
 
 The number of bursts awaiting a response is not limited, so the slave or the
-interconnect must accept as many as it offers ready for. The master has no
-AWLOCK, AWCACHE, AWPROT, AWQOS, AWREGION or user signals, so the interconnect
-must drive its own defaults for them, and its read channels must be tied off.
+interconnect must accept as many as it offers ready for. The slave may take a
+burst's address and data in any order that AXI4 allows (interface and
+register model, section 5.3). The master has no AWLOCK, AWCACHE, AWPROT,
+AWQOS, AWREGION or user signals, so the interconnect must drive its own
+defaults for them, and its read channels must be tied off.
 
 The APB slave has a 12-bit byte address, 32-bit data, wait states and an
-error response, and no ``pprot`` or ``pstrb``. An access takes at least four
-``pclk`` cycles, because every register lives in the core clock domain. While
-the core is in reset, and for up to three ``pclk`` cycles after ``rst_n``
-rises, accesses end with ``apb_pslverr`` and no effect.
+error response, and no ``pprot`` or ``pstrb``. An access while the core is in
+reset ends with ``apb_pslverr`` and no effect, and so may one that starts
+shortly after ``rst_n`` rises. The interface and register model gives the
+length of an access in section 3.4 and that window in sections 2.3 and 2.4.
 
 6 Power
 =======

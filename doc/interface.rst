@@ -42,7 +42,7 @@ rises, the core is in reset. During that time:
 
 * ``lane_ready``, ``shrink_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
   ``m_axi_bready`` are 0. They fall with ``rst_n`` itself, without waiting for
-  a clock edge, and stay 0 with the clock stopped.
+  a clock edge.
 * No lane update, shrink command, AXI4 write or response is accepted.
 * Every row of the tile reads as +0.0 afterwards (every first-touch bit is
   cleared), the drain pointer is 0, every counter and status bit is 0,
@@ -67,8 +67,8 @@ with ``presetn``.
 A register write that is in progress when ``presetn`` falls is either done
 whole or not at all. No register ever takes part of a write.
 
-2.3 Minimum reset length
-------------------------
+2.3 Reset length and clock stops
+--------------------------------
 
 Each reset must stay low for at least 40 ns. The figure is the longest of
 what the resets must clear:
@@ -81,9 +81,22 @@ what the resets must clear:
 
 A reset may fall just after a ``pclk`` edge, so that the first edge which
 sees it comes nearly a period later. One more period covers that, which
-gives 40 ns, four ``pclk`` periods or 36 ``clk`` periods. Both clocks must
-run while either reset is low. Both resets may be asserted together or one at
-a time, in any phase of either clock.
+gives 40 ns, four ``pclk`` periods or 36 ``clk`` periods.
+
+These figures are for the rated clocks of 900 MHz and 100 MHz. At other
+frequencies each reset must last at least four ``pclk`` periods and 36
+``clk`` periods, and the window of section 2.4 after ``rst_n`` rises is four
+``pclk`` cycles plus two ``clk`` cycles.
+
+Both clocks must run for at least the minimum length of a reset before it is
+released. The outputs of section 2.1 fall with ``rst_n`` whether or not
+``clk`` runs. Both resets may be asserted together or one at a time, in any
+phase of either clock.
+
+Outside a reset, ``clk`` may stop at any time, and ``pclk`` while the APB is
+idle. No transfer is lost and every register keeps its value, and an APB
+access that starts or is in progress while ``clk`` is stopped completes once
+both clocks run.
 
 2.4 Access after a reset
 ------------------------
@@ -95,15 +108,42 @@ a time, in any phase of either clock.
   after ``presetn`` rises is held with ``apb_pready`` = 0 until the APB side
   leaves reset, then completes normally.
 * APB after ``rst_n``: an access that starts within three ``pclk`` cycles
-  after ``rst_n`` rises may end with ``apb_pslverr`` = 1 and no effect, as if
-  the core were still in reset. A later one completes normally.
+  after ``rst_n`` rises (at the rated clocks, section 2.3) may end with
+  ``apb_pslverr`` = 1 and no effect, as if the core were still in reset. A
+  later one completes normally.
 
 3 Ports
 =======
 
 Every output is driven from a flip-flop, except that the handshake outputs
-named in section 2 are also gated by the reset. Every input goes to a
-flip-flop before other logic.
+named in section 2 are also gated by the reset. Apart from their fall with
+the reset, no path runs combinationally from an input to an output. The
+inputs listed below pass logic before their first flip-flop, and the port
+budgets of the chip integration notes, section 4, cover those paths.
+
+.. table:: Inputs with logic before their first flip-flop
+
+   =========================  =========================================================
+   Input                      Logic before the first flip-flop
+   =========================  =========================================================
+   lane_valid                 next state of the lane group FIFO and of ``lane_ready``,
+                              update and stall counts
+   shrink_valid               command acceptance, DRAIN_BUSY and the place of the drain
+                              marker in the lane group FIFO (in revision B1 also
+                              DRAIN_DONE)
+   m_axi_awready              next state of ``m_axi_awvalid``
+   m_axi_wready               move of the staged beat to the write data register, the
+                              staging SRAMs' read enable (in revision C also their clock
+                              gates' enable), the read pointers, the release of a
+                              staging SRAM and the end of a drain
+   m_axi_bvalid, m_axi_bresp  AXI error flag
+   apb_psel, apb_penable      APB access sequence and the load of the held address and
+                              data
+   scan_en                    test enable of every clock gate
+   =========================  =========================================================
+
+Every other input reaches a flip-flop directly or through that flip-flop's
+load select, and each reset goes to its synchronizer.
 
 3.1 Lanes
 ---------
@@ -194,10 +234,11 @@ them to 0 (normal, non-bufferable, unprivileged, secure data access).
 
 The protocol is AMBA APB3, with wait states (``apb_pready``) and error
 responses (``apb_pslverr``), and without ``pprot`` or ``pstrb``. An access
-takes at least four ``pclk`` cycles, because every register lives in the
-core clock domain. Between responses ``apb_prdata`` and ``apb_pslverr`` hold
-the values of the last response, and both are 0 from the APB reset until
-the first response after it.
+that reaches the core takes at least four ``pclk`` cycles, because every
+register lives in the core clock domain. One refused because the core is in
+reset (section 6.3) can end after two. Between responses ``apb_prdata`` and
+``apb_pslverr`` hold the values of the last response, and both are 0 from
+the APB reset until the first response after it.
 
 3.5 Scan
 --------
@@ -283,10 +324,11 @@ command with bound *B* is accepted only while ``shrink_ready`` is 1.
 * If *B* is below *P*, nothing is drained. ERROR_COUNT is incremented,
   STATUS.BOUND_ERROR is set, and *P* is unchanged.
 
-``shrink_ready`` falls at the edge that accepts a command. After a bound
-error it rises again within two cycles. After a drain it stays 0 until the
-drain's last beat has been accepted on the write data channel, and rises no
-later than eight cycles after that. A drain's base address is held until its
+``shrink_ready`` falls only at the edge that accepts a command, and with
+``rst_n`` (section 2.1). After a bound error it rises again within two
+cycles. After a drain it stays 0 until the drain's last beat has been
+accepted on the write data channel, and rises no later than eight cycles
+after that. A drain's base address is held until its
 last beat, so no command may start before then. No command is ever taken
 twice or lost.
 
@@ -312,9 +354,10 @@ a drain is pending are ordinary traffic and are summed exactly.
 
 The base address is the value of BASE_HI and BASE_LO when the command is
 accepted. Its bits [4:0] are 0. Row *r* is written at byte address
-base + 16 *r*, element *j* at bytes 4 *j* to 4 *j* + 3, little-endian. So a
-beat at an address that is a multiple of 32 holds an even row in
-``m_axi_wdata[127:0]`` and the next odd row in ``m_axi_wdata[255:128]``.
+base + 16 *r*, modulo 2^40, element *j* at bytes 4 *j* to 4 *j* + 3,
+little-endian. So a beat at an address that is a multiple of 32 holds an
+even row in ``m_axi_wdata[127:0]`` and the next odd row in
+``m_axi_wdata[255:128]``.
 
 A drain of rows *P* to *B* covers beats from address base + 16 *P* rounded
 down to a multiple of 32, to base + 16 *B* rounded down likewise. Where *P*
@@ -325,10 +368,12 @@ without a strobe are 0.
 
 Beats are grouped into INCR bursts. A burst ends at the drain's last beat or
 where the next beat's address is a multiple of 512, so no burst is longer
-than 16 beats and none crosses a 4 KB boundary. Bursts are issued in
-ascending address order. Each write address is issued no later than the
-burst's first beat, and beats follow in address order. The number of bursts
-that await their responses is not limited.
+than 16 beats, none crosses a 4 KB boundary and none wraps at 2^40. Bursts
+are issued in ascending row order. ``m_axi_awvalid`` of each burst rises no
+later than ``m_axi_wvalid`` of its first beat, and beats follow in row order.
+The first beat does not wait for ``m_axi_awready``, so the slave may take a
+burst's address and data in either order. The number of bursts that await
+their responses is not limited.
 
 Each write response with ``m_axi_bresp`` other than OKAY increments
 ERROR_COUNT and sets STATUS.AXI_ERROR. The drain goes on, and the rows are
@@ -380,8 +425,17 @@ RO/WC counter is read-only, and any write clears it to 0, whatever the data.
 Reads never change a register. Counters are 32
 bits and wrap. STALL_COUNT counts cycles out of reset only.
 
-A counter event in the same cycle as the clearing write is lost. A status
-event in the same cycle as a clearing write leaves the bit set.
+A register write takes effect at one ``clk`` edge during its access, the same
+for every register. UPDATE_COUNT, STALL_COUNT and SHRINK_COUNT take their
+event at the first ``clk`` edge after the edge of the transfer or stalled
+cycle that makes it, and so do ERROR_COUNT and STATUS.AXI_ERROR for an AXI
+error response. A bound error counts in ERROR_COUNT and sets
+STATUS.BOUND_ERROR at the second edge after the command's acceptance. A
+drained row counts in ROW_COUNT at an edge between its command's acceptance
+and its write beat.
+
+A counter event at the edge of a clearing write is lost. A status event at
+the edge of a clearing write leaves the bit set.
 
 6.2 Changes of configuration
 ----------------------------
@@ -492,8 +546,16 @@ them at ``u_bank0`` when the partition is checked where it stands.
 The top holds eight ingress credits for each bank after reset, spends one for
 each update or marker sent, and gets one back for each ``in_credit`` pulse.
 The bank holds four drain credits after reset, spends one for each row it
-drains and gets one back for each ``drain_credit`` pulse. Every output of the
-partition is driven from a flip-flop, and every input goes to a flip-flop.
+drains and gets one back for each ``drain_credit`` pulse.
+
+Every output of the partition is driven from a flip-flop, and no path runs
+combinationally from an input to an output. Before its first flip-flop,
+``in_valid`` passes the ingress FIFO's slot decode, pointer and count logic,
+the ingress register's load with its clock gate's enable, and the credit
+return. ``in_marker``, ``in_row`` and ``in_data`` pass the FIFO's bypass to
+the ingress register, and ``scan_en`` reaches the test enable of every clock
+gate. The bank port budgets of the specification, section 9.4, cover those
+paths.
 
 9 Figures
 =========

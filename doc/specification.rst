@@ -348,15 +348,20 @@ the beats that it owes.
 Beats are written into the two 64x256 staging SRAMs, used as a ping-pong pair,
 and each SRAM holds beats of one drain at most. They are read out to the AXI4
 master in INCR bursts of 32-byte beats, at the base address plus 16 bytes a
-row. A burst ends at the drain's last beat or before an address that is a
+row, modulo 2^40. A burst ends at the drain's last beat or before an address that is a
 multiple of 512, so no burst is longer than 16 beats or crosses a 4 KB
 boundary.
 
 The master's address register loads only when it is empty, so a write address
-is issued at most every other cycle. The first beat of a burst is offered at
-the second edge after its address is accepted at the earliest, because the
-count of open bursts takes the address handshake from a register. The other
-beats of the burst follow back to back while ``m_axi_wready`` is 1.
+is issued at most every other cycle. A burst counts as open from the edge that
+loads its address, which raises ``m_axi_awvalid``. Its first beat is offered
+at the second edge after that load at the earliest, because the count of open
+bursts takes the load from a register. The beat never waits for
+``m_axi_awready``, because an AXI4 slave may wait for ``m_axi_wvalid`` before
+it accepts the address. ``m_axi_awvalid`` of a burst thus rises no later than
+``m_axi_wvalid`` of its first beat, and the slave may take beats before their
+address. The other beats of the burst follow back to back while
+``m_axi_wready`` is 1.
 ``m_axi_bready`` is 1 in every cycle out of reset.
 
 The interface asks for one row a cycle at least. Section 4.5 derives the rate
@@ -412,7 +417,8 @@ taken in turn.
 * AXI4 master. It reads one beat a cycle and sends one a cycle while
   ``m_axi_wready`` is 1. It issues a write address at most every other cycle
   and needs one for every 16 beats, so after the first burst the addresses
-  run ahead of the data and no burst's first beat waits for its address.
+  run ahead of the data and no burst's first beat waits for its address to
+  be loaded.
 
 The steady rate is therefore 256 rows in 129 cycles, 1.9845 rows a cycle.
 The drain_rate run measures from the first beat of row 512 to that of row
@@ -524,7 +530,8 @@ The table below gives what a reset of one domain alone does.
    rst_n      queues, credits, pipelines, first-touch     The APB side answers every access with
               bits, drain pointer, counters, status,      ``apb_pslverr`` and no effect while it
               BASE and AXI_ID. Accepted updates and       sees the core in reset, until at most
-              rows being drained are lost.                three pclk cycles after ``rst_n`` rises.
+              rows being drained are lost.                four pclk cycles plus two clk cycles
+                                                          after ``rst_n`` rises.
    presetn    the APB state machine and the request       The core goes on. Registers keep their
               flop                                        values, and a write in flight is done
                                                           whole or not at all.
@@ -588,7 +595,9 @@ pclk flops, and the APB side needs one more edge to end the access and clear
 its request, so the status must be seen at three pclk edges (30 ns). The
 reset falls at any phase of pclk, and the first edge after it can miss the
 change when it lands in that flop's setup window, which adds up to one
-period. Four pclk periods (40 ns, 36 clk periods) are therefore required.
+period. Four pclk periods (40 ns, 36 clk periods) are therefore required at
+the rated clocks. At other frequencies each reset must last four pclk periods
+and 36 clk periods, whichever is longer.
 
 The other chains are shorter. After a ``presetn`` fall the request is cleared
 at the first pclk edge (10 ns), the core sees it low within two clk edges and
@@ -596,7 +605,9 @@ clears the acknowledge, and the acknowledge passes two pclk flops (20 ns), in
 about 33 ns in all. The core side needs two clk edges for its reset
 synchronizer and two for the request synchronizer (4.4 ns), and a bank two
 more to take the reset through its boundary register. The derivation counts
-clock edges, so both clocks must run while either reset is asserted.
+clock edges, so both clocks must run for at least the minimum length before a
+reset is released. The outputs that fall with ``rst_n`` do so whether or not
+``clk`` runs.
 
 7.5 Neighbours
 --------------
@@ -820,8 +831,10 @@ the same share. ``scan_en`` is also held by case analysis in each mode.
 9.4 Bank port budgets
 ---------------------
 
-Every bank port is registered on both sides, and its budget is derived from
-the top's register on the other side. The table below gives them.
+Every bank port has a register on each side, and its budget is derived from
+the top's register on the other side. Some bank inputs pass the ingress
+FIFO's decode or bypass before the bank's register (interface and register
+model, section 8). The table below gives them.
 
 .. table:: Bank port budgets
 
@@ -899,8 +912,9 @@ tied to ``scan_en``. Synthesis may infer further gates on register enables,
 and their test enable is tied to ``scan_en`` too. The floorplan and scan check
 in CI holds the test pin of every ICG and the enable of every scan flop to
 ``scan_en`` and counts the flops of each chain. A shift simulation through
-every chain (``make scan-check``) checks the stitching on the placed
-netlists of both levels. Capture is not timed.
+every chain (``make scan-check``) checks the stitching on the final routed
+netlists of both levels of every implementation, since the clock tree and
+repair stages still edit scan paths after placement. Capture is not timed.
 
 11 Change order
 ===============

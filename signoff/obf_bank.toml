@@ -31,7 +31,7 @@ sdc = ["constraints/obf_bank.sdc"]
 # =============================================================================
 # Port budgets
 # =============================================================================
-# Every port is registered on both sides. The top's register and the wire
+# Every port has a register on each side. The top's register and the wire
 # take 40% of the cycle ahead of an input and 60% after an output, as the
 # specification's bank budgets derive.
 

@@ -34,7 +34,7 @@ sdc = ["constraints/obf_bank_1ghz.sdc"]
 # =============================================================================
 # Port budgets
 # =============================================================================
-# Every port is registered on both sides. The top's register and the wire
+# Every port has a register on each side. The top's register and the wire
 # along the spine take 70% of the 1.0 ns cycle ahead of an input and after an
 # output, as the specification's speed grade section derives. No input
 # changes earlier than 25 ps after the mean clock arrival (the top's earliest

@@ -37,7 +37,7 @@ sdc = ["constraints/obf_bank_revb.sdc"]
 # =============================================================================
 # Port budgets
 # =============================================================================
-# Revision B's budgets. Every port is registered on both sides. The top takes
+# Revision B's budgets. Every port has a register on each side. The top takes
 # 70% of the 1.111 ns cycle ahead of an input and after an output, 110 ps and
 # 76 ps beyond the latest that the base top was measured to need. No input
 # changes earlier than 15 ps after the mean clock arrival, and every output

@@ -36,7 +36,7 @@ sdc = ["constraints/obf_bank_revb.sdc"]
 # =============================================================================
 # Port budgets
 # =============================================================================
-# Every port is registered on both sides. The top takes 70% of the 1.111 ns
+# Every port has a register on each side. The top takes 70% of the 1.111 ns
 # cycle ahead of an input and after an output, 110 ps and 76 ps beyond the
 # latest that the base top was measured to need, as the specification's
 # revision B section derives. No input changes earlier than 15 ps after the
