@@ -1946,10 +1946,10 @@ as synthesis maps every register.
    ``spare_g020_nand2_0``  NAND2      hold term inverted: DRAIN_DONE and no clearing write
    ``spare_g020_aoi21``    AOI21      next state: not reset, and drain end or hold term
    ``spare_g020_flop``     SDFH       the DRAIN_DONE register
-   ``spare_g003_nand2_0``  NAND2      no clearing write: not (STATUS write and data bit 2)
-   ``spare_g003_inv_0``    INV        STATUS not selected
-   ``spare_g003_inv_1``    INV        read value bit 2 inverted
-   ``spare_g003_oai21``    OAI21      read value bit 2, or DRAIN_DONE where STATUS is selected
+   ``spare_g009_nand2_0``  NAND2      no clearing write: not (STATUS write and data bit 2)
+   ``spare_g009_inv_0``    INV        STATUS not selected
+   ``spare_g009_inv_1``    INV        read value bit 2 inverted
+   ``spare_g009_oai21``    OAI21      read value bit 2, or DRAIN_DONE where STATUS is selected
    ======================  =========  ==========================================================
 
 The AOI21 takes the active-high core reset on B, so that its output is
@@ -1965,35 +1965,39 @@ the clock-domain crossing of the response are unchanged.
 
 The drain end is the late signal. The busy flag's next state comes from the
 ``shrink_valid`` and ``m_axi_wready`` ports, whose budgets leave it
-181.9 ps of setup at SS in revision B, on the path from ``shrink_valid``. The register therefore sits beside the busy flag, so that the
-drain end passes three gates and no long wire, and the clearing write and
-the read come from the register block's decode 63 um away, where revision
-B's slack is hundreds of ps. The table gives each tap, its distance to the
-cell that takes it, and its slack in revision B (worst of SS setup and FF
-hold, run revb1-1's probe of revision B's routed top).
+178.5 ps of setup at SS in revision B. The register therefore sits beside
+the busy flag, so that the drain end passes three gates and no long wire,
+and the clearing write and the read come from the register block's decode
+55 um away, where revision B's slack is hundreds of ps. The table gives
+each tap, its distance to the cell that takes it, and its slack in revision
+B (SS setup and FF hold in ``func`` on revision B's routed top, ``make
+revb1-taps``, run revb1-2).
 
 .. table:: Taps of revision B1
 
-   =====================================  ===================  =========  ==========  =========
-   Tapped pin (net)                       Signal               Distance   Setup       Hold
-   =====================================  ===================  =========  ==========  =========
-   ``u_shrink.busy_q`` QN (``_06902_``)   busy inverted        5 um       648.4 ps    23.1 ps
-   ``u_shrink.busy_q`` D (``_29295_``)    busy next state      5 um       181.9 ps    44.3 ps
-   ``rebuffer7227`` Y (``net6994``)       core reset           12 um      347.3 ps    98.1 ps
-   ``_51057_`` Y (``_29288_``)            STATUS write         8 um       627.2 ps    151.0 ps
-   ``_32282_`` Y (``_10439_``)            write data bit 2     8 um       9,410 ps    79.1 ps
-   ``_32164_`` Y (``_10321_``)            STATUS selected      4 um       9,091 ps    none
-   ``_32440_`` Y (``_10597_``)            read value bit 2     6 um       417.2 ps    57.6 ps
-   =====================================  ===================  =========  ==========  =========
+   =======================================  ===================  =========  ==========  =========
+   Tapped pin (net)                         Signal               Distance   Setup       Hold
+   =======================================  ===================  =========  ==========  =========
+   ``u_shrink.busy_q`` QN (``_06902_``)     busy inverted        12 um      664.3 ps    19.7 ps
+   ``u_shrink.busy_q`` D (``_29127_``)      busy next state      12 um      178.5 ps    54.6 ps
+   ``rebuffer3381`` Y (``net3381``)         core reset           14 um      377.9 ps    139.6 ps
+   ``_50732_`` Y (``_29120_``)              STATUS write         5 um       557.8 ps    160.6 ps
+   ``_32123_`` Y (``_10435_``)              write data bit 2     16 um      9,405 ps    81.2 ps
+   ``_32010_`` Y (``_10322_``)              STATUS selected      21 um      8,985 ps    none
+   ``_32282_`` Y (``_10594_``)              read value bit 2     8 um       438.9 ps    61.3 ps
+   =======================================  ===================  =========  ==========  =========
 
 The distances are Manhattan, between cell origins. The slack of a
 register-block tap that reads APB-held data is that of the crossing's
-bounded delay. The chosen groups are the nearest to each end: ``spare_g020``
-lies 3.5 um from the busy flag and ``spare_g003`` 2.5 um from the STATUS
-decode. A first placement of the register in ``spare_g003``, with the drain
-end carried 63 um by ``spare_g020``'s NOR2, left -45.6 ps at SS before
-routing, and -22.6 ps with the group's BUFx2 as a repeater, so the register
-moved to the busy flag's side.
+bounded delay. The register-block taps were found by function in revision
+B's routed netlist (``make revb1-find-taps``): each is the only net that
+equals its signal over 8,192 random patterns of the register inputs. The
+read value bit 2 is the net on the response register's AO32 input, and the
+core reset tap is the buffer of the active-high core reset nearest to
+``spare_g020``. The chosen groups are the
+nearest to each end: ``spare_g020`` lies 9.8 um from the busy flag and
+``spare_g009`` 3.1 um from the STATUS write gate. The register stays at the
+busy flag's side because the drain end has the least slack of the taps.
 
 16.5 Routing and masks
 ----------------------
@@ -2003,7 +2007,7 @@ above, moves one AO32 input, and lifts the don't-touch mark of the ten
 cells that it uses. The tie nets keep their mark. It destroys the wires of
 the 19 touched nets (the 7 tapped nets, one of which the AO32 input left,
 the 10 spare outputs that now have loads, and the tie nets of
-``spare_g020`` and ``spare_g003``),
+``spare_g020`` and ``spare_g009``),
 routes them again in an incremental global route limited to M2 to M5, and
 lays them with the detailed router, which may use M2 to M7 where a guide
 is blocked. Each tie net is a trunk through its group's inputs (section
@@ -2015,8 +2019,9 @@ on any antenna violation and on any routing marker on a touched net.
 Revision B's route leaves 28 markers between ports and the die's notch,
 which the change does not touch.
 
-The two 63 um wires run in the register block's column, where the router
-climbs to M6 and M7 to pass other wires. The changed masks are therefore
+The two wires between the groups, 47 um and 49 um long, run in the
+register block's column, where the router climbs to M6 and M7 to pass
+other wires. The changed masks are therefore
 M2 to M7 and V1 to V6. The new V1 vias land inside the spare cells' M1
 pins, so the M1 mask keeps its shapes. The base layers, M1, V7, M8 and M9
 are unchanged.
@@ -2028,32 +2033,32 @@ The stage times the new paths twice: with placement estimates on every net
 before any wire is drawn, and with extracted parasitics after routing. Each
 mode reads the constraints again, since the shift mode clocks ``clk`` at
 10 ns. The table gives the worst slack through each new path at the slow
-corner (setup) and the fast corner (hold), from the stage's run revb1-1.
+corner (setup) and the fast corner (hold) through the named pin, from the
+stage's run revb1-2.
 
-.. table:: New paths of revision B1 (run revb1-1)
+.. table:: New paths of revision B1 (run revb1-2)
 
-   ==============================================  ==========  ==========  ==========  ==========  ==========
-   Path                                            Func        Shift       Hold,       Func        Hold,
-                                                   setup,      setup,      placed      setup,      routed
-                                                   placed      placed                  routed
-   ==============================================  ==========  ==========  ==========  ==========  ==========
-   busy next state to ``spare_g020_flop`` D        +84.0 ps    +8,973 ps   +57.2 ps    +119.4 ps   +55.0 ps
-   DRAIN_DONE hold term to its own D               +762.8 ps   +9,652 ps   +94.3 ps    +749.1 ps   +98.4 ps
-   clearing write to ``spare_g020_flop`` D         +518.5 ps   +9,225 ps   +185.3 ps   +502.3 ps   +196.3 ps
-   core reset to ``spare_g020_flop`` D             +729.7 ps   +9,619 ps   +120.4 ps   +754.1 ps   +101.6 ps
-   read value bit 2 to the response register       +354.3 ps   +9,243 ps   +66.2 ps    +380.0 ps   +66.7 ps
-   DRAIN_DONE to the response register             +750.4 ps   +9,639 ps   +90.5 ps    +742.8 ps   +90.7 ps
-   ``spare_g020_flop`` QN to the next scan input   +750.4 ps   +9,639 ps   +60.2 ps    +742.8 ps   +64.7 ps
-   ==============================================  ==========  ==========  ==========  ==========  ==========
+   ================================================  ==========  ==========  ==========  ==========  ==========
+   Path (pin)                                        Func        Shift       Hold,       Func        Hold,
+                                                     setup,      setup,      placed      setup,      routed
+                                                     placed      placed                  routed
+   ================================================  ==========  ==========  ==========  ==========  ==========
+   busy next state (``spare_g020_nor2_0`` B)         +51.4 ps    +8,940 ps   +83.6 ps    +87.4 ps    +77.4 ps
+   DRAIN_DONE hold term (``spare_g020_inv_1`` A)     +786.8 ps   +9,676 ps   +87.1 ps    +796.9 ps   +83.6 ps
+   clearing write (``spare_g020_nand2_0`` B)         +481.0 ps   +9,042 ps   +186.4 ps   +477.6 ps   +188.4 ps
+   core reset (``spare_g020_aoi21`` B)               +653.0 ps   +9,542 ps   +136.8 ps   +663.3 ps   +129.2 ps
+   read value bit 2 (``spare_g009_inv_1`` A)         +393.7 ps   +9,283 ps   +75.3 ps    +395.3 ps   +76.2 ps
+   DRAIN_DONE to the read (``spare_g009_oai21`` A2)  +731.5 ps   +9,621 ps   +79.4 ps    +752.6 ps   +71.8 ps
+   ``spare_g020_flop`` D                             +51.4 ps    +8,940 ps   +55.0 ps    +87.4 ps    +54.0 ps
+   ``spare_g020_flop`` QN, scan path included        +731.5 ps   +9,621 ps   +53.8 ps    +752.6 ps   +48.3 ps
+   ================================================  ==========  ==========  ==========  ==========  ==========
 
 The routed shift setup is within 40 ps of the placed one on every path. The
-busy flag's own D keeps +164.2 ps of setup, 17.7 ps less than in revision B,
-because the NOR2 and a short wire load its AO32x1. The flop's QN now also
-drives 63 um of wire to ``spare_g003``, which slows its shift path into the
-next chain flop and so only adds to that path's hold. No path comes near the
-top's worst hold of revision B, +8.0 ps from ``m_axi_wready`` into
-``u_axi_master.wvalid_q``, which the change does not touch. A miss would
-have taken a nearer group or the group's BUFx2, since no repair may add or
+busy flag's own D keeps +155.9 ps of setup, 22.6 ps less than in revision
+B, because the NOR2 and a short wire load its AO32x1. The flop's QN now
+also drives 49 um of wire to ``spare_g009``, which slows its shift path into
+the next chain flop and so only adds to that path's hold. A miss would have
+taken a nearer group or the group's BUFx2, since no repair may add or
 resize a cell.
 
 16.7 Scan and reset
@@ -2118,10 +2123,10 @@ No cell is added, so cell counts, SLVT share, area and the spare share stay
 those of revision B, with ten spare cells fewer left unused. The new
 register and gates switch only when a command ends or STATUS is read, so
 power and drop change by less than the run-to-run noise of the workload.
-In the flow's own final timing the top's worst setup path becomes the drain
-end at +122.7 ps, against revision B's +122.9 ps elsewhere, so sign-off's
-+129.6 ps of revision B should move by a few ps at most. The worst hold stays
-+8.0 ps. Sign-off's ``nets_rerouted`` should read 19.
+In the flow's own final timing the top's worst setup stays revision B's
++58.0 ps, with the drain end at +87.4 ps, and the worst hold stays +11.2 ps,
+so sign-off's setup and hold should equal revision B's. Sign-off's
+``nets_rerouted`` should read 19.
 
 16.10 Figures
 -------------

@@ -129,6 +129,16 @@ endif
 # Revision B1 starts from revision B's routed top, so in make signoff it runs
 # after revision B's sign-off, whose bank run it reads.
 
+# Register-block taps found by function in revision B's routed netlist, and
+# the slack of each tap there, before the change
+.PHONY: revb1-find-taps revb1-taps
+revb1-find-taps:
+	$(PYTHON) flow/revb1/find_taps.py --netlist $(REVB_BUILD)/$(TOP)/6_final.v --liberty $(LIB_DIR)
+
+revb1-taps:
+	@$(MAKE) --no-print-directory revb-top-run SCRIPT=flow/revb1/tap_slack.tcl \
+	    ECO_CONNECTIONS=$(ROOT)/$(REVB1_CONNECTIONS) | grep '^tap '
+
 .PHONY: signoff-revb1 handoff-revb1 revb1-dropin revb1-dropin-fault ci-revb1
 signoff-revb1: revb1-src
 	@$(MAKE) --no-print-directory $(REVB1_VARS) TOP_RTL="$(REVB1_TOP_RTL)" metal-eco-signoff metal-eco-own
