@@ -450,6 +450,7 @@ place:     bank-place
 ci-flow: bank-place bank-check
 
 -include flow/obf.mk
+-include flow/budget.mk
 -include model/model.mk
 -include tests/traces/traces.mk
 -include tests/signoff.mk

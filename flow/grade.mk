@@ -48,7 +48,8 @@ GRADE_ECO_VARS = ECO_BANK_CONFIG=signoff/$(BANK)_$(GRADE)_eco.toml ECO_TOP_CONFI
 GRADE_VARS = BUILD=$(GRADE_BUILD) TOP_PIN_DEF=$(GRADE_PIN_DEF) BANK_SDC=$(GRADE_BANK_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
              BANK_CONFIG=signoff/$(BANK)_$(GRADE).toml TOP_CONFIG=signoff/$(TOP)_$(GRADE).toml \
              BANK_RUN_DIR=$(BUILD)/signoff/$(BANK)_$(GRADE) TOP_RUN_DIR=$(BUILD)/signoff/$(TOP)_$(GRADE) \
-             XCHECK_DESIGN=designs/$(TOP)_$(GRADE).json $(GRADE_ECO_VARS) $(GRADE_SETTINGS)
+             XCHECK_DESIGN=designs/$(TOP)_$(GRADE).json $(GRADE_ECO_VARS) $(GRADE_SETTINGS) \
+             TOP_BUDGET=1 TOP_FINAL_START=$(GRADE_BUILD)/$(TOP)/5_5_budget_min.odb
 
 # Any target of the base flow, run for the grade: make grade-TARGET. The
 # top's targets first need the base top's floorplan, whose pins they take.

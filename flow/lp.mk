@@ -44,7 +44,7 @@ LP_VARS = BUILD=$(LP_BUILD) TOP_PIN_DEF=$(REVB_PIN_DEF) BANK_PIN_DEF=$(REVB_BANK
           BANK_FILL_CELLS="$(REVB_FILL_CELLS)" TOP_FILL_CELLS="$(REVB_FILL_CELLS)" \
           TILE_SPARES='^spare_g[0-9]+_' $(REVB_SETTINGS) CTS_SCRIPT=flow/$(LP)/cts.tcl \
           XCHECK_DESIGN=$(LP_SRC)/design.json LP_BUILD=$(LP_BUILD) \
-          TOP_FINAL_START=$(LP_BUILD)/$(TOP)/5_4_budget.odb
+          TOP_BUDGET=1 TOP_FINAL_START=$(LP_BUILD)/$(TOP)/5_5_budget_min.odb
 
 # Every make of revision C's folder names revision C's RTL, or it would
 # rebuild the layouts from the base's
@@ -52,45 +52,6 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) BANK_RTL="$(LP_BANK_RTL)" TOP_
 
 lp-%: lp-src $(REVB_BASE_PINS) FORCE
 	@$(LP_MAKE) $*
-
-# =============================================================================
-# Bank budgets on the routed top
-# =============================================================================
-# Revision C's top is held to revision B's bank budgets by a stage between
-# the routed repair and the final stage, which upsizes the buffers and
-# inverters on a path that leaves a bank pin less than the margin below its
-# latest budget (flow/lp/budget_eco.tcl). The budgets and the bank's mean
-# clock arrival are those of the boundary check.
-
-ifeq ($(TOP_DIR),$(LP_BUILD)/$(TOP))
-
-LP_BUDGET_MARGIN_PS = 30
-LP_BUDGET_DIR       = $(LP_BUILD)/budget
-
-$(LP_BUDGET_DIR)/budgets: $(BANK_CONFIG) tests/boundary/budgets.py
-	@mkdir -p $(@D)
-	$(PYTHON) tests/boundary/budgets.py --config $(BANK_CONFIG) --out $@
-
-$(LP_BUDGET_DIR)/bank_mean: $(BANK_DIR)/6_final.odb tests/boundary/bank_mean.tcl
-	@mkdir -p $(@D)
-	@env $(BANK_ENV) CORNERS=slow IN_DB=$(abspath $(BANK_DIR)/6_final.odb) IN_SPEF=$(abspath $(BANK_DIR)/6_final.spef) \
-	    OUT_REPORT=$(abspath $@) $(PIN_CPUS) $(PNR_CMD) tests/boundary/bank_mean.tcl > $@.log 2>&1 \
-	    || { tail -n 20 $@.log; echo "lp: no mean clock arrival of the bank"; exit 1; }
-	@grep -q '^bank_mean_ps [0-9.]*$$' $@ || { echo "lp: no mean in $@"; exit 1; }
-
-$(TOP_DIR)/5_4_budget.hash: $(TOP_DIR)/5_3_eco.odb $(LP_BUDGET_DIR)/budgets $(LP_BUDGET_DIR)/bank_mean $(TOP_LATE_VIEWS) FORCE
-	$(call hash_files,$< $(LP_BUDGET_DIR)/budgets $(LP_BUDGET_DIR)/bank_mean $(TOP_LATE_VIEWS) flow/load.tcl flow/extract.tcl \
-	    flow/$(LP)/budget_eco.tcl $(TOP_SDC),$(TOP_LATE_SETTINGS) $(TOP_ROUTE_ENV) $(LP_BUDGET_MARGIN_PS))
-
-$(TOP_DIR)/5_4_budget.odb: $(TOP_DIR)/5_4_budget.hash
-	$(call run_stage,5_4_budget,env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS=slow \
-	    BOUNDARY_BUDGETS=$(abspath $(LP_BUDGET_DIR)/budgets) BUDGET_MARGIN_PS=$(LP_BUDGET_MARGIN_PS) \
-	    BOUNDARY_BANK_MEAN_PS=$$(awk '{print $$2}' $(LP_BUDGET_DIR)/bank_mean) \
-	    IN_DB=$(ROOT)/$(TOP_DIR)/5_3_eco.odb OUT_DB=$(ROOT)/$@ OUT_DEF=$(ROOT)/$(@:.odb=.def) \
-	    $(PIN_CPUS) $(PNR_CMD) flow/$(LP)/budget_eco.tcl)
-	@grep '^budget_eco:' $(TOP_DIR)/logs/5_4_budget.log
-
-endif
 
 # =============================================================================
 # The flow's power estimate of a stage

@@ -2,19 +2,23 @@
 # budget_eco.tcl : bank port budgets met on the routed top
 # =============================================================================
 # The top's repair sees only its own slack, so a path between a bank pin and
-# a top register can pass sign-off and still take more of the cycle than the
-# bank's budget leaves. Each buffer and inverter on the worst such path is
-# upsized until every pin keeps BUDGET_MARGIN_PS within its latest budget,
-# measured as the boundary check measures it. Only resized cells and their
-# neighbours move, and only the nets at their pins are routed again.
+# a top register can pass sign-off and still leave the bank less than its
+# budget. Each bank pin is measured as the boundary check measures it, on
+# one side a session (BUDGET_SIDE). On the latest side every buffer and
+# inverter on the pin's worst path is upsized; on the earliest side a buffer
+# is put between the pin and the top's first cell on its shortest path.
+# Rounds repeat until every pin keeps BUDGET_MARGIN_PS within its budget.
+# Only changed cells and their neighbours move, and only the nets at their
+# pins are routed again.
 
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. load.tcl]
-source [file join [file dirname [info script]] .. extract.tcl]
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
+set side    [env_or BUDGET_SIDE max]
 set margin  [env_or BUDGET_MARGIN_PS 30]
 set rounds  [env_or BUDGET_ROUNDS 4]
 set period  [get_property [get_clocks clk] period]
@@ -24,7 +28,9 @@ set spef    [file rootname $::env(OUT_DB)].spef
 # Budgets
 # =============================================================================
 # One line a pattern: DIRECTION PATTERN LEAST_PS MOST_PS (the boundary
-# check's budget file). Only the latest side is repaired here.
+# check's budget file).
+
+if {$side ni {max min}} { error "budget_eco: BUDGET_SIDE must be max or min, not $side" }
 
 set budgets {}
 set handle [open $::env(BOUNDARY_BUDGETS)]
@@ -35,18 +41,20 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-proc most_of {direction name} {
+proc budget_of {direction name} {
     set found ""
     foreach entry $::budgets {
         lassign $entry kind pattern least most
         if {$kind ne $direction} continue
-        if {$pattern eq "*" ? $found eq "" : [string match $pattern $name]} { set found $most }
+        if {$pattern eq "*" ? $found eq "" : [string match $pattern $name]} {
+            set found [expr {$::side eq "max" ? $most : $least}]
+        }
     }
     if {$found eq ""} { error "budget_eco: no budget for $direction $name" }
     return $found
 }
 
-proc late {values pick} {
+proc pick {values pick} {
     set found ""
     foreach value $values {
         if {$value eq "" || abs($value) > 1e6} continue
@@ -61,10 +69,9 @@ foreach inst [get_cells *] {
 }
 if {[llength $banks] == 0} { error "budget_eco: no instance of $::env(BANK_MASTER)" }
 
-# Bank pins whose margin is below the target, with the cells to upsize on
-# the top's side of each pin's worst path
+# Bank pins whose margin is below the target
 proc short_pins {} {
-    global banks period margin
+    global banks period margin side
     set found {}
     foreach bank $banks {
         set clock [get_pins $bank/clk]
@@ -75,16 +82,22 @@ proc short_pins {} {
             set direction [get_property $pin direction]
             set name [get_property $pin lib_pin_name]
             if {[regsub {\[.*$} $name {}] in {clk scan_en}} continue
-            if {$direction eq "input"} {
-                set arrival [late [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
-                if {$arrival eq ""} continue
-                set value [expr {$arrival - $reference}]
+            if {$side eq "max" && $direction eq "input"} {
+                set arrival [pick [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
+                set value [expr {$arrival eq "" ? "" : $arrival - $reference}]
+            } elseif {$side eq "max"} {
+                set required [pick [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
+                set value [expr {$required eq "" ? "" : $period + $reference - $required}]
+            } elseif {$direction eq "input"} {
+                set arrival [pick [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] min]
+                set value [expr {$arrival eq "" ? "" : $arrival - $reference}]
             } else {
-                set required [late [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
-                if {$required eq ""} continue
-                set value [expr {$period + $reference - $required}]
+                set required [pick [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
+                set value [expr {$required eq "" ? "" : $reference - $required}]
             }
-            set left [expr {[most_of $direction $name] - $value}]
+            if {$value eq ""} continue
+            set budget [budget_of $direction $name]
+            set left [expr {$side eq "max" ? $budget - $value : $value - $budget}]
             if {$left < $margin} { lappend found [list [get_full_name $pin] $direction $left] }
         }
     }
@@ -96,7 +109,7 @@ proc short_pins {} {
 # and an input's after it.
 proc path_cells {pin direction} {
     set cells {}
-    set path [[lindex [find_timing_paths -through [get_pins $pin] -path_delay max -group_path_count 1] 0] path]
+    set path [[lindex [find_timing_paths -through [get_pins $pin] -path_delay $::side -group_path_count 1] 0] path]
     set beyond [expr {$direction eq "output"}]
     foreach point [$path pins] {
         set name [get_full_name $point]
@@ -125,6 +138,27 @@ proc upsize {name} {
     return 1
 }
 
+# A buffer at the load of a bank output on its shortest path, or at a bank
+# input, which delays that pin's paths alone
+proc delay {pin direction round} {
+    if {$direction eq "input"} {
+        set load [get_pins $pin]
+    } else {
+        set load ""
+        set path [[lindex [find_timing_paths -through [get_pins $pin] -path_delay min -group_path_count 1] 0] path]
+        set previous ""
+        foreach point [$path pins] {
+            if {[get_full_name $point] eq $pin} { set load $previous; break }
+            set previous $point
+        }
+        if {$load eq ""} { return 0 }
+    }
+    set name budget_[regsub -all {[^A-Za-z0-9]} [get_full_name $load] _]_$round
+    insert_buffer -load_pins $load -buffer_cell [get_lib_cells $::env(BUDGET_DELAY_CELL)] -buffer_name $name -net_name ${name}_net
+    puts "budget_eco: $::env(BUDGET_DELAY_CELL) $name before [get_full_name $load]"
+    return 1
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -133,7 +167,7 @@ proc upsize {name} {
 
 extract_for_timing $spef
 set first [short_pins]
-set report [open $reports/5_4_budget_pins.txt w]
+set report [open $reports/$::env(BUDGET_STAGE)_pins.txt w]
 foreach entry $first { puts $report [format "before %-32s %-6s %7.1f" {*}$entry] }
 
 remove_fillers
@@ -160,9 +194,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set changed 0
     foreach entry $pins {
         lassign $entry pin direction left
-        foreach cell [path_cells $pin $direction] { incr changed [upsize $cell] }
+        if {$side eq "max"} {
+            foreach cell [path_cells $pin $direction] { incr changed [upsize $cell] }
+        } else {
+            incr changed [delay $pin $direction $round]
+        }
     }
-    puts "budget_eco: round $round, [llength $pins] pins short of the margin, $changed cells upsized"
+    puts "budget_eco: round $round, [llength $pins] pins short of the margin, $changed cells changed"
     incr resized $changed
     if {$changed == 0} break
 }
@@ -192,23 +230,23 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rebuilt
 }
-puts "budget_eco: $resized cells upsized, $rebuilt nets rebuilt"
+puts "budget_eco: $resized cells changed, $rebuilt nets rebuilt"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/5_4_budget_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+detailed_route -output_drc $reports/$::env(BUDGET_STAGE)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement [env_or FILL_CELLS "FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R"]
 global_connect
 check_placement -verbose
 
 set markers 0
-if {[file exists $reports/5_4_budget_drc.rpt]} {
-    set file [open $reports/5_4_budget_drc.rpt]
+if {[file exists $reports/$::env(BUDGET_STAGE)_drc.rpt]} {
+    set file [open $reports/$::env(BUDGET_STAGE)_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
 }
 puts "budget_eco: $markers violations left"
-puts "budget_eco: [check_antennas -report_file $reports/5_4_budget_antenna.rpt] antenna violations"
+puts "budget_eco: [check_antennas -report_file $reports/$::env(BUDGET_STAGE)_antenna.rpt] antenna violations"
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
@@ -223,5 +261,5 @@ foreach entry $last { puts $report [format "after  %-32s %-6s %7.1f" {*}$entry] 
 close $report
 puts "budget_eco: [llength $first] pins short of $margin ps before, [llength $last] after"
 foreach entry $last {
-    if {[lindex $entry 2] < 0} { error "budget_eco: [lindex $entry 0] still over its budget by [format %.1f [expr {-[lindex $entry 2]}]] ps" }
+    if {[lindex $entry 2] < 0} { error "budget_eco: [lindex $entry 0] still misses its budget by [format %.1f [expr {-[lindex $entry 2]}]] ps" }
 }
