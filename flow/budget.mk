@@ -50,4 +50,20 @@ $(TOP_DIR)/5_5_budget_min.hash: $(TOP_DIR)/5_4_budget.odb $(BUDGET_DIR)/budgets 
 $(TOP_DIR)/5_5_budget_min.odb: $(TOP_DIR)/5_5_budget_min.hash
 	$(call budget_stage,5_5_budget_min,$(TOP_DIR)/5_4_budget.odb,min,fast,$(BUDGET_MIN_MARGIN_PS))
 
+# The stage must fail where it is allowed no repair and a pin misses its
+# budget (revision C's top misses its latest one before the stage)
+.PHONY: budget-fault
+budget-fault: $(TOP_DIR)/5_3_eco.odb $(BUDGET_DIR)/budgets $(BUDGET_DIR)/bank_mean_slow
+	@mkdir -p $(BUDGET_DIR)/fault
+	@status=0; env $(TOP_LATE_ENV) $(TOP_ROUTE_ENV) CORNERS=slow BUDGET_SIDE=max BUDGET_STAGE=fault BUDGET_ROUNDS=0 \
+	    REPORTS_DIR=$(ROOT)/$(BUDGET_DIR)/fault BOUNDARY_BUDGETS=$(abspath $(BUDGET_DIR)/budgets) \
+	    BUDGET_MARGIN_PS=$(BUDGET_MAX_MARGIN_PS) BUDGET_DELAY_CELL=$(BUDGET_DELAY_CELL) \
+	    BOUNDARY_BANK_MEAN_PS=$$(awk '{print $$2}' $(BUDGET_DIR)/bank_mean_slow) IN_DB=$(ROOT)/$(TOP_DIR)/5_3_eco.odb \
+	    OUT_DB=$(ROOT)/$(BUDGET_DIR)/fault/fault.odb OUT_DEF=$(ROOT)/$(BUDGET_DIR)/fault/fault.def \
+	    $(PIN_CPUS) $(PNR_CMD) flow/budget_eco.tcl > $(BUDGET_DIR)/fault/fault.log 2>&1 || status=$$?; \
+	grep '^budget_eco:\|still misses' $(BUDGET_DIR)/fault/fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'still misses its budget' $(BUDGET_DIR)/fault/fault.log; then \
+	    echo "budget-fault: the stage passed a top that misses a budget (exit $$status)"; exit 1; fi
+	@echo "budget-fault: the stage refused the unrepaired top, as it must"
+
 endif

@@ -105,7 +105,7 @@ lp-traces: lp-src
 
 LP_HANDOFF_VARS = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FOLDER_base=$(LP) HANDOFF_LVS=1
 LP_OWN_CHECKS   = signoff-top ir-sum scan-check xcheck flat-timing tile-cells top-check top-check-routed \
-                  boundary-check spare-check equivalence revb-lvs-netlists decap-figures
+                  boundary-check budget-fault spare-check equivalence revb-lvs-netlists decap-figures
 
 .PHONY: signoff-lp handoff-lp lp-dropin lp-dropin-fault
 signoff-lp: lp-src $(REVB_BASE_PINS)
