@@ -857,6 +857,19 @@ synchronizer and goes to the bank's boundary register like any other input.
 In ``func`` the bank's scan ports take the budgets of its other ports. Flat
 timing across both levels checks the split.
 
+The top's repair sees only the top's own slack, and a path from a bank pin
+can meet that and still miss the bank's budget. The speed grade and
+revision C, whose tops must meet their banks' budgets, therefore run a
+budget stage between the routed repair and the final stage. It measures
+every bank pin as the boundary check does, the latest side at SS and the
+earliest at FF, each in a session of its own. A pin left less than 30 ps
+within its latest budget gets every buffer and inverter on its worst path
+upsized, and one left less than 5 ps within its earliest budget gets a
+BUFx2 between the pin and the top's first cell on its shortest path. The
+stage repeats up to four rounds and stops with an error if a pin still
+misses its budget. Revision B's top meets its budgets without it, and the
+base keeps shares that its top does not meet (section 13.3).
+
 9.5 Resets and crossings
 ------------------------
 

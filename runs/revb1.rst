@@ -230,3 +230,36 @@ in the sweeps. The two 63 um wires reach M6 and M7; a layer limit on the
 touched nets alone, which the router does not offer, was not tried. The
 rerouted-net comparison stops the stage on an untouched net's change, but
 its planted fault moves a wire by text, not by the router.
+
+6 On revision B's new top (run revb1-2)
+=======================================
+
+Revision B's top was laid out again with the mended AXI4 master (run
+record "The AXI4 write master's first beat, every top again"), and
+synthesis numbered its gates anew, so the connection list no longer named
+existing gates. ``flow/revb1/find_taps.py`` (``make revb1-find-taps``)
+evaluated every gate of the new routed netlist from its Liberty function
+over 8,192 random patterns of the flops and ports, half of them addressing
+STATUS, and found exactly one net for each register-block signal::
+
+   STATUS selected: 1 nets: _32010_/Y
+   STATUS write: 1 nets: _50732_/Y
+   write data bit 2: 1 nets: _32123_/Y
+   core reset: 16 nets: _29428_/Y _32034_/Y ... rebuffer3381/Y ... u_core_reset.reset_n_sync$_DFF_PN0_/QN
+
+Read value bit 2 is the net on the response register's AO32 input
+(``_32283_`` A1, from ``_32282_``), as before. Of the sixteen buffers of
+the active-high core reset, ``rebuffer3381`` lies nearest to
+``spare_g020``, 14 um from its AOI21. The busy flag still lies nearest to
+``spare_g020`` (9.8 um), while the STATUS write gate now lies 3.1 um from
+``spare_g009`` and 28 um from ``spare_g003``, so the decode side moved to
+``spare_g009``. Only names changed in ``flow/revb1/connections.txt``.
+
+The stage connected 18 pins on 10 spares and touched 19 nets, as before.
+Its routed slack on the new register's D is +87.4 ps at SS in func (run
+revb1-1: +119.4 ps), since the register now lies 9.8 um from the busy flag
+rather than 3.5 um, and its hold at least +48.3 ps (the flop's QN, scan
+path included). The rerouted-net comparison found the 19 touched nets and
+no other, on M2 to M7 and V1 to V6, as before. Revision B's top leaves 28
+router markers between ports and the die's notch, none on a touched net,
+and no antenna.
