@@ -215,7 +215,7 @@ plusargs = ["+test=apb_hold", "+test=crossing", "+test=count_wrap"]
 
 [[extra_bench]]
 top = "obf_axi_slave_tb"
-files = ["tb/obf_axi_slave_tb.sv"]
+files = ["tb/obf_model_pkg.sv", "tb/obf_axi_slave_tb.sv"]
 plusargs = ["+test=awready_after_wvalid", "+test=data_first"]
 
 # =============================================================================

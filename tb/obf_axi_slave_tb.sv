@@ -794,19 +794,33 @@ module obf_axi_slave_tb;
       @(posedge clk);
   endtask
 
-  task automatic drain(int bound, bit with_group);
-    longint start = cycle;
-    int     first = drain_pointer;
-    command_bound      = bound;
-    command_with_group = with_group;
-    command_request    = 1;
+  longint command_start_cycle;
+  int     command_first_row;
+
+  // A command is accepted, and its drain then runs while the caller may
+  // queue further traffic
+  task automatic drain_begin(int bound, bit with_group);
+    command_start_cycle = cycle;
+    command_first_row   = drain_pointer;
+    command_bound       = bound;
+    command_with_group  = with_group;
+    command_request     = 1;
     while (command_request)
       @(posedge clk);
+  endtask
+
+  task automatic drain_end(int bound);
     while (!drain_settled)
       @(posedge clk);
     $display("drain of rows %0d to %0d: %0d bursts, %0d beats, shrink_ready back %0d cycles after the last beat, settled in %0d cycles",
-             first, bound, drain_addresses, drain_beats, drain_end_edge - last_beat_edge, cycle - start);
+             command_first_row, bound, drain_addresses, drain_beats, drain_end_edge - last_beat_edge,
+             cycle - command_start_cycle);
     expect_read(ADDRESS_DRAIN_POINTER, 32'((bound + 1) % TILE_ROWS));
+  endtask
+
+  task automatic drain(int bound, bit with_group);
+    drain_begin(bound, with_group);
+    drain_end(bound);
   endtask
 
   task automatic release_resets();
@@ -883,16 +897,12 @@ module obf_axi_slave_tb;
     drain(100, 1);
 
     // Odd first row, many bursts, with traffic outside the drain
-    fork
-      drain(700, 0);
-      begin
-        while (!drain_pending)
-          @(posedge clk);
-        queue_random_rows(100, 2000, 2100);
-        queue_random_rows(20, 0, 40);
-        wait_updates();
-      end
-    join
+    drain_begin(700, 0);
+    while (!drain_pending)
+      @(posedge clk);
+    queue_random_rows(100, 2000, 2100);
+    queue_random_rows(20, 0, 40);
+    drain_end(700);
     wait_updates();
 
     // Single rows, odd and even
