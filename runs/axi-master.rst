@@ -139,3 +139,65 @@ stage either.
 
 Revision B's new top renumbered the gates that revision B1 taps, so the
 connection list was redone on it (run record "Revision B1, a metal-only change (DRAIN_DONE)", section 6).
+
+6 Sign-off record
+=================
+
+The tops' main figures moved by more than the record's 2%, so the record
+rows of the seven top configurations were written again by working-tree
+sign-off runs of the checks that give them (``signoff run ... --only
+bench,size,placement,routing,power,slack,constrained,exceptions,record
+--record``), each on run awm-1's layouts. The first runs of ``obf``,
+``obf_1ghz`` and ``obf-revb`` gave 30.6, 34.1 and 31.1 mW, the tops alone,
+because no bank had been signed off in the working tree, and the power
+check counts each bank from its own run. Each bank was then signed off in
+the working tree (all six SIGNOFF PASS, with their release-12 figures), and
+power was recorded again. The speed grade's top was recorded again after
+its budget stage.
+
+.. table:: Sign-off figures of the tops, release-12 and the record runs of awm-1
+
+   ================  ======================  ======================  ==================
+   Configuration     Setup SS, hold FF       Setup SS, hold FF       Power at TT
+                     (release-12)            (awm-1)                 (release-12, awm-1)
+   ================  ======================  ======================  ==================
+   ``obf``           +65.4, +9.7 ps          +134.3, +7.9 ps         153.3, 153.1 mW
+   ``obf-eco``       +65.4, +9.7 ps          +134.3, +7.9 ps         153.5, 153.2 mW
+   ``obf_1ghz``      +17.7, +11.2 ps         +50.3, +7.2 ps          169.9, 170.1 mW
+   ``obf_1ghz-eco``  +17.7, +11.2 ps         +50.3, +7.2 ps          170.5, 170.7 mW
+   ``obf-revb``      +129.6, +8.0 ps         +55.4, +10.1 ps         153.5, 153.6 mW
+   ``obf-revb1``     +129.6, +8.0 ps         +55.3, +10.2 ps         153.5, 153.6 mW
+   ``obf_lp``        +38.9, +10.8 ps         +106.2, +10.5 ps        122.4, 122.4 mW
+   ================  ======================  ======================  ==================
+
+The worst setup paths at SS are now ``u_shrink.first_q[1]`` to
+``u_axi_master.next_address_q[39]`` (base), ``m_axi_wready`` to a staging
+SRAM's ``ce_in`` (speed grade) and the worst hold paths at FF run from
+``scan_in[56]`` into the APB slave's state flops, in shift and func alike.
+The locked testbench's rates are unchanged.
+
+7 Scan shift on the routed netlists
+===================================
+
+``make scan-check`` now takes the final routed databases of both levels
+(specification, section 10). On run awm-1's layouts it shifted every chain
+of both levels of the base, revision B, revision C, the speed grade and the
+change order: 10 bank chains of at most 370 flops (373 with revision B's
+spare flops) and 57 top chains of at most 431 (440), each passed in 1,888
+cycles. No chain needed a mend.
+
+8 A release run stopped
+=======================
+
+The release run release-13 at ``5ce94c0`` was stopped 22 minutes in, when
+CI from a clean clone of the same commit failed: sign-off's coverage and
+mutants checks build each extra bench from its own files only, so the new
+bench missed the model package, and the coverage build then failed in the
+C++ of the bench's fork (``'__Vfork_1__sync' was not declared in this
+scope``). The working-tree runs of section 6 had run the bench check alone,
+which passed. The configurations now name the package ahead of the bench,
+and the drain with traffic beside it is issued in two steps instead of a
+fork, with the same cycles and verdicts. A working-tree run of ``obf``'s
+bench, coverage and mutants checks then passed (100% lines, 99.6%
+branches, 30 of 30 and 20 of 20 mutants), and the release run release-14
+started at ``3d7e9ba``.
