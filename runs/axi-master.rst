@@ -170,11 +170,12 @@ its budget stage.
    ``obf_lp``        +38.9, +10.8 ps         +106.2, +10.5 ps        122.4, 122.4 mW
    ================  ======================  ======================  ==================
 
-The worst setup paths at SS are now ``u_shrink.first_q[1]`` to
-``u_axi_master.next_address_q[39]`` (base), ``m_axi_wready`` to a staging
-SRAM's ``ce_in`` (speed grade) and the worst hold paths at FF run from
-``scan_in[56]`` into the APB slave's state flops, in shift and func alike.
-The locked testbench's rates are unchanged.
+The base's worst setup path at SS now runs from ``u_shrink.first_q[1]`` to
+``u_axi_master.next_address_q[39]``, and that of every other top from
+``m_axi_wready`` to a staging SRAM's ``ce_in``. The worst hold at FF runs
+from ``scan_in[56]`` into the APB slave's flops in the base, the speed grade
+and revision C, and from ``apb_paddr[2]`` in revisions B and B1. The locked
+testbench's rates are unchanged.
 
 7 Scan shift on the routed netlists
 ===================================
