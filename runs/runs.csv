@@ -126,3 +126,15 @@ release-12,216d3a0,obf-revb,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 
 release-12,216d3a0,obf-revb1,signoff,129.6,0.0,8.0,-,0,5687.9,-,38998,make -k -j 4 release-signoff (clean checkout)
 release-12,216d3a0,obf_bank_lp,signoff,22.8,0.0,13.4,-,0,2801.9,-,19023,make -k -j 4 release-signoff (clean checkout)
 release-12,216d3a0,obf_lp,signoff,38.9,0.0,10.8,-,0,5628.6,-,38294,make -k -j 4 release-signoff (clean checkout)
+awm-1,a9e020c,obf,5_3_eco,129.7,0.0,10.2,-,28,-,-,36681,make top-gds (working tree)
+awm-1,a9e020c,obf_1ghz,5_3_eco,46.2,0.0,9.0,-,28,-,-,36815,make grade-top-gds (working tree, before the budget stage)
+awm-1,a9e020c,obf-revb,5_3_eco,55.8,0.0,11.2,-,28,-,-,38579,make revb-top-gds (working tree)
+awm-1,1abce1a,obf-revb1,6_1_eco,58.0,0.0,11.2,-,28,-,-,38579,make revb1-metal-eco-layout (working tree, run revb1-2)
+awm-1,a9e020c,obf_lp,5_3_eco,98.2,0.0,11.7,-,28,-,-,38783,make lp-top-gds (working tree, before the budget stage)
+awm-1,9bc2cb1,obf,signoff,134.3,0.0,7.9,-,-,5482.3,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf-eco,signoff,134.3,0.0,7.9,-,-,5482.3,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf_1ghz,signoff,50.3,0.0,7.2,-,-,5490.3,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf_1ghz-eco,signoff,50.3,0.0,7.2,-,-,5490.3,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf-revb,signoff,55.4,0.0,10.1,-,-,5667.0,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf-revb1,signoff,55.3,0.0,10.2,-,-,5667.0,-,-,signoff run --only (figure checks) --record (working tree)
+awm-1,9bc2cb1,obf_lp,signoff,106.2,0.0,10.5,-,-,5679.6,-,-,signoff run --only (figure checks) --record (working tree)
