@@ -26,9 +26,8 @@ interface and register model, and the structure, clocking and budgets in the
 Nathdwara-OBF specification.
 
 Figures marked *handoff* below were measured by ``make handoff`` and ``make
-top-lef-check`` in the checkout of the release run release-3 at ``518aacf``, on the
-layouts that the run built and signed off. The base's and the change order's
-layouts are unchanged since, and release-7 built every view again. Sign-off
+top-lef-check`` in the checkout of the release run release-14 at
+``3d7e9ba``, on the layouts that the run built and signed off. Sign-off
 figures name their run.
 
 2 Outline and pins
@@ -255,9 +254,9 @@ bumps is outside it.
    ======  =====  ========  ============  ======================================
    Level   Share  Base      Change order  Run
    ======  =====  ========  ============  ======================================
-   bank    1%     0.24%     0.24%         release-3, sign-off
-   top     2%     1.59%     1.59%         release-3, sign-off
-   sum     3%     1.83%     1.84%         release-3, ``make signoff``
+   bank    1%     0.24%     0.24%         release-14, sign-off
+   top     2%     1.59%     1.59%         release-14, sign-off
+   sum     3%     1.83%     1.84%         release-14, ``make signoff``
    ======  =====  ========  ============  ======================================
 
 The drop is computed with 3 mW for each of the 16 row SRAMs and 4 mW for each
@@ -288,9 +287,10 @@ are not tested by scan. The chains and their ports are listed below.
 ``scan_en`` is 0 in ``func`` and 1 in ``shift``. In ``shift`` both clocks run
 at 10 ns. Capture is not a separately timed mode, so at-speed capture is not
 supported. Clock gates pass the clock while ``scan_en`` is 1, and shifting
-does not depend on the resets. In run release-3 the bank's chains held 369 and
-370 flops and the top's longest chain 431, and every chain of both levels and
-both revisions shifted through (``make scan-check``).
+does not depend on the resets. In run release-14 the bank's chains held up
+to 370 flops and the top's longest chain 431 (373 and 440 with revision B's
+spare flops), and every chain of both levels of every implementation
+shifted through on the final routed netlists (``make scan-check``).
 
 8 SRAM views
 ============
@@ -345,7 +345,7 @@ below, with ``<level>`` standing for its name.
 The base revision is built from the routed bank and top of the flow, and
 make rebuilds them first where their inputs have changed. The change-order
 revision takes its bank from the change order's ECO stage (routed database,
-DEF, netlist, GDS and the bank's LEF and timing views) and the frozen base top.
+DEF, netlist, GDS and the bank's LEF and timing views) and the base top.
 Where a file of that bank is missing, ``make handoff-eco`` stops and names
 it.
 
@@ -462,12 +462,12 @@ What differs is listed below.
    Port budgets           section 4                           the same external delays in ns, so every
                                                               core port keeps 111 ps less inside
    Bank port shares       40% in, 60% out                     70% on both sides, inputs no earlier than
-                                                              25 ps, checked from the top's side by
-                                                              ``make boundary-check``
-   Power at TT, top       153.3 mW                            169.9 mW
+                                                              25 ps, held by the top's budget stage and
+                                                              checked by ``make boundary-check``
+   Power at TT, top       153.1 mW                            170.1 mW
    Static drop, sum       1.83%                               2.06%
-   Cells, routed tile     112,707                             113,299
-   SLVT share, tile       1.8%                                8.1%
+   Cells, routed tile     112,453                             113,603
+   SLVT share, tile       1.6%                                9.2%
    Views                  ``build/handoff/base/``             ``build/handoff/1ghz/``
    =====================  ==================================  ==========================================
 
@@ -601,7 +601,7 @@ keep revision B's bank views and layout.
 The mask list names the masks that a metal-only tapeout of revision B1
 makes anew. Every other mask, base layers, M1, V7, M8, V8 and M9 included,
 is revision B's. The change used ten spare cells in groups ``spare_g020``
-and ``spare_g003``, which are listed in ``obf_changes.tsv`` and are no
+and ``spare_g009``, which are listed in ``obf_changes.tsv`` and are no
 longer spare. A later change near them finds some kinds only beyond 20 um
 (up to 24.1 um).
 
@@ -639,28 +639,31 @@ below.
    ===========================================  ================================================
 
 The power at TT on the sustained workload falls from 30.6 mW to 23.9 mW a
-bank and from 153.5 mW to 122.4 mW for the top with its banks, and the
-static drop of the top from 1.59% to 1.24%. The gated SRAM clocks change no
-port timing model beyond the relayout's own spread. The top's worst setup
-path is now the staging SRAMs' enable from ``m_axi_wready``, which keeps
-+38.9 ps at SS against its 0.55 ns input budget, and the top meets revision
-B's bank budgets with at least 6.7 ps on the latest side and 12.3 ps on the
-earliest. These figures are those of run lp-1 and of the release run
-release-12, which gave the same layouts (specification, section 17.8).
+bank and from 153.6 mW to 122.4 mW for the top with its banks, and the
+static drop of the top from 1.59% to 1.24%. The gated SRAM
+clocks change no port timing model beyond the relayout's own spread. The
+top's worst setup path, as in revision B, is the staging SRAMs' enable from
+``m_axi_wready``, which keeps +106.2 ps at SS against its 0.55 ns input
+budget. A budget stage of the top's flow holds it to revision B's bank
+budgets (specification, section 9.4), which it meets with at least
+33.9 ps on the latest side and 10.2 ps on the earliest.
+These figures are those of the release run release-14 (specification,
+section 17.8).
 
 13 Status
 =========
 
-Every implementation was signed off in the release run release-12 from a
-clean checkout of ``216d3a0``: SIGNOFF PASS for ``obf_bank``, ``obf``,
+Every implementation was signed off in the release run release-14 from a
+clean checkout of ``3d7e9ba``: SIGNOFF PASS for ``obf_bank``, ``obf``,
 ``obf_bank-eco``, ``obf-eco``, ``obf_bank_1ghz``, ``obf_1ghz``,
 ``obf_bank_1ghz-eco``, ``obf_1ghz-eco``, ``obf_bank-revb``, ``obf-revb``,
 ``obf-revb1``, ``obf_bank_lp`` and ``obf_lp`` in one ``make signoff``, each
-compared with the sign-off record, and every own check passed. The layouts
-of the six implementations of release 1.4 are byte for byte those of
-release-10. Revision C's layouts are new. ``make handoff`` built the views
-of all seven in the same checkout. Each change order's bank LEF is byte for
-byte its base's, revision B's top LEF is byte for byte the base top's,
-revision B1's top LEF is byte for byte revision B's, and both of revision
-C's LEFs are byte for byte revision B's. The top's GDS differs between two builds by its time stamp,
-so its SHA-256 in the manifest names one build, not the layout alone.
+compared with the sign-off record, and every own check passed. Every top
+carries the mended AXI4 master and was laid out again; every bank is byte
+for byte that of release-12. ``make handoff`` built the views of all seven
+in the same checkout. Each change order's bank LEF is byte for byte its
+base's, revision B's top LEF is byte for byte the base top's, revision B1's
+top LEF is byte for byte revision B's, and both of revision C's LEFs are
+byte for byte revision B's. The top's GDS differs between two builds by its
+time stamp, so its SHA-256 in the manifest names one build, not the layout
+alone.

@@ -969,15 +969,17 @@ sign-off run.
 12 Figures and status
 =====================
 
-The base revision is frozen at commit ``e8176cf``. Its RTL, constraints and
-scripts rebuild the base layouts exactly, and the change order is built on
-those layouts. Since then only the testbench of the base changed, with a
-step of NaN and infinite updates through the forwarding paths and the bound
-of section 4.5 on the drain rate. The testbench prints ``updates_per_cycle`` from the sustained
+The base revision was frozen at commit ``e8176cf``, and the change order is
+built on its bank's layout, which its RTL, constraints and scripts rebuild
+exactly. Since then its RTL changed only for the AXI4 master of section 4.3,
+which rebuilt the top, and its testbench gained a step of NaN and infinite
+updates through the forwarding paths, the bound of section 4.5 on the drain
+rate and the check of beats taken ahead of their address. The testbench prints ``updates_per_cycle`` from the sustained
 workload and ``drain_rows_per_cycle`` from a full-tile drain, measured as the
 interface and register model, section 9, defines. The base's figures from the
 whole sign-off run base-1, one ``make signoff`` from a clean checkout of
-``e8176cf``, are listed below.
+``e8176cf``, are listed below, with the top's from the release run
+release-14, which laid the top out again with the mended AXI4 master.
 
 .. table:: Measured figures of the base revision
 
@@ -991,11 +993,11 @@ whole sign-off run base-1, one ``make signoff`` from a clean checkout of
    Top sign-off                      PASS        PASS        base-1
    Bank setup and hold               +96.8 ps,   >= 0        base-1
                                      +11.0 ps
-   Top setup and hold                +65.4 ps,   >= 0        base-1
-                                     +9.7 ps
-   Flat setup and hold               +72.8 ps,   >= 0        base-1 (``make flat-timing``)
-                                     +9.4 ps
-   Static drop, bank and top         0.24%,      1%, 2%      base-1
+   Top setup and hold                +134.3 ps,  >= 0        release-14
+                                     +7.9 ps
+   Flat setup and hold               +93.2 ps,   >= 0        release-14 (``make flat-timing``)
+                                     +10.4 ps
+   Static drop, bank and top         0.24%,      1%, 2%      base-1; top release-14
                                      1.59%
    ================================  ==========  ==========  ==========================================
 
@@ -1017,11 +1019,11 @@ which also repeated the base's figures above. Its figures are listed below.
    Bank and top sign-off             PASS        PASS        release-3
    Bank setup and hold               +54.4 ps,   >= 0        release-3
                                      +15.4 ps
-   Top setup and hold                +65.4 ps,   >= 0        release-3
-                                     +9.7 ps
-   Flat setup and hold               +40.5 ps,   >= 0        release-3
-                                     +9.4 ps
-   Static drop, bank and top         0.24%,      1%, 2%      release-3
+   Top setup and hold                +134.3 ps,  >= 0        release-14
+                                     +7.9 ps
+   Flat setup and hold               +40.5 ps,   >= 0        release-14
+                                     +10.4 ps
+   Static drop, bank and top         0.24%,      1%, 2%      release-3; top release-14
                                      1.59%
    ================================  ==========  ==========  ==========================================
 
@@ -1038,7 +1040,9 @@ order, the speed grade and its change order byte for byte beside revision B
 (section 15.10), with every sign-off run compared with the record, and
 repeated every figure of both tables. The release run release-10 at
 ``23ce6c3`` rebuilt all five byte for byte beside revision B1 (section
-16.10) and repeated every figure again.
+16.10) and repeated every figure again. The release run release-14 at
+``3d7e9ba`` rebuilt both banks byte for byte and the top anew with the
+mended AXI4 master, and gave the top's figures above.
 
 The change order's workload sees other rows than the base's, because the
 testbench's sources draw new rows while their queues have room, so its
@@ -1268,8 +1272,11 @@ the outline may differ.
 
 The grade was signed off in the release run release-5, and again, frozen
 with the changes of section 14.2, in the release run release-7, one
-``make signoff`` of every revision from a clean checkout. The figures of
-release-7 are listed below.
+``make signoff`` of every revision from a clean checkout. Its top was laid
+out again with the mended AXI4 master of section 4.3 and the budget stage
+of section 9.4 and signed off in the release run release-14 at
+``3d7e9ba``. The bank's figures are release-7's, which release-14
+repeated, and the top's are release-14's.
 
 .. table:: Measured figures of the speed grade
 
@@ -1279,23 +1286,23 @@ release-7 are listed below.
    Bank and top sign-off             PASS        PASS         release-7
    Bank setup and hold               +36.3 ps,   >= 0         release-7 (release-5: +4.9 and +13.1 ps)
                                      +12.6 ps
-   Top setup and hold                +17.7 ps,   >= 0         release-7 (release-5: +28.4 and +10.9 ps)
-                                     +11.2 ps
-   Flat setup and hold               +24.8 ps,   >= 0         release-7 (``make grade-flat-timing``)
-                                     +11.4 ps
-   Top against the bank budgets      +58.6 ps    >= 0         release-7 (``make grade-boundary-check``)
+   Top setup and hold                +50.3 ps,   >= 0         release-14 (release-7: +17.7 and +11.2 ps)
+                                     +7.2 ps
+   Flat setup and hold               +37.4 ps,   >= 0         release-14 (``make grade-flat-timing``)
+                                     +8.8 ps
+   Top against the bank budgets      +70.3 ps    >= 0         release-14 (``make grade-boundary-check``)
                                      latest,
-                                     +4.4 ps
+                                     +4.9 ps
                                      earliest
-   Static drop, bank, top and sum    0.29%,      1%, 2%, 3%   release-7
+   Static drop, bank, top and sum    0.29%,      1%, 2%, 3%   release-14
                                      1.77%,
                                      2.06%
-   Power at TT, bank                 34.0 mW                  release-7
-   Power at TT, top with banks       169.9 mW                 release-7
-   SLVT share of the routed tile     8.1%        <= 32%       release-7 (``make grade-tile-cells``)
-   Top LEF against the base's        equal       equal        release-7 (``make grade-dropin``)
-   updates_per_cycle                 2.8236      >= 2.0       release-7
-   drain_rows_per_cycle              1.9845      >= 1.9845    release-7
+   Power at TT, bank                 34.0 mW                  release-14
+   Power at TT, top with banks       170.1 mW                 release-14
+   SLVT share of the routed tile     9.2%        <= 32%       release-14 (``make grade-tile-cells``)
+   Top LEF against the base's        equal       equal        release-14 (``make grade-dropin``)
+   updates_per_cycle                 2.8236      >= 2.0       release-14
+   drain_rows_per_cycle              1.9845      >= 1.9845    release-14
    ================================  ==========  ===========  ==========================================
 
 The top's setup slack fell from +28.4 to +17.7 ps: the top was placed anew
@@ -1833,8 +1840,10 @@ spare gates drive nothing, and the spare flops feed only scan inputs, which
 
 Revision B was signed off at both levels in the release run release-9, one
 ``make signoff`` of every implementation from a clean checkout, with the
-sign-off record compared. Its figures are listed below, beside the base's
-from the same run.
+sign-off record compared, and again in the release run release-14 at
+``3d7e9ba`` with its top laid out again for the mended AXI4 master of
+section 4.3. The bank's figures are those of both runs, the rest
+release-14's, beside the base's from the same run.
 
 .. table:: Measured figures of revision B
 
@@ -1844,27 +1853,27 @@ from the same run.
    Bank and top sign-off             PASS, PASS      PASS, PASS      PASS
    Bank setup and hold               +9.2 ps,        +96.8 ps,       >= 0
                                      +12.2 ps        +11.0 ps
-   Top setup and hold                +129.6 ps,      +65.4 ps,       >= 0
-                                     +8.0 ps         +9.7 ps
-   Flat setup and hold (func)        +14.3 ps,       +72.8 ps,       >= 0
-                                     +8.7 ps         +9.4 ps
-   Flat shift setup and hold         +433.5 ps,      +414.9 ps,      >= 0
-                                     +8.7 ps         +9.4 ps
-   Top against the bank budgets      +51.9 ps        not met (G1)    >= 0
+   Top setup and hold                +55.4 ps,       +134.3 ps,      >= 0
+                                     +10.1 ps        +7.9 ps
+   Flat setup and hold (func)        +14.3 ps,       +93.2 ps,       >= 0
+                                     +10.8 ps        +10.4 ps
+   Flat shift setup and hold         +432.0 ps,      +491.6 ps,      >= 0
+                                     +10.8 ps        +10.4 ps
+   Top against the bank budgets      +62.5 ps        not met (G1)    >= 0
                                      latest,
-                                     +9.0 ps
+                                     +5.3 ps
                                      earliest
    Power at TT, bank                 30.6 mW         30.6 mW
-   Power at TT, top with banks       153.5 mW        153.3 mW
+   Power at TT, top with banks       153.6 mW        153.1 mW
    Static drop, bank, top and sum    0.20%, 1.59%,   0.24%, 1.59%,   1%, 2%, 3%
                                      1.79%           1.83%
    Spare groups, bank and top        23, 142         none
    Spare and tie cells, tile         3,042           none
-   Worst reach of a spare kind       18.7 um         none            <= 20 um
+   Worst reach of a spare kind       18.9 um         none            <= 20 um
    Decap, bank and top               21.4 pF,        none
                                      500 pF
-   Routed cells, tile                115,502         112,707
-   SLVT share, tile                  1.1%            1.8%            <= 32%
+   Routed cells, tile                115,083         112,453
+   SLVT share, tile                  1.2%            1.6%            <= 32%
    Latency, lane port to SRAM write  11 edges        11 edges        <= 12
    updates_per_cycle                 2.8254          2.8254          >= 2.0
    drain_rows_per_cycle              1.9845          1.9845          >= 1.0
@@ -1873,10 +1882,8 @@ from the same run.
 
 The bank's worst setup path is its own side of ``in_row`` into
 ``u_ingress.d_row``, which keeps 298 ps inside the bank. The spare and tie
-cells are 2.6% of the tile's cells. Without them the tile holds 112,460
-cells, 247 fewer than the base's 112,707: the bank, synthesized for the
-wider port budgets, holds 116 fewer cells than the base's, and the top 217
-more. Sign-off's power counts no decap, whose leakage from the device models
+cells are 2.6% of the tile's cells. Without them the tile holds 112,041
+cells, 412 fewer than the base's 112,453. Sign-off's power counts no decap, whose leakage from the device models
 is 2.5 uW over the tile at TT.
 
 16 Revision B1
@@ -2144,27 +2151,28 @@ so sign-off's setup and hold should equal revision B's. Sign-off's
 16.10 Figures
 -------------
 
-Revision B1 was signed off in the release run release-10, one ``make
-signoff`` of every implementation from a clean checkout, with the sign-off
-record compared. Its figures are listed below, beside revision B's from the
-same run.
+Revision B1 was made again on revision B's top of the release run
+release-14 (section 16.4) and signed off in the same run, one ``make
+signoff`` of every implementation from a clean checkout of ``3d7e9ba``,
+with the sign-off record compared. Its figures are listed below, beside
+revision B's from the same run.
 
-.. table:: Measured figures of revision B1
+.. table:: Measured figures of revision B1 (release-14)
 
    ================================  ==============  ==============  ==========
    Figure                            Revision B1     Revision B      Limit
    ================================  ==============  ==============  ==========
    Top sign-off                      PASS, 30        PASS, 29        PASS
                                      checks          checks
-   Top setup and hold                +129.6 ps,      +129.6 ps,      >= 0
-                                     +8.0 ps         +8.0 ps
+   Top setup and hold                +55.3 ps,       +55.4 ps,       >= 0
+                                     +10.2 ps        +10.1 ps
    Flat setup and hold (func)        +14.3 ps,       +14.3 ps,       >= 0
-                                     +8.6 ps         +8.7 ps
-   Flat shift setup and hold         +433.4 ps,      +433.5 ps,      >= 0
-                                     +8.6 ps         +8.7 ps
-   Top against the bank budgets      +51.8 ps,       +51.9 ps,       >= 0
-                                     +9.0 ps         +9.0 ps
-   Power at TT, top with banks       153.5 mW        153.5 mW
+                                     +10.9 ps        +10.8 ps
+   Flat shift setup and hold         +432.1 ps,      +432.0 ps,      >= 0
+                                     +10.9 ps        +10.8 ps
+   Top against the bank budgets      +62.5 ps,       +62.5 ps,       >= 0
+                                     +5.3 ps         +5.3 ps
+   Power at TT, top with banks       153.6 mW        153.6 mW
    Static drop, top and sum          1.59%, 1.79%    1.59%, 1.79%    2%, 3%
    Cells added, removed, resized,    0, 0, 0, 0                      0
    moved
@@ -2173,7 +2181,7 @@ same run.
                                      V1 to V6
    Spare cells used                  10 in two       none
                                      groups
-   Mutants, all and control          29/30, 20/20    30/30, 20/20    85%, 70%
+   Mutants, all and control          30/30, 20/20    30/30, 20/20    85%, 70%
    Latency, lane port to SRAM write  11 edges        11 edges        <= 12
    updates_per_cycle                 2.8254          2.8254          >= 2.0
    drain_rows_per_cycle              1.9845          1.9845          >= 1.0
@@ -2181,10 +2189,10 @@ same run.
    ================================  ==============  ==============  ==========
 
 The new register's paths rank below the top's worst setup path, which stays
-``u_shrink.marker_empty_q[1]`` as in revision B, and below its worst hold
-path into ``u_axi_master.wvalid_q``. The mutant left is the FP32 adder's
-infinity flag, which is equivalent, and none of the drawn mutants in the
-register block or the shrink unit survived.
+the staging SRAMs' enable from ``m_axi_wready`` as in revision B, and below
+its worst hold path from ``apb_paddr[2]``. The mutants of the patched RTL
+were all caught, and none in the register block or the shrink unit
+survived.
 
 17 Revision C
 =============
@@ -2468,13 +2476,13 @@ revisions' sign-off runs, and fails when a report that it reads is missing.
 17.8 Figures
 ------------
 
-Revision C was laid out and signed off in the working tree as run lp-1,
-with the sign-off record written, and again in the release run release-12
-from a clean checkout, which gave byte for byte the same DEFs and the same
-figures. They are listed below, beside revision B's of release-10 and
-release-12.
+Revision C was signed off in the release run release-14 from a clean
+checkout of ``3d7e9ba``, with the mended AXI4 master of section 4.3 and the
+budget stage of section 9.4 in its top's flow, beside revision B from the
+same run. Its bank is byte for byte that of the earlier release. Its
+figures are listed below.
 
-.. table:: Measured figures of revision C
+.. table:: Measured figures of revision C (release-14)
 
    ================================  ==============  ==============  ==========
    Figure                            Revision C      Revision B      Limit
@@ -2484,22 +2492,22 @@ release-12.
    Top sign-off                      PASS, 29        PASS, 29        PASS
                                      checks          checks
    Power at TT, bank                 23.9 mW         30.6 mW         27.5 mW
-   Power at TT, top with banks       122.4 mW        153.5 mW        138.0 mW
+   Power at TT, top with banks       122.4 mW        153.6 mW        138.0 mW
    Bank setup and hold               +22.8 ps,       +9.2 ps,        >= 0
                                      +13.4 ps        +12.2 ps
-   Top setup and hold                +38.9 ps,       +129.6 ps,      >= 0
-                                     +10.8 ps        +8.0 ps
+   Top setup and hold                +106.2 ps,      +55.4 ps,       >= 0
+                                     +10.5 ps        +10.1 ps
    Flat setup and hold (func)        +14.6 ps,       +14.3 ps,       >= 0
-                                     +10.9 ps        +8.7 ps
-   Flat shift setup and hold         +391.7 ps,      +433.5 ps,      >= 0
-                                     +10.9 ps        +8.7 ps
-   Top against the bank budgets      +6.7 ps,        +51.9 ps,       >= 0
-                                     +12.3 ps        +9.0 ps
+                                     +11.7 ps        +10.8 ps
+   Flat shift setup and hold         +508.5 ps,      +432.0 ps,      >= 0
+                                     +11.7 ps        +10.8 ps
+   Top against the bank budgets      +33.9 ps,       +62.5 ps,       >= 0
+                                     +10.2 ps        +5.3 ps
    Static drop, bank, top, sum       0.23%, 1.24%,   0.20%, 1.59%,   1%, 2%, 3%
                                      1.47%           1.79%
-   Routed cells, tile                114,386         115,502         about
+   Routed cells, tile                114,875         115,083         about
                                                                      118,000
-   SLVT share, tile                  1.9%            1.1%            32%
+   SLVT share, tile                  1.8%            1.2%            32%
    Mutants, all and control          30/30, 20/20    30/30, 20/20    85%, 70%
                                      each level      each level
    Latency, lane port to SRAM write  11 edges        11 edges        <= 12
@@ -2510,8 +2518,11 @@ release-12.
    ================================  ==============  ==============  ==========
 
 Both goals are met, the bank by 13% and the top by 11%, with one measure.
-The bank gained setup margin and the top lost most of its own to the staging
-SRAMs' enable (section 17.4). The latest bank budget is held by 6.7 ps at
-``u_bank3/scan_out[4]``, against 51.9 ps in revision B, since the top was
-laid out anew. The drop of the top fell with its power and the bank's rose
-with its clock buffers' placement, as section 15.8 found for revision B.
+The worst setup path of both tops is the staging SRAMs' enable from
+``m_axi_wready`` (section 17.4), which revision C's top now meets with more
+margin than revision B's. Laid out again, revision C's top missed the
+latest bank budget by 30.1 ps at ``u_bank1/drain_data[84]`` before its
+budget stage, which upsized ten repeaters on two pins (run record "The
+AXI4 write master's first beat, every top again"). The drop of the top fell
+with its power and the bank's rose with its clock buffers' placement, as
+section 15.8 found for revision B.

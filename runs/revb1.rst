@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 Run record: revision B1, a metal-only change (DRAIN_DONE)
-=====================================================
+=========================================================
 
 1 Placing the register (run revb1-1)
 ====================================
