@@ -140,8 +140,8 @@ routed top).
    =====  ========  ==========  ========
    Clock  SS        TT          FF
    =====  ========  ==========  ========
-   clk    359.3 ps  261.2 ps    205.9 ps
-   pclk   244.0 ps  179.8 ps    143.5 ps
+   clk    386.5 ps  280.3 ps    220.8 ps
+   pclk   241.9 ps  178.5 ps    142.5 ps
    =====  ========  ==========  ========
 
 4 Port budgets

@@ -1514,8 +1514,10 @@ against 32%.
 ------------
 
 The grade's change order was signed off at both levels in the release run
-release-7, one ``make signoff`` of every revision from a clean checkout. Its
-figures are listed below.
+release-7, one ``make signoff`` of every revision from a clean checkout,
+and again in the release run release-14 at ``3d7e9ba`` under the grade's
+top laid out again. The bank's figures are release-7's, which release-14
+repeated, and those that involve the top are release-14's.
 
 .. table:: Measured figures of the change order at 1.0 GHz
 
@@ -1525,26 +1527,26 @@ figures are listed below.
    Bank and top sign-off             PASS        PASS         release-7
    Bank setup and hold               +24.2 ps,   >= 0         release-7
                                      +12.6 ps
-   Top setup and hold                +17.7 ps,   >= 0         release-7
-                                     +11.2 ps
-   Flat setup and hold               +24.3 ps,   >= 0         release-7
-                                     +11.4 ps
-   Flat shift setup and hold         +512.9 ps,  >= 0         release-7
-                                     +11.4 ps
+   Top setup and hold                +50.3 ps,   >= 0         release-14
+                                     +7.2 ps
+   Flat setup and hold               +35.7 ps,   >= 0         release-14
+                                     +8.8 ps
+   Flat shift setup and hold         +425.9 ps,  >= 0         release-14
+                                     +8.8 ps
    Base cells moved or removed       183         <= 300       release-7 (``make grade-eco-moves``)
    Equivalence with the changed RTL  EQUIVALENT  proved       release-7 (``make grade-eco-bank-equivalence``)
-   Top against the bank budgets      +58.1 ps    >= 0         release-7 (``make grade-eco-boundary-check``)
+   Top against the bank budgets      +69.8 ps    >= 0         release-14 (``make grade-eco-boundary-check``)
                                      latest,
-                                     +4.7 ps
+                                     +5.3 ps
                                      earliest
-   Static drop, bank, top and sum    0.31%,      1%, 2%, 3%   release-7
+   Static drop, bank, top and sum    0.31%,      1%, 2%, 3%   release-14
                                      1.77%,
                                      2.08%
-   Power at TT, bank                 34.1 mW                  release-7
-   Power at TT, top with banks       170.5 mW                 release-7
-   SLVT share of the routed tile     8.0%        <= 32%       release-7
-   Routed cells, bank and tile       19,346,                  release-7
-                                     113,895
+   Power at TT, bank                 34.1 mW                  release-14
+   Power at TT, top with banks       170.7 mW                 release-14
+   SLVT share of the routed tile     9.1%        <= 32%       release-14
+   Routed cells, bank and tile       19,346,                  release-14
+                                     114,199
    Latency, lane port to SRAM write  11 edges    <= 12        release-7
    Scan shift, reset check           pass,       pass         release-7 (every chain; no unknown output)
                                      pass

@@ -121,7 +121,7 @@ such stage.
    Top                   Before               After                Repair
    ====================  ===================  ===================  =========================
    Revision C            -30.1 ps, +10.2 ps   +33.9 ps, +10.2 ps   10 cells upsized, 2 pins
-   Speed grade           +70.5 ps, -1.6 ps    +69.8 ps, +4.9 ps    194 buffers on 70 pins,
+   Speed grade           +70.5 ps, -1.6 ps    +70.3 ps, +4.9 ps    194 buffers on 70 pins,
                                                                    in four rounds
    Speed grade's change  not run              +69.8 ps, +5.3 ps
    order

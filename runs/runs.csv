@@ -138,3 +138,16 @@ awm-1,9bc2cb1,obf_1ghz-eco,signoff,50.3,0.0,7.2,-,-,5490.3,-,-,signoff run --onl
 awm-1,9bc2cb1,obf-revb,signoff,55.4,0.0,10.1,-,-,5667.0,-,-,signoff run --only (figure checks) --record (working tree)
 awm-1,9bc2cb1,obf-revb1,signoff,55.3,0.0,10.2,-,-,5667.0,-,-,signoff run --only (figure checks) --record (working tree)
 awm-1,9bc2cb1,obf_lp,signoff,106.2,0.0,10.5,-,-,5679.6,-,-,signoff run --only (figure checks) --record (working tree)
+release-14,3d7e9ba,obf_bank,signoff,96.8,0.0,11.0,-,0,2793.6,-,18943,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf,signoff,134.3,0.0,7.9,-,0,5482.3,-,36681,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_bank-eco,signoff,54.4,0.0,15.4,-,0,2818.6,-,19172,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf-eco,signoff,134.3,0.0,7.9,-,0,5482.3,-,36681,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_bank_1ghz,signoff,36.3,0.0,12.6,-,0,2820.4,-,19197,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_1ghz,signoff,50.3,0.0,7.2,-,0,5490.3,-,36815,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_bank_1ghz-eco,signoff,24.2,0.0,12.6,-,0,2837.8,-,19346,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_1ghz-eco,signoff,50.3,0.0,7.2,-,0,5490.3,-,36815,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_bank-revb,signoff,9.2,0.0,12.2,-,0,2830.2,-,19126,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf-revb,signoff,55.4,0.0,10.1,-,0,5667.0,-,38579,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf-revb1,signoff,55.3,0.0,10.2,-,0,5667.0,-,38579,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_bank_lp,signoff,22.8,0.0,13.4,-,0,2801.9,-,19023,make -k -j 4 release-signoff (clean checkout)
+release-14,3d7e9ba,obf_lp,signoff,106.2,0.0,10.5,-,0,5679.6,-,38783,make -k -j 4 release-signoff (clean checkout)

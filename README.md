@@ -11,7 +11,7 @@ placed four times.
 
 ![Routed top: the L outline with u_bank0 mirrored above the spine, u_bank1 to u_bank3 below it and the staging SRAMs in the drain column](doc/images/obf_routed_small.png)
 
-This is release 1.5. It delivers seven implementations of one design: the
+This is release 1.6. It delivers seven implementations of one design: the
 base at 0.9 GHz; the change order at 0.9 GHz, which extends the combining
 match to the write stage without a new flop and is built as a scripted ECO
 on the base's routed bank (`eco/`); the speed grade at 1.0 GHz, the base's
@@ -25,83 +25,88 @@ STATUS bit DRAIN_DONE on revision B's spare cells, in wires and vias of M2
 to M7 alone; and revision C, revision B laid out again for power with a
 clock gate on every SRAM, which draws 23.9 mW a bank and 122.4 mW for the
 top with its banks at TT on the sustained workload, 22% and 20% below
-revision B. One `make release-signoff` (`make signoff` with a memory log)
-from a clean checkout of `216d3a0` with an empty build folder and an empty
-HOME (run release-12, `runs/release-12.rst`) rebuilt all seven to GDS and
-gave SIGNOFF PASS for all thirteen configurations, each compared with the
+revision B. Every implementation carries the mended AXI4 write master, and
+every top is laid out again with it; the banks are those of release 1.5.
+One `make release-signoff` (`make signoff` with a memory log) from a clean
+checkout of `3d7e9ba` with an empty build folder and an empty HOME (run
+release-14, `runs/release-14.rst`) rebuilt all seven to GDS and gave
+SIGNOFF PASS for all thirteen configurations, each compared with the
 sign-off record, with the outline, change-order, metal-only and power
 goals, and every own check of every implementation passed. The figures
-below are that run's. Commits after `216d3a0` change documents and run
+below are that run's. Commits after `3d7e9ba` change documents and run
 records only.
 
-Changes since release 1.4 (run release-10 at `23ce6c3`):
+Changes since release 1.5 (run release-12 at `216d3a0`):
 
-- Revision C, with its configurations `obf_bank_lp` and `obf_lp`
-  (`signoff/`), built in `build/lp` (`make lp-TARGET`, `make signoff-lp`).
-  Its plan is in the Nathdwara-OBF specification, section 17, with the
-  measurement of revision B's power by class, unit and flop activity, and
-  the review of that plan in the design review's findings C1 to C14. The
-  RTL patch `eco/lp/rtl.patch` clocks each SRAM through the clock-gate
-  wrapper on its chip enable, with its test enable on `scan_en`
-  (`runs/lp.rst`).
-- `make lp-power-report` tables both levels' power by sign-off class and by
-  unit and cell class against revision B, from both revisions' sign-off
-  runs, and fails when a report is missing. `make lp-cts-fault` shows
-  revision C's clock tree stage refusing an SRAM that is not behind a gate.
-- A mutant bench of its own (`tb/obf_mutant_tb.sv`) runs as an extra bench
-  of every top configuration. Seed 2's draw on the base top now catches
-  29/30 and 20/20, up from 27/30 and 18/20, and its last survivor is proved
-  equivalent (`make mutant-checks`, `runs/mutants-seed2.rst`).
-- Revision B1's testbench patch also places its clearing write by an AXI_ID
-  write, which catches faults shared by STATUS bits 0 and 2 (`make
-  revb1-shared-fault`); revision B1's layout is unchanged.
-- Every power figure names its corner. Sign-off's power and drop are at TT
-  (0.70 V, 25 C); earlier releases' "Power at SS" rows were wrong.
-- The hand-off adds revision C's levels under `build/handoff/lp/`; both LEFs
-  are byte for byte revision B's (`make lp-dropin`).
-- CI adds revision C's lock, design and bench checks and its bank through
-  placement with its spares, the spare check, the proof and the early check.
-- The six earlier implementations' layouts are byte for byte those of
-  release 1.4 (`runs/release-12.rst`).
+- The AXI4 write master no longer holds a burst's first beat until the
+  burst's write address is accepted. Its open-burst count takes the load of
+  the address register, which raises AWVALID, so a slave that waits for
+  WVALID before it asserts AWREADY, or takes data before the address, no
+  longer stops the drain, and AWVALID of each burst still rises no later
+  than WVALID of its first beat (`runs/axi-master.rst`).
+- Every implementation carries the mend. Every top was laid out again and
+  signed off anew with its record rows written again; the six banks are
+  byte for byte release 1.5's.
+- A new extra bench of every top configuration, `tb/obf_axi_slave_tb.sv`,
+  drains the whole tile into both kinds of slave and checks every beat.
+  `make axi-bench-faults` (in `make signoff` and CI) sees both of its runs
+  time out on the old master. The locked testbench was copied again: it
+  checks a beat that the slave takes while its drain's first address is
+  still offered.
+- The speed grade's and revision C's tops run a budget stage that holds
+  them to their banks' port budgets (`flow/budget_eco.tcl`, specification
+  section 9.4). Laid out again, revision C's top missed its latest budget
+  by 30.1 ps and the grade's its earliest by 1.6 ps; `make
+  lp-budget-fault` shows the stage refusing a top that still misses one.
+- Revision B1's metal-only change was made again on revision B's new top,
+  with the same 18 pins on 10 spare cells, the register-block taps found by
+  function (`make revb1-find-taps`) and the decode side in `spare_g009`.
+- Scan shift runs on the final routed netlists of both levels of every
+  implementation, not on the placed ones.
+- The interface and register model and the integration notes list the
+  inputs that pass logic before their first flip-flop, and give reset
+  lengths and error windows at other clock frequencies, clock stops, the
+  address wrap, the `clk` edges of register writes and events, and the
+  shortest refused APB access.
 
 The sign-off is the installed `signoff` command, and only its SIGNOFF PASS
 counts as signed off. The four tools of the flow (synthesis, place and route,
 simulation, equivalence), their versions and the step each runs are in
 `tools/README.rst`.
 
-The base revision is frozen at `e8176cf`: its RTL, constraints and scripts
-rebuild the base layouts exactly, and the change order is a script on those
-layouts. Since then the base's testbench gained a step of NaN and infinite
-updates through the forwarding paths (`0305933`, `runs/mutants.rst`) and
-the drain_rate run's bound on the drain rate (`e0a0dd2`), and every change
-since to the scripts that build the base layouts leaves them byte for byte
-the same (run release-12). The RTL was first frozen at `8f20c0b`
-and changed after that only for the design review's finding C1.
+The base revision was frozen at `e8176cf`, and its RTL changed after that
+only for the AXI4 master's mend (`a9e020c`), which rebuilt its top; its
+bank's layout is byte for byte the frozen one. Since the freeze the base's
+testbench also gained a step of NaN and infinite updates through the
+forwarding paths (`0305933`, `runs/mutants.rst`), the drain_rate run's bound
+on the drain rate (`e0a0dd2`) and the locked check of beats taken ahead of
+their address. The RTL was first frozen at `8f20c0b` and changed after
+that for the design review's finding C1 and for the AXI4 master's mend.
 
 ## Targets and results
 
 Each figure names its run; `runs/` holds a record of each run that decided
 something and `runs/runs.csv` the table of layout runs. Timing and power
 through the SRAMs rest on their typical-only views, so those paths are
-estimates. Every figure in the tables comes from run release-12 at
-`216d3a0`, except those marked CI, which come from `make ci`. In the clean
+estimates. Every figure in the tables comes from run release-14 at
+`3d7e9ba`, except those marked CI, which come from `make ci`. In the clean
 checkout the lock check had no locked files to compare (`signoff lock` in
 the working tree passes), so it counts as not applicable.
 
 The first table gives the four implementations that release 1.2 delivered,
-whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
+whose banks are unchanged and whose tops carry the mended AXI4 master. Limits are those of the 0.9 GHz revisions; the
 1.0 GHz ones differ only where the row says so.
 
 | Target | Limit | Base | Change order | Speed grade (1.0 GHz) | Change order at 1.0 GHz |
 |---|---|---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | PASS, 28 checks passed, 6 not applicable | PASS, 29 passed, 5 not applicable | PASS, 28 passed, 6 not applicable | PASS, 29 passed, 5 not applicable |
 | Sign-off, top | SIGNOFF PASS | PASS, 29 passed, 5 not applicable | PASS, 29 passed, 5 not applicable (the base's own top files) | PASS, 29 passed, 5 not applicable | PASS, 29 passed, 5 not applicable (the grade's own top files) |
-| Core clock setup | >= 0 at SS, 1.111 ns (1.0 ns) | bank +96.8 ps, top +65.4 ps | bank +54.4 ps, top +65.4 ps | bank +36.3 ps, top +17.7 ps | bank +24.2 ps, top +17.7 ps |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +15.4 ps, top +9.7 ps | bank +12.6 ps, top +11.2 ps | bank +12.6 ps, top +11.2 ps |
-| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +40.5 and +9.4 ps; shift +415.5 and +9.4 ps | +24.8 and +11.4 ps; shift +513.3 and +11.4 ps | +24.3 and +11.4 ps; shift +512.9 and +11.4 ps |
-| Top against the bank's port budgets | every bank pin within its budget, latest at SS, earliest at FF | | | at least 58.6 ps and 4.4 ps left (`make boundary-check`) | at least 58.1 ps and 4.7 ps left, `in_valid` at 0.60 ns |
+| Core clock setup | >= 0 at SS, 1.111 ns (1.0 ns) | bank +96.8 ps, top +134.3 ps | bank +54.4 ps, top +134.3 ps | bank +36.3 ps, top +50.3 ps | bank +24.2 ps, top +50.3 ps |
+| Hold | >= 0 at FF | bank +11.0 ps, top +7.9 ps | bank +15.4 ps, top +7.9 ps | bank +12.6 ps, top +7.2 ps | bank +12.6 ps, top +7.2 ps |
+| Flat timing across both levels | >= 0 | +93.2 and +10.4 ps (func); shift +491.6 and +10.4 ps | +40.5 and +10.4 ps; shift +491.3 and +10.4 ps | +37.4 and +8.8 ps; shift +426.5 and +8.8 ps | +35.7 and +8.8 ps; shift +425.9 and +8.8 ps |
+| Top against the bank's port budgets | every bank pin within its budget, latest at SS, earliest at FF |  |  | at least 70.3 ps and 4.9 ps left with the budget stage (`make boundary-check`) | at least 69.8 ps and 5.3 ps left, `in_valid` at 0.60 ns |
 | Clock slew at registers | <= 60 ps (typical) | bank 26.2 ps, top 24.9 ps | bank 26.2 ps, top 24.9 ps | bank 25.5 ps, top 25.4 ps | bank 25.6 ps, top 25.4 ps |
-| Power at TT | | bank 30.6 mW, top with banks 153.3 mW | bank 30.7 mW, top 153.5 mW | bank 34.0 mW, top 169.9 mW | bank 34.1 mW, top 170.5 mW |
+| Power at TT |  | bank 30.6 mW, top with banks 153.1 mW | bank 30.7 mW, top 153.2 mW | bank 34.0 mW, top 170.1 mW | bank 34.1 mW, top 170.7 mW |
 | Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.24%, 1.59%, sum 1.84% | 0.29%, 1.77%, sum 2.06% | 0.31%, 1.77%, sum 2.08% |
 | DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels |
 | Outline goal | bank <= 12,830 um2, top <= 143,480 um2 | bank 12,828 um2, top 143,477 um2 | the same outline (frozen) | the base's outline | the same outline (frozen) |
@@ -117,10 +122,10 @@ whose layouts are unchanged. Limits are those of the 0.9 GHz revisions; the
 | Latency, lane port to SRAM write | <= 12 edges | 11 | 11 | 11 | 11 |
 | Coverage | as the limits | lines 100%, branches 99.6% (top), 100% (bank) | the same | the same | the same |
 | Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | bank 30/30 and 20/20, top 29/30 and 20/20 | 30/30 and 20/20 at each level | bank 30/30 and 20/20, top 29/30 and 20/20 |
-| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,794 | bank 17,198 | bank 17,107, top 29,013 | bank 17,316 |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,172, tile 113,623 | bank 19,197, top 36,511, tile 113,299 | bank 19,346, tile 113,895 |
-| SLVT share, routed | <= 32% of cells | bank 1.5%, top 2.3%, tile 1.8% | tile 1.8% | bank 10.8%, top 2.4%, tile 8.1% | bank 10.6%, tile 8.0% |
-| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops, every chain shifts | every chain shifts | every chain shifts | every chain shifts |
+| Cells, synthesized | size bars 52,000 (bank), 28,000 (top) | bank 17,097, top 28,635 | bank 17,198 | bank 17,107, top 29,060 | bank 17,316 |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,681, tile 112,453 | bank 19,172, tile 113,369 | bank 19,197, top 36,815, tile 113,603 | bank 19,346, tile 114,199 |
+| SLVT share, routed | <= 32% of cells | bank 1.5%, top 1.9%, tile 1.6% | tile 1.6% | bank 10.8%, top 5.8%, tile 9.2% | bank 10.6%, tile 9.1% |
+| Scan | full scan, chains <= 600 flops | 57 chains, longest 431 flops; every chain of both routed levels shifts | every chain shifts | every chain shifts | every chain shifts |
 | Control outputs after reset | never unknown | none unknown in 4,147 samples (STATUS read after reset too) | the same | the same | the same |
 | Channels between partitions | <= 12 um | every pair passes `make top-check` | the same floorplan | every pair passes `make top-check` | the same floorplan |
 
@@ -132,24 +137,24 @@ own. Revision C's limits are the base's with a power goal at each level.
 | Target | Limit | Base | Revision B | Revision B1 | Revision C |
 |---|---|---|---|---|---|
 | Sign-off, bank and top | SIGNOFF PASS | PASS, PASS | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable | revision B's bank; top PASS, 30 passed, 4 not applicable | PASS, 28 checks passed, 6 not applicable; PASS, 29 passed, 5 not applicable, power goals included |
-| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +65.4 ps | bank +9.2 ps, top +129.6 ps | bank +9.2 ps, top +129.6 ps | bank +22.8 ps, top +38.9 ps (staging SRAM enable from `m_axi_wready`) |
-| Hold | >= 0 at FF | bank +11.0 ps, top +9.7 ps | bank +12.2 ps, top +8.0 ps | bank +12.2 ps, top +8.0 ps | bank +13.4 ps, top +10.8 ps |
-| Flat timing across both levels | >= 0 | +72.8 and +9.4 ps (func); shift +414.9 and +9.4 ps | +14.3 and +8.7 ps (func); shift +433.5 and +8.7 ps | +14.3 and +8.6 ps (func); shift +433.4 and +8.6 ps | +14.6 and +10.9 ps (func); shift +391.7 and +10.9 ps |
-| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 51.9 ps left on the latest side, 9.0 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 51.8 ps left latest, 9.0 ps earliest (`make revb1-boundary-check`) | every pin within revision B's budget: at least 6.7 ps left latest, 12.3 ps earliest (`make lp-boundary-check`) |
-| Power at TT | revision C: bank <= 27.5 mW, top with banks <= 138.0 mW | bank 30.6 mW, top with banks 153.3 mW | bank 30.6 mW, top with banks 153.5 mW | bank 30.6 mW, top with banks 153.5 mW | bank 23.9 mW, top with banks 122.4 mW (goals 27.5 and 138.0 mW) |
+| Core clock setup | >= 0 at SS, 1.111 ns | bank +96.8 ps, top +134.3 ps | bank +9.2 ps, top +55.4 ps | bank +9.2 ps, top +55.3 ps | bank +22.8 ps, top +106.2 ps (staging SRAM enable from `m_axi_wready`) |
+| Hold | >= 0 at FF | bank +11.0 ps, top +7.9 ps | bank +12.2 ps, top +10.1 ps | bank +12.2 ps, top +10.2 ps | bank +13.4 ps, top +10.5 ps |
+| Flat timing across both levels | >= 0 | +93.2 and +10.4 ps (func); shift +491.6 and +10.4 ps | +14.3 and +10.8 ps (func); shift +432.0 and +10.8 ps | +14.3 and +10.9 ps (func); shift +432.1 and +10.9 ps | +14.6 and +11.7 ps (func); shift +508.5 and +11.7 ps |
+| Bank port budgets | revision B: 778 ps outside each side, inputs no earlier than 15 ps, outputs held 15 ps | 40% and 60%, not met from the top's side | every pin within its budget: at least 62.5 ps left on the latest side, 5.3 ps on the earliest (`make revb-boundary-check`) | every pin within its budget: at least 62.5 ps left latest, 5.3 ps earliest (`make revb1-boundary-check`) | every pin within revision B's budget with the budget stage: at least 33.9 ps left latest, 10.2 ps earliest (`make lp-boundary-check`) |
+| Power at TT | revision C: bank <= 27.5 mW, top with banks <= 138.0 mW | bank 30.6 mW, top with banks 153.1 mW | bank 30.6 mW, top with banks 153.6 mW | bank 30.6 mW, top with banks 153.6 mW | bank 23.9 mW, top with banks 122.4 mW (goals 27.5 and 138.0 mW) |
 | Static IR drop | bank <= 1%, top <= 2%, sum <= 3% a rail | 0.24%, 1.59%, sum 1.83% | 0.20%, 1.59%, sum 1.79% | 0.20%, 1.59%, sum 1.79% | 0.23%, 1.24%, sum 1.47% |
 | DRC, LVS | none | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels |
 | Outline goal, drop-in | bank <= 12,830 um2, top <= 143,480 um2; the base's outline and pins | bank 12,828 um2, top 143,477 um2 | the same outline; top LEF equal to the base's in outline and all 1,142 pins, bank LEF in size and all 296 pins (`make revb-dropin`) | revision B's outline; top LEF equal to revision B's (`make revb1-dropin`) | revision B's outline; both LEFs byte for byte revision B's (`make lp-dropin`) |
-| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.7 um (top) (`make revb-spare-check`) | 10 spare cells used in `spare_g020` and `spare_g003`; unused spares as in revision B (`make revb1-spare-check-changed`); reach left up to 24.1 um near the two groups | revision B's groups; worst reach 18.4 um (bank), 18.9 um (top) (`make lp-spare-check`) |
+| Spare groups | every standard-cell region; a spare of each kind within 20 um of every register and gate | none | bank 23, top 142 groups; worst reach 18.4 um (bank), 18.9 um (top) (`make revb-spare-check`) | 10 spare cells used in `spare_g020` and `spare_g009`; unused spares as in revision B (`make revb1-spare-check-changed`); reach left up to 24.1 um near the two groups | revision B's groups; worst reach 18.4 um (bank), 18.8 um (top) (`make lp-spare-check`) |
 | Spare cells | about 1 to 2% of each level's cells | none | bank 253 (1.3%), top 1,562 (4.2%), tile 2,574 (2.3%), ties aside | as revision B, 10 of them used | as revision B |
 | Spare connections | inputs tied in their group, outputs unloaded, flops on the tree and in chains | none | every input on its group's TIELO, no output loaded, 165 flops on the `clk` tree and in chains | every listed pin on its new net, every other spare pin as before, each used group's tie net reaching its tied inputs | as revision B |
 | Decap | gaps filled with decap ahead of plain filler | plain filler | bank 10,588 cells, 21.4 pF; top 142,482 cells, 500 pF; 2.5 uW of leakage over the tile at TT | as revision B (no cell changed) | bank 10,702 cells, 21.9 pF; top 142,757 cells, 501 pF |
 | Equivalence with the RTL | proved | placed bank (CI) | placed bank with its spares EQUIVALENT (also CI) | routed top against the patched RTL, sign-off's equivalence and RTL checks | placed bank with its spares EQUIVALENT to revision C's RTL (also CI); routed levels in sign-off |
 | Bench rates | >= 2.0 updates, >= 1.0 rows a cycle | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 | 2.8254, 1.9845 |
 | Latency, scan, reset check | <= 12 edges; every chain shifts; no unknown output | 11 edges; 57 chains, longest 431; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples | 11 edges; 57 chains, longest 440; 4,147 samples |
-| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level | 29/30 and 20/20 (the adder's survivor 30) | 30/30 and 20/20 at each level |
-| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,935, tile 112,707 | bank 19,126, top 38,998, tile 115,502, of which 3,042 spare and tie cells | as revision B: cells added, removed, resized and moved 0 | bank 19,023, top 38,294, tile 114,386, of which 3,042 spare and tie cells |
-| SLVT share, routed | <= 32% of cells | tile 1.8% | tile 1.1% | tile 1.1% | tile 1.9% |
+| Mutants caught, all and control | >= 85%, >= 70% | 30/30 and 20/20 at each level | 30/30 and 20/20 at each level | 30/30 and 20/20 | 30/30 and 20/20 at each level |
+| Cells, routed | statement of work: about 118,000 in the tile | bank 18,943, top 36,681, tile 112,453 | bank 19,126, top 38,579, tile 115,083, of which 3,042 spare and tie cells | as revision B: cells added, removed, resized and moved 0 | bank 19,023, top 38,783, tile 114,875, of which 3,042 spare and tie cells |
+| SLVT share, routed | <= 32% of cells | tile 1.6% | tile 1.2% | tile 1.2% | tile 1.8% |
 | Metal-only change | no cell added, removed, moved or resized; only M2 to M7 and V1 to V6 | | | cells 0 added, 0 removed, 0 resized, 0 moved; 19 nets rerouted, all touched; masks changed M2 to M7 and V1 to V6, M1 and base layers unchanged (`make revb1-mask-check`) | |
 | STATUS bit DRAIN_DONE | set as DRAIN_BUSY falls, RW1C, sticky | | | every directed step and sweep of the patched testbench passes; 13 faulty copies of the RTL caught | not carried: the base's STATUS |
 | SRAM clock gates | revision C: every SRAM behind a clock gate, test enable on `scan_en` | | | | 4 in the bank, 2 at the top, all with SE on `scan_en` (`make lp-top-check`); the clock tree stage fails on an ungated SRAM (`make lp-cts-fault`) |
@@ -172,9 +177,10 @@ own. Revision C's limits are the base's with a power goal at each level.
   1 to 2%: its rows hold 0.8 cells per um2 against the bank's 3.7, so the
   20 um reach costs it more groups (specification, section 15.3). The bank
   holds 1.3% and the tile 2.3%.
-- Revision B1's two 63 um wires climb to M6 and M7 where the register
-  block's column is taken on M3 and M5, so twelve masks change (M2 to M7,
-  V1 to V6), not the eight that M2 to M5 would need. The global route keeps
+- Revision B1's two wires between its groups, 47 and 49 um long, climb to
+  M6 and M7 where the register block's column is taken on M3 and M5, so
+  twelve masks change (M2 to M7, V1 to V6), not the eight that M2 to M5
+  would need. The global route keeps
   the new wires to M5, but the router offers no layer limit on the touched
   nets alone, and limiting the whole detailed route cut off other nets' pins
   (run record "Revision B1", section 1).
@@ -185,17 +191,22 @@ own. Revision C's limits are the base's with a power goal at each level.
   The mask check holds the M1 mask instead, and found it unchanged. Its
   start is revision B's routed DEF, since sign-off's reader does not load
   the flow's database.
-- After revision B1, four spare kinds lie up to 24.1 um from the logic near
-  the two used groups (beyond the 20 um of revision B), since both groups
-  gave up their inverters and one its AOI21 and flop, the other its OAI21.
-- Revision C's top keeps +38.9 ps of setup at SS on the staging SRAMs'
-  enable from `m_axi_wready`, against revision B's worst of +129.6 ps. The
-  tree builder clocks each SRAM's gate early, and the figure rests on the
-  macro's typical-only timing view. A registered superset of the accesses
-  as the gate's enable would move the gate late in the tree and was not
-  made (specification, section 17.4).
-- Revision C's top meets revision B's latest bank budget with 6.7 ps, at
-  `u_bank3/scan_out[4]`, where revision B's top kept 51.9 ps.
+- After revision B1, four spare kinds lie up to 24.1 um from the logic
+  near the two used groups (beyond the 20 um of revision B), since both
+  groups gave up their inverters and one its AOI21 and flop, the other its
+  OAI21.
+- Every top but the base's has its worst setup path at SS from
+  `m_axi_wready` to a staging SRAM's `ce_in`: +50.3 ps in the speed grade,
+  +55.4 ps in revisions B and B1 and +106.2 ps in revision C. The figure
+  rests on the macro's typical-only timing view.
+- The speed grade's and revision C's tops meet their banks' budgets through
+  the budget stage, which resized 10 cells in revision C and put 194 BUFx2
+  on 70 `drain_data` paths of the grade: a BUFx2 beside the cell it feeds
+  adds only a few ps at FF, so some pins took four. A delay cell sized to
+  the need would take fewer cells. Revision B's top has no such stage and
+  met its budgets by +62.5 ps and +5.3 ps (run awm-1), so a top placed
+  anew for it could miss them, and only the boundary check would show it
+  (design review, R2).
 - Revision C's saving rests on the SRAM Liberty's flat 1.345 pJ at every
   clock edge, enabled or not, which the locked metric uses. A compiled SRAM
   that gates its own clock would save far less. Only the SRAM clock gates
@@ -206,6 +217,13 @@ own. Revision C's limits are the base's with a power goal at each level.
   which takes it that every register write is served at the same core
   cycle after its setup edge; a fault that moved the drain's sampling of
   AXI_ID together with the STATUS bits would still pass.
+- The AXI4 slave bench's check that `shrink_ready` returns within eight
+  cycles of a drain's last beat, and its check of each write response's
+  deadline, have not been seen to fail, and its check that AWVALID rises no
+  later than the first beat's WVALID was seen to fail only on a stricter
+  copy of the bench, not on a faulty RTL. Its first slave asserts AWREADY
+  in every cycle with WVALID; one that refuses some of them was tried once
+  and not kept.
 - The mutant bench's `crossing` test runs `clk` at 7 ns, outside the
   specified 0.9 GHz, since at 0.9 GHz no port shows the held write data's
   enable. Sign-off counts an extra bench in `make signoff` but not at
@@ -215,23 +233,22 @@ own. Revision C's limits are the base's with a power goal at each level.
   leakage come from simulation of the kit's schematic with its device
   models (design review, R8). The Liberty has no decap cell, so sign-off's
   power leaves out their leakage (about 2.2 uW in all at TT).
-- Revision B's bank inputs take a least delay of 15 ps, which the top's
-  flow does not aim at: a top placed anew changed one input at 23.7 ps, and
-  the boundary check is what holds the top to it (design review, R2).
 - The change order at 1.0 GHz needs `in_valid` 0.1 ns earlier than the
   grade's bank does: its bank takes 0.60 ns outside on `in_valid`, which the
-  frozen grade top meets with 206 ps to spare, so its views serve under the
-  grade's top only. The ECO rebuilds the ingress cones from synthesis; a
+  grade's top meets (`make grade-eco-boundary-check`), so its views serve
+  under the grade's top only. The ECO rebuilds the ingress cones from synthesis; a
   patch that kept the routed cones and rewired only the stall term might keep
   0.70 ns, and was not tried (design review, H5).
 - The change order at 1.0 GHz repairs slew with the scan enable held at 0
   (design review, H9). No violation follows, but no signed-off mode times
   the scan-enable net with it free.
-- The grade's top still has hold buffers that global-route repair put on
-  paths whose routed hold slack is about 50 ps (run record "Speed grade, bank
-  inputs' least delay and the W channel"). Its worst class is now the staging
-  SRAMs' `ce_in` (+17.7 ps at sign-off), whose 50 ps of SRAM hold and the
-  0 to 550 ps window of `m_axi_wready` leave little room either way.
+- The grade's flow repairs hold at global route, which in release 1.2's
+  top put hold buffers on paths whose routed hold slack was about 50 ps
+  (run record "Speed grade, bank inputs' least delay and the W channel");
+  the top laid out again was not measured for it. Its worst setup class is
+  the staging SRAMs' `ce_in` (+50.3 ps at sign-off), whose 50 ps of SRAM
+  hold and the 0 to 550 ps window of `m_axi_wready` leave little room
+  either way.
 - The base's bank port shares (40% in, 60% out) are not met from the top's
   side: the top delivers some inputs up to 0.67 ns after the mean clock at
   0.9 GHz. Flat timing passes because each bank needs less than its share.
@@ -259,7 +276,8 @@ The test command is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, mutants, and coverage
-at the top) on both levels, the latency check, the comparison of every
+at the top) on both levels, the AXI4 slave bench on the RTL and on a copy
+with the old master (`make axi-bench-faults`), the latency check, the comparison of every
 testbench run's port traces with the loop-closure reference (`make traces`),
 the bank size elaboration check, both levels through placement with the flow
 and floorplan checks, the equivalence proof of the placed bank, sign-off's
@@ -279,10 +297,10 @@ the 1.0 GHz revisions' and revision B's mutants and coverage, which are
 those of the base on the same RTL and testbench, revision B1's mutants,
 which its sign-off runs, revision C's mutants and coverage, which its
 sign-off runs, and every layout past placement. It runs two checks at a
-time. It passed from a clean clone of `216d3a0` with an empty HOME in 747 s
-(12.5 minutes) on eight threads beside the release run release-12, and
-from `d414e67` in 746 s; it took
-568 s from a clean clone of `142c250` at release 1.4.
+time. It passed from a clean clone of `3d7e9ba` with an empty HOME in
+1,113 s (18.6 minutes) on eight threads beside the release run release-14;
+it took 747 s from a clean clone of `216d3a0` at release 1.5, beside that
+release's run.
 
 The release command is
 
@@ -311,12 +329,14 @@ the spare check with the change list, the mask check and the drop-in check
 against revision B's LEF. It builds revision C in `build/lp/` and signs it
 off with revision B's own checks on its own layouts, latency and the trace
 comparison on its patched copy, the power table against revision B and the
-drop-in checks of both levels against revision B's LEFs. It also runs the
-mutant bench's proof and faulty copies (`make mutant-checks`). It runs
-outside CI. Every sign-off run compares its
-figures with the record, `runs/signoff.csv`. In run release-12 it took
-182 minutes for thirteen configurations, with at most two top-level and
-three bank sign-off runs at once and 34.8 GB at most on the machine. Add
+drop-in checks of both levels against revision B's LEFs, and the budget
+stage's fault (`make lp-budget-fault`). It also runs the mutant bench's
+proof and faulty copies (`make mutant-checks`) and the AXI4 slave bench on
+the RTL and on the old master (`make axi-bench-faults`). It runs outside
+CI. Every sign-off run compares its figures with the record,
+`runs/signoff.csv`. In run release-14 it took 227 minutes for thirteen
+configurations, with at most two top-level and three bank sign-off runs at
+once and 36.1 GB at most on the machine. Add
 `SIGNOFF_RECORD=--record` only where the figures have moved on purpose, to
 write the record anew, and commit it. `make grade-TARGET`, `make revb-TARGET`, `make revb1-TARGET` and `make
 lp-TARGET` run any target of the flow for the grade, revision B, revision
